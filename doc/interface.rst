@@ -1,0 +1,216 @@
+.. ============================================================================
+.. interface.rst                       Genipap-AQM ports and registers
+.. ============================================================================
+
+=============================
+Genipap-AQM interface
+=============================
+
+1. Ports
+========
+
+All ports are listed in the following table. Directions are seen from the
+block. Budgets are the delay outside the block on each side of the port,
+counted from the mean clock arrival at the registers, and for the register
+interface from ``s_axil_aclk`` at its pin.
+
+=============================  =====  ======  ==========  =============  ==========
+Port                           Dir    Width   Edge        Clock          Budget
+=============================  =====  ======  ==========  =============  ==========
+``clk``                        in     1       south       (clock)
+``rst_n``                      in     1       south       asynchronous
+``axil_rst_n``                 in     1       south       asynchronous
+``s_axis_pix_tdata``           in     80      west        ``clk``        400 ps
+``s_axis_pix_tvalid``          in     1       west        ``clk``        400 ps
+``s_axis_pix_tready``          out    1       west        ``clk``        400 ps
+``s_axis_pix_tlast``           in     1       west        ``clk``        400 ps
+``s_axis_pix_tuser``           in     1       west        ``clk``        400 ps
+``m_axis_rec_tdata``           out    64      east        ``clk``        550 ps
+``m_axis_rec_tvalid``          out    1       east        ``clk``        550 ps
+``m_axis_rec_tready``          in     1       east        ``clk``        550 ps
+``m_axis_rec_tlast``           out    1       east        ``clk``        550 ps
+``m_axis_qp_tdata``            out    32      east        ``clk``        550 ps
+``m_axis_qp_tvalid``           out    1       east        ``clk``        550 ps
+``m_axis_qp_tready``           in     1       east        ``clk``        550 ps
+``m_axis_qp_tlast``            out    1       east        ``clk``        550 ps
+``s_axil_aclk``                out    1       south       (forwarded)
+``s_axil_awaddr``              in     12      south       ``s_axil_aclk``  1,000 ps
+``s_axil_awvalid``             in     1       south       ``s_axil_aclk``  1,000 ps
+``s_axil_awready``             out    1       south       ``s_axil_aclk``  1,000 ps
+``s_axil_wdata``               in     32      south       ``s_axil_aclk``  1,000 ps
+``s_axil_wstrb``               in     4       south       ``s_axil_aclk``  1,000 ps
+``s_axil_wvalid``              in     1       south       ``s_axil_aclk``  1,000 ps
+``s_axil_wready``              out    1       south       ``s_axil_aclk``  1,000 ps
+``s_axil_bresp``               out    2       south       ``s_axil_aclk``  1,000 ps
+``s_axil_bvalid``              out    1       south       ``s_axil_aclk``  1,000 ps
+``s_axil_bready``              in     1       south       ``s_axil_aclk``  1,000 ps
+``s_axil_araddr``              in     12      south       ``s_axil_aclk``  1,000 ps
+``s_axil_arvalid``             in     1       south       ``s_axil_aclk``  1,000 ps
+``s_axil_arready``             out    1       south       ``s_axil_aclk``  1,000 ps
+``s_axil_rdata``               out    32      south       ``s_axil_aclk``  1,000 ps
+``s_axil_rresp``               out    2       south       ``s_axil_aclk``  1,000 ps
+``s_axil_rvalid``              out    1       south       ``s_axil_aclk``  1,000 ps
+``s_axil_rready``              in     1       south       ``s_axil_aclk``  1,000 ps
+``irq``                        out    1       south       ``s_axil_aclk``  1,000 ps
+``scan_en``                    in     1       south       ``clk``        1,000 ps (shift)
+``scan_in``                    in     8       south       ``clk``        1,000 ps (shift)
+``scan_out``                   out    8       south       ``clk``        1,000 ps (shift)
+=============================  =====  ======  ==========  =============  ==========
+
+The three streams follow AXI4-Stream and the register port AXI4-Lite. A
+transfer completes at a rising edge of its clock where valid and ready are
+both high. Once asserted, an output valid and its data stay unchanged
+until the transfer completes, except when the domain enters reset.
+
+2. Streams
+==========
+
+2.1 Pixel input
+---------------
+
+Beat order and data layout are given in the specification (section 3).
+``s_axis_pix_tready`` may fall at any time, and the source may insert
+idle cycles. Neither changes any result. ``tlast`` and ``tuser`` are
+checked but do not frame the stream (section 5).
+
+2.2 Block records
+-----------------
+
+One record a block, in input order, in the format of the specification
+(section 6.1). ``m_axis_rec_tlast`` marks the last block of a frame. The
+record latency is counted in rising ``clk`` edges from the edge that
+completes the handshake of a block's last input beat to the first edge at
+which ``m_axis_rec_tvalid`` is high with that block's record. It is at most
+17 when ``m_axis_rec_tready`` was high for every earlier record.
+
+2.3 QP offsets
+--------------
+
+After the last record of a frame, ``ceil(width x height / 4)`` beats of
+offsets, the last with ``m_axis_qp_tlast``. A frame's offsets may still be
+in progress while the next frame's records are sent. Holding
+``m_axis_qp_tready`` low eventually stops the input (specification,
+section 6.2), never drops an offset or a record.
+
+3. Registers
+============
+
+The register port has a 12-bit byte address. Registers are 32 bits wide
+at word addresses. Bits not listed read as 0 and ignore writes. Every
+access gets the response OKAY. A read of an address not listed returns 0,
+and a write to it has no effect. Byte strobes select the bytes written.
+
+================  ========  ======  ===============================================
+Register          Address   Access  Content
+================  ========  ======  ===============================================
+ID                0x000     RO      0x4151_4D01
+CONTROL           0x004     RW      bit 0 COMMIT: write 1 to request a shadow copy
+                                    at the next frame start. Reads 1 while a commit
+                                    is pending. Writing 0 has no effect.
+FRAME_SIZE        0x008     RW      bits 6:0 width in blocks, bits 22:16 height in
+                                    blocks. Reset 120 x 68.
+EDGE_WEIGHT       0x00C     RW      bits 7:0, Q0.8. Reset 0x40 (0.25).
+RECIPROCAL        0x010     RW      bits 23:0, Q0.24. Reset 2,056 (1/8,160).
+STRENGTH          0x014     RW      bits 7:0, Q2.6. Reset 0x40 (1.0).
+STATUS            0x018     RW1C    bit 0 TLAST_ERROR, bit 1 TUSER_ERROR, bit 2
+                                    FRAME_DONE (a frame's last offset beat was
+                                    sent). Sticky. Writing 1 clears a bit.
+IRQ_ENABLE        0x01C     RW      bits 2:0, one for each STATUS bit. Reset 0.
+FRAME_COUNT       0x020     RO      frames whose offsets were all sent since the
+                                    core reset, modulo 2^16
+================  ========  ======  ===============================================
+
+A width or height of 0 is written as 1, and a value above 120 (width) or
+68 (height) is written as that maximum. ``irq`` is high while any STATUS
+bit is set together with its IRQ_ENABLE bit. It comes from a register on
+``clk_axil``.
+
+STATUS and FRAME_COUNT are kept on ``clk`` and read as levels, so an event
+of one ``clk`` cycle is never lost. A write reaches ``clk`` logic as a
+strobe of exactly one ``clk`` cycle.
+
+4. Requests that meet
+=====================
+
+The outcome where two requests meet on one address or resource is given
+in the following table.
+
+=================================================  ==========================================
+Case                                               Outcome
+=================================================  ==========================================
+Read and write pending in the same cycle           The write is performed first. The read
+                                                   returns the written value.
+Write of STATUS clearing a bit that sets again     The bit stays set.
+in the same ``clk`` cycle
+Write of CONTROL.COMMIT in the cycle that a        The copy is taken, and the commit stays
+shadow copy is taken                               pending for the next frame.
+Register write in the cycle that a shadow copy     The copy holds the value before the write.
+is taken
+Map write and normalization read on one bank       The write is performed, and the read is
+in one cycle                                       repeated in the next cycle.
+Line buffer read and write                         Never in the same cycle on one bank. The
+                                                   reads for a block are made during the
+                                                   block before it.
+New frame while the previous one is normalized     Allowed. The new frame's map writes wait
+                                                   word by word for the reads of the old one,
+                                                   and its last block waits until the old
+                                                   frame's last offset beat was sent.
+=================================================  ==========================================
+
+5. Protocol errors
+==================
+
+``tlast`` and ``tuser`` are compared with the engine's own position
+counters. A mismatch sets the sticky STATUS bit, and the beat is processed
+where the counters place it. Records and offsets still follow, computed
+from the pixels as placed. A core reset brings the counters back to the
+first beat of a frame.
+
+6. Resets
+=========
+
+Each reset port passes through a two-flop synchronizer on ``clk``. A
+domain is in reset from the second rising ``clk`` edge at which its reset
+port is sampled low until the second rising edge at which it is sampled
+high. The register domain stays in reset for a further 8 ``clk`` cycles.
+
+6.1 Core reset alone
+--------------------
+
+``s_axis_pix_tready``, ``m_axis_rec_tvalid`` and ``m_axis_qp_tvalid`` are
+low from the first ``clk`` edge at which the core domain is in reset, so
+no stream transfer completes at or after that edge until the reset ends.
+Beats, records and offsets in flight are dropped, and the map contents are
+lost. After the reset the engine expects the first beat of a frame, the
+frame number restarts at 0 and a commit is pending. Registers, STATUS and
+the AXI4-Lite port keep working, and ``clk_axil`` keeps running.
+
+6.2 Register reset alone
+------------------------
+
+``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
+``s_axil_bvalid`` and ``s_axil_rvalid`` are low from the first
+``clk_axil`` edge at which the register domain is in reset, and change only
+on ``clk_axil`` edges. An access in flight gets no response. Registers
+return to their reset values, STATUS is cleared and ``irq`` falls. The
+engine keeps processing with its shadow copy, and ``clk_axil`` keeps
+running.
+
+6.3 Both resets
+---------------
+
+When both domains have been in reset for three ``clk`` cycles,
+``clk_axil`` and ``s_axil_aclk`` stop low. By then the register domain has
+seen at least one ``clk_axil`` edge in reset, so its readies and valids are
+low. The clocks restart at 500 MHz when either domain leaves reset, so the
+register master never sees a clock faster than 500 MHz. The register
+domain is held in reset for 8 ``clk`` cycles after its reset ends, so it
+receives at least three ``clk_axil`` edges in reset before its first
+access.
+
+6.4 Power-on
+------------
+
+Both resets must be asserted together with ``clk`` running for at least 8
+cycles. Before that, register contents, ``clk_axil`` and the outputs are
+unknown.

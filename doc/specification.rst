@@ -1,0 +1,568 @@
+.. ============================================================================
+.. specification.rst                   Genipap-AQM block specification
+.. ============================================================================
+
+========================================
+Genipap-AQM complexity and AQ map engine
+========================================
+
+1. Design
+=========
+
+Genipap-AQM scores the spatial and temporal complexity of every 32x32 block
+of a video frame and turns the scores into a map of quantization parameter
+(QP) offsets for the rate control of an encoder core. It is one hard macro
+in ASAP7, named ``genipap_aqm``, closed at 1.0 GHz at the SS corner (0.63 V,
+100 C, 5% OCV) with hold met at SS and FF. The transcoding chip holds four
+copies, one per encoder core.
+
+Pixels enter on the west edge as an 80-bit AXI4-Stream. For each 8x8
+sub-block the intra unit predicts the source in four modes from source
+neighbours and measures each residual by its Hadamard SATD. The edge and
+motion unit measures gradient energy and the temporal SAD against the
+co-located previous-frame pixels. The block unit combines these into one
+cost per 32x32 block, converts it to a fixed-point base-2 logarithm, sends
+it on the east edge as a 64-bit record and writes it to the map. After the
+last block of a frame the normalization unit reads the map back, subtracts
+the frame mean, scales, rounds and clips, and streams four signed QP
+offsets per 32-bit beat on the east edge. Software programs the engine
+through an AXI4-Lite slave on the south edge.
+
+The block-level results are defined bit-exactly by the equations of
+section 5. The reference model in ``model/`` implements them directly and
+is the arbiter of every test.
+
+2. Sizing and throughput
+========================
+
+The pixel lane count ``LANES`` is 4. The datapath accepts one input beat of
+four pixels in every cycle, so one 8x8 sub-block completes every 16 cycles
+and one 32x32 block every 256 cycles. At 1.0 GHz this is 4 Gpixel/s. A
+3840x2160 frame at 60 frames per second is 0.50 Gpixel/s, so the engine
+serves six such channels with 33% margin (3.0 Gpixel/s). A value of 2 for
+``LANES`` would halve the rate and is not built.
+
+The following table lists the block's sizes.
+
+==========================  ==============================================
+Item                        Value
+==========================  ==============================================
+Frame width in blocks       1 to 120
+Frame height in blocks      1 to 68
+Blocks per frame            at most 8,160
+Beats per block             256
+Sustained input rate        1 beat per cycle, 4.0 Gpixel/s at 1.0 GHz
+Record latency              at most 17 cycles (section 6.3)
+Line buffer                 4 x 256 words of 64 bits, 960 words used
+Map                         2 x 2,048 words of 39 bits, 4,080 words used
+==========================  ==============================================
+
+3. Data order
+=============
+
+Each input beat carries four source pixels and the four co-located
+previous-frame pixels. Pixels are unsigned 10-bit values.
+
+==============  ===============================================
+Bits            Content
+==============  ===============================================
+9:0             source pixel 0 (leftmost)
+19:10           source pixel 1
+29:20           source pixel 2
+39:30           source pixel 3
+49:40           previous-frame pixel 0
+59:50           previous-frame pixel 1
+69:60           previous-frame pixel 2
+79:70           previous-frame pixel 3
+==============  ===============================================
+
+A frame is sent as blocks of 32x32 pixels in raster order across the frame.
+Inside a block the sixteen 8x8 sub-blocks are sent in raster order (index
+``k`` = 0 to 15, column ``k mod 4``, row ``k div 4``). Inside a sub-block
+the eight rows are sent top to bottom, each as two beats, the left four
+pixels first. A block is 256 beats. The beat index ``n`` inside a block
+gives the sub-block ``k = n div 16``, the row ``r = (n mod 16) div 2`` and
+the half ``h = n mod 2``. The pixel at lane ``i`` of beat ``n`` of block
+``(bx, by)`` is the frame pixel at
+
+* ``x = 32 bx + 8 (k mod 4) + 4 h + i``
+* ``y = 32 by + 8 (k div 4) + r``
+
+``tlast`` is asserted on beat 255 of every block and ``tuser`` on beat 0
+of block 0 of every frame. A frame larger than the picture is padded by the
+source, so the engine sees whole blocks only.
+
+Because each sub-block row arrives before the rows below it and each
+sub-block after its left and upper neighbours, all neighbours of a
+sub-block are known before its first beat.
+
+4. Architecture
+===============
+
+4.1 Units
+---------
+
+The following table lists the units and their instance names.
+
+======================  ======================  ================================================
+Unit                    Instance                Function
+======================  ======================  ================================================
+Pixel input             ``u_pixel_input``       AXI4-Stream slave with a two-entry skid buffer,
+                                                position counters, protocol checks, admission
+Line buffer             ``u_line_buffer``       four ``aqm_sram_256x64`` banks, bottom source
+                                                row of the block row above
+Neighbour store         ``u_neighbors``         top row, left column and corner of each
+                                                sub-block, availability flags
+Intra unit              ``u_intra``             DC, horizontal, vertical and plane SATD,
+                                                minimum per sub-block, sum per block
+Edge and motion unit    ``u_edge_motion``       gradient energy and temporal SAD per block
+Block unit              ``u_block``             block cost, log2, record FIFO, frame sum
+Map                     ``u_map``               two ``aqm_sram_2048x39`` banks, write queue,
+                                                read and write arbitration
+Normalization unit      ``u_normalize``         mean, scale, round, clip, offset stream
+Registers               ``u_registers``         AXI4-Lite slave, register file, status,
+                                                interrupt, shadow copy
+Clock divider           ``u_clock_divider``     ``clk_axil`` from ``clk`` by a clock gate
+Reset synchronizers     ``u_reset_sync_core``,  one for each reset
+                        ``u_reset_sync_axil``
+======================  ======================  ================================================
+
+Every SRAM, clock gate and synchronizer stands behind a wrapper module
+(``aqm_sram_256x64``, ``aqm_sram_2048x39``, ``aqm_clock_gate``,
+``aqm_synchronizer``). The clock gate wrapper holds the kit's
+integrated clock gate, whose test enable is driven by ``scan_en``.
+
+4.2 Shared Hadamard transform
+-----------------------------
+
+The 8x8 source sub-block is transformed once. The DC, horizontal and
+vertical predictions are constant on 4x4 quadrants, along rows or along
+columns, so their transforms have at most eight non-zero coefficients. The
+SATD of each of these modes is therefore formed exactly from the source
+transform ``S``, the sum of its absolute values and the few prediction
+coefficients ``P``:
+
+``sum |S - P| = sum |S| - sum over K of |S_uv| + sum over K of |S_uv - P_uv|``
+
+where ``K`` is the set of coefficients at which ``P`` is non-zero. Only the
+plane prediction has its own residual and transform path. Section 5.3 gives
+the coefficient sets.
+
+4.3 Pipeline
+------------
+
+Every pipeline register is named with its stage, ``pNN_``, counted from the
+input register ``p01``. Each stage carries its own valid bit and no stage
+stalls. All backpressure is applied at the input (section 6). The
+following table gives the stages that follow the last beat of a block.
+
+=========  ==========================================================
+Stage      Work
+=========  ==========================================================
+p01        beat accepted into the input register
+p02        alignment with the predictor parameters of the sub-block
+p03        plane prediction
+p04        plane residual
+p05, p06   8-point row Hadamard of the source and the plane residual
+p07        column accumulation of the last row
+p08, p09   absolute values and the two 64-term sums
+p10        sparse mode corrections
+p11        (sum + 2) >> 2 and minimum over the modes
+p12        addition to the block's intra sum
+p13        minimum with the temporal SAD
+p14        addition of the weighted edge energy
+p15, p16   leading-one detection and mantissa of the log2
+p17        record register, map write data and frame sum
+=========  ==========================================================
+
+The record of a block is valid at the output in the cycle after its last
+beat has passed 17 register stages, so the latency from the handshake of
+the last beat to ``m_axis_rec_tvalid`` is 17 cycles when the record FIFO
+is empty. Stages may be moved between the rows of this table from
+measured timing, but the record register stays at ``p17`` or earlier.
+
+5. Function
+===========
+
+5.1 Neighbours and availability
+-------------------------------
+
+For a sub-block with top-left pixel ``(x0, y0)`` the neighbours are source
+pixels of the current frame:
+
+* top row ``T[j] = src(x0 + j, y0 - 1)``, ``j`` = 0 to 7
+* left column ``L[j] = src(x0 - 1, y0 + j)``, ``j`` = 0 to 7
+* corner ``C = src(x0 - 1, y0 - 1)``
+
+The top row is available when ``y0 > 0`` and the left column when
+``x0 > 0``. The corner is available when both are. No pixel to the right
+of ``x0 + 7`` or below ``y0 + 7`` is used. A neighbour outside the frame is
+never read.
+
+5.2 Prediction modes
+--------------------
+
+The modes follow the 8x8 chroma intra prediction of ITU-T H.264 (section
+8.3.4), applied to source pixels. ``pred[y][x]`` is the prediction of the
+pixel at column ``x`` and row ``y`` of the sub-block, ``x, y`` = 0 to 7.
+
+**DC (mode 0)** is constant on each 4x4 quadrant ``(qx, qy)``, ``qx, qy``
+in {0, 1}. With ``sT = T[4qx] + T[4qx+1] + T[4qx+2] + T[4qx+3]`` and
+``sL = L[4qy] + L[4qy+1] + L[4qy+2] + L[4qy+3]``:
+
+* quadrants (0, 0) and (1, 1): ``(sT + sL + 4) >> 3`` when top and left are
+  available, else ``(sL + 2) >> 2`` when left is, else ``(sT + 2) >> 2``
+  when top is, else 512
+* quadrant (1, 0), top right: ``(sT + 2) >> 2`` when top is available, else
+  ``(sL + 2) >> 2`` when left is, else 512
+* quadrant (0, 1), bottom left: ``(sL + 2) >> 2`` when left is available,
+  else ``(sT + 2) >> 2`` when top is, else 512
+
+DC is always evaluated.
+
+**Horizontal (mode 1)**: ``pred[y][x] = L[y]``. Evaluated only when the
+left column is available.
+
+**Vertical (mode 2)**: ``pred[y][x] = T[x]``. Evaluated only when the top
+row is available.
+
+**Plane (mode 3)**, evaluated only when the top row and the left column
+are available. With ``T[-1] = L[-1] = C``:
+
+* ``H = sum over i = 0..3 of (i + 1) (T[4 + i] - T[2 - i])``
+* ``V = sum over i = 0..3 of (i + 1) (L[4 + i] - L[2 - i])``
+* ``a = 16 (L[7] + T[7])``
+* ``b = (34 H + 32) >> 6``, ``c = (34 V + 32) >> 6`` (arithmetic shift)
+* ``pred[y][x] = clip(0, 1023, (a + b (x - 3) + c (y - 3) + 16) >> 5)``
+
+5.3 SATD
+--------
+
+The residual of a mode is ``R[y][x] = src[y][x] - pred[y][x]``. Its
+transform is ``W = H8 R H8^T`` with the unnormalized 8x8 Hadamard matrix
+``H8[i][j] = (-1)^popcount(i AND j)``, so ``W[v][u] = sum over y, x of
+H8[v][y] H8[u][x] R[y][x]``. The cost of the mode is
+
+``SATD = (sum over u, v of |W[v][u]| + 2) >> 2``
+
+The cost of the sub-block is the least SATD over the evaluated modes. Only
+the value is used, so ties need no rule. The intra cost of a block is the
+sum of its sixteen sub-block costs. Widths: ``|W| <= 65,472``, the sum of
+64 absolute values fits 19 bits, a SATD 17 bits and a block's intra cost
+21 bits.
+
+For the shared transform of section 4.2, the prediction coefficients are
+non-zero only in these sets:
+
+* DC: ``(v, u)`` in {0, 4} x {0, 4}. With quadrant values ``d00``
+  (top left), ``d10`` (top right), ``d01`` (bottom left), ``d11``:
+  ``P[0][0] = 16 (d00 + d10 + d01 + d11)``,
+  ``P[0][4] = 16 (d00 - d10 + d01 - d11)``,
+  ``P[4][0] = 16 (d00 + d10 - d01 - d11)``,
+  ``P[4][4] = 16 (d00 - d10 - d01 + d11)``
+* horizontal: column ``u = 0``, ``P[v][0] = 8 (H8 L)[v]``
+* vertical: row ``v = 0``, ``P[0][u] = 8 (H8 T)[u]``
+
+5.4 Edge energy and temporal SAD
+--------------------------------
+
+Edge energy is summed inside each sub-block, over the pixel pairs whose
+both pixels lie in it, in four directions:
+
+* horizontal ``|s[y][x+1] - s[y][x]|``, ``x`` = 0 to 6, ``y`` = 0 to 7
+* vertical ``|s[y+1][x] - s[y][x]|``, ``x`` = 0 to 7, ``y`` = 0 to 6
+* diagonal ``|s[y+1][x+1] - s[y][x]|``, ``x, y`` = 0 to 6
+* anti-diagonal ``|s[y+1][x] - s[y][x+1]|``, ``x, y`` = 0 to 6
+
+The edge energy ``E`` of a block is the sum over its sixteen sub-blocks
+(at most 3,437,280, 22 bits). The temporal SAD of a block is the sum of
+``|src - prev|`` over its 1,024 pixels (at most 1,047,552, 20 bits).
+
+5.5 Block cost and log2
+-----------------------
+
+With the edge weight ``w`` (Q0.8, register EDGE_WEIGHT) in force for the
+block:
+
+* ``m = min(intra, sad)``, and the record's temporal flag is 1 when
+  ``sad < intra``
+* ``cost = m + ((E * w) >> 8)``, at most 5,518,957 (23 bits)
+
+The log2 is a U5.11 value. For ``cost = 0`` it is 0. Otherwise, with
+``n`` the index of the leading one of ``cost`` (0 to 22),
+``log = 2048 n + f``, where ``f`` is the 11 bits below the leading one,
+left aligned and truncated: ``f = (cost << 11 >> n) mod 2048``.
+
+5.6 Frame sum, mean and offsets
+-------------------------------
+
+The frame sum ``F`` is the sum of the logs of all blocks of the frame
+(29 bits). With the reciprocal ``q`` (Q0.24, register RECIPROCAL) and the
+strength ``s`` (Q2.6, register STRENGTH) in force for the frame:
+
+* ``mean = min(65535, (F q + 2^23) >> 24)``, rounded half up
+* for each block, ``d = log - mean`` (17-bit signed) and ``p = d s``
+  (25-bit signed, 17 fractional bits)
+* ``o = sign(p) ((|p| + 2^16) >> 17)``, rounded half away from zero
+* the offset is ``o`` clipped to -12 to +12, as an 8-bit two's complement
+  value
+
+The reciprocal is software's, normally ``round(2^24 / (width x height))``.
+The engine uses it as programmed.
+
+6. Operation
+============
+
+6.1 Records and offsets
+-----------------------
+
+One record is sent for each block, in input order. The following table
+gives the record format.
+
+==========  ==============================================================
+Bits        Field
+==========  ==============================================================
+15:0        log2 of the block cost, U5.11
+22:16       block column ``bx``
+29:23       block row ``by``
+30          temporal flag, 1 when the SAD was below the intra cost
+31          last block of its frame (equal to ``m_axis_rec_tlast``)
+54:32       block cost
+63:55       frame number modulo 512, counted from 0 after a core reset
+==========  ==============================================================
+
+After the last block of a frame, the offsets of the frame are sent in
+block raster order, four to a 32-bit beat. Block ``4i + j`` is in bits
+``8j + 7 : 8j`` of beat ``i``. The frame takes ``ceil(width x height / 4)``
+beats, the last with ``m_axis_qp_tlast``, and lanes beyond the last block
+are 0.
+
+6.2 Flow control
+----------------
+
+No stage of the datapath stalls. Backpressure acts only at the input:
+
+* ``s_axis_pix_tready`` comes from a register and falls when the skid
+  buffer may fill.
+* The first beat of a block enters ``p01`` only when the record FIFO (two
+  entries) and the map write queue (two entries) each have an entry that
+  no admitted block has reserved. The block then reserves one of each.
+* The first beat of the last block of a frame also waits until the
+  normalization of the previous frame has sent its last beat.
+
+A record waits in the record FIFO while ``m_axis_rec_tready`` is low. The
+map holds one frame. Normalization of frame N runs while frame N+1 streams
+in. The map write of word ``j`` of frame N+1 waits in the write queue
+until normalization of frame N has read word ``j``, or at once when ``j``
+lies at or beyond the words that frame N used. When a map write and a
+normalization read meet on one bank in one cycle, the write is performed
+and the read is repeated in the next cycle.
+
+6.3 Latency and throughput
+--------------------------
+
+With ``m_axis_rec_tready`` high and no record waiting, the record of a
+block is valid 17 cycles after the handshake of its last beat. With both
+output streams ready the engine accepts one beat in every cycle, except
+one cycle at the start of a frame that takes the shadow copy
+(section 6.5).
+
+6.4 Settings in force
+---------------------
+
+* The frame size and all other settings of a frame come from the shadow
+  copy taken before its first beat.
+* The edge weight of a block is the shadow's value in the cycle that the
+  block's last beat is in ``p01``.
+* The reciprocal, strength and block count of a frame are the shadow's
+  values in the cycle that the frame's last beat is in ``p01``. The
+  normalization unit keeps them until the frame's offsets have been sent.
+
+6.5 Shadow copy
+---------------
+
+Register writes reach the engine only through a shadow copy of FRAME_SIZE,
+EDGE_WEIGHT, RECIPROCAL and STRENGTH. The copy is taken in the cycle that
+the first beat of a frame reaches the head of the skid buffer, when a
+commit is pending, and the beat then enters ``p01`` one cycle later. A
+commit is pending after software writes 1 to CONTROL.COMMIT and after a
+core reset. It is cleared when the copy is taken. A commit written in the
+same cycle as a copy stays pending for the next frame.
+
+6.6 Protocol errors
+-------------------
+
+The engine frames the stream by its own counters from the shadow's frame
+size. ``tlast`` and ``tuser`` are only checked against them:
+
+* ``tlast`` asserted on a beat other than 255 of a block, or deasserted on
+  beat 255, sets STATUS.TLAST_ERROR.
+* ``tuser`` asserted on a beat other than the first of a frame, or
+  deasserted on that beat, sets STATUS.TUSER_ERROR.
+
+The beat is processed as its counters place it in both cases. Records and
+offsets follow from the pixels as placed. A core reset brings the counters
+back to the first beat of a frame.
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks
+----------
+
+All clocks come from the port ``clk``, as listed in the following table.
+
+===============  ==================================  ==========  ========  ==========
+Clock            Source                              Period      Shift     Insertion
+===============  ==================================  ==========  ========  ==========
+``clk``          port ``clk``                        1.000 ns    10 ns     350 ps
+``clk_axil``     clock gate in ``u_clock_divider``   2.000 ns    as clk    420 ps
+``s_axil_aclk``  ``clk_axil`` at its output port     2.000 ns    as clk
+===============  ==================================  ==========  ========  ==========
+
+``clk_axil`` is ``clk`` gated on every second cycle, so its rising edges
+lie on rising edges of ``clk`` and both share one tree. Skew is at most
+80 ps within and between the clocks. The register master clocks its side
+of the AXI4-Lite port with ``s_axil_aclk``, and the port is timed against
+that clock at its pin. Paths between ``clk`` and ``clk_axil`` are timed in
+one ``clk`` period.
+
+7.2 Resets
+----------
+
+Each reset port is sampled by a two-flop synchronizer on ``clk`` that has
+no asynchronous clear, so both edges of the internal reset fall on ``clk``
+edges. Every other register has a synchronous reset.
+
+========  ================  ==================================================
+Reset     Port              Resets
+========  ================  ==================================================
+Core      ``rst_n``         pixel input, line buffer and map control,
+                            pipeline, normalization, output streams, shadow
+Register  ``axil_rst_n``    AXI4-Lite interface, register file, status bits
+========  ================  ==================================================
+
+The divider stops ``clk_axil`` low while both internal resets are
+asserted and runs in every other case. After the register reset is
+released, the register domain is held in reset for 8 more ``clk`` cycles
+so that ``clk_axil`` gives it at least three edges. Interface behaviour of
+each reset is given in the interface description.
+
+7.3 Modes
+---------
+
+=========  ==========================================================
+Mode       Conditions
+=========  ==========================================================
+func       ``scan_en`` = 0, ``clk`` at 1.0 GHz
+shift      ``scan_en`` = 1, ``clk`` at 100 MHz, both resets inactive
+=========  ==========================================================
+
+Every clock gate has its test enable on ``scan_en``, so every register
+shifts on ``clk`` in the ``shift`` mode. Eight scan chains are stitched by
+location after global placement, between ``scan_in[i]`` and
+``scan_out[i]``. The reset synchronizer flip-flops are the only registers
+left off the chains. ``scan_out`` is tied low in the RTL.
+
+8. Floorplan
+============
+
+The outline is derived from the synthesized area, with every flip-flop
+counted at the area of the scan flip-flop ``SDFHx1`` (0.36 um2) that
+replaces it after the floorplan. The core is sized for 54% utilization
+(standard cells, taps and macros over the core area) with a height of 1.6
+times the width.
+
+=================  ============  ==================  ============================
+Macro              Instances     Size (um)           Place
+=================  ============  ==================  ============================
+``fakeram7_2048x39``  2          20.33 x 166.6       north-east, bank 1 at the
+                                                     east core edge, bank 0 12 um
+                                                     west of it, pins facing west
+``fakeram_256x64``    4          16.72 x 42.0        north-west, two columns of
+                                                     two, 12 um apart, pins facing
+                                                     the channel between them
+=================  ============  ==================  ============================
+
+The pixel pins are on the west edge between y = 50 um and 130 um. The
+record and offset pins are on the east edge below the map banks, the
+register, interrupt, clock, reset and scan pins on the south edge with the
+clock at its middle. Data flows west to east.
+
+9. Power
+========
+
+One supply, VDD and VSS. M1 and M2 rails, M5 and M6 straps with macro
+grids on M5 over each SRAM's M4 supply pins, and M8 and M9 straps with the
+block's supply pins on M9. Signal and clock routing uses M1 to M7. Static
+IR drop is at most 2% of the supply on each rail at the SS corner, with
+2 mW for each ``fakeram_256x64`` and 3 mW for each ``fakeram7_2048x39``.
+
+10. Unit interfaces
+===================
+
+The units meet at the signals of ``rtl/genipap_aqm.sv``. Their timing
+contracts are given here. ``core_reset`` is the synchronized, active-high
+core reset, and every unit's registers reset on it synchronously.
+
+10.1 Input stage
+----------------
+
+``u_pixel_input`` drives the ``p01_`` signals, the input register. In a
+cycle with ``p01_valid`` high they hold one beat with its position:
+``p01_beat`` (0 to 255 in the block), ``p01_block_x``, ``p01_block_y``,
+``p01_frame_first`` (beat 0 of block 0) and ``p01_frame_last`` (beat 255
+of the last block). ``block_admit`` is high in the cycle that beat 0 of a
+block is in ``p01``. ``shadow_load`` is a one-cycle pulse in the cycle that
+the shadow copy is taken (specification section 6.5), and the frame's
+first beat enters ``p01`` no earlier than the next cycle.
+``record_slot_free`` and ``map_slot_free`` are high while an unreserved
+entry exists, and ``normalize_idle`` while the normalization unit has no
+frame in progress. Beat 0 of a block enters ``p01`` only while all three
+allow it (``normalize_idle`` only for the last block of a frame), and its
+reservation is counted from the next cycle, so those signals may be one
+cycle late. ``tlast_error`` and ``tuser_error`` are one-cycle pulses.
+
+10.2 Neighbours and intra
+-------------------------
+
+``u_neighbors`` presents ``top``, ``left`` (pixel ``j`` in bits
+``10j + 9 : 10j``), ``corner``, ``top_available`` and ``left_available``
+for a sub-block in the cycle that its beat 0 is in ``p01``. They are valid
+in that cycle only, so ``u_intra`` samples what it needs then. The line
+buffer returns ``read_data`` in the cycle after ``read_enable``, and
+``u_neighbors`` never reads and writes one bank in the same cycle.
+
+``u_intra`` raises ``intra_valid`` for one cycle with a block's
+``intra_cost`` when the block's last beat has reached ``p12``.
+``u_edge_motion`` holds a block's ``edge_energy`` and ``temporal_sad``
+from the cycle its last beat reaches ``p08`` until the next block's last
+beat reaches ``p08``.
+
+10.3 Block unit and map
+-----------------------
+
+``u_block`` latches the edge weight in the cycle that a block's last beat
+is in ``p01``. It raises ``log_valid`` for one cycle in the cycle after
+the record register ``p17`` is loaded, with ``log_value`` and
+``log_frame_last``, and with the last block of a frame also
+``frame_sum_valid`` and the complete ``frame_sum``. ``u_map`` counts the
+logs of a frame to find each block's index, pairs them into words, and
+holds each word in the write queue until the interlock of section 6.2 lets
+it through. ``map_write_idle`` is high while the queue and the pairing
+register hold nothing to write.
+
+10.4 Normalization
+------------------
+
+``u_normalize`` latches the block count, reciprocal and strength in the
+cycle that ``p01_frame_last`` is high with ``p01_valid``, and the frame
+sum with ``frame_sum_valid``. It starts reading once ``map_write_idle``
+is high. A read request names a bank address ``i``, the words ``2i`` (bank
+0) and ``2i + 1`` (bank 1), which hold blocks ``4i`` to ``4i + 3``.
+``read_accept`` is high in the cycle that the request is taken, and
+``read_data`` (block ``4i + j`` in bits ``16j + 15 : 16j``) is valid with
+``read_data_valid`` in the next cycle. While ``busy``, addresses below
+``next_address`` have been read and the frame uses ``address_count``
+addresses. ``frame_done`` is a one-cycle pulse when the last offset beat
+is sent.
