@@ -1,0 +1,57 @@
+{
+  "top": "genipap_aqm",
+  "files": [
+    "rtl/aqm_synchronizer.sv",
+    "rtl/aqm_clock_gate.sv",
+    "rtl/aqm_sram_256x64.sv",
+    "rtl/aqm_sram_2048x39.sv",
+    "rtl/aqm_clock_divider.sv",
+    "rtl/aqm_pixel_input.sv",
+    "rtl/aqm_line_buffer.sv",
+    "rtl/aqm_neighbors.sv",
+    "rtl/aqm_intra.sv",
+    "rtl/aqm_edge_motion.sv",
+    "rtl/aqm_block.sv",
+    "rtl/aqm_map.sv",
+    "rtl/aqm_normalize.sv",
+    "rtl/aqm_registers.sv",
+    "rtl/genipap_aqm.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "axil_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "genipap_aqm_tb",
+    "files": ["tb/genipap_aqm_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=3",
+      "+test=core_reset +seed=5",
+      "+test=axil_reset +seed=7",
+      "+test=both_resets +seed=11",
+      "+test=errors",
+      "+test=narrow",
+      "+test=settings +seed=13",
+      "+test=large",
+      "+test=corner",
+      "+test=extremes",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/aqm_model.py",
+  "macros": ["fakeram_256x64", "fakeram7_2048x39"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/genipap_aqm.sdc"]},
+  "goal": {"figure": "bench_gpixels_per_s", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,153 @@
+.. ============================================================================
+.. design_review.rst                   Findings of the plan review
+.. ============================================================================
+
+=========================
+Genipap-AQM design review
+=========================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was worked through the
+plan later. Each finding below was shown with a failing case. The
+following table gives the case, its severity, the fix taken into the
+specification and the testbench run or flow run that covers it. Runs are
+named by their plusargs (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The register master's 500 MHz edge can lie 1 ns from ``clk_axil``,
+       because the divider starts on either ``clk`` phase. An input then
+       arrives with -30 ps of slack that static timing against the internal
+       clock never shows.
+     - Serious
+     - ``clk_axil`` is forwarded on ``s_axil_aclk``, the master clocks its
+       side with it, and the AXI4-Lite ports are timed against that pin.
+     - Sign-off timing of mode ``func``. Every run, since the bench's
+       register master runs on ``s_axil_aclk``.
+   * - R2
+     - A divider in the register reset stops ``clk_axil``, so the register
+       file's synchronous reset never acts and ``bvalid`` can stay high.
+     - Serious
+     - The divider runs through a reset of either domain alone. The
+       register domain is held in reset for 8 ``clk`` cycles after its
+       reset ends, so it sees ``clk_axil`` edges in reset.
+     - ``axil_reset``, ``both_resets``, four-state reset simulation.
+   * - R3
+     - A registered ready accepts a beat at the edge where the reset
+       acts, and the beat is then lost.
+     - Serious
+     - Every ready and output valid is gated by its domain's synchronized
+       reset.
+     - Handshake assertions of ``core_reset``, ``axil_reset`` and
+       ``both_resets``, with an access in the first cycle after each reset.
+   * - R4
+     - Normalization of frame N used frame N+1's strength and count once
+       N+1 started.
+     - Serious
+     - The normalization unit latches count, reciprocal and strength at
+       the frame's last beat and keeps them until its offsets are sent.
+     - ``settings``.
+   * - R5
+     - Writes of a new size and reciprocal straddling a frame start tore
+       the settings of that frame.
+     - Serious
+     - A shadow copy is taken only at a frame start after a commit.
+     - ``settings``, whose writes straddle a frame start.
+   * - R6
+     - The corner pixels of sub-blocks 0, 4, 8 and 12 were overwritten
+       before use.
+     - Serious
+     - The corner of a block's first sub-block is kept in a register, and
+       the previous block's right column is held until its corners are
+       taken.
+     - ``random_3x2``, ``corner``.
+   * - R7
+     - In a frame one block wide the top row came from line buffer words
+       written after any prefetch.
+     - Minor
+     - The neighbour store supplies the previous block's bottom row.
+     - ``narrow``.
+   * - R8
+     - An admission rule that waited for the old frame's map read
+       deadlocked on a 1 x 1 frame followed by a 3 x 2 frame.
+     - Serious
+     - The wait moved to the map write, and words beyond the old frame's
+       count are free.
+     - ``narrow``, throughput figure of ``workload``.
+   * - R9
+     - A one-cycle error pulse between two ``clk_axil`` edges was lost,
+       and a two-cycle clear strobe could clear a new error.
+     - Serious
+     - Status is kept on ``clk`` as levels, and every write strobe lasts
+       exactly one ``clk`` cycle.
+     - ``errors``, at both ``clk_axil`` phases and with a clear meeting a
+       new error.
+   * - R10
+     - Four full prediction paths would need 31,000 to 52,000 cells in the
+       intra unit alone.
+     - Serious
+     - The source is transformed once, and DC, horizontal and vertical
+       SATDs are formed from its sparse corrections.
+     - First synthesis, counted by unit in ``runs/``. Every run compares
+       with the model in every mode.
+   * - R11
+     - A core sized before the scan swap starts at 56%, not 54%.
+     - Minor
+     - The outline counts every flip-flop at the scan flip-flop's area.
+     - Floorplan check after the scan swap.
+   * - R12
+     - The whole 2% IR-drop limit is given to the block and leaves nothing
+       for the chip grid.
+     - Minor
+     - None. The block is one level and 2% is its own figure, measured
+       from its M9 pins. The integration notes give the feed and the
+       drop found.
+     - Sign-off check ``ir``.
+   * - S1
+     - New settings committed during frame N reached frame N's last block
+       and its normalization once frame N+1 followed without a gap.
+     - Serious
+     - The block unit latches the edge weight at each block's last beat,
+       and the normalization unit its settings at the frame's last beat,
+       both before the next frame's copy can be taken.
+     - ``settings``, frames back to back.
+   * - S2
+     - A 1 x 1 frame after a 120 x 68 frame latched its settings into the
+       normalization unit while the long frame's offsets were still
+       being sent.
+     - Serious
+     - The last block of a frame is admitted only after the previous
+       frame's last offset beat was sent.
+     - ``settings``, with the offset stream held back.
+   * - S3
+     - A second map write arrived while the first still waited, and one
+       log value was lost.
+     - Serious
+     - A two-entry map write queue, with an entry reserved when a block is
+       admitted.
+     - ``settings`` and ``backpressure``.
+   * - S4
+     - Asynchronous assertion of a reset changed readies and valids at
+       arbitrary times and could give a clock gate a runt pulse.
+     - Serious
+     - Both reset edges pass through the synchronizer flip-flops, and the
+       AXI4-Lite readies and valids change only on ``clk_axil`` edges.
+     - ``core_reset``, ``axil_reset``, ``both_resets``.
+   * - S5
+     - With both resets asserted the divider's gate was held open, so the
+       register master received a 1 GHz clock.
+     - Serious
+     - ``clk_axil`` stops low after three cycles with both domains in
+       reset and restarts at 500 MHz.
+     - ``both_resets``, which measures every ``s_axil_aclk`` period.
