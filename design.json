@@ -9,27 +9,49 @@
     "rtl/aqm_pixel_input.sv",
     "rtl/aqm_line_buffer.sv",
     "rtl/aqm_neighbors.sv",
+    "rtl/aqm_plane_predictor.sv",
+    "rtl/aqm_hadamard_row.sv",
+    "rtl/aqm_column_accumulator.sv",
+    "rtl/aqm_satd_sum.sv",
+    "rtl/aqm_source_modes.sv",
     "rtl/aqm_intra.sv",
     "rtl/aqm_edge_motion.sv",
     "rtl/aqm_block.sv",
     "rtl/aqm_map.sv",
     "rtl/aqm_normalize.sv",
+    "rtl/aqm_axil_slave.sv",
     "rtl/aqm_registers.sv",
     "rtl/genipap_aqm.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "axil_rst_n", "active": "low", "sync": false}
+    {
+      "port": "axil_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "genipap_aqm_tb",
-    "files": ["tb/genipap_aqm_tb.sv"],
+    "files": [
+      "tb/genipap_aqm_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -49,9 +71,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/aqm_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_2048x39"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_2048x39"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/genipap_aqm.sdc"]},
-  "goal": {"figure": "bench_gpixels_per_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/genipap_aqm.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_gpixels_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

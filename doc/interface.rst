@@ -96,7 +96,7 @@ section 6.2), never drops an offset or a record.
 ============
 
 The register port has a 12-bit byte address. Registers are 32 bits wide
-at word addresses. Bits not listed read as 0 and ignore writes. Every
+at word addresses, and address bits 1:0 are ignored. Bits not listed read as 0 and ignore writes. Every
 access gets the response OKAY. A read of an address not listed returns 0,
 and a write to it has no effect. Byte strobes select the bytes written.
 
@@ -117,7 +117,7 @@ STATUS            0x018     RW1C    bit 0 TLAST_ERROR, bit 1 TUSER_ERROR, bit 2
                                     sent). Sticky. Writing 1 clears a bit.
 IRQ_ENABLE        0x01C     RW      bits 2:0, one for each STATUS bit. Reset 0.
 FRAME_COUNT       0x020     RO      frames whose offsets were all sent since the
-                                    core reset, modulo 2^16
+                                    last core or register reset, modulo 2^16
 ================  ========  ======  ===============================================
 
 A width or height of 0 is written as 1, and a value above 120 (width) or
@@ -213,4 +213,7 @@ access.
 
 Both resets must be asserted together with ``clk`` running for at least 8
 cycles. Before that, register contents, ``clk_axil`` and the outputs are
-unknown.
+unknown. From the cycle after ``clk_axil`` stops, the AXI4-Lite readies,
+valids and ``irq`` are held low until the register domain has seen its first
+``clk_axil`` edge in reset, because that domain may not have been clocked
+before the stop.

@@ -107,7 +107,7 @@ The following table lists the units and their instance names.
 ======================  ======================  ================================================
 Unit                    Instance                Function
 ======================  ======================  ================================================
-Pixel input             ``u_pixel_input``       AXI4-Stream slave with a two-entry skid buffer,
+Pixel input             ``u_pixel_input``       AXI4-Stream slave with a one-entry skid register,
                                                 position counters, protocol checks, admission
 Line buffer             ``u_line_buffer``       four ``aqm_sram_256x64`` banks, bottom source
                                                 row of the block row above
@@ -160,16 +160,17 @@ following table gives the stages that follow the last beat of a block.
 Stage      Work
 =========  ==========================================================
 p01        beat accepted into the input register
-p02        alignment with the predictor parameters of the sub-block
-p03        plane prediction
-p04        plane residual
-p05, p06   8-point row Hadamard of the source and the plane residual
-p07        column accumulation of the last row
-p08, p09   absolute values and the two 64-term sums
-p10        sparse mode corrections
-p11        (sum + 2) >> 2 and minimum over the modes
+p02        neighbours of the sub-block sampled, source aligned
+p03        plane slopes ``b``, ``c`` and ``a + 16``, mode parameters held
+p04        plane sum ``a + 16 + b (x - 3) + c (y - 3)``, shifted
+p05        clip and plane residual
+p06, p07   8-point row Hadamard of the source and the plane residual
+p08        column accumulation of the last row
+p09        absolute values, partial sums, sparse coefficients ``S - P``
+p10        (sum + 2) >> 2 for the four modes
+p11        minimum over the evaluated modes
 p12        addition to the block's intra sum
-p13        minimum with the temporal SAD
+p13        minimum with the temporal SAD, weighted edge energy formed
 p14        addition of the weighted edge energy
 p15, p16   leading-one detection and mantissa of the log2
 p17        record register, map write data and frame sum
@@ -432,7 +433,9 @@ one ``clk`` period.
 
 Each reset port is sampled by a two-flop synchronizer on ``clk`` that has
 no asynchronous clear, so both edges of the internal reset fall on ``clk``
-edges. Every other register has a synchronous reset.
+edges. Control registers (valid bits, counters, pointers, flags and
+programmed values) have a synchronous reset. Datapath registers have none,
+because no result is taken from them without a valid bit.
 
 ========  ================  ==================================================
 Reset     Port              Resets
@@ -503,7 +506,7 @@ IR drop is at most 2% of the supply on each rail at the SS corner, with
 
 The units meet at the signals of ``rtl/genipap_aqm.sv``. Their timing
 contracts are given here. ``core_reset`` is the synchronized, active-high
-core reset, and every unit's registers reset on it synchronously.
+core reset, and every unit's control registers reset on it synchronously.
 
 10.1 Input stage
 ----------------

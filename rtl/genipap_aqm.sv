@@ -53,6 +53,8 @@ module genipap_aqm (
   // --------------------------------------------------------------------------
 
   logic clk_axil;
+  logic divider_stopped;
+  logic divider_phase;
   logic core_reset_n_sync;
   logic axil_reset_n_sync;
   logic core_reset;
@@ -78,7 +80,9 @@ module genipap_aqm (
     .scan_en    (scan_en),
     .core_reset (core_reset),
     .axil_reset (axil_reset),
-    .clk_axil   (clk_axil)
+    .clk_axil   (clk_axil),
+    .stopped    (divider_stopped),
+    .phase      (divider_phase)
   );
 
   assign s_axil_aclk = clk_axil;
@@ -339,6 +343,8 @@ module genipap_aqm (
     .clk_axil        (clk_axil),
     .core_reset      (core_reset),
     .axil_reset      (axil_reset),
+    .divider_stopped (divider_stopped),
+    .divider_phase   (divider_phase),
     .s_axil_awaddr   (s_axil_awaddr),
     .s_axil_awvalid  (s_axil_awvalid),
     .s_axil_awready  (s_axil_awready),

@@ -1,0 +1,379 @@
+// ============================================================================
+// aqm_normalize.sv                    Frame mean, QP offsets and offset stream
+// ============================================================================
+
+module aqm_normalize (
+  input  logic        clk,
+  input  logic        core_reset,
+  input  logic        scan_en,
+
+  input  logic        p01_valid,
+  input  logic        p01_frame_last,
+  input  logic [6:0]  frame_width,
+  input  logic [6:0]  frame_height,
+  input  logic [23:0] reciprocal,
+  input  logic [7:0]  strength,
+  input  logic        frame_sum_valid,
+  input  logic [28:0] frame_sum,
+  input  logic        map_write_idle,
+
+  output logic        read_request,
+  output logic [10:0] read_address,
+  input  logic        read_accept,
+  input  logic        read_data_valid,
+  input  logic [63:0] read_data,
+
+  output logic        busy,
+  output logic [10:0] next_address,
+  output logic [10:0] address_count,
+  output logic        idle,
+  output logic        frame_done,
+
+  output logic [31:0] m_axis_tdata,
+  output logic        m_axis_tvalid,
+  input  logic        m_axis_tready,
+  output logic        m_axis_tlast
+);
+
+  // Entries of the offset FIFO and its head register. Every accepted read
+  // owns one of them until its beat is sent, which covers the six cycles from
+  // read to head at full rate.
+  localparam int DEPTH = 8;
+
+  localparam int MEAN_STEPS = 29;
+
+  typedef enum logic [2:0] {
+    STATE_IDLE,
+    STATE_PRODUCT,
+    STATE_COUNT,
+    STATE_WAIT,
+    STATE_MEAN,
+    STATE_READ
+  } state_t;
+
+  state_t      state;
+  logic        frame_start;
+  logic        mean_start;
+  logic        mean_end;
+  logic        sum_ready;
+  logic [4:0]  mean_step;
+  logic        data_clk;
+
+  // --------------------------------------------------------------------------
+  // Frame control
+  // --------------------------------------------------------------------------
+
+  logic [3:0]  occupancy;
+  logic        beat_sent;
+  logic        last_sent;
+
+  assign frame_start = p01_valid & p01_frame_last & (state == STATE_IDLE);
+  assign mean_start  = (state == STATE_WAIT) & sum_ready & map_write_idle;
+  assign mean_end    = (state == STATE_MEAN) & (mean_step == 5'(MEAN_STEPS));
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      state <= STATE_IDLE;
+    end else begin
+      case (state)
+        STATE_IDLE:    if (frame_start) state <= STATE_PRODUCT;
+        STATE_PRODUCT: state <= STATE_COUNT;
+        STATE_COUNT:   state <= STATE_WAIT;
+        STATE_WAIT:    if (mean_start) state <= STATE_MEAN;
+        STATE_MEAN:    if (mean_end) state <= STATE_READ;
+        STATE_READ:    if (last_sent) state <= STATE_IDLE;
+        default:       state <= STATE_IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset || state == STATE_IDLE) begin
+      sum_ready <= 1'b0;
+    end else if (frame_sum_valid) begin
+      sum_ready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state != STATE_MEAN) begin
+      mean_step <= 5'd0;
+    end else begin
+      mean_step <= mean_step + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      frame_done <= 1'b0;
+    end else begin
+      frame_done <= last_sent;
+    end
+  end
+
+  assign busy = (state == STATE_MEAN) | (state == STATE_READ);
+  assign idle = (state == STATE_IDLE) & ~(p01_valid & p01_frame_last);
+
+  // --------------------------------------------------------------------------
+  // Datapath clock
+  // --------------------------------------------------------------------------
+
+  // Runs from the frame's last beat to its last offset, and in reset
+  aqm_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    ((state != STATE_IDLE) | frame_start | core_reset),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Frame settings
+  // --------------------------------------------------------------------------
+
+  logic [6:0]  width_latched;
+  logic [6:0]  height_latched;
+  logic [23:0] reciprocal_latched;
+  logic [7:0]  strength_latched;
+  logic [12:0] block_count;
+  logic [10:0] last_address;
+
+  always_ff @(posedge data_clk) begin
+    if (frame_start) begin
+      width_latched      <= frame_width;
+      height_latched     <= frame_height;
+      reciprocal_latched <= reciprocal;
+      strength_latched   <= strength;
+    end
+    if (state == STATE_PRODUCT) begin
+      block_count <= 13'(width_latched * height_latched);
+    end
+    if (state == STATE_COUNT) begin
+      address_count <= 11'((block_count + 13'd3) >> 2);
+      last_address  <= 11'((block_count - 13'd1) >> 2);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Mean
+  // --------------------------------------------------------------------------
+
+  // Shift-add multiply of the frame sum by the reciprocal, one sum bit per
+  // cycle. The high part starts at 2^23 so that the product comes out
+  // rounded, and the low part starts with the frame sum and shifts it out.
+  logic [23:0] product_high;
+  logic [28:0] product_low;
+  logic [24:0] product_sum;
+  logic [15:0] mean;
+
+  assign product_sum = {1'b0, product_high} +
+                       (product_low[0] ? {1'b0, reciprocal_latched} : 25'd0);
+
+  always_ff @(posedge data_clk) begin
+    if (frame_sum_valid && state != STATE_IDLE && state != STATE_MEAN) begin
+      product_low <= frame_sum;
+    end else if (state == STATE_MEAN && !mean_end) begin
+      product_low <= {product_sum[0], product_low[28:1]};
+    end
+
+    if (mean_start) begin
+      product_high <= 24'h80_0000;
+    end else if (state == STATE_MEAN && !mean_end) begin
+      product_high <= product_sum[24:1];
+    end
+
+    if (mean_end) begin
+      mean <= (|product_high[23:11]) ? 16'hFFFF
+                                     : {product_high[10:0], product_low[28:24]};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Map reads
+  // --------------------------------------------------------------------------
+
+  logic [10:0] issue_address;
+
+  assign read_request = (state == STATE_READ) & (issue_address != address_count) &
+                        (occupancy < 4'(DEPTH));
+  assign read_address = issue_address;
+
+  always_ff @(posedge clk) begin
+    if (state != STATE_READ) begin
+      issue_address <= 11'd0;
+    end else if (read_accept) begin
+      issue_address <= issue_address + 11'd1;
+    end
+  end
+
+  // Counts the reads whose data is held in the pipeline, so the map can
+  // overwrite those addresses
+  always_ff @(posedge clk) begin
+    if (state != STATE_READ) begin
+      next_address <= 11'd0;
+    end else if (read_data_valid) begin
+      next_address <= next_address + 11'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      occupancy <= 4'd0;
+    end else begin
+      occupancy <= occupancy + {3'd0, read_accept} - {3'd0, beat_sent};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Offset pipeline
+  // --------------------------------------------------------------------------
+
+  // Four stages from the map data to the product, rounded on the way into
+  // the FIFO
+  logic               capture_valid;
+  logic               difference_valid;
+  logic               partial_valid;
+  logic               product_valid;
+  logic               capture_last;
+  logic               difference_last;
+  logic               partial_last;
+  logic               product_last;
+
+  logic [15:0]        capture_log  [4];
+  logic signed [16:0] difference   [4];
+  logic signed [20:0] partial_low  [4];
+  logic signed [20:0] partial_high [4];
+  logic signed [24:0] product      [4];
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      capture_valid    <= 1'b0;
+      difference_valid <= 1'b0;
+      partial_valid    <= 1'b0;
+      product_valid    <= 1'b0;
+    end else begin
+      capture_valid    <= read_data_valid;
+      difference_valid <= capture_valid;
+      partial_valid    <= difference_valid;
+      product_valid    <= partial_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_last    <= next_address == last_address;
+    difference_last <= capture_last;
+    partial_last    <= difference_last;
+    product_last    <= partial_last;
+  end
+
+  always_ff @(posedge data_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      capture_log[lane]  <= read_data[16*lane +: 16];
+      difference[lane]   <= $signed({1'b0, capture_log[lane]}) - $signed({1'b0, mean});
+      partial_low[lane]  <= 21'(difference[lane]) * 21'($signed({1'b0, strength_latched[3:0]}));
+      partial_high[lane] <= 21'(difference[lane]) * 21'($signed({1'b0, strength_latched[7:4]}));
+      product[lane]      <= (25'(partial_high[lane]) <<< 4) + 25'(partial_low[lane]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Rounding and clipping
+  // --------------------------------------------------------------------------
+
+  // The magnitude is (|p| + 2^16) >> 17. For a negative p this equals
+  // (~p >> 17) plus one when bit 16 of ~p is set or p has no bit below 16,
+  // which avoids a full-width negation.
+  function automatic logic [7:0] offset_of(input logic signed [24:0] value);
+    logic        negative;
+    logic [7:0]  magnitude_bits;
+    logic        round_up;
+    logic [7:0]  magnitude;
+    logic [7:0]  clipped;
+
+    negative       = value[24];
+    magnitude_bits = negative ? ~value[23:16] : value[23:16];
+    round_up       = magnitude_bits[0] | (negative & (value[15:0] == 16'd0));
+    magnitude      = {1'b0, magnitude_bits[7:1]} + {7'd0, round_up};
+    clipped        = (magnitude > 8'd12) ? 8'd12 : magnitude;
+    return negative ? -clipped : clipped;
+  endfunction
+
+  // Lanes past the frame's last block are sent as 0
+  logic [1:0]  last_lanes;
+  logic [3:0]  lane_used;
+  logic [31:0] offsets;
+
+  assign last_lanes = block_count[1:0];
+
+  always_comb begin
+    case (last_lanes)
+      2'd1:    lane_used = product_last ? 4'b0001 : 4'b1111;
+      2'd2:    lane_used = product_last ? 4'b0011 : 4'b1111;
+      2'd3:    lane_used = product_last ? 4'b0111 : 4'b1111;
+      default: lane_used = 4'b1111;
+    endcase
+
+    for (int lane = 0; lane < 4; lane++) begin
+      offsets[8*lane +: 8] = lane_used[lane] ? offset_of(product[lane]) : 8'd0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Offset FIFO
+  // --------------------------------------------------------------------------
+
+  // The head of the stream is a register of its own, so the port is driven
+  // straight from flip-flops. A beat goes past the storage when the storage
+  // is empty and the head is free.
+  logic [32:0] fifo_entry [DEPTH];
+  logic [2:0]  fifo_write;
+  logic [2:0]  fifo_read;
+  logic [3:0]  fifo_count;
+  logic        head_valid;
+  logic [32:0] head_entry;
+  logic        head_load;
+  logic        fifo_push;
+  logic        fifo_pop;
+
+  assign head_load = ~head_valid | beat_sent;
+  assign fifo_pop  = head_load & (fifo_count != 4'd0);
+  assign fifo_push = product_valid & ~(head_load & (fifo_count == 4'd0));
+
+  always_ff @(posedge data_clk) begin
+    if (fifo_push) begin
+      fifo_entry[fifo_write] <= {product_last, offsets};
+    end
+    if (fifo_pop) begin
+      head_entry <= fifo_entry[fifo_read];
+    end else if (head_load && product_valid) begin
+      head_entry <= {product_last, offsets};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      fifo_write <= 3'd0;
+      fifo_read  <= 3'd0;
+      fifo_count <= 4'd0;
+      head_valid <= 1'b0;
+    end else begin
+      if (fifo_push) begin
+        fifo_write <= fifo_write + 3'd1;
+      end
+      if (fifo_pop) begin
+        fifo_read <= fifo_read + 3'd1;
+      end
+      fifo_count <= fifo_count + {3'd0, fifo_push} - {3'd0, fifo_pop};
+      if (head_load) begin
+        head_valid <= fifo_pop | product_valid;
+      end
+    end
+  end
+
+  // The stream valid drops in the first cycle of a core reset
+  assign beat_sent     = head_valid & ~core_reset & m_axis_tready;
+  assign last_sent     = beat_sent & head_entry[32];
+  assign m_axis_tvalid = head_valid & ~core_reset;
+  assign m_axis_tdata  = head_entry[31:0];
+  assign m_axis_tlast  = head_entry[32];
+
+endmodule
