@@ -46,6 +46,11 @@
   "bench": {
     "top": "genipap_aqm_tb",
     "files": [
+      "tb/aqm_tb_axil_master.sv",
+      "tb/aqm_tb_clock_check.sv",
+      "tb/aqm_tb_ready_source.sv",
+      "tb/aqm_tb_reset_model.sv",
+      "tb/aqm_tb_stream_check.sv",
       "tb/genipap_aqm_tb.sv"
     ],
     "inc": [],

@@ -169,10 +169,18 @@ first beat of a frame.
 6. Resets
 =========
 
-Each reset port passes through a two-flop synchronizer on ``clk``. A
-domain is in reset from the second rising ``clk`` edge at which its reset
-port is sampled low until the second rising edge at which it is sampled
-high. The register domain stays in reset for a further 8 ``clk`` cycles.
+Each reset port passes through a two-flop synchronizer on ``clk``. The
+synchronized reset is asserted from the second rising ``clk`` edge at which
+its port is sampled low until the second rising edge at which it is sampled
+high. For the register domain it stays asserted for a further 8 ``clk``
+cycles.
+
+The core domain is in reset at every ``clk`` edge that follows an edge at
+which its synchronized reset was asserted. The register domain samples its
+synchronized reset at each ``clk_axil`` edge and is in reset at every
+``s_axil_aclk`` edge that follows an edge at which the sample was asserted.
+A transfer that completes at the edge where a domain enters reset is lost
+with the rest of the domain's state.
 
 6.1 Core reset alone
 --------------------
@@ -189,9 +197,9 @@ the AXI4-Lite port keep working, and ``clk_axil`` keeps running.
 ------------------------
 
 ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
-``s_axil_bvalid`` and ``s_axil_rvalid`` are low from the first
-``clk_axil`` edge at which the register domain is in reset, and change only
-on ``clk_axil`` edges. An access in flight gets no response. Registers
+``s_axil_bvalid`` and ``s_axil_rvalid`` are low at every ``s_axil_aclk``
+edge at which the register domain is in reset, and change only on
+``clk_axil`` edges. An access in flight gets no response. Registers
 return to their reset values, STATUS is cleared and ``irq`` falls. The
 engine keeps processing with its shadow copy, and ``clk_axil`` keeps
 running.
