@@ -1,0 +1,37 @@
+# ============================================================================
+# tools.mk                            Tool names and command lines
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+
+SYNTH_TOOL   := gatesyn
+PNR_TOOL     := laypnr
+SIM_TOOL     := poppy
+EQUIV_TOOL   := eqcheck
+
+# Every flow tool runs on four threads, so that runs repeat exactly
+TOOL_THREADS := 4
+
+# ----------------------------------------------------------------------------
+# Command lines
+# ----------------------------------------------------------------------------
+
+# Synthesis: the script reads its settings from flow/settings.tcl
+SYNTH_RUN     = $(SYNTH_TOOL) tools/synth.tcl
+
+# Place and route: $(call PNR_RUN,script,log)
+PNR_RUN       = $(PNR_TOOL) -exit -no_splash -threads $(TOOL_THREADS) -log $(2) $(1)
+
+# Simulation: $(call SIM_RUN,file list,top,seed)
+SIM_RUN       = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
+
+# Equivalence: $(call EQUIV_RUN,job file)
+EQUIV_RUN     = $(EQUIV_TOOL) --config $(1)
+
+# ----------------------------------------------------------------------------
+# Versions
+# ----------------------------------------------------------------------------
+
+TOOL_VERSIONS = for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do $$tool --version; done
