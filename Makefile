@@ -135,3 +135,22 @@ versions:
 
 clean-pnr:
 	rm -rf $(PNR_DIR) $(addprefix $(STAMP_DIR)/,$(addsuffix .md5,$(STAGES)))
+
+# ----------------------------------------------------------------------------
+# Model, testbench and sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: test model-test bench signoff-ci signoff
+
+test: model-test bench
+
+model-test:
+	python3 model/test_model.py
+	python3 model/aqm_model.py check tests/cases/*
+
+bench:
+	tb/run_bench.sh
+
+# The sign-off checks that need only the sources
+signoff-ci:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
