@@ -136,7 +136,8 @@ named by their plusargs (``+test=NAME``).
      - Serious
      - A two-entry map write queue, with an entry reserved when a block is
        admitted.
-     - ``settings`` and ``backpressure``.
+     - ``large``, whose second frame's map writes wait for the first
+       frame's held reads until the input stops, bit-exact afterwards.
    * - S4
      - Asynchronous assertion of a reset changed readies and valids at
        arbitrary times and could give a clock gate a runt pulse.

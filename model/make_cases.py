@@ -277,12 +277,16 @@ def check_settings(case, outputs):
 
 def case_large():
     seed = 5005
-    case = Case("large", "One frame of the full width, 120 x 2 blocks, "
-                "natural content.", seed)
+    case = Case("large", "A frame of the full width, 120 x 2 blocks, then a "
+                "12 x 6 frame whose map writes meet the first frame's reads.",
+                seed)
     rng = np.random.RandomState(seed)
     settings = model.Settings(120, 2, 0x40, model.default_reciprocal(240), 0x40)
     source, previous = natural_frame(rng, 64, 3840, (-4, 2))
     case.add_frame(source, previous, settings, "natural, right half moved by (-4, 2)")
+    settings = model.Settings(12, 6, 0x40, model.default_reciprocal(72), 0x40)
+    source, previous = natural_frame(rng, 192, 384, (3, -1))
+    case.add_frame(source, previous, settings, "natural, right half moved by (3, -1)")
     return case
 
 

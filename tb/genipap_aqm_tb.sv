@@ -15,7 +15,7 @@ module genipap_aqm_tb;
   // Constants
   // ==========================================================================
 
-  localparam int MaxBeats        = 65536;
+  localparam int MaxBeats        = 131072;
   localparam int MaxRecords      = 4096;
   localparam int MaxFrames       = 64;
   localparam int MaxErrors       = 256;
@@ -1420,6 +1420,38 @@ module genipap_aqm_tb;
     if (!straddle_done) fail("no register writes straddled a frame start");
   endtask
 
+  task automatic run_large();
+    int last_beats;
+    load_case("large");
+    if (case_frames < 2) fail("large case needs two frames");
+    for (int f = 0; f < case_frames; f++) schedule.push_back(f);
+    start_segment_with_settings();
+    fork settings_manager(); join_none
+    offset_ready_mode = ReadyLow;
+    drive_enable = 1'b1;
+    fork
+      wait_segment_done();
+      begin
+        // Offsets of the wide frame held while the next frame streams, until
+        // its map writes wait for the old frame's reads and the input stops
+        while (records_received < seg_record_start[1] + 8) @(negedge clk);
+        do begin
+          last_beats = beats_accepted;
+          wait_cycles(2000);
+        end while (beats_accepted != last_beats);
+        // The last block of a frame waits for the old offsets anyway, so the
+        // stop must come blocks earlier to show a waiting map write
+        if (beats_accepted > case_beat_total - 4 * 256)
+          fail($sformatf("the input did not stop on a map write waiting for the old frame's reads (%0d of %0d beats)",
+                         beats_accepted, case_beat_total));
+        $display("input stopped at beat %0d of %0d with the old frame's offsets held", beats_accepted, case_beat_total);
+        if (!qp_valid) fail("no offset of frame 0 waiting while m_axis_qp_tready was low");
+        offset_ready_mode = ReadyHigh;
+      end
+    join
+    finish_run();
+  endtask
+
   // --------------------------------------------------------------------------
   // Register map
   // --------------------------------------------------------------------------
@@ -1614,7 +1646,7 @@ module genipap_aqm_tb;
       "errors":       run_errors();
       "narrow":       run_case("narrow", 20, ReadyHigh, ReadyRandom);
       "settings":     run_settings();
-      "large":        run_case("large", 0, ReadyHigh, ReadyHigh);
+      "large":        run_large();
       "corner":       run_case("corner", 0, ReadyRandom, ReadyHigh);
       "extremes":     run_case("extremes", 0, ReadyHigh, ReadyHigh);
       "registers":    run_registers();
