@@ -14,48 +14,48 @@ block. Budgets are the delay outside the block on each side of the port,
 counted from the mean clock arrival at the registers, and for the register
 interface from ``s_axil_aclk`` at its pin.
 
-=============================  =====  ======  ==========  =============  ==========
-Port                           Dir    Width   Edge        Clock          Budget
-=============================  =====  ======  ==========  =============  ==========
-``clk``                        in     1       south       (clock)
-``rst_n``                      in     1       south       asynchronous
-``axil_rst_n``                 in     1       south       asynchronous
-``s_axis_pix_tdata``           in     80      west        ``clk``        400 ps
-``s_axis_pix_tvalid``          in     1       west        ``clk``        400 ps
-``s_axis_pix_tready``          out    1       west        ``clk``        400 ps
-``s_axis_pix_tlast``           in     1       west        ``clk``        400 ps
-``s_axis_pix_tuser``           in     1       west        ``clk``        400 ps
-``m_axis_rec_tdata``           out    64      east        ``clk``        550 ps
-``m_axis_rec_tvalid``          out    1       east        ``clk``        550 ps
-``m_axis_rec_tready``          in     1       east        ``clk``        550 ps
-``m_axis_rec_tlast``           out    1       east        ``clk``        550 ps
-``m_axis_qp_tdata``            out    32      east        ``clk``        550 ps
-``m_axis_qp_tvalid``           out    1       east        ``clk``        550 ps
-``m_axis_qp_tready``           in     1       east        ``clk``        550 ps
-``m_axis_qp_tlast``            out    1       east        ``clk``        550 ps
-``s_axil_aclk``                out    1       south       (forwarded)
-``s_axil_awaddr``              in     12      south       ``s_axil_aclk``  1,000 ps
-``s_axil_awvalid``             in     1       south       ``s_axil_aclk``  1,000 ps
-``s_axil_awready``             out    1       south       ``s_axil_aclk``  1,000 ps
-``s_axil_wdata``               in     32      south       ``s_axil_aclk``  1,000 ps
-``s_axil_wstrb``               in     4       south       ``s_axil_aclk``  1,000 ps
-``s_axil_wvalid``              in     1       south       ``s_axil_aclk``  1,000 ps
-``s_axil_wready``              out    1       south       ``s_axil_aclk``  1,000 ps
-``s_axil_bresp``               out    2       south       ``s_axil_aclk``  1,000 ps
-``s_axil_bvalid``              out    1       south       ``s_axil_aclk``  1,000 ps
-``s_axil_bready``              in     1       south       ``s_axil_aclk``  1,000 ps
-``s_axil_araddr``              in     12      south       ``s_axil_aclk``  1,000 ps
-``s_axil_arvalid``             in     1       south       ``s_axil_aclk``  1,000 ps
-``s_axil_arready``             out    1       south       ``s_axil_aclk``  1,000 ps
-``s_axil_rdata``               out    32      south       ``s_axil_aclk``  1,000 ps
-``s_axil_rresp``               out    2       south       ``s_axil_aclk``  1,000 ps
-``s_axil_rvalid``              out    1       south       ``s_axil_aclk``  1,000 ps
-``s_axil_rready``              in     1       south       ``s_axil_aclk``  1,000 ps
-``irq``                        out    1       south       ``s_axil_aclk``  1,000 ps
-``scan_en``                    in     1       south       ``clk``        1,000 ps (shift)
-``scan_in``                    in     8       south       ``clk``        1,000 ps (shift)
-``scan_out``                   out    8       south       ``clk``        1,000 ps (shift)
-=============================  =====  ======  ==========  =============  ==========
+=====================  ===  =====  =====  ===============  ================
+Port                   Dir  Width  Edge   Clock            Budget
+=====================  ===  =====  =====  ===============  ================
+``clk``                in   1      south  (clock)
+``rst_n``              in   1      south  asynchronous
+``axil_rst_n``         in   1      south  asynchronous
+``s_axis_pix_tdata``   in   80     west   ``clk``          400 ps
+``s_axis_pix_tvalid``  in   1      west   ``clk``          400 ps
+``s_axis_pix_tready``  out  1      west   ``clk``          400 ps
+``s_axis_pix_tlast``   in   1      west   ``clk``          400 ps
+``s_axis_pix_tuser``   in   1      west   ``clk``          400 ps
+``m_axis_rec_tdata``   out  64     east   ``clk``          550 ps
+``m_axis_rec_tvalid``  out  1      east   ``clk``          550 ps
+``m_axis_rec_tready``  in   1      east   ``clk``          550 ps
+``m_axis_rec_tlast``   out  1      east   ``clk``          550 ps
+``m_axis_qp_tdata``    out  32     east   ``clk``          550 ps
+``m_axis_qp_tvalid``   out  1      east   ``clk``          550 ps
+``m_axis_qp_tready``   in   1      east   ``clk``          550 ps
+``m_axis_qp_tlast``    out  1      east   ``clk``          550 ps
+``s_axil_aclk``        out  1      south  (forwarded)
+``s_axil_awaddr``      in   12     south  ``s_axil_aclk``  1,000 ps
+``s_axil_awvalid``     in   1      south  ``s_axil_aclk``  1,000 ps
+``s_axil_awready``     out  1      south  ``s_axil_aclk``  1,000 ps
+``s_axil_wdata``       in   32     south  ``s_axil_aclk``  1,000 ps
+``s_axil_wstrb``       in   4      south  ``s_axil_aclk``  1,000 ps
+``s_axil_wvalid``      in   1      south  ``s_axil_aclk``  1,000 ps
+``s_axil_wready``      out  1      south  ``s_axil_aclk``  1,000 ps
+``s_axil_bresp``       out  2      south  ``s_axil_aclk``  1,000 ps
+``s_axil_bvalid``      out  1      south  ``s_axil_aclk``  1,000 ps
+``s_axil_bready``      in   1      south  ``s_axil_aclk``  1,000 ps
+``s_axil_araddr``      in   12     south  ``s_axil_aclk``  1,000 ps
+``s_axil_arvalid``     in   1      south  ``s_axil_aclk``  1,000 ps
+``s_axil_arready``     out  1      south  ``s_axil_aclk``  1,000 ps
+``s_axil_rdata``       out  32     south  ``s_axil_aclk``  1,000 ps
+``s_axil_rresp``       out  2      south  ``s_axil_aclk``  1,000 ps
+``s_axil_rvalid``      out  1      south  ``s_axil_aclk``  1,000 ps
+``s_axil_rready``      in   1      south  ``s_axil_aclk``  1,000 ps
+``irq``                out  1      south  ``s_axil_aclk``  1,000 ps
+``scan_en``            in   1      south  ``clk``          1,000 ps (shift)
+``scan_in``            in   8      south  ``clk``          1,000 ps (shift)
+``scan_out``           out  8      south  ``clk``          1,000 ps (shift)
+=====================  ===  =====  =====  ===============  ================
 
 The three streams follow AXI4-Stream and the register port AXI4-Lite. A
 transfer completes at a rising edge of its clock where valid and ready are

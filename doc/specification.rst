@@ -470,27 +470,55 @@ left off the chains. ``scan_out`` is tied low in the RTL.
 8. Floorplan
 ============
 
+8.1 Outline
+-----------
+
 The outline is derived from the synthesized area, with every flip-flop
-counted at the area of the scan flip-flop ``SDFHx1`` (0.36 um2) that
+counted at the area of the scan flip-flop ``SDFHx1`` (0.3645 um2) that
 replaces it after the floorplan. The core is sized for 54% utilization
 (standard cells, taps and macros over the core area) with a height of 1.6
-times the width.
+times the width. The derivation from the first synthesis (run 001) is
+given in the following table.
 
-=================  ============  ==================  ============================
-Macro              Instances     Size (um)           Place
-=================  ============  ==================  ============================
-``fakeram7_2048x39``  2          20.33 x 166.6       north-east, bank 1 at the
-                                                     east core edge, bank 0 12 um
-                                                     west of it, pins facing west
-``fakeram_256x64``    4          16.72 x 42.0        north-west, two columns of
-                                                     two, 12 um apart, pins facing
-                                                     the channel between them
-=================  ============  ==================  ============================
+==============================================  ====================
+Item                                            Value
+==============================================  ====================
+Standard cells, flip-flops at scan area         6,315.2 um2
+Macros (4 x 16.72 x 42.0, 2 x 20.33 x 166.6)    9,582.9 um2
+Taps, share of the core                         0.5%
+Core area at 54%                                29,716 um2
+Core (width x height)                           136.296 x 218.160 um
+Core to die margin                              2.16 um
+Die (width x height)                            140.616 x 222.480 um
+==============================================  ====================
+
+The core width and height are snapped to the 0.270 um row height and the
+0.048 um pitch of the M4 tracks that the macro pins use. The margin of
+2.16 um is eight rows and 45 such pitches.
+
+8.2 Macros and pins
+-------------------
+
+The macros are placed as given in the following table, in core
+coordinates with the origin at the lower left.
+
+=====================  =========  ================  ==========================================
+Macro                  Instances  Size (um)         Place and orientation
+=====================  =========  ================  ==========================================
+``fakeram7_2048x39``   2          20.33 x 166.6     against the north core edge, bank 1 at the
+                                                    east core edge, bank 0 12 um west of it,
+                                                    both R0 with their pins facing west
+``fakeram_256x64``     4          16.72 x 42.0      north-west corner, two columns of two,
+                                                    12 um apart, the west column MY and the
+                                                    east column R0, pins facing the channel
+=====================  =========  ================  ==========================================
 
 The pixel pins are on the west edge between y = 50 um and 130 um. The
 record and offset pins are on the east edge below the map banks, the
 register, interrupt, clock, reset and scan pins on the south edge with the
-clock at its middle. Data flows west to east.
+clock at its middle. Data flows west to east. The channels between the
+macros and along their pin edges hold only soft placement blockages, so
+that hold buffers can still be placed there.
 
 9. Power
 ========

@@ -16,22 +16,22 @@ by 5 ps, on the path from the core reset synchronizer to
 The cells by unit are given in the following table, taken from
 ``build/synth/reports/cells_by_unit.rpt``.
 
-===================  ======  =========  ==========
+===================  ======  ==========  ==========
 Unit                 Cells   Flip-flops  Area (um2)
-===================  ======  =========  ==========
-``u_intra``          25,880  4,078      3,855.7
-``u_normalize``      3,958   902        603.6
-``u_edge_motion``    2,800   554        402.8
-``u_neighbors``      1,864   832        362.2
-``u_block``          1,591   401        244.1
-``u_pixel_input``    698     212        109.7
-``u_registers``      615     178        92.9
-``u_map``            531     125        6,781.1
-``u_line_buffer``    61      2          2,757.9
-top level            562     0          30.4
-clock and resets     17      8          3.2
-Total                38,577  7,292      15,243.6
-===================  ======  =========  ==========
+===================  ======  ==========  ==========
+``u_intra``          25,880  4,078       3,855.7
+``u_normalize``      3,958   902         603.6
+``u_edge_motion``    2,800   554         402.8
+``u_neighbors``      1,864   832         362.2
+``u_block``          1,591   401         244.1
+``u_pixel_input``    698     212         109.7
+``u_registers``      615     178         92.9
+``u_map``            531     125         6,781.1
+``u_line_buffer``    61      2           2,757.9
+top level            562     0           30.4
+clock and resets     17      8           3.2
+Total                38,577  7,292       15,243.6
+===================  ======  ==========  ==========
 
 The intra unit is 25,880 cells against the 18,000 estimated. Its two banks
 of 64 column accumulators take about half of it, because every accumulator
