@@ -46,14 +46,14 @@ The outside delay each port may use on each side is given in the
 following table. Budgets count from the mean clock arrival at the macro's
 registers. The register port counts from ``s_axil_aclk`` at its pin.
 
-=====================  =============  ==========================
-Interface              Clock          Budget each way
-=====================  =============  ==========================
-Pixel input            ``clk``        400 ps
-Records and offsets    ``clk``        550 ps
-Register port, irq     ``s_axil_aclk`` 1,000 ps
-Scan                   ``clk``        1,000 ps, shift mode only
-=====================  =============  ==========================
+=====================  ===============  ==========================
+Interface              Clock            Budget each way
+=====================  ===============  ==========================
+Pixel input            ``clk``          400 ps
+Records and offsets    ``clk``          550 ps
+Register port, irq     ``s_axil_aclk``  1,000 ps
+Scan                   ``clk``          1,000 ps, shift mode only
+=====================  ===============  ==========================
 
 3. Clocks and resets
 ====================
