@@ -8,6 +8,7 @@ module aqm_tb_axil_master (
   input  int          reset_left,
   input  logic        enable,
   input  logic        random_timing,
+  input  logic        eager_start,
 
   input  int          request_count,
   input  logic [1:0]  request_kind,
@@ -94,7 +95,7 @@ module aqm_tb_axil_master (
     // gates its port after that edge, so the domain is in reset one edge later
     in_reset  = domain_in_reset;
     dropping  = domain_in_reset || reset_left > 0;
-    may_start = reset_left == 0;
+    may_start = reset_left == 0 || eager_start;
     aw_hs     = awvalid && awready;
     w_hs      = wvalid && wready;
     ar_hs     = arvalid && arready;
@@ -131,7 +132,7 @@ module aqm_tb_axil_master (
     // An access in flight gets no response once the domain is in reset. The
     // clock can stop before the slave's own reset edge, so drop it as soon as
     // the synchronized reset is seen.
-    if (dropping) begin
+    if (dropping && !eager_start) begin
       if (active) begin
         active       = 1'b0;
         done_aborted <= 1'b1;

@@ -260,6 +260,7 @@ module genipap_aqm_tb;
   logic [31:0] axil_request_data    = '0;
   logic [3:0]  axil_request_strobe  = '0;
   logic        axil_random          = 1'b0;
+  logic        axil_eager           = 1'b0;
   int          axil_done_count;
   logic        axil_done_aborted;
   logic        axil_done_first_edge;
@@ -274,6 +275,7 @@ module genipap_aqm_tb;
     .reset_left      (axil_left),
     .enable          (checks_on),
     .random_timing   (axil_random),
+    .eager_start     (axil_eager),
     .request_count   (axil_request_count),
     .request_kind    (axil_request_kind),
     .request_address (axil_request_address),
@@ -1108,6 +1110,9 @@ module genipap_aqm_tb;
       @(posedge clk);
       axil_rst_n <= 1'b0;
       wait (!axil_lock);
+      // The next access is offered all through the reset, so that a domain
+      // leaving reset early shows as a handshake in reset
+      axil_eager = 1'b1;
       wait_cycles(10);
       if (axil_left == 0) fail("register reset did not take effect");
 
@@ -1116,11 +1121,13 @@ module genipap_aqm_tb;
         begin
           if (round == 0) begin
             axil_access(KindRead, AddrFrameSize, '0, '0, value, aborted, first_edge);
+            axil_eager = 1'b0;
             if (aborted || !first_edge || value !== ResetFrameSize)
               fail($sformatf("first read after the register reset: 0x%08h, aborted %0d, first cycle %0d",
                              value, aborted, first_edge));
           end else begin
             axil_access(KindWrite, AddrIrqEnable, 32'd1, 4'hF, value, aborted, first_edge);
+            axil_eager = 1'b0;
             if (aborted || !first_edge)
               fail($sformatf("first write after the register reset: aborted %0d, first cycle %0d", aborted, first_edge));
           end
@@ -1428,6 +1435,7 @@ module genipap_aqm_tb;
     start_segment_with_settings();
     fork settings_manager(); join_none
     offset_ready_mode = ReadyLow;
+    gap_percent = 3;
     drive_enable = 1'b1;
     fork
       wait_segment_done();
