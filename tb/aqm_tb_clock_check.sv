@@ -75,7 +75,7 @@ module aqm_tb_clock_check (
       end
 
       // Running in every other case
-      since_both = (both_count >= 3) ? 0 : since_both + 1;
+      since_both = (both_count >= 4) ? 0 : since_both + 1;
       gap        = rose ? 0 : gap + 1;
       if (gap >= 2 && since_both > 3)
         fail($sformatf("no rising edge for %0d clk cycles outside a reset of both domains", gap));
