@@ -2,7 +2,7 @@
 # cell_models.tcl                     Cell models from the kit's Liberty
 # ============================================================================
 
-# Usage: SCAN_BUILD=DIR yosys -c tests/scan/cell_models.tcl
+# Run by make scan-shift, with SCAN_BUILD set
 
 yosys -import
 source flow/settings.tcl

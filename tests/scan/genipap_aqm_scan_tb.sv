@@ -196,7 +196,8 @@ module genipap_aqm_scan_tb;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       bit inverted;
-      int length = measured_length(chain, inverted);
+      int length;
+      length = measured_length(chain, inverted);
       if (length == lengths[chain] && inverted == out_inverted[chain]) begin
         $display("chain %0d: %0d flops, %s, as listed", chain, length,
                  inverted ? "inverting" : "not inverting");

@@ -1,0 +1,194 @@
+.. ============================================================================
+.. checks.rst                          Own checks of the Genipap-AQM macro
+.. ============================================================================
+
+==========================
+Genipap-AQM own checks
+==========================
+
+1. Scope
+========
+
+Genipap-AQM is signed off by the installed ``signoff`` command. A few
+targets of the specification are not judged there: the share of SLVT cells,
+the insertion delay and skew of the clock tree, the slack of each pipeline
+stage, the scan chains and the state of the control outputs after reset.
+The project measures these with its own short checks. Each check prints
+its figures and a last line that holds its verdict, and it exits with 0
+only when the target is met. A check that cannot run, or that is given a
+database on which its target cannot be measured, never passes.
+
+2. Checks
+=========
+
+The checks are listed in the following table.
+
+=============  ==========================================  =====================  ===============
+Check          Measures                                    Limit                  Make target
+=============  ==========================================  =====================  ===============
+Vt share       SLVT cells among the standard cells, with   35%                    ``vt-share``
+               the LVT and RVT shares
+Clock tree     insertion delay of ``clk`` and              350 ps, 420 ps,        ``clock-tree``
+               ``clk_axil``, skew within each clock and    80 ps
+               over both, at SS
+Stage slack    worst setup slack of each stage ``pNN``     not negative           ``stage-slack``
+               at SS, with its endpoint
+Scan shift     length, inversion and transfer of each of   as listed in           ``scan-shift``
+               the 8 chains in the layout netlist          ``scan_chains.txt``
+Reset X        unknown values on the control outputs       none                   ``reset-x``
+               after both resets, in four states
+=============  ==========================================  =====================  ===============
+
+``make checks`` runs every check that applies to the latest layout
+database and ends with a line ``checks: N passed, N failed``. The clock
+tree is measured from the ``cts`` stage on, and stage slack on the routed
+stages (``detail_route``, ``eco`` and ``final``).
+
+3. Inputs
+=========
+
+The layout checks read the latest database of the flow, or the one named
+by ``CHECK_DB``. Parasitics are read from the SPEF of the same name beside
+the database when it exists, or from ``CHECK_SPEF``. A routed database
+without a SPEF is extracted with the platform's rules, and any other is
+estimated from placement. The verdicts of the two timing checks name the
+database and the source of its parasitics.
+
+Timing is read in the ``func`` mode of ``constraints/genipap_aqm.sdc`` at
+the SS corner, with the SDC's derates. Clocks are propagated when the
+database holds a clock tree and ideal otherwise. A database counts as
+having a tree when no net drives more than 100 register clock pins.
+
+Results and logs are written to ``build/checks``. Nothing derived from the
+kit is kept outside ``build``.
+
+4. Definitions
+==============
+
+4.1 Vt share
+------------
+
+Every instance except the SRAM macros is counted, tie cells included. Fill,
+tap, decap and end cap cells are left out, by their LEF class and by their
+names (``FILLER*``, ``TAPCELL*``, ``DECAP*``). A counted cell whose name
+does not end in ``_L``, ``_R`` or ``_SL`` fails the check.
+
+4.2 Clock tree
+--------------
+
+The sinks of a clock are the register clock pins that it reaches, flip-flops
+and the ``clk`` pins of the six SRAM macros alike. Clock gates are part of
+the tree and are not sinks. The arrival at a sink is its rising arrival in
+the late analysis, less the arrival at the ``clk`` port, so the driver
+outside the block is not counted. Delay inside a macro behind its pin is
+not counted either. ``clk_axil`` rises with ``clk``, so its arrivals count
+from the same port edge through the divider's gate.
+
+==========  ===============================================================
+Figure      Definition
+==========  ===============================================================
+Insertion   largest arrival over the sinks of the clock
+Skew        largest minus smallest arrival, over the sinks of each clock
+            and over the sinks of both clocks together
+==========  ===============================================================
+
+Both figures use the late derate on every sink, so the skew is the spread
+of the tree and holds no OCV margin. The spread with OCV (the latest late
+arrival less the earliest early one, as ``report_clock_latency`` gives it)
+is printed beside the skew but not judged. A sink that is reached by no
+clock, or by another clock than ``clk`` and ``clk_axil``, fails the check.
+
+4.3 Stage slack
+---------------
+
+Endpoints are the ``D`` pins of registers whose names start with ``pNN_``
+(for example ``u_intra/p07_row``). They are grouped by ``NN``, and the
+worst setup slack of each group is reported with its endpoint. The scan
+pins ``SI`` and ``SE`` belong to no stage and are left out, as are ``D``
+pins that no path reaches (a register fed by a tie cell). The check writes
+the table as ``build/checks/stage_slack.rst`` for the documents to include.
+On a database that is not routed the table is still written, but the
+verdict is ``NOT JUDGED`` and the exit status is 2.
+
+4.4 Scan shift
+--------------
+
+The netlist of the database is written without its physical cells and
+simulated in four states with cell models made from the kit's SS Liberty by
+Yosys. Liberty gives the clock gates no function, so each ICG is modelled
+as a latch on the low clock phase whose enable is ``ENA`` or ``SE``. The
+SRAMs use the models in ``tb/models``.
+
+The testbench holds the ``shift`` mode: ``scan_en`` high, both resets
+inactive and ``clk`` at 100 MHz. Each ``scan_in[i]`` receives an
+alternating run 32 bits longer than the longest chain, then zeros with a
+single one, placed 8 bits later on each chain so that crossed chains show
+as a wrong length. ``scan_out[i]`` is sampled before every rising edge.
+The delay and polarity that carry the whole pattern to the output are the
+measured length and inversion of the chain, and both must equal the
+entries in ``build/pnr/scan_chains.txt`` (``SCAN_CHAINS`` names another
+file). A line of that file that cannot be read, or a position out of
+order, also fails the check.
+
+4.5 Reset X
+-----------
+
+``tests/reset_x/genipap_aqm_reset_x_tb.sv`` holds both resets for 12
+cycles, releases them and samples the control outputs for 64 cycles from
+the 16th cycle after the release. The outputs are ``s_axis_pix_tready``,
+``m_axis_rec_tvalid``, ``m_axis_qp_tvalid``, the five AXI4-Lite readies
+and valids, ``irq``, ``s_axil_aclk`` and ``scan_out``. Any unknown bit
+fails the check. The RTL and the models in ``tb/models`` are simulated in
+four states. ``RESET_X_ARGS=+skip_reset`` runs the bad case, in which the
+resets are never asserted and the check must fail.
+
+5. Limits of the checks
+=======================
+
+What each check leaves to other checks or to sign-off is given in the
+following table.
+
+=============  ==============================================================
+Check          Not covered
+=============  ==============================================================
+Vt share       area or leakage by threshold, and the macros
+Clock tree     the FF corner, falling edges, OCV between branches, slew at
+               the sinks, ``s_axil_aclk`` at its port and the delay inside
+               the SRAMs
+Stage slack    hold, registers not named ``pNN_`` (control, FIFOs, register
+               file), the SRAM pins and the ports, which sign-off times
+Scan shift     capture, timing of the shift paths, flip-flops off the chains
+               (reset synchronizers and register copies) and the order of
+               flops within a chain
+Reset X        X from the SRAM contents on data outputs, the netlist, and a
+               reset shorter than 12 cycles
+=============  ==============================================================
+
+6. Running
+==========
+
+All targets are run from the project's root. The run times on the
+database after the clock tree, of about 41,000 cells, are given in the
+following table.
+
+================  =============================================  ============
+Target            Output                                         Time
+================  =============================================  ============
+``vt-share``      ``build/checks/vt_share.log``                  under 1 s
+``clock-tree``    ``build/checks/clock_tree.log``                3 s
+``stage-slack``   ``build/checks/stage_slack.log`` and ``.rst``  3 s
+``scan-shift``    ``build/checks/scan/``                         10 s, 4 s
+                                                                 with models
+``reset-x``       ``build/checks/reset_x/``                      under 1 s
+================  =============================================  ============
+
+Extraction of a routed database without a SPEF adds to the time of the two
+timing checks. ``CHECK_DB``, ``CHECK_SPEF`` and ``SCAN_CHAINS`` override the
+inputs, as in the examples below.
+
+.. code-block:: sh
+
+   make checks
+   make clock-tree CHECK_DB=build/pnr/cts.odb
+   make scan-shift SCAN_CHAINS=build/pnr/scan_chains.txt
+   make reset-x RESET_X_ARGS=+skip_reset
