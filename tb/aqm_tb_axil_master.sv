@@ -9,6 +9,7 @@ module aqm_tb_axil_master (
   input  logic        enable,
   input  logic        random_timing,
   input  logic        eager_start,
+  input  logic        hold_rready,
 
   input  int          request_count,
   input  logic [1:0]  request_kind,
@@ -210,6 +211,7 @@ module aqm_tb_axil_master (
       bready <= 1'b1;
       rready <= 1'b1;
     end
+    if (hold_rready) rready <= 1'b0;
   end
 
 endmodule

@@ -261,6 +261,7 @@ module genipap_aqm_tb;
   logic [3:0]  axil_request_strobe  = '0;
   logic        axil_random          = 1'b0;
   logic        axil_eager           = 1'b0;
+  logic        axil_hold_rready     = 1'b0;
   int          axil_done_count;
   logic        axil_done_aborted;
   logic        axil_done_first_edge;
@@ -276,6 +277,7 @@ module genipap_aqm_tb;
     .enable          (checks_on),
     .random_timing   (axil_random),
     .eager_start     (axil_eager),
+    .hold_rready     (axil_hold_rready),
     .request_count   (axil_request_count),
     .request_kind    (axil_request_kind),
     .request_address (axil_request_address),
@@ -977,7 +979,25 @@ module genipap_aqm_tb;
     start_segment_with_settings();
     fork settings_manager(); join_none
     drive_enable = 1'b1;
-    wait_segment_done();
+    fork
+      wait_segment_done();
+      begin
+        // A read of FRAME_COUNT held across frame 0's last offset beat must
+        // keep its data until rready rises
+        logic [31:0] count;
+        while (records_received < seg_record_start[1]) @(negedge clk);
+        axil_hold_rready = 1'b1;
+        fork
+          begin
+            reg_read(AddrFrameCount, count);
+            if (count > 1) fail($sformatf("FRAME_COUNT read %0d around the end of frame 0", count));
+          end
+        join_none
+        wait_cycles(400);
+        if (frames_done < 1) fail("frame 0 was not done while the FRAME_COUNT read was held");
+        axil_hold_rready = 1'b0;
+      end
+    join
     finish_run();
     seconds = real'(last_handshake - first_handshake) * period_ns;
     gpixels = 4.0 * real'(beats_accepted) / seconds;
