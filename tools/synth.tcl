@@ -50,7 +50,8 @@ set_dont_touch [get_cells u_clock_divider/u_gate/u_cell]
 # Synthesis
 # ----------------------------------------------------------------------------
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is
+synthesize -stages $out_dir/stages
 
 report_results                       > $report_dir/results.rpt
 report_cell_usage                    > $report_dir/cells_by_module.rpt

@@ -30,6 +30,11 @@ SIM_RUN       = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
 # Equivalence: $(call EQUIV_RUN,job file)
 EQUIV_RUN     = $(EQUIV_TOOL) --config $(1)
 
+# Equivalence of a layout netlist to the RTL, with the reference written
+# from the RTL and the job from tools/equiv.yaml:
+# $(call EQUIV_CHECK,top,netlist,synthesis stages,work folder,RTL files)
+EQUIV_CHECK   = bash tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
+
 # ----------------------------------------------------------------------------
 # Versions
 # ----------------------------------------------------------------------------
