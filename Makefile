@@ -1,12 +1,12 @@
 # ============================================================================
-# Makefile                            Genipap-AQM build from RTL to placement
+# Makefile                            Genipap-AQM build from RTL to GDS
 # ============================================================================
 
 include tools/tools.mk
 
 SHELL         := bash
 .SHELLFLAGS   := -eo pipefail -c
-.DEFAULT_GOAL := place
+.DEFAULT_GOAL := gds
 
 DESIGN        := genipap_aqm
 BUILD         := build
@@ -14,14 +14,18 @@ SYNTH_DIR     := $(BUILD)/synth
 PNR_DIR       := $(BUILD)/pnr
 LOG_DIR       := $(PNR_DIR)/logs
 STAMP_DIR     := $(BUILD)/stamps
+VIEW_DIR      := $(BUILD)/views
+REPORT_DIR    := $(PNR_DIR)/reports
 PICTURE       := doc/images/$(DESIGN)_placed.png
+ROUTED_IMAGE  := doc/images/$(DESIGN)_routed.png
 
 RTL           := $(sort $(wildcard rtl/*.sv))
 SDC           := constraints/$(DESIGN).sdc
 SETTINGS      := flow/settings.tcl
-FLOW_COMMON   := $(SETTINGS) flow/common.tcl $(SDC) tools/tools.mk
+FLOW_COMMON   := $(SETTINGS) flow/common.tcl $(SDC) tools/tools.mk tools/pnr_hooks.tcl
 
 LAYOUT_VIEWER := openroad
+PYTHON_EXE    ?= python3
 SIGNOFF       := signoff
 
 export QT_QPA_PLATFORM := offscreen
@@ -46,6 +50,17 @@ define run_stage
 	$(call PNR_RUN,flow/$(1).tcl,$(LOG_DIR)/$(1).log) > /dev/null \
 	  || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(PNR_DIR)/run_times.txt
+endef
+
+# Times a stage in func and shift at SS and in func at FF, one corner a
+# session, and adds its line to the summary
+define report_stage
+	@for run in func:ss shift:ss func:ff; do \
+	  log=$(LOG_DIR)/$(1)_report_$${run/:/_}.log; \
+	  REPORT_STAGE=$(1) REPORT_MODE=$${run%:*} REPORT_CORNER=$${run#*:} \
+	    $(call PNR_RUN,flow/report_stage.tcl,$$log) > /dev/null || { tail -20 $$log; exit 1; }; \
+	done
+	@tclsh flow/summary.tcl $(1) $(REPORTED_STAGES)
 endef
 
 .PHONY: FORCE
@@ -75,7 +90,8 @@ $(SYNTH_DIR)/$(DESIGN).v: $(STAMP_DIR)/synth.md5
 # ----------------------------------------------------------------------------
 
 # Each stage reads the output of the one before it
-STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place
+STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place \
+          clone cts tree_repair global_route detail_route eco final
 
 floorplan_input    := $(SYNTH_DIR)/$(DESIGN).v
 pdn_input          := $(PNR_DIR)/floorplan.odb
@@ -83,10 +99,22 @@ scan_swap_input    := $(PNR_DIR)/pdn.odb
 global_place_input := $(PNR_DIR)/scan_swap.odb
 scan_stitch_input  := $(PNR_DIR)/global_place.odb
 detail_place_input := $(PNR_DIR)/scan_stitch.odb
+clone_input        := $(PNR_DIR)/detail_place.odb
+cts_input          := $(PNR_DIR)/clone.odb
+tree_repair_input  := $(PNR_DIR)/cts.odb
+global_route_input := $(PNR_DIR)/tree_repair.odb
+detail_route_input := $(PNR_DIR)/global_route.odb
+eco_input          := $(PNR_DIR)/detail_route.odb
+final_input        := $(PNR_DIR)/eco.odb
 
-.PHONY: $(STAGES) place
+# Stages with a line in the summary
+REPORTED_STAGES := global_place detail_place clone cts tree_repair global_route \
+                   detail_route eco final
+
+.PHONY: $(STAGES) place route summary
 $(foreach stage,$(STAGES),$(eval $(stage): $(PNR_DIR)/$(stage).odb))
 place: detail_place
+route: final
 
 $(STAMP_DIR)/%.md5: FORCE
 	$(call update_stamp,flow/$*.tcl $(FLOW_COMMON) $($*_input))
@@ -95,16 +123,63 @@ $(foreach stage,$(STAGES),$(eval $(STAMP_DIR)/$(stage).md5: $($(stage)_input)))
 
 $(PNR_DIR)/%.odb: $(STAMP_DIR)/%.md5
 	$(call run_stage,$*)
-	@grep -h "^$*:\|^Floorplan:\|^Scan" $(LOG_DIR)/$*.log || true
+	@grep -h "^$*:\|^Floorplan:\|^Scan\|^Clone:\|^CTS:\|^Global route:\|^Detailed route:\|^ECO:\|^Final:" \
+	  $(LOG_DIR)/$*.log || true
+	$(if $(filter $*,$(REPORTED_STAGES)),$(call report_stage,$*))
 
 $(PNR_DIR)/detail_place.def: $(PNR_DIR)/detail_place.odb
+$(PNR_DIR)/final.def: $(PNR_DIR)/final.odb
+
+summary:
+	@cat $(REPORT_DIR)/summary.txt
+
+# Reports again for every stage that has a database
+.PHONY: stage-reports
+stage-reports:
+	$(foreach stage,$(REPORTED_STAGES),$(if $(wildcard $(PNR_DIR)/$(stage).odb),$(call report_stage,$(stage))))
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+.PHONY: gds
+gds: $(PNR_DIR)/final.gds
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/merge_gds.py
+	@start=$$(date +%s); \
+	$(PYTHON_EXE) flow/merge_gds.py $(PNR_DIR)/final_gds.txt $@ > $(LOG_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/gds.log; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start )) s" >> $(PNR_DIR)/run_times.txt
+	@tail -3 $(LOG_DIR)/gds.log
+
+# ----------------------------------------------------------------------------
+# Views for the parent level
+# ----------------------------------------------------------------------------
+
+# Each corner's timing model is written in a session of its own, so that
+# neither takes the other's clock-to-output delays
+VIEWS := $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_ss.lib $(VIEW_DIR)/$(DESIGN)_ff.lib \
+         $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_power.v $(VIEW_DIR)/$(DESIGN)_ss.spef \
+         $(VIEW_DIR)/$(DESIGN)_ff.spef $(VIEW_DIR)/$(DESIGN).sdc
+
+.PHONY: views
+views: $(VIEWS)
+
+$(VIEWS) &: $(PNR_DIR)/final.odb flow/views.tcl $(FLOW_COMMON)
+	@mkdir -p $(VIEW_DIR)
+	@for corner in netlist ss ff; do \
+	  log=$(LOG_DIR)/views_$$corner.log; \
+	  VIEW_CORNER=$$corner $(call PNR_RUN,flow/views.tcl,$$log) > /dev/null || { tail -20 $$log; exit 1; }; \
+	  grep -h "^Views:" $$log || true; \
+	done
 
 # ----------------------------------------------------------------------------
 # Picture and checks
 # ----------------------------------------------------------------------------
 
-.PHONY: picture early floorplan-check timing
+.PHONY: picture routed-picture early floorplan-check timing
 picture: $(PICTURE)
+routed-picture: $(ROUTED_IMAGE)
 
 timing: $(PNR_DIR)/detail_place.odb
 	@for mode in func shift; do \
@@ -118,11 +193,35 @@ $(PICTURE): $(PNR_DIR)/detail_place.def flow/picture.tcl $(SETTINGS)
 	PICTURE_DEF=$< PICTURE_PNG=$@ timeout 600 $(LAYOUT_VIEWER) -exit -no_splash \
 	  -threads $(TOOL_THREADS) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 
+$(ROUTED_IMAGE): $(PNR_DIR)/final.def flow/picture.tcl $(SETTINGS)
+	@mkdir -p $(dir $@)
+	PICTURE_DEF=$< PICTURE_PNG=$@ timeout 600 $(LAYOUT_VIEWER) -exit -no_splash \
+	  -threads $(TOOL_THREADS) flow/picture.tcl > $(LOG_DIR)/routed_picture.log 2>&1
+
 early: $(PNR_DIR)/detail_place.def
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $<
 
 floorplan-check: $(PNR_DIR)/detail_place.def
 	python3 scripts/check_floorplan.py --def $< --netlist $(SYNTH_DIR)/$(DESIGN).v \
+	  --chains $(PNR_DIR)/scan_chains.txt --settings $(SETTINGS)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Synthesis through global placement and scan stitching, then the checks
+# of both modes, equivalence with the RTL, early sign-off and the floorplan
+.PHONY: ci-flow
+ci-flow: $(PNR_DIR)/scan_stitch.odb
+	@for mode in func shift; do \
+	  log=$(LOG_DIR)/ci_checks_$$mode.log; \
+	  CHECK_MODE=$$mode $(call PNR_RUN,flow/ci_checks.tcl,$$log) > /dev/null \
+	    || { grep -h "^CI" $$log; tail -5 $$log; exit 1; }; \
+	  grep -h "^CI" $$log; \
+	done
+	$(call EQUIV_CHECK,$(DESIGN),$(PNR_DIR)/scan_stitch_functional.v,$(SYNTH_DIR)/stages,$(BUILD)/equiv,$(RTL))
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PNR_DIR)/scan_stitch.def
+	python3 scripts/check_floorplan.py --def $(PNR_DIR)/scan_stitch.def --netlist $(SYNTH_DIR)/$(DESIGN).v \
 	  --chains $(PNR_DIR)/scan_chains.txt --settings $(SETTINGS)
 
 # ----------------------------------------------------------------------------
@@ -134,7 +233,7 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean-pnr:
-	rm -rf $(PNR_DIR) $(addprefix $(STAMP_DIR)/,$(addsuffix .md5,$(STAGES)))
+	rm -rf $(PNR_DIR) $(VIEW_DIR) $(addprefix $(STAMP_DIR)/,$(addsuffix .md5,$(STAGES)))
 
 # ----------------------------------------------------------------------------
 # Model, testbench and sign-off
@@ -154,3 +253,110 @@ bench:
 # The sign-off checks that need only the sources
 signoff-ci:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+
+# ============================================================================
+# Own checks
+# ============================================================================
+
+# Each check reads the latest layout database, or the one named by CHECK_DB,
+# and a SPEF of the same name beside it when there is one. The checks are
+# reports, so they run every time and keep no stamps.
+CHECK_DIR      := $(BUILD)/checks
+CHECK_DB       ?= $(lastword $(wildcard $(STAGES:%=$(PNR_DIR)/%.odb)))
+CHECK_STAGE     = $(basename $(notdir $(CHECK_DB)))
+CHECK_SPEF     ?= $(wildcard $(CHECK_DB:.odb=.spef))
+CHECK_TIMEOUT  := 1800
+CHECK_SEED     := 1
+
+# Databases with a clock tree, and routed ones
+CLOCKED_STAGES := cts tree_repair global_route detail_route eco final
+ROUTED_STAGES  := detail_route eco final
+
+SCAN_DIR       := $(CHECK_DIR)/scan
+SCAN_CHAINS    ?= $(PNR_DIR)/scan_chains.txt
+RESET_X_DIR    := $(CHECK_DIR)/reset_x
+RESET_X_ARGS   ?=
+YOSYS          := yosys
+
+# $(call run_check,script,log name,verdict prefix)
+define run_check
+	@mkdir -p $(CHECK_DIR)
+	@test -n "$(CHECK_DB)" || { echo "$(3): FAIL, no layout database"; exit 1; }
+	@status=0; \
+	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_RST=$(CHECK_DIR)/stage_slack.rst \
+	  timeout $(CHECK_TIMEOUT) $(call PNR_RUN,$(1),$(CHECK_DIR)/$(2).log) > /dev/null || status=$$?; \
+	grep -h "^$(3):" $(CHECK_DIR)/$(2).log || { echo "$(3): FAIL, no verdict, see $(CHECK_DIR)/$(2).log"; status=1; }; \
+	exit $$status
+endef
+
+.PHONY: vt-share clock-tree stage-slack scan-shift reset-x checks
+
+vt-share:
+	$(call run_check,scripts/vt_share.tcl,vt_share,vt share)
+
+clock-tree:
+	$(call run_check,scripts/clock_tree.tcl,clock_tree,clock tree)
+
+stage-slack:
+	$(call run_check,scripts/stage_slack.tcl,stage_slack,stage slack)
+
+# ----------------------------------------------------------------------------
+# Scan shift on the layout netlist
+# ----------------------------------------------------------------------------
+
+# Cell models come from the kit's Liberty and stay in the build folder
+$(SCAN_DIR)/cells.v $(SCAN_DIR)/clock_gates.v &: tests/scan/cell_models.tcl $(SETTINGS)
+	@mkdir -p $(SCAN_DIR)
+	SCAN_BUILD=$(SCAN_DIR) $(YOSYS) -q -l $(SCAN_DIR)/cell_models.log -c tests/scan/cell_models.tcl > /dev/null
+
+scan-shift: $(SCAN_DIR)/cells.v $(SCAN_DIR)/clock_gates.v
+	@test -n "$(CHECK_DB)" || { echo "SCAN-SHIFT FAIL: no layout database"; exit 1; }
+	@CHECK_DB=$(CHECK_DB) SCAN_NETLIST=$(SCAN_DIR)/$(DESIGN).v \
+	  $(call PNR_RUN,tests/scan/write_netlist.tcl,$(SCAN_DIR)/write_netlist.log) > /dev/null \
+	  || { tail -20 $(SCAN_DIR)/write_netlist.log; exit 1; }
+	@printf '%s\n' $(SCAN_DIR)/cells.v $(SCAN_DIR)/clock_gates.v $(wildcard tb/models/fakeram*.v) \
+	  $(SCAN_DIR)/$(DESIGN).v tests/scan/$(DESIGN)_scan_tb.sv > $(SCAN_DIR)/files.f
+	@status=0; \
+	timeout $(CHECK_TIMEOUT) $(call SIM_RUN,$(SCAN_DIR)/files.f,$(DESIGN)_scan_tb,$(CHECK_SEED)) \
+	  +chains=$(SCAN_CHAINS) > $(SCAN_DIR)/sim.log 2>&1 || status=$$?; \
+	echo "scan shift: netlist of $(CHECK_STAGE), chains of $(SCAN_CHAINS)"; \
+	grep -h "^chain\|^SCAN-SHIFT" $(SCAN_DIR)/sim.log || true; \
+	if grep -q "^SCAN-SHIFT PASS" $(SCAN_DIR)/sim.log && test $$status -eq 0; then exit 0; fi; \
+	grep -q "^SCAN-SHIFT" $(SCAN_DIR)/sim.log || tail -5 $(SCAN_DIR)/sim.log; \
+	exit 1
+
+# ----------------------------------------------------------------------------
+# Four-state reset on the RTL
+# ----------------------------------------------------------------------------
+
+# RESET_X_ARGS=+skip_reset runs the bad case, which must fail
+reset-x:
+	@mkdir -p $(RESET_X_DIR)
+	@printf '%s\n' $(RTL) tb/models/*.v tests/reset_x/$(DESIGN)_reset_x_tb.sv > $(RESET_X_DIR)/files.f
+	@status=0; \
+	timeout $(CHECK_TIMEOUT) $(call SIM_RUN,$(RESET_X_DIR)/files.f,$(DESIGN)_reset_x_tb,$(CHECK_SEED)) \
+	  $(RESET_X_ARGS) > $(RESET_X_DIR)/sim.log 2>&1 || status=$$?; \
+	grep -h "^unknown control\|^RESET-X" $(RESET_X_DIR)/sim.log || true; \
+	if grep -q "^RESET-X PASS" $(RESET_X_DIR)/sim.log && test $$status -eq 0; then exit 0; fi; \
+	grep -q "^RESET-X" $(RESET_X_DIR)/sim.log || tail -5 $(RESET_X_DIR)/sim.log; \
+	exit 1
+
+# ----------------------------------------------------------------------------
+# All checks that apply to the database
+# ----------------------------------------------------------------------------
+
+CHECKS = vt-share \
+         $(if $(filter $(CHECK_STAGE),$(CLOCKED_STAGES)),clock-tree) \
+         $(if $(filter $(CHECK_STAGE),$(ROUTED_STAGES)),stage-slack) \
+         scan-shift reset-x
+
+checks:
+	@passed=0; failed=0; \
+	for check in $(CHECKS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check CHECK_DB=$(CHECK_DB); then \
+	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "== checks on $(CHECK_STAGE), not applicable: $(or $(strip $(filter-out $(CHECKS),clock-tree stage-slack)),none)"; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

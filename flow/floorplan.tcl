@@ -112,7 +112,7 @@ set line_height [inst_height [lindex $line_banks 0]]
 set west_x      $core_x0
 set east_x      [expr {$core_x0 + $line_width + $line_gap}]
 set upper_y     [snap_down [expr {$core_y1 - $line_height}] $macro_pin_pitch]
-set lower_y     [snap_down [expr {$upper_y - $line_height}] $macro_pin_pitch]
+set lower_y     [snap_down [expr {$upper_y - $line_height - $line_stack_gap}] $macro_pin_pitch]
 foreach inst $line_banks {x y orientation} [list $west_x $upper_y MY $west_x $lower_y MY \
                                                  $east_x $upper_y R0 $east_x $lower_y R0] {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact

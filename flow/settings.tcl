@@ -16,6 +16,7 @@ set build_dir     build
 # all three thresholds, and SLVT is capped at 35% of the cells.
 set vt_flavors    {LVT RVT SLVT}
 set vt_suffixes   {LVT L RVT R SLVT SL}
+set slvt_cap      0.35
 
 set lib_files {}
 foreach flavor $vt_flavors {
@@ -28,6 +29,19 @@ set macro_names   {fakeram_256x64 fakeram7_2048x39}
 foreach macro $macro_names {
   lappend lib_files $lib_dir/$macro.lib
 }
+
+# The fast corner for hold. Two dates of the FF views ship for some cells:
+# the older one matches the SS views. The SRAMs have one view for both.
+set fast_lib_files {}
+foreach flavor $vt_flavors {
+  foreach family {AO INVBUF OA SIMPLE SEQ} {
+    lappend fast_lib_files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${family}_${flavor}_FF_nldm_*.lib*]] 0]
+  }
+}
+foreach macro $macro_names {
+  lappend fast_lib_files $lib_dir/$macro.lib
+}
+set rcx_rules     $platform_dir/rcx_patterns.rules
 
 set tech_lef      $lef_dir/asap7_tech_1x_201209.lef
 set cell_lefs     {}
@@ -42,7 +56,8 @@ set dont_use_cells {
   DFFHQx4_* DFFASRHQN* DFFLQ* SDF* *x1p*_ASAP7* *xp*_ASAP7*
 }
 
-set thread_count  4
+set thread_count        4
+set route_thread_count  8
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -79,6 +94,10 @@ set macro_pin_pitch      0.048
 
 set map_gap              12.0
 set line_gap             12.0
+
+# The stacked line buffer banks stand one row group apart, so that the
+# router can reach the pins next to the joint between them
+set line_stack_gap       2.16
 
 # Rows stop this far from every macro edge
 set macro_halo           1.0
@@ -145,9 +164,10 @@ set unchained_count      4
 # Placement
 # ----------------------------------------------------------------------------
 
-# M1 carries the cell pins and rails only, and M8 and M9 the supply
+# M1 carries the cell pins and rails only, and M8 and M9 the supply. Clock
+# trunks keep to the upper layers, where the wires are fastest.
 set signal_layers        M2-M7
-set clock_layers         M4-M7
+set clock_layers         M5-M7
 
 # Standard cells fill about a third of the rows outside the macros. A target
 # density above that keeps related logic together.
@@ -158,6 +178,103 @@ set place_density        0.60
 set slew_margin          20
 set cap_margin           20
 set setup_margin         0
+
+# ----------------------------------------------------------------------------
+# Register cloning
+# ----------------------------------------------------------------------------
+
+# Registers with this many loads behind their buffers, on paths within a
+# tenth of the period, get copies, each of which drives a share of the loads
+set clone_min_fanout     64
+set clone_slack_window   100
+set clone_loads_per_copy 160
+set clone_max_copies     4
+set clone_max_total      48
+set clone_inverter       INVx4
+
+# The copies' nets are buffered anew, which alone loses a few ps against
+# the trees that repair had built. Repair after cloning keeps this much in
+# hand on every path, about what the clock tree costs in skew.
+set clone_setup_margin   45
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Clock wires are estimated on M5 and the tree is built from strong
+# buffers. The builder's own skew bound leaves half of the 80 ps limit to
+# routing and the SRAM branches.
+set clock_wire_layer     M5
+set clock_buffers        {BUFx12f_ASAP7_75t_L}
+set clock_max_skew       40
+set clock_latency_limits {clk 350 clk_axil 420}
+set clock_skew_limit     80
+
+# A clock that the builder leaves without a tree gets this buffer at its
+# source
+set small_clock_buffer   BUFx4f_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+
+# Hold is met with this much in hand at SS and FF, for the routing and the
+# extraction still to come
+set hold_margin          15
+set tree_setup_margin    10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Capacity kept back from global routing for the detailed router, most on
+# the crowded low layers
+set layer_adjustments    {M2 0.40 M3 0.30 M4 0.25 M5 0.20 M6 0.15 M7 0.15}
+set route_min_layer      M1
+set route_max_layer      M7
+
+# Detailed routing starts only from a global route that misses setup by
+# less than this, in ps
+set route_start_wns      -20
+
+# ----------------------------------------------------------------------------
+# ECO on the routed design
+# ----------------------------------------------------------------------------
+
+# Only what still misses is repaired, with a little in hand for the next
+# extraction
+set eco_setup_margin     2
+set eco_hold_margin      2
+
+# Reach around the changed cells, in um, of a second routing pass
+set eco_neighbourhood    5
+
+# ----------------------------------------------------------------------------
+# Fill and GDS
+# ----------------------------------------------------------------------------
+
+# Each threshold has its own implant, so every flavor of filler is offered
+set filler_cells         {}
+foreach flavor $vt_flavors {
+  foreach filler {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${filler}_ASAP7_75t_[dict get $vt_suffixes $flavor]
+  }
+}
+set layer_tech           $platform_dir/KLayout/asap7.lyt
+set cell_gds_files       [lmap flavor $vt_flavors {
+                            string cat $platform_dir/gds/asap7sc7p5t_28_[dict get $vt_suffixes $flavor]_220121a.gds
+                          }]
+set empty_cells          {fakeram.*}
+
+# ----------------------------------------------------------------------------
+# Stage reports
+# ----------------------------------------------------------------------------
+
+# Stages timed with propagated clocks, on global routes and on extracted
+# wires
+set clocked_stages       {cts tree_repair global_route detail_route eco final}
+set global_routed_stages {global_route}
+set routed_stages        {detail_route eco final}
 
 # ----------------------------------------------------------------------------
 # Picture

@@ -37,6 +37,7 @@ MACRO_ORIENTATIONS = {
 BUFFER_CELL = re.compile(r"^(BUF|HB)")
 INVERTER_CELL = re.compile(r"^INV")
 SCAN_FLOP = re.compile(r"^SDFH")
+CLONE = re.compile(r"^(.*)_clone\d+$")
 ANY_FLOP = re.compile(r"^(SDF|DFF)")
 OUTPUT_PINS = {"Y", "QN", "Q", "SN", "CON", "GCLK", "H", "L"}
 
@@ -426,9 +427,22 @@ def check_chains(report, layout, settings, record_path):
                    if ANY_FLOP.match(component["cell"]) and name not in scan_flops}
     pattern = settings["unchained_pattern"].replace("*", ".*")
     unchained = {name for name in plain_flops if re.fullmatch(pattern, name)}
-    report.item(len(chained) == len(set(chained)) and set(chained) == scan_flops,
+
+    # Copies of a register take its scan input, through buffers and inverter
+    # pairs of their own, and shift what it shifts, off the chains
+    def scan_source(name):
+        owner, inverted = source(pin_net.get((name, "SI")))
+        return owner, inverted % 2
+
+    copies = {name for name in scan_flops if CLONE.match(name) and CLONE.match(name).group(1) in components}
+    mirrored = {name for name in copies if scan_source(name) == scan_source(CLONE.match(name).group(1))}
+    if copies:
+        report.item(mirrored == copies, "register copies on the scan input of their original",
+                    f"{len(mirrored)} of {len(copies)}")
+    report.item(len(chained) == len(set(chained)) and set(chained) == scan_flops - copies,
                 "every scan flop on exactly one chain",
-                f"{len(set(chained))} of {len(scan_flops)} scan flops chained")
+                f"{len(set(chained))} of {len(scan_flops - copies)} scan flops chained, "
+                f"{len(copies)} copies beside them")
     report.item(plain_flops == unchained and len(unchained) == int(settings["unchained_count"]),
                 "only the reset synchronizers left off the chains",
                 ", ".join(sorted(plain_flops)))

@@ -6,10 +6,15 @@ include  = "signoff/genipap_aqm.limits.toml"
 design   = "design.json"
 patience = 2
 
+# A run can be pointed at a saved copy of the layout with -D layout=DIR
+[vars]
+netlist = "build/synth"
+layout  = "build/pnr"
+
 [files]
-synth = "build/synth/genipap_aqm.v"
-def   = "build/pnr/final.def"
-gds   = "build/pnr/final.gds"
+synth = "$netlist/genipap_aqm.v"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -50,3 +55,30 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and chains are added by the flow after the floorplan and global placement"
+
+# ------------------------------------------------------------------------------
+# Constant outputs and unread inputs
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every register access gets the OKAY response"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_rdata[25]", "s_axil_rdata[26]", "s_axil_rdata[27]", "s_axil_rdata[28]",
+          "s_axil_rdata[29]", "s_axil_rdata[31]"]
+reason = "no register defines these bits, so they read as 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are decoded by word, so the byte offset within a word is ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]",
+          "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
+          "s_axil_wstrb[3]"]
+reason = "no register has a writable bit in byte 3"
