@@ -250,6 +250,11 @@ model-test:
 bench:
 	tb/run_bench.sh
 
+# Every level rebuilt to GDS, the whole sign-off and the own checks
+signoff: gds views
+	$(SIGNOFF) run signoff/$(DESIGN).toml
+	$(MAKE) checks CHECK_DB=$(PNR_DIR)/final.odb
+
 # The sign-off checks that need only the sources
 signoff-ci:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
