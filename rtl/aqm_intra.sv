@@ -182,7 +182,9 @@ module aqm_intra (
 
   assign first_half = p06_valid & ~p06_beat[0];
 
-  aqm_hadamard_row u_source_row (
+  aqm_hadamard_row #(
+    .UNSIGNED_SAMPLE (1'b1)
+  ) u_source_row (
     .clk            (clk),
     .p05_sample     (source_sample),
     .p06_first_half (first_half),
@@ -203,17 +205,18 @@ module aqm_intra (
   logic              accumulate_enable;
   logic              accumulator_clk;
   logic              p07_first_row;
-  logic [7:0]        p07_subtract;
+  logic [7:1]        p07_subtract;
   logic [63:0][16:0] p08_source_coefficient;
   logic [63:0][16:0] p08_residual_coefficient;
 
   // The gate also opens in reset, as every clock gate of the block does
   assign accumulate_enable = (p07_valid & p07_beat[0]) | core_reset;
 
-  // Sign of row r in output row v is (-1)^popcount(v & r)
+  // Sign of row r in output row v is (-1)^popcount(v & r). Output row 0
+  // never subtracts, so it has no register and is tied to 0 at the ports.
   always_ff @(posedge clk) begin
     p07_first_row <= (p06_beat[3:1] == 3'd0);
-    for (int v = 0; v < 8; v++) begin
+    for (int v = 1; v < 8; v++) begin
       p07_subtract[v] <= ^(3'(v) & p06_beat[3:1]);
     end
   end
@@ -228,7 +231,7 @@ module aqm_intra (
   aqm_column_accumulator u_source_columns (
     .accumulator_clk (accumulator_clk),
     .p07_first_row   (p07_first_row),
-    .p07_subtract    (p07_subtract),
+    .p07_subtract    ({p07_subtract, 1'b0}),
     .p07_row         (p07_source_row),
     .p08_coefficient (p08_source_coefficient)
   );
@@ -236,7 +239,7 @@ module aqm_intra (
   aqm_column_accumulator u_residual_columns (
     .accumulator_clk (accumulator_clk),
     .p07_first_row   (p07_first_row),
-    .p07_subtract    (p07_subtract),
+    .p07_subtract    ({p07_subtract, 1'b0}),
     .p07_row         (p07_residual_row),
     .p08_coefficient (p08_residual_coefficient)
   );

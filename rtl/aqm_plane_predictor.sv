@@ -50,16 +50,17 @@ module aqm_plane_predictor (
   logic signed [13:0] slope_y;
   logic signed [13:0] p03_slope_x;
   logic signed [13:0] p03_slope_y;
-  logic [14:0]        p03_base;
+  logic [14:4]        p03_base;
 
   assign slope_x = 14'((20'sd34 * 20'(horizontal_gradient) + 20'sd32) >>> 6);
   assign slope_y = 14'((20'sd34 * 20'(vertical_gradient) + 20'sd32) >>> 6);
 
-  // The base holds a + 16, so the rounding term needs no adder later
+  // The base holds a + 16 = 16 (L[7] + T[7] + 1), so the rounding term needs
+  // no adder later. Its low four bits are always 0 and are not registered.
   always_ff @(posedge clk) begin
     p03_slope_x <= slope_x;
     p03_slope_y <= slope_y;
-    p03_base    <= 15'({p02_left[7], 4'd0}) + 15'({p02_top[7], 4'd0}) + 15'd16;
+    p03_base    <= 11'(p02_left[7]) + 11'(p02_top[7]) + 11'd1;
   end
 
   // --------------------------------------------------------------------------
@@ -78,7 +79,7 @@ module aqm_plane_predictor (
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       column_offset[lane]  = $signed({1'b0, p03_half, 2'(lane)}) - 4'sd3;
-      prediction_sum[lane] = $signed({3'd0, p03_base})
+      prediction_sum[lane] = $signed({3'd0, p03_base, 4'd0})
                            + 18'(p03_slope_x) * 18'(column_offset[lane])
                            + 18'(p03_slope_y) * 18'(p03_row_offset);
     end

@@ -105,15 +105,26 @@ module aqm_source_modes (
   // Sub-block hold
   // --------------------------------------------------------------------------
 
-  // Loaded with the last beat of a sub-block and read up to p10
+  // Loaded with the last beat of a sub-block and read up to p10. Element 0
+  // of each edge transform is a sum of eight pixels, so it is held without
+  // its sign bit.
+  logic [7:0][13:0] left_transform;
+  logic [7:0][13:0] top_transform;
   logic [9:0]       p03_quadrant_dc [4];
-  logic [7:0][13:0] p03_left_transform;
-  logic [7:0][13:0] p03_top_transform;
+  logic [12:0]      p03_left_sum;
+  logic [12:0]      p03_top_sum;
+  logic [7:1][13:0] p03_left_transform;
+  logic [7:1][13:0] p03_top_transform;
+
+  assign left_transform = hadamard_8(p02_left);
+  assign top_transform  = hadamard_8(p02_top);
 
   always_ff @(posedge hold_clk) begin
     p03_quadrant_dc    <= quadrant_dc;
-    p03_left_transform <= hadamard_8(p02_left);
-    p03_top_transform  <= hadamard_8(p02_top);
+    p03_left_sum       <= left_transform[0][12:0];
+    p03_top_sum        <= top_transform[0][12:0];
+    p03_left_transform <= left_transform[7:1];
+    p03_top_transform  <= top_transform[7:1];
     p03_top_available  <= p02_top_available;
     p03_left_available <= p02_left_available;
   end
@@ -159,7 +170,9 @@ module aqm_source_modes (
     p09_dc_difference[1] <= source[0][4] - dc_prediction[1];
     p09_dc_difference[2] <= source[4][0] - dc_prediction[2];
     p09_dc_difference[3] <= source[4][4] - dc_prediction[3];
-    for (int k = 0; k < 8; k++) begin
+    p09_horizontal_difference[0] <= source[0][0] - {1'b0, p03_left_sum, 3'd0};
+    p09_vertical_difference[0]   <= source[0][0] - {1'b0, p03_top_sum, 3'd0};
+    for (int k = 1; k < 8; k++) begin
       p09_horizontal_difference[k] <= source[k][0] - {p03_left_transform[k], 3'd0};
       p09_vertical_difference[k]   <= source[0][k] - {p03_top_transform[k], 3'd0};
     end
