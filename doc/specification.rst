@@ -541,9 +541,8 @@ core reset, and every unit's control registers reset on it synchronously.
 
 ``u_pixel_input`` drives the ``p01_`` signals, the input register. In a
 cycle with ``p01_valid`` high they hold one beat with its position:
-``p01_beat`` (0 to 255 in the block), ``p01_block_x``, ``p01_block_y``,
-``p01_frame_first`` (beat 0 of block 0) and ``p01_frame_last`` (beat 255
-of the last block). ``block_admit`` is high in the cycle that beat 0 of a
+``p01_beat`` (0 to 255 in the block), ``p01_block_x``, ``p01_block_y``
+and ``p01_frame_last`` (beat 255 of the last block). ``block_admit`` is high in the cycle that beat 0 of a
 block is in ``p01``. ``shadow_load`` is a one-cycle pulse in the cycle that
 the shadow copy is taken (specification section 6.5), and the frame's
 first beat enters ``p01`` no earlier than the next cycle.

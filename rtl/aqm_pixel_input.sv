@@ -30,7 +30,6 @@ module aqm_pixel_input (
   output logic [7:0]  p01_beat,
   output logic [6:0]  p01_block_x,
   output logic [6:0]  p01_block_y,
-  output logic        p01_frame_first,
   output logic        p01_frame_last
 );
 
@@ -172,7 +171,6 @@ module aqm_pixel_input (
       p01_beat        <= beat;
       p01_block_x     <= block_x;
       p01_block_y     <= block_y;
-      p01_frame_first <= frame_start;
       p01_frame_last  <= frame_end;
     end
   end

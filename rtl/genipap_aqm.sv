@@ -115,7 +115,6 @@ module genipap_aqm (
   logic [7:0]  p01_beat;
   logic [6:0]  p01_block_x;
   logic [6:0]  p01_block_y;
-  logic        p01_frame_first;
   logic        p01_frame_last;
   logic        block_admit;
   logic        record_slot_free;
@@ -146,7 +145,6 @@ module genipap_aqm (
     .p01_beat          (p01_beat),
     .p01_block_x       (p01_block_x),
     .p01_block_y       (p01_block_y),
-    .p01_frame_first   (p01_frame_first),
     .p01_frame_last    (p01_frame_last)
   );
 
