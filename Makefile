@@ -257,7 +257,7 @@ signoff: gds views
 
 # The sign-off checks that need only the sources
 signoff-ci:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 # ============================================================================
 # Own checks

@@ -10,7 +10,7 @@ Genipap-AQM integration notes
 ========
 
 Genipap-AQM is delivered as one hard macro, ``genipap_aqm``, of
-140.616 x 222.480 um, to be placed four times, once beside each encoder
+140.400 x 222.480 um, to be placed four times, once beside each encoder
 core. The copies share nothing. The macro routes its signals and clock on
 M1 to M7 and its supply straps on M8 and M9. Its supply pins VDD and VSS
 are M9 straps, and the chip grid connects to them from above. The chip

@@ -477,19 +477,19 @@ The outline is derived from the synthesized area, with every flip-flop
 counted at the area of the scan flip-flop ``SDFHx1`` (0.3645 um2) that
 replaces it after the floorplan. The core is sized for 54% utilization
 (standard cells, taps and macros over the core area) with a height of 1.6
-times the width. The derivation from the first synthesis (run 001) is
-given in the following table.
+times the width. The outline was fixed at RTL freeze (run 005) from the
+synthesis of that RTL, as derived in the following table.
 
 ==============================================  ====================
 Item                                            Value
 ==============================================  ====================
-Standard cells, flip-flops at scan area         6,315.2 um2
+Standard cells, flip-flops at scan area         6,273.6 um2
 Macros (4 x 16.72 x 42.0, 2 x 20.33 x 166.6)    9,582.9 um2
 Taps, share of the core                         0.5%
-Core area at 54%                                29,716 um2
-Core (width x height)                           136.296 x 218.160 um
+Core area at 54%, snapped                        29,687 um2
+Core (width x height)                           136.080 x 218.160 um
 Core to die margin                              2.16 um
-Die (width x height)                            140.616 x 222.480 um
+Die (width x height)                            140.400 x 222.480 um
 ==============================================  ====================
 
 The core width and height are snapped to the 0.270 um row height and the

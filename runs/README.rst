@@ -11,9 +11,18 @@ following table gives each run's stage reached and its figures at SS in
 mode ``func``. Clocks are ideal before the clock tree. Area is standard-cell
 area without the 9,582.9 um2 of macros.
 
-=====  ======================  ==============  =========  =========  =========  ========  ==========  ==========
-Run    Record                  Stage reached   WNS (ps)   TNS (ps)   Hold (ps)  Overflow  DRC count   Area (um2)
-=====  ======================  ==============  =========  =========  =========  ========  ==========  ==========
-001    001-first-synthesis     synthesis       -5 (est.)  n/a        n/a        n/a       n/a         5,660.7
-002    002-first-placement     detail_place    +25.7      0          +27.5      0         n/a         6,673
-=====  ======================  ==============  =========  =========  =========  ========  ==========  ==========
+===  ======================  ===============  =========  ========  =========  ========  =========  ==========
+Run  Record                  Stage reached    WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC count  Area (um2)
+===  ======================  ===============  =========  ========  =========  ========  =========  ==========
+001  001-first-synthesis     synthesis        -5 (est.)  n/a       n/a        n/a       n/a        5,660.7
+002  002-first-placement     detail_place     +25.7      0         +27.5      0         n/a        6,673
+003  003-first-route         final, sign-off  +24.3      0         +8.1       0         1          6,727.3
+004  004-own-checks          own checks       n/a        n/a       n/a        n/a       n/a        n/a
+005  005-rtl-freeze-signoff  sign-off PASS    +35.8      0         +11.3      0         0          6,663.7
+===  ======================  ===============  =========  ========  =========  ========  =========  ==========
+
+From run 003 on, WNS and hold are the sign-off figures after extraction
+(hold at the worst corner and mode, shift at FF), and the DRC count is the
+sign-off deck's. Run 003's sign-off ran on a layout of 43,264 cells.
+The main figures of the last sign-off run stand in ``signoff.csv``, written
+by the sign-off command with ``--record``.
