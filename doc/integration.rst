@@ -78,5 +78,22 @@ The supply is one VDD and VSS. The specification allows 2% of static IR
 drop on each rail inside the macro, measured from its M9 supply pins with
 2 mW for each line buffer SRAM and 3 mW for each map SRAM. The chip grid's
 own drop comes on top of that figure and must be budgeted at the chip.
-The macro's power and its measured drop are not yet available, because
-no sign-off run of a routed layout has been made.
+
+The figures of the sign-off run of the routed macro (run 005) are given in
+the following table. They are taken at SS on the testbench's sustained
+workload at 4 Gpixel/s, and they rest on the SRAMs' typical-only views and
+the specification's macro power, so they are estimates.
+
+=======================  ==============
+Figure                   Value
+=======================  ==============
+Total power              44.8 mW
+SRAM macros              30.9 mW
+Clock tree               2.1 mW
+Leakage                  1.2 mW
+Static IR drop, worst    0.58% (3.7 mV)
+=======================  ==============
+
+Four copies draw about 180 mW at full rate. The drop was computed with the
+supply fed over the macro's M9 pins, so the chip must hold its own drop to
+those pins within the rest of its budget.
