@@ -13,7 +13,9 @@ Genipap-AQM is signed off by the installed ``signoff`` command. A few
 targets of the specification are not judged there: the share of SLVT cells,
 the insertion delay and skew of the clock tree, the slack of each pipeline
 stage, the scan chains and the state of the control outputs after reset.
-The project measures these with its own short checks. Each check prints
+The project measures these with its own short checks. The block is
+implemented as one level with no hardened partition, so there is no
+hierarchy to time flat, and no flat timing check is made. Each check prints
 its figures and a last line that holds its verdict, and it exits with 0
 only when the target is met. A check that cannot run, or that is given a
 database on which its target cannot be measured, never passes.
