@@ -127,10 +127,13 @@ flip-flops shift as listed, and no control output is unknown after reset.
   samples a die of this size. The router's own check covered the whole die.
 * The ``rtl`` check left 325 of 22,538 compare points to 20,000 random
   cycles (the plane slopes), where the proof did not close.
-* Three mutants survive: the divider's stop counter losing one cycle (seen
-  only when the stop falls on a rising ``s_axil_aclk`` edge), the read data
-  register loading bit 13 in every cycle but the accepting one (no run
-  reads two registers in a row that differ in bit 13), and a reset value of
-  an edge unit flag that no output shows.
+* Three mutants survived this run: the divider's stop counter losing one
+  cycle (seen only when the stop falls on a rising ``s_axil_aclk`` edge),
+  the read data register loading bit 13 in every cycle but the accepting
+  one, and a reset value of an edge unit flag that no output shows. After
+  the run, the bench's register master was made to move ``araddr`` once
+  its read is taken, and the bit 13 mutant then failed runs ``workload``
+  and ``registers`` when planted by hand. The other two still survive, and
+  no whole sign-off has been run since that bench change.
 * The register copies of the clone stage are off the scan chains and load
   their original's scan input.

@@ -152,8 +152,11 @@ module aqm_tb_axil_master (
         need_w      = 1'b0;
         write_cycle <= cycle;
       end
+      // The address is free once taken, so it moves to show a read data
+      // register that follows the bus
       if (ar_hs) begin
         arvalid <= 1'b0;
+        araddr  <= 12'h010;
         need_ar = 1'b0;
       end
       if (b_hs) need_b = 1'b0;
