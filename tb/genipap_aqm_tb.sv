@@ -1225,6 +1225,28 @@ module genipap_aqm_tb;
 
     // Full restart
     expect_register(AddrFrameSize, size_word(0), "first write after both resets");
+
+    // Two more short resets of both domains, one asserted on an edge where
+    // s_axil_aclk rises and one where it does not, so that a stop one cycle
+    // early always removes an edge that the clock check expects
+    for (int round = 0; round < 2; round++) begin
+      stops_before    = clock_stops;
+      restarts_before = clock_restarts;
+      do begin
+        @(posedge clk);
+        #0.1;
+      end while ((s_axil_aclk === 1'b1) != (round == 0));
+      rst_n      <= 1'b0;
+      axil_rst_n <= 1'b0;
+      wait_cycles(20);
+      if (clock_stops == stops_before) fail("s_axil_aclk not seen to stop in a short reset of both domains");
+      @(posedge clk);
+      rst_n      <= 1'b1;
+      axil_rst_n <= 1'b1;
+      wait_cycles(40);
+      if (clock_restarts == restarts_before) fail("s_axil_aclk not seen to restart after a short reset of both domains");
+    end
+
     expect_register(AddrStatus, 32'd0, "after both resets");
     expect_register(AddrIrqEnable, 32'd0, "after both resets");
     expect_register(AddrControl, 32'd1, "commit pending after both resets");
