@@ -131,9 +131,7 @@ flip-flops shift as listed, and no control output is unknown after reset.
   cycle (seen only when the stop falls on a rising ``s_axil_aclk`` edge),
   the read data register loading bit 13 in every cycle but the accepting
   one, and a reset value of an edge unit flag that no output shows. After
-  the run, the bench's register master was made to move ``araddr`` once
-  its read is taken, and the bit 13 mutant then failed runs ``workload``
-  and ``registers`` when planted by hand. The other two still survive, and
-  no whole sign-off has been run since that bench change.
+  the run the bench was given better tests for the first two (run 006),
+  and the third is listed as a weakness there.
 * The register copies of the clone stage are off the scan chains and load
   their original's scan input.

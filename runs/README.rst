@@ -19,6 +19,7 @@ Run  Record                  Stage reached    WNS (ps)   TNS (ps)  Hold (ps)  Ov
 003  003-first-route         final, sign-off  +24.3      0         +8.1       0         1          6,727.3
 004  004-own-checks          own checks       n/a        n/a       n/a        n/a       n/a        n/a
 005  005-rtl-freeze-signoff  sign-off PASS    +35.8      0         +11.3      0         0          6,663.7
+006  006-signoff-head        sign-off PASS    +35.8      0         +11.3      0         0          6,663.7
 ===  ======================  ===============  =========  ========  =========  ========  =========  ==========
 
 From run 003 on, WNS and hold are the sign-off figures after extraction

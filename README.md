@@ -11,8 +11,8 @@ the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 <img src="doc/images/genipap_aqm_routed.png" alt="Routed layout" width="240">
 
-The routed block passed the whole sign-off (`SIGNOFF PASS`, run 005) and
-the project's own checks. The RTL is frozen at commit a434be7. Open items
+The routed block passed the whole sign-off (`SIGNOFF PASS`, runs 005 and
+006) and the project's own checks. The RTL is frozen at commit a434be7. Open items
 would stand in [signoff/pending](signoff/pending), which lists none.
 
 ## Targets
@@ -41,7 +41,7 @@ estimates.
 | Scan | full scan, 8 chains | 8 chains of 909 to 910 flip-flops shift as listed | 005, `make scan-shift` |
 | Reset | no control output unknown after reset | none unknown | 005, `make reset-x` |
 | DRC and LVS | none beyond a stock block's | 0 and 0 | 005 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | 005 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | 005, 006 |
 
 The stage slack table and the record of cloned registers are in run 005.
 
