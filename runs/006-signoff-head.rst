@@ -2,9 +2,9 @@
 .. 006-signoff-head.rst                Whole sign-off after the bench's last tests
 .. ============================================================================
 
-=============================================
+==============================================
 Run 006: whole sign-off on the handed-off tree
-=============================================
+==============================================
 
 After run 005 the bench gained two tests for surviving mutants, and a
 whole sign-off was run again on the same layout (``make gds views`` rebuilt
