@@ -103,3 +103,12 @@ min    = 3.9
 [[goal]]
 figure = "bench_max_record_latency_cycles"
 max    = 17
+
+# ------------------------------------------------------------------------------
+# Outline fixed at RTL freeze: 140.400 x 222.480 um
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 31230
+max    = 31240
