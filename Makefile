@@ -91,7 +91,7 @@ $(SYNTH_DIR)/$(DESIGN).v: $(STAMP_DIR)/synth.md5
 
 # Each stage reads the output of the one before it
 STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place \
-          clone cts tree_repair global_route detail_route eco final
+          clone_trial clone cts tree_repair global_route detail_route eco final
 
 floorplan_input    := $(SYNTH_DIR)/$(DESIGN).v
 pdn_input          := $(PNR_DIR)/floorplan.odb
@@ -99,7 +99,8 @@ scan_swap_input    := $(PNR_DIR)/pdn.odb
 global_place_input := $(PNR_DIR)/scan_swap.odb
 scan_stitch_input  := $(PNR_DIR)/global_place.odb
 detail_place_input := $(PNR_DIR)/scan_stitch.odb
-clone_input        := $(PNR_DIR)/detail_place.odb
+clone_trial_input  := $(PNR_DIR)/detail_place.odb flow/clone_split.tcl
+clone_input        := $(PNR_DIR)/detail_place.odb flow/clone_split.tcl $(REPORT_DIR)/clone_trial.csv
 cts_input          := $(PNR_DIR)/clone.odb
 tree_repair_input  := $(PNR_DIR)/cts.odb
 global_route_input := $(PNR_DIR)/tree_repair.odb
@@ -123,11 +124,12 @@ $(foreach stage,$(STAGES),$(eval $(STAMP_DIR)/$(stage).md5: $($(stage)_input)))
 
 $(PNR_DIR)/%.odb: $(STAMP_DIR)/%.md5
 	$(call run_stage,$*)
-	@grep -h "^$*:\|^Floorplan:\|^Scan\|^Clone:\|^CTS:\|^Global route:\|^Detailed route:\|^ECO:\|^Final:" \
+	@grep -h "^$*:\|^Floorplan:\|^Scan\|^Clone:\|^Clone trial:\|^CTS:\|^Global route:\|^Detailed route:\|^ECO:\|^Final:" \
 	  $(LOG_DIR)/$*.log || true
 	$(if $(filter $*,$(REPORTED_STAGES)),$(call report_stage,$*))
 
 $(PNR_DIR)/detail_place.def: $(PNR_DIR)/detail_place.odb
+$(REPORT_DIR)/clone_trial.csv: $(PNR_DIR)/clone_trial.odb
 $(PNR_DIR)/final.def: $(PNR_DIR)/final.odb
 
 summary:

@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/common.tcl
+source flow/clone_split.tcl
 
 open_stage detail_place
 
@@ -12,282 +13,83 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
-set db    [ord::get_db]
-set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# Fanout trees
+# Registers whose split gained slack in the trial
 # ----------------------------------------------------------------------------
 
-# The loads behind a register output through the buffers and inverters that
-# repair put in, each with its polarity, and the repeaters and nets passed.
-# A port or a clock pin in the tree rules the register out.
-proc fanout_tree {net} {
-  set leaves   {}
-  set repeaters {}
-  set nets     [list $net]
-  set pending  [list [list $net 0]]
-  set usable   1
-  while {[llength $pending]} {
-    set pending [lassign $pending entry]
-    lassign $entry current parity
-    if {[llength [$current getBTerms]]} {
-      set usable 0
-    }
-    foreach iterm [$current getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_repeater $inst]} {
-        set output [[$inst findITerm Y] getNet]
-        lappend repeaters $inst
-        if {$output ne "NULL"} {
-          lappend nets $output
-          lappend pending [list $output [expr {$parity ^ [is_inverter $inst]}]]
-        }
-        continue
-      }
-      if {[is_clock_pin $iterm]} {
-        set usable 0
-      }
-      lappend leaves [list $iterm $parity]
-    }
+set kept {}
+set trial [open $build_dir/pnr/reports/clone_trial.csv]
+gets $trial
+while {[gets $trial line] >= 0} {
+  set fields [split $line ,]
+  if {[lindex $fields 7] eq "1"} {
+    lappend kept [lindex $fields 0]
   }
-  list $usable $leaves $repeaters $nets
 }
+close $trial
 
-proc iterm_place {iterm} {
-  set inst [$iterm getInst]
-  set box  [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc output_slack {inst} {
-  set pin [get_pins -quiet "[get_full_name [sta::find_instance [$inst getName]]]/QN"]
-  if {$pin eq ""} {
-    return 1e9
-  }
-  get_property $pin slack_max
-}
-
-# Splits the loads into groups of about equal count, each time across the
-# longer side of their spread
-proc split_by_place {leaves count} {
-  if {$count <= 1 || [llength $leaves] <= 1} {
-    return [list $leaves]
-  }
-  set xs [lmap leaf $leaves { lindex [iterm_place [lindex $leaf 0]] 0 }]
-  set ys [lmap leaf $leaves { lindex [iterm_place [lindex $leaf 0]] 1 }]
-  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
-                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
-  set keyed [lmap leaf $leaves { list [lindex [iterm_place [lindex $leaf 0]] $axis] $leaf }]
-  set sorted [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 1 }]
-  set first_count [expr {$count / 2}]
-  set cut [expr {[llength $sorted] * $first_count / $count}]
-  concat [split_by_place [lrange $sorted 0 [expr {$cut - 1}]] $first_count] \
-         [split_by_place [lrange $sorted $cut end] [expr {$count - $first_count}]]
-}
-
-proc centroid {leaves} {
-  set sum_x 0
-  set sum_y 0
-  foreach leaf $leaves {
-    lassign [iterm_place [lindex $leaf 0]] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  list [expr {$sum_x / [llength $leaves]}] [expr {$sum_y / [llength $leaves]}]
-}
-
-# ----------------------------------------------------------------------------
-# Candidates
-# ----------------------------------------------------------------------------
-
-# The reset synchronizers are never copied: copies of a last stage could
-# settle a metastable first stage to different values
-set candidates {}
-set passed_over {}
+set registers [dict create]
 foreach inst [$block getInsts] {
-  if {![regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]]} {
-    continue
-  }
-  set qn [[$inst findITerm QN] getNet]
-  if {$qn eq "NULL"} {
-    continue
-  }
-  lassign [fanout_tree $qn] usable leaves repeaters nets
-  set loads [llength $leaves]
-  if {$loads < $clone_min_fanout} {
-    continue
-  }
-  set slack [output_slack $inst]
-  set name  [plain_name $inst]
-  if {[string match $unchained_pattern $name]} {
-    lappend passed_over [list $name $loads $slack "synchronizer"]
-  } elseif {!$usable} {
-    lappend passed_over [list $name $loads $slack "port or clock pin in its tree"]
-  } elseif {$slack >= $clone_slack_window} {
-    lappend passed_over [list $name $loads $slack "slack above the window"]
-  } else {
-    lappend candidates [list $inst $slack $loads]
+  if {[is_flop $inst]} {
+    dict set registers [plain_name $inst] $inst
   }
 }
-set candidates [lsort -real -index 1 $candidates]
+
+set splits {}
+foreach name $kept {
+  if {![dict exists $registers $name]} {
+    error "clone trial names $name, which is not in the database"
+  }
+  set inst   [dict get $registers $name]
+  set before [register_slack $inst]
+  set loads  [llength [lindex [fanout_tree [[$inst findITerm QN] getNet]] 1]]
+  lappend splits [list $inst $before $loads]
+}
 
 # ----------------------------------------------------------------------------
-# Cloning
+# Split and repair
 # ----------------------------------------------------------------------------
 
-# Every copy takes the register's inputs, the scan input too, so in shift a
-# copy holds what its original holds and the chains stay as stitched. The
-# scan successor stays on the original.
-set clone_count 0
 set records {}
-foreach candidate $candidates {
-  lassign $candidate inst slack loads
-  set copies [expr {min($clone_max_copies, int(ceil(double($loads) / $clone_loads_per_copy)))}]
-  set copies [expr {max(2, $copies)}]
-  if {$clone_count + $copies - 1 > $clone_max_total} {
-    lappend passed_over [list [plain_name $inst] $loads $slack "clone budget spent"]
-    continue
-  }
+foreach entry $splits {
+  lassign $entry inst before loads
+  lappend records [list $inst $before $loads [split_register $inst [copy_count $loads]]]
+}
+repair_split_nets
 
-  set qn [[$inst findITerm QN] getNet]
-  lassign [fanout_tree $qn] usable leaves repeaters nets
-
-  set scan_leaves {}
-  set free_leaves {}
-  foreach leaf $leaves {
-    if {[[[lindex $leaf 0] getMTerm] getName] eq "SI"} {
-      lappend scan_leaves $leaf
-    } else {
-      lappend free_leaves $leaf
-    }
-  }
-  set groups [split_by_place $free_leaves $copies]
-
-  # The original keeps the group nearest to it, and the scan successor
-  lassign [$inst getLocation] origin_x origin_y
-  set nearest 0
-  set best 1e30
-  for {set index 0} {$index < [llength $groups]} {incr index} {
-    lassign [centroid [lindex $groups $index]] x y
-    set distance [expr {abs($x - $origin_x) + abs($y - $origin_y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $index
-    }
-  }
-  set own [concat [lindex $groups $nearest] $scan_leaves]
-  set groups [concat [list $own] [lreplace $groups $nearest $nearest]]
-
-  # Old tree out
-  foreach leaf $leaves {
-    [lindex $leaf 0] disconnect
-  }
-  foreach repeater $repeaters {
-    odb::dbInst_destroy $repeater
-  }
-  foreach net [lrange $nets 1 end] {
-    odb::dbNet_destroy $net
-  }
-
-  set base_name [$inst getName]
-  set master    [$inst getMaster]
-  regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavor
-  set inverter_master [$db findMaster ${clone_inverter}_ASAP7_75t_$flavor]
-
-  set group_loads {}
-  for {set index 0} {$index < [llength $groups]} {incr index} {
-    set group [lindex $groups $index]
-    lassign [centroid $group] x y
-    if {$index == 0} {
-      set driver $inst
-      set net    $qn
-    } else {
-      set driver [odb::dbInst_create $block $master "${base_name}_clone$index"]
-      foreach iterm [$inst getITerms] {
-        set input_net [$iterm getNet]
-        if {[$iterm isOutputSignal] || $input_net eq "NULL"} {
-          continue
-        }
-        [$driver findITerm [[$iterm getMTerm] getName]] connect $input_net
-      }
-      set net [odb::dbNet_create $block "${base_name}_clone${index}_qn"]
-      [$driver findITerm QN] connect $net
-      $driver setLocation $x $y
-      $driver setPlacementStatus PLACED
-      incr clone_count
-    }
-
-    set inverted_net ""
-    foreach leaf $group {
-      lassign $leaf iterm parity
-      if {!$parity} {
-        $iterm connect $net
-        continue
-      }
-      if {$inverted_net eq ""} {
-        set inverter [odb::dbInst_create $block $inverter_master "${base_name}_split${index}_inv"]
-        set inverted_net [odb::dbNet_create $block "${base_name}_split${index}_n"]
-        [$inverter findITerm A] connect $net
-        [$inverter findITerm Y] connect $inverted_net
-        $inverter setLocation $x $y
-        $inverter setPlacementStatus PLACED
-      }
-      $iterm connect $inverted_net
-    }
-    lappend group_loads [llength $group]
-  }
-  lappend records [list $inst [plain_name $inst] $loads $group_loads $slack]
+set split_slacks [dict create]
+foreach entry $records {
+  set inst [lindex $entry 0]
+  dict set split_slacks $inst [group_slack $inst]
 }
 
-global_connect
-
-# ----------------------------------------------------------------------------
-# Repair around the copies
-# ----------------------------------------------------------------------------
-
-estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-detailed_placement
-
-estimate_parasitics -placement
 repair_timing -setup -setup_margin $clone_setup_margin
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Record
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -placement
-
-file mkdir $build_dir/pnr/reports
 set record [open $build_dir/pnr/reports/clone_registers.csv w]
-puts $record "register,loads_before,copies,loads_after,slack_before_ps,slack_after_ps,gain_ps"
-puts "Clone: [llength $records] registers, $clone_count copies added"
-puts [format "Clone: %-48s %6s %6s %-20s %8s %8s %8s" register loads copies "loads after" before after gain]
+puts $record "register,loads_before,copies,loads_after,slack_before_ps,slack_split_ps,slack_repair_ps,split_gain_ps,total_gain_ps"
+set copy_total 0
+puts [format "Clone: %-40s %5s %6s %-24s %7s %7s %7s %7s" register loads copies "loads after" before split repair gain]
 foreach entry $records {
-  lassign $entry inst name loads group_loads before
-  set after [output_slack $inst]
-  for {set index 1} {$index < [llength $group_loads]} {incr index} {
-    set copy [$block findInst "[$inst getName]_clone$index"]
-    set after [expr {min($after, [output_slack $copy])}]
-  }
-  set gain [expr {$after - $before}]
-  puts $record [format "%s,%d,%d,%s,%.1f,%.1f,%.1f" $name $loads [llength $group_loads] \
-                  [join $group_loads /] $before $after $gain]
-  puts [format "Clone: %-48s %6d %6d %-20s %8.1f %8.1f %8.1f" $name $loads [llength $group_loads] \
-          [join $group_loads /] $before $after $gain]
+  lassign $entry inst before loads group_loads
+  set split  [dict get $split_slacks $inst]
+  set repair [group_slack $inst]
+  incr copy_total [expr {[llength $group_loads] - 1}]
+  puts $record [format "%s,%d,%d,%s,%.1f,%.1f,%.1f,%.1f,%.1f" [plain_name $inst] $loads \
+                  [llength $group_loads] [join $group_loads /] $before $split $repair \
+                  [expr {$split - $before}] [expr {$repair - $before}]]
+  puts [format "Clone: %-40s %5d %6d %-24s %7.1f %7.1f %7.1f %7.1f" [plain_name $inst] $loads \
+          [llength $group_loads] [join $group_loads /] $before $split $repair [expr {$split - $before}]]
 }
 close $record
-
-foreach entry [lsort -integer -decreasing -index 1 $passed_over] {
-  lassign $entry name loads slack reason
-  puts [format "Clone: kept %-43s %6d loads, slack %7.1f ps, %s" $name $loads $slack $reason]
-}
+puts "Clone: [llength $records] registers, $copy_total copies added"
 
 report_stage_timing clone
 check_vt_share clone

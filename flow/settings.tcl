@@ -184,12 +184,13 @@ set setup_margin         0
 # ----------------------------------------------------------------------------
 
 # Registers with this many loads behind their buffers, on paths within a
-# tenth of the period, get copies, each of which drives a share of the loads
+# tenth of the period, are tried with copies, each of which drives a share
+# of the loads. A split is kept only where it gains slack before repair.
 set clone_min_fanout     64
 set clone_slack_window   100
 set clone_loads_per_copy 160
-set clone_max_copies     4
-set clone_max_total      48
+set clone_max_copies     24
+set clone_min_gain       0.0
 set clone_inverter       INVx4
 
 # The copies' nets are buffered anew, which alone loses a few ps against
