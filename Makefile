@@ -316,18 +316,28 @@ $(SCAN_DIR)/cells.v $(SCAN_DIR)/clock_gates.v &: tests/scan/cell_models.tcl $(SE
 	@mkdir -p $(SCAN_DIR)
 	SCAN_BUILD=$(SCAN_DIR) $(YOSYS) -q -l $(SCAN_DIR)/cell_models.log -c tests/scan/cell_models.tcl > /dev/null
 
+# The register copies are listed from the database, with an include that
+# links each to its original in the netlist. SCAN_BAD_COPY=1 moves one
+# copy's scan input in the netlist alone, which must fail.
 scan-shift: $(SCAN_DIR)/cells.v $(SCAN_DIR)/clock_gates.v
 	@test -n "$(CHECK_DB)" || { echo "SCAN-SHIFT FAIL: no layout database"; exit 1; }
-	@CHECK_DB=$(CHECK_DB) SCAN_NETLIST=$(SCAN_DIR)/$(DESIGN).v \
+	@rm -f $(SCAN_DIR)/register_copies.txt $(SCAN_DIR)/register_copies.svh $(SCAN_DIR)/unchained_flops.txt
+	@CHECK_DB=$(CHECK_DB) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BUILD=$(SCAN_DIR) \
+	  SCAN_NETLIST=$(SCAN_DIR)/$(DESIGN).v SCAN_BAD_COPY=$(SCAN_BAD_COPY) \
 	  $(call PNR_RUN,tests/scan/write_netlist.tcl,$(SCAN_DIR)/write_netlist.log) > /dev/null \
-	  || { tail -20 $(SCAN_DIR)/write_netlist.log; exit 1; }
-	@printf '%s\n' $(SCAN_DIR)/cells.v $(SCAN_DIR)/clock_gates.v $(wildcard tb/models/fakeram*.v) \
-	  $(SCAN_DIR)/$(DESIGN).v tests/scan/$(DESIGN)_scan_tb.sv > $(SCAN_DIR)/files.f
+	  || { tail -20 $(SCAN_DIR)/write_netlist.log; echo "SCAN-SHIFT FAIL: netlist or copy list not written"; exit 1; }
+	@printf '%s\n' +incdir+$(SCAN_DIR) $(SCAN_DIR)/cells.v $(SCAN_DIR)/clock_gates.v \
+	  $(wildcard tb/models/fakeram*.v) $(SCAN_DIR)/$(DESIGN).v tests/scan/$(DESIGN)_scan_tb.sv \
+	  > $(SCAN_DIR)/files.f
 	@status=0; \
 	timeout $(CHECK_TIMEOUT) $(call SIM_RUN,$(SCAN_DIR)/files.f,$(DESIGN)_scan_tb,$(CHECK_SEED)) \
-	  +chains=$(SCAN_CHAINS) > $(SCAN_DIR)/sim.log 2>&1 || status=$$?; \
+	  +chains=$(SCAN_CHAINS) +copies=$(SCAN_DIR)/register_copies.txt > $(SCAN_DIR)/sim.log 2>&1 \
+	  || status=$$?; \
 	echo "scan shift: netlist of $(CHECK_STAGE), chains of $(SCAN_CHAINS)"; \
-	grep -h "^chain\|^SCAN-SHIFT" $(SCAN_DIR)/sim.log || true; \
+	grep -h "^unchained flops:" $(SCAN_DIR)/write_netlist.log \
+	  || { echo "SCAN-SHIFT FAIL: no count of the flops off the chains"; exit 1; }; \
+	grep -h "^bad copy:" $(SCAN_DIR)/write_netlist.log || true; \
+	grep -h "^chain\|^cop\|^SCAN-SHIFT" $(SCAN_DIR)/sim.log || true; \
 	if grep -q "^SCAN-SHIFT PASS" $(SCAN_DIR)/sim.log && test $$status -eq 0; then exit 0; fi; \
 	grep -q "^SCAN-SHIFT" $(SCAN_DIR)/sim.log || tail -5 $(SCAN_DIR)/sim.log; \
 	exit 1

@@ -110,6 +110,73 @@ module genipap_aqm_scan_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Register copies
+  // --------------------------------------------------------------------------
+
+  // Written with the netlist: LINKED_COPIES, linked_copy() and copy_levels()
+  `include "register_copies.svh"
+
+  string copy_originals [$];
+  string copy_names [$];
+  int    copy_compares [$];
+  int    copy_mismatches [$];
+
+  task automatic read_copies(input string path);
+    int    fd;
+    string line;
+    string original;
+    string name;
+    int    line_number = 0;
+
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $fatal(1, "cannot open copy list %s", path);
+    end
+    while ($fgets(line, fd) > 0) begin
+      line_number++;
+      if (line.len() == 0 || line[0] == "#" || line == "\n") begin
+        continue;
+      end
+      if ($sscanf(line, "%s %s", original, name) != 2) begin
+        $display("%s:%0d: line not understood: %s", path, line_number, line);
+        file_errors++;
+        continue;
+      end
+      if (name != linked_copy(copy_names.size())) begin
+        $display("%s:%0d: %s is not the copy linked at this place", path, line_number, name);
+        file_errors++;
+      end
+      copy_originals.push_back(original);
+      copy_names.push_back(name);
+      copy_compares.push_back(0);
+      copy_mismatches.push_back(0);
+    end
+    $fclose(fd);
+    if (copy_names.size() != LINKED_COPIES) begin
+      $display("%s: %0d copies listed, %0d linked", path, copy_names.size(), LINKED_COPIES);
+      file_errors++;
+    end
+  endtask
+
+  // Both unknown is no compare while the chains fill, and a mismatch once
+  // the shift is over
+  task automatic compare_copies(input int cycle, input bit settled);
+    foreach (copy_names[index]) begin
+      logic [1:0] levels;
+      levels = copy_levels(index);
+      if (levels[1] === levels[0] && (!$isunknown(levels) || !settled)) begin
+        copy_compares[index] += $isunknown(levels) ? 0 : 1;
+        continue;
+      end
+      if (copy_mismatches[index] == 0 || settled) begin
+        $display("copy %s: %b %s cycle %0d, original %s: %b", copy_names[index], levels[0],
+                 settled ? "after the shift," : "at", cycle, copy_originals[index], levels[1]);
+      end
+      copy_mismatches[index]++;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Patterns
   // --------------------------------------------------------------------------
 
@@ -155,14 +222,21 @@ module genipap_aqm_scan_tb;
 
   initial begin
     string path;
+    string copy_path;
     int    longest;
     int    flops;
     int    failed;
+    int    copies_checked;
+    int    copies_failed;
 
     if (!$value$plusargs("chains=%s", path)) begin
       $fatal(1, "no +chains=FILE");
     end
+    if (!$value$plusargs("copies=%s", copy_path)) begin
+      $fatal(1, "no +copies=FILE");
+    end
     read_chains(path);
+    read_copies(copy_path);
     longest = 0;
     flops   = 0;
     failed  = 0;
@@ -182,13 +256,21 @@ module genipap_aqm_scan_tb;
     end
 
     // Inputs change on the falling edge, and scan_out is sampled just
-    // before the rising edge that takes in the same cycle's input
+    // before the rising edge that takes in the same cycle's input. The
+    // copies are compared at the same points from the first load on, and
+    // once more a cycle after the shift.
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
       scan_in = stream[cycle];
       #4;
       observed[cycle] = scan_out;
+      if (cycle > 0) begin
+        compare_copies(cycle, 1'b0);
+      end
     end
+    @(negedge clk);
+    #4;
+    compare_copies(cycles, 1'b1);
 
     // ------------------------------------------------------------------------
     // Verdict
@@ -214,11 +296,42 @@ module genipap_aqm_scan_tb;
       end
     end
 
-    if (failed == 0 && file_errors == 0) begin
-      $display("SCAN-SHIFT PASS: %0d chains, %0d flops, %0d shift cycles", CHAINS, flops, cycles);
+    // One line for each copied register, in the order of the list
+    copies_checked = 0;
+    copies_failed  = 0;
+    for (int first = 0; first < copy_names.size(); ) begin
+      int last;
+      int compares;
+      int mismatches;
+      last       = first;
+      compares   = 0;
+      mismatches = 0;
+      while (last < copy_names.size() && copy_originals[last] == copy_originals[first]) begin
+        compares   += copy_compares[last];
+        mismatches += copy_mismatches[last];
+        copies_checked += (copy_compares[last] + copy_mismatches[last] > 0) ? 1 : 0;
+        copies_failed  += (copy_mismatches[last] > 0) ? 1 : 0;
+        last++;
+      end
+      $display("copies of %s: %0d, %0d compares, %0d mismatches", copy_originals[first],
+               last - first, compares, mismatches);
+      first = last;
+    end
+    if (copy_names.size() == 0) begin
+      $display("copies: none in the database, the chains alone are checked");
     end else begin
-      $display("SCAN-SHIFT FAIL: %0d of %0d chains differ from %s, %0d faults in the file",
-               failed, CHAINS, path, file_errors);
+      $display("copies: %0d of %0d listed checked, %0d differ from their originals",
+               copies_checked, copy_names.size(), copies_failed);
+    end
+
+    if (failed == 0 && file_errors == 0 && copies_failed == 0
+        && copies_checked == copy_names.size()) begin
+      $display("SCAN-SHIFT PASS: %0d chains, %0d flops, %0d register copies, %0d shift cycles",
+               CHAINS, flops, copies_checked, cycles);
+    end else begin
+      $display("SCAN-SHIFT FAIL: %0d of %0d chains and %0d of %0d copies wrong, %0d faults in the files",
+               failed, CHAINS, copies_failed + copy_names.size() - copies_checked,
+               copy_names.size(), file_errors);
       $fatal(1, "scan shift failed");
     end
     $finish;
