@@ -296,7 +296,7 @@ define run_check
 	exit $$status
 endef
 
-.PHONY: vt-share clock-tree stage-slack scan-shift reset-x checks
+.PHONY: vt-share clock-tree stage-slack worst-paths scan-shift reset-x edge-reset checks
 
 vt-share:
 	$(call run_check,scripts/vt_share.tcl,vt_share,vt share)
@@ -306,6 +306,30 @@ clock-tree:
 
 stage-slack:
 	$(call run_check,scripts/stage_slack.tcl,stage_slack,stage slack)
+
+# ----------------------------------------------------------------------------
+# Worst paths of the routed block
+# ----------------------------------------------------------------------------
+
+# One session for each mode and corner, each adding its lines to the table
+WORST_PATHS_DIR     := $(CHECK_DIR)/worst_paths
+WORST_PATHS_RUNS    := func:ss func:ff shift:ss shift:ff
+WORST_PATHS_TIMEOUT := 300
+
+worst-paths:
+	@test -n "$(CHECK_DB)" || { echo "worst paths: FAIL, no layout database"; exit 1; }
+	@rm -rf $(WORST_PATHS_DIR)
+	@mkdir -p $(WORST_PATHS_DIR)
+	@for run in $(WORST_PATHS_RUNS); do \
+	  log=$(WORST_PATHS_DIR)/$${run/:/_}.log; \
+	  status=0; \
+	  CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_MODE=$${run%:*} CHECK_CORNER=$${run#*:} \
+	  WORST_PATHS_DIR=$(WORST_PATHS_DIR) \
+	    timeout $(WORST_PATHS_TIMEOUT) $(call PNR_RUN,scripts/worst_paths.tcl,$$log) > /dev/null || status=$$?; \
+	  grep -h "^worst paths:" $$log || { echo "worst paths: FAIL, no verdict, see $$log"; status=1; }; \
+	  test $$status -eq 0 || exit $$status; \
+	done
+	@cat $(WORST_PATHS_DIR)/worst_paths.txt
 
 # ----------------------------------------------------------------------------
 # Scan shift on the layout netlist
@@ -359,13 +383,35 @@ reset-x:
 	exit 1
 
 # ----------------------------------------------------------------------------
+# Block ends of the edge and motion unit after core resets, on the RTL
+# ----------------------------------------------------------------------------
+
+# EDGE_RESET_RTL names another copy of the RTL, such as one with a wrong
+# reset value, which must fail
+EDGE_RESET_DIR := $(CHECK_DIR)/edge_reset
+EDGE_RESET_RTL ?= $(RTL)
+
+edge-reset:
+	@mkdir -p $(EDGE_RESET_DIR)
+	@printf '%s\n' $(EDGE_RESET_RTL) tb/models/*.v tests/edge_motion/$(DESIGN)_edge_reset_tb.sv \
+	  > $(EDGE_RESET_DIR)/files.f
+	@status=0; \
+	timeout $(CHECK_TIMEOUT) $(call SIM_RUN,$(EDGE_RESET_DIR)/files.f,$(DESIGN)_edge_reset_tb,$(CHECK_SEED)) \
+	  +seed=$(CHECK_SEED) +period_ns=1.0 > $(EDGE_RESET_DIR)/sim.log 2>&1 || status=$$?; \
+	grep -h "^BENCH" $(EDGE_RESET_DIR)/sim.log | sed 's/^/edge reset: /' || true; \
+	if grep -q "^BENCH PASS" $(EDGE_RESET_DIR)/sim.log && ! grep -q "^BENCH FAIL" $(EDGE_RESET_DIR)/sim.log \
+	  && test $$status -eq 0; then exit 0; fi; \
+	grep -q "^BENCH" $(EDGE_RESET_DIR)/sim.log || tail -5 $(EDGE_RESET_DIR)/sim.log; \
+	exit 1
+
+# ----------------------------------------------------------------------------
 # All checks that apply to the database
 # ----------------------------------------------------------------------------
 
 CHECKS = vt-share \
          $(if $(filter $(CHECK_STAGE),$(CLOCKED_STAGES)),clock-tree) \
-         $(if $(filter $(CHECK_STAGE),$(ROUTED_STAGES)),stage-slack) \
-         scan-shift reset-x
+         $(if $(filter $(CHECK_STAGE),$(ROUTED_STAGES)),stage-slack worst-paths) \
+         scan-shift reset-x edge-reset
 
 checks:
 	@passed=0; failed=0; \
@@ -374,6 +420,6 @@ checks:
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check CHECK_DB=$(CHECK_DB); then \
 	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
-	echo "== checks on $(CHECK_STAGE), not applicable: $(or $(strip $(filter-out $(CHECKS),clock-tree stage-slack)),none)"; \
+	echo "== checks on $(CHECK_STAGE), not applicable: $(or $(strip $(filter-out $(CHECKS),clock-tree stage-slack worst-paths)),none)"; \
 	echo "checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
