@@ -18,6 +18,7 @@ VIEW_DIR      := $(BUILD)/views
 REPORT_DIR    := $(PNR_DIR)/reports
 PICTURE       := doc/images/$(DESIGN)_placed.png
 ROUTED_IMAGE  := doc/images/$(DESIGN)_routed.png
+UNIT_IMAGE    := doc/images/$(DESIGN)_units.png
 
 RTL           := $(sort $(wildcard rtl/*.sv))
 SDC           := constraints/$(DESIGN).sdc
@@ -179,9 +180,10 @@ $(VIEWS) &: $(PNR_DIR)/final.odb flow/views.tcl $(FLOW_COMMON)
 # Picture and checks
 # ----------------------------------------------------------------------------
 
-.PHONY: picture routed-picture early floorplan-check timing
+.PHONY: picture routed-picture unit-picture early floorplan-check timing
 picture: $(PICTURE)
 routed-picture: $(ROUTED_IMAGE)
+unit-picture: $(UNIT_IMAGE)
 
 timing: $(PNR_DIR)/detail_place.odb
 	@for mode in func shift; do \
@@ -199,6 +201,12 @@ $(ROUTED_IMAGE): $(PNR_DIR)/final.def flow/picture.tcl $(SETTINGS)
 	@mkdir -p $(dir $@)
 	PICTURE_DEF=$< PICTURE_PNG=$@ timeout 600 $(LAYOUT_VIEWER) -exit -no_splash \
 	  -threads $(TOOL_THREADS) flow/picture.tcl > $(LOG_DIR)/routed_picture.log 2>&1
+
+$(UNIT_IMAGE): $(PNR_DIR)/final.def flow/picture_units.py $(SETTINGS)
+	@mkdir -p $(dir $@) $(LOG_DIR)
+	timeout 600 $(PYTHON_EXE) flow/picture_units.py $< $@ > $(LOG_DIR)/unit_picture.log 2>&1 \
+	  || { tail -5 $(LOG_DIR)/unit_picture.log; exit 1; }
+	@cat $(LOG_DIR)/unit_picture.log
 
 early: $(PNR_DIR)/detail_place.def
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $<

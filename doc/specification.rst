@@ -461,11 +461,35 @@ func       ``scan_en`` = 0, ``clk`` at 1.0 GHz
 shift      ``scan_en`` = 1, ``clk`` at 100 MHz, both resets inactive
 =========  ==========================================================
 
+7.4 Test
+--------
+
 Every clock gate has its test enable on ``scan_en``, so every register
 shifts on ``clk`` in the ``shift`` mode. Eight scan chains are stitched by
 location after global placement, between ``scan_in[i]`` and
-``scan_out[i]``. The reset synchronizer flip-flops are the only registers
-left off the chains. ``scan_out`` is tied low in the RTL.
+``scan_out[i]``, with 909 or 910 flip-flops each. ``scan_out`` is tied low
+in the RTL, and the chains drive it in the layout.
+
+The flip-flops that are not on a chain are listed in the following table,
+as counted in the layout netlist by the scan shift simulation.
+
+=============================================  =====  ===============================================
+Flip-flops                                     Count  Reason
+=============================================  =====  ===============================================
+``u_reset_sync_core/stage_1`` and ``stage_2``  2      reset synchronizer, kept a plain two-flop
+                                                      chain from the asynchronous reset input, whose
+                                                      reset is set from ``rst_n`` in test
+``u_reset_sync_axil/stage_1`` and ``stage_2``  2      as above, from ``axil_rst_n``
+Copy of ``u_normalize/strength_latched[0]``    1      register copy made by the layout flow
+                                                      (section 8.3)
+=============================================  =====  ===============================================
+
+A register copy is a scan flip-flop whose inputs, ``SI`` and ``SE``
+included, are connected to its original's. In shift it loads the same bit
+as its original, so it holds its original's value after every shift and
+capture, and its output faults are observed through the registers that it
+drives. The scan shift simulation checks every copy against its original
+in every shift cycle.
 
 8. Floorplan
 ============
@@ -519,6 +543,35 @@ register, interrupt, clock, reset and scan pins on the south edge with the
 clock at its middle. Data flows west to east. The channels between the
 macros and along their pin edges hold only soft placement blockages, so
 that hold buffers can still be placed there.
+
+8.3 Placement and register copies
+---------------------------------
+
+The placement of run 007 is shown in the following figure, with each
+cell coloured by its unit (``make unit-picture``). The pixel input sits
+at the west pins, the neighbour store and line buffer control under the
+line buffer banks in the north-west, and the intra unit fills the middle
+and south-west of the core. The edge and motion unit lies between the
+pixel input and the intra unit. The map control runs along the west pin
+edge of the map banks. The block unit and the normalization unit lie in
+the south-east, under the map banks and next to the east record and
+offset pins, and the register file at the south edge beside its pins.
+
+.. figure:: images/genipap_aqm_units.png
+   :width: 60%
+
+   Standard cells of run 007 by unit, SRAM macros outlined
+
+The routed block is shown in ``images/genipap_aqm_routed.png``.
+
+After detailed placement the layout flow tries copies of late registers
+with 64 loads or more. A register with worst slack under 100 ps is split
+into one copy for each 160 loads, at least two, each copy placed at the
+centre of its load group. Every split is judged on one timing state, with
+the new nets buffered for slew and load but before timing repair, and a
+split is kept only where the register's worst slack improves. The copies
+kept, and the registers tried and not kept, are listed in the register
+clone record (``doc/records/clone_registers.rst``).
 
 9. Power
 ========
