@@ -160,21 +160,113 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/merge_gds.py
 # ----------------------------------------------------------------------------
 
 # Each corner's timing model is written in a session of its own, so that
-# neither takes the other's clock-to-output delays
+# neither takes the other's clock-to-output delays. func runs first, since it
+# extracts the wires that shift and ss read back.
+VIEW_SESSIONS := func shift ss ff
+VIEW_SDCS     := $(VIEW_DIR)/$(DESIGN)_func.sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc
+MODEL_SDCS    := $(VIEW_DIR)/$(DESIGN)_ss_model.sdc $(VIEW_DIR)/$(DESIGN)_ff_model.sdc
 VIEWS := $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_ss.lib $(VIEW_DIR)/$(DESIGN)_ff.lib \
          $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_power.v $(VIEW_DIR)/$(DESIGN)_ss.spef \
-         $(VIEW_DIR)/$(DESIGN)_ff.spef $(VIEW_DIR)/$(DESIGN).sdc
+         $(VIEW_DIR)/$(DESIGN)_ff.spef $(VIEW_SDCS) $(MODEL_SDCS)
 
-.PHONY: views
+# The parent's constraints must stand alone, with no source line, no other
+# file read and no path outside the repository. The models' constraints must
+# leave the clock port undriven. Continued lines are joined first.
+SDC_FOREIGN      := (^|[;[{[:space:]])(source|read_[a-z_]+)[[:space:]]|\$$(::)?env|PDK_ROOT|FLOW_HOME|\.tcl\b|(^|[^[:alnum:]_\\])/(opt|usr|home|var|tmp|work|root|etc)/
+SDC_CLOCK_DRIVER := ^set_driving_cell.*[{ ]clk[} ]
+JOIN_LINES       := sed -e :a -e '/\\$$/N; s/\\\n//; ta'
+
+# $(call check_view_sdcs,parent constraints,model constraints,command on a failed file)
+define check_view_sdcs
+	@status=0; \
+	for sdc in $(1) $(2); do \
+	  test -s $$sdc || { echo "Views: FAIL, $$sdc is missing or empty"; status=1; }; \
+	done; \
+	for sdc in $(1); do \
+	  if test -s $$sdc && $(JOIN_LINES) $$sdc | grep -nE '$(SDC_FOREIGN)'; then \
+	    echo "Views: FAIL, $$sdc does not stand alone"; $(3) status=1; fi; \
+	done; \
+	for sdc in $(2); do \
+	  if test -s $$sdc && $(JOIN_LINES) $$sdc | grep -nE '$(SDC_CLOCK_DRIVER)'; then \
+	    echo "Views: FAIL, $$sdc drives the clock port"; $(3) status=1; fi; \
+	done; \
+	test $$status -eq 0 || exit 1; \
+	echo "Views: $(words $(1)) constraint files stand alone, $(words $(2)) models leave the clock port undriven"
+endef
+
+.PHONY: views views-sdc
 views: $(VIEWS)
 
 $(VIEWS) &: $(PNR_DIR)/final.odb flow/views.tcl $(FLOW_COMMON)
-	@mkdir -p $(VIEW_DIR)
-	@for corner in netlist ss ff; do \
-	  log=$(LOG_DIR)/views_$$corner.log; \
-	  VIEW_CORNER=$$corner $(call PNR_RUN,flow/views.tcl,$$log) > /dev/null || { tail -20 $$log; exit 1; }; \
+	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
+	@for session in $(VIEW_SESSIONS); do \
+	  log=$(LOG_DIR)/views_$$session.log; \
+	  VIEW_SESSION=$$session VIEW_DB=$(PNR_DIR)/final.odb VIEW_DIR=$(VIEW_DIR) \
+	    $(call PNR_RUN,flow/views.tcl,$$log) > /dev/null || { tail -20 $$log; exit 1; }; \
 	  grep -h "^Views:" $$log || true; \
 	done
+	$(call check_view_sdcs,$(VIEW_SDCS),$(MODEL_SDCS),rm -f $$sdc;)
+
+# The same search on files named on the command line
+views-sdc:
+	$(call check_view_sdcs,$(VIEW_SDCS),$(MODEL_SDCS))
+
+# ----------------------------------------------------------------------------
+# Views read back
+# ----------------------------------------------------------------------------
+
+# Each view is read by the tool that the parent uses for it: the abstract by
+# OpenROAD, the models, the netlist and the constraints by OpenSTA.
+# VIEW_CHECK_DIR names another folder of views, for example a damaged copy.
+OPENROAD       := openroad
+STA            := sta
+VIEW_CHECK_DIR ?= $(VIEW_DIR)
+VIEW_LOG_DIR    = $(CHECK_DIR)/views
+
+# $(call read_view,tool,part,log name,environment)
+define read_view
+	status=0; \
+	VIEW_DIR=$(VIEW_CHECK_DIR) VIEW_PART=$(2) $(4) timeout $(CHECK_TIMEOUT) \
+	  $(1) -no_init -no_splash -exit -threads $(TOOL_THREADS) scripts/check_views.tcl \
+	  > $(VIEW_LOG_DIR)/$(3).log 2>&1 || status=$$?; \
+	grep -h "^views check:" $(VIEW_LOG_DIR)/$(3).log \
+	  || { echo "views check: FAIL, $(3) gave no verdict, see $(VIEW_LOG_DIR)/$(3).log"; status=1; }; \
+	test $$status -eq 0 || failed=$$((failed + 1))
+endef
+
+.PHONY: views-check
+views-check: $(if $(filter $(VIEW_DIR),$(VIEW_CHECK_DIR)),$(VIEWS))
+	@mkdir -p $(VIEW_LOG_DIR)
+	@failed=0; \
+	$(call read_view,$(OPENROAD),lef,abstract,VIEW_DEF=$(PNR_DIR)/final.def); \
+	$(call read_view,$(STA),lib,models); \
+	$(call read_view,$(STA),netlist,netlist_func,VIEW_MODE=func); \
+	$(call read_view,$(STA),netlist,netlist_shift,VIEW_MODE=shift); \
+	echo "views check: $$failed of 4 readings failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Model port arcs against the database
+# ----------------------------------------------------------------------------
+
+# The database's port paths at each corner, with that corner's parasitics
+# from the views, against the model of the same corner
+.PHONY: views-arcs
+views-arcs: $(if $(filter $(VIEW_DIR),$(VIEW_CHECK_DIR)),$(VIEWS))
+	@mkdir -p $(VIEW_LOG_DIR)
+	@failed=0; \
+	for corner in ss ff; do \
+	  paths=$(VIEW_LOG_DIR)/port_paths_$$corner.txt; \
+	  log=$(VIEW_LOG_DIR)/port_paths_$$corner.log; \
+	  rm -f $$paths; \
+	  ARC_CORNER=$$corner ARC_DB=$(PNR_DIR)/final.odb ARC_SPEF=$(VIEW_CHECK_DIR)/$(DESIGN)_$$corner.spef \
+	    ARC_REPORT=$$paths timeout $(CHECK_TIMEOUT) $(call PNR_RUN,scripts/port_arcs.tcl,$$log) > /dev/null \
+	    || { tail -5 $$log; echo "port arcs: $$corner FAIL, no database paths"; failed=$$((failed + 1)); continue; }; \
+	  python3 scripts/port_arcs.py --liberty $(VIEW_CHECK_DIR)/$(DESIGN)_$$corner.lib --paths $$paths \
+	    --corner $$corner || failed=$$((failed + 1)); \
+	done; \
+	echo "port arcs: $$failed of 2 corners failed"; \
+	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
 # Picture and checks

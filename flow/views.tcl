@@ -5,33 +5,46 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-# netlist, ss or ff: each timing model is written in a session of its own
-# with only that corner loaded
-set corner   $::env(VIEW_CORNER)
-set view_dir $build_dir/views
+# func and shift write the constraints of their mode, func also the netlists
+# and the abstract. ss and ff write one timing model each, with only that
+# corner loaded.
+set session  $::env(VIEW_SESSION)
+set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
 
-if {$corner eq "ff"} {
+if {$session eq "ff"} {
   foreach lib $fast_lib_files {
     read_liberty $lib
   }
 } else {
   read_libraries
 }
-read_db $build_dir/pnr/final.odb
+read_db $::env(VIEW_DB)
 
-# The wires are extracted before the constraints are read, so that the
-# port budgets count from the mean clock arrival of the routed tree
-set spef_name [expr {$corner eq "netlist" ? "ss" : $corner}]
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $view_dir/${design}_$spef_name.spef
-read_spef $view_dir/${design}_$spef_name.spef
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# The wires are read before the constraints, so that the port budgets count
+# from the mean clock arrival of the routed tree. The func session extracts
+# the SS wires, which shift and ss read back.
+set corner [expr {$session eq "ff" ? "ff" : "ss"}]
+set spef   $view_dir/${design}_$corner.spef
+if {$session in {func ff}} {
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $spef
+}
+read_spef $spef
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
 
 # The models leave the clock port without a driver, which they would
-# otherwise count into every arc
+# otherwise count into every arc. place is a flow mode only and has no view.
 set ::clock_tree_built 1
-set ::sdc_mode func
-set ::sdc_views [expr {$corner ne "netlist"}]
+set ::sdc_mode [expr {$session eq "shift" ? "shift" : "func"}]
+set ::sdc_views [expr {$session in {ss ff}}]
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 
@@ -39,14 +52,28 @@ source $platform_dir/setRC.tcl
 # Views
 # ----------------------------------------------------------------------------
 
-if {$corner eq "netlist"} {
-  write_verilog $view_dir/$design.v
-  write_verilog -include_pwr_gnd $view_dir/${design}_power.v
-  write_sdc $view_dir/$design.sdc
-  write_abstract_lef $view_dir/$design.lef
-  puts "Views: netlists, constraints and abstract written"
-} else {
-  write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
-  puts [format "Views: %s model written, setup WNS %.1f ps, hold WNS %.1f ps" [string toupper $corner] \
-          [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+# The written constraints stand alone, without the sign-off procedures that
+# the project's SDC sources. Each model's own constraints are kept beside it
+# for the check of its clock port. The gate netlist leaves out the taps and
+# fillers, which have no timing view, and the power netlist keeps them.
+set physical_cells [list $tap_cell {*}$filler_cells]
+
+switch $session {
+  func {
+    write_verilog -remove_cells $physical_cells $view_dir/$design.v
+    write_verilog -include_pwr_gnd $view_dir/${design}_power.v
+    write_abstract_lef $view_dir/$design.lef
+    write_sdc $view_dir/${design}_func.sdc
+    puts "Views: netlists, abstract, SS parasitics and func constraints written"
+  }
+  shift {
+    write_sdc $view_dir/${design}_shift.sdc
+    puts "Views: shift constraints written"
+  }
+  default {
+    write_sdc $view_dir/${design}_${corner}_model.sdc
+    write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+    puts [format "Views: %s model written, setup WNS %.1f ps, hold WNS %.1f ps" [string toupper $corner] \
+            [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  }
 }
