@@ -31,6 +31,9 @@ SIGNOFF       := signoff
 
 export QT_QPA_PLATFORM := offscreen
 
+# The flow scripts write under the same build folder as make
+export BUILD_DIR := $(BUILD)
+
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------

@@ -5,7 +5,21 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-open_stage_corners detail_route
+# The routed wires are read before the constraints, so that the port
+# budgets count from the mean clock arrival of the routed tree, as at
+# sign-off
+set corner_names {ss ff}
+define_corners {*}$corner_names
+foreach lib $lib_files {
+  read_liberty -corner ss $lib
+}
+foreach lib $fast_lib_files {
+  read_liberty -corner ff $lib
+}
+read_db $build_dir/pnr/detail_route.odb
+read_routed_parasitics eco
+set ::clock_tree_built 1
+read_constraints
 clear_metrics eco
 
 set_global_route_layers
@@ -22,7 +36,6 @@ proc violations {} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
 }
 
-read_routed_parasitics eco
 lassign [violations] setup_slack hold_slack slews loads
 puts [format "ECO: before, setup WNS %.1f ps, hold WNS %.1f ps, %d slew and %d load violations" \
         $setup_slack $hold_slack $slews $loads]
@@ -51,7 +64,7 @@ set moved   0
 set rewired 0
 set removed 0
 set changed_names {}
-if {$setup_slack < 0 || $hold_slack < 0 || $slews > 0 || $loads > 0} {
+if {$setup_slack < 0 || $hold_slack < $eco_hold_floor || $slews > 0 || $loads > 0} {
   set before [cell_states]
 
   global_route -start_incremental

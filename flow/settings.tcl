@@ -10,7 +10,7 @@ set design        genipap_aqm
 set platform_dir  $::env(FLOW_HOME)/platforms/asap7
 set lib_dir       $platform_dir/lib/NLDM
 set lef_dir       $platform_dir/lef
-set build_dir     build
+set build_dir     [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 
 # LVT is read first and gives the library units. Synthesis and repair mix
 # all three thresholds, and SLVT is capped at 35% of the cells.
@@ -243,9 +243,11 @@ set route_start_wns      -20
 # ----------------------------------------------------------------------------
 
 # Only what still misses is repaired, with a little in hand for the next
-# extraction
+# extraction. Hold is repaired below a floor of 6 ps too, because a parent's
+# flat timing reads hold inside a block 4 to 6 ps worse than the block does.
 set eco_setup_margin     2
-set eco_hold_margin      2
+set eco_hold_floor       6
+set eco_hold_margin      10
 
 # Reach around the changed cells, in um, of a second routing pass
 set eco_neighbourhood    5

@@ -2,7 +2,7 @@
 # summary.tcl                         One line of figures for every stage
 # ============================================================================
 
-set report_dir build/pnr/reports
+set report_dir [expr {[info exists ::env(BUILD_DIR)] ? "$::env(BUILD_DIR)/pnr/reports" : "build/pnr/reports"}]
 
 proc read_metrics {file} {
   set metrics [dict create]
