@@ -253,11 +253,12 @@ views-check: $(if $(filter $(VIEW_DIR),$(VIEW_CHECK_DIR)),$(VIEWS))
 # ----------------------------------------------------------------------------
 
 # The database's port paths at each corner, with that corner's parasitics
-# from the views, against the model of the same corner
+# from the views, against the model of the same corner. Both corners are
+# compared in one run, which ends on the optimism of the model arcs.
 .PHONY: views-arcs
 views-arcs: $(if $(filter $(VIEW_DIR),$(VIEW_CHECK_DIR)),$(VIEWS))
 	@mkdir -p $(VIEW_LOG_DIR)
-	@failed=0; \
+	@failed=0; compared=; \
 	for corner in ss ff; do \
 	  paths=$(VIEW_LOG_DIR)/port_paths_$$corner.txt; \
 	  log=$(VIEW_LOG_DIR)/port_paths_$$corner.log; \
@@ -265,9 +266,9 @@ views-arcs: $(if $(filter $(VIEW_DIR),$(VIEW_CHECK_DIR)),$(VIEWS))
 	  ARC_CORNER=$$corner ARC_DB=$(PNR_DIR)/final.odb ARC_SPEF=$(VIEW_CHECK_DIR)/$(DESIGN)_$$corner.spef \
 	    ARC_REPORT=$$paths timeout $(CHECK_TIMEOUT) $(call PNR_RUN,scripts/port_arcs.tcl,$$log) > /dev/null \
 	    || { tail -5 $$log; echo "port arcs: $$corner FAIL, no database paths"; failed=$$((failed + 1)); continue; }; \
-	  python3 scripts/port_arcs.py --liberty $(VIEW_CHECK_DIR)/$(DESIGN)_$$corner.lib --paths $$paths \
-	    --corner $$corner || failed=$$((failed + 1)); \
+	  compared="$$compared --liberty $(VIEW_CHECK_DIR)/$(DESIGN)_$$corner.lib --paths $$paths --corner $$corner"; \
 	done; \
+	test -z "$$compared" || python3 scripts/port_arcs.py $$compared || failed=$$((failed + $$?)); \
 	echo "port arcs: $$failed of 2 corners failed"; \
 	test $$failed -eq 0
 

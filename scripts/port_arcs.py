@@ -228,6 +228,7 @@ HEADER_LINE = re.compile(r"^(Startpoint|Endpoint|Path Group|Path Type): ")
 SKIPPED_LINE = re.compile(r"^(\s*|-+|\s*Slew\s+Delay\s+Time\s+Description|No paths found\.)$")
 NUMBER = re.compile(r"^-?\d+\.\d+$")
 ARRIVAL_LINE = re.compile(r"^\((\S+) ([v^])\) r (\S+):(\S+) f (\S+):(\S+)$")
+REGISTER_START = re.compile(r"\((?:rising|falling) edge-triggered flip-flop clocked by (\S+)\)$")
 
 
 class Point:
@@ -296,6 +297,7 @@ def read_paths(path):
     sections = {}
     arrivals = {}
     clock_pins = {}
+    clocks = {}
     loads = {}
     ports = {}
     corner = None
@@ -318,6 +320,11 @@ def read_paths(path):
             elif kind == "paths":
                 key = (current, kind, words[1], words[2], words[3])
                 sections[key] = []
+            elif kind == "launch":
+                key = (current, kind, words[1], words[2], words[3], words[4])
+                sections[key] = []
+            elif kind == "clock":
+                clocks[words[1]] = words[2:]
             elif kind == "arrival":
                 key = (current, "arrival", words[1])
                 sections[key] = []
@@ -359,7 +366,7 @@ def read_paths(path):
             elif line.strip() and not SKIPPED_LINE.match(line):
                 raise ValueError(f"unread report line: {line!r}")
         paths[key] = [Path(chunk) for chunk in chunks]
-    return corner, ports, loads, paths, arrivals, clock_pins
+    return corner, ports, loads, paths, arrivals, clock_pins, clocks
 
 
 # ----------------------------------------------------------------------------
@@ -455,26 +462,51 @@ def explain_derate(row):
     return residual, "model delay written without derates, against the underated database"
 
 
+# One path read from two reports, which agree to their last digit
+SAME_PATH = 0.01
+LAUNCH_REASON = "model keeps the {clock} launch only, against its underated paths"
+
+
+def explain_launch(row):
+    """The model writer keeps only the output arcs launched by the clock of
+    the clock port. The handshake outputs and irq are also reached from
+    clk_axil registers, whose paths can lie beyond the clk-launched ones.
+    The model arc must then match the clk-launched path alone, and the worst
+    path must be the clk_axil-launched one."""
+    derated = explain_derate(row)
+    if derated is None or abs(derated[0]) <= TOLERANCE or not row.launches:
+        return derated
+    own = row.launches.get(row.model_clock)
+    other = row.other_launch()
+    if own is None or other is None:
+        return derated
+    if row.underated.launch == own.launch or abs(row.underated.value - other.value) > SAME_PATH:
+        return derated
+    return row.model - own.value, LAUNCH_REASON.format(clock=own.launch)
+
+
 EXPLANATIONS = {
     "resets":          explain_resets,
     "pixel ready":     explain_derate,
     "stream outputs":  explain_derate,
-    "register output": explain_derate,
+    "register output": explain_launch,
     "forwarded clock": explain_derate,
     "scan output":     explain_derate,
 }
 
 
 class Row:
-    def __init__(self, group, check, port, transition, measure, model, measures=(), underated=None):
+    def __init__(self, group, check, port, transition, measure, model, underated=None, launches=None,
+                 model_clock=None):
         self.group = group
         self.check = check
         self.port = port
         self.transition = transition
         self.measure = measure
         self.model = model
-        self.measures = measures
         self.underated = underated
+        self.launches = launches or {}
+        self.model_clock = model_clock
         self.difference = None if model is None or measure is None else model - measure.value
         self.note = ""
         self.failed = False
@@ -500,14 +532,21 @@ class Row:
         if not self.failed:
             return
         self.note = f"{self.difference:+.1f} ps, {reason}, {residual:+.1f} ps left"
-        launches = {}
-        for measure in self.measures:
-            if measure.launch is not None:
-                pick = min if self.check == "early" else max
-                launches[measure.launch] = pick(launches.get(measure.launch, measure.value), measure.value)
-        if len(launches) > 1:
-            self.note += "; database by launch clock: " + ", ".join(
-                f"{clock} {value:.1f}" for clock, value in sorted(launches.items()))
+        if self.launches:
+            self.note += "; underated by launch clock: " + ", ".join(
+                f"{clock} {measure.value:.1f}" for clock, measure in sorted(self.launches.items()))
+
+    def other_launch(self):
+        return choose([measure for clock, measure in self.launches.items() if clock != self.model_clock],
+                      self.check)
+
+    def optimism(self):
+        """How far the worst path of another launching clock lies beyond
+        the model arc, late at the late check and early at the early one"""
+        other = self.other_launch()
+        if other is None or self.model is None:
+            return None
+        return other.value - self.model if self.check == "late" else self.model - other.value
 
 
 def worst(rows, check):
@@ -519,11 +558,14 @@ def worst(rows, check):
     return max(measured, key=lambda row: row.measure.value)
 
 
-def compare(model, corner, ports, loads, paths, arrivals, clock_pins):
+def compare(model, corner, ports, loads, paths, arrivals, clock_pins, clocks):
     clock_ports = model.clock_pins()
     if len(clock_ports) != 1:
         raise ValueError(f"model has clock pins {clock_ports}, expected one")
     clock_port = clock_ports[0]
+    model_clocks = [name for name, sources in clocks.items() if sources == [clock_port]]
+    if len(model_clocks) != 1:
+        raise ValueError(f"clocks defined at {clock_port} in the database run: {model_clocks}")
 
     members = {}
     for name, direction in ports.items():
@@ -566,7 +608,7 @@ def compare(model, corner, ports, loads, paths, arrivals, clock_pins):
                     continue
                 for transition in ("rise", "fall"):
                     group_rows.append(port_row(model, group, direction, check, name, transition, clock_port,
-                                               loads, paths, arrivals, clock_pins))
+                                               loads, paths, arrivals, clock_pins, model_clocks[0]))
             for row in group_rows:
                 row.judge()
             rows.append((group, check, group_rows))
@@ -585,14 +627,42 @@ def output_measures(run, check, name, transition, clock_port, paths):
             for path in paths[(run, "paths", name, check, transition)]]
 
 
-def port_row(model, group, direction, check, name, transition, clock_port, loads, paths, arrivals, clock_pins):
+def launch_measures(check, name, transition, clock_port, paths):
+    """The worst underated path of each clock whose registers reach the
+    output, where there is more than one"""
+    found = {}
+    clocks = sorted({key[5] for key in paths if key[:3] == ("underated", "launch", name)})
+    for clock in clocks:
+        key = ("underated", "launch", name, check, transition, clock)
+        if key not in paths:
+            raise ValueError(f"{name}: no {check} {transition} report of the {clock} launch")
+        measures = []
+        for path in paths[key]:
+            start = REGISTER_START.search(path.header.get("Startpoint", ""))
+            measure = output_measure(path, name, transition, clock_port)
+            if start is None or start.group(1) != clock or measure.launch != clock:
+                raise ValueError(f"{name}: the {clock} launch report holds a path from "
+                                 f"{path.header.get('Startpoint')}")
+            measures.append(measure)
+        if not measures:
+            raise ValueError(f"{name}: no {check} {transition} path launched by {clock}")
+        found[clock] = choose(measures, check)
+    if len(found) == 1:
+        raise ValueError(f"{name}: launch reports of one clock only, {clocks[0]}")
+    return found
+
+
+def port_row(model, group, direction, check, name, transition, clock_port, loads, paths, arrivals, clock_pins,
+             model_clock):
     underated = None
+    launches = None
     if direction == "input":
         measures = [input_measure(path, name, check, transition, clock_port, clock_pins, arrivals)
                     for path in paths[("derated", "paths", name, check, transition)]]
     else:
         measures = output_measures("derated", check, name, transition, clock_port, paths)
         underated = choose(output_measures("underated", check, name, transition, clock_port, paths), check)
+        launches = launch_measures(check, name, transition, clock_port, paths)
     measure = choose(measures, check)
 
     clock_slew = 0.0 if measure is None else measure.clock_slew
@@ -607,7 +677,7 @@ def port_row(model, group, direction, check, name, transition, clock_port, loads
                       "total_output_net_capacitance": model.load(name, transition, loads[name])}
         value = model.value(name, "rising_edge" if rising else "falling_edge", clock_port,
                             f"cell_{transition}", check == "early", conditions)
-    return Row(group, check, name, transition, measure, value, measures, underated)
+    return Row(group, check, name, transition, measure, value, underated, launches, model_clock)
 
 
 def clock_rows(model, group, check, name, clock_port, loads, arrivals):
@@ -620,7 +690,11 @@ def clock_rows(model, group, check, name, clock_port, loads, arrivals):
             measures[run] = Measure(times[0] if check == "early" else times[1], 0.0, None, "rise")
     conditions = {"input_net_transition": 0.0, "total_output_net_capacitance": model.load(name, "rise", loads[name])}
     value = model.value(name, "combinational", clock_port, "cell_rise", check == "early", conditions)
-    return [Row(group, check, name, "rise", measures.get("derated"), value, (), measures.get("underated"))]
+    return [Row(group, check, name, "rise", measures.get("derated"), value, measures.get("underated"))]
+
+
+# Explanations of one kind differ only in their figures
+NUMBER_IN_TEXT = re.compile(r"[-+]?\d+(\.\d+)?")
 
 
 def value_text(value):
@@ -654,10 +728,13 @@ def print_table(corner, rows):
                 notes.append(f"{group}, {CHECK_NAMES[check]}, {row.port} {row.transition}: {row.note}")
             failed += row.failed
         explained = [row for row in group_rows if row.explained and not row.failed]
-        if explained:
-            left = max((row.explained[0] for row in explained), key=abs)
-            notes.append(f"{group}, {CHECK_NAMES[check]}: {len(explained)} arcs explained, "
-                         f"{explained[0].explained[1]}, at most {left:+.1f} ps left")
+        kinds = {}
+        for row in explained:
+            kinds.setdefault(NUMBER_IN_TEXT.sub("", row.explained[1]), []).append(row)
+        for same in kinds.values():
+            left = max((row.explained[0] for row in same), key=abs)
+            notes.append(f"{group}, {CHECK_NAMES[check]}: {len(same)} arcs explained, "
+                         f"{same[0].explained[1]}, at most {left:+.1f} ps left")
 
     widths = [max(len(str(line[index])) for line in lines + [columns]) for index in range(len(columns))]
     print(f"port arcs at {corner.upper()}, model against database, in ps (tolerance {TOLERANCE:.0f} ps)")
@@ -673,27 +750,82 @@ def print_table(corner, rows):
     return failed
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--liberty", required=True)
-    parser.add_argument("--paths", required=True)
-    parser.add_argument("--corner", required=True, choices=sorted(CHECKS))
-    options = parser.parse_args()
+def print_launches(corner, rows):
+    split = [row for _, _, group_rows in rows for row in group_rows if row.launches and row.model is not None]
+    if not split:
+        return None
+    clocks = sorted({clock for row in split for clock in row.launches},
+                    key=lambda clock: (clock != split[0].model_clock, clock))
+    columns = ("Port", "Check", "Model", *(f"{clock} launch" for clock in clocks), "Optimism", "Model matches")
+    lines = []
+    for row in split:
+        if row.failed:
+            matched = "FAIL"
+        elif row.explained and row.explained[1] == LAUNCH_REASON.format(clock=row.model_clock):
+            matched = f"{row.model_clock} launch"
+        else:
+            matched = "worst path"
+        launches = [value_text(row.launches[clock].value if clock in row.launches else None) for clock in clocks]
+        lines.append((f"{row.port} {row.transition}", CHECK_NAMES[row.check], value_text(row.model), *launches,
+                      value_text(row.optimism()), matched))
 
+    widths = [max(len(str(line[index])) for line in lines + [columns]) for index in range(len(columns))]
+    print(f"outputs launched by more than one clock at {corner.upper()}, model against the database "
+          f"without derates, in ps")
+    for index, line in enumerate([columns] + lines):
+        print("  ".join(str(cell).ljust(width) if position in (0, 1, len(columns) - 1) else str(cell).rjust(width)
+                        for position, (cell, width) in enumerate(zip(line, widths))))
+        if index == 0:
+            print("  ".join("-" * width for width in widths))
+    return max(split, key=lambda row: row.optimism())
+
+
+def check_corner(liberty, paths_file, corner):
     try:
-        model = Model(options.liberty)
-        corner, ports, loads, paths, arrivals, clock_pins = read_paths(options.paths)
-        if corner != options.corner:
-            raise ValueError(f"{options.paths} holds the {corner} corner, not {options.corner}")
-        rows = compare(model, corner, ports, loads, paths, arrivals, clock_pins)
+        model = Model(liberty)
+        found_corner, ports, loads, paths, arrivals, clock_pins, clocks = read_paths(paths_file)
+        if found_corner != corner:
+            raise ValueError(f"{paths_file} holds the {found_corner} corner, not {corner}")
+        rows = compare(model, corner, ports, loads, paths, arrivals, clock_pins, clocks)
     except (OSError, ValueError, KeyError, IndexError) as error:
-        print(f"port arcs: {options.corner.upper()} FAIL, {type(error).__name__}: {error}")
-        return 1
+        print(f"port arcs: {corner.upper()} FAIL, {type(error).__name__}: {error}")
+        return True, None
 
     failed = print_table(corner, rows)
+    largest = print_launches(corner, rows)
     print(f"port arcs: {corner.upper()} {'FAIL' if failed else 'PASS'}, "
           f"{failed} port arcs off by more than {TOLERANCE:.0f} ps without an explanation")
-    return 1 if failed else 0
+    return bool(failed), largest
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--liberty", required=True, action="append")
+    parser.add_argument("--paths", required=True, action="append")
+    parser.add_argument("--corner", required=True, action="append", choices=sorted(CHECKS))
+    options = parser.parse_args()
+    if not len(options.liberty) == len(options.paths) == len(options.corner):
+        parser.error("--liberty, --paths and --corner are given once for each corner")
+
+    # The largest optimism of every corner goes on one line, for the
+    # integration notes
+    failed = 0
+    summary = []
+    others = set()
+    for liberty, paths_file, corner in zip(options.liberty, options.paths, options.corner):
+        corner_failed, largest = check_corner(liberty, paths_file, corner)
+        failed += corner_failed
+        if corner_failed:
+            summary.append(f"{corner.upper()} not given (failed)")
+        elif largest is None:
+            summary.append(f"none at {corner.upper()}")
+        else:
+            others.add(largest.other_launch().launch)
+            summary.append(f"{largest.optimism():.1f} ps {largest.check} at {corner.upper()} "
+                           f"({largest.port} {largest.transition})")
+    source = f", from the {' and '.join(sorted(others))} launch" if others else ""
+    print(f"port arcs: optimism of the model arcs without derates, {' and '.join(summary)}{source}")
+    return failed
 
 
 if __name__ == "__main__":

@@ -53,9 +53,9 @@ proc report_pin_arrival {pin} {
 
 set clock_sources {}
 foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_sources [get_full_name $source]
-  }
+  set sources [lmap source [get_property $clock sources] { get_full_name $source }]
+  puts $channel "@clock [get_name $clock] $sources"
+  lappend clock_sources {*}$sources
 }
 
 # ----------------------------------------------------------------------------
@@ -100,6 +100,31 @@ foreach port [all_inputs] {
 # func false path on scan_out from hiding the arcs that the models carry.
 unset_path_exceptions -to [all_outputs]
 
+# An output reached from registers of more than one clock is also timed
+# from each launching clock alone, without derates as the models are
+# written. The models keep only the arcs launched by the clock of the clock
+# port, and these paths show what they leave out.
+proc report_launches {port} {
+  set name [get_full_name $port]
+  set clocks {}
+  foreach clock [all_clocks] {
+    if {[llength [find_timing_paths -from $clock -to $port -path_delay min_max]]} {
+      lappend clocks $clock
+    }
+  }
+  if {[llength $clocks] < 2} {
+    return
+  }
+  foreach clock $clocks {
+    foreach transition {rise fall} {
+      foreach {check delay} {late max early min} {
+        puts $::channel "@launch $name $check $transition [get_name $clock]"
+        report_paths -from $clock -${transition}_to $port -path_delay $delay
+      }
+    }
+  }
+}
+
 proc report_outputs {} {
   foreach port [all_outputs] {
     set name [get_full_name $port]
@@ -128,6 +153,11 @@ report_outputs
 unset_timing_derate
 puts $channel "@pass underated"
 report_outputs
+foreach port [all_outputs] {
+  if {[get_full_name $port] ni $clock_sources} {
+    report_launches $port
+  }
+}
 
 puts $channel "@end"
 close $channel
