@@ -356,9 +356,12 @@ model-test:
 bench:
 	tb/run_bench.sh
 
-# Every level rebuilt to GDS, the whole sign-off and the own checks
+# Every level rebuilt to GDS, the whole sign-off and the own checks.
+# SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_FLAGS ?=
+
 signoff: gds views
-	$(SIGNOFF) run signoff/$(DESIGN).toml
+	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 	$(MAKE) checks CHECK_DB=$(PNR_DIR)/final.odb
 
 # The sign-off checks that need only the sources
@@ -378,6 +381,7 @@ CHECK_STAGE     = $(basename $(notdir $(CHECK_DB)))
 CHECK_SPEF     ?= $(wildcard $(CHECK_DB:.odb=.spef))
 CHECK_TIMEOUT  := 1800
 CHECK_SEED     := 1
+CHECK_RST      ?= $(CHECK_DIR)/stage_slack.rst
 
 # Databases with a clock tree, and routed ones
 CLOCKED_STAGES := cts tree_repair global_route detail_route eco final
@@ -394,7 +398,7 @@ define run_check
 	@mkdir -p $(CHECK_DIR)
 	@test -n "$(CHECK_DB)" || { echo "$(3): FAIL, no layout database"; exit 1; }
 	@status=0; \
-	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_RST=$(CHECK_DIR)/stage_slack.rst \
+	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_RST=$(CHECK_RST) \
 	  timeout $(CHECK_TIMEOUT) $(call PNR_RUN,$(1),$(CHECK_DIR)/$(2).log) > /dev/null || status=$$?; \
 	grep -h "^$(3):" $(CHECK_DIR)/$(2).log || { echo "$(3): FAIL, no verdict, see $(CHECK_DIR)/$(2).log"; status=1; }; \
 	exit $$status
