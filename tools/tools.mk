@@ -35,6 +35,12 @@ EQUIV_RUN     = $(EQUIV_TOOL) --config $(1)
 # $(call EQUIV_CHECK,top,netlist,synthesis stages,work folder,RTL files)
 EQUIV_CHECK   = bash tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
 
+# Equivalence of the routed netlist to the RTL, in two jobs: the netlist with
+# its register copies folded back against the RTL, then the routed netlist
+# against that one, with tools/equiv_copies.yaml:
+# $(call EQUIV_FINAL,top,netlist,single netlist,synthesis stages,work folder,RTL files)
+EQUIV_FINAL   = bash tools/equiv.sh --single $(3) $(1) $(2) $(4) $(5) $(6)
+
 # ----------------------------------------------------------------------------
 # Versions
 # ----------------------------------------------------------------------------
