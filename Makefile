@@ -330,6 +330,38 @@ ci-flow: $(PNR_DIR)/scan_stitch.odb
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/scan_stitch.def --netlist $(SYNTH_DIR)/$(DESIGN).v \
 	  --chains $(PNR_DIR)/scan_chains.txt --settings $(SETTINGS)
 
+# Equivalence of the routed netlist with the RTL, through the same netlist
+# with its register copies folded back. The summary is kept for the records
+# and is written only on a proof. FINAL_NETLIST may name another netlist of
+# the routed layout, to be checked against the same single one.
+FINAL_NETLIST       ?= $(PNR_DIR)/final_functional.v
+EQUIV_FINAL_SUMMARY := $(BUILD)/equiv_final.txt
+
+$(PNR_DIR)/final_functional.v $(PNR_DIR)/final_single.v &: $(PNR_DIR)/final.odb flow/netlist.tcl
+	@mkdir -p $(LOG_DIR)
+	@NETLIST_DB=$< NETLIST_FILE=$(PNR_DIR)/final_functional.v NETLIST_SINGLE=$(PNR_DIR)/final_single.v \
+	  $(call PNR_RUN,flow/netlist.tcl,$(LOG_DIR)/netlist.log) > /dev/null \
+	  || { tail -20 $(LOG_DIR)/netlist.log; exit 1; }
+	@grep -h "^Netlist:" $(LOG_DIR)/netlist.log
+
+define prove_final
+	@rm -f $(EQUIV_FINAL_SUMMARY)
+	@status=0; \
+	$(call EQUIV_FINAL,$(DESIGN),$(FINAL_NETLIST),$(PNR_DIR)/final_single.v,$(SYNTH_DIR)/stages,$(BUILD)/equiv_final,$(RTL)) \
+	  | tee $(EQUIV_FINAL_SUMMARY).new || status=$$?; \
+	if [ $$status -eq 0 ]; then mv $(EQUIV_FINAL_SUMMARY).new $(EQUIV_FINAL_SUMMARY); \
+	else rm -f $(EQUIV_FINAL_SUMMARY).new; fi; \
+	exit $$status
+endef
+
+.PHONY: equiv-final
+equiv-final: $(FINAL_NETLIST) $(PNR_DIR)/final_single.v
+	$(prove_final)
+
+$(EQUIV_FINAL_SUMMARY): $(FINAL_NETLIST) $(PNR_DIR)/final_single.v tools/equiv.sh tools/equiv.yaml \
+                        tools/equiv_copies.yaml $(RTL)
+	$(prove_final)
+
 # ----------------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------------
@@ -356,11 +388,11 @@ model-test:
 bench:
 	tb/run_bench.sh
 
-# Every level rebuilt to GDS, the whole sign-off and the own checks.
-# SIGNOFF_FLAGS takes --record or --release.
+# Every level rebuilt to GDS with its views and records, the whole
+# sign-off and the own checks. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 
-signoff: gds views
+signoff: gds views records
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 	$(MAKE) checks CHECK_DB=$(PNR_DIR)/final.odb
 
@@ -531,3 +563,38 @@ checks:
 	echo "== checks on $(CHECK_STAGE), not applicable: $(or $(strip $(filter-out $(CHECKS),clock-tree stage-slack worst-paths)),none)"; \
 	echo "checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ============================================================================
+# Hand-off records
+# ============================================================================
+
+# The stage slack table and the register clone record, generated from the
+# routed database. The committed copies in doc/records come from the run
+# named by RECORD_RUN, and the whole sign-off compares them with the ones
+# rebuilt here.
+RECORD_RUN       := 008
+RECORD_BUILD_DIR := $(BUILD)/records
+RECORD_DIR       := doc/records
+RECORDS          := $(RECORD_BUILD_DIR)/stage_slack.rst $(RECORD_BUILD_DIR)/clone_registers.rst
+
+.PHONY: records update-records
+
+records: $(RECORDS)
+
+$(RECORDS) &: $(PNR_DIR)/final.odb $(EQUIV_FINAL_SUMMARY) scripts/stage_slack.tcl scripts/clone_record.tcl \
+              flow/clone_split.tcl
+	@mkdir -p $(RECORD_BUILD_DIR) $(CHECK_DIR)
+	@rm -f $(RECORDS)
+	@$(MAKE) --no-print-directory stage-slack CHECK_DB=$(PNR_DIR)/final.odb CHECK_SPEF= \
+	  CHECK_RST=$(RECORD_BUILD_DIR)/stage_slack.rst RECORD_RUN=$(RECORD_RUN)
+	@status=0; \
+	CHECK_DB=$(PNR_DIR)/final.odb RECORD_FILE=$(RECORD_BUILD_DIR)/clone_registers.rst RECORD_RUN=$(RECORD_RUN) \
+	  EQUIV_SUMMARY=$(EQUIV_FINAL_SUMMARY) timeout $(CHECK_TIMEOUT) \
+	  $(call PNR_RUN,scripts/clone_record.tcl,$(CHECK_DIR)/clone_record.log) > /dev/null || status=$$?; \
+	grep -h "^clone record:" $(CHECK_DIR)/clone_record.log || { echo "clone record: FAIL, no verdict"; status=1; }; \
+	test $$status -eq 0 || { rm -f $(RECORDS); exit 1; }
+
+# Copies the rebuilt records over the committed ones, after a layout change
+update-records: $(RECORDS)
+	@mkdir -p $(RECORD_DIR)
+	cp $(RECORDS) $(RECORD_DIR)/

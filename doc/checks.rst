@@ -12,7 +12,9 @@ Genipap-AQM own checks
 Genipap-AQM is signed off by the installed ``signoff`` command. A few
 targets of the specification are not judged there: the share of SLVT cells,
 the insertion delay and skew of the clock tree, the slack of each pipeline
-stage, the scan chains and the state of the control outputs after reset.
+stage, the scan chains and the register copies, the state of the control
+outputs after reset, and the block ends of the edge and motion unit after a
+core reset, which no port shows.
 The project measures these with its own short checks. The block is
 implemented as one level with no hardened partition, so there is no
 hierarchy to time flat, and no flat timing check is made. Each check prints
@@ -39,7 +41,15 @@ Scan shift     length, inversion and transfer of each of   as listed in         
                the 8 chains in the layout netlist          ``scan_chains.txt``
 Reset X        unknown values on the control outputs       none                   ``reset-x``
                after both resets, in four states
+Edge reset     block ends of ``u_edge_motion`` after four  none before the first  ``edge-reset``
+               core resets, on the RTL                     beat of a block
 =============  ==========================================  =====================  ===============
+
+``make worst-paths`` is a report, not a check: it writes short excerpts of
+the five worst setup paths at SS in ``func``, the five worst hold paths at
+FF in ``func`` and ``shift``, and the worst path of each port group at each
+corner, to ``build/checks/worst_paths``. It fails only when a section
+cannot be written.
 
 ``make checks`` runs every check that applies to the latest layout
 database and ends with a line ``checks: N passed, N failed``. The clock
@@ -132,6 +142,16 @@ entries in ``build/pnr/scan_chains.txt`` (``SCAN_CHAINS`` names another
 file). A line of that file that cannot be read, or a position out of
 order, also fails the check.
 
+The flip-flops that are on no chain are counted by class (reset
+synchronizers, register copies, others) and listed in
+``build/checks/scan/unchained_flops.txt``. A register copy
+(``<original>_clone<N>``) shares every input of its original, so it must
+hold its original's value. The testbench compares each copy with its
+original at every sample from the first shift cycle on, and once more after
+the shift, and passes only when every copy listed from the database was
+compared. ``SCAN_BAD_COPY=1`` moves one copy's scan input to another net in
+the simulated netlist, and the check must fail.
+
 4.5 Reset X
 -----------
 
@@ -143,6 +163,20 @@ and valids, ``irq``, ``s_axil_aclk`` and ``scan_out``. Any unknown bit
 fails the check. The RTL and the models in ``tb/models`` are simulated in
 four states. ``RESET_X_ARGS=+skip_reset`` runs the bad case, in which the
 resets are never asserted and the check must fail.
+
+4.6 Edge reset
+--------------
+
+``tests/edge_motion/genipap_aqm_edge_reset_tb.sv`` asserts four core
+resets (at power-on, in mid-block, while a block end is in ``p06_last`` and
+with the input idle) and streams at least one block after each. Through
+hierarchical references it requires ``p06_last`` and ``p07_last`` of
+``u_edge_motion`` to stay low from the first edge in reset until beat 0 of
+the next block enters ``p01``. A wrong reset value there latches stale sums
+that the next block overwrites before they are read, so no port shows it,
+and the sign-off's mutation check, which simulates a flattened netlist,
+cannot run this testbench. ``EDGE_RESET_RTL`` names another copy of the
+RTL, and one with the reset value of ``p06_last`` set to 1 must fail.
 
 5. Limits of the checks
 =======================
@@ -159,11 +193,12 @@ Clock tree     the FF corner, falling edges, OCV between branches, slew at
                the SRAMs
 Stage slack    hold, registers not named ``pNN_`` (control, FIFOs, register
                file), the SRAM pins and the ports, which sign-off times
-Scan shift     capture, timing of the shift paths, flip-flops off the chains
-               (reset synchronizers and register copies) and the order of
-               flops within a chain
+Scan shift     capture, timing of the shift paths, the reset synchronizers and
+               the order of flops within a chain
 Reset X        X from the SRAM contents on data outputs, the netlist, and a
                reset shorter than 12 cycles
+Edge reset     the netlist, and any register of the unit other than the two
+               block end flags
 =============  ==============================================================
 
 6. Running
@@ -182,6 +217,8 @@ Target            Output                                         Time
 ``scan-shift``    ``build/checks/scan/``                         10 s, 4 s
                                                                  with models
 ``reset-x``       ``build/checks/reset_x/``                      under 1 s
+``edge-reset``    ``build/checks/edge_reset/``                   under 1 s
+``worst-paths``   ``build/checks/worst_paths/``                  15 s
 ================  =============================================  ============
 
 Extraction of a routed database without a SPEF adds to the time of the two
@@ -194,3 +231,35 @@ inputs, as in the examples below.
    make clock-tree CHECK_DB=build/pnr/cts.odb
    make scan-shift SCAN_CHAINS=build/pnr/scan_chains.txt
    make reset-x RESET_X_ARGS=+skip_reset
+   make scan-shift SCAN_BAD_COPY=1
+
+7. Hand-off views and records
+=============================
+
+The views of ``make views`` are read back once by the tool that the
+parent uses for each, and the timing models are compared with the routed
+database, as listed in the following table.
+
+=================  ==========================================================  =================
+Target             Reads and compares                                          Fails on
+=================  ==========================================================  =================
+``views-check``    the abstract with the technology LEF in OpenROAD, both      a view that is
+                   timing models in OpenSTA, the gate netlist linked against   not read, a pin
+                   the cell and SRAM libraries, each mode's SDC on it          or arc missing,
+                                                                               an unlinked cell
+``views-arcs``     each model's setup, hold and clock-to-output arcs against   a difference over
+                   the database's port paths at the same corner, with the      5 ps that is not
+                   corner's SPEF                                               shown
+=================  ==========================================================  =================
+
+Two differences are shown rather than passed over. The models hold no
+derates, so the database is also timed without them. The reset inputs are
+bounded in the block by a maximum delay that ignores clock latency, while
+the model times them against ``clk``, so the synchronizer's clock latency
+is added back. The register-interface outputs (``s_axil_awready``,
+``wready``, ``arready``, ``bvalid``, ``rvalid`` and ``irq``) are launched
+both by ``clk`` registers and by ``clk_axil`` registers, and the model
+writer keeps only the ``clk`` launch. For these outputs the model must
+equal the database's ``clk`` launch within 5 ps, and the check prints the
+optimism that the parent must allow for. ``VIEW_CHECK_DIR`` names another
+folder of views, such as a damaged copy, which must fail.

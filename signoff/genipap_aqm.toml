@@ -82,3 +82,11 @@ names  = ["s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wd
           "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
           "s_axil_wstrb[3]"]
 reason = "no register has a writable bit in byte 3"
+
+# ------------------------------------------------------------------------------
+# Hand-off records, rebuilt from the routed database by make records
+# ------------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "doc/records/*.rst"
+built     = "build/records/*.rst"
