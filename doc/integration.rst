@@ -13,34 +13,73 @@ Genipap-AQM is delivered as one hard macro, ``genipap_aqm``, of
 140.400 x 222.480 um, to be placed four times, once beside each encoder
 core. The copies share nothing. The macro routes its signals and clock on
 M1 to M7 and its supply straps on M8 and M9. Its supply pins VDD and VSS
-are M9 straps, and the chip grid connects to them from above. The chip
-must keep its own M1 to M7 routing off the macro.
+are M9 straps (12 and 13 shapes), and the chip grid connects to them from
+above. Chip routing must keep M1 to M7 off the whole macro outline, and it
+may cross the macro on M8 and M9 only where it leaves the macro's own
+straps and their spacing free. The figures below come from the whole
+sign-off of run 008 unless another run is named.
 
-The views below are built by ``make views`` from the routed database.
+2. Pins
+=======
 
-==================  ===========================================
-View                File
-==================  ===========================================
-Layout              ``build/pnr/final.gds``
-Abstract            ``build/views/genipap_aqm.lef``
-Timing, SS          ``build/views/genipap_aqm_ss.lib``
-Timing, FF          ``build/views/genipap_aqm_ff.lib``
-Gate netlist        ``build/views/genipap_aqm.v``
-Parasitics          ``build/views/genipap_aqm_<corner>.spef``
-Constraints         ``constraints/genipap_aqm.sdc``
-==================  ===========================================
+Every signal pin is on the die edge, on M4 for the east and west edges and
+on M5 for the south edge. No pin is on the north edge. The following table
+gives the pin centres by interface, in um from the lower left corner of
+the die.
 
-The Liberty views are written from an SDC without the clock port's driving
-cell, each in a session with only its own corner loaded, so that the fast
-view carries the fast clock-to-output delays.
+==============================================  =====  =====  ======================
+Pins                                            Edge   Layer  Position
+==============================================  =====  =====  ======================
+``s_axis_pix_tdata[79:0]``                      west   M4     y = 98.988 to 118.188
+``s_axis_pix_tuser``, ``s_axis_pix_tlast``      west   M4     y = 96.588 and 96.684
+``s_axis_pix_tvalid``, ``s_axis_pix_tready``    west   M4     y = 52.908 and 52.524
+``m_axis_qp_tdata[31:0]``                       east   M4     y = 28.524 to 40.716
+``m_axis_qp_tlast``, ``tready``, ``tvalid``     east   M4     y = 41.964 to 42.732
+``m_axis_rec_tdata[63:0]``                      east   M4     y = 43.020 to 49.356
+``m_axis_rec_tlast``, ``tready``, ``tvalid``    east   M4     y = 47.148 to 48.684
+``clk``                                         south  M5     x = 70.188
+``rst_n``, ``axil_rst_n``                       south  M5     x = 116.172 and 78.156
+``s_axil_*`` and ``irq``                        south  M5     x = 4.332 to 134.604
+``s_axil_aclk``                                 south  M5     x = 87.852
+``scan_en``                                     south  M5     x = 21.132
+``scan_in[7:0]``                                south  M5     x = 135.372 to 136.044
+``scan_out[7:0]``                               south  M5     x = 55.404 to 90.924
+==============================================  =====  =====  ======================
 
-2. Pins and budgets
-===================
+The pixel pins face the fetch unit and the stream pins rate control. The
+address and data bits of the register port are spread along the south
+edge next to the registers that use them, so a chip route should reach
+that edge as a bus rather than through one point.
 
-The pixel input is on the west edge between y = 50 um and 130 um, towards
-the fetch unit. The record and offset streams are on the east edge below
-the map banks, towards rate control. The register port, interrupt, clock,
-resets and scan ports are on the south edge, with ``clk`` at its middle.
+3. Clocks
+=========
+
+The macro takes one clock, ``clk`` at 1.0 GHz, and makes the 500 MHz
+register clock ``clk_axil`` inside. The chip's register master must clock
+its side of the AXI4-Lite port with the forwarded ``s_axil_aclk`` output,
+never with a divided clock of its own, because the phase of the macro's
+divider is not known outside it.
+
+The insertion delay from the ``clk`` pin is given in the following table,
+as measured by ``make clock-tree`` at SS with extracted wires. It counts
+from the pin, so the chip's driver is not in it.
+
+================  =====  =========  ==========
+Clock             Sinks  Insertion  Skew
+================  =====  =========  ==========
+``clk``           7,195  167.3 ps   46.6 ps
+``clk_axil``      94     144.2 ps   0.9 ps
+================  =====  =========  ==========
+
+The sign-off's mean clock latency of ``clk`` at SS is 199.3 ps
+and is larger, because it is counted from an ideal edge through the
+modelled driver of the ``clk`` port. The port budgets below count from
+that mean arrival. The chip must balance the macro's clock pin against the
+encoder core and DMA that share the streams, taking the insertion above as
+the macro's part.
+
+4. Port budgets and timing views
+================================
 
 The outside delay each port may use on each side is given in the
 following table. Budgets count from the mean clock arrival at the macro's
@@ -55,45 +94,119 @@ Register port, irq     ``s_axil_aclk``  1,000 ps
 Scan                   ``clk``          1,000 ps, shift mode only
 =====================  ===============  ==========================
 
-3. Clocks and resets
+The SS and FF Liberty models carry the macro's port arcs without the
+sign-off derates (0.95 early, 1.05 late), so the chip must apply the same
+derates to the macro. Their arcs equal the routed database's port timing
+within 5 ps (``make views-arcs``), with one exception. The register-port
+outputs ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
+``s_axil_bvalid``, ``s_axil_rvalid`` and ``irq`` are launched both from
+``clk`` registers and from ``clk_axil`` registers, and the model holds
+only the ``clk`` launch. Its late clock-to-output is up to 22.2 ps short at
+SS (``s_axil_awready``), and its early clock-to-output up to 18.9 ps long
+at FF (``irq``). Chip timing must add these as margins on those outputs.
+Every register-port arc is relative to ``clk``, so the chip must also
+model ``s_axil_aclk`` as a clock generated from ``clk`` (edges 1, 2 and 5)
+with a two-cycle path, as the block's constraints do.
+
+5. Resets and power-on
+======================
+
+``rst_n`` resets the core domain (the whole pipeline, the map and the
+streams) and ``axil_rst_n`` the register domain (the register file and
+the AXI4-Lite port). Both are active low and asynchronous at the pin, and
+each passes a two-flop synchronizer on ``clk`` inside, so they may be
+asserted and released at any time. Their effect at the ports is given in
+the interface description. At power-on both must be asserted together for at
+least 8 ``clk`` cycles with ``clk`` running. While both are held,
+``s_axil_aclk`` stops low, and it restarts at 500 MHz after the release.
+The reset inputs are bounded at 1 ns from the pin to the synchronizer.
+
+6. Test
+=======
+
+The macro has full scan with 8 chains between ``scan_in[i]`` and
+``scan_out[i]``, of 909 or 910 flip-flops each, shifted on ``clk`` at up to
+100 MHz with ``scan_en`` high and both resets inactive. ``scan_en`` also
+opens every clock gate. The chains invert in chains 0 and 4 and not in the
+others, as the chain file of the build gives (``build/pnr/scan_chains.txt``).
+
+Five flip-flops are on no chain: the four reset synchronizer flip-flops,
+which are set from ``rst_n`` and ``axil_rst_n`` in test, and one register
+copy of ``u_normalize/strength_latched[0]`` made by the layout flow. The
+copy shares every input of its original, ``SI`` and ``SE`` included, so
+it holds its original's value after every shift and capture, and its
+faults are observed through the registers it drives. The scan shift
+simulation checks this in every shift cycle.
+
+7. Power and IR drop
 ====================
-
-The macro takes one clock, ``clk`` at 1.0 GHz, and makes the 500 MHz
-register clock inside. The chip's register master must clock its side of
-the AXI4-Lite port with the forwarded ``s_axil_aclk`` output, never with a
-divided clock of its own, because the phase of the macro's divider is not
-known outside it. The insertion delay from ``clk`` to the registers is at
-most 350 ps and is balanced against the encoder core and DMA that share
-the streams.
-
-``rst_n`` and ``axil_rst_n`` may be asserted and released at any time.
-Each is synchronized inside. At power-on both must be asserted together
-for at least 8 ``clk`` cycles with ``clk`` running. While both are held,
-``s_axil_aclk`` stops low.
-
-4. Power
-========
 
 The supply is one VDD and VSS. The specification allows 2% of static IR
 drop on each rail inside the macro, measured from its M9 supply pins with
 2 mW for each line buffer SRAM and 3 mW for each map SRAM. The chip grid's
 own drop comes on top of that figure and must be budgeted at the chip.
 
-The figures of the sign-off run of the routed macro (run 005) are given in
-the following table. They are taken at SS on the testbench's sustained
-workload at 4 Gpixel/s, and they rest on the SRAMs' typical-only views and
-the specification's macro power, so they are estimates.
+The power figures are given in the following table. They are taken at SS
+on the testbench's sustained workload at 4 Gpixel/s, and they rest on the
+SRAMs' typical-only views and the specification's macro power, so they
+are estimates.
 
 =======================  ==============
 Figure                   Value
 =======================  ==============
-Total power              44.8 mW
+Total power              44.5 mW
 SRAM macros              30.9 mW
 Clock tree               2.1 mW
 Leakage                  1.2 mW
-Static IR drop, worst    0.58% (3.7 mV)
+Static IR drop, worst    0.63% (4.0 mV)
 =======================  ==============
 
 Four copies draw about 180 mW at full rate. The drop was computed with the
 supply fed over the macro's M9 pins, so the chip must hold its own drop to
 those pins within the rest of its budget.
+
+8. Views
+========
+
+Nothing built is kept in the repository. ``make gds views`` builds every
+view from a checkout into ``build/`` (about 6 minutes on 4 threads), and
+``make views-check views-arcs`` reads them back and compares the models
+with the routed database. The views are listed in the following table.
+
+==============  ========================================  ==================================
+View            File                                      Read back with
+==============  ========================================  ==================================
+Layout          ``build/pnr/final.gds``                   the sign-off's DRC and LVS
+Abstract        ``build/views/genipap_aqm.lef``           OpenROAD, with the technology LEF
+Timing, SS      ``build/views/genipap_aqm_ss.lib``        OpenSTA
+Timing, FF      ``build/views/genipap_aqm_ff.lib``        OpenSTA
+Gate netlist    ``build/views/genipap_aqm.v``             OpenSTA, linked against the cell
+                                                          and SRAM libraries
+Power netlist   ``build/views/genipap_aqm_power.v``       not read back
+Parasitics      ``build/views/genipap_aqm_ss.spef`` and   OpenSTA, with the gate netlist
+                ``genipap_aqm_ff.spef``
+Constraints     ``build/views/genipap_aqm_func.sdc`` and  OpenSTA, on the gate netlist
+                ``genipap_aqm_shift.sdc``
+==============  ========================================  ==================================
+
+The constraint files are written by the timer from the routed database,
+stand alone, and name no file outside the repository. Each timing model is
+written in a session with only its own corner loaded, from constraints
+without a driving cell on the clock port, so that the fast model carries
+the fast clock-to-output delays. The stage slack table and the register
+clone record are in ``doc/records``.
+
+9. Not checked
+==============
+
+The following was not checked for the macro.
+
+* Timing, power and IR drop through the SRAMs rest on their typical-only
+  views, so they are estimates.
+* The sign-off's DRC deck ran on 69 of the die's 345 windows. The router's
+  own check covered the whole die.
+* The chip's flat timing across the four instances was not run. Hold
+  inside the macro keeps at least 14.4 ps at FF, over the 4 to 6 ps that
+  flat timing can lose against a block's own.
+* The power netlist was not read back, and the falling edge of
+  ``s_axil_aclk`` was not compared with the models.
