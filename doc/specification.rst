@@ -42,6 +42,11 @@ and one 32x32 block every 256 cycles. At 1.0 GHz this is 4 Gpixel/s. A
 serves six such channels with 33% margin (3.0 Gpixel/s). A value of 2 for
 ``LANES`` would halve the rate and is not built.
 
+The block was planned at about 50,000 placed cells. ``LANES = 4`` is the
+largest value offered, no logic is added to reach a size, and the block
+measures 38,138 synthesized and 43,356 placed cells (run 008), which is
+the corrected size.
+
 The following table lists the block's sizes.
 
 ==========================  ==============================================
