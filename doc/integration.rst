@@ -101,8 +101,8 @@ within 5 ps (``make views-arcs``), with one exception. The register-port
 outputs ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
 ``s_axil_bvalid``, ``s_axil_rvalid`` and ``irq`` are launched both from
 ``clk`` registers and from ``clk_axil`` registers, and the model holds
-only the ``clk`` launch. Its late clock-to-output is up to 22.2 ps short at
-SS (``s_axil_awready``), and its early clock-to-output up to 18.9 ps long
+only the ``clk`` launch. Its late clock-to-output is up to 21.9 ps short at
+SS (``s_axil_wready``), and its early clock-to-output up to 19.2 ps long
 at FF (``irq``). Chip timing must add these as margins on those outputs.
 Every register-port arc is relative to ``clk``, so the chip must also
 model ``s_axil_aclk`` as a clock generated from ``clk`` (edges 1, 2 and 5)

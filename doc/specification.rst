@@ -552,7 +552,7 @@ that hold buffers can still be placed there.
 8.3 Placement and register copies
 ---------------------------------
 
-The placement of run 007 is shown in the following figure, with each
+The placement of run 008 is shown in the following figure, with each
 cell coloured by its unit (``make unit-picture``). The pixel input sits
 at the west pins, the neighbour store and line buffer control under the
 line buffer banks in the north-west, and the intra unit fills the middle
@@ -565,7 +565,7 @@ offset pins, and the register file at the south edge beside its pins.
 .. figure:: images/genipap_aqm_units.png
    :width: 60%
 
-   Standard cells of run 007 by unit, SRAM macros outlined
+   Standard cells of run 008 by unit, SRAM macros outlined
 
 The routed block is shown in ``images/genipap_aqm_routed.png``.
 
