@@ -22,11 +22,13 @@ Run  Record                  Stage reached    WNS (ps)   TNS (ps)  Hold (ps)  Ov
 006  006-signoff-head        sign-off PASS    +35.8      0         +11.3      0         0          6,663.7
 007  007-closure-signoff     sign-off PASS    +35.4      0         +3.6       0         0          6,654.6
 008  007-closure-signoff     sign-off PASS    +35.1      0         +14.4      0         0          6,714.3
+009  009-release-1.0         release PASS     +35.1      0         +14.4      0         0          6,714.3
 ===  ======================  ===============  =========  ========  =========  ========  =========  ==========
 
 From run 003 on, WNS and hold are the sign-off figures after extraction
 (hold at the worst corner and mode, shift at FF), and the DRC count is the
 sign-off deck's. Run 003's sign-off ran on a layout of 43,264 cells.
-Runs 007 and 008 were built from empty build folders.
+Runs 007 and 008 were built from empty build folders, and run 009 from a
+clean checkout of commit 607694b, which is release 1.0.
 The main figures of the last sign-off run stand in ``signoff.csv``, written
 by the sign-off command with ``--record``.

@@ -12,15 +12,19 @@ the notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 <img src="doc/images/genipap_aqm_routed.png" alt="Routed layout" width="240">
 
-The routed block passes the whole sign-off (`SIGNOFF PASS`, run 008, built
-from an empty build folder at commit 761618d) and the project's own checks.
-The RTL is frozen at commit a434be7. Open items would stand in
-[signoff/pending](signoff/pending), which lists none.
+Release 1.0 is commit 607694b. A clean checkout of it passed the whole
+sign-off at the release bars (`SIGNOFF PASS`, run 009), with the hand-off
+records rebuilt equal to the committed ones, and the project's own checks.
+The RTL is frozen at commit a434be7. No item is open: open items would
+stand in [signoff/pending](signoff/pending), which lists none, and the
+weaknesses that remain are listed in
+[runs/009-release-1.0.rst](runs/009-release-1.0.rst).
 
 ## Targets
 
-The targets of the specification are given below with the figures of run
-008 and the check that gave each. Runs are recorded in
+The targets of the specification are given below with the figures of the
+release run 009 (commit 607694b, equal to run 008) and the check that gave
+each. Runs are recorded in
 [runs/](runs/README.rst). Figures through the SRAMs rest on their
 typical-only views and are estimates.
 
@@ -45,7 +49,7 @@ typical-only views and are estimates.
 | Reset | no control output unknown after reset | none unknown | `make reset-x` |
 | DRC and LVS | none beyond a stock block's | 0 and 0 | sign-off `drc`, `lvs` |
 | Equivalence | final netlist equal to the RTL | proved, copies included | `make equiv-final` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | run 008 |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS | run 009 |
 
 The planned size of about 50,000 placed cells was an estimate. `LANES = 4`
 is the largest value that the specification offers, no logic was added to
