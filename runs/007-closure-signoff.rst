@@ -180,8 +180,12 @@ Scan inputs, FF hold         +17.2    ``scan_in[2]`` two cells from the   none n
   flattened netlist in which the testbench that catches it (``make
   edge-reset``) cannot reach the register.
 * The ECO repairs to 10 ps every endpoint that its two-corner session
-  reports under that, which took 776 buffers. How many of those paths the
-  sign-off, one corner at a time, also finds under 10 ps was not measured,
-  so the floor may cost more cells than needed.
+  reports under that, which took 776 buffers. Timed as the sign-off does,
+  with the FF corner alone and the wires extracted before the constraints,
+  the database before the ECO had no endpoint under 10 ps in ``func`` and
+  4 in ``shift`` (worst 2.4 ps, 3 under 6 ps). Nearly all of the 776
+  buffers therefore mend misses that only the two-corner session sees. A
+  hold repair in a session with the FF corner alone, followed by a setup
+  check at SS, would be tried next.
 * The locked limits state ``cells = 100000`` against the requirements'
   "about 50,000", so the size check is looser than the requirements.

@@ -97,3 +97,6 @@ notes.
 * The locked limits state ``cells = 100000`` against the requirements'
   "about 50,000", so the size check is looser than the requirements.
 * The chip's flat timing across the four instances was not run.
+* The ECO stage's hold repair runs with both corners loaded and added 776
+  buffers, where the sign-off's own view of the same database had 4
+  endpoints under its 10 ps target (run record 007, section 6).
