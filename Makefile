@@ -472,6 +472,36 @@ worst-paths:
 	@cat $(WORST_PATHS_DIR)/worst_paths.txt
 
 # ----------------------------------------------------------------------------
+# Power breakdown of a sign-off run
+# ----------------------------------------------------------------------------
+
+# Reads the power folder and figures of a whole sign-off run, and the same
+# layout, parasitics and activity again at TT. POWER_RUN numbers the run in
+# the table's title.
+POWER_RUN_DIR ?= $(BUILD)/signoff/$(DESIGN)
+POWER_RUN     ?=
+POWER_DIR     := $(CHECK_DIR)/power
+POWER_LIMITS  := signoff/$(DESIGN).limits.toml
+
+.PHONY: power-breakdown
+power-breakdown:
+	@rm -f $(POWER_DIR)/power_tt.tsv $(POWER_DIR)/netlist.tsv $(POWER_DIR)/power_breakdown.rst
+	@mkdir -p $(POWER_DIR)
+	@status=0; \
+	POWER_RUN_DIR=$(POWER_RUN_DIR) POWER_OUT=$(POWER_DIR) timeout $(CHECK_TIMEOUT) \
+	  $(call PNR_RUN,scripts/power_tt.tcl,$(POWER_DIR)/session.log) > /dev/null 2>&1 || status=$$?; \
+	grep -h "^power session:" $(POWER_DIR)/session.log || tail -5 $(POWER_DIR)/session.log; \
+	if test $$status -ne 0 || ! grep -q "^power session: TT," $(POWER_DIR)/session.log; then \
+	  echo "power breakdown: FAIL, the TT session did not finish, see $(POWER_DIR)/session.log"; exit 1; fi
+	@status=0; \
+	python3 scripts/power_breakdown.py --run-dir $(POWER_RUN_DIR) --session $(POWER_DIR) \
+	  --limits $(POWER_LIMITS) --run "$(POWER_RUN)" --output $(POWER_DIR)/power_breakdown.rst \
+	  | tee $(POWER_DIR)/power_breakdown.log || status=$$?; \
+	grep -q "^power breakdown: \(PASS\|FAIL\)" $(POWER_DIR)/power_breakdown.log \
+	  || { echo "power breakdown: FAIL, no verdict, see $(POWER_DIR)/power_breakdown.log"; status=1; }; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Scan shift on the layout netlist
 # ----------------------------------------------------------------------------
 

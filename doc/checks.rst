@@ -51,6 +51,19 @@ FF in ``func`` and ``shift``, and the worst path of each port group at each
 corner, to ``build/checks/worst_paths``. It fails only when a section
 cannot be written.
 
+``make power-breakdown`` is a report on a whole sign-off run, which is read
+from ``POWER_RUN_DIR`` (by default ``build/signoff/genipap_aqm``). It divides
+the run's standard-cell power at SS into registers, clock buffers and gates,
+hold buffers, repair buffers and combinational cells, and by unit, with the
+SRAMs on a line of their own and fill and taps left out. Repair and hold
+buffers are counted to the unit that they drive in the routed netlist. The
+same layout, parasitics and activity are read again with the TT Liberty for
+the leakage at TT. The table is written to
+``build/checks/power/power_breakdown.rst`` and titled with the run number
+given as ``POWER_RUN``. The report fails when an input is missing or cannot
+be parsed, or when a class sum or a total differs by more than 0.5% from
+the run's ``report.json``.
+
 ``make checks`` runs every check that applies to the latest layout
 database and ends with a line ``checks: N passed, N failed``. The clock
 tree is measured from the ``cts`` stage on, and stage slack on the routed
@@ -208,18 +221,19 @@ All targets are run from the project's root. The run times on the
 database after the clock tree, of about 41,000 cells, are given in the
 following table.
 
-================  =============================================  ============
-Target            Output                                         Time
-================  =============================================  ============
-``vt-share``      ``build/checks/vt_share.log``                  under 1 s
-``clock-tree``    ``build/checks/clock_tree.log``                3 s
-``stage-slack``   ``build/checks/stage_slack.log`` and ``.rst``  3 s
-``scan-shift``    ``build/checks/scan/``                         10 s, 4 s
-                                                                 with models
-``reset-x``       ``build/checks/reset_x/``                      under 1 s
-``edge-reset``    ``build/checks/edge_reset/``                   under 1 s
-``worst-paths``   ``build/checks/worst_paths/``                  15 s
-================  =============================================  ============
+=====================  =============================================  ============
+Target                 Output                                         Time
+=====================  =============================================  ============
+``vt-share``           ``build/checks/vt_share.log``                  under 1 s
+``clock-tree``         ``build/checks/clock_tree.log``                3 s
+``stage-slack``        ``build/checks/stage_slack.log`` and ``.rst``  3 s
+``scan-shift``         ``build/checks/scan/``                         10 s, 4 s
+                                                                      with models
+``reset-x``            ``build/checks/reset_x/``                      under 1 s
+``edge-reset``         ``build/checks/edge_reset/``                   under 1 s
+``worst-paths``        ``build/checks/worst_paths/``                  15 s
+``power-breakdown``    ``build/checks/power/``                        16 s, run 009
+=====================  =============================================  ============
 
 Extraction of a routed database without a SPEF adds to the time of the two
 timing checks. ``CHECK_DB``, ``CHECK_SPEF`` and ``SCAN_CHAINS`` override the
