@@ -390,11 +390,51 @@ bench:
 
 # Every level rebuilt to GDS with its views and records, the whole
 # sign-off and the own checks. SIGNOFF_FLAGS takes --record or --release.
+# The release 1.0 layout comes first, since the frozen check compares with it.
 SIGNOFF_FLAGS ?=
 
-signoff: gds views records
+signoff: release-1.0 gds views records
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 	$(MAKE) checks CHECK_DB=$(PNR_DIR)/final.odb
+
+# ----------------------------------------------------------------------------
+# Release 1.0 reference layout
+# ----------------------------------------------------------------------------
+
+# Release 1.0's tree is taken from git and built by its own Makefile into a
+# folder of its own, for the frozen check of the sign-off. The stamp holds
+# the full commit id, so the layout is rebuilt only when the commit changes
+# or its final DEF is missing.
+RELEASE_COMMIT := 607694b
+RELEASE_DIR    := $(BUILD)/release_1.0
+RELEASE_SOURCE := $(RELEASE_DIR)/source
+RELEASE_DEF    := $(RELEASE_DIR)/pnr/final.def
+
+.PHONY: release-1.0
+release-1.0: $(RELEASE_DEF)
+
+$(RELEASE_DIR)/commit.txt: FORCE
+	@command -v git > /dev/null || { echo "release 1.0: FAIL, git is not installed"; exit 1; }
+	@git rev-parse --is-inside-work-tree > /dev/null 2>&1 \
+	  || { echo "release 1.0: FAIL, $(CURDIR) is not a git checkout"; exit 1; }
+	@mkdir -p $(dir $@)
+	@git rev-parse --verify --quiet '$(RELEASE_COMMIT)^{commit}' > $@.new \
+	  || { rm -f $@.new; echo "release 1.0: FAIL, commit $(RELEASE_COMMIT) is not in this repository"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# MAKEFLAGS is cleared so that variables given on this command line do not
+# reach the release 1.0 Makefile, which runs with its own settings and threads.
+$(RELEASE_DEF): $(RELEASE_DIR)/commit.txt
+	@rm -rf $(RELEASE_SOURCE)
+	@mkdir -p $(RELEASE_SOURCE)
+	git archive --format=tar $$(cat $<) | tar -x -C $(RELEASE_SOURCE)
+	@start=$$(date +%s); \
+	MAKEFLAGS= $(MAKE) --no-print-directory -C $(RELEASE_SOURCE) \
+	  BUILD=$(abspath $(RELEASE_DIR)) $(abspath $(RELEASE_DEF)); \
+	echo "release 1.0 $$(( $$(date +%s) - start )) s" >> $(RELEASE_DIR)/run_times.txt
+	@test -s $@ || { echo "release 1.0: FAIL, $@ was not written"; exit 1; }
+	@touch $@
+	@echo "release 1.0: $@ from commit $$(cat $<)"
 
 # The sign-off checks that need only the sources
 signoff-ci:

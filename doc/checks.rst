@@ -277,3 +277,30 @@ writer keeps only the ``clk`` launch. For these outputs the model must
 equal the database's ``clk`` launch within 5 ps, and the check prints the
 optimism that the parent must allow for. ``VIEW_CHECK_DIR`` names another
 folder of views, such as a damaged copy, which must fail.
+
+8. Release 1.0 boundary
+=======================
+
+Release 1.1 must take the place of release 1.0 (commit 607694b) in the
+parent without change there, so the sign-off's ``frozen`` check compares
+the ports, the pin shapes, the order of the pins along each edge and the
+die and core outline of the layout's ``final.def`` with those of release
+1.0. Its start is release 1.0's own final DEF, rebuilt from the commit by
+``make release-1.0``. The target extracts the commit's tree with ``git
+archive`` into ``build/release_1.0/source`` and runs that tree's Makefile
+to ``build/release_1.0/pnr/final.def``, without the variables of the
+calling command line. The full commit id is kept in
+``build/release_1.0/commit.txt``, and the layout is rebuilt only when the
+id changes or the DEF is missing. The target fails when git or the commit
+is missing, as in a shallow clone. It takes about 6 minutes, and
+``make signoff`` runs it first.
+
+The check reads the two DEF files only. With ``-D layout=DIR`` a folder
+that holds a ``final.def`` is checked, and ``-D reference=DIR`` names
+another folder for the start. A layout whose DEF is identical to the start
+is refused as an error rather than passed.
+
+.. code-block:: sh
+
+   make release-1.0
+   signoff run signoff/genipap_aqm.toml --only frozen --out build/signoff/frozen

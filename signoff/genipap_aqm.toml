@@ -6,10 +6,12 @@ include  = "signoff/genipap_aqm.limits.toml"
 design   = "design.json"
 patience = 2
 
-# A run can be pointed at a saved copy of the layout with -D layout=DIR
+# A run can be pointed at a saved copy of the layout with -D layout=DIR,
+# and at another build of release 1.0 with -D reference=DIR
 [vars]
-netlist = "build/synth"
-layout  = "build/pnr"
+netlist   = "build/synth"
+layout    = "build/pnr"
+reference = "build/release_1.0/pnr"
 
 [files]
 synth = "$netlist/genipap_aqm.v"
@@ -82,6 +84,31 @@ names  = ["s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wd
           "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
           "s_axil_wstrb[3]"]
 reason = "no register has a writable bit in byte 3"
+
+# ------------------------------------------------------------------------------
+# Release 1.0 boundary, built from commit 607694b by make release-1.0
+# ------------------------------------------------------------------------------
+
+[frozen]
+start  = "$reference/final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.1 replaces release 1.0 in the parent as it stands, so ports, pin shapes, pin order and outline stay those of commit 607694b"
+
+# ------------------------------------------------------------------------------
+# Release 1.1 goals, besides those of the limits
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "power_mw"
+max    = 43.2
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 6714.3
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.015
 
 # ------------------------------------------------------------------------------
 # Hand-off records, rebuilt from the routed database by make records

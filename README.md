@@ -50,6 +50,7 @@ typical-only views and are estimates.
 | DRC and LVS | none beyond a stock block's | 0 and 0 | sign-off `drc`, `lvs` |
 | Equivalence | final netlist equal to the RTL | proved, copies included | `make equiv-final` |
 | Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS | run 009 |
+| Boundary from 1.1 on | ports, pins, pin order and outline of release 1.0 | start DEF rebuilt by `make release-1.0`, equal to run 008's | sign-off `frozen` |
 
 The planned size of about 50,000 placed cells was an estimate. `LANES = 4`
 is the largest value that the specification offers, no logic was added to
@@ -79,6 +80,7 @@ inputs changes:
     make records         # stage slack table and clone record, with the final equivalence proof
     make views-check views-arcs   # views read back, models against the database
     make checks          # the project's own checks on the latest layout
+    make release-1.0     # release 1.0 layout from commit 607694b, the start of the frozen check
     make signoff         # everything above, the whole sign-off and the checks
 
 `build/` is expected to be a link to a folder with room for the databases
