@@ -37,7 +37,9 @@ set_keep_hierarchy -all -across
 # Design and constraints
 # ----------------------------------------------------------------------------
 
-read_rtl -top $design {*}[lsort [glob rtl/*.sv]]
+# A proof against an earlier release synthesizes a copy of the RTL
+set rtl_dir [expr {[info exists ::env(SYNTH_RTL_DIR)] ? $::env(SYNTH_RTL_DIR) : "rtl"}]
+read_rtl -top $design {*}[lsort [glob $rtl_dir/*.sv]]
 link_design
 
 set sdc_mode func
@@ -49,6 +51,11 @@ set_dont_touch [get_cells u_clock_divider/u_gate/u_cell]
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
+
+# Register enables become clock gates. The gates tie their test enable
+# low, and the scan swap moves it to scan_en.
+set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_min_bits -max_bits $clock_gate_max_bits \
+  -except $clock_gate_except
 
 # The inner stages guide the equivalence check and leave the netlist as it is
 synthesize -stages $out_dir/stages

@@ -41,6 +41,10 @@ EQUIV_CHECK   = bash tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
 # $(call EQUIV_FINAL,top,netlist,single netlist,synthesis stages,work folder,RTL files)
 EQUIV_FINAL   = bash tools/equiv.sh --single $(3) $(1) $(2) $(4) $(5) $(6)
 
+# Equivalence of the RTL to that of an earlier release whose SRAM wrappers
+# had no clock gate: $(call EQUIV_RELEASE,commit,top,work folder)
+EQUIV_RELEASE = bash tools/equiv_release.sh $(1) $(2) $(3)
+
 # ----------------------------------------------------------------------------
 # Versions
 # ----------------------------------------------------------------------------
