@@ -4,6 +4,7 @@
 
 module aqm_line_buffer (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        read_enable,
   input  logic [9:0]  read_address,
   output logic [39:0] read_data,
@@ -43,6 +44,7 @@ module aqm_line_buffer (
 
   aqm_sram_256x64 u_bank_0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (bank_enable[0]),
     .write_enable (bank_write[0]),
     .address      (bank_address[0]),
@@ -52,6 +54,7 @@ module aqm_line_buffer (
 
   aqm_sram_256x64 u_bank_1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (bank_enable[1]),
     .write_enable (bank_write[1]),
     .address      (bank_address[1]),
@@ -61,6 +64,7 @@ module aqm_line_buffer (
 
   aqm_sram_256x64 u_bank_2 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (bank_enable[2]),
     .write_enable (bank_write[2]),
     .address      (bank_address[2]),
@@ -70,6 +74,7 @@ module aqm_line_buffer (
 
   aqm_sram_256x64 u_bank_3 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (bank_enable[3]),
     .write_enable (bank_write[3]),
     .address      (bank_address[3]),

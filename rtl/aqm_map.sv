@@ -203,6 +203,7 @@ module aqm_map (
 
   aqm_sram_2048x39 u_bank_0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (write_bank_0 | read_accept),
     .write_enable (write_bank_0),
     .address      (write_bank_0 ? head_address : read_address),
@@ -212,6 +213,7 @@ module aqm_map (
 
   aqm_sram_2048x39 u_bank_1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (write_bank_1 | read_accept),
     .write_enable (write_bank_1),
     .address      (write_bank_1 ? head_address : read_address),

@@ -4,6 +4,7 @@
 
 module aqm_sram_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        chip_enable,
   input  logic        write_enable,
   input  logic [7:0]  address,
@@ -11,8 +12,19 @@ module aqm_sram_256x64 (
   output logic [63:0] read_data
 );
 
+  // The macro draws its clock power on every edge, and with chip enable
+  // low it holds its output, so its clock is gated by the chip enable
+  logic sram_clk;
+
+  aqm_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (chip_enable),
+    .scan_en   (scan_en),
+    .gated_clk (sram_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (sram_clk),
     .ce_in   (chip_enable),
     .we_in   (write_enable),
     .addr_in (address),

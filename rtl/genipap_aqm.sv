@@ -166,6 +166,7 @@ module genipap_aqm (
 
   aqm_line_buffer u_line_buffer (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (line_read_enable),
     .read_address  (line_read_address),
     .read_data     (line_read_data),
