@@ -47,12 +47,18 @@ define update_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# Sessions of a stage, each a script of its own that reads the database of
+# the one before. The last session is the stage's own script.
+sessions = $(or $($(1)_sessions),$(1))
+
 # Runs a layout stage and adds its wall time to the run record
 define run_stage
 	@mkdir -p $(PNR_DIR) $(LOG_DIR)
 	@start=$$(date +%s); \
-	$(call PNR_RUN,flow/$(1).tcl,$(LOG_DIR)/$(1).log) > /dev/null \
-	  || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }; \
+	for session in $(call sessions,$(1)); do \
+	  $(call PNR_RUN,flow/$$session.tcl,$(LOG_DIR)/$$session.log) > /dev/null \
+	    || { tail -30 $(LOG_DIR)/$$session.log; exit 1; }; \
+	done; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(PNR_DIR)/run_times.txt
 endef
 
@@ -95,9 +101,9 @@ $(SYNTH_DIR)/$(DESIGN).v: $(STAMP_DIR)/synth.md5
 
 # Each stage reads the output of the one before it
 STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place \
-          clone_trial clone cts tree_repair global_route detail_route eco final
+          clone_trial clone cts tree_repair global_route detail_route eco recover final
 
-floorplan_input    := $(SYNTH_DIR)/$(DESIGN).v
+floorplan_input    := $(SYNTH_DIR)/$(DESIGN).v flow/release_pins.tcl
 pdn_input          := $(PNR_DIR)/floorplan.odb
 scan_swap_input    := $(PNR_DIR)/pdn.odb
 global_place_input := $(PNR_DIR)/scan_swap.odb
@@ -110,11 +116,23 @@ tree_repair_input  := $(PNR_DIR)/cts.odb
 global_route_input := $(PNR_DIR)/tree_repair.odb
 detail_route_input := $(PNR_DIR)/global_route.odb
 eco_input          := $(PNR_DIR)/detail_route.odb
-final_input        := $(PNR_DIR)/eco.odb
+recover_input      := $(PNR_DIR)/eco.odb flow/recover_hold.tcl
+final_input        := $(PNR_DIR)/recover.odb
+
+# Stages that repair hold run one corner a session, as sign-off times them:
+# setup at SS, hold alone at FF, then setup at SS again, which mends what
+# the hold buffers broke. Their session scripts are inputs too.
+tree_repair_sessions  := tree_repair_setup tree_repair_hold tree_repair
+global_route_sessions := global_route_setup global_route_hold global_route
+eco_sessions          := eco_setup eco_hold eco
+
+tree_repair_input  += flow/one_corner.tcl flow/tree_repair_setup.tcl flow/tree_repair_hold.tcl
+global_route_input += flow/one_corner.tcl flow/global_route_setup.tcl flow/global_route_hold.tcl
+eco_input          += flow/one_corner.tcl flow/eco_route.tcl flow/eco_setup.tcl flow/eco_hold.tcl
 
 # Stages with a line in the summary
 REPORTED_STAGES := global_place detail_place clone cts tree_repair global_route \
-                   detail_route eco final
+                   detail_route eco recover final
 
 .PHONY: $(STAGES) place route summary
 $(foreach stage,$(STAGES),$(eval $(stage): $(PNR_DIR)/$(stage).odb))
@@ -129,8 +147,16 @@ $(foreach stage,$(STAGES),$(eval $(STAMP_DIR)/$(stage).md5: $($(stage)_input)))
 $(PNR_DIR)/%.odb: $(STAMP_DIR)/%.md5
 	$(call run_stage,$*)
 	@grep -h "^$*:\|^Floorplan:\|^Scan\|^Clone:\|^Clone trial:\|^CTS:\|^Global route:\|^Detailed route:\|^ECO:\|^Final:" \
-	  $(LOG_DIR)/$*.log || true
+	  $(foreach session,$(call sessions,$*),$(LOG_DIR)/$(session).log) || true
 	$(if $(filter $*,$(REPORTED_STAGES)),$(call report_stage,$*))
+
+# Threshold swaps are chosen in a session at SS and written by one at FF,
+# which checks hold on them and leaves no database where hold fails
+$(PNR_DIR)/recover.odb: $(STAMP_DIR)/recover.md5
+	$(call run_stage,recover)
+	$(call run_stage,recover_hold)
+	@grep -h "^Recover: \(start\|round\|end\|at FF\)" $(LOG_DIR)/recover.log $(LOG_DIR)/recover_hold.log || true
+	$(call report_stage,recover)
 
 $(PNR_DIR)/detail_place.def: $(PNR_DIR)/detail_place.odb
 $(REPORT_DIR)/clone_trial.csv: $(PNR_DIR)/clone_trial.odb
@@ -362,6 +388,12 @@ $(EQUIV_FINAL_SUMMARY): $(FINAL_NETLIST) $(PNR_DIR)/final_single.v tools/equiv.s
                         tools/equiv_copies.yaml $(RTL)
 	$(prove_final)
 
+# The RTL against release 1.0's, whose SRAMs had no clock gate. With
+# equiv-final this proves the routed netlist equal to release 1.0's RTL.
+.PHONY: equiv-release
+equiv-release:
+	$(call EQUIV_RELEASE,$(RELEASE_COMMIT),$(DESIGN),$(BUILD)/equiv_release)
+
 # ----------------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------------
@@ -422,6 +454,11 @@ $(RELEASE_DIR)/commit.txt: FORCE
 	  || { rm -f $@.new; echo "release 1.0: FAIL, commit $(RELEASE_COMMIT) is not in this repository"; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The pin table of the floorplan, written again from the release 1.0 layout
+.PHONY: release-pins
+release-pins: $(RELEASE_DEF) scripts/release_pins.py
+	python3 scripts/release_pins.py --def $(RELEASE_DEF) --release 1.0 --output flow/release_pins.tcl
+
 # MAKEFLAGS is cleared so that variables given on this command line do not
 # reach the release 1.0 Makefile, which runs with its own settings and threads.
 $(RELEASE_DEF): $(RELEASE_DIR)/commit.txt
@@ -456,8 +493,8 @@ CHECK_SEED     := 1
 CHECK_RST      ?= $(CHECK_DIR)/stage_slack.rst
 
 # Databases with a clock tree, and routed ones
-CLOCKED_STAGES := cts tree_repair global_route detail_route eco final
-ROUTED_STAGES  := detail_route eco final
+CLOCKED_STAGES := cts tree_repair global_route detail_route eco recover final
+ROUTED_STAGES  := detail_route eco recover final
 
 SCAN_DIR       := $(CHECK_DIR)/scan
 SCAN_CHAINS    ?= $(PNR_DIR)/scan_chains.txt
@@ -642,7 +679,7 @@ checks:
 # routed database. The committed copies in doc/records come from the run
 # named by RECORD_RUN, and the whole sign-off compares them with the ones
 # rebuilt here.
-RECORD_RUN       := 008
+RECORD_RUN       := 012
 RECORD_BUILD_DIR := $(BUILD)/records
 RECORD_DIR       := doc/records
 RECORDS          := $(RECORD_BUILD_DIR)/stage_slack.rst $(RECORD_BUILD_DIR)/clone_registers.rst
@@ -668,3 +705,30 @@ $(RECORDS) &: $(PNR_DIR)/final.odb $(EQUIV_FINAL_SUMMARY) scripts/stage_slack.tc
 update-records: $(RECORDS)
 	@mkdir -p $(RECORD_DIR)
 	cp $(RECORDS) $(RECORD_DIR)/
+
+# ============================================================================
+# Clock gating table
+# ============================================================================
+
+# Register groups of the synthesized netlist with their clock gates, enables
+# and load shares, from the activity of a whole sign-off run. The run number
+# must be given, since the table names the run that its figures come from.
+CLOCK_GATING_RUN_DIR ?= $(BUILD)/signoff/$(DESIGN)
+CLOCK_GATING_RUN     ?=
+CLOCK_GATING_NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
+CLOCK_GATING_GROUPS  ?= scripts/clock_gating_groups.yaml
+CLOCK_GATING_TABLE   := $(CHECK_DIR)/clock_gating.rst
+
+.PHONY: clock-gating-table update-clock-gating-table
+
+clock-gating-table:
+	@test -n "$(CLOCK_GATING_RUN)" || { echo "clock gating table: FAIL, no run number (CLOCK_GATING_RUN)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CLOCK_GATING_TABLE)
+	python3 scripts/clock_gating_table.py --netlist $(CLOCK_GATING_NETLIST) \
+	  --activity $(CLOCK_GATING_RUN_DIR)/activity/activity.tcl --groups $(CLOCK_GATING_GROUPS) \
+	  --run-name "sign-off run $(CLOCK_GATING_RUN)" --output $(CLOCK_GATING_TABLE)
+
+# Copies the table to the one that the specification includes
+update-clock-gating-table: clock-gating-table
+	cp $(CLOCK_GATING_TABLE) doc/clock_gating.rst

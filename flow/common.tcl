@@ -132,6 +132,39 @@ proc check_vt_share {stage} {
   }
 }
 
+# Outline, site, pins and obstructions on the routing layers must match, so
+# that a swap leaves every wire where it was. Only the implant layers may
+# differ between flavors.
+proc master_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+                          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+      lappend shapes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  lsort $shapes
+}
+
+set footprints [dict create]
+proc same_footprint {from to} {
+  set key [list [$from getName] [$to getName]]
+  if {![dict exists $::footprints $key]} {
+    dict set ::footprints $key [expr {[$from getWidth] == [$to getWidth] &&
+      [$from getHeight] == [$to getHeight] && [[$from getSite] getName] eq [[$to getSite] getName] &&
+      [master_shapes $from] eq [master_shapes $to]}]
+  }
+  dict get $::footprints $key
+}
+
 # ----------------------------------------------------------------------------
 # Clock network
 # ----------------------------------------------------------------------------

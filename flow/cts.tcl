@@ -21,6 +21,10 @@ set db    [ord::get_db]
 
 # The builder would give the SRAMs a branch of their own, clocked well ahead
 # of the registers. They are taken off and hung on the register tree after.
+# An SRAM behind its own clock gate is taken off at the gate's clock pin,
+# and its latency is still measured at the SRAM pin. The gate drives the
+# SRAM's 25 fF clock pin, so it is sized up and moved to the pin.
+set sram_gate_master [$db findMaster $sram_clock_gate]
 set sram_clocks {}
 foreach inst [find_macros *] {
   set iterm [$inst findITerm clk]
@@ -28,9 +32,20 @@ foreach inst [find_macros *] {
   if {$net eq "NULL"} {
     error "SRAM [plain_name $inst] has no clock"
   }
-  lappend sram_clocks [list $inst $net]
+  set driver [net_driver $net]
+  if {$driver ne "" && [is_clock_gate [$driver getInst]]} {
+    set gate [$driver getInst]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    $gate swapMaster $sram_gate_master
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
+    set iterm [$gate findITerm CLK]
+    set net   [$iterm getNet]
+  }
+  lappend sram_clocks [list $inst $iterm $net]
   $iterm disconnect
 }
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Tree
@@ -112,9 +127,8 @@ puts [format "CTS: registers of clk at %.1f ps on average over %d leaves" $targe
 # nearest leaf up towards the root, that brings the SRAM closest to the
 # registers' latency. Only leaves of clk itself count, not those behind
 # clock gates.
-proc hang_sram {inst net tag} {
+proc hang_sram {iterm net tag} {
   global block clock_master
-  set iterm [$inst findITerm clk]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set driver [[net_driver $net] getInst]
   lassign [$driver getLocation] x y
@@ -135,9 +149,9 @@ proc hang_sram {inst net tag} {
   list $near $far $link $leg
 }
 
-proc unhang_sram {inst cells} {
+proc unhang_sram {iterm cells} {
   lassign $cells near far link leg
-  [$inst findITerm clk] disconnect
+  $iterm disconnect
   odb::dbInst_destroy $near
   odb::dbInst_destroy $far
   odb::dbNet_destroy $link
@@ -145,9 +159,9 @@ proc unhang_sram {inst cells} {
 }
 
 foreach entry $sram_clocks {
-  lassign $entry inst root_net
+  lassign $entry inst iterm root_net
   set tag [string map {/ _} [plain_name $inst]]
-  lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+  lassign [$iterm getAvgXY] found pin_x pin_y
 
   set best ""
   set reach 1e30
@@ -175,12 +189,12 @@ foreach entry $sram_clocks {
   set error_best 1e30
   foreach net $candidates {
     global_route -start_incremental
-    set cells [hang_sram $inst $net $tag]
+    set cells [hang_sram $iterm $net $tag]
     global_route -end_incremental
     estimate_parasitics -global_routing
     set latency [pin_latency "[plain_name $inst]/clk"]
     global_route -start_incremental
-    unhang_sram $inst $cells
+    unhang_sram $iterm $cells
     global_route -end_incremental
     if {abs($latency - $target) < $error_best} {
       set error_best [expr {abs($latency - $target)}]
@@ -189,7 +203,7 @@ foreach entry $sram_clocks {
     }
   }
   global_route -start_incremental
-  hang_sram $inst $chosen $tag
+  hang_sram $iterm $chosen $tag
   global_route -end_incremental
   puts [format "CTS: %s fed from %s, %d levels above its leaf, at %.1f ps" [plain_name $inst] \
           [plain_name $chosen] [expr {[lsearch $candidates $chosen] + 1}] $chosen_latency]

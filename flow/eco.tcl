@@ -1,200 +1,55 @@
 # ============================================================================
-# eco.tcl                             Timing ECO on the routed design
+# eco.tcl                             Setup ECO at SS on the routed design
 # ============================================================================
 
 source flow/settings.tcl
 source flow/common.tcl
+source flow/one_corner.tcl
+source flow/eco_route.tcl
 
 # The routed wires are read before the constraints, so that the port
 # budgets count from the mean clock arrival of the routed tree, as at
 # sign-off
-set corner_names {ss ff}
-define_corners {*}$corner_names
-foreach lib $lib_files {
-  read_liberty -corner ss $lib
-}
-foreach lib $fast_lib_files {
-  read_liberty -corner ff $lib
-}
-read_db $build_dir/pnr/detail_route.odb
-read_routed_parasitics eco
-set ::clock_tree_built 1
-read_constraints
-clear_metrics eco
+open_corner eco_hold ss eco
+set hold_buffers [count_hold_buffers]
 
 set_global_route_layers
 set_dont_use $dont_use_cells
 
-set block [ord::get_db_block]
-
 # ----------------------------------------------------------------------------
-# What is left to fix
+# What is left to fix at SS
 # ----------------------------------------------------------------------------
 
 proc violations {} {
-  list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
+  list [setup_slack] [hold_slack] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
 }
 
 lassign [violations] setup_slack hold_slack slews loads
-puts [format "ECO: before, setup WNS %.1f ps, hold WNS %.1f ps, %d slew and %d load violations" \
+puts [format "ECO: at SS before, setup WNS %.1f ps, hold WNS %.1f ps, %d slew and %d load violations" \
         $setup_slack $hold_slack $slews $loads]
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-# Each cell is known by its master, place and nets before the repair, so
-# that only the cells it touched are placed and routed again
-proc cell_states {} {
-  set states [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set nets [lmap iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      expr {$net eq "NULL" ? "" : [$net getName]}
-    }]
-    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
-  }
-  return $states
-}
-
-set added   0
-set resized 0
-set moved   0
-set rewired 0
-set removed 0
-set changed_names {}
+set changes [read_metric_or eco hold_changes 0]
 if {$setup_slack < 0 || $hold_slack < $eco_hold_floor || $slews > 0 || $loads > 0} {
   set before [cell_states]
-
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
-  repair_timing -hold -hold_margin $eco_hold_margin
-
-  # Cells of the same size in the same place are locked while the new,
-  # resized and moved ones are legalized. Those whose nets changed keep
-  # their place but are routed again.
-  set after [cell_states]
-  set locked {}
-  dict for {name state} $after {
-    if {![dict exists $before $name]} {
-      incr added
-      lappend changed_names $name
-      continue
-    }
-    lassign [dict get $before $name] old_master old_place old_nets
-    lassign $state master place nets
-    if {$old_master ne $master} {
-      incr resized
-      lappend changed_names $name
-      continue
-    }
-    if {$old_place ne $place} {
-      incr moved
-      lappend changed_names $name
-      continue
-    }
-    if {$old_nets ne $nets} {
-      incr rewired
-      lappend changed_names $name
-    }
-    set inst [$block findInst $name]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+  repair_setup_after_hold $eco_setup_margin -skip_pin_swap -skip_gate_cloning
+  if {$hold_slack < $eco_hold_floor} {
+    repair_timing -hold -hold_margin $eco_hold_margin {*}[tool_options repair_timing_hold]
   }
-  dict for {name state} $before {
-    if {![dict exists $after $name]} {
-      incr removed
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  # Every net that a changed or removed cell touched is routed anew
-  set touched [dict create]
-  foreach name $changed_names {
-    foreach iterm [[$block findInst $name] getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        dict set touched [[$iterm getNet] getName] 1
-      }
-    }
-  }
-  dict for {name state} $before {
-    if {![dict exists $after $name] || $name in $changed_names} {
-      foreach net_name [lindex $state 2] {
-        if {$net_name ne ""} {
-          dict set touched $net_name 1
-        }
-      }
-    }
-  }
-  set rerouted 0
-  foreach net_name [dict keys $touched] {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-  }
-  global_route -end_incremental
-  puts "ECO: $added cells added, $resized resized, $moved moved, $rewired rewired, $removed removed,\
-        $rerouted nets to route again"
-
-  # The router can stop on a pin it finds no way into beside the changed
-  # cells, on a net that was not touched. The wires of every net within a
-  # few microns of the changed cells are then removed and routed again.
-  set_thread_count $route_thread_count
-  set drc_file $build_dir/pnr/reports/eco_drc.rpt
-  set route_args [list -output_drc $drc_file -bottom_routing_layer $route_min_layer \
-                    -top_routing_layer $route_max_layer -verbose 1]
-  if {[catch {detailed_route {*}$route_args} message]} {
-    puts "ECO: detailed route stopped ($message), routing the neighbourhood again"
-    set reach [expr {$eco_neighbourhood * [$block getDbUnitsPerMicron]}]
-    set boxes [lmap name $changed_names { [$block findInst $name] getBBox }]
-    set widened 0
-    foreach inst [$block getInsts] {
-      set box [$inst getBBox]
-      foreach changed $boxes {
-        if {[$box xMin] < [$changed xMax] + $reach && [$changed xMin] - $reach < [$box xMax] &&
-            [$box yMin] < [$changed yMax] + $reach && [$changed yMin] - $reach < [$box yMax]} {
-          foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-              odb::dbWire_destroy [$net getWire]
-              incr widened
-            }
-          }
-          break
-        }
-      }
-    }
-    puts "ECO: $widened more nets to route again"
-    global_route -start_incremental
-    global_route -end_incremental
-    detailed_route {*}$route_args
-  }
-  set_thread_count $thread_count
-  write_metric eco drc [count_drc_markers $drc_file]
-
+  incr changes [route_changes eco $before]
   read_routed_parasitics eco
   lassign [violations] setup_slack hold_slack slews loads
-} else {
-  write_metric eco drc [read_metric_or detail_route drc 0]
 }
 
-set changes [expr {[llength $changed_names] + $removed}]
 write_metric eco changes $changes
-puts [format "ECO: after, setup WNS %.1f ps, hold WNS %.1f ps, %d slew and %d load violations, %d cells changed" \
+puts [format "ECO: at SS after, setup WNS %.1f ps, hold WNS %.1f ps, %d slew and %d load violations, %d cells changed" \
         $setup_slack $hold_slack $slews $loads $changes]
+report_hold_buffers eco $hold_buffers ss
 
 # ----------------------------------------------------------------------------
 # Reports and result
@@ -203,6 +58,7 @@ puts [format "ECO: after, setup WNS %.1f ps, hold WNS %.1f ps, %d slew and %d lo
 global_connect
 report_clock_tree eco
 report_stage_timing eco
+report_stage_hold_buffers eco
 check_vt_share eco
 
 write_db $build_dir/pnr/eco.odb

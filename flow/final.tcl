@@ -6,7 +6,7 @@ source flow/settings.tcl
 source flow/common.tcl
 
 read_libraries
-read_db $build_dir/pnr/eco.odb
+read_db $build_dir/pnr/recover.odb
 clear_metrics final
 
 # ----------------------------------------------------------------------------

@@ -43,9 +43,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Taps are counted in the utilization, as a share of the row area
-set core_area [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
-
 # ----------------------------------------------------------------------------
 # Die and core
 # ----------------------------------------------------------------------------
@@ -61,12 +58,11 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 # The core height is a whole number of row groups, so that the top edge of
 # the core lies on the macro pin tracks and the line buffer banks sit flush
 # with it on track.
-set core_width  [expr {sqrt($core_area / $aspect_ratio)}]
-set core_height [expr {$core_width * $aspect_ratio}]
-set site_count  [expr {int(round($core_width / $site_width))}]
-set row_count   [expr {$row_group * int(round($core_height / ($row_height * $row_group)))}]
-set core_width  [expr {$site_count * $site_width}]
-set core_height [expr {$row_count * $row_height}]
+if {$core_row_count % $row_group != 0} {
+  error "core_row_count $core_row_count is not a whole number of row groups"
+}
+set core_width  [expr {$core_site_count * $site_width}]
+set core_height [expr {$core_row_count * $row_height}]
 
 set core_x0 $core_margin
 set core_y0 $core_margin
@@ -151,23 +147,12 @@ tapcell -distance $tap_distance \
 # Pins
 # ----------------------------------------------------------------------------
 
-# Pixels enter on the west edge below the line buffer
-set_io_pin_constraint -pin_names [port_names {s_axis_pix_*}] \
-  -region left:[lindex $pixel_pin_window 0]-[lindex $pixel_pin_window 1]
-
-# Records and offsets leave on the east edge below the map banks
-set_io_pin_constraint -pin_names [port_names {m_axis_*}] \
-  -region right:[expr {$core_y0 + $pin_corner_gap}]-[expr {$map_y - $pin_corner_gap}]
-
-# Registers, interrupt, resets and scan on the south edge, the clock at its
-# middle
-set south_ports [port_names {s_axil_* irq rst_n axil_rst_n scan_*}]
-set_io_pin_constraint -pin_names $south_ports -region bottom:*
-place_pin -pin_name clk -layer $vertical_pin_layer -location [list [expr {$die_x1 / 2}] 0] \
-  -force_to_die_boundary
-
-place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer \
-  -corner_avoidance $pin_corner_gap
+# Every pin keeps its release 1.0 shape and place, which the parent is built
+# around. The table was written from that layout, whose pins were placed by
+# edge: pixels on the west edge below the line buffer, records and offsets
+# on the east edge below the map banks, and registers, interrupt, resets and
+# scan on the south edge with the clock at its middle.
+source flow/release_pins.tcl
 
 # ----------------------------------------------------------------------------
 # Result

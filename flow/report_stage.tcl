@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/common.tcl
+source flow/one_corner.tcl
 
 set stage  $::env(REPORT_STAGE)
 set mode   $::env(REPORT_MODE)
@@ -79,6 +80,7 @@ if {$mode eq "func" && $corner eq "ss"} {
   }
   write_metric $stage cells $cells
   write_metric $stage area [format %.1f $area]
+  write_metric $stage hold_buffers [count_hold_buffers]
   write_metric $stage slew_violations [sta::max_slew_violation_count]
 }
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# scan_stitch.tcl                     Scan chains ordered by placement
+# scan_stitch.tcl                     Scan chains by clock gate and place
 # ============================================================================
 
 source flow/settings.tcl
@@ -30,20 +30,52 @@ if {$flop_count < $scan_chain_count} {
 # Order
 # ----------------------------------------------------------------------------
 
+# Flops behind one clock gate share a branch of the tree. A hop from one
+# branch to another meets the skew between them and needs hold buffers,
+# which toggle with the functional data too, so each chain takes the flops
+# of one gate together.
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
 # The flops are cut into vertical stripes of equal count, one chain each.
-# A chain climbs the west half of its stripe and comes down the east half,
-# so that it starts and ends near its ports on the south edge.
+# In a stripe the gates' groups are taken by their mean height, each group
+# from bottom to top or back, in turn.
 set by_x [lsort -real -index 1 $flops]
 set chains {}
+set crossings 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set first [expr {$chain * $flop_count / $scan_chain_count}]
-  set last  [expr {($chain + 1) * $flop_count / $scan_chain_count - 1}]
-  set stripe [lrange $by_x $first $last]
-  set half   [expr {[llength $stripe] / 2}]
-  set up     [lsort -real -increasing -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
-  set down   [lsort -real -decreasing -index 2 [lrange $stripe $half end]]
-  lappend chains [lmap entry [concat $up $down] { lindex $entry 0 }]
+  set first  [expr {$chain * $flop_count / $scan_chain_count}]
+  set last   [expr {($chain + 1) * $flop_count / $scan_chain_count - 1}]
+  set groups [dict create]
+  foreach entry [lrange $by_x $first $last] {
+    dict lappend groups [clock_domain [lindex $entry 0]] $entry
+  }
+  set heights {}
+  dict for {domain members} $groups {
+    set sum 0.0
+    foreach entry $members {
+      set sum [expr {$sum + [lindex $entry 2]}]
+    }
+    lappend heights [list $domain [expr {$sum / [llength $members]}]]
+  }
+  set order  {}
+  set upward 1
+  foreach entry [lsort -real -index 1 $heights] {
+    set direction [expr {$upward ? "-increasing" : "-decreasing"}]
+    lappend order {*}[lsort -real $direction -index 2 [dict get $groups [lindex $entry 0]]]
+    set upward [expr {!$upward}]
+  }
+  incr crossings [expr {[dict size $groups] - 1}]
+  lappend chains [lmap entry $order { lindex $entry 0 }]
 }
+puts "Scan stitch: $crossings hops between clock gates"
 
 # ----------------------------------------------------------------------------
 # Stitching

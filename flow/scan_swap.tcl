@@ -54,9 +54,33 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# ----------------------------------------------------------------------------
+# Test enable of the inferred clock gates
+# ----------------------------------------------------------------------------
+
+# Synthesis ties the test enable of the gates that it infers low. Each one
+# is moved to scan_en, so that every flop behind it shifts.
+set test_enabled 0
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst]} {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  set net      [$test_pin getNet]
+  if {$net eq $scan_en} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    $test_pin disconnect
+  }
+  $test_pin connect $scan_en
+  incr test_enabled
+}
+
 global_connect
 
 puts "Scan swap: $swapped flip-flops swapped, [llength $kept] kept plain: [join $kept {, }]"
+puts "Scan swap: $test_enabled inferred clock gates enabled by $scan_enable_port in test"
 if {[llength $kept] != $unchained_count} {
   error "expected $unchained_count flip-flops off the chains, found [llength $kept]"
 }

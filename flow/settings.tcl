@@ -60,6 +60,26 @@ set thread_count        4
 set route_thread_count  8
 
 # ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Every register enable shared by four bits or more gets a clock gate. Up
+# to 128 bits share one gate, and the tree builder buffers behind it.
+set clock_gate_cell      ICGx1_ASAP7_75t_R
+set clock_gate_min_bits  4
+set clock_gate_max_bits  128
+
+# Stages that load with every input beat keep their multiplexers: their
+# enables were high in 98% of the workload's cycles, so a gate would only
+# add its own power and a branch to the tree
+set clock_gate_except {
+  u_pixel_input/beat u_pixel_input/p01_*
+  u_edge_motion/p02_* u_edge_motion/p03_* u_edge_motion/p04_*
+  u_edge_motion/p05_edge_sum u_edge_motion/p05_temporal_sum
+  u_normalize/next_address
+}
+
+# ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 
@@ -81,6 +101,12 @@ set flop_pattern         DFFHQN*
 set scan_flop_ref        SDFHx1_ASAP7_75t_L
 set utilization          0.54
 set aspect_ratio         1.6
+
+# The outline stays release 1.0's, which the parent is built around. Its
+# core of 2520 sites by 808 rows (136.080 x 218.160 um) was sized for the
+# utilization above, which later releases may only stay under.
+set core_site_count      2520
+set core_row_count       808
 
 # Share of the core taken by taps and end caps at a tap distance of 25 um,
 # counted into the utilization before the taps exist
@@ -211,6 +237,9 @@ set clock_max_skew       40
 set clock_latency_limits {clk 350 clk_axil 420}
 set clock_skew_limit     80
 
+# The clock gate in front of each SRAM
+set sram_clock_gate      ICGx4_ASAP7_75t_L
+
 # A clock that the builder leaves without a tree gets this buffer at its
 # source
 set small_clock_buffer   BUFx4f_ASAP7_75t_L
@@ -231,7 +260,10 @@ set tree_setup_margin    10
 # Capacity kept back from global routing for the detailed router, most on
 # the crowded low layers
 set layer_adjustments    {M2 0.40 M3 0.30 M4 0.25 M5 0.20 M6 0.15 M7 0.15}
-set route_min_layer      M1
+# The detailed router keeps off M1 but for pin access, as the kit's own
+# flow does. Its M1 jogs between two vias on a cell pin left three markers
+# of V0.M1.AUX.3 in the DRC deck's windows (sign-off run 011).
+set route_min_layer      M2
 set route_max_layer      M7
 
 # Detailed routing starts only from a global route that misses setup by
@@ -251,6 +283,28 @@ set eco_hold_margin      10
 
 # Reach around the changed cells, in um, of a second routing pass
 set eco_neighbourhood    5
+
+# ----------------------------------------------------------------------------
+# Threshold recovery on the routed design
+# ----------------------------------------------------------------------------
+
+# Cells step to the next slower flavor of the same size, one step a round
+set recover_vt_order     {SLVT LVT RVT}
+
+# Setup WNS at SS that no round may go below, in ps. The flow's final
+# figure has read 0.8 to 2.4 ps under sign-off's, so this keeps about 5 ps
+# over the 15 ps goal for the paths that recovery brings up to the edge.
+# Hold keeps eco_hold_floor at SS and FF.
+set recover_setup_floor  20
+
+# A swap is kept only with this much more slack through the cell, in ps,
+# for the slower edges it passes on
+set recover_setup_guard  2
+
+# Swaps on the worst paths under a floor go back, this many endpoints and
+# passes a round
+set recover_paths        2000
+set recover_passes       8
 
 # ----------------------------------------------------------------------------
 # Fill and GDS
@@ -275,9 +329,9 @@ set empty_cells          {fakeram.*}
 
 # Stages timed with propagated clocks, on global routes and on extracted
 # wires
-set clocked_stages       {cts tree_repair global_route detail_route eco final}
+set clocked_stages       {cts tree_repair global_route detail_route eco recover final}
 set global_routed_stages {global_route}
-set routed_stages        {detail_route eco final}
+set routed_stages        {detail_route eco recover final}
 
 # ----------------------------------------------------------------------------
 # Picture

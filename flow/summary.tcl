@@ -31,6 +31,7 @@ set columns {
   overflow            "overflow"
   drc                 "DRC"
   cells               "cells"
+  hold_buffers        "hold bufs"
   area                "area um2"
 }
 

@@ -19,6 +19,10 @@ from collections import defaultdict
 UTILIZATION_TOLERANCE = 0.005
 ASPECT_TOLERANCE = 0.02
 
+# The site and row of the ASAP7 rows
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.270
+
 # A macro is flush with an edge when the gap is below one row
 FLUSH_TOLERANCE = 0.27
 GAP_TOLERANCE = 0.01
@@ -215,12 +219,20 @@ def check_utilization(report, layout, sizes, netlist_cells, settings):
     core = core_box(layout)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = (cell_area + macro_area + tap_area) / core_area
+    # The outline is release 1.0's, which was sized for the target, so a
+    # later netlist may only lie under it
     target = float(settings["utilization"])
-    report.item(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+    report.item(utilization <= target + UTILIZATION_TOLERANCE,
                 "utilization at the floorplan",
                 f"{100 * utilization:.2f}% of {core_area:.0f} um2 (cells {cell_area:.0f} with scan flops, "
-                f"macros {macro_area:.0f}, taps {tap_area:.0f}); target {100 * target:.0f} "
-                f"+/- {100 * UTILIZATION_TOLERANCE:.1f}")
+                f"macros {macro_area:.0f}, taps {tap_area:.0f}); at most {100 * target:.0f} "
+                f"+ {100 * UTILIZATION_TOLERANCE:.1f}")
+
+    sites = (core[2] - core[0]) / SITE_WIDTH
+    rows = (core[3] - core[1]) / ROW_HEIGHT
+    wanted_sites, wanted_rows = int(settings["core_site_count"]), int(settings["core_row_count"])
+    report.item(abs(sites - wanted_sites) < 0.01 and abs(rows - wanted_rows) < 0.01, "core of release 1.0",
+                f"{sites:.2f} sites by {rows:.2f} rows; wanted {wanted_sites} by {wanted_rows}")
 
     placed = 0.0
     for component in layout["components"].values():
