@@ -64,10 +64,23 @@ given as ``POWER_RUN``. The report fails when an input is missing or cannot
 be parsed, or when a class sum or a total differs by more than 0.5% from
 the run's ``report.json``.
 
+``make clock-gating-table CLOCK_GATING_RUN=NNN`` is a report on the
+synthesized netlist and the activity of a whole sign-off run. It sorts the
+flip-flops into register groups by name, finds each group's clock gate
+(the RTL's, synthesis's, the divider's, or none) through the netlist, and
+gives each gate's enable, width and open share of the workload's cycles,
+or, for a free-running group, its reason from
+``scripts/clock_gating_groups.yaml``. It fails on a flip-flop or gate
+without an activity value, on a free-running group without a reason and on
+an activity line that it cannot read; with the activity of ``u_block/p16_valid``
+removed it failed (``no activity for u_block.p16_valid$_DFF_P_.QN``).
+``make update-clock-gating-table`` copies the table to
+``doc/clock_gating.rst``, which the specification includes.
+
 ``make checks`` runs every check that applies to the latest layout
 database and ends with a line ``checks: N passed, N failed``. The clock
 tree is measured from the ``cts`` stage on, and stage slack on the routed
-stages (``detail_route``, ``eco`` and ``final``).
+stages (``detail_route``, ``eco``, ``recover`` and ``final``).
 
 3. Inputs
 =========
@@ -221,19 +234,20 @@ All targets are run from the project's root. The run times on the
 database after the clock tree, of about 41,000 cells, are given in the
 following table.
 
-=====================  =============================================  ============
-Target                 Output                                         Time
-=====================  =============================================  ============
-``vt-share``           ``build/checks/vt_share.log``                  under 1 s
-``clock-tree``         ``build/checks/clock_tree.log``                3 s
-``stage-slack``        ``build/checks/stage_slack.log`` and ``.rst``  3 s
-``scan-shift``         ``build/checks/scan/``                         10 s, 4 s
-                                                                      with models
-``reset-x``            ``build/checks/reset_x/``                      under 1 s
-``edge-reset``         ``build/checks/edge_reset/``                   under 1 s
-``worst-paths``        ``build/checks/worst_paths/``                  15 s
-``power-breakdown``    ``build/checks/power/``                        16 s, run 009
-=====================  =============================================  ============
+======================  =============================================  ============
+Target                  Output                                         Time
+======================  =============================================  ============
+``vt-share``            ``build/checks/vt_share.log``                  under 1 s
+``clock-tree``          ``build/checks/clock_tree.log``                3 s
+``stage-slack``         ``build/checks/stage_slack.log`` and ``.rst``  3 s
+``scan-shift``          ``build/checks/scan/``                         10 s, 4 s
+                                                                       with models
+``reset-x``             ``build/checks/reset_x/``                      under 1 s
+``edge-reset``          ``build/checks/edge_reset/``                   under 1 s
+``worst-paths``         ``build/checks/worst_paths/``                  15 s
+``power-breakdown``     ``build/checks/power/``                        16 s, run 009
+``clock-gating-table``  ``build/checks/clock_gating.rst``              3 s
+======================  =============================================  ============
 
 Extraction of a routed database without a SPEF adds to the time of the two
 timing checks. ``CHECK_DB``, ``CHECK_SPEF`` and ``SCAN_CHAINS`` override the
@@ -304,3 +318,43 @@ is refused as an error rather than passed.
 
    make release-1.0
    signoff run signoff/genipap_aqm.toml --only frozen --out build/signoff/frozen
+
+The floorplan keeps the release 1.0 core of 2520 sites by 808 rows and
+places every signal pin from ``flow/release_pins.tcl``. That table is
+written by ``make release-pins`` (``scripts/release_pins.py``) from the
+pins section of the release 1.0 DEF, with each pin's layer, centre and
+size. The script fails on a DEF without a pins section and on a pin that
+is not one shape placed north. The frozen check on a floorplan of release
+1.1 with this table passed (4 of 4 items), and it failed on the derived
+outline that the floorplan gave before the table (310 pins moved, die
+140.076 um wide).
+
+9. Equivalence with release 1.0
+===============================
+
+``make equiv-final`` proves the routed netlist equal to the RTL of the
+checkout. ``make equiv-release`` proves that RTL equal to release 1.0's,
+so that together they prove the routed netlist equal to the release 1.0
+RTL with ``scan_en`` low. Release 1.1 put a clock gate into each SRAM
+wrapper, and a proof at the top cannot see that a gated SRAM clock leaves
+the SRAM as it was, because the SRAM is a black box there. The target
+therefore proves two things, each in a job of its own.
+
+=========================  ==================================================
+Job                        Golden and candidate
+=========================  ==================================================
+Top level                  The release 1.0 RTL against the checkout's RTL with
+                           release 1.0's SRAM wrappers in place of its own,
+                           each given an unread ``scan_en`` port, with the
+                           SRAMs as black boxes
+Each SRAM wrapper          Release 1.0's wrapper against the checkout's, with
+                           ``scan_en`` tied low by
+                           ``tests/equiv/aqm_sram_*_scan_off.sv`` and the
+                           SRAM's simulation model inside both
+=========================  ==================================================
+
+The first job shows that nothing else differs, and the second that each
+new wrapper behaves as the old one in every cycle. The sources of release
+1.0 are taken from commit 607694b by ``git archive``. The target fails
+when any job ends without a proof. The wrapper jobs build the SRAM arrays
+from flip-flops (16,384 and 79,872 bits) and take most of the run time.

@@ -152,3 +152,57 @@ named by their plusargs (``+test=NAME``).
      - ``clk_axil`` stops low after three cycles with both domains in
        reset and restarts at 500 MHz.
      - ``both_resets``, which measures every ``s_axil_aclk`` period.
+
+2. Release 1.1 changes
+======================
+
+The changes of release 1.1 (clock gates in synthesis and in the SRAM
+wrappers, the scan order by clock branch, hold repair one corner a
+session, the threshold recovery stage and the frozen outline and pins)
+were read against the requirements and the release 1.0 layout before the
+release run. The following table gives each finding, its severity, what
+was done and the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 34 8 28 23
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R1.1-1
+     - Synthesis gates registers whose enable depends on a stream
+       handshake input. A gate's enable must be settled before the rising
+       edge at the gate, which lies earlier than the edge at the registers
+       behind it, so a late handshake from the parent has less time at the
+       gate than it had at a register's multiplexer.
+     - Minor
+     - No change. Six gates of the synthesized netlist have such an input
+       in their enable cone: two in the block unit behind
+       ``m_axis_rec_tready``, three in the pixel input and one in the
+       register file behind ``s_axis_pix_tvalid`` (counted by a timer query
+       of each gate's enable fan-in). Each gate's enable has the cell's
+       setup and hold check, so these paths are timed from the ports'
+       budgets like any other port path.
+     - Sign-off timing of mode ``func``, which includes every port path
+       (setup slack in the run record of release 1.1).
+   * - R1.1-2
+     - The floorplan check compared utilization with the target to within
+       0.5 points both ways. With the release 1.0 outline fixed and fewer
+       cells it would fail a correct floorplan, and it did not check that
+       the core is the release 1.0 core.
+     - Minor
+     - The check now requires utilization at most 54.5% and a core of
+       2520 sites by 808 rows.
+     - ``make floorplan-check``, seen failing on a floorplan with the
+       outline derived before the release 1.0 outline was fixed.
+   * - R1.1-3
+     - Most of the power saved lies in the SRAMs, whose power comes from
+       their typical-only views and the specification's macro energy, so
+       the saving is a model figure and not a measured one.
+     - Minor
+     - The run record and the integration notes give the SRAM share as an
+       estimate and the standard-cell saving on its own.
+     - Run record of release 1.1, power table by class.

@@ -12,12 +12,14 @@ Genipap-AQM integration notes
 Genipap-AQM is delivered as one hard macro, ``genipap_aqm``, of
 140.400 x 222.480 um, to be placed four times, once beside each encoder
 core. The copies share nothing. The macro routes its signals and clock on
-M1 to M7 and its supply straps on M8 and M9. Its supply pins VDD and VSS
+M2 to M7, with M1 used only inside the cells and for the rails, and its
+supply straps on M8 and M9. Its supply pins VDD and VSS
 are M9 straps (12 and 13 shapes), and the chip grid connects to them from
 above. Chip routing must keep M1 to M7 off the whole macro outline, and it
 may cross the macro on M8 and M9 only where it leaves the macro's own
-straps and their spacing free. The figures below come from the whole
-sign-off of run 008 unless another run is named.
+straps and their spacing free. The figures below are those of release 1.1
+and come from the whole sign-off of run 012 unless another run is named.
+Section 10 gives what changed from release 1.0.
 
 2. Pins
 =======
@@ -67,11 +69,11 @@ from the pin, so the chip's driver is not in it.
 ================  =====  =========  ==========
 Clock             Sinks  Insertion  Skew
 ================  =====  =========  ==========
-``clk``           7,195  167.3 ps   46.6 ps
-``clk_axil``      94     144.2 ps   0.9 ps
+``clk``           7,196  177.1 ps   39.4 ps
+``clk_axil``      94     158.6 ps   0.6 ps
 ================  =====  =========  ==========
 
-The sign-off's mean clock latency of ``clk`` at SS is 199.3 ps
+The sign-off's mean clock latency of ``clk`` at SS is 217.6 ps
 and is larger, because it is counted from an ideal edge through the
 modelled driver of the ``clk`` port. The port budgets below count from
 that mean arrival. The chip must balance the macro's clock pin against the
@@ -101,9 +103,15 @@ within 5 ps (``make views-arcs``), with one exception. The register-port
 outputs ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
 ``s_axil_bvalid``, ``s_axil_rvalid`` and ``irq`` are launched both from
 ``clk`` registers and from ``clk_axil`` registers, and the model holds
-only the ``clk`` launch. Its late clock-to-output is up to 21.9 ps short at
-SS (``s_axil_wready``), and its early clock-to-output up to 19.2 ps long
-at FF (``irq``). Chip timing must add these as margins on those outputs.
+only the ``clk`` launch. Its late clock-to-output is up to 9.1 ps short at
+SS (``s_axil_arready``), and its early clock-to-output up to 18.2 ps long
+at FF (``s_axil_rvalid``). Chip timing must add these as margins on those
+outputs. In release 1.1 six input check arcs of the SS model lie further
+from the database than the 5 ps of the comparison, all of them on the
+safe side: the setup arcs of ``s_axil_awaddr[9:6]`` (fall) and
+``s_axil_wstrb[0]`` (rise) ask 11.2 ps more than the routed paths need,
+and the hold arc of ``m_axis_qp_tready`` (rise) 5.7 ps more. The cause was
+not found (section 9).
 Every register-port arc is relative to ``clk``, so the chip must also
 model ``s_axil_aclk`` as a clock generated from ``clk`` (edges 1, 2 and 5)
 with a two-cycle path, as the block's constraints do.
@@ -130,13 +138,16 @@ The macro has full scan with 8 chains between ``scan_in[i]`` and
 opens every clock gate. The chains invert in chains 0 and 4 and not in the
 others, as the chain file of the build gives (``build/pnr/scan_chains.txt``).
 
-Five flip-flops are on no chain: the four reset synchronizer flip-flops,
+Six flip-flops are on no chain: the four reset synchronizer flip-flops,
 which are set from ``rst_n`` and ``axil_rst_n`` in test, and one register
-copy of ``u_normalize/strength_latched[0]`` made by the layout flow. The
-copy shares every input of its original, ``SI`` and ``SE`` included, so
-it holds its original's value after every shift and capture, and its
-faults are observed through the registers it drives. The scan shift
-simulation checks this in every shift cycle.
+copy each of ``u_normalize/strength_latched[0]`` and
+``strength_latched[4]`` made by the layout flow. A copy shares every input
+of its original, ``SI`` and ``SE`` included, so it holds its original's
+value after every shift and capture, and its faults are observed through
+the registers it drives. The scan shift simulation checks this in every
+shift cycle. The order of the flip-flops within each chain changed in
+release 1.1, so test patterns must be generated again from the chain file
+of the release build.
 
 7. Power and IR drop
 ====================
@@ -154,14 +165,15 @@ are estimates.
 =======================  ==============
 Figure                   Value
 =======================  ==============
-Total power              44.5 mW
-SRAM macros              30.9 mW
-Clock tree               2.1 mW
-Leakage                  1.2 mW
-Static IR drop, worst    0.63% (4.0 mV)
+Total power              27.0 mW
+SRAM macros              15.0 mW
+Standard cells           12.0 mW
+Clock tree               1.9 mW
+Leakage                  1.0 mW
+Static IR drop, worst    0.40% (2.5 mV)
 =======================  ==============
 
-Four copies draw about 180 mW at full rate. The drop was computed with the
+Four copies draw about 108 mW at full rate. The drop was computed with the
 supply fed over the macro's M9 pins, so the chip must hold its own drop to
 those pins within the rest of its budget.
 
@@ -206,7 +218,49 @@ The following was not checked for the macro.
 * The sign-off's DRC deck ran on 69 of the die's 345 windows. The router's
   own check covered the whole die.
 * The chip's flat timing across the four instances was not run. Hold
-  inside the macro keeps at least 14.4 ps at FF, over the 4 to 6 ps that
-  flat timing can lose against a block's own.
+  keeps at least 8.1 ps at FF in ``func`` and 6.0 ps in ``shift`` (from
+  ``scan_in[1]``), over the 4 to 6 ps that flat timing can lose against a
+  block's own, but with less room than release 1.0's 14.4 ps.
+* Six input check arcs of the SS model differ from the routed paths by
+  5.7 to 11.2 ps (section 4). The model is the more pessimistic in each,
+  and the reason was not found. ``make views-arcs`` therefore fails at SS
+  in release 1.1, and passes at FF.
 * The power netlist was not read back, and the falling edge of
   ``s_axil_aclk`` was not compared with the models.
+
+10. Changes from release 1.0
+============================
+
+Release 1.1 replaces release 1.0 in the chip as it stands. The following
+table gives what changed for the integrator, release 1.0 from run 009 and
+release 1.1 from run 012.
+
+===========================  =====================  =====================
+Item                         Release 1.0            Release 1.1
+===========================  =====================  =====================
+Outline, pins, pin order     as built               unchanged (sign-off
+                                                    ``frozen`` check)
+Function at the ports        as specified           unchanged (proved
+                                                    equal, ``scan_en``
+                                                    low)
+Power on the workload        44.5 mW                27.0 mW
+Standard-cell power          13.6 mW                12.0 mW
+``clk`` insertion, skew      167.3 ps, 46.6 ps      177.1 ps, 39.4 ps
+``clk_axil`` insertion       144.2 ps               158.6 ps
+Mean latency of ``clk``      199.3 ps               217.6 ps
+Setup slack at SS            +35.1 ps               +22.9 ps
+Hold slack at FF             +14.4 ps               +8.1 ps ``func``,
+                                                    +6.0 ps ``shift``
+Chains, flip-flops off them  8, 5                   8, 6 (flip-flop order
+                                                    changed)
+Static IR drop               0.63%                  0.40%
+===========================  =====================  =====================
+
+The port budgets are unchanged and still count from the mean clock arrival
+at the macro's registers, which now lies 18.3 ps later at SS, so the
+chip's tree must balance the macro's clock pin for the new insertion. The
+SRAMs are clocked through a clock gate each, opened by the SRAM's own chip
+enable, which changes nothing at the macro's pins. The timing views, the
+abstract and the chain file must be taken again from the release 1.1
+build.
+

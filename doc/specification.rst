@@ -44,8 +44,10 @@ serves six such channels with 33% margin (3.0 Gpixel/s). A value of 2 for
 
 The block was planned at about 50,000 placed cells. ``LANES = 4`` is the
 largest value offered, no logic is added to reach a size, and the block
-measures 38,138 synthesized and 43,356 placed cells (run 008), which is
-the corrected size.
+measured 38,138 synthesized and 43,356 placed cells at release 1.0 (run
+008), which is the corrected size. With the clock gates and the threshold
+recovery of release 1.1 it measures 37,435 synthesized and 41,203 placed
+cells (run 012).
 
 The following table lists the block's sizes.
 
@@ -433,6 +435,28 @@ of the AXI4-Lite port with ``s_axil_aclk``, and the port is timed against
 that clock at its pin. Paths between ``clk`` and ``clk_axil`` are timed in
 one ``clk`` period.
 
+Registers that load in only part of the cycles are clocked behind clock
+gates, and every gate has its test enable on ``scan_en``. The RTL places
+gates for the large register sets of the intra unit, the neighbour store,
+the map and the normalization unit, and one in front of the clock pin of
+each SRAM, enabled by the SRAM's chip enable. An SRAM draws 1.345 pJ on
+each edge of its clock pin whatever its chip enable, and holds its output
+while chip enable is low, so the gate saves that energy in every idle cycle
+without changing what the SRAM reads or writes. Synthesis adds a gate for
+each other register enable shared by 4 or more bits, with up to 128 bits
+behind one gate. The pipeline stages of the pixel input and the edge and
+motion unit load with every input beat, in 98% of the cycles of a steady
+stream, and keep their enables as multiplexer feedback, since a gate there
+would add its own power and a tree branch for no saving.
+
+The following tables give the gate and enable of each register group and
+SRAM, its width and the share of cycles in which it loads in the
+testbench's first run, or the reason why it runs free. They are generated
+by ``make update-clock-gating-table`` from the synthesized netlist and the
+activity of the sign-off run that they name.
+
+.. include:: clock_gating.rst
+
 7.2 Resets
 ----------
 
@@ -470,10 +494,17 @@ shift      ``scan_en`` = 1, ``clk`` at 100 MHz, both resets inactive
 --------
 
 Every clock gate has its test enable on ``scan_en``, so every register
-shifts on ``clk`` in the ``shift`` mode. Eight scan chains are stitched by
-location after global placement, between ``scan_in[i]`` and
-``scan_out[i]``, with 909 or 910 flip-flops each. ``scan_out`` is tied low
-in the RTL, and the chains drive it in the layout.
+shifts on ``clk`` in the ``shift`` mode. Eight scan chains are stitched
+after global placement, between ``scan_in[i]`` and ``scan_out[i]``, with
+909 or 910 flip-flops each. Each chain takes one vertical stripe of the
+core with an equal count of flip-flops. Within a stripe the flip-flops
+behind one clock gate, or on the free ``clk`` tree, are chained together,
+each group from bottom to top or back in turn, ordered by mean height. A
+hop between two branches of the tree meets the skew between them and
+needs hold buffers, which also switch with the functional data, so the
+hops between branches are kept to about one for each group in a stripe.
+``scan_out`` is tied low in the RTL, and the chains drive it in the
+layout.
 
 The flip-flops that are not on a chain are listed in the following table,
 as counted in the layout netlist by the scan shift simulation.
@@ -485,8 +516,8 @@ Flip-flops                                     Count  Reason
                                                       chain from the asynchronous reset input, whose
                                                       reset is set from ``rst_n`` in test
 ``u_reset_sync_axil/stage_1`` and ``stage_2``  2      as above, from ``axil_rst_n``
-Copy of ``u_normalize/strength_latched[0]``    1      register copy made by the layout flow
-                                                      (section 8.3)
+Copies of ``u_normalize/strength_latched[0]``  2      register copies made by the layout flow,
+and ``strength_latched[4]``                           one of each (section 8.3)
 =============================================  =====  ===============================================
 
 A register copy is a scan flip-flop whose inputs, ``SI`` and ``SE``
@@ -525,6 +556,15 @@ The core width and height are snapped to the 0.270 um row height and the
 0.048 um pitch of the M4 tracks that the macro pins use. The margin of
 2.16 um is eight rows and 45 such pitches.
 
+From release 1.1 on, the outline and every pin are those of release 1.0,
+so that a parent built around release 1.0 takes a later release in its
+place. The floorplan sets the core to 2520 sites by 808 rows, and places
+each signal pin with its release 1.0 shape from ``flow/release_pins.tcl``,
+which ``make release-pins`` writes from the release 1.0 layout. The
+sign-off's frozen check compares ports, pin shapes, pin order and outline
+with that layout, which ``make release-1.0`` builds from the release's own
+commit.
+
 8.2 Macros and pins
 -------------------
 
@@ -552,7 +592,7 @@ that hold buffers can still be placed there.
 8.3 Placement and register copies
 ---------------------------------
 
-The placement of run 008 is shown in the following figure, with each
+The placement of run 012 is shown in the following figure, with each
 cell coloured by its unit (``make unit-picture``). The pixel input sits
 at the west pins, the neighbour store and line buffer control under the
 line buffer banks in the north-west, and the intra unit fills the middle
@@ -565,7 +605,7 @@ offset pins, and the register file at the south edge beside its pins.
 .. figure:: images/genipap_aqm_units.png
    :width: 60%
 
-   Standard cells of run 008 by unit, SRAM macros outlined
+   Standard cells of run 012 by unit, SRAM macros outlined
 
 The routed block is shown in ``images/genipap_aqm_routed.png``.
 
@@ -583,9 +623,33 @@ clone record (``doc/records/clone_registers.rst``).
 
 One supply, VDD and VSS. M1 and M2 rails, M5 and M6 straps with macro
 grids on M5 over each SRAM's M4 supply pins, and M8 and M9 straps with the
-block's supply pins on M9. Signal and clock routing uses M1 to M7. Static
+block's supply pins on M9. Signal and clock routing may use M1 to M7; from
+release 1.1 on the router starts at M2, since its short M1 jogs beside
+cell pins broke the sign-off deck's via rule V0.M1.AUX.3 (three markers in
+run 011), and M1 carries only the cells' own shapes and the rails. Static
 IR drop is at most 2% of the supply on each rail at the SS corner, with
 2 mW for each ``fakeram_256x64`` and 3 mW for each ``fakeram7_2048x39``.
+
+The block's power on the testbench's sustained workload at the SS corner
+is given in the following table for release 1.0 (run 009) and release 1.1
+(run 012), as the sign-off measures it. The SRAM figures rest on the
+SRAMs' typical-only views and the specification's fixed 14 mW for the six
+SRAMs, so they are estimates; the standard-cell figures come from the
+kit's SS Liberty with the run's extracted wires and activity.
+
+=========================  ===========  ===========
+Figure                     Release 1.0  Release 1.1
+=========================  ===========  ===========
+Block                      44.54 mW     26.98 mW
+SRAM macros (estimate)     30.92 mW     14.96 mW
+Standard cells             13.62 mW     12.02 mW
+of which clock tree        2.09 mW      1.89 mW
+Standard-cell leakage, SS  0.384 mW     0.228 mW
+Standard-cell leakage, TT  0.053 mW     0.027 mW
+=========================  ===========  ===========
+
+The tables of both runs by class and by unit are in the run record of
+release 1.1 (``runs/010-power-recovery.rst``).
 
 10. Unit interfaces
 ===================

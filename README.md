@@ -12,49 +12,59 @@ the notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 <img src="doc/images/genipap_aqm_routed.png" alt="Routed layout" width="240">
 
+Release 1.1 recovers power with the function, pins and outline of release
+1.0: the block draws 27.0 mW on the workload against 44.5 mW, and its
+standard cells 12.0 mW against 13.6 mW (run 012, which passed the whole
+sign-off with the release 1.1 goals and the frozen boundary check). The
+runs and the before-and-after table are in
+[runs/010-power-recovery.rst](runs/010-power-recovery.rst), with the
+weaknesses that remain. No item is open: open items would stand in
+[signoff/pending](signoff/pending), which lists none.
+
 Release 1.0 is commit 607694b. A clean checkout of it passed the whole
-sign-off at the release bars (`SIGNOFF PASS`, run 009), with the hand-off
-records rebuilt equal to the committed ones, and the project's own checks.
-The RTL is frozen at commit a434be7. No item is open: open items would
-stand in [signoff/pending](signoff/pending), which lists none, and the
-weaknesses that remain are listed in
-[runs/009-release-1.0.rst](runs/009-release-1.0.rst).
+sign-off at the release bars (`SIGNOFF PASS`, run 009), and it still
+builds: `make release-1.0` builds its layout from that commit, for the
+frozen check. Its record is [runs/009-release-1.0.rst](runs/009-release-1.0.rst).
 
 ## Targets
 
-The targets of the specification are given below with the figures of the
-release run 009 (commit 607694b, equal to run 008) and the check that gave
-each. Runs are recorded in
+The targets of the specification and of release 1.1 are given below with
+the figures of run 012 and the check that gave each. Runs are recorded in
 [runs/](runs/README.rst). Figures through the SRAMs rest on their
 typical-only views and are estimates.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup slack +35.1 ps at SS, TNS 0 | sign-off `slack` |
-| Hold at SS and FF | no negative slack | +36.9 ps at SS, +14.4 ps at FF | sign-off `slack` |
-| Shift mode | 100 MHz | setup +8,492 ps, hold +14.4 ps | sign-off `slack` |
+| Core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup slack +22.9 ps at SS, TNS 0 | sign-off `slack` |
+| Setup slack, release 1.1 | at least 15 ps | +22.9 ps | sign-off `goals` |
+| Hold at SS and FF | no negative slack | +36.8 ps at SS, +8.1 ps at FF | sign-off `slack` |
+| Shift mode | 100 MHz | setup +8,464 ps, hold +6.0 ps | sign-off `slack` |
+| Power, release 1.1 | at most 43.2 mW on the workload | 26.98 mW (standard cells 12.02 mW, SRAMs an estimate) | sign-off `goals`, `make power-breakdown` |
+| Cell area, release 1.1 | at most 6,714.3 um2 | 6,535.8 um2 | sign-off `goals` |
 | Record latency | at most 17 cycles | 17 cycles | bench `workload` |
 | Throughput | at least 3.9 Gpixel/s | 4.0 Gpixel/s | bench `workload` |
-| Cells | about 50,000 placed, corrected to the measured count | 43,356 placed (38,138 synthesized) | sign-off `placement` |
+| Cells | about 50,000 placed, corrected to the measured count | 41,203 placed (37,435 synthesized) | sign-off `placement` |
 | Outline | 140.400 x 222.480 um, fixed at RTL freeze | 31,236 um2 | sign-off `goals` |
 | Utilization at start | 54% | 53.86% at the floorplan | flow |
 | Aspect ratio | about 1.6 | 1.603 (core 136.08 x 218.16 um) | flow |
-| SLVT share | at most 35% of cells | 12.5% | `make vt-share` |
-| Insertion delay | 350 ps on clk, 420 ps on clk_axil | 167.3 ps, 144.2 ps | `make clock-tree` |
-| Clock skew | at most 80 ps within and between clocks | 46.6 ps | `make clock-tree` |
-| Stage slack at SS | no stage negative | worst +81.1 ps at p03 | `make stage-slack` |
-| Routing layers | signals M1 to M7, M8 and M9 power | met, no wire on M8 or M9 | sign-off `routing` |
-| Static IR drop | at most 2% per rail | 0.63% (estimate) | sign-off `ir` |
-| Scan | full scan, 8 chains | 8 chains of 909 to 910 flip-flops shift as listed, the register copy holds its original's value | `make scan-shift` |
+| SLVT share | at most 35% of cells | 4.0% | `make vt-share` |
+| Insertion delay | 350 ps on clk, 420 ps on clk_axil | 177.1 ps, 158.6 ps | `make clock-tree` |
+| Clock skew | at most 80 ps within and between clocks | 39.4 ps | `make clock-tree` |
+| Clock gating | throughout, each gate's test enable on scan_en | 46 gates, 5,200 of 7,284 flip-flops gated, table in the specification | `make clock-gating-table` |
+| Stage slack at SS | no stage negative | worst +52.7 ps at p04 | `make stage-slack` |
+| Routing layers | signals M1 to M7, M8 and M9 power | met, signals on M2 to M7, no wire on M8 or M9 | sign-off `routing` |
+| Static IR drop | at most 2% per rail | 0.40% (estimate) | sign-off `ir` |
+| Scan | full scan, 8 chains | 8 chains of 909 to 910 flip-flops shift as listed, the two register copies hold their originals' values | `make scan-shift` |
 | Reset | no control output unknown after reset | none unknown | `make reset-x` |
 | DRC and LVS | none beyond a stock block's | 0 and 0 | sign-off `drc`, `lvs` |
 | Equivalence | final netlist equal to the RTL | proved, copies included | `make equiv-final` |
-| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS | run 009 |
-| Boundary from 1.1 on | ports, pins, pin order and outline of release 1.0 | start DEF rebuilt by `make release-1.0`, equal to run 008's | sign-off `frozen` |
+| Equivalence with 1.0 | RTL equal to release 1.0's | see [doc/checks.rst](doc/checks.rst), section 9 | `make equiv-release` |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS | run 012 |
+| Boundary from 1.1 on | ports, pins, pin order and outline of release 1.0 | kept, 4 of 4 items | sign-off `frozen` |
 
 The planned size of about 50,000 placed cells was an estimate. `LANES = 4`
 is the largest value that the specification offers, no logic was added to
-reach the estimate, and the block measures 43,356 placed cells.
+reach the estimate, and the block measures 41,203 placed cells.
 
 The hand-off records, the stage slack table and the register clone record,
 are in [doc/records](doc/records), generated from the routed database and
@@ -82,6 +92,9 @@ inputs changes:
     make checks          # the project's own checks on the latest layout
     make release-1.0     # release 1.0 layout from commit 607694b, the start of the frozen check
     make signoff         # everything above, the whole sign-off and the checks
+    make power-breakdown POWER_RUN=NNN       # standard-cell power of a whole sign-off run by class and unit
+    make clock-gating-table CLOCK_GATING_RUN=NNN   # register groups, gates and enables with their load shares
+    make equiv-release   # the RTL proved equal to release 1.0's, SRAM wrappers one by one
 
 `build/` is expected to be a link to a folder with room for the databases
 (about 3 GB). A layout run to GDS with its views takes about 6 minutes on
