@@ -6,11 +6,12 @@
 #
 # Proves the RTL equal to that of an earlier release whose SRAM wrappers
 # had no clock gate, in two parts. The SRAM wrappers of the release, given
-# the scan_en port of today's, stand in for today's, and that RTL is proved
-# against the release's at the top. Each of today's wrappers, with scan_en
-# low, is proved against the release's, with the SRAM's model inside both.
-# Exit 0 only on a proof of every part, 1 on a difference and 2 on any
-# other end.
+# the scan_en port of today's and leaving it unread, stand in for today's,
+# and that RTL is proved against the release's at the top. Each of today's
+# wrappers, with scan_en held low, is proved against the release's wrapper
+# with that port, with the SRAM's model inside both, so that the registers
+# of the SRAM's array keep one name on both sides. Exit 0 only on a proof
+# of every part, 1 on a difference and 2 on any other end.
 set -euo pipefail
 trap 'exit 2' ERR
 
@@ -119,12 +120,12 @@ for wrapper in $wrappers; do
   job=$real/$module
   mkdir -p "$job/in"
   gatesyn ref --top "$module" $(printf -- '--lib %s ' $cells) -o "$job/in/ref.v" \
-    "$real/release/rtl/$wrapper" "$model" > "$job/ref.log" 2>&1 || { tail -20 "$job/ref.log"; exit 2; }
-  gatesyn tools/synth_model.tcl "${module}_scan_off" "$job/in/net.v" "tests/equiv/${module}_scan_off.sv" \
-    "rtl/$wrapper" rtl/aqm_clock_gate.sv "tb/models/$macro.v" > "$job/synth.log" 2>&1 \
-    || { tail -20 "$job/synth.log"; exit 2; }
+    "$real/shimmed/$wrapper" "$model" > "$job/ref.log" 2>&1 || { tail -20 "$job/ref.log"; exit 2; }
+  gatesyn tools/synth_model.tcl "$module" "$job/in/net.v" "$job/in/stages" \
+    "rtl/$wrapper" rtl/aqm_clock_gate.sv "tb/models/$macro.v" \
+    > "$job/synth.log" 2>&1 || { tail -20 "$job/synth.log"; exit 2; }
   status=0
-  run_job "$job" "$module" "${module}_scan_off" 3600 "$cells" "" || status=$?
+  run_job "$job" "$module" "$module" 3600 "$cells" "constants: {scan_en: 0}\nhints: ['in/stages']" || status=$?
   [ "$status" -eq 0 ] || exit "$status"
 done
 

@@ -1,9 +1,12 @@
 # ============================================================================
 # synth_model.tcl                     gatesyn of an SRAM wrapper with its model
 # ============================================================================
-# gatesyn tools/synth_model.tcl TOP NETLIST SOURCES..
+# gatesyn tools/synth_model.tcl TOP NETLIST STAGES SOURCES..
+#
+# STAGES receives the inner stages of synthesis, which the equivalence job
+# takes as hints to pair the SRAM array's registers.
 
-lassign $argv top netlist
+lassign $argv top netlist stages
 source flow/settings.tcl
 
 # The model's array is built from flip-flops, and the SRAM's own Liberty
@@ -16,7 +19,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top {*}[lrange $argv 2 end]
+read_rtl -top $top {*}[lrange $argv 3 end]
 link_design
-synthesize
+synthesize -stages $stages
 write_netlist -flat $netlist
