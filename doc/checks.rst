@@ -347,9 +347,9 @@ Top level                  The release 1.0 RTL against the checkout's RTL with
                            release 1.0's SRAM wrappers in place of its own,
                            each given an unread ``scan_en`` port, with the
                            SRAMs as black boxes
-Each SRAM wrapper          Release 1.0's wrapper against the checkout's, with
-                           ``scan_en`` tied low by
-                           ``tests/equiv/aqm_sram_*_scan_off.sv`` and the
+Each SRAM wrapper          Release 1.0's wrapper, given the same unread
+                           ``scan_en`` port, against the checkout's wrapper,
+                           with ``scan_en`` held at 0 by the job and the
                            SRAM's simulation model inside both
 =========================  ==================================================
 
@@ -358,3 +358,24 @@ new wrapper behaves as the old one in every cycle. The sources of release
 1.0 are taken from commit 607694b by ``git archive``. The target fails
 when any job ends without a proof. The wrapper jobs build the SRAM arrays
 from flip-flops (16,384 and 79,872 bits) and take most of the run time.
+Both sides of a wrapper job have the same module name and ports, so that
+the array's registers have the same names on both sides; with the
+candidate's registers under another instance name the 2048x39 job found
+no pairing within its hour.
+
+On the RTL of the release 1.1 commit the target passed in 315 seconds:
+
+.. code-block:: text
+
+   equivalence: release genipap_aqm against genipap_aqm: equivalent, 615 of 615 compare points proved, 26 s
+   equivalence: release aqm_sram_2048x39 against aqm_sram_2048x39: equivalent, 39 of 39 compare points proved, 204 s
+   equivalence: release aqm_sram_256x64 against aqm_sram_256x64: equivalent, 64 of 64 compare points proved, 54 s
+   equivalence: pass, the RTL equals that of commit 607694b with scan_en low, 315 s
+
+The jobs compare with the registers free, so a wrapper job's compare
+points are its outputs, which the proof covers in every cycle from any
+start state of the checkout's design. The target was seen to fail twice.
+With the register file's reset shift register filling with ones instead
+of zeros, the top job found ``s_axil_awready`` different (exit 1). With
+the 256x64 wrapper's gate opened by the write enable instead of the chip
+enable, the wrapper job found the read data different (exit 1).

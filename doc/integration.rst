@@ -110,8 +110,10 @@ outputs. In release 1.1 six input check arcs of the SS model lie further
 from the database than the 5 ps of the comparison, all of them on the
 safe side: the setup arcs of ``s_axil_awaddr[9:6]`` (fall) and
 ``s_axil_wstrb[0]`` (rise) ask 11.2 ps more than the routed paths need,
-and the hold arc of ``m_axis_qp_tready`` (rise) 5.7 ps more. The cause was
-not found (section 9).
+and the hold arc of ``m_axis_qp_tready`` (rise) 5.7 ps more. The model
+writer counts more delay than the routed database's delay calculation for
+two inputs of one gate that carry one signal and switch together, here on
+the write-enable multiplexer of a register-file register (section 9).
 Every register-port arc is relative to ``clk``, so the chip must also
 model ``s_axil_aclk`` as a clock generated from ``clk`` (edges 1, 2 and 5)
 with a two-cycle path, as the block's constraints do.
@@ -223,8 +225,9 @@ The following was not checked for the macro.
   block's own, but with less room than release 1.0's 14.4 ps.
 * Six input check arcs of the SS model differ from the routed paths by
   5.7 to 11.2 ps (section 4). The model is the more pessimistic in each,
-  and the reason was not found. ``make views-arcs`` therefore fails at SS
-  in release 1.1, and passes at FF.
+  from its treatment of gate inputs that switch together. ``make
+  views-arcs`` has no explanation for this and fails at SS in release
+  1.1; it passes at FF.
 * The power netlist was not read back, and the falling edge of
   ``s_axil_aclk`` was not compared with the models.
 

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. 010-power-recovery.rst              Release 1.1 power recovery, runs 010 to 012
+.. 010-power-recovery.rst              Release 1.1 power recovery, runs 010 to 013
 .. ============================================================================
 
-==========================================
-Runs 010 to 012: power recovery, PASS
-==========================================
+==================================================
+Runs 010 to 013: power recovery and release 1.1
+==================================================
 
 1. Aim
 ======
@@ -40,6 +40,8 @@ Run  Change                                           Power     Std cells   Verd
      stage on the routed database
 012  outline and pins of release 1.0 set in the       26.98 mW  12.02 mW    PASS, 30 checks
      floorplan; signal routing from M2
+013  release 1.1, a clean clone of commit cf9fb3a     26.98 mW  12.02 mW    release PASS, 31
+                                                                            checks
 ===  ===============================================  ========  ==========  ======================
 
 Run 010 saved 0.32 mW of standard-cell power, 2.3%. Its gates removed the
@@ -87,7 +89,42 @@ and ran the own checks (7 of 7 passed). Nothing stands in
    PASS  goals        7 of 7 items passed
    SIGNOFF PASS genipap_aqm: 30 passed; not applicable: antenna, levels, faults, record
 
-4. Before and after
+4. Release run 013
+==================
+
+Release 1.1 is commit cf9fb3a. A clean clone of that commit, with an empty
+build folder, was built and signed off with ``make signoff
+SIGNOFF_FLAGS="--release -j 10"``: the release 1.0 layout from commit
+607694b for the frozen check (158 seconds), synthesis, the layout to GDS,
+the views, the records with the final equivalence proof, the whole
+sign-off at the release bars and the own checks, in 21 minutes on 15
+cores. The ``rebuilt`` check found the records equal to the committed
+ones, the ``record`` check found all 21 figures within 2% of
+``runs/signoff.csv`` (written by run 012), and every figure equals run
+012's, since the flow runs at a pinned thread count. The own checks passed
+7 of 7. The verdict lines were:
+
+.. code-block:: text
+
+   PASS  rebuilt      2 of 2 items passed
+   PASS  lock         3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  power        3 of 3 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        7 of 7 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS genipap_aqm: 31 passed; not applicable: antenna, levels, faults
+
+Its power table (``runs/power/013.rst``) equals run 012's. On the same
+build, ``make views-check`` read every view back and ``make views-arcs``
+gave the same result as on run 012 (section 7).
+
+5. Before and after
 ===================
 
 The following table compares run 012 with run 009. Power is at SS on the
@@ -132,9 +169,9 @@ Wire length                           241,392 um          245,259 um
 ====================================  ==================  ==================  =========
 
 The standard cells meet the goal with 1.6 points to spare; most of the
-block's saving lies in the SRAMs, whose figures are estimates (section 7).
+block's saving lies in the SRAMs, whose figures are estimates (section 8).
 
-5. What each change gave
+6. What each change gave
 ========================
 
 Clock gating. Synthesis infers a gate for each register enable shared by
@@ -146,7 +183,22 @@ flip-flops are gated against 4,296, 903 of them behind the gates that
 synthesis inferred. The gate of each register group, its enable and its
 open share, and the reason for each free-running group, are tabled in the
 specification's clock section from this run's activity. The SRAM gates
-took the SRAMs' own power from 16.915 to 0.959 mW.
+took the SRAMs' own power from 16.915 to 0.959 mW. A one-off query of run
+012's database traced the test enable of each of the 47 gates through
+buffers and inverters: every one reaches the ``scan_en`` port with an even
+count of inverters. The query is not a committed check; the scan shift
+simulation covers the gates with registers behind them, and the six SRAM
+gates, which have none, rest on this query and the RTL.
+
+Equivalence. ``make equiv-final`` proved run 012's routed netlist equal
+to the RTL (625 and 29,819 compare points, the two register copies
+included), and ``make equiv-release`` proved that RTL equal to release
+1.0's in 315 seconds: the top with the SRAM wrappers of release 1.0 in
+place (615 of 615 points), and each new SRAM wrapper against the old with
+the SRAM's model inside (39 of 39 and 64 of 64 outputs, registers free).
+Together they prove the routed netlist equal to the release 1.0 RTL with
+``scan_en`` low. The sign-off's ``equiv`` and ``rtl`` checks passed as
+well, and the locked testbench passed all its runs.
 
 Hold repair. Each stage that repairs hold now loads the FF corner alone,
 repairs only the endpoints that miss the margin, and then checks setup at
@@ -161,6 +213,10 @@ Stage              Run 009      Run 012
 Total              1,963        830
 =================  ===========  ===========
 
+The kit's only delay cells, HB1xp67 to HB4xp67, are barred by its list of
+cells not to use (``*xp*``, which the project's list repeats), so hold is
+repaired with buffers: 640 BUFx2 and 190 BUFx4, all RVT, in run 012.
+
 Scan order. Each chain's flip-flops are grouped by clock branch within
 their stripe, so that a hop from one branch to another, which meets the
 skew between them and needs hold buffers, comes about once for each group;
@@ -174,7 +230,7 @@ wires and one corner a session, and then checks hold at FF alone. In run
 the cells' leakage in its own SS estimate from 0.374 to 0.203 mW, and
 spent setup from +38.2 to +20.3 ps, above its floor of 20 ps.
 
-6. Views and records
+7. Views and records
 ====================
 
 ``make records`` rebuilt the stage slack table and the register clone
@@ -198,23 +254,40 @@ In each of the six the model asks more than the routed paths need, so the
 difference is on the safe side for the chip. The database's paths of
 ``s_axil_awaddr[6]`` reach 61 endpoints, all in the register file, and
 each was compared; the model's arc lies about 5% above the worst of them.
-The cause was not found, and the miss stands.
+Probe sessions on the same database, each writing a model with some arcs
+disabled or fixed, found the cause. Clock pessimism removal and the
+variation derates are not it: without either the offset stays. It comes
+from one cell, the write-enable multiplexer of
+``u_registers/strength_register[4]`` (an AO32x1 that takes the enable on
+one input and its inverse on another). Where two inputs of one gate carry
+the same signal and switch together, the timer adds delay for it; the
+model writer adds about 10.7 ps on that arc where the routed database's
+delay calculation adds 0.4 ps. With that treatment of inputs switching
+together turned off in both, model and database agree within 0.1 ps on
+the five setup arcs (221.51 against 221.47 ps for ``s_axil_awaddr[6]``)
+and within 0.6 ps on the hold arc of ``m_axis_qp_tready``. Turned off,
+though, the model is 1.4 to 1.6 ps optimistic against the database that
+was signed off, so the views keep it on, and the six arcs stay pessimistic
+by at most 11.2 ps. Why the edge weight register's multiplexer, of the same
+form, gets no such delay was not found. ``make views-arcs`` has no
+explanation class for this, so the miss stands.
 
-7. Not checked, and weaknesses
+8. Not checked, and weaknesses
 ==============================
 
 * SRAM power, timing and IR drop rest on the SRAMs' typical-only views and
   the specification's fixed 14 mW, so they are estimates. The SRAM gates'
   saving of 16.0 mW is such an estimate. The standard cells alone fell by
   11.7%.
-* ``make views-arcs`` fails at SS on six input arcs of the model (section
-  6).
+* ``make views-arcs`` fails at SS on six input arcs of the model, which
+  are pessimistic by at most 11.2 ps (section 7).
 * Hold at FF keeps 8.1 ps in ``func`` and 6.0 ps in ``shift`` (from
   ``scan_in[1]``), against 14.4 ps in release 1.0. The recovery stage's
   hold floor at FF is 6 ps, so the chip's flat timing has less room.
 * The DRC deck ran on 69 of the die's 345 windows.
 * The sign-off's ``rtl`` check left 323 of 22,463 compare points to random
-  cycles. It and ``make equiv-final`` compare with ``scan_en`` held at 0.
+  cycles. It, ``make equiv-final`` and ``make equiv-release`` compare with
+  ``scan_en`` held at 0, so shift mode is not proved.
 * The reset value of ``u_edge_motion.p06_last`` survives the sign-off's
   mutation check; ``make edge-reset`` catches it on the RTL.
 * The power at FF, and glitch power, were not computed: the sign-off's

@@ -26,6 +26,7 @@ Run  Record                  Stage reached    WNS (ps)   TNS (ps)  Hold (ps)  Ov
 010  010-power-recovery      sign-off FAIL    lost       lost      lost       lost      0          lost
 011  010-power-recovery      sign-off FAIL    +22.6      0         +9.8       lost      3          6,568.9
 012  010-power-recovery      sign-off PASS    +22.9      0         +6.0       0         0          6,535.8
+013  010-power-recovery      release PASS     +22.9      0         +6.0       0         0          6,535.8
 ===  ======================  ===============  =========  ========  =========  ========  =========  ==========
 
 From run 003 on, WNS and hold are the sign-off figures after extraction
@@ -34,7 +35,7 @@ sign-off deck's. Run 003's sign-off ran on a layout of 43,264 cells.
 Runs 007 and 008 were built from empty build folders, and run 009 from a
 clean checkout of commit 607694b, which is release 1.0. Runs 010 to 012
 are the power recovery of release 1.1, each built from an empty build
-folder; run 010 failed the goals and the records, run 011 the frozen
+folder, and run 013 is release 1.1 from a clean clone of commit cf9fb3a; run 010 failed the goals and the records, run 011 the frozen
 boundary, the DRC and the die goal. The build folders of runs 010 and 011
 were lost before all their figures were committed, and the figures marked
 lost could not be rebuilt. The standard-cell power of every whole run from

@@ -12,14 +12,24 @@ the notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 <img src="doc/images/genipap_aqm_routed.png" alt="Routed layout" width="240">
 
-Release 1.1 recovers power with the function, pins and outline of release
-1.0: the block draws 27.0 mW on the workload against 44.5 mW, and its
-standard cells 12.0 mW against 13.6 mW (run 012, which passed the whole
-sign-off with the release 1.1 goals and the frozen boundary check). The
-runs and the before-and-after table are in
+Release 1.1 is commit cf9fb3a. A clean clone of it passed the whole
+sign-off at the release bars (`SIGNOFF PASS`, 31 checks, run 013), with
+the release 1.1 goals, the frozen boundary check against release 1.0, the
+hand-off records rebuilt equal to the committed ones, and the project's
+own checks. It recovers power with the function, pins and outline of
+release 1.0: the block draws 27.0 mW on the workload against 44.5 mW, and
+its standard cells 12.0 mW against 13.6 mW. The runs and the
+before-and-after table are in
 [runs/010-power-recovery.rst](runs/010-power-recovery.rst), with the
-weaknesses that remain. No item is open: open items would stand in
-[signoff/pending](signoff/pending), which lists none.
+weaknesses that remain. The commits after cf9fb3a add the release run's
+record and power table and the equivalence job against release 1.0
+(`make equiv-release`), and change no RTL, constraint or layout flow file.
+No sign-off item is open: open items would stand
+in [signoff/pending](signoff/pending), which lists none. One of the
+project's own checks misses: `make views-arcs` fails at SS on six input
+arcs of the timing model, which lie up to 11.2 ps on the pessimistic side
+of the routed paths, from the model writer's treatment of gate inputs that
+switch together (run record, section 7, and the integration notes).
 
 Release 1.0 is commit 607694b. A clean checkout of it passed the whole
 sign-off at the release bars (`SIGNOFF PASS`, run 009), and it still
@@ -29,7 +39,8 @@ frozen check. Its record is [runs/009-release-1.0.rst](runs/009-release-1.0.rst)
 ## Targets
 
 The targets of the specification and of release 1.1 are given below with
-the figures of run 012 and the check that gave each. Runs are recorded in
+the figures of the release run 013 (commit cf9fb3a, equal to run 012) and
+the check that gave each. Runs are recorded in
 [runs/](runs/README.rst). Figures through the SRAMs rest on their
 typical-only views and are estimates.
 
@@ -58,8 +69,8 @@ typical-only views and are estimates.
 | Reset | no control output unknown after reset | none unknown | `make reset-x` |
 | DRC and LVS | none beyond a stock block's | 0 and 0 | sign-off `drc`, `lvs` |
 | Equivalence | final netlist equal to the RTL | proved, copies included | `make equiv-final` |
-| Equivalence with 1.0 | RTL equal to release 1.0's | see [doc/checks.rst](doc/checks.rst), section 9 | `make equiv-release` |
-| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS | run 012 |
+| Equivalence with 1.0 | final netlist equal to the release 1.0 RTL | proved with scan_en low, with `make equiv-final` | `make equiv-release` |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS | run 013 |
 | Boundary from 1.1 on | ports, pins, pin order and outline of release 1.0 | kept, 4 of 4 items | sign-off `frozen` |
 
 The planned size of about 50,000 placed cells was an estimate. `LANES = 4`
