@@ -71,7 +71,8 @@ The layout was built from an empty build folder with ``make gds views
 records``, and signed off with ``make signoff SIGNOFF_FLAGS="--record -j
 10"``, which also built the release 1.0 layout for the ``frozen`` check
 and ran the own checks (7 of 7 passed). Nothing stands in
-``signoff/pending``. The verdict lines were:
+``signoff/pending``. The main verdict lines were, the other checks having
+passed too:
 
 .. code-block:: text
 
@@ -102,7 +103,7 @@ cores. The ``rebuilt`` check found the records equal to the committed
 ones, the ``record`` check found all 21 figures within 2% of
 ``runs/signoff.csv`` (written by run 012), and every figure equals run
 012's, since the flow runs at a pinned thread count. The own checks passed
-7 of 7. The verdict lines were:
+7 of 7. The main verdict lines were, the other checks having passed too:
 
 .. code-block:: text
 
@@ -290,6 +291,8 @@ explanation class for this, so the miss stands.
   ``scan_en`` held at 0, so shift mode is not proved.
 * The reset value of ``u_edge_motion.p06_last`` survives the sign-off's
   mutation check; ``make edge-reset`` catches it on the RTL.
+* The recovery stage swaps thresholds only. Smaller sizes, which change
+  the footprint and need new routing, were not tried.
 * The power at FF, and glitch power, were not computed: the sign-off's
   activity comes from a simulation without cell delays.
 * The power tables of runs 010 and 011 are lost (section 2).

@@ -22,8 +22,9 @@ its standard cells 12.0 mW against 13.6 mW. The runs and the
 before-and-after table are in
 [runs/010-power-recovery.rst](runs/010-power-recovery.rst), with the
 weaknesses that remain. The commits after cf9fb3a add the release run's
-record and power table and the equivalence job against release 1.0
-(`make equiv-release`), and change no RTL, constraint or layout flow file.
+record and power table, and mend the equivalence job against release 1.0
+(`make equiv-release`), which now reaches a proof; they change no RTL,
+constraint or layout flow file.
 No sign-off item is open: open items would stand
 in [signoff/pending](signoff/pending), which lists none. One of the
 project's own checks misses: `make views-arcs` fails at SS on six input
