@@ -100,14 +100,15 @@ $(SYNTH_DIR)/$(DESIGN).v: $(STAMP_DIR)/synth.md5
 # ----------------------------------------------------------------------------
 
 # Each stage reads the output of the one before it
-STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place \
+STAGES := floorplan pdn scan_swap global_place spares scan_stitch detail_place \
           clone_trial clone cts tree_repair global_route detail_route eco recover final
 
 floorplan_input    := $(SYNTH_DIR)/$(DESIGN).v flow/release_pins.tcl
 pdn_input          := $(PNR_DIR)/floorplan.odb
 scan_swap_input    := $(PNR_DIR)/pdn.odb
 global_place_input := $(PNR_DIR)/scan_swap.odb
-scan_stitch_input  := $(PNR_DIR)/global_place.odb
+spares_input       := $(PNR_DIR)/global_place.odb
+scan_stitch_input  := $(PNR_DIR)/spares.odb
 detail_place_input := $(PNR_DIR)/scan_stitch.odb
 clone_trial_input  := $(PNR_DIR)/detail_place.odb flow/clone_split.tcl
 clone_input        := $(PNR_DIR)/detail_place.odb flow/clone_split.tcl $(REPORT_DIR)/clone_trial.csv
@@ -146,7 +147,7 @@ $(foreach stage,$(STAGES),$(eval $(STAMP_DIR)/$(stage).md5: $($(stage)_input)))
 
 $(PNR_DIR)/%.odb: $(STAMP_DIR)/%.md5
 	$(call run_stage,$*)
-	@grep -h "^$*:\|^Floorplan:\|^Scan\|^Clone:\|^Clone trial:\|^CTS:\|^Global route:\|^Detailed route:\|^ECO:\|^Final:" \
+	@grep -h "^$*:\|^Floorplan:\|^Spares:\|^Scan\|^Clone:\|^Clone trial:\|^CTS:\|^Global route:\|^Detailed route:\|^ECO:\|^Final:" \
 	  $(foreach session,$(call sessions,$*),$(LOG_DIR)/$(session).log) || true
 	$(if $(filter $*,$(REPORTED_STAGES)),$(call report_stage,$*))
 

@@ -5,7 +5,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-open_stage global_place
+open_stage spares
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -206,6 +206,51 @@ set cap_margin           20
 set setup_margin         0
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Clusters of spare cells stand on a square grid over the core. A pitch of
+# 27 um puts every point of the core within 19.1 um of a grid point, and
+# a point is kept where standard cells lie within the reach after global
+# placement. Inputs are tied low, outputs stay open.
+set spare_pitch          27.0
+set spare_reach          20.0
+
+# Cells of one cluster by kind, with their count, for a late change of a
+# register field, a comparison, a multiplexer and its decode. A 2:1
+# multiplexer is an AO22 with one inverter on its select, since the kit has
+# no mux cell. Spares are LVT, so that a patch on them keeps up with the
+# logic around it, at a leakage that a few hundred small cells hardly add.
+set spare_mix {
+  inv   INVx1_ASAP7_75t_L    3
+  buf   BUFx2_ASAP7_75t_L    2
+  nand2 NAND2x1_ASAP7_75t_L  2
+  nor2  NOR2x1_ASAP7_75t_L   2
+  aoi21 AOI21x1_ASAP7_75t_L  2
+  oai21 OAI21x1_ASAP7_75t_L  2
+  aoi22 AOI22x1_ASAP7_75t_L  1
+  oai22 OAI22x1_ASAP7_75t_L  1
+  ao22  AO22x1_ASAP7_75t_L   2
+  xor2  XOR2x1_ASAP7_75t_L   1
+  xnor2 XNOR2x1_ASAP7_75t_L  1
+}
+set spare_tie_low        TIELOx1_ASAP7_75t_L
+set spare_tie_high       TIEHIx1_ASAP7_75t_L
+
+# Spare flops shift on the chains behind a spare gate of their own, whose
+# functional enable is tied low. A cluster with registers of clk_axil
+# within the reach gets a second gate on clk_axil with its own flops.
+set spare_flop           SDFHx1_ASAP7_75t_L
+set spare_flops          4
+set spare_gate           ICGx1_ASAP7_75t_L
+set axil_gate_pin        u_clock_divider/u_gate/u_cell/GCLK
+
+# Rows a cluster spans, and the search around its grid point for a free
+# place, in um
+set spare_rows           4
+set spare_search         8.0
+
+# ----------------------------------------------------------------------------
 # Register cloning
 # ----------------------------------------------------------------------------
 
