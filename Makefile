@@ -513,7 +513,7 @@ define run_check
 	exit $$status
 endef
 
-.PHONY: vt-share clock-tree stage-slack worst-paths scan-shift reset-x edge-reset checks
+.PHONY: vt-share clock-tree stage-slack test-enable worst-paths scan-shift reset-x edge-reset checks
 
 vt-share:
 	$(call run_check,scripts/vt_share.tcl,vt_share,vt share)
@@ -523,6 +523,14 @@ clock-tree:
 
 stage-slack:
 	$(call run_check,scripts/stage_slack.tcl,stage_slack,stage slack)
+
+# TEST_ENABLE_BAD=1 ties the SE of the first clock gate low in the check's
+# own session, or of the gate that it names, which must fail
+TEST_ENABLE_BAD ?=
+
+test-enable: export TEST_ENABLE_BAD := $(TEST_ENABLE_BAD)
+test-enable:
+	$(call run_check,scripts/test_enable.tcl,test_enable,test enable)
 
 # ----------------------------------------------------------------------------
 # Worst paths of the routed block
@@ -655,7 +663,7 @@ edge-reset:
 # All checks that apply to the database
 # ----------------------------------------------------------------------------
 
-CHECKS = vt-share \
+CHECKS = vt-share test-enable \
          $(if $(filter $(CHECK_STAGE),$(CLOCKED_STAGES)),clock-tree) \
          $(if $(filter $(CHECK_STAGE),$(ROUTED_STAGES)),stage-slack worst-paths) \
          scan-shift reset-x edge-reset

@@ -43,6 +43,8 @@ Reset X        unknown values on the control outputs       none                 
                after both resets, in four states
 Edge reset     block ends of ``u_edge_motion`` after four  none before the first  ``edge-reset``
                core resets, on the RTL                     beat of a block
+Test enable    drivers of the ``SE`` pin of every clock    every gate reached,    ``test-enable``
+               gate, back to the ``scan_en`` port          even inverter count
 =============  ==========================================  =====================  ===============
 
 ``make worst-paths`` is a report, not a check: it writes short excerpts of
@@ -204,6 +206,29 @@ and the sign-off's mutation check, which simulates a flattened netlist,
 cannot run this testbench. ``EDGE_RESET_RTL`` names another copy of the
 RTL, and one with the reset value of ``p06_last`` set to 1 must fail.
 
+4.7 Test enable
+---------------
+
+Every clock gate (a cell whose master starts with ``ICG``) must pass the
+clock while ``scan_en`` is asserted, so that the flops behind it shift. The
+``SE`` pin of each gate is traced back net by net to the ``scan_en`` input
+port. Each net on the way must have exactly one driver, and each driver
+before the port must be a buffer or inverter of the kit (``BUF*``, ``HB*``,
+``INV*``, ``CKINV*``) whose input is connected. The number of inverters
+must be even. A gate fails when its ``SE`` is unconnected, on a supply net,
+undriven, tied by a tie cell, driven by other logic or another port, or
+inverted. The gates of the RTL, those inferred by synthesis, the six gates
+in front of the SRAMs and the divider's gate are all traced, and spare
+gates (named ``spare_*``) are counted apart. The check also fails when the
+database is missing or holds no ``scan_en`` port or no clock gate.
+
+``TEST_ENABLE_BAD=1`` moves the ``SE`` of the first gate by name to the
+output of a new ``TIELOx1_ASAP7_75t_R`` in the check's own session, and the
+check must fail. A gate name in place of ``1`` ties that gate instead. The
+database is never written. The check also fails on the database of the
+``pdn`` stage, in which synthesis still ties the test enable of 22 inferred
+gates low.
+
 5. Limits of the checks
 =======================
 
@@ -225,6 +250,8 @@ Reset X        X from the SRAM contents on data outputs, the netlist, and a
                reset shorter than 12 cycles
 Edge reset     the netlist, and any register of the unit other than the two
                block end flags
+Test enable    clock gates built from cells other than ``ICG*``, the ``ENA``
+               pins and the timing of ``scan_en``
 =============  ==============================================================
 
 6. Running
@@ -244,6 +271,7 @@ Target                  Output                                         Time
                                                                        with models
 ``reset-x``             ``build/checks/reset_x/``                      under 1 s
 ``edge-reset``          ``build/checks/edge_reset/``                   under 1 s
+``test-enable``         ``build/checks/test_enable.log``               under 1 s
 ``worst-paths``         ``build/checks/worst_paths/``                  15 s
 ``power-breakdown``     ``build/checks/power/``                        16 s, run 009
 ``clock-gating-table``  ``build/checks/clock_gating.rst``              3 s
@@ -260,6 +288,7 @@ inputs, as in the examples below.
    make scan-shift SCAN_CHAINS=build/pnr/scan_chains.txt
    make reset-x RESET_X_ARGS=+skip_reset
    make scan-shift SCAN_BAD_COPY=1
+   make test-enable TEST_ENABLE_BAD=1
 
 7. Hand-off views and records
 =============================
