@@ -713,20 +713,49 @@ update-records: $(RECORDS)
 # Register groups of the synthesized netlist with their clock gates, enables
 # and load shares, from the activity of a whole sign-off run. The run number
 # must be given, since the table names the run that its figures come from.
-CLOCK_GATING_RUN_DIR ?= $(BUILD)/signoff/$(DESIGN)
-CLOCK_GATING_RUN     ?=
-CLOCK_GATING_NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
-CLOCK_GATING_GROUPS  ?= scripts/clock_gating_groups.yaml
-CLOCK_GATING_TABLE   := $(CHECK_DIR)/clock_gating.rst
+CLOCK_GATING_RUN_DIR  ?= $(BUILD)/signoff/$(DESIGN)
+CLOCK_GATING_RUN      ?=
+CLOCK_GATING_NETLIST  ?= $(SYNTH_DIR)/$(DESIGN).v
+CLOCK_GATING_GROUPS   ?= scripts/clock_gating_groups.yaml
+CLOCK_GATING_TABLE    := $(CHECK_DIR)/clock_gating.rst
+CLOCK_GATING_DIR      := $(CHECK_DIR)/clock_gating
+CLOCK_GATING_CHANGES  := $(CLOCK_GATING_DIR)/changes.txt
 
-.PHONY: clock-gating-table update-clock-gating-table
+# The sign-off's power comes from the bench's workload run, with no window
+CLOCK_GATING_WORKLOAD ?= +test=workload +period_ns=1.0
 
-clock-gating-table:
+# CLOCK_GATING_LEAVE_OUT names a free-running group that the monitor does
+# not count, which must fail the table
+CLOCK_GATING_LEAVE_OUT ?=
+
+.PHONY: clock-gating-changes clock-gating-table update-clock-gating-table
+
+# Value changes of the free-running groups, counted on the RTL by a monitor
+# that is bound into the testbench
+clock-gating-changes:
+	@mkdir -p $(CLOCK_GATING_DIR)
+	@rm -f $(CLOCK_GATING_DIR)/changes_monitor.sv $(CLOCK_GATING_CHANGES)
+	python3 scripts/clock_gating_table.py --netlist $(CLOCK_GATING_NETLIST) \
+	  --write-monitor $(CLOCK_GATING_DIR)/changes_monitor.sv $(CLOCK_GATING_LEAVE_OUT:%=--leave-out %)
+	@printf '%s\n' $(RTL) tb/models/*.v tb/genipap_aqm_tb.sv tb/aqm_tb_*.sv \
+	  $(CLOCK_GATING_DIR)/changes_monitor.sv > $(CLOCK_GATING_DIR)/files.f
+	@status=0; \
+	timeout $(CHECK_TIMEOUT) $(call SIM_RUN,$(CLOCK_GATING_DIR)/files.f,$(DESIGN)_tb,$(CHECK_SEED)) \
+	  $(CLOCK_GATING_WORKLOAD) +changes=$(CLOCK_GATING_CHANGES) > $(CLOCK_GATING_DIR)/sim.log 2>&1 \
+	  || status=$$?; \
+	grep -h "^BENCH\|^clock gating changes" $(CLOCK_GATING_DIR)/sim.log || true; \
+	if test $$status -ne 0 || ! grep -q "^BENCH PASS" $(CLOCK_GATING_DIR)/sim.log \
+	  || grep -q "^BENCH FAIL" $(CLOCK_GATING_DIR)/sim.log || ! test -s $(CLOCK_GATING_CHANGES); then \
+	  tail -5 $(CLOCK_GATING_DIR)/sim.log; rm -f $(CLOCK_GATING_CHANGES); \
+	  echo "clock gating changes: FAIL, see $(CLOCK_GATING_DIR)/sim.log"; exit 1; fi
+
+clock-gating-table: clock-gating-changes
 	@test -n "$(CLOCK_GATING_RUN)" || { echo "clock gating table: FAIL, no run number (CLOCK_GATING_RUN)"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(CLOCK_GATING_TABLE)
 	python3 scripts/clock_gating_table.py --netlist $(CLOCK_GATING_NETLIST) \
 	  --activity $(CLOCK_GATING_RUN_DIR)/activity/activity.tcl --groups $(CLOCK_GATING_GROUPS) \
+	  --changes $(CLOCK_GATING_CHANGES) \
 	  --run-name "sign-off run $(CLOCK_GATING_RUN)" --output $(CLOCK_GATING_TABLE)
 
 # Copies the table to the one that the specification includes

@@ -6,7 +6,7 @@
 import argparse
 import re
 import sys
-from collections import Counter, OrderedDict, defaultdict
+from collections import Counter, OrderedDict, defaultdict, namedtuple
 
 import yaml
 
@@ -170,6 +170,163 @@ def pin_name(instance, pin):
 
 
 # ----------------------------------------------------------------------------
+# Value changes of free-running groups
+# ----------------------------------------------------------------------------
+
+BENCH_TOP = "genipap_aqm_tb"
+BENCH_DUT = "dut"
+MONITOR = "clock_gating_changes"
+
+Changes = namedtuple("Changes", "run cycles counts")
+
+
+def free_groups(groups):
+    return OrderedDict((name, group) for name, group in sorted(groups.items())
+                       if all(not path for path in group["paths"]))
+
+
+def bit_indexes(bit):
+    return [int(index) for index in re.findall(r"\d+", REGISTER_NAME.match(bit).group("index"))]
+
+
+def rtl_signal(name):
+    return ".".join([BENCH_TOP, BENCH_DUT] + name.split("/"))
+
+
+def write_monitor(path, groups, leave_out):
+    free = free_groups(groups)
+    for name in leave_out:
+        if name not in free:
+            raise InputError(f"{name} is not a free-running group of the netlist")
+    kept = [(name, group) for name, group in free.items() if name not in leave_out]
+
+    out = ["// " + "=" * 76,
+           f"// {MONITOR + '.sv':<36}Value changes of free-running groups",
+           "// " + "=" * 76,
+           "",
+           "`timescale 1ns/1ps",
+           "",
+           f"module {MONITOR} (input logic clk);",
+           "",
+           "  bit sampled = 1'b0;",
+           "  int compared = 0;",
+           ""]
+
+    # Bits as the netlist keeps them. Synthesis names the bits of an unpacked
+    # array by element and bit, a vector by its declared index, and a packed
+    # array of more than one dimension by its position from bit 0 up, so
+    # single indexes are taken from a flat copy of the signal.
+    for number, (name, group) in enumerate(kept):
+        signal = rtl_signal(name)
+        width = len(group["bits"])
+        indexes = sorted((bit_indexes(bit) or [0] for bit in group["bits"]), reverse=True)
+        out.append(f"  // {name}")
+        if max(len(index) for index in indexes) > 1:
+            selects = ["".join(f"[{value}]" for value in index) for index in indexes]
+            references = [signal + select for select in selects]
+        else:
+            top = indexes[0][0]
+            out.append(f"  wire  [{top}:0] flat_{number} = {signal};")
+            out.append(f"  int   right_{number} = $dimensions({signal}) > 1 ? 0 : $right({signal});")
+            out.append(f"  int   step_{number} = $dimensions({signal}) > 1 ? 1 : $increment({signal});")
+            references = [f"flat_{number}[({index[0]} - right_{number}) * step_{number}]"
+                          for index in indexes]
+        out.append(f"  wire  [{width - 1}:0] value_{number} = {{")
+        out += [f"    {reference}{',' if position < width - 1 else ''}"
+                for position, reference in enumerate(references)]
+        out.append("  };")
+        out.append(f"  logic [{width - 1}:0] last_{number};")
+        out.append(f"  int changes_{number} = 0;")
+        out.append(f"  int unknown_{number} = 0;")
+        out.append("")
+
+    # Registers settle between the rising edges, so the falling edge samples
+    # each cycle's value. The first sample has nothing to compare with. An
+    # unknown bit counts as changed only when it becomes known, so cycles with
+    # unknown bits are counted apart.
+    out.append("  always @(negedge clk) begin")
+    out.append("    if (sampled) begin")
+    for number in range(len(kept)):
+        out.append(f"      if (value_{number} !== last_{number}) changes_{number}++;")
+        out.append(f"      if ($isunknown(value_{number})) unknown_{number}++;")
+    out.append("      compared++;")
+    out.append("    end")
+    for number in range(len(kept)):
+        out.append(f"    last_{number} = value_{number};")
+    out.append("    sampled = 1'b1;")
+    out.append("  end")
+    out.append("")
+
+    out.append("  final begin")
+    out.append("    string path;")
+    out.append("    string test;")
+    out.append("    int file;")
+    out.append('    if (!$value$plusargs("test=%s", test)) test = "workload";')
+    out.append('    if (!$value$plusargs("changes=%s", path)) begin')
+    out.append('      $display("clock gating changes: FAIL, no file given (+changes)");')
+    out.append("    end else begin")
+    out.append('      file = $fopen(path, "w");')
+    out.append('      $fwrite(file, "run test=%0s\\n", test);')
+    out.append('      $fwrite(file, "cycles %0d\\n", compared);')
+    for number, (name, group) in enumerate(kept):
+        out.append(f'      $fwrite(file, "group {name} {len(group["bits"])} %0d %0d\\n", '
+                   f'changes_{number}, unknown_{number});')
+    out.append("      $fclose(file);")
+    out.append(f'      $display("clock gating changes: {len(kept)} groups over %0d cycles, written to %0s", '
+               "compared, path);")
+    out.append("    end")
+    out.append("  end")
+    out.append("")
+    out.append("endmodule")
+    out.append("")
+    out.append(f"bind {BENCH_TOP} {MONITOR} u_{MONITOR} (.clk(clk));")
+    out.append("")
+    with open(path, "w") as stream:
+        stream.write("\n".join(out))
+    return len(kept)
+
+
+def read_changes(path, groups):
+    free = free_groups(groups)
+    run = None
+    cycles = None
+    counts = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "run" and len(words) == 2:
+                run = words[1]
+            elif words[0] == "cycles" and len(words) == 2 and words[1].isdigit():
+                cycles = int(words[1])
+            elif words[0] == "group" and len(words) == 5 and all(word.isdigit() for word in words[2:]):
+                name, width, count, unknown = words[1], int(words[2]), int(words[3]), int(words[4])
+                if name in counts:
+                    raise InputError(f"{path}:{number} counts {name} a second time")
+                if name not in free:
+                    raise InputError(f"{path}:{number} counts {name}, which is not a free-running group of the netlist")
+                if width != len(free[name]["bits"]):
+                    raise InputError(f"{path}:{number} counts {width} bits of {name}, the netlist has "
+                                     f"{len(free[name]['bits'])}")
+                counts[name] = (count, unknown)
+            else:
+                raise InputError(f"{path}:{number} is not a run, cycles or group line: {line.strip()[:80]}")
+    if run is None or not cycles:
+        raise InputError(f"{path} names no run or no cycles")
+    for name, (count, unknown) in counts.items():
+        if max(count, unknown) > cycles:
+            raise InputError(f"{path} counts more changes or unknown cycles of {name} than its {cycles} cycles")
+        if unknown == cycles:
+            raise InputError(f"{path}: {name} is unknown in every cycle, so its bits do not match the RTL")
+    missing = [name for name in free if name not in counts]
+    if missing:
+        raise InputError(f"{path} has no count for the free-running group{'s' if len(missing) > 1 else ''} "
+                         + ", ".join(missing))
+    return Changes(run, cycles, counts)
+
+
+# ----------------------------------------------------------------------------
 # Groups file
 # ----------------------------------------------------------------------------
 
@@ -323,7 +480,7 @@ def table(header, rows):
     return lines
 
 
-def write_table(path, rows, gate_rows, args, missing, sram_rows):
+def write_table(path, rows, gate_rows, args, missing, sram_rows, changes):
     out = [f".. Generated by scripts/clock_gating_table.py from {args.run_name}. Do not edit.", ""]
     if missing:
         out += [f".. Development copy: {missing} activity values are missing.", ""]
@@ -338,6 +495,7 @@ def write_table(path, rows, gate_rows, args, missing, sram_rows):
     total = Counter()
     for counts in units.values():
         total.update(counts)
+    unknown_group, (_, unknown) = max(changes.counts.items(), key=lambda item: item[1][1])
 
     out.append(
         f"The netlist holds {total['total']:,} flip-flops in {len(rows)} register groups. "
@@ -347,6 +505,12 @@ def write_table(path, rows, gate_rows, args, missing, sram_rows):
         f"{total['free']:,} run free on ``clk``, {total['free_mux']:,} of them with an enable "
         f"as a multiplexer feedback. Shares are of the cycles of ``clk`` at 1 GHz in the "
         f"workload of {args.run_name}, as the duty of the gate's enable pin. "
+        f"The value changes of the free-running groups were counted on the RTL in the simulator, "
+        f"in the testbench's run ``+{changes.run}``, which is the workload that gives the sign-off's "
+        f"power. Every one of its {changes.cycles:,} ``clk`` cycles is counted, because the sign-off's "
+        f"power figure has no window either. Registers without a reset start unknown in the "
+        f"simulator, so a group that is still partly unknown can show fewer changes than the "
+        f"hardware. That applies to at most {unknown:,} cycles of any group (``{unknown_group}``). "
         "The flip-flops of each unit are counted in the following table.")
     out.append("")
     summary = []
@@ -375,13 +539,16 @@ def write_table(path, rows, gate_rows, args, missing, sram_rows):
 
     out.append("Every register group is listed in the following table. A group behind a gate "
                "loads in the share of cycles given, and a register that keeps its own enable "
-               "behind an RTL gate loads in fewer. A free-running group is given its reason.")
+               "behind an RTL gate loads in fewer. A free-running group is given its reason, and "
+               "the share of cycles in which any of its bits differs from its value in the cycle "
+               "before.")
     out.append("")
     body = []
     for row in rows:
         body.append([f"``{row['unit']}``", f"``{row['register']}``", str(row["width"]),
-                     f"``{row['clock']}``", row["gate"], row["share"], row["text"]])
-    out += table(["Unit", "Register", "Bits", "Clock", "Gate", "Loads (%)", "Enable or reason"], body)
+                     f"``{row['clock']}``", row["gate"], row["share"], row["changes"], row["text"]])
+    out += table(["Unit", "Register", "Bits", "Clock", "Gate", "Loads (%)", "Changes (%)",
+                  "Enable or reason"], body)
     out.append("")
 
     with open(path, "w") as stream:
@@ -396,19 +563,39 @@ def write_table(path, rows, gate_rows, args, missing, sram_rows):
 def main():
     parser = argparse.ArgumentParser(description="Register groups, clock gates and load shares")
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--activity", required=True)
-    parser.add_argument("--groups", required=True)
-    parser.add_argument("--run-name", required=True, help="for example 'sign-off run 010'")
-    parser.add_argument("--output", required=True)
+    parser.add_argument("--activity")
+    parser.add_argument("--groups")
+    parser.add_argument("--changes", help="value changes of the free-running groups, from the monitor")
+    parser.add_argument("--run-name", help="for example 'sign-off run 010'")
+    parser.add_argument("--output")
     parser.add_argument("--allow-missing-activity", action="store_true",
                         help="development only: report missing activity instead of failing")
+    parser.add_argument("--write-monitor", metavar="FILE",
+                        help="write the testbench monitor of the free-running groups and stop")
+    parser.add_argument("--leave-out", action="append", default=[], metavar="GROUP",
+                        help="a group that the monitor does not count, to see the table fail")
     args = parser.parse_args()
+
+    if args.write_monitor:
+        try:
+            instances, drivers = read_netlist(args.netlist)
+            count = write_monitor(args.write_monitor, register_groups(instances, drivers), args.leave_out)
+        except (InputError, OSError) as error:
+            print(f"clock gating monitor: FAIL, {error}")
+            sys.exit(1)
+        print(f"clock gating monitor: {count} free-running groups, "
+              f"{len(args.leave_out)} left out, written to {args.write_monitor}")
+        return
+    for option in ("activity", "groups", "changes", "run_name", "output"):
+        if getattr(args, option) is None:
+            parser.error(f"--{option.replace('_', '-')} is needed for the table")
 
     try:
         instances, drivers = read_netlist(args.netlist)
         groups = register_groups(instances, drivers)
         activity = read_activity(args.activity)
         gate_enables, entries = read_groups_file(args.groups)
+        changes = read_changes(args.changes, groups)
     except (InputError, OSError, yaml.YAMLError) as error:
         fail(str(error))
 
@@ -438,8 +625,10 @@ def main():
     rows = []
     try:
         for name, group in sorted(groups.items()):
-            rows.append(describe_group(name, group, entries[name], gate_enables, lookup, instances,
-                                       inferring))
+            row = describe_group(name, group, entries[name], gate_enables, lookup, instances, inferring)
+            free = row["category"] == "free"
+            row["changes"] = percent(changes.counts[name][0] / changes.cycles) if free else ""
+            rows.append(row)
 
         gate_bits = Counter()
         for group in groups.values():
@@ -486,7 +675,7 @@ def main():
     except (InputError, KeyError) as error:
         fail(str(error))
 
-    total = write_table(args.output, rows, gate_rows, args, len(set(lookup.missing)), sram_rows)
+    total = write_table(args.output, rows, gate_rows, args, len(set(lookup.missing)), sram_rows, changes)
     for pin in dict.fromkeys(lookup.missing):
         print(f"clock gating table: no activity for {pin}")
     gated = total["wrapper"] + total["inferred"] + total["axil"]
@@ -494,6 +683,7 @@ def main():
     print(f"clock gating table: {verdict}, {len(rows)} groups, {total['total']} flip-flops, "
           f"{gated} gated, {total['free']} free-running ({total['free_mux']} with an enable), "
           f"{len(gate_rows)} gates, {len(set(lookup.missing))} activity values missing, "
+          f"changes of {len(changes.counts)} free-running groups over {changes.cycles} cycles, "
           f"written to {args.output}")
 
 
