@@ -684,21 +684,27 @@ checks:
 # Hand-off records
 # ============================================================================
 
-# The stage slack table and the register clone record, generated from the
-# routed database. The committed copies in doc/records come from the run
-# named by RECORD_RUN, and the whole sign-off compares them with the ones
-# rebuilt here.
+# The stage slack table, the register clone record and the spare cell
+# record, generated from the routed database. The committed copies in
+# doc/records come from the run named by RECORD_RUN, and the whole sign-off
+# compares them with the ones rebuilt here.
 RECORD_RUN       := 012
 RECORD_BUILD_DIR := $(BUILD)/records
 RECORD_DIR       := doc/records
-RECORDS          := $(RECORD_BUILD_DIR)/stage_slack.rst $(RECORD_BUILD_DIR)/clone_registers.rst
+RECORDS          := $(RECORD_BUILD_DIR)/stage_slack.rst $(RECORD_BUILD_DIR)/clone_registers.rst \
+                    $(RECORD_BUILD_DIR)/spare_cells.rst
+
+# SPARE_RECORD_BAD=name renames a spare so that its name does not parse,
+# SPARE_RECORD_BAD=tie removes a cluster's tie-low cell. Both change only
+# the session that reads the database, and the spare record must fail.
+SPARE_RECORD_BAD ?=
 
 .PHONY: records update-records
 
 records: $(RECORDS)
 
 $(RECORDS) &: $(PNR_DIR)/final.odb $(EQUIV_FINAL_SUMMARY) scripts/stage_slack.tcl scripts/clone_record.tcl \
-              flow/clone_split.tcl
+              flow/clone_split.tcl scripts/spare_record.tcl flow/picture_units.py $(SETTINGS)
 	@mkdir -p $(RECORD_BUILD_DIR) $(CHECK_DIR)
 	@rm -f $(RECORDS)
 	@$(MAKE) --no-print-directory stage-slack CHECK_DB=$(PNR_DIR)/final.odb CHECK_SPEF= \
@@ -708,6 +714,10 @@ $(RECORDS) &: $(PNR_DIR)/final.odb $(EQUIV_FINAL_SUMMARY) scripts/stage_slack.tc
 	  EQUIV_SUMMARY=$(EQUIV_FINAL_SUMMARY) timeout $(CHECK_TIMEOUT) \
 	  $(call PNR_RUN,scripts/clone_record.tcl,$(CHECK_DIR)/clone_record.log) > /dev/null || status=$$?; \
 	grep -h "^clone record:" $(CHECK_DIR)/clone_record.log || { echo "clone record: FAIL, no verdict"; status=1; }; \
+	CHECK_DB=$(PNR_DIR)/final.odb RECORD_FILE=$(RECORD_BUILD_DIR)/spare_cells.rst RECORD_RUN=$(RECORD_RUN) \
+	  SPARE_RECORD_BAD=$(SPARE_RECORD_BAD) timeout $(CHECK_TIMEOUT) \
+	  $(call PNR_RUN,scripts/spare_record.tcl,$(CHECK_DIR)/spare_record.log) > /dev/null || status=$$?; \
+	grep -h "^spare record:" $(CHECK_DIR)/spare_record.log || { echo "spare record: FAIL, no verdict"; status=1; }; \
 	test $$status -eq 0 || { rm -f $(RECORDS); exit 1; }
 
 # Copies the rebuilt records over the committed ones, after a layout change
