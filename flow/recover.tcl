@@ -95,7 +95,9 @@ foreach cell [get_cells *] {
   if {[$master isBlock] || [$master getType] ne "CORE" || [vt_flavor [$master getName]] eq ""} {
     continue
   }
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] || [$inst isDoNotTouch]} {
+  # Spare cells keep the fast flavor that a later patch on them needs
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] || [$inst isDoNotTouch]
+      || [string match spare_* [$inst getName]]} {
     continue
   }
   set on_clock [is_clock_gate $inst]

@@ -238,8 +238,10 @@ set spare_tie_low        TIELOx1_ASAP7_75t_L
 set spare_tie_high       TIEHIx1_ASAP7_75t_L
 
 # Spare flops shift on the chains behind a spare gate of their own, whose
-# functional enable is tied low. A cluster with registers of clk_axil
-# within the reach gets a second gate on clk_axil with its own flops.
+# functional enable is tied high and whose test enable is on scan_en. A
+# patch register takes the gate's enable for its own. A cluster with
+# registers of clk_axil within the reach gets a second gate on clk_axil
+# with its own flops.
 set spare_flop           SDFHx1_ASAP7_75t_L
 set spare_flops          4
 set spare_gate           ICGx1_ASAP7_75t_L

@@ -277,8 +277,12 @@ for {set line 0} {$line < $lines} {incr line} {
       }
     }
 
-    # Ties, gates and flops
+    # Ties, gates and flops. The gates' functional enable is tied high, so
+    # that the spare flops are clocked in every mode: a flop whose clock is
+    # off in func would leave the scan input after it untimed there.
+    set tie_high_net [odb::dbNet_create $block spare_${tag}_tie_high]
     [[lindex [dict get $roles tie_low] 0] findITerm L] connect $tie_low_net
+    [[lindex [dict get $roles tie_high] 0] findITerm H] connect $tie_high_net
     foreach {gate_role flop_role clock} [list gate flop $clock_net gate_axil flop_axil $axil_net] {
       if {![dict exists $roles $gate_role]} {
         continue
@@ -286,7 +290,7 @@ for {set line 0} {$line < $lines} {incr line} {
       set gate [lindex [dict get $roles $gate_role] 0]
       set gated [odb::dbNet_create $block "[$gate getName]_clock"]
       [$gate findITerm CLK] connect $clock
-      [$gate findITerm ENA] connect $tie_low_net
+      [$gate findITerm ENA] connect $tie_high_net
       [$gate findITerm SE] connect $scan_en
       [$gate findITerm GCLK] connect $gated
       foreach flop [dict get $roles $flop_role] {
@@ -307,6 +311,7 @@ for {set line 0} {$line < $lines} {incr line} {
       [lindex [dict get $roles $role] 0] setDoNotTouch 1
     }
     $tie_low_net setDoNotTouch 1
+    $tie_high_net setDoNotTouch 1
 
     incr clusters
     incr axil_clusters $axil
