@@ -179,23 +179,27 @@ foreach cluster [dict keys $clusters] {
 # ----------------------------------------------------------------------------
 
 # A spare is free while its inputs sit on its cluster's tie-low net and its
-# outputs are open. A flop counts by its D and its gate's enable, since its
-# clock, scan pins and output belong to the chains. The tie-low cell is free
-# while only its own cluster's spares hang on its net.
+# outputs are open. A flop counts by its D and its gate's enable, which sits
+# on the cluster's tie-high net, since its clock, scan pins and output
+# belong to the chains. A tie cell is free while only its own cluster's
+# spares hang on its net.
 proc spare_free {cluster kind inst} {
-  set tie_low spare_${cluster}_tie_low
+  set tie_low  spare_${cluster}_tie_low
+  set tie_high spare_${cluster}_tie_high
   switch -- $kind {
     dff - dff_axil {
       set gate [[ord::get_db_block] findInst spare_${cluster}_[string map {dff icg} $kind]]
       expr {[net_name [$inst findITerm D]] eq $tie_low && $gate ne "NULL"
-            && [net_name [$gate findITerm ENA]] eq $tie_low}
+            && [net_name [$gate findITerm ENA]] eq $tie_high}
     }
     icg - icg_axil {
-      expr {[net_name [$inst findITerm ENA]] eq $tie_low}
+      expr {[net_name [$inst findITerm ENA]] eq $tie_high}
     }
-    tielo {
-      set net [[$inst findITerm L] getNet]
-      if {$net eq "NULL" || [$net getName] ne $tie_low} {
+    tielo - tiehi {
+      set pin [expr {$kind eq "tielo" ? "L" : "H"}]
+      set own [expr {$kind eq "tielo" ? $tie_low : $tie_high}]
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL" || [$net getName] ne $own} {
         return 0
       }
       foreach iterm [$net getITerms] {
@@ -362,7 +366,8 @@ puts $out "The block holds [llength $spares] spare cells in $cluster_count clust
 [format %.1f $spare_pitch] um, placed after global placement and fixed there. The inputs of the\
 logic spares are tied low through their cluster's own tie-low cell and their outputs are\
 open. The spare flops shift on the scan chains behind a spare clock gate\
-whose functional enable is tied low. The following table gives the spare\
+whose functional enable is tied high through the cluster's tie-high cell,\
+so that they are clocked in every mode. The following table gives the spare\
 cells by kind, with their area in um2.\n"
 puts $out [rst_table {Kind Cell Count "Area (um2)"} $summary_rows]
 puts $out "\nEvery cluster contains a clock gate on ``clk`` with its flops, the tie\
