@@ -37,6 +37,7 @@ TOP_NAMES = [
     ("repair",        re.compile(r"(rebuffer|split|input|output|load_slew|wire)\d+$")),
     ("remap",         re.compile(r"remap\d+$")),
     ("clock",         re.compile(r"(clkbuf_|sram_clock_|clock_mend)")),
+    ("spare",         re.compile(r"spare_r\d+c\d+_")),
     ("top",           re.compile(r"_\d+_(_\d+)?$")),
 ]
 
@@ -190,6 +191,8 @@ def unit_of(name, entry, category):
         return name.split("/", 1)[0]
     if top_kind(name) == "top":
         return "top level"
+    if top_kind(name) == "spare":
+        return "spare cells"
     if entry["driven_unit"] == "-":
         raise BreakdownError(f"{name} drives no unit and is driven by none")
     return entry["driven_unit"]
@@ -301,6 +304,8 @@ def breakdown(arguments):
     gated_by = Counter()
     other_clocks = []
     split_loads = 0
+    spare_count = 0
+    spare_power = zero()
 
     for name, entry in netlist.items():
         master = entry["master"]
@@ -322,6 +327,9 @@ def breakdown(arguments):
         for index, value in enumerate(values):
             by_class[category][index] += value
             by_unit[unit][index] += value
+        if top_kind(name) == "spare":
+            spare_count += 1
+            spare_power = [sum(pair) for pair in zip(spare_power, values)]
         if "/" not in name and category != "clock" and top_kind(name) != "top" \
                 and entry["other_units"] not in ("-", "0"):
             split_loads += 1
@@ -421,9 +429,15 @@ def breakdown(arguments):
     text.append("#. Repair buffers are the top-level cells named ``rebuffer<N>``, ``split<N>``, ``input<N>``, "
                 "``output<N>``, ``load_slew<N>`` or ``wire<N>``, and the inverters of the register copies "
                 "(``*_split<N>_inv``).")
-    text.append("#. Every other cell is combinational, the gates that timing repair remapped (``remap<N>``) "
-                "and the top level's own cells (``_<N>_``) included.")
+    text.append("#. Every other cell is combinational, the gates that timing repair remapped (``remap<N>``), "
+                "the spare logic cells (``spare_<cluster>_<kind><N>``) and the top level's own cells "
+                "(``_<N>_``) included.")
     text.append("")
+    if spare_count:
+        text.append(f"The {spare_count} spare cells, counted in their classes above (flip-flops as registers, "
+                    f"gates as clock gates, the rest as combinational), draw {mw(spare_power[3])} mW at SS in all, "
+                    f"{mw(spare_power[2])} mW of it leakage.")
+        text.append("")
     text.append("A top-level cell that matches none of these names stops the breakdown. "
                 "The SRAM macros stand on a line of their own. The sign-off adds a fixed "
                 f"power to each SRAM instance (``macro_mw`` of the limits file, {mw(macro_adder)} mW in all), "
