@@ -206,3 +206,57 @@ was done and the run or check that covers it.
      - The run record and the integration notes give the SRAM share as an
        estimate and the standard-cell saving on its own.
      - Run record of release 1.1, power table by class.
+
+3. Release 1.2 changes
+======================
+
+Release 1.2 adds spare cells in the base layers and keeps the function of
+release 1.1. The findings on it are given in the following table, with
+what was done and the run or check that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 22
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R1.2-1
+     - The test enable of each clock gate had been traced to ``scan_en``
+       by a one-off query that was not kept. The six gates in front of the
+       SRAMs have no register behind them, so no scan test shows a gate
+       whose test enable is tied.
+     - Minor
+     - An own check traces the ``SE`` pin of every clock gate, spare gates
+       included, back to the ``scan_en`` port through buffers and an even
+       number of inverters. Run 015 has 74 gates, all reached.
+     - ``make test-enable``, seen failing with one gate's test enable tied
+       low (``TEST_ENABLE_BAD=1``).
+   * - R1.2-2
+     - The clock gating table gave free-running groups a reason but no
+       share of cycles in which their value changes, which a later power
+       release needs to rank them.
+     - Minor
+     - The table gives each free-running group's share of workload cycles
+       with a change, counted on the RTL by a monitor in the workload run.
+     - ``make clock-gating-table``, seen failing with one group's count
+       left out (``CLOCK_GATING_LEAVE_OUT``).
+   * - R1.2-3
+     - The layout had no spare cells, so no change after tape-out could be
+       made in the metal layers alone.
+     - Major
+     - Release 1.2 places 25 clusters of spare cells on a 27 um grid after
+       global placement (specification, section 8.4).
+     - Spare cell record, rebuilt at every whole sign-off.
+   * - R1.2-4
+     - Spare flip-flops behind a gate whose functional enable is tied low
+       have no clock in the ``func`` mode. The scan input of the flip-flop
+       after each on its chain then has no timed path there, and the
+       sign-off failed ``constrained``, ``sdc`` and ``equiv`` (run 014).
+     - Major
+     - The spare gates' functional enable is tied high, so the spare
+       flip-flops are clocked in every mode and load 0. A patch register
+       still takes its enable at the gate.
+     - Sign-off run 015, ``constrained``, ``sdc`` and ``equiv`` passed.

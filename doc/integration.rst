@@ -69,11 +69,11 @@ from the pin, so the chip's driver is not in it.
 ================  =====  =========  ==========
 Clock             Sinks  Insertion  Skew
 ================  =====  =========  ==========
-``clk``           7,196  177.1 ps   39.4 ps
-``clk_axil``      94     158.6 ps   0.6 ps
+``clk``           7,295  177.7 ps   38.6 ps
+``clk_axil``      102    166.8 ps   2.2 ps
 ================  =====  =========  ==========
 
-The sign-off's mean clock latency of ``clk`` at SS is 217.6 ps
+The sign-off's mean clock latency of ``clk`` at SS is 208.7 ps
 and is larger, because it is counted from an ideal edge through the
 modelled driver of the ``clk`` port. The port budgets below count from
 that mean arrival. The chip must balance the macro's clock pin against the
@@ -135,21 +135,22 @@ The reset inputs are bounded at 1 ns from the pin to the synchronizer.
 =======
 
 The macro has full scan with 8 chains between ``scan_in[i]`` and
-``scan_out[i]``, of 909 or 910 flip-flops each, shifted on ``clk`` at up to
+``scan_out[i]``, of 923 or 924 flip-flops each, shifted on ``clk`` at up to
 100 MHz with ``scan_en`` high and both resets inactive. ``scan_en`` also
-opens every clock gate. The chains invert in chains 0 and 4 and not in the
-others, as the chain file of the build gives (``build/pnr/scan_chains.txt``).
+opens every clock gate. Chains 3 and 7 do not invert and the others do, as
+the chain file of the build gives (``build/pnr/scan_chains.txt``). The 108
+spare flip-flops are on the chains, each group of four behind its spare
+gate.
 
-Six flip-flops are on no chain: the four reset synchronizer flip-flops,
+Five flip-flops are on no chain: the four reset synchronizer flip-flops,
 which are set from ``rst_n`` and ``axil_rst_n`` in test, and one register
-copy each of ``u_normalize/strength_latched[0]`` and
-``strength_latched[4]`` made by the layout flow. A copy shares every input
+copy of ``u_normalize/strength_latched`` made by the layout flow. A copy shares every input
 of its original, ``SI`` and ``SE`` included, so it holds its original's
 value after every shift and capture, and its faults are observed through
 the registers it drives. The scan shift simulation checks this in every
 shift cycle. The order of the flip-flops within each chain changed in
-release 1.1, so test patterns must be generated again from the chain file
-of the release build.
+releases 1.1 and 1.2, so test patterns must be generated again from the
+chain file of the release build.
 
 7. Power and IR drop
 ====================
@@ -167,15 +168,15 @@ are estimates.
 =======================  ==============
 Figure                   Value
 =======================  ==============
-Total power              27.0 mW
+Total power              27.4 mW
 SRAM macros              15.0 mW
-Standard cells           12.0 mW
-Clock tree               1.9 mW
+Standard cells           12.4 mW
+Clock tree               2.1 mW
 Leakage                  1.0 mW
-Static IR drop, worst    0.40% (2.5 mV)
+Static IR drop, worst    0.41% (2.6 mV)
 =======================  ==============
 
-Four copies draw about 108 mW at full rate. The drop was computed with the
+Four copies draw about 110 mW at full rate. The drop was computed with the
 supply fed over the macro's M9 pins, so the chip must hold its own drop to
 those pins within the rest of its budget.
 
@@ -267,3 +268,35 @@ enable, which changes nothing at the macro's pins. The timing views, the
 abstract and the chain file must be taken again from the release 1.1
 build.
 
+11. Changes from release 1.1
+============================
+
+Release 1.2 replaces release 1.1 in the chip as it stands. It keeps the
+function, ports, pin shapes, pin order and outline, and adds 660 spare
+cells in 25 clusters, so that a later change can be made in the metal
+layers alone (specification, section 8.4). The following table gives what
+changed for the integrator, release 1.1 from run 013 and release 1.2 from
+run 015.
+
+===========================  =====================  =====================
+Item                         Release 1.1            Release 1.2
+===========================  =====================  =====================
+Outline, pins, pin order     release 1.0's          unchanged (sign-off
+                                                    ``frozen`` check)
+Function at the ports        as specified           unchanged
+Power on the workload        27.0 mW                27.4 mW, 0.16 mW of
+                                                    it in the spares
+Standard-cell area           6,535.8 um2            6,683.2 um2
+``clk`` insertion, skew      177.1 ps, 39.4 ps      177.7 ps, 38.6 ps
+Mean latency of ``clk``      217.6 ps               208.7 ps
+Setup slack at SS            +22.9 ps               +23.6 ps
+Hold slack at FF             +6.0 ps                +12.2 ps
+Chains, flip-flops on them   8, 7,278               8, 7,386 with 108
+                                                    spares
+Static IR drop               0.40%                  0.41%
+===========================  =====================  =====================
+
+The port budgets are unchanged and count from the mean clock arrival at
+the macro's registers, which now lies 8.9 ps earlier at SS. The timing
+views, the abstract and the chain file must be taken again from the
+release 1.2 build.

@@ -618,6 +618,72 @@ split is kept only where the register's worst slack improves. The copies
 kept, and the registers tried and not kept, are listed in the register
 clone record (``doc/records/clone_registers.rst``).
 
+8.4 Spare cells
+---------------
+
+From release 1.2 on, the block holds spare cells in its base layers, so
+that a late functional change can be made in the metal layers alone. They
+stand in clusters on a square grid of 27 um pitch, centred on the core, so
+that every point of the core lies within 19.1 um of a grid point. A grid
+point holds a cluster where standard cells lie within 20 um of it after
+global placement and a free place for the cluster is found within 8 um.
+Of the 40 grid points, 25 hold a cluster. The points over the map banks,
+and those over the line buffer banks and their channels, have no room.
+Every unit has clusters within 20 um of its cells, as the spare cell
+record (``doc/records/spare_cells.rst``) counts by unit and kind.
+
+The cells of one cluster are given in the following table. The mix serves
+the changes that this design is likely to need late: a register field
+with its write decode, a comparison against it, a 2:1 multiplexer and a
+state bit. The kit has no multiplexer cell, so a 2:1 multiplexer is an
+AO22 with one inverter on its select.
+
+========================  =====  ========================================
+Cell                      Count  Use in a patch
+========================  =====  ========================================
+``INVx1``                 3      inversions, multiplexer select
+``BUFx2``                 2      long wires, hold delay
+``NAND2x1``, ``NOR2x1``   2 + 2  decode, enables
+``AOI21x1``, ``OAI21x1``  2 + 2  comparison and carry terms
+``AOI22x1``, ``OAI22x1``  1 + 1  two-term selects
+``AO22x1``                2      2:1 multiplexer
+``XOR2x1``, ``XNOR2x1``   1 + 1  sign, increment, equality
+``SDFHx1``                4      register bits, on the scan chains
+``ICGx1``                 1      enable of the four register bits
+``TIELOx1``, ``TIEHIx1``  1 + 1  tie nets of the cluster
+========================  =====  ========================================
+
+A cluster within 20 um of registers on ``clk_axil`` (two clusters, at the
+register file) holds a second ``ICGx1`` on ``clk_axil`` with four more
+flip-flops, so that a register of the register port can also be added
+without a new clock wire. The spare cells are LVT, so that a patch keeps up
+with the logic around it. They number 660 (26 in a cluster, 31 with the
+``clk_axil`` gate), 1.6% of the placed cells, at 98.6 um2 of cell area.
+
+Every input of a spare logic cell and every spare flip-flop's ``D`` are on
+the cluster's tie-low net, and the logic cells' outputs are open. The
+spare gates' ``CLK`` is on the clock tree, their test enable ``SE`` on
+``scan_en`` and their functional enable ``ENA`` on the cluster's tie-high
+net. The spare flip-flops are on the scan chains, so they shift in test,
+and a patch register on one of them is scanned like any other. A patch
+register takes its clock from the spare gate, whose ``ENA`` is moved from
+the tie-high net to the register's enable, so that it needs no new clock
+wire. The functional enable is tied high rather than low because a
+flip-flop whose clock is off in the ``func`` mode leaves the scan input of
+the flip-flop after it on its chain with no timed path in that mode, which
+the sign-off does not accept (run 014: 19 endpoints and three ``scan_out``
+ports untimed). The spare flip-flops therefore take their clock in every
+mode and load 0 at every edge.
+
+Spare cells are named ``spare_<cluster>_<kind><index>``, the cluster as
+``rNNcMM`` by grid line and column, for example
+``spare_r01c03_nand21``. They are placed by the layout stage ``spares``
+after global placement, with the placement status FIRM, so that no later
+stage moves them. The logic cells and tie cells are marked do-not-touch,
+so that repair neither resizes nor buffers them, and the threshold
+recovery passes over every spare cell. The flip-flops and gates are left
+to the tree builder, which does not take a do-not-touch register.
+
 9. Power
 ========
 

@@ -27,6 +27,8 @@ Run  Record                  Stage reached    WNS (ps)   TNS (ps)  Hold (ps)  Ov
 011  010-power-recovery      sign-off FAIL    +22.6      0         +9.8       lost      3          6,568.9
 012  010-power-recovery      sign-off PASS    +22.9      0         +6.0       0         0          6,535.8
 013  010-power-recovery      release PASS     +22.9      0         +6.0       0         0          6,535.8
+014  014-spare-cells         sign-off FAIL    +23.7      0         +11.4      0         0          6,670.7
+015  014-spare-cells         sign-off PASS    +23.6      0         +12.2      0         0          6,683.2
 ===  ======================  ===============  =========  ========  =========  ========  =========  ==========
 
 From run 003 on, WNS and hold are the sign-off figures after extraction
@@ -38,8 +40,10 @@ are the power recovery of release 1.1, each built from an empty build
 folder, and run 013 is release 1.1 from a clean clone of commit cf9fb3a; run 010 failed the goals and the records, run 011 the frozen
 boundary, the DRC and the die goal. The build folders of runs 010 and 011
 were lost before all their figures were committed, and the figures marked
-lost could not be rebuilt. The standard-cell power of every whole run from
-009 on is tabled by class and unit in ``power/``, where it could be
-rebuilt.
+lost could not be rebuilt. Runs 014 and 015 place spare cells for release 1.2;
+run 014 failed ``constrained``, ``sdc``, ``equiv`` and ``rebuilt``, and
+run 015 failed only ``rebuilt``, since its spare cell record was committed
+after it. The standard-cell power of every whole run from 009 on is
+tabled by class and unit in ``power/``, where it could be rebuilt.
 The main figures of the last sign-off run stand in ``signoff.csv``, written
 by the sign-off command with ``--record``.

@@ -95,12 +95,12 @@ keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.1 replaces release 1.0 in the parent as it stands, so ports, pin shapes, pin order and outline stay those of commit 607694b"
 
 # ------------------------------------------------------------------------------
-# Release 1.1 goals, besides those of the limits
+# Release 1.2 goals, besides those of the limits
 # ------------------------------------------------------------------------------
 
 [[goal]]
 figure = "power_mw"
-max    = 43.2
+max    = 27.5
 
 [[goal]]
 figure = "cell_area_um2"

@@ -12,25 +12,29 @@ the notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 <img src="doc/images/genipap_aqm_routed.png" alt="Routed layout" width="240">
 
-Release 1.1 is commit cf9fb3a. A clean clone of it passed the whole
-sign-off at the release bars (`SIGNOFF PASS`, 31 checks, run 013), with
-the release 1.1 goals, the frozen boundary check against release 1.0, the
-hand-off records rebuilt equal to the committed ones, and the project's
-own checks. It recovers power with the function, pins and outline of
-release 1.0: the block draws 27.0 mW on the workload against 44.5 mW, and
-its standard cells 12.0 mW against 13.6 mW. The runs and the
-before-and-after table are in
-[runs/010-power-recovery.rst](runs/010-power-recovery.rst), with the
-weaknesses that remain. The commits after cf9fb3a add the release run's
-record and power table, and mend the equivalence job against release 1.0
-(`make equiv-release`), which now reaches a proof; they change no RTL,
-constraint or layout flow file.
+Release 1.2 adds spare cells in the base layers, so that a functional
+change after tape-out can be made in the metal layers alone. It keeps the
+function, pins, pin order and outline of releases 1.0 and 1.1, and holds
+660 spare cells in 25 clusters on a 27 um grid (specification, section
+8.4, and the spare cell record in [doc/records](doc/records)). Its layout
+passed the whole sign-off with the release 1.2 goals in run 015, where
+only the spare cell record, committed after the run, was not yet in place.
+The block draws 27.4 mW on the workload against release 1.1's 27.0 mW,
+0.16 mW of it in the spare cells. The runs, the before-and-after table and
+the weaknesses that remain are in
+[runs/014-spare-cells.rst](runs/014-spare-cells.rst).
 No sign-off item is open: open items would stand
 in [signoff/pending](signoff/pending), which lists none. One of the
 project's own checks misses: `make views-arcs` fails at SS on six input
 arcs of the timing model, which lie up to 11.2 ps on the pessimistic side
 of the routed paths, from the model writer's treatment of gate inputs that
-switch together (run record, section 7, and the integration notes).
+switch together (run record 010, section 7, and the integration notes).
+
+Release 1.1 is commit cf9fb3a. A clean clone of it passed the whole
+sign-off at the release bars (`SIGNOFF PASS`, 31 checks, run 013), and its
+record is [runs/010-power-recovery.rst](runs/010-power-recovery.rst). It
+recovered power with the function, pins and outline of release 1.0: 27.0
+mW on the workload against 44.5 mW.
 
 Release 1.0 is commit 607694b. A clean checkout of it passed the whole
 sign-off at the release bars (`SIGNOFF PASS`, run 009), and it still
@@ -39,47 +43,47 @@ frozen check. Its record is [runs/009-release-1.0.rst](runs/009-release-1.0.rst)
 
 ## Targets
 
-The targets of the specification and of release 1.1 are given below with
-the figures of the release run 013 (commit cf9fb3a, equal to run 012) and
-the check that gave each. Runs are recorded in
+The targets of the specification and of releases 1.1 and 1.2 are given
+below with the figures of run 015 and the check that gave each. Runs are recorded in
 [runs/](runs/README.rst). Figures through the SRAMs rest on their
 typical-only views and are estimates.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup slack +22.9 ps at SS, TNS 0 | sign-off `slack` |
-| Setup slack, release 1.1 | at least 15 ps | +22.9 ps | sign-off `goals` |
-| Hold at SS and FF | no negative slack | +36.8 ps at SS, +8.1 ps at FF | sign-off `slack` |
-| Shift mode | 100 MHz | setup +8,464 ps, hold +6.0 ps | sign-off `slack` |
-| Power, release 1.1 | at most 43.2 mW on the workload | 26.98 mW (standard cells 12.02 mW, SRAMs an estimate) | sign-off `goals`, `make power-breakdown` |
-| Cell area, release 1.1 | at most 6,714.3 um2 | 6,535.8 um2 | sign-off `goals` |
+| Core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup slack +23.6 ps at SS, TNS 0 | sign-off `slack` |
+| Setup slack, releases 1.1 and 1.2 | at least 15 ps | +23.6 ps | sign-off `goals` |
+| Hold at SS and FF | no negative slack | +36.0 ps at SS, +12.2 ps at FF | sign-off `slack` |
+| Shift mode | 100 MHz | setup +8,460 ps, hold +12.2 ps | sign-off `slack` |
+| Power, release 1.2 | at most 27.5 mW on the workload | 27.38 mW (standard cells 12.42 mW, spares 0.16 mW, SRAMs an estimate) | sign-off `goals`, `make power-breakdown` |
+| Cell area, releases 1.1 and 1.2 | at most 6,714.3 um2 | 6,683.2 um2, spares included | sign-off `goals` |
 | Record latency | at most 17 cycles | 17 cycles | bench `workload` |
 | Throughput | at least 3.9 Gpixel/s | 4.0 Gpixel/s | bench `workload` |
-| Cells | about 50,000 placed, corrected to the measured count | 41,203 placed (37,435 synthesized) | sign-off `placement` |
+| Cells | about 50,000 placed, corrected to the measured count | 42,394 placed (37,435 synthesized) | sign-off `placement` |
 | Outline | 140.400 x 222.480 um, fixed at RTL freeze | 31,236 um2 | sign-off `goals` |
 | Utilization at start | 54% | 53.86% at the floorplan | flow |
 | Aspect ratio | about 1.6 | 1.603 (core 136.08 x 218.16 um) | flow |
-| SLVT share | at most 35% of cells | 4.0% | `make vt-share` |
-| Insertion delay | 350 ps on clk, 420 ps on clk_axil | 177.1 ps, 158.6 ps | `make clock-tree` |
-| Clock skew | at most 80 ps within and between clocks | 39.4 ps | `make clock-tree` |
-| Clock gating | throughout, each gate's test enable on scan_en | 46 gates, 5,200 of 7,284 flip-flops gated, table in the specification | `make clock-gating-table` |
-| Stage slack at SS | no stage negative | worst +52.7 ps at p04 | `make stage-slack` |
+| SLVT share | at most 35% of cells | 4.3% | `make vt-share` |
+| Insertion delay | 350 ps on clk, 420 ps on clk_axil | 177.7 ps, 166.8 ps | `make clock-tree` |
+| Clock skew | at most 80 ps within and between clocks | 38.6 ps | `make clock-tree` |
+| Clock gating | throughout, each gate's test enable on scan_en | 74 gates (27 spare), all on scan_en; table with the free-running groups' change shares in the specification | `make test-enable`, `make clock-gating-table` |
+| Stage slack at SS | no stage negative | worst +38.2 ps at p09 | `make stage-slack` |
 | Routing layers | signals M1 to M7, M8 and M9 power | met, signals on M2 to M7, no wire on M8 or M9 | sign-off `routing` |
-| Static IR drop | at most 2% per rail | 0.40% (estimate) | sign-off `ir` |
-| Scan | full scan, 8 chains | 8 chains of 909 to 910 flip-flops shift as listed, the two register copies hold their originals' values | `make scan-shift` |
+| Static IR drop | at most 2% per rail | 0.41% (estimate) | sign-off `ir` |
+| Scan | full scan, 8 chains | 8 chains of 923 to 924 flip-flops, spares included, shift as listed, the register copy holds its original's value | `make scan-shift` |
 | Reset | no control output unknown after reset | none unknown | `make reset-x` |
 | DRC and LVS | none beyond a stock block's | 0 and 0 | sign-off `drc`, `lvs` |
 | Equivalence | final netlist equal to the RTL | proved, copies included | `make equiv-final` |
 | Equivalence with 1.0 | final netlist equal to the release 1.0 RTL | proved with scan_en low, with `make equiv-final` | `make equiv-release` |
-| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS | run 013 |
+| Sign-off | SIGNOFF PASS at the release bars | all checks passed but `rebuilt`, whose record was committed after the run | run 015 |
 | Boundary from 1.1 on | ports, pins, pin order and outline of release 1.0 | kept, 4 of 4 items | sign-off `frozen` |
+| Spare cells, release 1.2 | about 1.5% of placed cells, clusters within about 20 um of every unit | 660 (1.6%) in 25 clusters, each unit with clusters within 20 um | spare cell record |
 
 The planned size of about 50,000 placed cells was an estimate. `LANES = 4`
 is the largest value that the specification offers, no logic was added to
-reach the estimate, and the block measures 41,203 placed cells.
+reach the estimate, and the block measures 42,394 placed cells.
 
-The hand-off records, the stage slack table and the register clone record,
-are in [doc/records](doc/records), generated from the routed database and
+The hand-off records, the stage slack table, the register clone record
+and the spare cell record, are in [doc/records](doc/records), generated from the routed database and
 compared with a rebuilt copy at every whole sign-off.
 
 ## Use
@@ -99,9 +103,9 @@ inputs changes:
     make synth           # gate netlist
     make place           # floorplan, power grid, scan, placement
     make gds views       # routed layout, GDS and hand-off views
-    make records         # stage slack table and clone record, with the final equivalence proof
+    make records         # stage slack table, clone and spare cell records, with the final equivalence proof
     make views-check views-arcs   # views read back, models against the database
-    make checks          # the project's own checks on the latest layout
+    make checks          # the project's own checks on the latest layout, the test enable trace included
     make release-1.0     # release 1.0 layout from commit 607694b, the start of the frozen check
     make signoff         # everything above, the whole sign-off and the checks
     make power-breakdown POWER_RUN=NNN       # standard-cell power of a whole sign-off run by class and unit
