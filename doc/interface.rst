@@ -87,8 +87,10 @@ which ``m_axis_rec_tvalid`` is high with that block's record. It is at most
 --------------
 
 After the last record of a frame, ``ceil(width x height / 4)`` beats of
-offsets, the last with ``m_axis_qp_tlast``. A frame's offsets may still be
-in progress while the next frame's records are sent. Holding
+offsets, the last with ``m_axis_qp_tlast``. Each offset is a signed 8-bit
+value from -CLIP to +CLIP, where CLIP is the field of STRENGTH in force
+for the frame (specification, section 5.6). A frame's offsets may still
+be in progress while the next frame's records are sent. Holding
 ``m_axis_qp_tready`` low eventually stops the input (specification,
 section 6.2), never drops an offset or a record.
 
@@ -103,7 +105,7 @@ and a write to it has no effect. Byte strobes select the bytes written.
 ================  ========  ======  ===============================================
 Register          Address   Access  Content
 ================  ========  ======  ===============================================
-ID                0x000     RO      0x4151_4D01
+ID                0x000     RO      0x4151_4D02. Bits 7:0 are the revision.
 CONTROL           0x004     RW      bit 0 COMMIT: write 1 to request a shadow copy
                                     at the next frame start. Reads 1 while a commit
                                     is pending. Writing 0 has no effect.
@@ -111,7 +113,9 @@ FRAME_SIZE        0x008     RW      bits 6:0 width in blocks, bits 22:16 height 
                                     blocks. Reset 120 x 68.
 EDGE_WEIGHT       0x00C     RW      bits 7:0, Q0.8. Reset 0x40 (0.25).
 RECIPROCAL        0x010     RW      bits 23:0, Q0.24. Reset 2,056 (1/8,160).
-STRENGTH          0x014     RW      bits 7:0, Q2.6. Reset 0x40 (1.0).
+STRENGTH          0x014     RW      bits 7:0 strength, Q2.6. Reset 0x40 (1.0).
+                                    bits 11:8 CLIP, the offset limit, 0 to 15.
+                                    Reset 12.
 STATUS            0x018     RW1C    bit 0 TLAST_ERROR, bit 1 TUSER_ERROR, bit 2
                                     FRAME_DONE (a frame's last offset beat was
                                     sent). Sticky. Writing 1 clears a bit.

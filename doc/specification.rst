@@ -305,15 +305,16 @@ left aligned and truncated: ``f = (cost << 11 >> n) mod 2048``.
 -------------------------------
 
 The frame sum ``F`` is the sum of the logs of all blocks of the frame
-(29 bits). With the reciprocal ``q`` (Q0.24, register RECIPROCAL) and the
-strength ``s`` (Q2.6, register STRENGTH) in force for the frame:
+(29 bits). With the reciprocal ``q`` (Q0.24, register RECIPROCAL), the
+strength ``s`` (Q2.6, STRENGTH bits 7:0) and the clip ``c`` (0 to 15,
+STRENGTH.CLIP, bits 11:8) in force for the frame:
 
 * ``mean = min(65535, (F q + 2^23) >> 24)``, rounded half up
 * for each block, ``d = log - mean`` (17-bit signed) and ``p = d s``
   (25-bit signed, 17 fractional bits)
 * ``o = sign(p) ((|p| + 2^16) >> 17)``, rounded half away from zero
-* the offset is ``o`` clipped to -12 to +12, as an 8-bit two's complement
-  value
+* the offset is ``o`` clipped to ``-c`` to ``+c``, as an 8-bit two's
+  complement value
 
 The reciprocal is software's, normally ``round(2^24 / (width x height))``.
 The engine uses it as programmed.
@@ -382,20 +383,22 @@ one cycle at the start of a frame that takes the shadow copy
   copy taken before its first beat.
 * The edge weight of a block is the shadow's value in the cycle that the
   block's last beat is in ``p01``.
-* The reciprocal, strength and block count of a frame are the shadow's
-  values in the cycle that the frame's last beat is in ``p01``. The
-  normalization unit keeps them until the frame's offsets have been sent.
+* The reciprocal, strength, clip and block count of a frame are the
+  shadow's values in the cycle that the frame's last beat is in ``p01``.
+  The normalization unit keeps them until the frame's offsets have been
+  sent.
 
 6.5 Shadow copy
 ---------------
 
 Register writes reach the engine only through a shadow copy of FRAME_SIZE,
-EDGE_WEIGHT, RECIPROCAL and STRENGTH. The copy is taken in the cycle that
-the first beat of a frame reaches the head of the skid buffer, when a
-commit is pending, and the beat then enters ``p01`` one cycle later. A
-commit is pending after software writes 1 to CONTROL.COMMIT and after a
-core reset. It is cleared when the copy is taken. A commit written in the
-same cycle as a copy stays pending for the next frame.
+EDGE_WEIGHT, RECIPROCAL and STRENGTH, both fields of STRENGTH included.
+The copy is taken in the cycle that the first beat of a frame reaches the
+head of the skid buffer, when a commit is pending, and the beat then
+enters ``p01`` one cycle later. A commit is pending after software writes
+1 to CONTROL.COMMIT and after a core reset. It is cleared when the copy
+is taken. A commit written in the same cycle as a copy stays pending for
+the next frame.
 
 6.6 Protocol errors
 -------------------
@@ -707,8 +710,8 @@ register hold nothing to write.
 10.4 Normalization
 ------------------
 
-``u_normalize`` latches the block count, reciprocal and strength in the
-cycle that ``p01_frame_last`` is high with ``p01_valid``, and the frame
+``u_normalize`` latches the block count, reciprocal, strength and clip in
+the cycle that ``p01_frame_last`` is high with ``p01_valid``, and the frame
 sum with ``frame_sum_valid``. It starts reading once ``map_write_idle``
 is high. A read request names a bank address ``i``, the words ``2i`` (bank
 0) and ``2i + 1`` (bank 1), which hold blocks ``4i`` to ``4i + 3``.
