@@ -22,7 +22,8 @@ LANES = 4
 BEATS_PER_BLOCK = 256
 RECIPROCAL_MAX = (1 << 24) - 1
 MEAN_MAX = 65535
-OFFSET_LIMIT = 12
+CLIP_RESET = 12
+CLIP_MAX = 15
 FRAME_NUMBER_MODULUS = 512
 
 MODE_NAMES = ("dc", "horizontal", "vertical", "plane")
@@ -39,13 +40,14 @@ class Settings:
     """Frame settings as held by the shadow copy."""
 
     def __init__(self, width, height, edge_weight=0x40, reciprocal=None,
-                 strength=0x40):
+                 strength=0x40, clip=CLIP_RESET):
         self.width = width
         self.height = height
         self.edge_weight = edge_weight
         self.reciprocal = (default_reciprocal(width * height)
                            if reciprocal is None else reciprocal)
         self.strength = strength
+        self.clip = clip
 
     @property
     def blocks(self):
@@ -56,17 +58,20 @@ class Settings:
                 | self.height << 8
                 | self.edge_weight << 16
                 | self.reciprocal << 24
-                | self.strength << 48)
+                | self.strength << 48
+                | self.clip << 56)
 
     @classmethod
     def from_word(cls, word):
         return cls(word & 0x7F, (word >> 8) & 0x7F, (word >> 16) & 0xFF,
-                   (word >> 24) & 0xFFFFFF, (word >> 48) & 0xFF)
+                   (word >> 24) & 0xFFFFFF, (word >> 48) & 0xFF,
+                   (word >> 56) & 0xF)
 
     def as_dict(self):
         return {"width": self.width, "height": self.height,
                 "edge_weight": self.edge_weight,
-                "reciprocal": self.reciprocal, "strength": self.strength}
+                "reciprocal": self.reciprocal, "strength": self.strength,
+                "clip": self.clip}
 
 
 def default_reciprocal(count):
@@ -277,12 +282,20 @@ def frame_mean(frame_sum, reciprocal):
     return min(MEAN_MAX, (frame_sum * reciprocal + 2 ** 23) >> 24)
 
 
-def qp_offset(log, mean, strength):
+def qp_offset(log, mean, strength, clip=CLIP_RESET):
     """Signed QP offset of one block before packing."""
+    return clip_offset(scaled_offset(log, mean, strength), clip)
+
+
+def scaled_offset(log, mean, strength):
+    """Rounded offset before the clip."""
     product = (log - mean) * strength
     magnitude = (abs(product) + 2 ** 16) >> 17
-    offset = -magnitude if product < 0 else magnitude
-    return max(-OFFSET_LIMIT, min(OFFSET_LIMIT, offset))
+    return -magnitude if product < 0 else magnitude
+
+
+def clip_offset(offset, clip):
+    return max(-clip, min(clip, offset))
 
 
 # ----------------------------------------------------------------------------
@@ -325,10 +338,10 @@ def run_frame(source, previous, settings, frame_number):
 
     frame_sum = sum(result["log"] for result in results)
     mean = frame_mean(frame_sum, settings.reciprocal)
-    offsets = [qp_offset(result["log"], mean, settings.strength)
-               for result in results]
-    for result, offset in zip(results, offsets):
-        result["offset"] = offset
+    for result in results:
+        result["scaled"] = scaled_offset(result["log"], mean, settings.strength)
+        result["offset"] = clip_offset(result["scaled"], settings.clip)
+    offsets = [result["offset"] for result in results]
 
     records = [record_word(result, index == len(results) - 1, frame_number)
                for index, result in enumerate(results)]
@@ -470,17 +483,19 @@ def command_show(arguments):
     output = outputs[arguments.frame]
     settings = settings_list[arguments.frame]
     print("frame %d  %dx%d blocks  weight 0x%02x  reciprocal 0x%06x  "
-          "strength 0x%02x" % (arguments.frame, settings.width, settings.height,
-                               settings.edge_weight, settings.reciprocal,
-                               settings.strength))
+          "strength 0x%02x  clip %d"
+          % (arguments.frame, settings.width, settings.height,
+             settings.edge_weight, settings.reciprocal, settings.strength,
+             settings.clip))
     print("frame sum %d  mean %d" % (output["frame_sum"], output["mean"]))
-    print("%4s %4s %9s %9s %9s %4s %9s %6s %6s"
-          % ("bx", "by", "intra", "sad", "edge", "flag", "cost", "log", "qp"))
+    print("%4s %4s %9s %9s %9s %4s %9s %6s %6s %6s"
+          % ("bx", "by", "intra", "sad", "edge", "flag", "cost", "log",
+             "scaled", "qp"))
     for result in output["blocks"]:
-        print("%4d %4d %9d %9d %9d %4d %9d %6d %6d"
+        print("%4d %4d %9d %9d %9d %4d %9d %6d %6d %6d"
               % (result["bx"], result["by"], result["intra"], result["sad"],
                  result["edge"], result["temporal"], result["cost"],
-                 result["log"], result["offset"]))
+                 result["log"], result["scaled"], result["offset"]))
         if arguments.modes:
             for k, costs in enumerate(result["modes"]):
                 text = "  ".join("%s %d" % (mode, costs[mode])

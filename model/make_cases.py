@@ -397,6 +397,87 @@ def check_extremes(case, outputs):
     assert outputs[1]["blocks"][0]["sad"] == 1024 * 1023
 
 
+# ----------------------------------------------------------------------------
+# Offset clip
+# ----------------------------------------------------------------------------
+
+CLIP_VALUES = (model.CLIP_RESET, 0, 1, 11, 15)
+CLIP_TARGETS = (0, 0, 1, -1, 2, -2, 3, -3, 6, -6, 11, -11, 12, -12, 13, -13,
+                14, -14, 15, -15, 16, -16, 20, -20)
+CLIP_STRENGTH = 0xFF
+CLIP_BASE_LOG = 11 * 2048
+
+
+def sad_frame(rng, height, width, sads):
+    """Uniform random source, previous frame off by a set SAD per block.
+
+    Each block's SAD stays far below its intra cost, so with an edge
+    weight of 0 the block cost is exactly the SAD.
+    """
+    source, _ = uniform_frame(rng, height, width)
+    previous = source.copy()
+    columns = width // model.BLOCK
+    for index, sad in enumerate(sads):
+        by, bx = divmod(index, columns)
+        rows = slice(model.BLOCK * by, model.BLOCK * (by + 1))
+        cols = slice(model.BLOCK * bx, model.BLOCK * (bx + 1))
+        pixels = model.BLOCK * model.BLOCK
+        steps = np.full(pixels, sad // pixels, dtype=np.int64)
+        steps[:sad % pixels] += 1
+        block = source[rows, cols]
+        signs = np.where(block < 512, 1, -1)
+        previous[rows, cols] = block + signs * steps.reshape(block.shape)
+    return source, previous
+
+
+def cost_for_log(target):
+    """Least cost whose log2 reaches the target log."""
+    cost = max(1, int(2 ** (target / 2048.0)) - 2)
+    while model.log2_u5_11(cost) < target:
+        cost += 1
+    return cost
+
+
+def case_clip():
+    seed = 9009
+    case = Case("clip", "One 6 x 4 frame whose offsets before the clip reach "
+                "-20 to +20, sent with the clips %s." % ", ".join(
+                    str(clip) for clip in CLIP_VALUES), seed)
+    rng = np.random.RandomState(seed)
+    targets = list(CLIP_TARGETS)
+    assert len(targets) == 24
+    rng.shuffle(targets)
+
+    # Each log sits in the middle of its offset's rounding step
+    logs = [CLIP_BASE_LOG + (target * 2 ** 17) // CLIP_STRENGTH for target in targets]
+    source, previous = sad_frame(rng, 128, 192, [cost_for_log(log) for log in logs])
+    for clip in CLIP_VALUES:
+        settings = model.Settings(6, 4, 0x00, model.default_reciprocal(24),
+                                  CLIP_STRENGTH, clip)
+        case.add_frame(source, previous, settings,
+                       "random source, set SAD per block, clip %d" % clip)
+    case.notes = {index: {"offsets_before_clip": sorted(targets)}
+                  for index in range(len(CLIP_VALUES))}
+    return case
+
+
+def check_clip(case, outputs):
+    for output, (_, _, settings, _) in zip(outputs, case.frames):
+        blocks = output["blocks"]
+        assert all(result["temporal"] and result["cost"] == result["sad"]
+                   for result in blocks), "a block cost is not its SAD"
+        scaled = sorted(result["scaled"] for result in blocks)
+        assert scaled == sorted(CLIP_TARGETS), scaled
+        clip = settings.clip
+        offsets = [result["offset"] for result in blocks]
+        assert max(offsets) == clip and min(offsets) == -clip
+        assert any(value > clip for value in scaled)
+        assert any(value < -clip for value in scaled)
+        if clip > 0:
+            assert clip in scaled and -clip in scaled, "no offset exactly at the clip"
+    assert max(abs(value) for value in CLIP_TARGETS) > model.CLIP_MAX
+
+
 CASES = [
     ("workload",   case_workload, check_workload),
     ("random_3x2", case_random,   None),
@@ -406,6 +487,7 @@ CASES = [
     ("corner",     case_corner,   check_corner),
     ("errors",     case_errors,   None),
     ("extremes",   case_extremes, check_extremes),
+    ("clip",       case_clip,     check_clip),
 ]
 
 

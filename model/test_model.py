@@ -89,6 +89,30 @@ def test_offset_clips_at_12():
     assert model.qp_offset(47103, 0, 0) == 0
 
 
+def test_offset_clip_values():
+    above = 16 * 2048
+    assert model.qp_offset(above, 0, 64, 0) == 0
+    assert model.qp_offset(0, above, 64, 0) == 0
+    assert model.qp_offset(2048, 0, 64, 1) == 1
+    assert model.qp_offset(2 * 2048, 0, 64, 1) == 1
+    assert model.qp_offset(0, 2 * 2048, 64, 1) == -1
+    assert model.qp_offset(11 * 2048, 0, 64, 11) == 11
+    assert model.qp_offset(0, 12 * 2048, 64, 11) == -11
+    assert model.qp_offset(13 * 2048, 0, 64, 12) == 12
+    assert model.qp_offset(13 * 2048, 0, 64) == 12
+    assert model.qp_offset(13 * 2048, 0, 64, 15) == 13
+    assert model.qp_offset(0, 15 * 2048, 64, 15) == -15
+    assert model.qp_offset(above, 0, 64, 15) == 15
+    assert model.qp_offset(47103, 0, 255, 15) == 15
+    assert model.qp_offset(0, 65535, 255, 15) == -15
+
+
+def test_scaled_offset_is_not_clipped():
+    assert model.scaled_offset(47103, 0, 255) == 92
+    assert model.scaled_offset(0, 65535, 255) == -127
+    assert model.clip_offset(-127, 15) == -15
+
+
 def test_offset_packing():
     beats = model.offset_beats([1, -1, 12, -12, 3])
     assert beats == [(0xF40CFF01, False), (0x00000003, True)]
@@ -210,6 +234,31 @@ def test_beat_positions():
     assert model.beat_position(17) == (12, 0)
     assert model.beat_position(64) == (0, 8)
     assert model.beat_position(255) == (28, 31)
+
+
+def test_settings_word_holds_clip():
+    settings = model.Settings(6, 4, 0x00, 0x0AAAAB, 0xFF, 11)
+    assert settings.word() == 0x0BFF0AAAAB000406
+    copy = model.Settings.from_word(settings.word())
+    assert copy.as_dict() == settings.as_dict()
+    assert model.Settings(2, 1).clip == 12
+    assert model.Settings.from_word(0x00400AAAAB400406).clip == 0
+
+
+def test_frame_takes_its_clip():
+    source = np.zeros((32, 64), dtype=np.int64)
+    source[:, 32:] = np.tile([0, 1023], (32, 16))
+    outputs = {}
+    for clip in (0, 1, 12, 15):
+        settings = model.Settings(2, 1, 0x40, None, 0xFF, clip)
+        outputs[clip] = model.run_frame(source, source, settings, 0)
+    assert [result["log"] for result in outputs[12]["blocks"]] == [0, 39325]
+    assert outputs[12]["mean"] == 19663
+    assert [result["scaled"] for result in outputs[12]["blocks"]] == [-38, 38]
+    assert outputs[0]["offsets"] == [(0x0000, True)]
+    assert outputs[1]["offsets"] == [(0x01FF, True)]
+    assert outputs[12]["offsets"] == [(0x0CF4, True)]
+    assert outputs[15]["offsets"] == [(0x0FF1, True)]
 
 
 def test_beats_round_trip():
