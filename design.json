@@ -71,7 +71,9 @@
       "+test=large",
       "+test=corner",
       "+test=extremes",
-      "+test=registers"
+      "+test=registers",
+      "+test=clip",
+      "+test=clip_write"
     ]
   },
   "spec": "doc/specification.rst",

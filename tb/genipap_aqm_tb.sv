@@ -34,11 +34,11 @@ module genipap_aqm_tb;
   localparam logic [11:0] AddrIrqEnable  = 12'h01C;
   localparam logic [11:0] AddrFrameCount = 12'h020;
 
-  localparam logic [31:0] IdValue         = 32'h4151_4D01;
+  localparam logic [31:0] IdValue         = 32'h4151_4D02;
   localparam logic [31:0] ResetFrameSize  = 32'h0044_0078;
   localparam logic [31:0] ResetEdgeWeight = 32'h0000_0040;
   localparam logic [31:0] ResetReciprocal = 32'd2056;
-  localparam logic [31:0] ResetStrength   = 32'h0000_0040;
+  localparam logic [31:0] ResetStrength   = 32'h0000_0C40;
 
   localparam logic [31:0] StatusTlast     = 32'h1;
   localparam logic [31:0] StatusTuser     = 32'h2;
@@ -724,7 +724,7 @@ module genipap_aqm_tb;
   endfunction
 
   function automatic bit same_settings(int a, int b);
-    return case_settings[a][55:0] == case_settings[b][55:0];
+    return case_settings[a][59:0] == case_settings[b][59:0];
   endfunction
 
   function automatic bit constant_settings();
@@ -843,14 +843,14 @@ module genipap_aqm_tb;
     reg_write(AddrFrameSize,  size_word(f));
     reg_write(AddrEdgeWeight, {24'd0, case_settings[f][23:16]});
     reg_write(AddrReciprocal, {8'd0, case_settings[f][47:24]});
-    reg_write(AddrStrength,   {24'd0, case_settings[f][55:48]});
+    reg_write(AddrStrength,   {20'd0, case_settings[f][59:48]});
   endtask
 
   task automatic expect_settings(input int f, input string what);
     expect_register(AddrFrameSize,  size_word(f), what);
     expect_register(AddrEdgeWeight, {24'd0, case_settings[f][23:16]}, what);
     expect_register(AddrReciprocal, {8'd0, case_settings[f][47:24]}, what);
-    expect_register(AddrStrength,   {24'd0, case_settings[f][55:48]}, what);
+    expect_register(AddrStrength,   {20'd0, case_settings[f][59:48]}, what);
   endtask
 
   task automatic expect_reset_values(input string what);
@@ -915,7 +915,7 @@ module genipap_aqm_tb;
                          p, p - 1));
         while (records_received <= seg_record_start[p - 1]) @(negedge clk);
         reg_write(AddrReciprocal, {8'd0, case_settings[f][47:24]});
-        reg_write(AddrStrength,   {24'd0, case_settings[f][55:48]});
+        reg_write(AddrStrength,   {20'd0, case_settings[f][59:48]});
         straddle_done = 1'b1;
       end
       reg_write(AddrControl, 32'd1);
@@ -1570,9 +1570,9 @@ module genipap_aqm_tb;
     reg_write(AddrEdgeWeight, 32'h0000_0000, 4'b1110);
     expect_register(AddrEdgeWeight, 32'h0000_00FF, "EDGE_WEIGHT upper bytes");
     reg_write(AddrStrength, 32'hFFFF_FF81);
-    expect_register(AddrStrength, 32'h0000_0081, "STRENGTH");
+    expect_register(AddrStrength, 32'h0000_0F81, "STRENGTH");
     reg_write(AddrStrength, 32'h0000_0033, 4'b0000);
-    expect_register(AddrStrength, 32'h0000_0081, "STRENGTH without strobes");
+    expect_register(AddrStrength, 32'h0000_0F81, "STRENGTH without strobes");
     reg_write(AddrIrqEnable, 32'hFFFF_FFFF);
     expect_register(AddrIrqEnable, 32'h0000_0007, "IRQ_ENABLE of all ones");
     reg_write(AddrIrqEnable, 32'h0000_0000);
@@ -1662,6 +1662,142 @@ module genipap_aqm_tb;
     expect_irq(1'b0, "STATUS 0");
   endtask
 
+  // --------------------------------------------------------------------------
+  // Offset clip
+  // --------------------------------------------------------------------------
+
+  function automatic logic [3:0] clip_of(int f);
+    return case_settings[f][59:56];
+  endfunction
+
+  function automatic logic [31:0] strength_word(logic [3:0] clip, logic [7:0] strength);
+    return {20'd0, clip, strength};
+  endfunction
+
+  // CLIP alone through byte 1, with ones in its unused bits and elsewhere
+  task automatic write_clip(input logic [3:0] clip);
+    reg_write(AddrStrength, {16'hFFFF, 4'hF, clip, 8'hFF}, 4'b0010);
+  endtask
+
+  task automatic load_clip_case();
+    load_case("clip");
+    if (case_frames != 5) fail("clip case needs five frames");
+    for (int f = 1; f < case_frames; f++)
+      if (case_settings[f][55:0] != case_settings[0][55:0]) fail("clip case frames differ in more than CLIP");
+    if (clip_of(0) != 4'd12 || clip_of(1) != 4'd0 || clip_of(2) != 4'd1 || clip_of(3) != 4'd11 ||
+        clip_of(4) != 4'd15)
+      fail("clip case frames are not at the clips 12, 0, 1, 11 and 15");
+  endtask
+
+  // Read-back and reset value of CLIP, then frames at CLIP 12, 0, 1, 11 and
+  // 15. Frame 0 runs on the reset value. Each frame's offsets are held until
+  // the next frame has taken its copy with another CLIP.
+  task automatic run_clip();
+    logic [7:0] strength;
+    load_clip_case();
+    strength = case_settings[0][55:48];
+    axil_random = 1'b1;
+
+    // Register
+    expect_register(AddrStrength, ResetStrength, "CLIP reset value");
+    for (int c = 0; c < 16; c++) begin
+      write_clip(4'(c));
+      expect_register(AddrStrength, strength_word(4'(c), 8'h40), $sformatf("CLIP %0d written through byte 1", c));
+    end
+    reg_write(AddrStrength, 32'hFFFF_F033, 4'b0001);
+    expect_register(AddrStrength, 32'h0000_0F33, "strength through byte 0 with CLIP 15");
+    reg_write(AddrStrength, 32'h0000_0000, 4'b1101);
+    expect_register(AddrStrength, 32'h0000_0F00, "CLIP without byte 1");
+    reg_write(AddrStrength, 32'hFFFF_0B77);
+    expect_register(AddrStrength, 32'h0000_0B77, "STRENGTH with CLIP 11");
+    @(posedge clk);
+    rst_n <= 1'b0;
+    wait_cycles(12);
+    @(posedge clk);
+    rst_n <= 1'b1;
+    wait_cycles(4);
+    expect_register(AddrStrength, 32'h0000_0B77, "CLIP across a core reset");
+    @(posedge clk);
+    axil_rst_n <= 1'b0;
+    wait_cycles(12);
+    @(posedge clk);
+    axil_rst_n <= 1'b1;
+    wait_cycles(4);
+    expect_register(AddrStrength, ResetStrength, "CLIP after a register reset");
+    axil_random = 1'b0;
+
+    // Frame 0 with the reset value of CLIP: the strength goes through byte 0
+    for (int f = 0; f < case_frames; f++) schedule.push_back(f);
+    build_segment();
+    reg_write(AddrFrameSize,  size_word(0));
+    reg_write(AddrEdgeWeight, {24'd0, case_settings[0][23:16]});
+    reg_write(AddrReciprocal, {8'd0, case_settings[0][47:24]});
+    reg_write(AddrStrength,   {16'hFFFF, 8'h00, strength}, 4'b0001);
+    expect_register(AddrStrength, strength_word(4'd12, strength), "strength of frame 0 over the reset CLIP");
+    reg_write(AddrControl, 32'd1);
+    offset_ready_mode = ReadyLow;
+    drive_enable = 1'b1;
+    fork
+      wait_segment_done();
+
+      // CLIP of each later frame through byte 1, committed after the copy
+      // of the frame before
+      for (int p = 1; p < seg_frames; p++) begin
+        wait_commit_taken();
+        write_clip(clip_of(p));
+        reg_write(AddrControl, 32'd1);
+        commit_done_cycle[p] = cycle;
+        @(negedge clk);
+        @(negedge clk);
+        check_commit_in_time(p);
+      end
+
+      // Offsets of frame p held until frame p + 1 has taken its copy
+      for (int p = 0; p + 1 < seg_frames; p++) begin
+        while (records_received < seg_record_start[p + 1] || handshake_cycle[seg_frame_start[p + 1]] < 0)
+          @(negedge clk);
+        wait_cycles(100);
+        if (offsets_received >= seg_offset_start[p + 1] || !qp_valid)
+          fail($sformatf("no offset of frame %0d waiting when frame %0d had taken its copy", p, p + 1));
+        offset_ready_mode = ReadyHigh;
+        while (offsets_received < seg_offset_start[p + 1]) @(negedge clk);
+        if (p + 2 < seg_frames) offset_ready_mode = ReadyLow;
+      end
+    join
+    finish_run();
+    expect_register(AddrStrength, strength_word(clip_of(4), strength), "STRENGTH after the frames");
+  endtask
+
+  // CLIP written in mid-frame without a commit: that frame and the next keep
+  // CLIP 15, and the frame after a later commit takes CLIP 11
+  task automatic run_clip_write();
+    logic [7:0] strength;
+    load_clip_case();
+    strength = case_settings[0][55:48];
+    schedule = '{4, 4, 3};
+    start_segment_with_settings();
+    drive_enable = 1'b1;
+
+    wait_handshake(seg_frame_start[0] + 2000);
+    write_clip(clip_of(3));
+    expect_register(AddrStrength, strength_word(clip_of(3), strength), "CLIP written in mid-frame");
+    expect_register(AddrControl, 32'd0, "no commit after the CLIP write");
+    if (handshake_cycle[seg_frame_start[1] - 1] >= 0) fail("frame 0 ended before CLIP was written");
+
+    wait_handshake(seg_frame_start[1] + 1000);
+    expect_register(AddrControl, 32'd0, "frame 1 started without a commit");
+    reg_write(AddrControl, 32'd1);
+    commit_done_cycle[2] = cycle;
+    @(negedge clk);
+    @(negedge clk);
+    check_commit_in_time(2);
+
+    wait_segment_done();
+    finish_run();
+    expect_register(AddrControl, 32'd0, "commit taken by frame 2");
+    expect_register(AddrStrength, strength_word(clip_of(3), strength), "STRENGTH after the frames");
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1700,6 +1836,8 @@ module genipap_aqm_tb;
       "corner":       run_case("corner", 0, ReadyRandom, ReadyHigh);
       "extremes":     run_case("extremes", 0, ReadyHigh, ReadyHigh);
       "registers":    run_registers();
+      "clip":         run_clip();
+      "clip_write":   run_clip_write();
       default:        fail($sformatf("unknown test %0s", test_name));
     endcase
 

@@ -25,6 +25,8 @@ runs=(
   "+test=corner"
   "+test=extremes"
   "+test=registers"
+  "+test=clip"
+  "+test=clip_write"
 )
 
 # ----------------------------------------------------------------------------
