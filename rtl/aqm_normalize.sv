@@ -13,6 +13,7 @@ module aqm_normalize (
   input  logic [6:0]  frame_height,
   input  logic [23:0] reciprocal,
   input  logic [7:0]  strength,
+  input  logic [3:0]  clip,
   input  logic        frame_sum_valid,
   input  logic [28:0] frame_sum,
   input  logic        map_write_idle,
@@ -134,6 +135,7 @@ module aqm_normalize (
   logic [6:0]  height_latched;
   logic [23:0] reciprocal_latched;
   logic [7:0]  strength_latched;
+  logic [3:0]  clip_latched;
   logic [12:0] block_count;
   logic [10:0] last_address;
 
@@ -143,6 +145,7 @@ module aqm_normalize (
       height_latched     <= frame_height;
       reciprocal_latched <= reciprocal;
       strength_latched   <= strength;
+      clip_latched       <= clip;
     end
     if (state == STATE_PRODUCT) begin
       block_count <= 13'(width_latched * height_latched);
@@ -293,7 +296,7 @@ module aqm_normalize (
     magnitude_bits = negative ? ~value[23:16] : value[23:16];
     round_up       = magnitude_bits[0] | (negative & (value[15:0] == 16'd0));
     magnitude      = {1'b0, magnitude_bits[7:1]} + {7'd0, round_up};
-    clipped        = (magnitude > 8'd12) ? 8'd12 : magnitude;
+    clipped        = (magnitude > {4'd0, clip_latched}) ? {4'd0, clip_latched} : magnitude;
     return negative ? -clipped : clipped;
   endfunction
 

@@ -38,7 +38,8 @@ module aqm_registers (
   output logic [6:0]  frame_height,
   output logic [7:0]  edge_weight,
   output logic [23:0] reciprocal,
-  output logic [7:0]  strength
+  output logic [7:0]  strength,
+  output logic [3:0]  clip
 );
 
   // --------------------------------------------------------------------------
@@ -55,12 +56,13 @@ module aqm_registers (
   localparam logic [9:0]  ADDRESS_IRQ_ENABLE  = 10'h007;
   localparam logic [9:0]  ADDRESS_FRAME_COUNT = 10'h008;
 
-  localparam logic [31:0] IDENTIFIER          = 32'h4151_4D01;
+  localparam logic [31:0] IDENTIFIER          = 32'h4151_4D02;
   localparam logic [6:0]  WIDTH_MAX           = 7'd120;
   localparam logic [6:0]  HEIGHT_MAX          = 7'd68;
   localparam logic [7:0]  EDGE_WEIGHT_RESET   = 8'h40;
   localparam logic [23:0] RECIPROCAL_RESET    = 24'd2056;
   localparam logic [7:0]  STRENGTH_RESET      = 8'h40;
+  localparam logic [3:0]  CLIP_RESET          = 4'd12;
 
   // --------------------------------------------------------------------------
   // Register domain reset
@@ -164,6 +166,7 @@ module aqm_registers (
   logic [7:0]  edge_weight_register;
   logic [23:0] reciprocal_register;
   logic [7:0]  strength_register;
+  logic [3:0]  clip_register;
   logic [2:0]  irq_enable_register;
   logic [6:0]  width_written;
   logic [6:0]  height_written;
@@ -192,6 +195,7 @@ module aqm_registers (
       edge_weight_register <= EDGE_WEIGHT_RESET;
       reciprocal_register  <= RECIPROCAL_RESET;
       strength_register    <= STRENGTH_RESET;
+      clip_register        <= CLIP_RESET;
       irq_enable_register  <= 3'b000;
     end else if (write_enable) begin
       case (write_address)
@@ -209,6 +213,7 @@ module aqm_registers (
         end
         ADDRESS_STRENGTH: begin
           if (write_strobe[0]) strength_register <= write_data[7:0];
+          if (write_strobe[1]) clip_register     <= write_data[11:8];
         end
         ADDRESS_IRQ_ENABLE: begin
           if (write_strobe[0]) irq_enable_register <= write_data[2:0];
@@ -313,7 +318,7 @@ module aqm_registers (
       ADDRESS_FRAME_SIZE:  read_data = {9'd0, height_register, 9'd0, width_register};
       ADDRESS_EDGE_WEIGHT: read_data = {24'd0, edge_weight_register};
       ADDRESS_RECIPROCAL:  read_data = {8'd0, reciprocal_register};
-      ADDRESS_STRENGTH:    read_data = {24'd0, strength_register};
+      ADDRESS_STRENGTH:    read_data = {20'd0, clip_register, strength_register};
       ADDRESS_STATUS:      read_data = {29'd0, status};
       ADDRESS_IRQ_ENABLE:  read_data = {29'd0, irq_enable_register};
       ADDRESS_FRAME_COUNT: read_data = {16'd0, frame_count};
@@ -343,6 +348,7 @@ module aqm_registers (
   logic [7:0]  edge_weight_source;
   logic [23:0] reciprocal_source;
   logic [7:0]  strength_source;
+  logic [3:0]  clip_source;
 
   always_comb begin
     if (register_reset) begin
@@ -351,12 +357,14 @@ module aqm_registers (
       edge_weight_source = EDGE_WEIGHT_RESET;
       reciprocal_source  = RECIPROCAL_RESET;
       strength_source    = STRENGTH_RESET;
+      clip_source        = CLIP_RESET;
     end else begin
       width_source       = width_register;
       height_source      = height_register;
       edge_weight_source = edge_weight_register;
       reciprocal_source  = reciprocal_register;
       strength_source    = strength_register;
+      clip_source        = clip_register;
     end
   end
 
@@ -367,12 +375,14 @@ module aqm_registers (
       edge_weight  <= EDGE_WEIGHT_RESET;
       reciprocal   <= RECIPROCAL_RESET;
       strength     <= STRENGTH_RESET;
+      clip         <= CLIP_RESET;
     end else if (shadow_load) begin
       frame_width  <= width_source;
       frame_height <= height_source;
       edge_weight  <= edge_weight_source;
       reciprocal   <= reciprocal_source;
       strength     <= strength_source;
+      clip         <= clip_source;
     end
   end
 

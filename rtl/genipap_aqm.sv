@@ -99,6 +99,7 @@ module genipap_aqm (
   logic [7:0]  edge_weight;
   logic [23:0] reciprocal;
   logic [7:0]  strength;
+  logic [3:0]  clip;
   logic        commit_pending;
   logic        shadow_load;
   logic        tlast_error;
@@ -314,6 +315,7 @@ module genipap_aqm (
     .frame_height       (frame_height),
     .reciprocal         (reciprocal),
     .strength           (strength),
+    .clip               (clip),
     .frame_sum_valid    (frame_sum_valid),
     .frame_sum          (frame_sum),
     .map_write_idle     (map_write_idle),
@@ -371,7 +373,8 @@ module genipap_aqm (
     .frame_height    (frame_height),
     .edge_weight     (edge_weight),
     .reciprocal      (reciprocal),
-    .strength        (strength)
+    .strength        (strength),
+    .clip            (clip)
   );
 
 endmodule
