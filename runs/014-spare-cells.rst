@@ -48,6 +48,8 @@ Run  Change                                           Power     Setup (ps)   Ver
 015  the spare gates' functional enable tied high,    27.38 mW  +23.6        PASS but ``rebuilt``
      spare flops kept LVT through recovery                                   (record not yet
                                                                              committed)
+016  release 1.2, a clean clone of commit 897c6f7     27.38 mW  +23.6        release PASS, 31
+                                                                             checks
 ===  ===============================================  ========  ===========  ======================
 
 In run 014 the spare flip-flops had no clock in the ``func`` mode, since
@@ -108,8 +110,15 @@ clock tree that now balances 27 short spare branches against the rest
 5. Release run
 ==============
 
-Run 016 is release 1.2 from a clean clone. Its figures are given in
-``README.rst`` of this folder.
+Run 016 is release 1.2, commit 897c6f7, from a clean clone in an empty
+build folder: ``make signoff SIGNOFF_FLAGS="--release -j 10"``, which
+built release 1.0 for the frozen check, the layout, its views and records,
+and ran the sign-off and the own checks, in 21 minutes. Every recorded
+figure equals run 015's. The verdict and the own checks read::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS genipap_aqm: 31 passed; not applicable: antenna, levels, faults
+    checks: 8 passed, 0 failed
 
 6. Misses and weaknesses
 ========================

@@ -12,16 +12,18 @@ the notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 <img src="doc/images/genipap_aqm_routed.png" alt="Routed layout" width="240">
 
-Release 1.2 adds spare cells in the base layers, so that a functional
-change after tape-out can be made in the metal layers alone. It keeps the
-function, pins, pin order and outline of releases 1.0 and 1.1, and holds
-660 spare cells in 25 clusters on a 27 um grid (specification, section
-8.4, and the spare cell record in [doc/records](doc/records)). Its layout
-passed the whole sign-off with the release 1.2 goals in run 015, where
-only the spare cell record, committed after the run, was not yet in place.
-The block draws 27.4 mW on the workload against release 1.1's 27.0 mW,
-0.16 mW of it in the spare cells. The runs, the before-and-after table and
-the weaknesses that remain are in
+Release 1.2 is commit 897c6f7. It adds spare cells in the base layers,
+so that a functional change after tape-out can be made in the metal layers
+alone, and keeps the function, pins, pin order and outline of releases 1.0
+and 1.1. It holds 660 spare cells in 25 clusters on a 27 um grid
+(specification, section 8.4, and the spare cell record in
+[doc/records](doc/records)). A clean clone of it passed the whole sign-off
+at the release bars (`SIGNOFF PASS`, 31 checks, run 016), with the release
+1.2 goals, the frozen boundary check against release 1.0, the hand-off
+records rebuilt equal to the committed ones and the project's own checks
+(8 of 8). The block draws 27.4 mW on the workload against release 1.1's
+27.0 mW, 0.16 mW of it in the spare cells. The runs, the before-and-after
+table and the weaknesses that remain are in
 [runs/014-spare-cells.rst](runs/014-spare-cells.rst).
 No sign-off item is open: open items would stand
 in [signoff/pending](signoff/pending), which lists none. One of the
@@ -44,7 +46,8 @@ frozen check. Its record is [runs/009-release-1.0.rst](runs/009-release-1.0.rst)
 ## Targets
 
 The targets of the specification and of releases 1.1 and 1.2 are given
-below with the figures of run 015 and the check that gave each. Runs are recorded in
+below with the figures of the release run 016 (commit 897c6f7, equal to
+run 015) and the check that gave each. Runs are recorded in
 [runs/](runs/README.rst). Figures through the SRAMs rest on their
 typical-only views and are estimates.
 
@@ -74,7 +77,7 @@ typical-only views and are estimates.
 | DRC and LVS | none beyond a stock block's | 0 and 0 | sign-off `drc`, `lvs` |
 | Equivalence | final netlist equal to the RTL | proved, copies included | `make equiv-final` |
 | Equivalence with 1.0 | final netlist equal to the release 1.0 RTL | proved with scan_en low, with `make equiv-final` | `make equiv-release` |
-| Sign-off | SIGNOFF PASS at the release bars | all checks passed but `rebuilt`, whose record was committed after the run | run 015 |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 31 checks | run 016 |
 | Boundary from 1.1 on | ports, pins, pin order and outline of release 1.0 | kept, 4 of 4 items | sign-off `frozen` |
 | Spare cells, release 1.2 | about 1.5% of placed cells, clusters within about 20 um of every unit | 660 (1.6%) in 25 clusters, each unit with clusters within 20 um | spare cell record |
 
