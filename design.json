@@ -71,9 +71,7 @@
       "+test=large",
       "+test=corner",
       "+test=extremes",
-      "+test=registers",
-      "+test=clip",
-      "+test=clip_write"
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

@@ -383,6 +383,7 @@ module genipap_aqm_tb;
 
   int seg_frames = 0;
   int seg_length = 0;
+  int seg_first_number = 0;
   int seg_beat         [0:MaxSegmentBeats-1];
   int seg_frame_case   [0:MaxFrames];
   int seg_frame_start  [0:MaxFrames];
@@ -576,6 +577,7 @@ module genipap_aqm_tb;
     // core reset, otherwise hold the offered beat until its handshake
     restart = drive_restart && core_left == 1;
     if (restart) begin
+      seg_first_number = 0;
       drive_position   = 0;
       drive_frame      = 0;
       frames_pushed    = 0;
@@ -599,7 +601,7 @@ module genipap_aqm_tb;
           p = drive_frame;
           for (int r = 0; r < frame_blocks[seg_frame_case[p]]; r++) begin
             record_expected = case_records[frame_first_record[seg_frame_case[p]] + r];
-            record_expected[63:55] = 9'(p);
+            record_expected[63:55] = 9'(seg_first_number + p);
             expected_records.push_back(record_expected);
           end
           for (int o = 0; o < frame_offset_beats[seg_frame_case[p]]; o++)
@@ -732,10 +734,12 @@ module genipap_aqm_tb;
     return 1'b1;
   endfunction
 
-  // Segment from the schedule of case frames
-  task automatic build_segment();
+  // Segment from the schedule of case frames. A segment that follows
+  // another without a core reset continues its frame numbers.
+  task automatic build_segment(input bit follow = 1'b0);
     int length, records, offsets;
     if (schedule.size() > MaxFrames) fail("schedule too long");
+    seg_first_number = follow ? seg_first_number + seg_frames : 0;
     length  = 0;
     records = 0;
     offsets = 0;
@@ -942,8 +946,8 @@ module genipap_aqm_tb;
   endtask
 
   // Start a segment with frame 0's settings committed
-  task automatic start_segment_with_settings();
-    build_segment();
+  task automatic start_segment_with_settings(input bit follow = 1'b0);
+    build_segment(follow);
     program_settings(seg_frame_case[0]);
     reg_write(AddrControl, 32'd1);
   endtask
@@ -1467,6 +1471,9 @@ module genipap_aqm_tb;
     join
     finish_run();
     if (!straddle_done) fail("no register writes straddled a frame start");
+
+    run_clip_frames();
+    run_clip_write_frames();
   endtask
 
   task automatic run_large();
@@ -1660,6 +1667,8 @@ module genipap_aqm_tb;
     reg_write(AddrStatus, StatusTuser);
     expect_register(AddrStatus, 32'h0, "W1C of TUSER_ERROR");
     expect_irq(1'b0, "STATUS 0");
+
+    check_clip_register();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1689,16 +1698,18 @@ module genipap_aqm_tb;
       fail("clip case frames are not at the clips 12, 0, 1, 11 and 15");
   endtask
 
-  // Read-back and reset value of CLIP, then frames at CLIP 12, 0, 1, 11 and
-  // 15. Frame 0 runs on the reset value. Each frame's offsets are held until
-  // the next frame has taken its copy with another CLIP.
-  task automatic run_clip();
-    logic [7:0] strength;
-    load_clip_case();
-    strength = case_settings[0][55:48];
-    axil_random = 1'b1;
+  task automatic register_reset_pulse();
+    @(posedge clk);
+    axil_rst_n <= 1'b0;
+    wait_cycles(12);
+    @(posedge clk);
+    axil_rst_n <= 1'b1;
+    wait_cycles(4);
+  endtask
 
-    // Register
+  // Reset value and read-back of CLIP, its strobes and its resets
+  task automatic check_clip_register();
+    register_reset_pulse();
     expect_register(AddrStrength, ResetStrength, "CLIP reset value");
     for (int c = 0; c < 16; c++) begin
       write_clip(4'(c));
@@ -1717,18 +1728,28 @@ module genipap_aqm_tb;
     rst_n <= 1'b1;
     wait_cycles(4);
     expect_register(AddrStrength, 32'h0000_0B77, "CLIP across a core reset");
-    @(posedge clk);
-    axil_rst_n <= 1'b0;
-    wait_cycles(12);
-    @(posedge clk);
-    axil_rst_n <= 1'b1;
-    wait_cycles(4);
+    register_reset_pulse();
     expect_register(AddrStrength, ResetStrength, "CLIP after a register reset");
-    axil_random = 1'b0;
+  endtask
+
+  // Frames at CLIP 12, 0, 1, 11 and 15 after the frames of the run. The
+  // register reset before them puts CLIP back to its reset value, which
+  // frame 0 runs on. Each frame's offsets are held until the next frame has
+  // taken its copy with another CLIP.
+  task automatic run_clip_frames();
+    logic [7:0] strength;
+
+    // The source is stopped first, because a new segment would otherwise
+    // start streaming before its settings are committed
+    drive_enable = 1'b0;
+    register_reset_pulse();
+    load_clip_case();
+    strength = case_settings[0][55:48];
 
     // Frame 0 with the reset value of CLIP: the strength goes through byte 0
+    schedule.delete();
     for (int f = 0; f < case_frames; f++) schedule.push_back(f);
-    build_segment();
+    build_segment(1'b1);
     reg_write(AddrFrameSize,  size_word(0));
     reg_write(AddrEdgeWeight, {24'd0, case_settings[0][23:16]});
     reg_write(AddrReciprocal, {8'd0, case_settings[0][47:24]});
@@ -1770,12 +1791,13 @@ module genipap_aqm_tb;
 
   // CLIP written in mid-frame without a commit: that frame and the next keep
   // CLIP 15, and the frame after a later commit takes CLIP 11
-  task automatic run_clip_write();
+  task automatic run_clip_write_frames();
     logic [7:0] strength;
+    drive_enable = 1'b0;
     load_clip_case();
     strength = case_settings[0][55:48];
     schedule = '{4, 4, 3};
-    start_segment_with_settings();
+    start_segment_with_settings(1'b1);
     drive_enable = 1'b1;
 
     wait_handshake(seg_frame_start[0] + 2000);
@@ -1836,8 +1858,6 @@ module genipap_aqm_tb;
       "corner":       run_case("corner", 0, ReadyRandom, ReadyHigh);
       "extremes":     run_case("extremes", 0, ReadyHigh, ReadyHigh);
       "registers":    run_registers();
-      "clip":         run_clip();
-      "clip_write":   run_clip_write();
       default:        fail($sformatf("unknown test %0s", test_name));
     endcase
 

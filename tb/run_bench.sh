@@ -9,6 +9,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench}
+rtl=${BENCH_RTL:-rtl}
 period=${PERIOD_NS:-1.0}
 jobs=${JOBS:-2}
 
@@ -25,8 +26,6 @@ runs=(
   "+test=corner"
   "+test=extremes"
   "+test=registers"
-  "+test=clip"
-  "+test=clip_write"
 )
 
 # ----------------------------------------------------------------------------
@@ -61,7 +60,7 @@ cd "$root" || exit 2
 if [ "${BENCH_NO_BUILD:-0}" != 1 ]; then
   verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j "$jobs" \
     --top-module genipap_aqm_tb -Mdir "$build/obj" -o genipap_aqm_tb \
-    rtl/*.sv tb/models/*.v tb/genipap_aqm_tb.sv tb/aqm_tb_*.sv \
+    "$rtl"/*.sv tb/models/*.v tb/genipap_aqm_tb.sv tb/aqm_tb_*.sv \
     > "$build/logs/build.log" 2>&1
   status=$?
   if [ $status -ne 0 ]; then
