@@ -45,6 +45,11 @@ EQUIV_FINAL   = bash tools/equiv.sh --single $(3) $(1) $(2) $(4) $(5) $(6)
 # had no clock gate: $(call EQUIV_RELEASE,commit,top,work folder)
 EQUIV_RELEASE = bash tools/equiv_release.sh $(1) $(2) $(3)
 
+# Patch logic of a functional change mapped onto the spare cell kinds, for
+# a goal of speed, balanced or area:
+# $(call ECO_MAP_RUN,patch,mapped netlist,goal)
+ECO_MAP_RUN   = $(SYNTH_TOOL) tools/eco_map.tcl $(1) $(2) $(3)
+
 # ----------------------------------------------------------------------------
 # Versions
 # ----------------------------------------------------------------------------
