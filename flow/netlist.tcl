@@ -31,6 +31,31 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Registers of a functional patch
+# ----------------------------------------------------------------------------
+
+# A spare flop that holds a register of a patch takes that register's name
+# in the netlists, so that equivalence pairs it with the RTL's register.
+# NETLIST_NAMES lists "SPARE REGISTER" a line.
+set renamed 0
+if {[info exists ::env(NETLIST_NAMES)] && $::env(NETLIST_NAMES) ne ""} {
+  set channel [open $::env(NETLIST_NAMES)]
+  while {[gets $channel line] >= 0} {
+    if {[llength $line] != 2} {
+      continue
+    }
+    lassign $line spare register
+    set inst [$block findInst $spare]
+    if {$inst eq "NULL"} {
+      error "no spare flop $spare for register $register"
+    }
+    $inst rename [string map {/ \\/} $register]
+    incr renamed
+  }
+  close $channel
+}
+
+# ----------------------------------------------------------------------------
 # Scan outputs
 # ----------------------------------------------------------------------------
 
@@ -49,7 +74,8 @@ if {$scan_outputs == 0} {
 
 write_verilog -remove_cells $physical $::env(NETLIST_FILE)
 puts "Netlist: [expr {[llength [$block getInsts]] - $removed}] cells written,\
-$removed without logic left out, $scan_outputs scan outputs taken off"
+$removed without logic left out, $scan_outputs scan outputs taken off, $renamed spare flops named for\
+their registers"
 
 # ----------------------------------------------------------------------------
 # Register copies folded back

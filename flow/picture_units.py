@@ -32,6 +32,9 @@ UNITS = [
 ]
 TOP_LABEL      = "Top level"
 TOP_COLOUR     = 0xb4b4b4
+SPARE_FREE     = 0x5a5a5a
+SPARE_USED     = 0xff0000
+SPARE_MARK     = 2.0
 MACRO_FILL     = 0xf2f2f2
 MACRO_FRAME    = 0x404040
 TEXT_COLOUR    = 0x202020
@@ -176,6 +179,7 @@ def classify(components):
 
     cells = [[] for _ in range(len(UNITS) + 1)]
     macros = []
+    spares = []
     skipped = {}
     for name, lef_class, box in components:
         skip = next((label for prefix, label in SKIPPED_CLASSES.items() if lef_class.startswith(prefix)), None)
@@ -187,6 +191,9 @@ def classify(components):
             continue
         if not lef_class.startswith("CORE"):
             fail(f"no drawing rule for {name}, LEF class {lef_class}")
+        if name.startswith("spare_"):
+            spares.append((name, box))
+            continue
         if "/" not in name:
             cells[top_index].append(box)
             continue
@@ -200,7 +207,7 @@ def classify(components):
             fail(f"no cells of {label} ({', '.join(instances)}) in the layout")
     if not macros:
         fail("no SRAM macros in the layout")
-    return cells, macros, skipped
+    return cells, macros, skipped, spares
 
 
 # ----------------------------------------------------------------------------
@@ -263,15 +270,24 @@ class Canvas:
         view.save_image_with_options(path, IMAGE_WIDTH, height, 0, 2, 0, area, False)
 
 
-def draw(def_path, png_path):
+def draw(def_path, png_path, used_path=None):
     masters = read_masters(read_lef_files())
     design, scale, die_box, components = read_def(def_path, masters)
-    cells, macros, skipped = classify(components)
+    cells, macros, skipped, spares = classify(components)
+    used = set()
+    if used_path:
+        with open(used_path) as stream:
+            used = {line.strip() for line in stream if line.strip()}
+        unknown = used - {name for name, _ in spares}
+        if unknown:
+            fail(f"{len(unknown)} marked spares are not in the layout: {', '.join(sorted(unknown)[:3])}")
 
     canvas = Canvas(scale, die_box)
     colours = [colour for _, _, colour in UNITS] + [TOP_COLOUR]
     layers = [canvas.layer(colour) for colour in colours]
     macro_layer = canvas.layer(MACRO_FILL, MACRO_FRAME, 2)
+    free_layer = canvas.layer(SPARE_FREE)
+    used_layer = canvas.layer(SPARE_USED)
     die_layer = canvas.layer(MACRO_FRAME, MACRO_FRAME, 1, hollow=True)
 
     # The viewer marks each text's origin in its layer's colour, which white
@@ -288,6 +304,13 @@ def draw(def_path, png_path):
             canvas.top.shapes(layer).insert(box)
     canvas.top.shapes(die_layer).insert(die_box)
 
+    # Spare cells over the units, those that carry a patch larger and in red
+    spare_mark = round(SPARE_MARK * scale)
+    for name, box in spares:
+        size = spare_mark if name in used else mark
+        box = box.enlarged(max(0, (size - box.width()) // 2), max(0, (size - box.height()) // 2))
+        canvas.top.shapes(used_layer if name in used else free_layer).insert(box)
+
     # SRAM macros, named one level a line
     for name, box in macros:
         canvas.top.shapes(macro_layer).insert(box)
@@ -302,6 +325,12 @@ def draw(def_path, png_path):
     rows.append((TOP_LABEL, "no unit prefix", f"{len(cells[-1]):,}"))
     rows.append(("SRAM macros", "", f"{len(macros):,}"))
     row_layers = layers + [macro_layer]
+    if spares:
+        rows.append(("Spare cells, free *", "spare_*", f"{len(spares) - len(used):,}"))
+        row_layers.append(free_layer)
+    if used:
+        rows.append((f"Spare cells, patch **", "spare_*", f"{len(used):,}"))
+        row_layers.append(used_layer)
 
     label_x = SWATCH + CHAR_WIDTH
     instance_x = label_x + CHAR_WIDTH * (max(len(label) for label, _, _ in rows) + 2)
@@ -330,8 +359,10 @@ def draw(def_path, png_path):
     # Notes
     y = top + ROW_PITCH * (per_column + 1.5)
     notes = []
-    if any(len(boxes) < SMALL_UNIT for boxes in cells):
-        notes.append(f"* Each cell of these units is drawn as a {MARK_SIZE} um square.")
+    if any(len(boxes) < SMALL_UNIT for boxes in cells) or spares:
+        notes.append(f"* Each cell of these rows is drawn as a {MARK_SIZE} um square.")
+    if used:
+        notes.append(f"** Each spare cell that carries the patch is drawn as a {SPARE_MARK} um square.")
     left_out = [f"{count:,} {label}" for label, count in sorted(skipped.items())]
     notes.append(f"Not drawn: {', '.join(left_out + ['supply straps'])}.")
     for note in notes:
@@ -350,9 +381,9 @@ def draw(def_path, png_path):
 
 
 def main():
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: picture_units.py LAYOUT.def OUT.png")
-    draw(sys.argv[1], sys.argv[2])
+    if len(sys.argv) not in (3, 4):
+        raise SystemExit("usage: picture_units.py LAYOUT.def OUT.png [MARKED_SPARES]")
+    draw(*sys.argv[1:])
 
 
 if __name__ == "__main__":

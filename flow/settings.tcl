@@ -371,14 +371,32 @@ set cell_gds_files       [lmap flavor $vt_flavors {
 set empty_cells          {fakeram.*}
 
 # ----------------------------------------------------------------------------
+# Functional patch on the spares
+# ----------------------------------------------------------------------------
+
+# Release 1.3 is release 1.2's base layers with a patch in the metal layers.
+# The units whose RTL changed have every register proved against the new
+# netlist, and the registers that the new RTL adds start from their reset
+# values where the patch is matched to the old logic.
+set eco_units            {u_registers u_normalize}
+set eco_resets           {u_normalize/clip_latched 12 u_registers/clip 12 u_registers/clip_register 12}
+
+# A patch net whose loads lie further than this from its driver, in um,
+# drives them through a spare buffer beside the driver, 0 for none. At
+# 25 um release 1.3's patch took 49 buffers, lost 200 ps of setup and kept
+# its slew misses, since the buffers stand beside the drivers and the
+# loads stay far, so it is off.
+set eco_buffer_reach     0.0
+
+# ----------------------------------------------------------------------------
 # Stage reports
 # ----------------------------------------------------------------------------
 
 # Stages timed with propagated clocks, on global routes and on extracted
 # wires
-set clocked_stages       {cts tree_repair global_route detail_route eco recover final}
+set clocked_stages       {cts tree_repair global_route detail_route eco recover final function}
 set global_routed_stages {global_route}
-set routed_stages        {detail_route eco recover final}
+set routed_stages        {detail_route eco recover final function}
 
 # ----------------------------------------------------------------------------
 # Picture
