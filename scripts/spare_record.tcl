@@ -181,8 +181,8 @@ foreach cluster [dict keys $clusters] {
 # A spare is free while its inputs sit on its cluster's tie-low net and its
 # outputs are open. A flop counts by its D and its gate's enable, which sits
 # on the cluster's tie-high net, since its clock, scan pins and output
-# belong to the chains. A tie cell is free while only its own cluster's
-# spares hang on its net.
+# belong to the chains. A gate is used once one of its flops is. A tie cell
+# is free while only its own cluster's spares hang on its net.
 proc spare_free {cluster kind inst} {
   set tie_low  spare_${cluster}_tie_low
   set tie_high spare_${cluster}_tie_high
@@ -193,7 +193,20 @@ proc spare_free {cluster kind inst} {
             && [net_name [$gate findITerm ENA]] eq $tie_high}
     }
     icg - icg_axil {
-      expr {[net_name [$inst findITerm ENA]] eq $tie_high}
+      if {[net_name [$inst findITerm ENA]] ne $tie_high} {
+        return 0
+      }
+      set flop_kind [string map {icg dff} $kind]
+      for {set index 0} {1} {incr index} {
+        set flop [[ord::get_db_block] findInst spare_${cluster}_$flop_kind$index]
+        if {$flop eq "NULL"} {
+          break
+        }
+        if {[net_name [$flop findITerm D]] ne $tie_low} {
+          return 0
+        }
+      }
+      return 1
     }
     tielo - tiehi {
       set pin [expr {$kind eq "tielo" ? "L" : "H"}]
