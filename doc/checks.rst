@@ -45,6 +45,12 @@ Edge reset     block ends of ``u_edge_motion`` after four  none before the first
                core resets, on the RTL                     beat of a block
 Test enable    drivers of the ``SE`` pin of every clock    every gate reached,    ``test-enable``
                gate, back to the ``scan_en`` port          even inverter count
+Patch proof    next state of every register of the         all proved equal       ``eco-check``
+               changed units and behind a patch cell,
+               and every output, patched netlist against
+               the netlist of the new RTL
+Abstract       size, pins and obstructions of the LEF      equal                  ``views-lef``
+               against release 1.2's
 =============  ==========================================  =====================  ===============
 
 ``make worst-paths`` is a report, not a check: it writes short excerpts of
@@ -229,6 +235,37 @@ database is never written. The check also fails on the database of the
 ``pdn`` stage, in which synthesis still ties the test enable of 22 inferred
 gates low.
 
+4.8 Patch proof
+---------------
+
+A functional patch on the spare cells is proved before it is routed. The
+patched netlist, written from the base's database with the patch's
+connections made, is compared with the netlist synthesized from the new
+RTL. Registers are paired by name, and each spare flip-flop that holds a
+new register takes that register's name from the patch's list. For every
+register of the units whose RTL changed (``eco_units`` in the settings), for
+every register whose data input lies behind an output of a spare logic
+cell, and for every output port but ``scan_out``, the next state (the data
+input under the register's clock gate enables, or the held value) is
+encoded with its cone in one SAT instance for both netlists, with
+``scan_en`` held low, and the two must be proved equal. A point that is
+not proved within the solver's budget fails. The registers outside the
+changed units whose cones hold no patch cell are left to sign-off.
+
+``ECO_CHECK_BAD=1`` swaps the inputs ``A1`` and ``B1`` (or ``B``) of the first
+patch cell that has them, which lie in different terms of the cell's
+function, and the check must fail.
+
+4.9 Abstract
+------------
+
+The abstract of the release (``build/views/genipap_aqm.lef``) is compared
+with the abstract of release 1.2, which the base's own Makefile writes
+from its layout. The macro's size, every pin with its shapes, and the
+obstruction rectangles of every layer must be equal. Lines starting with
+``#`` (the writer's stamp) are left out. The check fails when either file
+cannot be read or has no size or no obstructions.
+
 5. Limits of the checks
 =======================
 
@@ -252,6 +289,10 @@ Edge reset     the netlist, and any register of the unit other than the two
                block end flags
 Test enable    clock gates built from cells other than ``ICG*``, the ``ENA``
                pins and the timing of ``scan_en``
+Patch proof    the registers outside the changed units whose cones hold no
+               patch cell, shift mode, timing, and the base netlist's own
+               equality with the RTL
+Abstract       the timing views and the netlist, which are rebuilt
 =============  ==============================================================
 
 6. Running
@@ -272,6 +313,8 @@ Target                  Output                                         Time
 ``reset-x``             ``build/checks/reset_x/``                      under 1 s
 ``edge-reset``          ``build/checks/edge_reset/``                   under 1 s
 ``test-enable``         ``build/checks/test_enable.log``               under 1 s
+``eco-check``           standard output                                30 s
+``views-lef``           standard output                                under 1 s
 ``worst-paths``         ``build/checks/worst_paths/``                  15 s
 ``power-breakdown``     ``build/checks/power/``                        16 s, run 009
 ``clock-gating-table``  ``build/checks/clock_gating.rst``              3 s

@@ -260,3 +260,49 @@ what was done and the run or check that covers each.
        flip-flops are clocked in every mode and load 0. A patch register
        still takes its enable at the gate.
      - Sign-off run 015, ``constrained``, ``sdc`` and ``equiv`` passed.
+
+4. Release 1.3 changes
+======================
+
+Release 1.3 makes the CLIP change in the metal layers on release 1.2's
+spare cells. The findings on it are given in the following table, with
+what was done and the run or check that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 22
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R1.3-1
+     - The offset path of the normalization unit closes with 43 ps in the
+       base, and the change sits on it. A patch of x1 spare cells, most
+       of them far from the unit, cannot meet the clock there.
+     - Major
+     - Not fixed in the metal layers. Three assignments were tried and
+       the miss stands in ``signoff/pending``. The specification, section
+       8.5, gives what a base for such a change would do.
+     - Sign-off ``slack`` and ``goals``, run record 017.
+   * - R1.3-2
+     - The abstract's obstructions follow the block's wires, so a patch
+       changes them on the layers it routes on, and a parent that routes
+       over the macro must take the new abstract.
+     - Minor
+     - The integration notes say so. The pins and the size are unchanged.
+     - ``make views-lef``, which fails on the obstructions of M3 to M7.
+   * - R1.3-3
+     - Random simulation of the two netlists missed read data bits of the
+       register port whose change shows only at one address, and took
+       nets of the base for patch inputs that agree with the new logic on
+       every pattern but one rare case.
+     - Major
+     - Every register of the changed units is proved by SAT, so is every
+       net of the base that the patch reads, each net that it replaces is
+       proved to match with the new registers at their reset values, and
+       every register behind those nets is proved. The patched netlist is
+       proved again before routing.
+     - ``make eco-check``, seen failing with two inputs of one patch cell
+       swapped (``ECO_CHECK_BAD=1``).

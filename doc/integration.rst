@@ -300,3 +300,45 @@ The port budgets are unchanged and count from the mean clock arrival at
 the macro's registers, which now lies 8.9 ps earlier at SS. The timing
 views, the abstract and the chain file must be taken again from the
 release 1.2 build.
+
+12. Changes from release 1.2
+============================
+
+Release 1.3 is release 1.2's layout with a functional change made in the
+metal layers alone, on the spare cells of release 1.2. The register port
+gains the field CLIP in STRENGTH bits 11:8 (reset 12, taken at the shadow
+copy with the strength), the QP offsets are clipped to plus and minus CLIP
+instead of a fixed 12, and the ID register reads 0x4151_4D02. With CLIP at
+its reset value every record and offset is that of release 1.2. The
+register map and the offset rule are given in the interface
+specification, section 3, and the patch in its record
+(``doc/records/eco_patch.rst``).
+
+Every cell of release 1.2 stays in its place, fill included, and so do the
+ports, pin shapes, pin order and outline. The patch rewires 290 spare
+cells and routes 463 nets on M1 to M7, and leaves M8, M9 and their vias as
+they were. The following table gives what changed for the integrator.
+
+=========================  =====================  ==========================
+Item                       Release 1.2            Release 1.3
+=========================  =====================  ==========================
+ID register                0x4151_4D01            0x4151_4D02
+STRENGTH bits 11:8         read 0                 CLIP, reset 12
+Offset clip                plus and minus 12      plus and minus CLIP
+Base layers                as built               unchanged
+Abstract (LEF)             as built               pins and size unchanged,
+                                                  obstructions on M3 to M7
+                                                  changed
+Setup slack at SS          +23.6 ps               missed, see below
+=========================  =====================  ==========================
+
+The patch does not meet the clock. Its longest path, from the product
+registers of the normalization unit through the patch to the offset FIFO,
+misses setup by about 1.2 ns at SS, so release 1.3 is not signed off at
+1.0 GHz and stands open (``signoff/pending``). The timing models of the
+release carry that path, and a parent must not take them as closed. The
+abstract's obstructions on M3 to M7 follow the patch's wires, so a parent
+that routes over the macro on those layers must use the release 1.3
+abstract. The scan chains and their order are those of release 1.2. The
+twelve spare flip-flops that hold the new registers shift in their places
+on the chains.

@@ -687,6 +687,56 @@ so that repair neither resizes nor buffers them, and the threshold
 recovery passes over every spare cell. The flip-flops and gates are left
 to the tree builder, which does not take a do-not-touch register.
 
+8.5 Functional patch
+--------------------
+
+Release 1.3 is release 1.2's base layers with a functional change in the
+metal layers. The layout stage that makes it starts from release 1.2's
+routed database, which ``make release-1.2`` builds from that release's
+commit, and from the netlist synthesized from the new RTL. The two
+netlists are simulated on random values of their registers, inputs and
+SRAM outputs, with the registers paired by name. A register whose next
+state differs, or one of the units whose RTL changed that is not proved
+equal by SAT, is a changed compare point. For each net of the base in the
+cones of those points whose function the new netlist lacks, the new
+netlist is searched for the net that equals it with the new registers at
+their reset values, proved by SAT, and the first such nets from the
+inputs take new drivers. A register that the new drivers do not mend
+takes the new netlist's data at its own pin. The new netlist's cone of
+each new driver is cut where the base holds the same function, again
+proved by SAT, and forms the patch, which synthesis maps onto the kinds of
+the spare cells. A kind that runs short takes a larger kind with one input
+tied (an ``OAI21`` for a ``NAND2``, for example). Each patch cell goes, from
+the inputs on, to the free spare of its kind that needs the least wire to
+its neighbours, and moves and swaps then shorten the wires. The registers
+that the RTL adds go onto spare flip-flops behind a spare gate of their
+clock, whose ``ENA`` takes the register's enable. No cell is added,
+removed, moved or resized, and only the nets whose connections changed are
+routed again. The patched netlist is proved against the new one before
+routing (``make eco-check``).
+
+The patch of release 1.3 (CLIP, interface section 3) takes 275 logic
+spares and 12 spare flip-flops behind three spare gates, and routes 463
+nets on M1 to M7. It does not meet the clock: its longest path, from the
+product registers of the normalization unit through the patch to the
+offset FIFO, misses setup by about 1.2 ns at SS. That path closes in the
+base with 43 ps at SS, and the patch adds the magnitude, the comparison
+with CLIP, the select and the sign in about eleven levels of x1 spare
+cells. Of the 475 logic spares, 149 lie within 20 um of the normalization
+unit's cells, so 149 of the patch's cells stand more than 30 um, and up to
+129 um, from the unit, and its paths cross the die. The run record of
+release 1.3 gives the three assignments that were tried.
+
+A base meant to take such a change would differ in three ways. The offset
+rule would leave slack for it: the FIFO would hold the unclipped offset,
+and the clip would sit at its read side, where the read multiplexer leaves
+several hundred picoseconds, or the rule would span two stages. The spare
+field would follow the logic: clusters beside the arithmetic units
+(normalization, block, intra) at half the pitch, each with more
+inverters, NAND2 and AO22 cells, which made up 62% of this patch. And a
+share of the spares would have stronger drives, so that a patch cell that
+must reach 50 um or more need not take a buffer level.
+
 9. Power
 ========
 
