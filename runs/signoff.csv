@@ -9,12 +9,12 @@ genipap_aqm,core_area_um2,29687.2
 genipap_aqm,die_area_um2,31236.2
 genipap_aqm,excepted_endpoints,32
 genipap_aqm,exceptions,9
-genipap_aqm,hold_slack_ns,0.012217
+genipap_aqm,hold_slack_ns,0.012134
 genipap_aqm,max_delays_ns,1
 genipap_aqm,multicycles,3
 genipap_aqm,period_ns,1
-genipap_aqm,power_mw,27.3783
-genipap_aqm,setup_slack_ns,0.02362
-genipap_aqm,synth_cells,37435
-genipap_aqm,timed_endpoints,30278
-genipap_aqm,wire_length_um,248842
+genipap_aqm,power_mw,27.3808
+genipap_aqm,setup_slack_ns,-1.16886
+genipap_aqm,synth_cells,37320
+genipap_aqm,timed_endpoints,30306
+genipap_aqm,wire_length_um,284967
