@@ -30,6 +30,8 @@ Run  Record                  Stage reached    WNS (ps)   TNS (ps)  Hold (ps)  Ov
 014  014-spare-cells         sign-off FAIL    +23.7      0         +11.4      0         0          6,670.7
 015  014-spare-cells         sign-off PASS    +23.6      0         +12.2      0         0          6,683.2
 016  014-spare-cells         release PASS     +23.6      0         +12.2      0         0          6,683.2
+017  017-functional-eco      sign-off FAIL    -1,076.7   -206,000  n/a        0         0          6,683.2
+018  017-functional-eco      sign-off FAIL    -1,168.9   -202,700  +12.1      0         0          6,683.2
 ===  ======================  ===============  =========  ========  =========  ========  =========  ==========
 
 From run 003 on, WNS and hold are the sign-off figures after extraction
@@ -44,7 +46,11 @@ were lost before all their figures were committed, and the figures marked
 lost could not be rebuilt. Runs 014 and 015 place spare cells for release 1.2;
 run 014 failed ``constrained``, ``sdc``, ``equiv`` and ``rebuilt``, and
 run 015 failed only ``rebuilt``, since its spare cell record was committed
-after it. Run 016 is release 1.2 from a clean clone of commit 897c6f7. The standard-cell power of every whole run from 009 on is
+after it. Run 016 is release 1.2 from a clean clone of commit 897c6f7.
+Runs 017 and 018 are the functional patch of release 1.3 on release 1.2's
+spares. Run 017 was stopped in its ``equiv`` check, so its hold figure
+was not read, and run 018 failed only ``rebuilt`` beside the four checks
+that release 1.3 leaves open. The standard-cell power of every whole run from 009 on is
 tabled by class and unit in ``power/``, where it could be rebuilt.
 The main figures of the last sign-off run stand in ``signoff.csv``, written
 by the sign-off command with ``--record``.

@@ -12,6 +12,24 @@ the notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 <img src="doc/images/genipap_aqm_routed.png" alt="Routed layout" width="240">
 
+Release 1.3 adds a programmable clip of the QP offsets (STRENGTH.CLIP,
+bits 11:8, reset 12) and the ID revision 0x02, made in the metal layers
+alone on the spare cells of release 1.2. Its layout is release 1.2's,
+built from that release's commit by `make release-1.2`, with a patch
+stage that compares the routed netlist with the netlist of the new RTL
+register by register, maps the changed logic onto the spare kinds, puts
+each patch cell on a free spare and routes only the changed nets. No cell
+is added, removed, moved or resized, and M8, M9 and their vias are
+unchanged (sign-off `frozen` against release 1.2). The patch takes 290
+spares and routes 476 nets ([doc/records/eco_patch.rst](doc/records/eco_patch.rst)).
+It does not meet the clock: the offset path misses setup
+by 1.17 ns at SS after three different assignments, and release 1.3
+stands open (`SIGNOFF OPEN`) with the miss and what limits it in
+[signoff/pending](signoff/pending). Its record is
+[runs/017-functional-eco.rst](runs/017-functional-eco.rst), and the
+spares that carry the patch are marked in
+[doc/images/genipap_aqm_patch.png](doc/images/genipap_aqm_patch.png).
+
 Release 1.2 is commit 897c6f7. It adds spare cells in the base layers,
 so that a functional change after tape-out can be made in the metal layers
 alone, and keeps the function, pins, pin order and outline of releases 1.0
@@ -25,9 +43,8 @@ records rebuilt equal to the committed ones and the project's own checks
 27.0 mW, 0.16 mW of it in the spare cells. The runs, the before-and-after
 table and the weaknesses that remain are in
 [runs/014-spare-cells.rst](runs/014-spare-cells.rst).
-No sign-off item is open: open items would stand
-in [signoff/pending](signoff/pending), which lists none. One of the
-project's own checks misses: `make views-arcs` fails at SS on six input
+Release 1.2 closed with no sign-off item open. One of the project's own
+checks misses: `make views-arcs` fails at SS on six input
 arcs of the timing model, which lie up to 11.2 ps on the pessimistic side
 of the routed paths, from the model writer's treatment of gate inputs that
 switch together (run record 010, section 7, and the integration notes).
@@ -81,6 +98,20 @@ typical-only views and are estimates.
 | Boundary from 1.1 on | ports, pins, pin order and outline of release 1.0 | kept, 4 of 4 items | sign-off `frozen` |
 | Spare cells, release 1.2 | about 1.5% of placed cells, clusters within about 20 um of every unit | 660 (1.6%) in 25 clusters, each unit with clusters within 20 um | spare cell record |
 
+Release 1.3 keeps every figure of the table above but those given in
+the following table, from run 018 (the same layout as the release run 019).
+
+| Target | Limit | Release 1.3 | Check |
+|---|---|---|---|
+| Core clock | 1.0 GHz at SS, setup slack at least 15 ps | missed: -1,169 ps at SS, -431 ps at TT, -71 ps at FF on the offset path through the patch | sign-off `slack`, `goals` (open) |
+| Slew | 320 ps | 282 pins over at SS, 53 at TT, on patch cells | sign-off `electrical` (open) |
+| Equivalence with the synthesized netlist | every register decided | 87 registers of u_intra undecided | sign-off `equiv` (open) |
+| Equivalence with the RTL | proved | proved but 323 points on random cycles | sign-off `rtl` |
+| Patch proof | every register of the changed units and behind the patch | 1,093 registers and 144 outputs proved | `make eco-check` |
+| Base layers | release 1.2's, cells, fill, ports, pins, pin order, outline, M8, M9, V7, V8 | unchanged, 0 cells added, removed, resized or moved, 476 nets rerouted on 13 of 17 masks | sign-off `frozen` |
+| Power | at most 27.5 mW | 27.38 mW | sign-off `goals` |
+| Abstract | equal to release 1.2's | pins and size equal, obstructions on M3 to M7 differ | `make views-lef` (fails) |
+
 The planned size of about 50,000 placed cells was an estimate. `LANES = 4`
 is the largest value that the specification offers, no logic was added to
 reach the estimate, and the block measures 42,394 placed cells.
@@ -93,8 +124,9 @@ compared with a rebuilt copy at every whole sign-off.
 
 The tools the project needs are the synthesis, layout, simulation and
 equivalence tools named in [tools/](tools/README.rst), the open tools
-OpenROAD, OpenSTA, Verilator and KLayout, Python 3 with NumPy, and the
-sign-off command `signoff`, which is the project's sign-off.
+OpenROAD, OpenSTA, Verilator and KLayout, Python 3 with NumPy and
+python-sat (for the functional patch), and the sign-off command `signoff`,
+which is the project's sign-off.
 
 The test command runs the model's self-test and all twelve testbench runs:
 
@@ -104,17 +136,22 @@ The flow runs by stage, each stage rerun only when the content of its
 inputs changes:
 
     make synth           # gate netlist
-    make place           # floorplan, power grid, scan, placement
-    make gds views       # routed layout, GDS and hand-off views
-    make records         # stage slack table, clone and spare cell records, with the final equivalence proof
+    make place           # floorplan, power grid, scan and spares, placement, of the new RTL
+    make gds views       # release 1.2's layout with the functional patch, GDS and hand-off views
+    make records         # stage slack table, clone, spare cell and patch records
     make views-check views-arcs   # views read back, models against the database
     make checks          # the project's own checks on the latest layout, the test enable trace included
-    make release-1.0     # release 1.0 layout from commit 607694b, the start of the frozen check
+    make release-1.0     # release 1.0 layout from commit 607694b
+    make release-1.2     # release 1.2 layout from commit 897c6f7, the base of the patch and of the frozen check
+    make eco-check       # the patched netlist proved against the netlist of the new RTL
+    make views-lef       # the abstract compared with release 1.2's
+    make patch-picture   # the spares that carry the patch, marked over the units
     make signoff         # everything above, the whole sign-off and the checks
     make power-breakdown POWER_RUN=NNN       # standard-cell power of a whole sign-off run by class and unit
     make clock-gating-table CLOCK_GATING_RUN=NNN   # register groups, gates and enables with their load shares
     make equiv-release   # the RTL proved equal to release 1.0's, SRAM wrappers one by one
 
 `build/` is expected to be a link to a folder with room for the databases
-(about 3 GB). A layout run to GDS with its views takes about 6 minutes on
-four threads, and the whole sign-off about 25 minutes on ten cores.
+(about 3 GB). From an empty build folder, release 1.2's layout takes about
+20 minutes, the patch and its routing about 5, and the whole sign-off
+about 30 minutes on ten cores.
