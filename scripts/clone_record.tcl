@@ -136,8 +136,11 @@ if {![file exists $equiv_file]} {
 }
 set channel [open $equiv_file]
 set equiv_lines {}
+# Run times and the folders of the build are left out, so that the record
+# reads the same from any build
 foreach line [split [string trimright [read $channel]] \n] {
-  lappend equiv_lines [regsub {, [0-9]+ s$} $line ""]
+  set line [regsub {, [0-9]+ s$} $line ""]
+  lappend equiv_lines [regsub -all {(?:\S*/)+(\S+\.v)\M} $line {\1}]
 }
 close $channel
 if {![llength $equiv_lines] || ![regexp {pass} [lindex $equiv_lines end]]} {
