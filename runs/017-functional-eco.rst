@@ -37,6 +37,35 @@ makes 994 connection changes and routes 463 nets, with no router
 violation. ``make eco-check`` proves the patched netlist against the new
 one before routing: 1,093 registers and 144 outputs.
 
+2.1 Bench changes
+-----------------
+
+The specification, the interface, the model and the bench took the field
+first. The bench's new checks cover CLIP at 0, 1, 11, 12 and 15 with
+offsets that reach and pass the limit, a write of CLIP during a frame that
+takes effect only at the next commit, the read-back and the reset value.
+The sign-off allows twelve bench runs, so they stand at the end of the
+existing runs ``registers`` and ``settings``, after those runs' own
+checks. The existing lines that changed, because the field changes what
+they expect, are given in the following table, with their line in
+``tb/genipap_aqm_tb.sv``. The bench writes STRENGTH as a whole word, so
+the lines that write and read back a case's strength now carry its CLIP,
+which is 12 in every case of release 1.2. No other existing line changed.
+
+=====  =========================================  =========================================
+Line   Release 1.2                                Release 1.3
+=====  =========================================  =========================================
+37     ``IdValue = 32'h4151_4D01``                ``IdValue = 32'h4151_4D02``
+41     ``ResetStrength = 32'h0000_0040``          ``ResetStrength = 32'h0000_0C40``
+729    settings compared over bits 55:0           settings compared over bits 59:0
+850    STRENGTH written as ``{24'd0, [55:48]}``   STRENGTH written as ``{20'd0, [59:48]}``
+857    STRENGTH expected as ``{24'd0, [55:48]}``  STRENGTH expected as ``{20'd0, [59:48]}``
+922    STRENGTH written as ``{24'd0, [55:48]}``   STRENGTH written as ``{20'd0, [59:48]}``
+       (frame start straddle)                     (frame start straddle)
+1580   all-ones write reads ``32'h0000_0081``     all-ones write reads ``32'h0000_0F81``
+1582   the same without strobes                   the same without strobes
+=====  =========================================  =========================================
+
 3. Timing of the patch
 ======================
 
@@ -102,7 +131,9 @@ Run  Layout                                           Verdict
      buffers, the bench folded back to 12 runs        committed after the run), open:
                                                       ``equiv``, ``slack``, ``electrical``,
                                                       ``goals``
-019  release 1.3, a clean clone of commit a905dd1     see section 5
+019  release 1.3, a clean clone of commit df9c078     OPEN: 27 passed, open ``equiv``,
+                                                      ``slack``, ``electrical``,
+                                                      ``goals``
 ===  ===============================================  ==================================
 
 Run 017 found the bench's two new runs over the sign-off's bar of twelve,
@@ -155,9 +186,19 @@ Slew over 320 ps at SS          0                   282 pins
 Synthesized cells               37,435              37,320 (the new RTL)
 ==============================  ==================  =========================
 
-Run 019 is release 1.3 from a clean clone of commit a905dd1, built from an
+Run 019 is release 1.3 from a clean clone of commit df9c078, built from an
 empty build folder with ``make signoff SIGNOFF_FLAGS="-j 10"``, without
-``--release``, since the release stands open.
+``--release``, since the release stands open. It built release 1.2 from
+its commit, synthesized the new RTL, made and proved the patch, routed it,
+wrote the views and records and ran the sign-off and the own checks, in
+36 minutes. The records rebuilt equal to the committed ones, every
+recorded figure equals run 018's, and the four open checks are those of
+``signoff/pending``. The verdict and the own checks read::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF OPEN genipap_aqm (not signed off): 27 passed; open: equiv, slack,
+    electrical, goals; not applicable: antenna, levels, faults
+    checks: 9 passed, 0 failed
 
 6. Misses and weaknesses
 ========================
@@ -171,6 +212,13 @@ empty build folder with ``make signoff SIGNOFF_FLAGS="-j 10"``, without
   ``rtl`` check stand in for it.
 * The abstract differs from release 1.2's in its obstructions on M3 to
   M7, where the patch's wires run (``make views-lef``).
+* ``make views-arcs`` still fails at SS, on 2 input arcs against 6 in
+  release 1.1, from the model writer's delay where two inputs of one gate
+  switch together (run record 010, section 7). ``make views-check`` reads
+  all four views back without a message.
+* The spare record counts a spare gate as used once one of its flip-flops
+  is, so a gate whose enable stays on its tie-high net, as the
+  ``clk_axil`` gate of the CLIP register does, counts as used.
 * Not checked: the patch's function in shift mode beyond the scan shift
   simulation, the SRAM figures (estimates), DRC outside the deck's 69 of
   345 windows, and flat timing at the chip.

@@ -32,6 +32,7 @@ Run  Record                  Stage reached    WNS (ps)   TNS (ps)  Hold (ps)  Ov
 016  014-spare-cells         release PASS     +23.6      0         +12.2      0         0          6,683.2
 017  017-functional-eco      sign-off FAIL    -1,076.7   -206,000  n/a        0         0          6,683.2
 018  017-functional-eco      sign-off FAIL    -1,168.9   -202,700  +12.1      0         0          6,683.2
+019  017-functional-eco      release OPEN     -1,168.9   -202,700  +12.1      0         0          6,683.2
 ===  ======================  ===============  =========  ========  =========  ========  =========  ==========
 
 From run 003 on, WNS and hold are the sign-off figures after extraction
@@ -50,7 +51,9 @@ after it. Run 016 is release 1.2 from a clean clone of commit 897c6f7.
 Runs 017 and 018 are the functional patch of release 1.3 on release 1.2's
 spares. Run 017 was stopped in its ``equiv`` check, so its hold figure
 was not read, and run 018 failed only ``rebuilt`` beside the four checks
-that release 1.3 leaves open. The standard-cell power of every whole run from 009 on is
+that release 1.3 leaves open. Run 019 is release 1.3 from a clean clone of
+commit df9c078, a whole sign-off without the release bars, which ends
+``SIGNOFF OPEN`` on those four checks. The standard-cell power of every whole run from 009 on is
 tabled by class and unit in ``power/``, where it could be rebuilt.
 The main figures of the last sign-off run stand in ``signoff.csv``, written
 by the sign-off command with ``--record``.

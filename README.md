@@ -12,9 +12,9 @@ the notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 <img src="doc/images/genipap_aqm_routed.png" alt="Routed layout" width="240">
 
-Release 1.3 adds a programmable clip of the QP offsets (STRENGTH.CLIP,
-bits 11:8, reset 12) and the ID revision 0x02, made in the metal layers
-alone on the spare cells of release 1.2. Its layout is release 1.2's,
+Release 1.3 is commit df9c078. It adds a programmable clip of the QP
+offsets (STRENGTH.CLIP, bits 11:8, reset 12) and the ID revision 0x02,
+made in the metal layers alone on the spare cells of release 1.2. Its layout is release 1.2's,
 built from that release's commit by `make release-1.2`, with a patch
 stage that compares the routed netlist with the netlist of the new RTL
 register by register, maps the changed logic onto the spare kinds, puts
@@ -24,8 +24,11 @@ unchanged (sign-off `frozen` against release 1.2). The patch takes 290
 spares and routes 476 nets ([doc/records/eco_patch.rst](doc/records/eco_patch.rst)).
 It does not meet the clock: the offset path misses setup
 by 1.17 ns at SS after three different assignments, and release 1.3
-stands open (`SIGNOFF OPEN`) with the miss and what limits it in
-[signoff/pending](signoff/pending). Its record is
+stands open with the miss and what limits it in
+[signoff/pending](signoff/pending). A clean clone of it ran the whole
+sign-off without the release bars (run 019): `SIGNOFF OPEN`, 27 checks
+passed, and `equiv`, `slack`, `electrical` and `goals` open as that file
+gives them, with the records rebuilt equal and the own checks 9 of 9. Its record is
 [runs/017-functional-eco.rst](runs/017-functional-eco.rst), and the
 spares that carry the patch are marked in
 [doc/images/genipap_aqm_patch.png](doc/images/genipap_aqm_patch.png).
@@ -99,7 +102,7 @@ typical-only views and are estimates.
 | Spare cells, release 1.2 | about 1.5% of placed cells, clusters within about 20 um of every unit | 660 (1.6%) in 25 clusters, each unit with clusters within 20 um | spare cell record |
 
 Release 1.3 keeps every figure of the table above but those given in
-the following table, from run 018 (the same layout as the release run 019).
+the following table, from its run 019 (commit df9c078, equal to run 018).
 
 | Target | Limit | Release 1.3 | Check |
 |---|---|---|---|
