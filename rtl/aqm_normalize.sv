@@ -296,14 +296,17 @@ module aqm_normalize (
     magnitude_bits = negative ? ~value[23:16] : value[23:16];
     round_up       = magnitude_bits[0] | (negative & (value[15:0] == 16'd0));
     magnitude      = {1'b0, magnitude_bits[7:1]} + {7'd0, round_up};
-    clipped        = (magnitude > {4'd0, clip_latched}) ? {4'd0, clip_latched} : magnitude;
+    clipped        = (magnitude > 8'd12) ? 8'd12 : magnitude;
     return negative ? -clipped : clipped;
   endfunction
 
-  // Lanes past the frame's last block are sent as 0
+  // Lanes past the frame's last block are sent as 0. The offsets of
+  // release 1.2, clipped at 12, are kept as nets of their own, and the clip
+  // at CLIP selects after them (aqm_offset_clip).
   logic [1:0]  last_lanes;
   logic [3:0]  lane_used;
-  logic [31:0] offsets;
+  (* keep *) logic [31:0] offsets_base;
+  (* keep *) logic [31:0] offsets;
 
   assign last_lanes = block_count[1:0];
 
@@ -316,8 +319,18 @@ module aqm_normalize (
     endcase
 
     for (int lane = 0; lane < 4; lane++) begin
-      offsets[8*lane +: 8] = lane_used[lane] ? offset_of(product[lane]) : 8'd0;
+      offsets_base[8*lane +: 8] = lane_used[lane] ? offset_of(product[lane]) : 8'd0;
     end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_clip
+    aqm_offset_clip u_offset_clip (
+      .product (product[lane]),
+      .used    (lane_used[lane]),
+      .clip    (clip_latched),
+      .base    (offsets_base[8*lane +: 8]),
+      .offset  (offsets[8*lane +: 8])
+    );
   end
 
   // --------------------------------------------------------------------------
