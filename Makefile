@@ -828,13 +828,27 @@ edge-reset:
 	exit 1
 
 # ----------------------------------------------------------------------------
+# Offset rule of the RTL against release 1.3, for every product and CLIP
+# ----------------------------------------------------------------------------
+
+# OFFSET_RULE_BAD=1 proves a copy of the clip unit with a base limit of 13,
+# which must fail
+OFFSET_RULE_COMMIT := df9c078
+OFFSET_RULE_DIR    := $(CHECK_DIR)/offset_rule
+OFFSET_RULE_BAD    ?=
+
+.PHONY: offset-rule
+offset-rule:
+	@$(call OFFSET_RULE_CHECK,$(OFFSET_RULE_COMMIT),$(OFFSET_RULE_DIR),$(if $(OFFSET_RULE_BAD),--bad))
+
+# ----------------------------------------------------------------------------
 # All checks that apply to the database
 # ----------------------------------------------------------------------------
 
 CHECKS = vt-share test-enable \
          $(if $(filter $(CHECK_STAGE),$(CLOCKED_STAGES)),clock-tree) \
          $(if $(filter $(CHECK_STAGE),$(ROUTED_STAGES)),stage-slack worst-paths) \
-         scan-shift reset-x edge-reset eco-check
+         scan-shift reset-x edge-reset offset-rule eco-check
 
 checks:
 	@passed=0; failed=0; \

@@ -51,6 +51,9 @@ Patch proof    next state of every register of the         all proved equal     
                the netlist of the new RTL
 Abstract       size, pins and obstructions of the LEF      equal                  ``views-lef``
                against release 1.2's
+Offset rule    next state of every register and every      all proved equal       ``offset-rule``
+               output of ``aqm_normalize``, RTL against
+               release 1.3
 =============  ==========================================  =====================  ===============
 
 ``make worst-paths`` is a report, not a check: it writes short excerpts of
@@ -266,6 +269,25 @@ obstruction rectangles of every layer must be equal. Lines starting with
 ``#`` (the writer's stamp) are left out. The check fails when either file
 cannot be read or has no size or no obstructions.
 
+4.10 Offset rule
+----------------
+
+Release 1.3 (commit ``df9c078``) clipped the QP offset at ``CLIP`` inside
+``offset_of``. The RTL keeps release 1.2's function, clipped at 12, and
+selects after it in ``aqm_offset_clip``, one instance per lane. The unit
+``aqm_normalize`` of release 1.3 is read from git at run time, and the unit
+of the RTL with ``aqm_offset_clip`` is synthesized with every register kept
+under its own name. Registers are paired by name, and the next state of
+every register and every output must be proved equal for any value of the
+registers and inputs, which covers every product and every ``CLIP``. The
+check fails on a difference, on a point left undecided within 600 s, and
+when the commit is missing, as in a shallow clone.
+
+``OFFSET_RULE_BAD=1`` proves a copy of ``aqm_offset_clip.sv`` in the build
+folder whose base limit is 13 in place of 12, and the check must fail. It
+fails at 108 points, because a magnitude of 13 with ``CLIP`` of 13 or more
+is then given as 12.
+
 5. Limits of the checks
 =======================
 
@@ -293,6 +315,8 @@ Patch proof    the registers outside the changed units whose cones hold no
                patch cell, shift mode, timing, and the base netlist's own
                equality with the RTL
 Abstract       the timing views and the netlist, which are rebuilt
+Offset rule    the other units, and the netlist of the flow, which the
+               equivalence target proves against the RTL
 =============  ==============================================================
 
 6. Running
@@ -315,6 +339,7 @@ Target                  Output                                         Time
 ``test-enable``         ``build/checks/test_enable.log``               under 1 s
 ``eco-check``           standard output                                30 s
 ``views-lef``           standard output                                under 1 s
+``offset-rule``         ``build/checks/offset_rule/``                  15 s
 ``worst-paths``         ``build/checks/worst_paths/``                  15 s
 ``power-breakdown``     ``build/checks/power/``                        16 s, run 009
 ``clock-gating-table``  ``build/checks/clock_gating.rst``              3 s
@@ -332,6 +357,7 @@ inputs, as in the examples below.
    make reset-x RESET_X_ARGS=+skip_reset
    make scan-shift SCAN_BAD_COPY=1
    make test-enable TEST_ENABLE_BAD=1
+   make offset-rule OFFSET_RULE_BAD=1
 
 7. Hand-off views and records
 =============================
