@@ -428,6 +428,29 @@ equiv-release:
 	$(call EQUIV_RELEASE,$(RELEASE_COMMIT),$(DESIGN),$(BUILD)/equiv_release)
 
 # ----------------------------------------------------------------------------
+# Python packages
+# ----------------------------------------------------------------------------
+
+# The stamp holds the checksum of the requirements, so pip runs again only
+# when they change. --break-system-packages is needed where python3 is
+# Debian's own, which refuses pip installs without it.
+PYTHON_REQUIREMENTS := requirements.txt
+PYTHON_STAMP        := $(STAMP_DIR)/python_packages.md5
+
+.PHONY: python-packages
+python-packages: $(PYTHON_STAMP)
+
+$(PYTHON_STAMP): FORCE
+	@mkdir -p $(dir $@)
+	@md5sum --check --status $@ 2>/dev/null \
+	  || { python3 -m pip install --break-system-packages -r $(PYTHON_REQUIREMENTS) \
+	       && md5sum $(PYTHON_REQUIREMENTS) > $@; }
+
+# Steps that import them
+model-test eco-check clock-gating-changes clock-gating-table: | $(PYTHON_STAMP)
+$(ECO_DIR)/patch.v $(ECO_DIR)/plan.json: | $(PYTHON_STAMP)
+
+# ----------------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------------
 
