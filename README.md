@@ -127,9 +127,12 @@ compared with a rebuilt copy at every whole sign-off.
 
 The tools the project needs are the synthesis, layout, simulation and
 equivalence tools named in [tools/](tools/README.rst), the open tools
-OpenROAD, OpenSTA, Verilator and KLayout, Python 3 with NumPy and
+OpenROAD, OpenSTA, Verilator and KLayout, Python 3 with NumPy, PyYAML and
 python-sat (for the functional patch), and the sign-off command `signoff`,
-which is the project's sign-off.
+which is the project's sign-off. The Python packages are pinned in
+[requirements.txt](requirements.txt) and installed by `make python-packages`,
+which the steps that import them run first and which calls pip again only
+after the file changes.
 
 The test command runs the model's self-test and all twelve testbench runs:
 
