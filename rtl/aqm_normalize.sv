@@ -305,6 +305,8 @@ module aqm_normalize (
   // at CLIP selects after them (aqm_offset_clip).
   logic [1:0]  last_lanes;
   logic [3:0]  lane_used;
+  (* keep *) logic [31:0] raw_offsets_base;
+  (* keep *) logic [31:0] raw_offsets;
   (* keep *) logic [31:0] offsets_base;
   (* keep *) logic [31:0] offsets;
 
@@ -319,17 +321,18 @@ module aqm_normalize (
     endcase
 
     for (int lane = 0; lane < 4; lane++) begin
-      offsets_base[8*lane +: 8] = lane_used[lane] ? offset_of(product[lane]) : 8'd0;
+      raw_offsets_base[8*lane +: 8] = offset_of(product[lane]);
+      offsets_base[8*lane +: 8]     = lane_used[lane] ? raw_offsets_base[8*lane +: 8] : 8'd0;
+      offsets[8*lane +: 8]          = lane_used[lane] ? raw_offsets[8*lane +: 8] : 8'd0;
     end
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_clip
     aqm_offset_clip u_offset_clip (
       .product (product[lane]),
-      .used    (lane_used[lane]),
       .clip    (clip_latched),
-      .base    (offsets_base[8*lane +: 8]),
-      .offset  (offsets[8*lane +: 8])
+      .base    (raw_offsets_base[8*lane +: 8]),
+      .offset  (raw_offsets[8*lane +: 8])
     );
   end
 

@@ -4,15 +4,14 @@
 
 // Release 1.2 clipped the offset magnitude at 12. The clip is now the
 // register field CLIP (0 to 15), and this unit selects after release 1.2's
-// own result: it passes that result on unless the lane is used and the
-// magnitude passes CLIP or 12, and then gives the magnitude limited to CLIP
-// with the product's sign. Where neither limit is passed, the two rules
-// agree, so the offset datapath of release 1.2 stays as it was and the new
-// logic lies beside it.
+// own result. It passes that result on unless the magnitude passes CLIP or
+// 12, and then gives the magnitude limited to CLIP with the product's sign.
+// Where neither limit is passed the two rules agree, so the offset datapath
+// of release 1.2 stays a point of the design and the new logic lies beside
+// it. Lanes past the frame's last block are zeroed after this unit.
 
 module aqm_offset_clip (
   input  logic signed [24:0] product,
-  input  logic               used,
   input  logic [3:0]         clip,
   input  logic [7:0]         base,
   output logic [7:0]         offset
@@ -39,6 +38,6 @@ module aqm_offset_clip (
   assign over_base = magnitude > 8'd12;
   assign limited   = over_clip ? {4'd0, clip} : magnitude;
 
-  assign offset = (used & (over_clip | over_base)) ? (negative ? -limited : limited) : base;
+  assign offset = (over_clip | over_base) ? (negative ? -limited : limited) : base;
 
 endmodule
