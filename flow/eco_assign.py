@@ -83,11 +83,13 @@ def centroid(points):
 # Kinds that stand in for a kind that runs short: the larger cell, its pins
 # for the smaller cell's pins, and its other inputs tied low (0) or high (1)
 SUBSTITUTES = {
-    "NAND2x1": [("OAI21x1", {"A": "A1", "B": "B", "Y": "Y"}, {"A2": 0})],
+    "NAND2x1": [("OAI21x1", {"A": "A1", "B": "B", "Y": "Y"}, {"A2": 0}),
+                ("OAI22x1", {"A": "A1", "B": "B1", "Y": "Y"}, {"A2": 0, "B2": 0})],
     "NOR2x1":  [("AOI21x1", {"A": "A1", "B": "B", "Y": "Y"}, {"A2": 1})],
     "AOI21x1": [("AOI22x1", {"A1": "A1", "A2": "A2", "B": "B1", "Y": "Y"}, {"B2": 1})],
     "OAI21x1": [("OAI22x1", {"A1": "A1", "A2": "A2", "B": "B1", "Y": "Y"}, {"B2": 0})],
-    "INVx1":   [("NOR2x1", {"A": "A", "Y": "Y"}, {"B": 0}), ("NAND2x1", {"A": "A", "Y": "Y"}, {"B": 1})],
+    "INVx1":   [("NOR2x1", {"A": "A", "Y": "Y"}, {"B": 0}), ("NAND2x1", {"A": "A", "Y": "Y"}, {"B": 1}),
+                ("XNOR2x1", {"A": "A", "Y": "Y"}, {"B": 0}), ("XOR2x1", {"A": "A", "Y": "Y"}, {"B": 1})],
 }
 TIE_NETS = {0: "__tie_low__", 1: "__tie_high__"}
 

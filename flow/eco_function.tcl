@@ -12,7 +12,19 @@ source flow/common.tcl
 read_libraries
 read_db $::env(ECO_BASE)
 set ::clock_tree_built 1
-read_constraints
+
+# The estimate ahead of routing times func as sign-off does, on the base's
+# extracted wires wherever the patch leaves a net as it was
+if {[info exists ::env(ECO_ESTIMATE)]} {
+  set ::sdc_mode func
+  read_sdc $sdc_file
+  source $platform_dir/setRC.tcl
+  extract_parasitics -ext_model_file $rcx_rules
+  set base_spef $::env(ECO_ESTIMATE).spef
+  write_spef $base_spef
+} else {
+  read_constraints
+}
 set_clock_wire_rc
 clear_metrics function
 
@@ -99,6 +111,79 @@ foreach net_name [dict keys $kept] {
   }
 }
 puts "Function: $operations connection changes, $created new nets, [dict size $touched] nets touched"
+
+# ----------------------------------------------------------------------------
+# Timing ahead of routing
+# ----------------------------------------------------------------------------
+
+# Every net is timed on wires estimated from the placement, the base's as
+# well, so that the patch is judged against the base under the same wires.
+# The patch cells are listed in ECO_NAMES, one a line.
+if {[info exists ::env(ECO_ESTIMATE)]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  # The base's extracted nets, less those that the patch touches
+  set channel [open $base_spef]
+  set text [read $channel]
+  close $channel
+  set names [dict create]
+  foreach {line index name} [regexp -all -inline -line {^\*(\d+) (\S+)$} $text] {
+    dict set names "*$index" [string map {\\ ""} $name]
+  }
+  set kept_spef $::env(ECO_ESTIMATE).kept.spef
+  set output [open $kept_spef w]
+  set skipping 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\*D_NET (\S+)} $line -> key]} {
+      set name [expr {[dict exists $names $key] ? [dict get $names $key] : [string map {\\ ""} $key]}]
+      set skipping [dict exists $touched $name]
+    }
+    if {!$skipping} {
+      puts $output $line
+    }
+    if {[string match "\*END*" $line]} {
+      set skipping 0
+    }
+  }
+  close $output
+  read_spef $kept_spef
+  file delete $base_spef $kept_spef
+  set report $::env(ECO_ESTIMATE)
+  report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew} \
+    -digits 1 > $report
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+
+  set patch_pins {}
+  if {[info exists ::env(ECO_NAMES)] && [file size $::env(ECO_NAMES)] > 0} {
+    set channel [open $::env(ECO_NAMES)]
+    foreach name [split [string trim [read $channel]] "\n"] {
+      foreach pin {Y QN} {
+        lappend patch_pins {*}[get_pins -quiet $name/$pin]
+      }
+    }
+    close $channel
+  }
+  set through "none"
+  if {[llength $patch_pins] > 0} {
+    set paths [find_timing_paths -through $patch_pins -path_delay max -group_path_count 1]
+    if {[llength $paths] > 0} {
+      set path [lindex $paths 0]
+      set through [format "%.1f ps from %s to %s" [get_property $path slack] \
+                     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      report_checks -through $patch_pins -path_delay max -format full_clock_expanded \
+        -fields {fanout capacitance slew} -digits 1 >> $report
+    }
+  }
+
+  report_check_types -max_slew -max_capacitance -violators > $report.electrical
+  set channel [open $report.electrical]
+  set misses [regexp -all -line {VIOLATED} [read $channel]]
+  close $channel
+  puts [format "Function estimate: setup %.1f ps at SS on placement wires, through the patch %s, %d slew or capacitance misses" \
+          $worst $through $misses]
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Netlist alone, for the proof ahead of routing

@@ -250,7 +250,8 @@ class Model:
                 for bit, net in enumerate(reversed(pins.get(pin, []))):
                     values[net] = macro_outputs(f"{name}/{pin}[{bit}]")
         overrides = overrides or {}
-        values.update({net: value for net, value in overrides.items() if net in values})
+        values.update({net: value for net, value in overrides.items()
+                       if net in values or net not in self.netlist.driver})
         scope = {"ONES": ~zeros, "ZEROS": zeros}
         for name in self.order:
             cell, pins = self.netlist.instances[name]
@@ -323,7 +324,7 @@ class Prover:
     """Nets of both netlists in one SAT instance, with registers, inputs and
     macro outputs of the same name as shared variables."""
 
-    CONFLICT_BUDGET = 200000
+    CONFLICT_BUDGET = 2000000
 
     def __init__(self, spare_prefix):
         self.solver = Solver(name="cadical153")
@@ -541,6 +542,9 @@ def main():
                         help="a unit whose RTL changed, whose registers are proved one by one")
     parser.add_argument("--force", action="append", default=[],
                         help="a register whose data pin is mended whatever the simulation finds")
+    parser.add_argument("--splice", action="append", default=[],
+                        help="BASE=NEW: nets of the new netlist, by name and bit, where BASE keeps the old "
+                             "function and NEW is to take its place at the layout's nets of that function")
     parser.add_argument("--patch", required=True, help="patch module written here")
     parser.add_argument("--plan", required=True, help="patch ports and actions written here")
     arguments = parser.parse_args()
@@ -648,6 +652,74 @@ def main():
     print(f"eco patch: {len(changed_registers)} registers, {len(changed_ports)} outputs and "
           f"{len(changed_macros)} macro inputs change their function")
 
+    # Splice points: the layout's nets that carry a BASE function. Their
+    # loads outside the base logic move to a patch net with the NEW function,
+    # and the patch reads the old net, which keeps its driver and the loads
+    # inside the base logic. A net that a buffer or an inverter copies from
+    # another such net is left to follow it.
+    splices = {}
+    splice_bases = {}
+    if arguments.splice:
+        old_all = defaultdict(list)
+        for net, value in old_a.items():
+            if is_constant(value):
+                continue
+            driver = old.driver.get(net)
+            if driver is None or driver[0].startswith(arguments.spare_prefix):
+                continue
+            old_all[signature(value)].append(net)
+        pairs = []
+        for entry in arguments.splice:
+            base, target = entry.split("=")
+            for net in sorted(new_a):
+                match = re.fullmatch(re.escape(base) + r"(\[\d+\])", net)
+                if match:
+                    partner = target + match.group(1)
+                    if partner not in new_a:
+                        raise PatchError(f"splice net {partner} is not in the new netlist")
+                    pairs.append((net, partner))
+        if not pairs:
+            raise PatchError(f"no net of the new netlist matches {', '.join(arguments.splice)}")
+        matches = []
+        for base, target in pairs:
+            found = []
+            for inverted, key in ((False, signature(new_a[base])), (True, signature(~new_a[base]))):
+                for net in old_all.get(key, []):
+                    first = prover.literal(old, net)
+                    if prover.equal(-first if inverted else first, prover.literal(new, base)):
+                        found.append((net, inverted))
+            matched = {net for net, inverted in found}
+            for net, inverted in found:
+                inst, pin, bit = old.driver[net]
+                cell, pins = old.instances[inst]
+                sources = [pins[name][0] for name in LIBERTY[cell]["inputs"] if pins.get(name)]
+                if len(sources) == 1 and sources[0] in matched:
+                    continue
+                matches.append((net, inverted, base, target))
+        base_logic = fanin_nets(old, [net for net, inverted, base, target in matches])
+        missing = sorted({base for base, target in pairs} - {base for net, inverted, base, target in matches})
+        for net, inverted, base, target in matches:
+            moved = []
+            for inst, pin, bit in old.loads.get(net, []):
+                cell, pins = old.instances[inst]
+                outputs = [name for pin_name in LIBERTY[cell]["outputs"] for name in pins.get(pin_name, [])]
+                if kind_of(cell) == "logic" and any(output in base_logic for output in outputs):
+                    continue
+                moved.append((inst, pin))
+            splice_bases.setdefault(base, (net, inverted))
+            if not moved:
+                continue
+            spliced = f"{net}__clip"
+            for inst, pin in moved:
+                old.instances[inst][1][pin] = [spliced]
+            splices[spliced] = {"net": net, "target": target, "base": base, "inverted": inverted,
+                                "pins": [[inst, pin] for inst, pin in moved]}
+        old.index()
+        print(f"eco patch: {len(matches)} nets of the layout carry {len(pairs) - len(missing)} of the "
+              f"{len(pairs)} nets of {', '.join(arguments.splice)}, and {len(splices)} of them have loads "
+              f"outside the base logic, {sum(len(splice['pins']) for splice in splices.values())} pins, "
+              f"which move to the patch; no net of the layout carries {', '.join(missing) or 'none'}")
+
     # Nets of the new netlist that the layout already has
     old_index = {}
     for net, value in old_a.items():
@@ -665,7 +737,10 @@ def main():
     # holds with the new registers at their reset values
     roots = [old_points[key]["data_net"] for key in changed_registers]
     roots += changed_ports + [old_macros[key][0] for key in changed_macros]
-    region = [net for net in fanin_nets(old, roots) if net in old_a and signature(old_a[net]) not in new_keys]
+    # The cones of the spliced nets feed the patch as they are
+    kept = fanin_nets(old, [splice["net"] for splice in splices.values()])
+    region = [net for net in fanin_nets(old, roots)
+              if net in old_a and net not in kept and signature(old_a[net]) not in new_keys]
     region_set = set(region)
     new_b_index = defaultdict(list)
     for net, value in new_b.items():
@@ -691,6 +766,9 @@ def main():
     cone = fanin_nets(old, roots)
     new_value = {}
     chosen = {}
+    for net, splice in splices.items():
+        value = new_a[splice["target"]]
+        new_value[net] = ~value if splice["inverted"] else value
     if arguments.cut == "late":
         for key in changed_registers:
             net = old_points[key]["data_net"]
@@ -726,6 +804,7 @@ def main():
 
     # The layout again, with the chosen nets carrying their new functions
     overrides = {net: new_a[target] for net, target in chosen.items()}
+    overrides.update({net: new_value[net] for net in splices})
     old_model.run(lambda key: draw("reg:" + key), inputs, lambda key: draw("macro:" + key), overrides)
     fixed_points = next_states(old_model, arguments.spare_prefix)
     fixed_ports = port_points(old_model, [r"^scan_out"])
@@ -737,7 +816,10 @@ def main():
     checker = Prover(arguments.spare_prefix)
     for net, target in chosen.items():
         checker.nets[(id(old), net)] = checker.literal(new, target)
-    affected_nets = fanout_nets(old, list(chosen))
+    for net, splice in splices.items():
+        literal = checker.literal(new, splice["target"])
+        checker.nets[(id(old), net)] = -literal if splice["inverted"] else literal
+    affected_nets = fanout_nets(old, list(chosen) + list(splices))
     affected = [key for key, point in old_points.items()
                 if point["data_net"] in affected_nets and key not in changed_registers]
     for key in affected:
@@ -772,7 +854,7 @@ def main():
             print(f"  register {key} {'mended' if fixed else 'moved'}")
 
     # Patch cone in the new netlist, cut where the layout holds the function
-    forbidden = fanout_nets(old, list(chosen))
+    forbidden = fanout_nets(old, list(chosen) + list(splices))
     # An input port is read behind its port buffer, so that the patch adds
     # no load at the port
     port_buffers = {}
@@ -804,6 +886,9 @@ def main():
     outputs = []
     for net, target in chosen.items():
         outputs.append({"new": target, "action": "driver", "net": net})
+    for net, splice in sorted(splices.items()):
+        outputs.append({"new": splice["target"], "action": "pins", "pins": splice["pins"],
+                        "inverted": splice["inverted"], "spliced": splice["net"]})
     for action in pin_actions:
         outputs.append({"new": action["target"], "action": "pins", "pins": action["pins"]})
     groups = defaultdict(list)
@@ -833,6 +918,9 @@ def main():
         if net in visited:
             continue
         visited.add(net)
+        if net in splice_bases:
+            inputs_used[net] = {"kind": "net", "net": splice_bases[net][0], "inverted": splice_bases[net][1]}
+            continue
         if net in new_flop_outputs:
             inputs_used[net] = {"kind": "new_register", "register": new_flop_outputs[net][0],
                                 "pin": new_flop_outputs[net][1]}
@@ -898,7 +986,8 @@ def main():
         port = f"o{len(output_ports)}"
         output_ports[port] = output
         declarations.append(f"  output {port}")
-        body.append(f"  assign {port} = {local(output['new'])};")
+        inversion = "~" if output.get("inverted") else ""
+        body.append(f"  assign {port} = {inversion}{local(output['new'])};")
     enables = {}
     for index, ((clock, gates), keys) in enumerate(sorted(groups.items())):
         port = f"e{index}"

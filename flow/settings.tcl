@@ -374,10 +374,11 @@ set empty_cells          {fakeram.*}
 # Functional patch on the spares
 # ----------------------------------------------------------------------------
 
-# Release 1.3 is release 1.2's base layers with a patch in the metal layers.
-# The units whose RTL changed have every register proved against the new
-# netlist, and the registers that the new RTL adds start from their reset
-# values where the patch is matched to the old logic.
+# Release 1.3 was release 1.2's base layers with a patch in the metal
+# layers, and release 1.4 keeps that trial. The units whose RTL changed have
+# every register proved against the new netlist, and the registers that the
+# new RTL adds start from their reset values where the patch is matched to
+# the old logic.
 set eco_units            {u_registers u_normalize}
 set eco_resets           {u_normalize/clip_latched 12 u_registers/clip 12 u_registers/clip_register 12}
 
@@ -387,6 +388,11 @@ set eco_resets           {u_normalize/clip_latched 12 u_registers/clip 12 u_regi
 # its slew misses, since the buffers stand beside the drivers and the
 # loads stay far, so it is off.
 set eco_buffer_reach     0.0
+
+# Nets that the RTL keeps with release 1.2's offsets, before and after the
+# lane gating, each beside the net that takes its place
+set eco_splices          {u_normalize/raw_offsets_base u_normalize/raw_offsets
+                          u_normalize/offsets_base     u_normalize/offsets}
 
 # ----------------------------------------------------------------------------
 # Stage reports
