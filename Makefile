@@ -18,7 +18,7 @@ VIEW_DIR      := $(BUILD)/views
 REPORT_DIR    := $(PNR_DIR)/reports
 ECO_DIR       := $(BUILD)/eco
 
-# Release 1.2, the base of release 1.3's patch
+# Release 1.2, the base of the metal patch trials
 BASE_COMMIT   := 897c6f7
 BASE_DIR      := $(BUILD)/release_1.2
 BASE_SOURCE   := $(BASE_DIR)/source
@@ -27,7 +27,6 @@ BASE_DEF      := $(BASE_DIR)/pnr/final.def
 PICTURE       := doc/images/$(DESIGN)_placed.png
 ROUTED_IMAGE  := doc/images/$(DESIGN)_routed.png
 UNIT_IMAGE    := doc/images/$(DESIGN)_units.png
-PATCH_IMAGE   := doc/images/$(DESIGN)_patch.png
 
 RTL           := $(sort $(wildcard rtl/*.sv))
 SDC           := constraints/$(DESIGN).sdc
@@ -326,11 +325,10 @@ views-arcs: $(if $(filter $(VIEW_DIR),$(VIEW_CHECK_DIR)),$(VIEWS))
 # Picture and checks
 # ----------------------------------------------------------------------------
 
-.PHONY: picture routed-picture unit-picture patch-picture early floorplan-check timing
+.PHONY: picture routed-picture unit-picture early floorplan-check timing
 picture: $(PICTURE)
 routed-picture: $(ROUTED_IMAGE)
 unit-picture: $(UNIT_IMAGE)
-patch-picture: $(PATCH_IMAGE)
 
 timing: $(PNR_DIR)/detail_place.odb
 	@for mode in func shift; do \
@@ -354,13 +352,6 @@ $(UNIT_IMAGE): $(PNR_DIR)/final.def flow/picture_units.py $(SETTINGS)
 	timeout 600 $(PYTHON_EXE) flow/picture_units.py $< $@ > $(LOG_DIR)/unit_picture.log 2>&1 \
 	  || { tail -5 $(LOG_DIR)/unit_picture.log; exit 1; }
 	@cat $(LOG_DIR)/unit_picture.log
-
-# The spares that carry the functional patch, marked over the units
-$(PATCH_IMAGE): $(PNR_DIR)/final.def $(ECO_DIR)/used.txt flow/picture_units.py $(SETTINGS)
-	@mkdir -p $(dir $@) $(LOG_DIR)
-	timeout 600 $(PYTHON_EXE) flow/picture_units.py $< $@ $(ECO_DIR)/used.txt > $(LOG_DIR)/patch_picture.log 2>&1 \
-	  || { tail -5 $(LOG_DIR)/patch_picture.log; exit 1; }
-	@cat $(LOG_DIR)/patch_picture.log
 
 early: $(PNR_DIR)/detail_place.def
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $<
@@ -398,7 +389,6 @@ EQUIV_FINAL_SUMMARY := $(BUILD)/equiv_final.txt
 $(PNR_DIR)/final_functional.v $(PNR_DIR)/final_single.v &: $(PNR_DIR)/final.odb flow/netlist.tcl
 	@mkdir -p $(LOG_DIR)
 	@NETLIST_DB=$< NETLIST_FILE=$(PNR_DIR)/final_functional.v NETLIST_SINGLE=$(PNR_DIR)/final_single.v \
-	  NETLIST_NAMES=$(wildcard $(ECO_DIR)/names.txt) \
 	  $(call PNR_RUN,flow/netlist.tcl,$(LOG_DIR)/netlist.log) > /dev/null \
 	  || { tail -20 $(LOG_DIR)/netlist.log; exit 1; }
 	@grep -h "^Netlist:" $(LOG_DIR)/netlist.log
@@ -478,11 +468,11 @@ bench:
 
 # Every level rebuilt to GDS with its views and records, the whole
 # sign-off and the own checks. SIGNOFF_FLAGS takes --record or --release.
-# The release 1.2 layout comes first, since the patch starts from it and
-# the frozen check compares with it.
+# The release 1.0 layout comes first, since the frozen check compares with
+# it.
 SIGNOFF_FLAGS ?=
 
-signoff: release-1.2 gds views records
+signoff: release-1.0 gds views records
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 	$(MAKE) checks CHECK_DB=$(PNR_DIR)/final.odb
 
@@ -564,19 +554,24 @@ $(BASE_DEF) $(BASE_DB) &: $(BASE_DIR)/commit.txt
 	@echo "release 1.2: $(BASE_DEF) from commit $$(cat $<)"
 
 # ----------------------------------------------------------------------------
-# Functional patch on the spares of release 1.2
+# Trial of the functional patch on the spares of release 1.2
 # ----------------------------------------------------------------------------
 
-# The routed netlist of the base is compared with the netlist synthesized
-# from the new RTL, register by register. The changed logic is written as a
-# patch, mapped onto the kinds of spare cells, and each patch cell is put on
-# the nearest free spare of its kind. Only the changed nets are routed.
+# Release 1.4 is built in all layers, since no form of the CLIP change fits
+# release 1.2's spares with the clock's margin. The trial stays for the
+# record: the routed netlist of the base is compared with the netlist
+# synthesized from the new RTL, register by register, and the base's offsets
+# are spliced where the RTL keeps them. The changed logic is written as a
+# patch, mapped onto the kinds of spare cells and put on free spares, and
+# the patched layout is timed at SS ahead of any routing.
 ECO_LIBERTY  = $(shell echo 'source flow/settings.tcl; puts [join $$lib_files " "]' | tclsh)
 ECO_UNITS    = $(shell echo 'source flow/settings.tcl; \
                  puts [join [lmap unit $$eco_units { string cat "--unit " $$unit }] " "]' | tclsh)
 ECO_RESETS   = $(shell echo 'source flow/settings.tcl; \
                  foreach {name value} $$eco_resets { puts -nonewline "--reset $$name=$$value " }' | tclsh)
 ECO_REACH    = $(shell echo 'source flow/settings.tcl; puts $$eco_buffer_reach' | tclsh)
+ECO_SPLICES  = $(shell echo 'source flow/settings.tcl; \
+                 foreach {base new} $$eco_splices { puts -nonewline "--splice $$base=$$new " }' | tclsh)
 ECO_FORCED  := $(wildcard flow/eco_forced.txt)
 
 $(ECO_DIR)/base.v: $(BASE_DB) flow/eco_function.tcl $(FLOW_COMMON)
@@ -589,7 +584,7 @@ $(ECO_DIR)/base.v: $(BASE_DB) flow/eco_function.tcl $(FLOW_COMMON)
 $(ECO_DIR)/patch.v $(ECO_DIR)/plan.json &: $(ECO_DIR)/base.v $(SYNTH_DIR)/$(DESIGN).v flow/eco_patch.py \
                                            $(SETTINGS) $(ECO_FORCED)
 	PYTHONHASHSEED=0 python3 flow/eco_patch.py --old $(ECO_DIR)/base.v --new $(SYNTH_DIR)/$(DESIGN).v \
-	  $(addprefix --liberty ,$(ECO_LIBERTY)) $(ECO_UNITS) $(ECO_RESETS) \
+	  $(addprefix --liberty ,$(ECO_LIBERTY)) $(ECO_UNITS) $(ECO_RESETS) $(ECO_SPLICES) \
 	  $(if $(ECO_FORCED),$(addprefix --force ,$(shell grep -v '^#' $(ECO_FORCED)))) \
 	  --patch $(ECO_DIR)/patch.v --plan $(ECO_DIR)/plan.json | tee $(ECO_DIR)/patch.log
 
@@ -637,31 +632,15 @@ eco-check: $(ECO_DIR)/patched.v $(ECO_DIR)/names.txt
 	  --names $(ECO_DIR)/names.txt $(addprefix --liberty ,$(ECO_LIBERTY)) $(ECO_UNITS) \
 	  $(if $(ECO_CHECK_BAD),--bad)
 
-# The patch is routed only once it is proved
-$(ECO_DIR)/check.txt: $(ECO_DIR)/patched.v $(ECO_DIR)/names.txt flow/eco_check.py
-	@rm -f $@
-	@$(MAKE) --no-print-directory eco-check ECO_CHECK_BAD= | tee $@.new
-	@grep -q "^eco check: PASS" $@.new && mv $@.new $@
-
-$(STAMP_DIR)/function.md5: FORCE $(ECO_DIR)/operations.tcl $(ECO_DIR)/check.txt
-	$(call update_stamp,flow/eco_function.tcl $(FLOW_COMMON) $(ECO_DIR)/operations.tcl $(BASE_DB))
-
-$(PNR_DIR)/function.odb: $(STAMP_DIR)/function.md5 $(ECO_DIR)/operations.tcl $(ECO_DIR)/check.txt
-	@mkdir -p $(PNR_DIR)/reports $(LOG_DIR)
-	@start=$$(date +%s); \
-	ECO_BASE=$(BASE_DB) ECO_OPERATIONS=$(ECO_DIR)/operations.tcl ECO_OUTPUT=$@ \
-	  $(call PNR_RUN,flow/eco_function.tcl,$(LOG_DIR)/function.log) > /dev/null \
-	  || { tail -30 $(LOG_DIR)/function.log; exit 1; }; \
-	echo "function $$(( $$(date +%s) - start )) s" >> $(PNR_DIR)/run_times.txt
-	@grep -h "^Function:" $(LOG_DIR)/function.log
-	$(call report_stage,function)
-
-# The final database of release 1.3 is the patched layout. The stages from
-# the floorplan on build release 1.2, whose layout the patch starts from.
-$(PNR_DIR)/final.odb: $(PNR_DIR)/function.odb flow/function_final.tcl
-	$(call run_stage,function_final)
-	@grep -h "^Final:" $(LOG_DIR)/function_final.log || true
-	$(call report_stage,final)
+# Setup at SS ahead of routing, with the base's nets on their extracted
+# wires and the patch's on wires estimated from the placement. A patch is
+# routed only where this shows the goal's margin.
+.PHONY: patch-estimate
+patch-estimate: $(ECO_DIR)/operations.tcl $(ECO_DIR)/used.txt $(BASE_DB) flow/eco_function.tcl
+	@ECO_BASE=$(BASE_DB) ECO_OPERATIONS=$(ECO_DIR)/operations.tcl ECO_NAMES=$(ECO_DIR)/used.txt \
+	  ECO_ESTIMATE=$(ECO_DIR)/estimate.rpt $(call PNR_RUN,flow/eco_function.tcl,$(LOG_DIR)/patch_estimate.log) \
+	  > /dev/null || { tail -20 $(LOG_DIR)/patch_estimate.log; exit 1; }
+	@grep -h "^Function" $(LOG_DIR)/patch_estimate.log
 
 # The sign-off checks that need only the sources
 signoff-ci:
@@ -686,9 +665,8 @@ CHECK_RST      ?= $(CHECK_DIR)/stage_slack.rst
 CLOCKED_STAGES := cts tree_repair global_route detail_route eco recover final
 ROUTED_STAGES  := detail_route eco recover final
 
-# The chains are those of the base layout, which a patch leaves as they were
 SCAN_DIR       := $(CHECK_DIR)/scan
-SCAN_CHAINS    ?= $(BASE_DIR)/pnr/scan_chains.txt
+SCAN_CHAINS    ?= $(PNR_DIR)/scan_chains.txt
 RESET_X_DIR    := $(CHECK_DIR)/reset_x
 RESET_X_ARGS   ?=
 YOSYS          := yosys
@@ -871,7 +849,7 @@ offset-rule:
 CHECKS = vt-share test-enable \
          $(if $(filter $(CHECK_STAGE),$(CLOCKED_STAGES)),clock-tree) \
          $(if $(filter $(CHECK_STAGE),$(ROUTED_STAGES)),stage-slack worst-paths) \
-         scan-shift reset-x edge-reset offset-rule eco-check
+         scan-shift reset-x edge-reset offset-rule
 
 checks:
 	@passed=0; failed=0; \
@@ -892,38 +870,11 @@ checks:
 # record, generated from the routed database. The committed copies in
 # doc/records come from the run named by RECORD_RUN, and the whole sign-off
 # compares them with the ones rebuilt here.
-RECORD_RUN       := 018
+RECORD_RUN       := 020
 RECORD_BUILD_DIR := $(BUILD)/records
 RECORD_DIR       := doc/records
 RECORDS          := $(RECORD_BUILD_DIR)/stage_slack.rst $(RECORD_BUILD_DIR)/clone_registers.rst \
-                    $(RECORD_BUILD_DIR)/spare_cells.rst $(RECORD_BUILD_DIR)/eco_patch.rst
-
-# The register copies are those of the base, which the patch leaves as they
-# were, so their record is read from the base's database and flow reports,
-# with the base's proof of its netlist, which the base's Makefile runs
-CLONE_RECORD_DB  := $(BASE_DB)
-BASE_EQUIV       := $(BASE_DIR)/equiv_final.txt
-
-$(BASE_EQUIV): $(BASE_DEF)
-	MAKEFLAGS= $(MAKE) --no-print-directory -C $(BASE_SOURCE) BUILD=$(abspath $(BASE_DIR)) $(abspath $@)
-
-# Slack through the patch: setup at SS, hold at FF, one session each
-ECO_TIMING_DIR   := $(CHECK_DIR)/eco_timing
-ECO_TIMING_RUNS  := func:ss func:ff shift:ff
-
-.PHONY: eco-timing
-eco-timing: $(PNR_DIR)/final.odb $(ECO_DIR)/used.txt
-	@rm -rf $(ECO_TIMING_DIR)
-	@mkdir -p $(ECO_TIMING_DIR)
-	@for run in $(ECO_TIMING_RUNS); do \
-	  log=$(ECO_TIMING_DIR)/$${run/:/_}.log; \
-	  status=0; \
-	  CHECK_DB=$(PNR_DIR)/final.odb ECO_MODE=$${run%:*} ECO_CORNER=$${run#*:} ECO_NAMES=$(ECO_DIR)/used.txt \
-	  ECO_REPORT=$(ECO_TIMING_DIR)/$${run/:/_}.rpt timeout $(CHECK_TIMEOUT) \
-	    $(call PNR_RUN,scripts/eco_timing.tcl,$$log) > /dev/null || status=$$?; \
-	  grep -h "^eco timing:" $$log || { echo "eco timing: FAIL, no verdict, see $$log"; status=1; }; \
-	  test $$status -eq 0 || exit $$status; \
-	done
+                    $(RECORD_BUILD_DIR)/spare_cells.rst
 
 # SPARE_RECORD_BAD=name renames a spare so that its name does not parse,
 # SPARE_RECORD_BAD=tie removes a cluster's tie-low cell. Both change only
@@ -934,30 +885,21 @@ SPARE_RECORD_BAD ?=
 
 records: $(RECORDS)
 
-$(RECORDS) &: $(PNR_DIR)/final.odb $(BASE_EQUIV) scripts/stage_slack.tcl scripts/clone_record.tcl \
-              flow/clone_split.tcl scripts/spare_record.tcl flow/picture_units.py $(SETTINGS) \
-              scripts/eco_timing.tcl scripts/eco_record.py $(ECO_DIR)/assignment.json $(BASE_DB)
+$(RECORDS) &: $(PNR_DIR)/final.odb $(EQUIV_FINAL_SUMMARY) scripts/stage_slack.tcl scripts/clone_record.tcl \
+              flow/clone_split.tcl scripts/spare_record.tcl flow/picture_units.py $(SETTINGS)
 	@mkdir -p $(RECORD_BUILD_DIR) $(CHECK_DIR)
 	@rm -f $(RECORDS)
 	@$(MAKE) --no-print-directory stage-slack CHECK_DB=$(PNR_DIR)/final.odb CHECK_SPEF= \
 	  CHECK_RST=$(RECORD_BUILD_DIR)/stage_slack.rst RECORD_RUN=$(RECORD_RUN)
 	@status=0; \
-	CHECK_DB=$(CLONE_RECORD_DB) RECORD_FILE=$(RECORD_BUILD_DIR)/clone_registers.rst RECORD_RUN=$(RECORD_RUN) \
-	  EQUIV_SUMMARY=$(BASE_EQUIV) timeout $(CHECK_TIMEOUT) \
+	CHECK_DB=$(PNR_DIR)/final.odb RECORD_FILE=$(RECORD_BUILD_DIR)/clone_registers.rst RECORD_RUN=$(RECORD_RUN) \
+	  EQUIV_SUMMARY=$(EQUIV_FINAL_SUMMARY) timeout $(CHECK_TIMEOUT) \
 	  $(call PNR_RUN,scripts/clone_record.tcl,$(CHECK_DIR)/clone_record.log) > /dev/null || status=$$?; \
 	grep -h "^clone record:" $(CHECK_DIR)/clone_record.log || { echo "clone record: FAIL, no verdict"; status=1; }; \
 	CHECK_DB=$(PNR_DIR)/final.odb RECORD_FILE=$(RECORD_BUILD_DIR)/spare_cells.rst RECORD_RUN=$(RECORD_RUN) \
 	  SPARE_RECORD_BAD=$(SPARE_RECORD_BAD) timeout $(CHECK_TIMEOUT) \
 	  $(call PNR_RUN,scripts/spare_record.tcl,$(CHECK_DIR)/spare_record.log) > /dev/null || status=$$?; \
 	grep -h "^spare record:" $(CHECK_DIR)/spare_record.log || { echo "spare record: FAIL, no verdict"; status=1; }; \
-	$(MAKE) --no-print-directory eco-timing || status=1; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only frozen --out $(BUILD)/signoff/frozen_record \
-	  > $(CHECK_DIR)/frozen_record.log 2>&1 || true; \
-	PYTHONHASHSEED=0 python3 scripts/eco_record.py --assignment $(ECO_DIR)/assignment.json \
-	  --plan $(ECO_DIR)/plan.json --base-def $(BASE_DEF) --final-def $(PNR_DIR)/final.def \
-	  $(foreach run,$(ECO_TIMING_RUNS),--timing $(ECO_TIMING_DIR)/$(subst :,_,$(run)).txt) \
-	  --frozen $(BUILD)/signoff/frozen_record/report.json --run $(RECORD_RUN) \
-	  --output $(RECORD_BUILD_DIR)/eco_patch.rst || status=1; \
 	test $$status -eq 0 || { rm -f $(RECORDS); exit 1; }
 
 # Copies the rebuilt records over the committed ones, after a layout change

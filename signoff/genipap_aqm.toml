@@ -7,11 +7,11 @@ design   = "design.json"
 patience = 2
 
 # A run can be pointed at a saved copy of the layout with -D layout=DIR,
-# and at another build of release 1.2 with -D reference=DIR
+# and at another build of release 1.0 with -D reference=DIR
 [vars]
 netlist   = "build/synth"
 layout    = "build/pnr"
-reference = "build/release_1.2/pnr"
+reference = "build/release_1.0/pnr"
 
 [files]
 synth = "$netlist/genipap_aqm.v"
@@ -86,17 +86,16 @@ names  = ["s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wd
 reason = "no register has a writable bit in byte 3"
 
 # ------------------------------------------------------------------------------
-# Release 1.2 base layers, built from commit 897c6f7 by make release-1.2
+# Release 1.0 boundary, built from commit 607694b by make release-1.0
 # ------------------------------------------------------------------------------
 
 [frozen]
 start  = "$reference/final.def"
-keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M8", "M9", "V7", "V8"]
-reason = "release 1.3 is a metal-only change of release 1.2: every cell, fill included, stays in place, ports, pin shapes, pin order and outline stay those of release 1.0 that release 1.2 kept, and the supply layers M8 and M9 with their vias are not touched"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.4 replaces earlier releases in the parent as it stands, so ports, pin shapes, pin order and outline stay those of commit 607694b, which releases 1.1 to 1.3 kept"
 
 # ------------------------------------------------------------------------------
-# Release 1.2 goals, kept by release 1.3, besides those of the limits
+# Release 1.2 goals, kept by release 1.4, besides those of the limits
 # ------------------------------------------------------------------------------
 
 [[goal]]
