@@ -204,9 +204,22 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/merge_gds.py
 VIEW_SESSIONS := func shift ss ff
 VIEW_SDCS     := $(VIEW_DIR)/$(DESIGN)_func.sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc
 MODEL_SDCS    := $(VIEW_DIR)/$(DESIGN)_ss_model.sdc $(VIEW_DIR)/$(DESIGN)_ff_model.sdc
-VIEWS := $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_ss.lib $(VIEW_DIR)/$(DESIGN)_ff.lib \
-         $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_power.v $(VIEW_DIR)/$(DESIGN)_ss.spef \
-         $(VIEW_DIR)/$(DESIGN)_ff.spef $(VIEW_SDCS) $(MODEL_SDCS)
+ABSTRACT      := $(VIEW_DIR)/$(DESIGN).lef
+TIMING_VIEWS  := $(VIEW_DIR)/$(DESIGN)_ss.lib $(VIEW_DIR)/$(DESIGN)_ff.lib \
+                 $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_power.v $(VIEW_DIR)/$(DESIGN)_ss.spef \
+                 $(VIEW_DIR)/$(DESIGN)_ff.spef $(VIEW_SDCS) $(MODEL_SDCS)
+VIEWS         := $(ABSTRACT) $(TIMING_VIEWS)
+
+# The abstract is written in a session of its own from the layout alone, so
+# that the base's abstract can be written by the same script:
+# $(call write_abstract,database,view folder,log)
+define write_abstract
+	@mkdir -p $(2) $(dir $(3))
+	@VIEW_SESSION=abstract VIEW_DB=$(1) VIEW_DIR=$(2) \
+	  $(call PNR_RUN,flow/views.tcl,$(3)) > /dev/null || { tail -20 $(3); exit 1; }
+	@test -s $(2)/$(DESIGN).lef || { echo "Views: FAIL, no abstract in $(2)"; exit 1; }
+	@grep -h "^Views:" $(3)
+endef
 
 # The parent's constraints must stand alone, with no source line, no other
 # file read and no path outside the repository. The models' constraints must
@@ -236,7 +249,10 @@ endef
 .PHONY: views views-sdc
 views: $(VIEWS)
 
-$(VIEWS) &: $(PNR_DIR)/final.odb flow/views.tcl $(FLOW_COMMON)
+$(ABSTRACT): $(PNR_DIR)/final.odb flow/views.tcl $(FLOW_COMMON)
+	$(call write_abstract,$(PNR_DIR)/final.odb,$(VIEW_DIR),$(LOG_DIR)/views_abstract.log)
+
+$(TIMING_VIEWS) &: $(PNR_DIR)/final.odb flow/views.tcl $(FLOW_COMMON)
 	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
 	@for session in $(VIEW_SESSIONS); do \
 	  log=$(LOG_DIR)/views_$$session.log; \

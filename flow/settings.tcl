@@ -399,6 +399,16 @@ set global_routed_stages {global_route}
 set routed_stages        {detail_route eco recover final function}
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The abstract blocks every signal layer over the whole die, so that it
+# shows no gap between the block's own wires and a metal-only patch leaves
+# it unchanged. The parent routes over the block on M8 and M9 between the
+# supply straps, which the abstract keeps as they are.
+set abstract_cover_layers {M1 M2 M3 M4 M5 M6 M7}
+
+# ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
 

@@ -5,12 +5,36 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-# func and shift write the constraints of their mode, func also the netlists
-# and the abstract. ss and ff write one timing model each, with only that
-# corner loaded.
+# abstract writes the LEF alone, from the layout without libraries. func
+# and shift write the constraints of their mode, func also the netlists.
+# ss and ff write one timing model each, with only that corner loaded.
 set session  $::env(VIEW_SESSION)
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+
+# Every cover layer gets one obstruction over the die, which the writer
+# merges with the wires below it. The obstructions go into the loaded
+# database only, which this session never writes back.
+if {$session eq "abstract"} {
+  read_db $::env(VIEW_DB)
+  set block [ord::get_db_block]
+  set tech  [[ord::get_db] getTech]
+  set die   [$block getDieArea]
+  foreach name $abstract_cover_layers {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      error "Views: no layer $name to cover"
+    }
+    odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  }
+  write_abstract_lef $view_dir/$design.lef
+  puts "Views: abstract written, [join $abstract_cover_layers {, }] covered over the die"
+  exit
+}
 
 if {$session eq "ff"} {
   foreach lib $fast_lib_files {
@@ -62,9 +86,8 @@ switch $session {
   func {
     write_verilog -remove_cells $physical_cells $view_dir/$design.v
     write_verilog -include_pwr_gnd $view_dir/${design}_power.v
-    write_abstract_lef $view_dir/$design.lef
     write_sdc $view_dir/${design}_func.sdc
-    puts "Views: netlists, abstract, SS parasitics and func constraints written"
+    puts "Views: netlists, SS parasitics and func constraints written"
   }
   shift {
     write_sdc $view_dir/${design}_shift.sdc
