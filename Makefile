@@ -215,6 +215,7 @@ VIEWS         := $(ABSTRACT) $(TIMING_VIEWS)
 # $(call write_abstract,database,view folder,log)
 define write_abstract
 	@mkdir -p $(2) $(dir $(3))
+	@rm -f $(2)/$(DESIGN).lef
 	@VIEW_SESSION=abstract VIEW_DB=$(1) VIEW_DIR=$(2) \
 	  $(call PNR_RUN,flow/views.tcl,$(3)) > /dev/null || { tail -20 $(3); exit 1; }
 	@test -s $(2)/$(DESIGN).lef || { echo "Views: FAIL, no abstract in $(2)"; exit 1; }
@@ -304,15 +305,25 @@ views-check: $(if $(filter $(VIEW_DIR),$(VIEW_CHECK_DIR)),$(VIEWS))
 # Abstract against release 1.2's
 # ----------------------------------------------------------------------------
 
-# The base's abstract is written by the base's own Makefile from its layout
-BASE_LEF := $(BASE_DIR)/views/$(DESIGN).lef
+# The base's abstract is written from its routed database by this
+# release's script, so that both carry the same cover and only a change of
+# size, pins or the layers above the cover shows. The base's own views
+# folder is left to the base's Makefile.
+BASE_LEF := $(BASE_DIR)/abstract/$(DESIGN).lef
 
-$(BASE_LEF): $(BASE_DEF)
-	MAKEFLAGS= $(MAKE) --no-print-directory -C $(BASE_SOURCE) BUILD=$(abspath $(BASE_DIR)) $(abspath $@)
+$(BASE_LEF): $(BASE_DB) flow/views.tcl $(FLOW_COMMON)
+	$(call write_abstract,$(BASE_DB),$(BASE_DIR)/abstract,$(BASE_DIR)/abstract/abstract.log)
+
+# LEF_COMPARE_BAD=pin shifts the first signal pin's shape in a copy of the
+# release's abstract, LEF_COMPARE_BAD=obstruction drops the first
+# obstruction on M4, and the comparison must fail on that copy.
+LEF_COMPARE_BAD ?=
 
 .PHONY: views-lef
-views-lef: $(VIEW_DIR)/$(DESIGN).lef $(BASE_LEF)
-	python3 scripts/lef_compare.py --base $(BASE_LEF) --release $(VIEW_DIR)/$(DESIGN).lef
+views-lef: $(ABSTRACT) $(BASE_LEF)
+	@mkdir -p $(VIEW_LOG_DIR)
+	python3 scripts/lef_compare.py --base $(BASE_LEF) --release $(ABSTRACT) \
+	  $(if $(LEF_COMPARE_BAD),--bad $(LEF_COMPARE_BAD) --bad-copy $(VIEW_LOG_DIR)/$(DESIGN)_bad.lef)
 
 # ----------------------------------------------------------------------------
 # Model port arcs against the database
