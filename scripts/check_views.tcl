@@ -146,12 +146,49 @@ if {$part eq "lef"} {
     fail "supply pins [lsort $supply_pins], not VDD and VSS"
   }
 
+  # Cover over the outline
+  set covered {}
+  foreach box [$master getObstructions] {
+    if {[$box xMin] == 0 && [$box yMin] == 0
+        && [$box xMax] == [$master getWidth] && [$box yMax] == [$master getHeight]} {
+      lappend covered [[$box getTechLayer] getName]
+    }
+  }
+  set open_layers [lmap layer $abstract_cover_layers { if {$layer in $covered} continue; set layer }]
+  if {[llength $open_layers]} {
+    fail "no obstruction over the outline on [join $open_layers {, }]"
+  }
+
+  # A signal pin under the cover is reached from outside the block, so each
+  # of its shapes must touch the outline
+  set inner_pins {}
+  set pin_layers [dict create]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        dict incr pin_layers [[$box getTechLayer] getName]
+        if {[$box xMin] > 0 && [$box yMin] > 0
+            && [$box xMax] < [$master getWidth] && [$box yMax] < [$master getHeight]} {
+          lappend inner_pins [$mterm getName]
+        }
+      }
+    }
+  }
+  if {[llength $inner_pins]} {
+    fail "[llength $inner_pins] signal pins inside the outline ([lrange $inner_pins 0 4])"
+  }
+
   # The abstract and the timing model must offer the same pins
   read_liberty $view_dir/${design}_ss.lib
   compare_pins "abstract against the SS model" [model_pins [model_cell ss]] $signal_pins
 
   puts [format "views check: abstract %s, CLASS BLOCK, %.3f x %.3f um as the die, %d signal and %d supply pins" \
           $design $width $height [dict size $signal_pins] [llength $supply_pins]]
+  puts [format "views check: abstract covers %s over the outline, signal pin shapes on the edge by layer: %s" \
+          [join $abstract_cover_layers {, }] [join [lmap {layer count} $pin_layers { string cat "$layer $count" }] {, }]]
 }
 
 # ----------------------------------------------------------------------------
