@@ -50,7 +50,8 @@ Patch proof    next state of every register of the         all proved equal     
                and every output, patched netlist against
                the netlist of the new RTL
 Abstract       size, pins and obstructions of the LEF      equal                  ``views-lef``
-               against release 1.2's
+               against release 1.2's, both written by
+               the current script
 =============  ==========================================  =====================  ===============
 
 ``make worst-paths`` is a report, not a check: it writes short excerpts of
@@ -259,12 +260,21 @@ function, and the check must fail.
 4.9 Abstract
 ------------
 
-The abstract of the release (``build/views/genipap_aqm.lef``) is compared
-with the abstract of release 1.2, which the base's own Makefile writes
-from its layout. The macro's size, every pin with its shapes, and the
-obstruction rectangles of every layer must be equal. Lines starting with
-``#`` (the writer's stamp) are left out. The check fails when either file
-cannot be read or has no size or no obstructions.
+The abstract of the release (``build/views/genipap_aqm.lef``) covers M1 to
+M7 with one obstruction of the whole outline each. It is compared with the
+abstract of release 1.2 (``build/release_1.2/abstract/genipap_aqm.lef``),
+which the same abstract session of ``flow/views.tcl`` writes from release
+1.2's routed database, so that both carry the same cover and a metal-only
+change leaves them equal. The macro's class and size, every pin with its
+direction, use, layers and shapes, and the obstruction rectangles of every
+layer must be equal. Lines starting with ``#`` (the writer's stamp) are
+left out. The check fails when either file cannot be read or has no size,
+no pins or no obstructions.
+
+``LEF_COMPARE_BAD=pin`` shifts the first signal pin shape by 0.048 um along
+its edge, and ``LEF_COMPARE_BAD=obstruction`` drops the obstruction on M4,
+each in a copy of the release's abstract (``build/checks/views/``), and the
+check must fail on that copy.
 
 5. Limits of the checks
 =======================
@@ -292,7 +302,8 @@ Test enable    clock gates built from cells other than ``ICG*``, the ``ENA``
 Patch proof    the registers outside the changed units whose cones hold no
                patch cell, shift mode, timing, and the base netlist's own
                equality with the RTL
-Abstract       the timing views and the netlist, which are rebuilt
+Abstract       the timing views and the netlist, which are rebuilt, and
+               the wires under the cover
 =============  ==============================================================
 
 6. Running
@@ -314,7 +325,7 @@ Target                  Output                                         Time
 ``edge-reset``          ``build/checks/edge_reset/``                   under 1 s
 ``test-enable``         ``build/checks/test_enable.log``               under 1 s
 ``eco-check``           standard output                                30 s
-``views-lef``           standard output                                under 1 s
+``views-lef``           standard output                                2 s
 ``worst-paths``         ``build/checks/worst_paths/``                  15 s
 ``power-breakdown``     ``build/checks/power/``                        16 s, run 009
 ``clock-gating-table``  ``build/checks/clock_gating.rst``              3 s
@@ -346,7 +357,12 @@ Target             Reads and compares                                          F
 ``views-check``    the abstract with the technology LEF in OpenROAD, both      a view that is
                    timing models in OpenSTA, the gate netlist linked against   not read, a pin
                    the cell and SRAM libraries, each mode's SDC on it          or arc missing,
-                                                                               an unlinked cell
+                                                                               an unlinked cell,
+                                                                               a cover layer
+                                                                               without its
+                                                                               obstruction, a
+                                                                               signal pin inside
+                                                                               the outline
 ``views-arcs``     each model's setup, hold and clock-to-output arcs against   a difference over
                    the database's port paths at the same corner, with the      5 ps that is not
                    corner's SPEF                                               shown

@@ -211,6 +211,33 @@ without a driving cell on the clock port, so that the fast model carries
 the fast clock-to-output delays. The stage slack table and the register
 clone record are in ``doc/records``.
 
+The abstract blocks M1 to M7 over the whole macro. Each of these layers
+holds one obstruction of exactly the outline, which keeps chip routing off
+them as section 1 requires and leaves no gap between the macro's own
+wires. The chip can route over the macro on M8 and M9 only, between the
+supply straps, which the abstract keeps as obstructions. The layers of the
+abstract are given in the following table.
+
+==========  ================================  =================================
+Layer       Obstructions                      Pin shapes
+==========  ================================  =================================
+M1 to M3    one, the whole outline            none
+M4          one, the whole outline            186 signal, west and east edges
+M5          one, the whole outline            128 signal, south edge
+M6, M7      one, the whole outline            none
+M8          41 supply straps                  none
+M9          25 supply straps                  ``VDD`` 12, ``VSS`` 13
+==========  ================================  =================================
+
+The threshold implant layers carry the cells' own shapes. Every signal pin
+shape is 0.084 um deep and touches the outline, so the chip router reaches
+it from outside the macro on the pin's own layer although the cover
+overlaps it. ``make views-check`` fails on a cover layer without its
+obstruction and on a signal pin shape inside the outline. A metal-only
+change moves only wires under the cover, so it leaves the abstract as it
+is, and ``make views-lef`` compares it with the abstract written the same
+way from release 1.2's database.
+
 9. Not checked
 ==============
 
@@ -326,9 +353,9 @@ ID register                0x4151_4D01            0x4151_4D02
 STRENGTH bits 11:8         read 0                 CLIP, reset 12
 Offset clip                plus and minus 12      plus and minus CLIP
 Base layers                as built               unchanged
-Abstract (LEF)             as built               pins and size unchanged,
-                                                  obstructions on M3 to M7
-                                                  changed
+Abstract (LEF)             obstructions follow    M1 to M7 covered over the
+                           the macro's wires      outline, pins and size
+                                                  unchanged
 Setup slack at SS          +23.6 ps               missed, see below
 =========================  =====================  ==========================
 
@@ -337,8 +364,10 @@ registers of the normalization unit through the patch to the offset FIFO,
 misses setup by about 1.2 ns at SS, so release 1.3 is not signed off at
 1.0 GHz and stands open (``signoff/pending``). The timing models of the
 release carry that path, and a parent must not take them as closed. The
-abstract's obstructions on M3 to M7 follow the patch's wires, so a parent
-that routes over the macro on those layers must use the release 1.3
-abstract. The scan chains and their order are those of release 1.2. The
+abstract of release 1.3 covers M1 to M7 over the outline (section 8) and
+equals the abstract written the same way from release 1.2's database, so
+this patch and a later metal-only patch leave it unchanged. A parent that
+routed over the macro on M3 to M7 through the gaps of the release 1.2
+abstract must move those wires to M8 or M9. The scan chains and their order are those of release 1.2. The
 twelve spare flip-flops that hold the new registers shift in their places
 on the chains.
