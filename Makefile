@@ -325,6 +325,19 @@ views-lef: $(ABSTRACT) $(BASE_LEF)
 	python3 scripts/lef_compare.py --base $(BASE_LEF) --release $(ABSTRACT) \
 	  $(if $(LEF_COMPARE_BAD),--bad $(LEF_COMPARE_BAD) --bad-copy $(VIEW_LOG_DIR)/$(DESIGN)_bad.lef)
 
+# The first signal pin on each edge of the abstract is routed from a small
+# parent in OpenROAD, since the cover overlaps every pin shape
+.PHONY: views-access
+views-access: $(ABSTRACT)
+	@mkdir -p $(VIEW_LOG_DIR)/access
+	@status=0; \
+	VIEW_DIR=$(VIEW_DIR) ACCESS_DIR=$(VIEW_LOG_DIR)/access timeout $(CHECK_TIMEOUT) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(TOOL_THREADS) scripts/pin_access.tcl \
+	  > $(VIEW_LOG_DIR)/access/access.log 2>&1 || status=$$?; \
+	grep -h "^pin access:" $(VIEW_LOG_DIR)/access/access.log \
+	  || { tail -5 $(VIEW_LOG_DIR)/access/access.log; echo "pin access: FAIL, no verdict"; status=1; }; \
+	test $$status -eq 0
+
 # ----------------------------------------------------------------------------
 # Model port arcs against the database
 # ----------------------------------------------------------------------------

@@ -233,7 +233,8 @@ The threshold implant layers carry the cells' own shapes. Every signal pin
 shape is 0.084 um deep and touches the outline, so the chip router reaches
 it from outside the macro on the pin's own layer although the cover
 overlaps it. ``make views-check`` fails on a cover layer without its
-obstruction and on a signal pin shape inside the outline. A metal-only
+obstruction and on a signal pin shape inside the outline, and ``make
+views-access`` routes one pin on each edge from a small parent. A metal-only
 change moves only wires under the cover, so it leaves the abstract as it
 is, and ``make views-lef`` compares it with the abstract written the same
 way from release 1.2's database.
