@@ -203,9 +203,23 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/merge_gds.py
 VIEW_SESSIONS := func shift ss ff
 VIEW_SDCS     := $(VIEW_DIR)/$(DESIGN)_func.sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc
 MODEL_SDCS    := $(VIEW_DIR)/$(DESIGN)_ss_model.sdc $(VIEW_DIR)/$(DESIGN)_ff_model.sdc
-VIEWS := $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_ss.lib $(VIEW_DIR)/$(DESIGN)_ff.lib \
-         $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_power.v $(VIEW_DIR)/$(DESIGN)_ss.spef \
-         $(VIEW_DIR)/$(DESIGN)_ff.spef $(VIEW_SDCS) $(MODEL_SDCS)
+ABSTRACT      := $(VIEW_DIR)/$(DESIGN).lef
+TIMING_VIEWS  := $(VIEW_DIR)/$(DESIGN)_ss.lib $(VIEW_DIR)/$(DESIGN)_ff.lib \
+                 $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_power.v $(VIEW_DIR)/$(DESIGN)_ss.spef \
+                 $(VIEW_DIR)/$(DESIGN)_ff.spef $(VIEW_SDCS) $(MODEL_SDCS)
+VIEWS         := $(ABSTRACT) $(TIMING_VIEWS)
+
+# The abstract is written in a session of its own from the layout alone, so
+# that the base's abstract can be written by the same script:
+# $(call write_abstract,database,view folder,log)
+define write_abstract
+	@mkdir -p $(2) $(dir $(3))
+	@rm -f $(2)/$(DESIGN).lef
+	@VIEW_SESSION=abstract VIEW_DB=$(1) VIEW_DIR=$(2) \
+	  $(call PNR_RUN,flow/views.tcl,$(3)) > /dev/null || { tail -20 $(3); exit 1; }
+	@test -s $(2)/$(DESIGN).lef || { echo "Views: FAIL, no abstract in $(2)"; exit 1; }
+	@grep -h "^Views:" $(3)
+endef
 
 # The parent's constraints must stand alone, with no source line, no other
 # file read and no path outside the repository. The models' constraints must
@@ -235,7 +249,10 @@ endef
 .PHONY: views views-sdc
 views: $(VIEWS)
 
-$(VIEWS) &: $(PNR_DIR)/final.odb flow/views.tcl $(FLOW_COMMON)
+$(ABSTRACT): $(PNR_DIR)/final.odb flow/views.tcl $(FLOW_COMMON)
+	$(call write_abstract,$(PNR_DIR)/final.odb,$(VIEW_DIR),$(LOG_DIR)/views_abstract.log)
+
+$(TIMING_VIEWS) &: $(PNR_DIR)/final.odb flow/views.tcl $(FLOW_COMMON)
 	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
 	@for session in $(VIEW_SESSIONS); do \
 	  log=$(LOG_DIR)/views_$$session.log; \
@@ -287,15 +304,38 @@ views-check: $(if $(filter $(VIEW_DIR),$(VIEW_CHECK_DIR)),$(VIEWS))
 # Abstract against release 1.2's
 # ----------------------------------------------------------------------------
 
-# The base's abstract is written by the base's own Makefile from its layout
-BASE_LEF := $(BASE_DIR)/views/$(DESIGN).lef
+# The base's abstract is written from its routed database by this
+# release's script, so that both carry the same cover and only a change of
+# size, pins or the layers above the cover shows. The base's own views
+# folder is left to the base's Makefile.
+BASE_LEF := $(BASE_DIR)/abstract/$(DESIGN).lef
 
-$(BASE_LEF): $(BASE_DEF)
-	MAKEFLAGS= $(MAKE) --no-print-directory -C $(BASE_SOURCE) BUILD=$(abspath $(BASE_DIR)) $(abspath $@)
+$(BASE_LEF): $(BASE_DB) flow/views.tcl $(FLOW_COMMON)
+	$(call write_abstract,$(BASE_DB),$(BASE_DIR)/abstract,$(BASE_DIR)/abstract/abstract.log)
+
+# LEF_COMPARE_BAD=pin shifts the first signal pin's shape in a copy of the
+# release's abstract, LEF_COMPARE_BAD=obstruction drops the first
+# obstruction on M4, and the comparison must fail on that copy.
+LEF_COMPARE_BAD ?=
 
 .PHONY: views-lef
-views-lef: $(VIEW_DIR)/$(DESIGN).lef $(BASE_LEF)
-	python3 scripts/lef_compare.py --base $(BASE_LEF) --release $(VIEW_DIR)/$(DESIGN).lef
+views-lef: $(ABSTRACT) $(BASE_LEF)
+	@mkdir -p $(VIEW_LOG_DIR)
+	python3 scripts/lef_compare.py --base $(BASE_LEF) --release $(ABSTRACT) \
+	  $(if $(LEF_COMPARE_BAD),--bad $(LEF_COMPARE_BAD) --bad-copy $(VIEW_LOG_DIR)/$(DESIGN)_bad.lef)
+
+# The first signal pin on each edge of the abstract is routed from a small
+# parent in OpenROAD, since the cover overlaps every pin shape
+.PHONY: views-access
+views-access: $(ABSTRACT)
+	@mkdir -p $(VIEW_LOG_DIR)/access
+	@status=0; \
+	VIEW_DIR=$(VIEW_DIR) ACCESS_DIR=$(VIEW_LOG_DIR)/access timeout $(CHECK_TIMEOUT) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(TOOL_THREADS) scripts/pin_access.tcl \
+	  > $(VIEW_LOG_DIR)/access/access.log 2>&1 || status=$$?; \
+	grep -h "^pin access:" $(VIEW_LOG_DIR)/access/access.log \
+	  || { tail -5 $(VIEW_LOG_DIR)/access/access.log; echo "pin access: FAIL, no verdict"; status=1; }; \
+	test $$status -eq 0
 
 # ----------------------------------------------------------------------------
 # Model port arcs against the database
