@@ -301,14 +301,15 @@ module aqm_normalize (
   endfunction
 
   // Lanes past the frame's last block are sent as 0. The offsets of
-  // release 1.2, clipped at 12, are kept as nets of their own, and the clip
-  // at CLIP selects after them (aqm_offset_clip).
+  // release 1.2, clipped at 12, stay nets of their own before and after
+  // the lane gating, and the clip at CLIP selects after them
+  // (aqm_offset_clip).
   logic [1:0]  last_lanes;
   logic [3:0]  lane_used;
-  (* keep *) logic [31:0] raw_offsets_base;
-  (* keep *) logic [31:0] raw_offsets;
-  (* keep *) logic [31:0] offsets_base;
-  (* keep *) logic [31:0] offsets;
+  logic [31:0] raw_offsets_base;
+  logic [31:0] raw_offsets;
+  logic [31:0] offsets_base;
+  logic [31:0] offsets;
 
   assign last_lanes = block_count[1:0];
 
