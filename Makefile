@@ -621,9 +621,29 @@ $(ECO_DIR)/base.v: $(BASE_DB) flow/eco_function.tcl $(FLOW_COMMON)
 	  $(call PNR_RUN,flow/eco_function.tcl,$(LOG_DIR)/eco_base.log) > /dev/null \
 	  || { tail -20 $(LOG_DIR)/eco_base.log; exit 1; }
 
-$(ECO_DIR)/patch.v $(ECO_DIR)/plan.json &: $(ECO_DIR)/base.v $(SYNTH_DIR)/$(DESIGN).v flow/eco_patch.py \
+# The trial's netlist of the new RTL keeps the nets named for splicing,
+# which the release's synthesis may merge: a copy of the RTL marks them
+# kept and is synthesized into the trial's folder
+ECO_KEPT     = $(shell echo 'source flow/settings.tcl; puts [lsort -unique [lmap net $$eco_splices { \
+                 file tail $$net }]]' | tclsh)
+ECO_RTL_DIR := $(ECO_DIR)/rtl
+ECO_NETLIST := $(ECO_DIR)/synth/$(DESIGN).v
+
+$(ECO_NETLIST): $(RTL) tools/synth.tcl $(SETTINGS) $(SDC)
+	@rm -rf $(ECO_RTL_DIR) $(ECO_DIR)/synth
+	@mkdir -p $(ECO_RTL_DIR)
+	@cp $(RTL) $(ECO_RTL_DIR)/
+	@for net in $(ECO_KEPT); do \
+	  grep -lE "^\s*logic\b[^;]*\b$$net;" $(ECO_RTL_DIR)/*.sv > /dev/null \
+	    || { echo "eco patch: FAIL, no declaration of $$net in the RTL"; exit 1; }; \
+	  sed -i -E "s/^(\s*)(logic\b[^;]*\b$$net;)/\1(* keep *) \2/" $(ECO_RTL_DIR)/*.sv; \
+	done
+	BUILD_DIR=$(ECO_DIR) SYNTH_RTL_DIR=$(ECO_RTL_DIR) $(SYNTH_RUN) > $(ECO_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/synth.log; exit 1; }
+
+$(ECO_DIR)/patch.v $(ECO_DIR)/plan.json &: $(ECO_DIR)/base.v $(ECO_NETLIST) flow/eco_patch.py \
                                            $(SETTINGS) $(ECO_FORCED)
-	PYTHONHASHSEED=0 python3 flow/eco_patch.py --old $(ECO_DIR)/base.v --new $(SYNTH_DIR)/$(DESIGN).v \
+	PYTHONHASHSEED=0 python3 flow/eco_patch.py --old $(ECO_DIR)/base.v --new $(ECO_NETLIST) \
 	  $(addprefix --liberty ,$(ECO_LIBERTY)) $(ECO_UNITS) $(ECO_RESETS) $(ECO_SPLICES) \
 	  $(if $(ECO_FORCED),$(addprefix --force ,$(shell grep -v '^#' $(ECO_FORCED)))) \
 	  --patch $(ECO_DIR)/patch.v --plan $(ECO_DIR)/plan.json | tee $(ECO_DIR)/patch.log
@@ -668,7 +688,7 @@ ECO_CHECK_BAD ?=
 
 .PHONY: eco-check
 eco-check: $(ECO_DIR)/patched.v $(ECO_DIR)/names.txt
-	PYTHONHASHSEED=0 python3 flow/eco_check.py --golden $(SYNTH_DIR)/$(DESIGN).v --candidate $(ECO_DIR)/patched.v \
+	PYTHONHASHSEED=0 python3 flow/eco_check.py --golden $(ECO_NETLIST) --candidate $(ECO_DIR)/patched.v \
 	  --names $(ECO_DIR)/names.txt $(addprefix --liberty ,$(ECO_LIBERTY)) $(ECO_UNITS) \
 	  $(if $(ECO_CHECK_BAD),--bad)
 

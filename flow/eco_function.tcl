@@ -94,6 +94,10 @@ while {[gets $channel line] >= 0} {
       set net [odb::dbNet_create $block [lindex $words 0]]
       incr created
     }
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      dict set kept [$net getName] 1
+    }
     $iterm connect $net
     dict set touched [$net getName] 1
   } elseif {$action ne "disconnect"} {
