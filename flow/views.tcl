@@ -31,8 +31,39 @@ if {$session eq "abstract"} {
     }
     odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
   }
-  write_abstract_lef $view_dir/$design.lef
-  puts "Views: abstract written, [join $abstract_cover_layers {, }] covered over the die"
+  write_abstract_lef $view_dir/$design.lef.full
+
+  # The implant layers carry the cells' own shapes, which change with any
+  # placement and mean nothing to the parent's router, so only routing and
+  # cut layers stay in the obstructions
+  set input  [open $view_dir/$design.lef.full]
+  set output [open $view_dir/$design.lef w]
+  set in_obs  0
+  set keeping 1
+  set dropped [dict create]
+  while {[gets $input line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "OBS"} {
+      set in_obs 1
+    } elseif {$in_obs && [lindex $words 0] eq "END"} {
+      set in_obs 0
+      set keeping 1
+    } elseif {$in_obs && [lindex $words 0] eq "LAYER"} {
+      set layer   [$tech findLayer [lindex $words 1]]
+      set keeping [expr {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}}]
+      if {!$keeping} {
+        dict set dropped [lindex $words 1] 1
+      }
+    }
+    if {!$in_obs || $keeping} {
+      puts $output $line
+    }
+  }
+  close $input
+  close $output
+  file delete $view_dir/$design.lef.full
+  puts "Views: abstract written, [join $abstract_cover_layers {, }] covered over the die,\
+        obstructions of [join [lsort [dict keys $dropped]] {, }] left out"
   exit
 }
 
