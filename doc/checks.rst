@@ -242,9 +242,11 @@ gates low.
 4.8 Patch proof
 ---------------
 
+Release 1.4 is built in all layers, so this check proves the patch trial
+of section 8.5 of the specification. It is not one of ``make checks``.
 A functional patch on the spare cells is proved before it is routed. The
 patched netlist, written from the base's database with the patch's
-connections made, is compared with the netlist synthesized from the new
+connections made, is compared with the trial's netlist of the new
 RTL. Registers are paired by name, and each spare flip-flop that holds a
 new register takes that register's name from the patch's list. For every
 register of the units whose RTL changed (``eco_units`` in the settings), for

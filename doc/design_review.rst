@@ -306,3 +306,72 @@ what was done and the run or check that covers each.
        proved again before routing.
      - ``make eco-check``, seen failing with two inputs of one patch cell
        swapped (``ECO_CHECK_BAD=1``).
+
+5. Release 1.4 changes
+======================
+
+Release 1.4 has the function of release 1.3 and the spare field of release
+1.2. The findings on release 1.3 that it answers are given in the
+following table, with what was done and the run or check that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 22
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R1.4-1
+     - The patch of release 1.3 was slow because of the form of the
+       change. The RTL put the comparison with CLIP inside the offset
+       arithmetic, so the patch rebuilt the magnitude, the comparison, the
+       select and the sign in series on the offset path. Its three
+       assignments kept the same patch.
+     - Major
+     - The RTL of release 1.4 keeps release 1.2's offsets as nets and
+       selects after them. Three forms of the select were tried as
+       patches and timed at SS before routing. All missed by 1.66 ns or
+       more, so release 1.4 is built in all layers (specification, section
+       8.5).
+     - ``make offset-rule`` (fails with ``OFFSET_RULE_BAD=1``),
+       ``make patch-estimate``, run record 020, sign-off ``slack`` and
+       ``goals`` of run 021.
+   * - R1.4-2
+     - The patch of release 1.3 took 275 logic spares where 149 lie within
+       20 um of the normalization unit. The far spares gave the slew
+       misses and the FF miss from ``m_axis_qp_tready``.
+     - Major
+     - The trial counts the spares by kind and the slew and capacitance
+       misses before routing. Every form of the select needs 330 to 340
+       spares, so no form was routed.
+     - ``make patch-estimate``, run record 020, sign-off ``electrical``
+       of run 021.
+   * - R1.4-3
+     - The ``equiv`` row of release 1.3 named the tool, but the undecided
+       registers came from the flow, which compared the layout with a
+       fresh synthesis whose u_intra differs from the one that the layout
+       was built from.
+     - Minor
+     - Release 1.4's layout is built from the netlist that sign-off
+       compares it with, so no such row stands.
+     - Sign-off ``equiv`` of run 021.
+   * - R1.4-4
+     - ``make equiv-final`` was inconclusive on the patched netlist, and
+       the abstract's obstructions followed the block's own wires, so a
+       metal change altered the abstract and a chip router could use its
+       gaps.
+     - Minor
+     - The routed netlist of release 1.4 is proved against its RTL. The
+       abstract covers M1 to M7 over the whole block and keeps its pins on
+       the edge (integration notes, section 8).
+     - ``make equiv-final``, ``make views-lef`` (fails with
+       ``LEF_COMPARE_BAD``), ``make views-check``, ``make views-access``.
+   * - R1.4-5
+     - A clean checkout without python-sat stopped at the patch stage, and
+       no committed step installed it or pinned its version.
+     - Minor
+     - ``requirements.txt`` pins every package that the flow's Python
+       imports, ``make python-packages`` installs them, and CI runs it.
+     - CI on a clean clone, ``make python-packages``.

@@ -687,55 +687,83 @@ so that repair neither resizes nor buffers them, and the threshold
 recovery passes over every spare cell. The flip-flops and gates are left
 to the tree builder, which does not take a do-not-touch register.
 
-8.5 Functional patch
---------------------
+8.5 Functional change
+---------------------
 
-Release 1.3 is release 1.2's base layers with a functional change in the
-metal layers. The layout stage that makes it starts from release 1.2's
-routed database, which ``make release-1.2`` builds from that release's
-commit, and from the netlist synthesized from the new RTL. The two
-netlists are simulated on random values of their registers, inputs and
-SRAM outputs, with the registers paired by name. A register whose next
-state differs, or one of the units whose RTL changed that is not proved
-equal by SAT, is a changed compare point. For each net of the base in the
-cones of those points whose function the new netlist lacks, the new
-netlist is searched for the net that equals it with the new registers at
-their reset values, proved by SAT, and the first such nets from the
-inputs take new drivers. A register that the new drivers do not mend
-takes the new netlist's data at its own pin. The new netlist's cone of
-each new driver is cut where the base holds the same function, again
-proved by SAT, and forms the patch, which synthesis maps onto the kinds of
-the spare cells. A kind that runs short takes a larger kind with one input
-tied (an ``OAI21`` for a ``NAND2``, for example). Each patch cell goes, from
-the inputs on, to the free spare of its kind that needs the least wire to
-its neighbours, and moves and swaps then shorten the wires. The registers
-that the RTL adds go onto spare flip-flops behind a spare gate of their
-clock, whose ``ENA`` takes the register's enable. No cell is added,
-removed, moved or resized, and only the nets whose connections changed are
-routed again. The patched netlist is proved against the new one before
-routing (``make eco-check``).
+Release 1.3 changed the clip of the offsets from 12 to the register field
+CLIP (section 5.6) as a patch on the spare cells of release 1.2. That patch
+missed setup by about 1.2 ns at SS, because the RTL of release 1.3 put the
+comparison with CLIP inside the offset arithmetic, so that the patch
+rebuilt the magnitude, the comparison, the select and the sign in series on
+the offset path.
 
-The patch of release 1.3 (CLIP, interface section 3) takes 275 logic
-spares and 12 spare flip-flops behind three spare gates, and routes 463
-nets on M1 to M7. It does not meet the clock: its longest path, from the
-product registers of the normalization unit through the patch to the
-offset FIFO, misses setup by about 1.2 ns at SS. That path closes in the
-base with 43 ps at SS, and the patch adds the magnitude, the comparison
-with CLIP, the select and the sign in about eleven levels of x1 spare
-cells. Of the 475 logic spares, 149 lie within 20 um of the normalization
-unit's cells, so 149 of the patch's cells stand more than 30 um, and up to
-129 um, from the unit, and its paths cross the die. The run record of
-release 1.3 gives the three assignments that were tried.
+Release 1.4 has the function of release 1.3 and writes the clip in a form
+that a patch can carry. The normalization unit computes release 1.2's
+offsets, clipped at 12, as before, as nets of their own, before and after
+the lanes past the frame's last block are zeroed (``raw_offsets_base`` and
+``offsets_base``). A unit of its own for each
+lane (``aqm_offset_clip``) passes release 1.2's result on unless the
+magnitude passes CLIP or 12, and then gives the magnitude limited to CLIP
+with the product's sign. Where neither limit is passed the two rules agree.
+``make offset-rule`` proves the normalization unit equal to release 1.3's
+for every product and every CLIP.
 
-A base meant to take such a change would differ in three ways. The offset
-rule would leave slack for it: the FIFO would hold the unclipped offset,
-and the clip would sit at its read side, where the read multiplexer leaves
-several hundred picoseconds, or the rule would span two stages. The spare
-field would follow the logic: clusters beside the arithmetic units
-(normalization, block, intra) at half the pitch, each with more
-inverters, NAND2 and AO22 cells, which made up 62% of this patch. And a
-share of the spares would have stronger drives, so that a patch cell that
-must reach 50 um or more need not take a buffer level.
+The patch trial (``make patch-estimate``) starts from release 1.2's routed
+database, which ``make release-1.2`` builds from that release's commit,
+and from a netlist synthesized from a copy of the new RTL in which those nets
+and their successors (``raw_offsets`` and ``offsets``) are marked to be
+kept. The release's own synthesis is left free to merge them, which saves
+70 um2 of cells and 0.2 mW. The two netlists are
+simulated on random values of their registers, inputs and SRAM outputs,
+with the registers paired by name, and changed compare points are found as
+in release 1.3. Every net of the base that carries one of the kept offsets,
+or its complement, is found by simulation and proved by SAT. Its loads
+outside the base's own offset logic move to a patch net, and the patch
+reads the base net. The rest of the change is rectified as in release 1.3.
+The patch is mapped onto the spare kinds, each cell is put on the free
+spare of its kind that needs the least wire, and setup is timed at SS
+before any routing, with the base's nets on their extracted wires and the
+patch's nets on wires estimated from the placement. Timed so, release
+1.2's layout without a patch has 19.8 ps. A patch is routed only where it
+shows the goal's 15 ps.
+
+Three forms of the select were tried (run record 020). The following table
+gives the cells of the patch in the new netlist, the spares that carry it
+and its setup at SS.
+
+=====  ====================================================  =====  ======  ==========  ========
+Form   Select                                                Cells  Spares  Setup (ps)  Slew or
+                                                                                        cap.
+                                                                                        misses
+=====  ====================================================  =====  ======  ==========  ========
+1      magnitude against CLIP and 12, limited magnitude        212     352      -1,608       241
+       with the product's sign (the RTL of release 1.4)
+2      clipped magnitude against CLIP below 12, the excess     218     334      -1,658       225
+       over 12 against CLIP - 12 above it
+3      base result saturated at CLIP from the base result      235     331      -3,252       277
+       alone, the excess over 12 from the product
+=====  ====================================================  =====  ======  ==========  ========
+
+Every form keeps the base's offset path, and form 1 adds three levels of
+the new netlist after it. The select itself, however, takes 210 to 235
+cells, which the spare kinds turn into 331 to 352 spares, 70% to 74% of
+the 475 logic spares. Only 149 of them lie within 20 um of the
+normalization unit, so the select's paths cross the die from the product
+registers, whose x1 flip-flops then drive wires to far spares. The best
+form, that of the RTL, misses by 1.61 ns, and each form leaves more than
+200 slew or capacitance misses. Release 1.4 is therefore built in all
+layers by the flow of release 1.2, with the spare field of section 8.4
+and the boundary of release 1.0.
+
+A base meant to take such a change in its metal would differ in three
+ways. The offset rule would leave slack for it: the FIFO would hold the
+unclipped offset, and the clip would sit at its read side, where the read
+multiplexer leaves several hundred picoseconds, or the rule would span two
+stages. The spare field would follow the logic: clusters beside the
+arithmetic units (normalization, block, intra) at half the pitch, each
+with more inverters, NAND2 and AO22 cells, which made up most of these
+patches. And a share of the spares would have stronger drives, so that a
+patch cell that must reach 50 um or more need not take a buffer level.
 
 9. Power
 ========

@@ -1,0 +1,102 @@
+.. ============================================================================
+.. 020-release-1.4.rst                 Release 1.4, patch trial and all layers
+.. ============================================================================
+
+==============================================
+Runs 020 and 021: patch trial and release 1.4
+==============================================
+
+1. Aim
+======
+
+Release 1.4 has the function of release 1.3 (CLIP in STRENGTH bits 11:8,
+offsets clipped to plus and minus CLIP, ID 0x4151_4D02) and closes what
+release 1.3 left open. Release 1.3's patch on release 1.2's spares missed
+setup by 1,169 ps at SS in run 019, because its RTL put the comparison
+with CLIP inside the offset arithmetic. Release 1.4 first rewrites the
+clip in a form that a patch can carry and tries the patch again, judged at
+SS before any routing. Should no form show the goal's 15 ps, the release
+is built in all layers by release 1.2's flow, with its spare field and the
+boundary of release 1.0.
+
+2. The RTL of release 1.4
+=========================
+
+The normalization unit computes release 1.2's offsets, clipped at 12, as
+nets of their own before and after the lane gating, and a unit per lane
+(``rtl/aqm_offset_clip.sv``) selects after them: release 1.2's result
+passes unless the magnitude passes CLIP or 12. ``make offset-rule`` proves
+the unit against release 1.3's (``df9c078``), register by register:
+
+.. code-block:: text
+
+   offset rule: PASS, aqm_normalize of the RTL equals that of df9c078, 74 of 74 compare points proved, 907 state elements paired by name, 14 s
+
+With ``OFFSET_RULE_BAD=1`` (a base limit of 13) it fails at 108 points.
+The testbench of release 1.3 passes unchanged (12 of 12), and ``git diff``
+of ``tb/`` and ``model/`` against ``df9c078`` is empty.
+
+3. Patch trial
+==============
+
+The trial (specification, section 8.5, ``make patch-estimate``) splices the
+patch at the base's own offset nets, moves their loads outside the base's
+offset logic to the patch, and times the result at SS before routing, the
+base's nets on extracted wires and the patch's on placement estimates.
+Timed so, release 1.2 without a patch has 19.8 ps, as its flow's final
+report. Three forms of the select were tried on release 1.2's database.
+Each finds the same 30 base nets that carry the kept offsets, 21 of them
+with loads outside the base logic (147 pins), and besides the select
+patches the read data of the register port (ID and CLIP) and the 12 new
+registers, which go onto spare flip-flops behind three spare gates.
+
+=====  ===============================  =====  ===================  ==========  =========
+Form   Select                           Cells  Spares (mapping)     Setup (ps)  Slew, cap
+                                                                                misses
+=====  ===============================  =====  ===================  ==========  =========
+1      RTL of release 1.4               212    352 (speed, 27       -1,607.5    241
+                                               substituted)
+2      clipped magnitude, excess        218    334 (speed, 14       -1,658.0    225
+       over 12                                 substituted)
+3      base result saturated, excess    235    331 (area, 11        -3,251.8    277
+       over 12 from the product                substituted)
+=====  ===============================  =====  ===================  ==========  =========
+
+Form 1 is the committed RTL. Forms 2 and 3 replaced the unit's select with
+the following lines, on the same magnitude (form 3 takes the clipped
+magnitude from the base result).
+
+.. code-block:: systemverilog
+
+   // form 2
+   assign clipped   = over_base ? 4'd12 : magnitude[3:0];
+   assign past_clip = clipped > clip;
+   // form 3
+   assign base_magnitude = base[7] ? -base[3:0] : base[3:0];
+   assign past_clip      = base_magnitude > clip;
+   // both
+   assign band    = over_base & clip[3] & clip[2] & (clip[1] | clip[0]);
+   assign excess  = (magnitude > 8'd15) ? 2'd3 : magnitude[1:0];
+   assign step    = (excess < clip[1:0]) ? excess : clip[1:0];
+   assign limited = past_clip ? clip : {2'b11, step};
+   assign offset  = (past_clip | band) ? (sign ? -{4'd0, limited} : {4'd0, limited}) : base;
+
+Every form keeps the base's offset path, and in the new netlist form 1
+adds three levels after it. The select, however, needs 210 to 235 cells
+of the full library, which the spare kinds (x1, no AND, OR or MUX) turn
+into 331 to 352 cells, 70% to 74% of the 475 logic spares, while 149 lie
+within 20 um of the normalization unit. The worst path of form 1 leaves
+the base's offset logic at 722 ps, after the round-up's test of the
+product's low bits, and passes 9 spare cells in 8 clusters (rows r00 to
+r07), each driving 9 to 43 fF of wire at 94 to 354 ps a stage, before the
+moved loads reach the head register at 2,775 ps. The following lines are
+from its report.
+
+.. code-block:: text
+
+   Function estimate: setup -1607.5 ps at SS on placement wires, through the patch -1607.5 ps from u_normalize/product[1][9]$_DFF_P_/QN to u_normalize/head_entry[9]$_DFFE_PP_/D, 241 slew or capacitance misses
+
+``make eco-check`` proves form 1's patched netlist against the trial's
+netlist of the new RTL (1,093 registers and 144 outputs), so the splice is
+right and only its timing fails. No form was routed. Release 1.4 is
+therefore built in all layers.
