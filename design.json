@@ -18,6 +18,7 @@
     "rtl/aqm_edge_motion.sv",
     "rtl/aqm_block.sv",
     "rtl/aqm_map.sv",
+    "rtl/aqm_offset_clip.sv",
     "rtl/aqm_normalize.sv",
     "rtl/aqm_axil_slave.sv",
     "rtl/aqm_registers.sv",
