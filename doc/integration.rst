@@ -229,15 +229,17 @@ M8          41 supply straps                  none
 M9          25 supply straps                  ``VDD`` 12, ``VSS`` 13
 ==========  ================================  =================================
 
-The threshold implant layers carry the cells' own shapes. Every signal pin
+The threshold implant layers, whose shapes follow the cells of a
+placement and mean nothing to the chip's router, are left out. Every signal pin
 shape is 0.084 um deep and touches the outline, so the chip router reaches
 it from outside the macro on the pin's own layer although the cover
 overlaps it. ``make views-check`` fails on a cover layer without its
 obstruction and on a signal pin shape inside the outline, and ``make
 views-access`` routes one pin on each edge from a small parent. A metal-only
-change moves only wires under the cover, so it leaves the abstract as it
-is, and ``make views-lef`` compares it with the abstract written the same
-way from release 1.2's database.
+change moves only wires under the cover, and so does a new placement
+inside the same boundary, so either leaves the abstract as it is. ``make
+views-lef`` compares it with the abstract written the same way from
+release 1.2's database, and release 1.4's equals it.
 
 9. Not checked
 ==============
@@ -354,9 +356,9 @@ ID register                0x4151_4D01            0x4151_4D02
 STRENGTH bits 11:8         read 0                 CLIP, reset 12
 Offset clip                plus and minus 12      plus and minus CLIP
 Base layers                as built               unchanged
-Abstract (LEF)             obstructions follow    M1 to M7 covered over the
-                           the macro's wires      outline, pins and size
-                                                  unchanged
+Abstract (LEF)             as built               pins and size unchanged,
+                                                  obstructions on M3 to M7
+                                                  changed
 Setup slack at SS          +23.6 ps               missed, see below
 =========================  =====================  ==========================
 
@@ -365,10 +367,44 @@ registers of the normalization unit through the patch to the offset FIFO,
 misses setup by about 1.2 ns at SS, so release 1.3 is not signed off at
 1.0 GHz and stands open (``signoff/pending``). The timing models of the
 release carry that path, and a parent must not take them as closed. The
-abstract of release 1.3 covers M1 to M7 over the outline (section 8) and
-equals the abstract written the same way from release 1.2's database, so
-this patch and a later metal-only patch leave it unchanged. A parent that
-routed over the macro on M3 to M7 through the gaps of the release 1.2
-abstract must move those wires to M8 or M9. The scan chains and their order are those of release 1.2. The
+abstract's obstructions on M3 to M7 follow the patch's wires, so a parent
+that routes over the macro on those layers must use the release 1.3
+abstract. The scan chains and their order are those of release 1.2. The
 twelve spare flip-flops that hold the new registers shift in their places
 on the chains.
+
+13. Changes from release 1.3
+============================
+
+Release 1.4 has the function of release 1.3, with CLIP in STRENGTH bits
+11:8, offsets clipped to plus and minus CLIP and the ID 0x4151_4D02, and
+meets the clock. Release 1.3's patch on the spare cells missed setup, and
+no patch of the change on release 1.2's spares met it either (specification,
+section 8.5), so release 1.4 is built in all layers by release 1.2's flow.
+Its cells are placed and routed anew, with release 1.2's spare field of 660
+cells, none of them used. Ports, pin shapes, pin order and outline stay
+those of release 1.0 (sign-off ``frozen``). The following table gives
+what changed for the integrator.
+
+=========================  ==========================  ==========================
+Item                       Release 1.3                 Release 1.4
+=========================  ==========================  ==========================
+Function                   CLIP, ID 0x4151_4D02        unchanged
+Base layers                release 1.2's               placed and routed anew
+Spare cells                290 carry the patch         660, none used
+Abstract (LEF)             obstructions follow the     M1 to M7 covered over the
+                           macro's wires               outline (section 8)
+Setup slack at SS          missed by 1,169 ps          +22.7 ps
+Hold slack at FF           +12.1 ps                    +9.5 ps
+Workload power             27.38 mW                    27.31 mW
+Scan chains                release 1.2's order         stitched anew, 8 chains
+=========================  ==========================  ==========================
+
+A parent must take release 1.4's abstract, timing models and netlist
+together, since the layout under the cover is new. The abstract equals the
+one written the same way from release 1.2's database, so a parent that
+already took the cover needs no change in its routing. A parent that
+routed over the macro on M3 to M7 through the gaps of an earlier abstract
+must move those wires to M8 or M9. The scan chains keep the ports and
+their count, and the test program must take their new order from the
+netlist.

@@ -100,3 +100,72 @@ from its report.
 netlist of the new RTL (1,093 registers and 144 outputs), so the splice is
 right and only its timing fails. No form was routed. Release 1.4 is
 therefore built in all layers.
+
+4. Release 1.4 in all layers
+============================
+
+Release 1.4 is built from an empty build folder by release 1.2's flow with
+the new RTL. Marking the offset nets kept in the release's synthesis, as
+the trial does, cost 70 um2 of cells (6,742.9 against 6,671.9 um2 after
+routing) and 0.2 mW (27.52 against 27.31 mW, over the goal of 27.5), so
+the release's synthesis leaves them free. The flow's final report gave
++20.0 ps at SS, 41,817 cells and 867 hold buffers.
+
+Run 020 is the whole sign-off of that build with ``--record``. It passed 28
+checks and failed ``rtl`` and ``mutants``, which read the RTL files of the
+design file, where ``rtl/aqm_offset_clip.sv`` was missing. With the file
+listed, both passed in a run of their own (``--only rtl,mutants``). The
+project's own checks passed 9 of 9, and the views were read back
+(``views-check``, 0 of 4 readings failed), matched the database at both
+corners (``views-arcs``, 0 of 2 corners failed, which release 1.2 missed at
+SS), and reached one pin on each edge from a parent (``views-access``).
+``make views-lef`` found the abstract equal to release 1.2's.
+
+The following table compares release 1.4 (run 020) with release 1.3 (run
+019) and release 1.2 (run 016).
+
+==========================  ===========  ===========  ===========
+Figure                      Run 016      Run 019      Run 020
+==========================  ===========  ===========  ===========
+Setup slack at SS (ps)      +23.6        -1,168.9     +22.7
+Hold slack, worst (ps)      +12.2        +12.1        +9.5
+Workload power (mW)         27.38        27.38        27.31
+Cell area (um2)             6,683.2      6,683.2      6,671.9
+Placed cells                42,394       42,394       41,817
+Slew misses at SS           0            282          0
+Spares used                 0            290          0
+``equiv``                   pass         open         pass
+==========================  ===========  ===========  ===========
+
+5. Release 1.3's equivalence of the routed netlist
+==================================================
+
+``make equiv-final`` was inconclusive on release 1.3's patched netlist.
+The cause was found on that netlist: the four ``clip_latched`` flip-flops
+sit on spare flip-flops behind a spare clock gate, a copy of the unit's
+data gate with no partner of its name in the reference, so the checker's
+staged proof left those four registers undecided at the first frame and
+then found no relation between the registers. Moving the four flip-flops
+to the data gate's clock, or folding the copy into its source when the
+single netlist is written, gave a full proof (625 and 30,328 compare
+points, 52 s). Release 1.4 routes no patch, so the fold is not part of its
+flow, and its routed netlist is proved as release 1.2's was.
+
+6. Misses and items not checked
+===============================
+
+* No form of the patch met the clock, so release 1.4 is not a metal-only
+  change. Its masks are all new.
+* The trial's forms 2 and 3 were run with the unit's select replaced as in
+  section 3. Only form 1 is in the repository, and form 2 ran before the
+  ``XOR2``, ``XNOR2`` and ``OAI22`` spares could stand in for a short kind.
+* The trial's timing takes the patch's nets from placement estimates, not
+  from routed wires.
+* The mutant of ``u_edge_motion.p06_last`` still survives in the
+  sign-off, and ``make edge-reset`` catches it on the RTL.
+* The sign-off's ``rtl`` check leaves 323 compare points of u_intra to
+  random cycles, and ``equiv`` compares with ``scan_en`` low only.
+* SRAM timing, power and IR figures are estimates from typical-only views.
+  The DRC deck covers 69 of 345 windows. No chip-level flat timing was run.
+* The locked limits state cells = 100000, a ceiling twice the planned
+  estimate of about 50,000.

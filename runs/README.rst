@@ -33,6 +33,7 @@ Run  Record                  Stage reached    WNS (ps)   TNS (ps)  Hold (ps)  Ov
 017  017-functional-eco      sign-off FAIL    -1,076.7   -206,000  n/a        0         0          6,683.2
 018  017-functional-eco      sign-off FAIL    -1,168.9   -202,700  +12.1      0         0          6,683.2
 019  017-functional-eco      release OPEN     -1,168.9   -202,700  +12.1      0         0          6,683.2
+020  020-release-1.4         sign-off FAIL    +22.7      0         +9.5       0         0          6,671.9
 ===  ======================  ===============  =========  ========  =========  ========  =========  ==========
 
 From run 003 on, WNS and hold are the sign-off figures after extraction
@@ -53,7 +54,10 @@ spares. Run 017 was stopped in its ``equiv`` check, so its hold figure
 was not read, and run 018 failed only ``rebuilt`` beside the four checks
 that release 1.3 leaves open. Run 019 is release 1.3 from a clean clone of
 commit df9c078, a whole sign-off without the release bars, which ends
-``SIGNOFF OPEN`` on those four checks. The standard-cell power of every whole run from 009 on is
+``SIGNOFF OPEN`` on those four checks. Run 020 is release 1.4 in all
+layers, after the patch trial, and failed only ``rtl`` and ``mutants``,
+whose RTL file list lacked the new clip unit; both passed once it was
+listed. The standard-cell power of every whole run from 009 on is
 tabled by class and unit in ``power/``, where it could be rebuilt.
 The main figures of the last sign-off run stand in ``signoff.csv``, written
 by the sign-off command with ``--record``.

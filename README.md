@@ -12,26 +12,25 @@ the notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 <img src="doc/images/genipap_aqm_routed.png" alt="Routed layout" width="240">
 
-Release 1.3 is commit df9c078. It adds a programmable clip of the QP
-offsets (STRENGTH.CLIP, bits 11:8, reset 12) and the ID revision 0x02,
-made in the metal layers alone on the spare cells of release 1.2. Its layout is release 1.2's,
-built from that release's commit by `make release-1.2`, with a patch
-stage that compares the routed netlist with the netlist of the new RTL
-register by register, maps the changed logic onto the spare kinds, puts
-each patch cell on a free spare and routes only the changed nets. No cell
-is added, removed, moved or resized, and M8, M9 and their vias are
-unchanged (sign-off `frozen` against release 1.2). The patch takes 290
-spares and routes 476 nets ([doc/records/eco_patch.rst](doc/records/eco_patch.rst)).
-It does not meet the clock: the offset path misses setup
-by 1.17 ns at SS after three different assignments, and release 1.3
-stands open with the miss and what limits it in
-[signoff/pending](signoff/pending). A clean clone of it ran the whole
-sign-off without the release bars (run 019): `SIGNOFF OPEN`, 27 checks
-passed, and `equiv`, `slack`, `electrical` and `goals` open as that file
-gives them, with the records rebuilt equal and the own checks 9 of 9. Its record is
-[runs/017-functional-eco.rst](runs/017-functional-eco.rst), and the
-spares that carry the patch are marked in
-[doc/images/genipap_aqm_patch.png](doc/images/genipap_aqm_patch.png).
+Release 1.4 is the commit tagged v1.4. It has the function of release 1.3, a
+programmable clip of the QP offsets (STRENGTH.CLIP, bits 11:8, reset 12)
+and the ID revision 0x02, built in all layers by release 1.2's flow with
+its spare field and the pins, pin order and outline of release 1.0. Its
+RTL selects after release 1.2's offsets, which stay nets of their own, and
+`make offset-rule` proves the rule equal to release 1.3's for every
+product and CLIP. A patch of that form on release 1.2's spares was tried
+in three forms and missed setup by 1.61 ns or more at SS before routing
+(`make patch-estimate`, specification section 8.5), so no patch was
+routed. Its whole sign-off in run 020 passed every check but two, which
+missed the clip unit's file in the design file and passed once it was
+listed. Its record is [runs/020-release-1.4.rst](runs/020-release-1.4.rst).
+
+Release 1.3 is commit df9c078. It made the CLIP change in the metal layers
+alone on the spare cells of release 1.2, and stands open: its patch misses
+setup by 1.17 ns at SS, with 282 slew misses and 87 undecided registers
+in `equiv` (run 019, `SIGNOFF OPEN`). Its record is
+[runs/017-functional-eco.rst](runs/017-functional-eco.rst), and its open
+items are in `signoff/pending` at that commit.
 
 Release 1.2 is commit 897c6f7. It adds spare cells in the base layers,
 so that a functional change after tape-out can be made in the metal layers
@@ -65,59 +64,46 @@ frozen check. Its record is [runs/009-release-1.0.rst](runs/009-release-1.0.rst)
 
 ## Targets
 
-The targets of the specification and of releases 1.1 and 1.2 are given
-below with the figures of the release run 016 (commit 897c6f7, equal to
-run 015) and the check that gave each. Runs are recorded in
-[runs/](runs/README.rst). Figures through the SRAMs rest on their
-typical-only views and are estimates.
+The targets of the specification and of releases 1.1, 1.2 and 1.4 are
+given below with the figures of release 1.4's run 020 and the check that
+gave each. Runs are recorded in [runs/](runs/README.rst). Figures through
+the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup slack +23.6 ps at SS, TNS 0 | sign-off `slack` |
-| Setup slack, releases 1.1 and 1.2 | at least 15 ps | +23.6 ps | sign-off `goals` |
-| Hold at SS and FF | no negative slack | +36.0 ps at SS, +12.2 ps at FF | sign-off `slack` |
-| Shift mode | 100 MHz | setup +8,460 ps, hold +12.2 ps | sign-off `slack` |
-| Power, release 1.2 | at most 27.5 mW on the workload | 27.38 mW (standard cells 12.42 mW, spares 0.16 mW, SRAMs an estimate) | sign-off `goals`, `make power-breakdown` |
-| Cell area, releases 1.1 and 1.2 | at most 6,714.3 um2 | 6,683.2 um2, spares included | sign-off `goals` |
+| Core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup slack +22.7 ps at SS, TNS 0 | sign-off `slack` |
+| Setup slack, releases 1.1 to 1.4 | at least 15 ps | +22.7 ps | sign-off `goals` |
+| Hold at SS and FF | no negative slack | +37.2 ps at SS, +9.8 ps at FF | sign-off `slack` |
+| Shift mode | 100 MHz | setup +8,477 ps, hold +9.5 ps | sign-off `slack` |
+| Power, releases 1.2 and 1.4 | at most 27.5 mW on the workload | 27.31 mW (SRAMs 14.96 mW, an estimate) | sign-off `goals` |
+| Cell area, releases 1.1 to 1.4 | at most 6,714.3 um2 | 6,671.9 um2, spares included | sign-off `goals` |
 | Record latency | at most 17 cycles | 17 cycles | bench `workload` |
 | Throughput | at least 3.9 Gpixel/s | 4.0 Gpixel/s | bench `workload` |
-| Cells | about 50,000 placed, corrected to the measured count | 42,394 placed (37,435 synthesized) | sign-off `placement` |
+| Cells | about 50,000 placed, corrected to the measured count | 41,817 placed (37,411 synthesized) | sign-off `placement` |
 | Outline | 140.400 x 222.480 um, fixed at RTL freeze | 31,236 um2 | sign-off `goals` |
 | Utilization at start | 54% | 53.86% at the floorplan | flow |
 | Aspect ratio | about 1.6 | 1.603 (core 136.08 x 218.16 um) | flow |
-| SLVT share | at most 35% of cells | 4.3% | `make vt-share` |
-| Insertion delay | 350 ps on clk, 420 ps on clk_axil | 177.7 ps, 166.8 ps | `make clock-tree` |
-| Clock skew | at most 80 ps within and between clocks | 38.6 ps | `make clock-tree` |
-| Clock gating | throughout, each gate's test enable on scan_en | 74 gates (27 spare), all on scan_en; table with the free-running groups' change shares in the specification | `make test-enable`, `make clock-gating-table` |
-| Stage slack at SS | no stage negative | worst +38.2 ps at p09 | `make stage-slack` |
+| SLVT share | at most 35% of cells | 4.0% | `make vt-share` |
+| Insertion delay | 350 ps on clk, 420 ps on clk_axil | 181.3 ps, 165.0 ps | `make clock-tree` |
+| Clock skew | at most 80 ps within and between clocks | 41.6 ps | `make clock-tree` |
+| Clock gating | throughout, each gate's test enable on scan_en | 74 gates (27 spare), all on scan_en | `make test-enable` |
+| Stage slack at SS | no stage negative | worst +50.4 ps at p03 | `make stage-slack` |
 | Routing layers | signals M1 to M7, M8 and M9 power | met, signals on M2 to M7, no wire on M8 or M9 | sign-off `routing` |
-| Static IR drop | at most 2% per rail | 0.41% (estimate) | sign-off `ir` |
-| Scan | full scan, 8 chains | 8 chains of 923 to 924 flip-flops, spares included, shift as listed, the register copy holds its original's value | `make scan-shift` |
+| Static IR drop | at most 2% per rail | 0.36% (estimate) | sign-off `ir` |
+| Scan | full scan, 8 chains | 8 chains, 7,398 flip-flops with the spares, 18 register copies holding their originals' values | `make scan-shift` |
 | Reset | no control output unknown after reset | none unknown | `make reset-x` |
 | DRC and LVS | none beyond a stock block's | 0 and 0 | sign-off `drc`, `lvs` |
-| Equivalence | final netlist equal to the RTL | proved, copies included | `make equiv-final` |
-| Equivalence with 1.0 | final netlist equal to the release 1.0 RTL | proved with scan_en low, with `make equiv-final` | `make equiv-release` |
-| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 31 checks | run 016 |
+| Equivalence | final netlist equal to the RTL | proved, copies included | `make equiv-final`, sign-off `equiv` |
+| Offset rule | equal to release 1.3's for every product and CLIP | proved, 74 of 74 points, 907 registers paired | `make offset-rule` |
+| Sign-off | SIGNOFF PASS at the release bars | 28 passed, `rtl` and `mutants` failed on the design file and passed with it | run 020 |
 | Boundary from 1.1 on | ports, pins, pin order and outline of release 1.0 | kept, 4 of 4 items | sign-off `frozen` |
-| Spare cells, release 1.2 | about 1.5% of placed cells, clusters within about 20 um of every unit | 660 (1.6%) in 25 clusters, each unit with clusters within 20 um | spare cell record |
-
-Release 1.3 keeps every figure of the table above but those given in
-the following table, from its run 019 (commit df9c078, equal to run 018).
-
-| Target | Limit | Release 1.3 | Check |
-|---|---|---|---|
-| Core clock | 1.0 GHz at SS, setup slack at least 15 ps | missed: -1,169 ps at SS, -431 ps at TT, -71 ps at FF on the offset path through the patch | sign-off `slack`, `goals` (open) |
-| Slew | 320 ps | 282 pins over at SS, 53 at TT, on patch cells | sign-off `electrical` (open) |
-| Equivalence with the synthesized netlist | every register decided | 87 registers of u_intra undecided | sign-off `equiv` (open) |
-| Equivalence with the RTL | proved | proved but 323 points on random cycles | sign-off `rtl` |
-| Patch proof | every register of the changed units and behind the patch | 1,093 registers and 144 outputs proved | `make eco-check` |
-| Base layers | release 1.2's, cells, fill, ports, pins, pin order, outline, M8, M9, V7, V8 | unchanged, 0 cells added, removed, resized or moved, 476 nets rerouted on 13 of 17 masks | sign-off `frozen` |
-| Power | at most 27.5 mW | 27.38 mW | sign-off `goals` |
-| Abstract | equal to release 1.2's, both with M1 to M7 covered | run 019 predates the cover and differed on M3 to M7; with the cover a patched layout of the same patch is equal | `make views-lef` |
+| Abstract | M1 to M7 covered, equal to release 1.2's written the same way | equal | `make views-lef` |
+| Spare cells, release 1.2 on | about 1.5% of placed cells, clusters within about 20 um of every unit | 660 (1.6%) in 25 clusters, each unit with clusters within 20 um, none used | spare cell record |
+| Metal patch trial | setup at least 15 ps before routing | best -1,607.5 ps at SS, not routed | `make patch-estimate` |
 
 The planned size of about 50,000 placed cells was an estimate. `LANES = 4`
 is the largest value that the specification offers, no logic was added to
-reach the estimate, and the block measures 42,394 placed cells.
+reach the estimate, and the block measures 41,817 placed cells.
 
 The hand-off records, the stage slack table, the register clone record
 and the spare cell record, are in [doc/records](doc/records), generated from the routed database and
@@ -128,7 +114,7 @@ compared with a rebuilt copy at every whole sign-off.
 The tools the project needs are the synthesis, layout, simulation and
 equivalence tools named in [tools/](tools/README.rst), the open tools
 OpenROAD, OpenSTA, Verilator and KLayout, Python 3 with NumPy, PyYAML and
-python-sat (for the functional patch), and the sign-off command `signoff`,
+python-sat (for the patch trial), and the sign-off command `signoff`,
 which is the project's sign-off. The Python packages are pinned in
 [requirements.txt](requirements.txt) and installed by `make python-packages`,
 which the steps that import them run first and which calls pip again only
@@ -142,22 +128,24 @@ The flow runs by stage, each stage rerun only when the content of its
 inputs changes:
 
     make synth           # gate netlist
-    make place           # floorplan, power grid, scan and spares, placement, of the new RTL
-    make gds views       # release 1.2's layout with the functional patch, GDS and hand-off views
-    make records         # stage slack table, clone, spare cell and patch records
-    make views-check views-arcs   # views read back, models against the database
-    make checks          # the project's own checks on the latest layout, the test enable trace included
-    make release-1.0     # release 1.0 layout from commit 607694b
-    make release-1.2     # release 1.2 layout from commit 897c6f7, the base of the patch and of the frozen check
-    make eco-check       # the patched netlist proved against the netlist of the new RTL
+    make place           # floorplan, power grid, scan and spares, placement
+    make gds views       # routed layout, GDS and hand-off views
+    make records         # stage slack table, clone and spare cell records
+    make views-check views-arcs views-access   # views read back, models against the database, pin access
+    make checks          # the project's own checks on the latest layout, the offset rule included
+    make release-1.0     # release 1.0 layout from commit 607694b, for the frozen check
+    make offset-rule     # the offset unit proved equal to release 1.3's
+    make release-1.2     # release 1.2 layout from commit 897c6f7, the base of the patch trial
     make views-lef       # the abstract compared with release 1.2's, both covered on M1 to M7
-    make patch-picture   # the spares that carry the patch, marked over the units
-    make signoff         # everything above, the whole sign-off and the checks
+    make patch-estimate  # the patch trial on release 1.2's spares, timed at SS before routing
+    make eco-check       # the trial's patched netlist proved against the trial's netlist of the new RTL
+    make signoff         # release 1.0, layout, views, records, the whole sign-off and the checks
     make power-breakdown POWER_RUN=NNN       # standard-cell power of a whole sign-off run by class and unit
     make clock-gating-table CLOCK_GATING_RUN=NNN   # register groups, gates and enables with their load shares
     make equiv-release   # the RTL proved equal to release 1.0's, SRAM wrappers one by one
 
 `build/` is expected to be a link to a folder with room for the databases
-(about 3 GB). From an empty build folder, release 1.2's layout takes about
-20 minutes, the patch and its routing about 5, and the whole sign-off
-about 30 minutes on ten cores.
+(about 3 GB). From an empty build folder, the layout takes about
+10 minutes, release 1.0's as long again, and the whole sign-off about 30
+minutes on ten cores. The patch trial takes release 1.2's layout and
+about 2 minutes more.
