@@ -384,7 +384,7 @@ section 8.5), so release 1.4 is built in all layers by release 1.2's flow.
 Its cells are placed and routed anew, with release 1.2's spare field of 660
 cells, none of them used. Ports, pin shapes, pin order and outline stay
 those of release 1.0 (sign-off ``frozen``). The following table gives
-what changed for the integrator.
+what changed for the integrator, with release 1.4's figures from run 021.
 
 =========================  ==========================  ==========================
 Item                       Release 1.3                 Release 1.4

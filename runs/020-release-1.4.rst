@@ -74,7 +74,8 @@ magnitude from the base result).
    // form 3
    assign base_magnitude = base[7] ? -base[3:0] : base[3:0];
    assign past_clip      = base_magnitude > clip;
-   // both
+   // both, with over_base = magnitude > 12, and sign the product's sign in
+   // form 2 and the base result's in form 3
    assign band    = over_base & clip[3] & clip[2] & (clip[1] | clip[0]);
    assign excess  = (magnitude > 8'd15) ? 2'd3 : magnitude[1:0];
    assign step    = (excess < clip[1:0]) ? excess : clip[1:0];
@@ -121,11 +122,24 @@ corners (``views-arcs``, 0 of 2 corners failed, which release 1.2 missed at
 SS), and reached one pin on each edge from a parent (``views-access``).
 ``make views-lef`` found the abstract equal to release 1.2's.
 
-The following table compares release 1.4 (run 020) with release 1.3 (run
-019) and release 1.2 (run 016).
+Run 021 is the whole sign-off with ``--record`` of a clean clone of commit
+6a77d7e, built from an empty build folder. It passed (``SIGNOFF PASS``, 29
+checks, and ``lock``, ``antenna``, ``levels``, ``faults`` and ``record``
+not applicable), rebuilt the records equal to the committed ones, and gave
+every figure of run 020. The own checks passed 9 of 9 again. Its figures
+stand in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS genipap_aqm: 29 passed; not applicable: lock, antenna, levels, faults, record
+   checks: 9 passed, 0 failed
+
+The following table compares release 1.4 (runs 020 and 021) with release
+1.3 (run 019) and release 1.2 (run 016).
 
 ==========================  ===========  ===========  ===========
-Figure                      Run 016      Run 019      Run 020
+Figure                      Run 016      Run 019      Run 021
 ==========================  ===========  ===========  ===========
 Setup slack at SS (ps)      +23.6        -1,168.9     +22.7
 Hold slack, worst (ps)      +12.2        +12.1        +9.5

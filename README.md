@@ -21,9 +21,11 @@ RTL selects after release 1.2's offsets, which stay nets of their own, and
 product and CLIP. A patch of that form on release 1.2's spares was tried
 in three forms and missed setup by 1.61 ns or more at SS before routing
 (`make patch-estimate`, specification section 8.5), so no patch was
-routed. Its whole sign-off in run 020 passed every check but two, which
-missed the clip unit's file in the design file and passed once it was
-listed. Its record is [runs/020-release-1.4.rst](runs/020-release-1.4.rst).
+routed. A clean clone of commit 6a77d7e passed the
+whole sign-off (`SIGNOFF PASS`, 29 checks, run 021), with the release 1.2
+goals, the frozen boundary check against release 1.0 and the hand-off
+records rebuilt equal to the committed ones, and the project's own checks
+passed 9 of 9. Its record is [runs/020-release-1.4.rst](runs/020-release-1.4.rst).
 
 Release 1.3 is commit df9c078. It made the CLIP change in the metal layers
 alone on the spare cells of release 1.2, and stands open: its patch misses
@@ -65,7 +67,8 @@ frozen check. Its record is [runs/009-release-1.0.rst](runs/009-release-1.0.rst)
 ## Targets
 
 The targets of the specification and of releases 1.1, 1.2 and 1.4 are
-given below with the figures of release 1.4's run 020 and the check that
+given below with the figures of release 1.4's run 021 (equal to run 020)
+and the check that
 gave each. Runs are recorded in [runs/](runs/README.rst). Figures through
 the SRAMs rest on their typical-only views and are estimates.
 
@@ -90,12 +93,12 @@ the SRAMs rest on their typical-only views and are estimates.
 | Stage slack at SS | no stage negative | worst +50.4 ps at p03 | `make stage-slack` |
 | Routing layers | signals M1 to M7, M8 and M9 power | met, signals on M2 to M7, no wire on M8 or M9 | sign-off `routing` |
 | Static IR drop | at most 2% per rail | 0.36% (estimate) | sign-off `ir` |
-| Scan | full scan, 8 chains | 8 chains, 7,398 flip-flops with the spares, 18 register copies holding their originals' values | `make scan-shift` |
+| Scan | full scan, 8 chains | 8 chains of 925 or 926 flip-flops, spares included, 18 register copies holding their originals' values | `make scan-shift` |
 | Reset | no control output unknown after reset | none unknown | `make reset-x` |
 | DRC and LVS | none beyond a stock block's | 0 and 0 | sign-off `drc`, `lvs` |
 | Equivalence | final netlist equal to the RTL | proved, copies included | `make equiv-final`, sign-off `equiv` |
 | Offset rule | equal to release 1.3's for every product and CLIP | proved, 74 of 74 points, 907 registers paired | `make offset-rule` |
-| Sign-off | SIGNOFF PASS at the release bars | 28 passed, `rtl` and `mutants` failed on the design file and passed with it | run 020 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 021 |
 | Boundary from 1.1 on | ports, pins, pin order and outline of release 1.0 | kept, 4 of 4 items | sign-off `frozen` |
 | Abstract | M1 to M7 covered, equal to release 1.2's written the same way | equal | `make views-lef` |
 | Spare cells, release 1.2 on | about 1.5% of placed cells, clusters within about 20 um of every unit | 660 (1.6%) in 25 clusters, each unit with clusters within 20 um, none used | spare cell record |
