@@ -270,7 +270,9 @@ M7 with one obstruction of the whole outline each. It is compared with the
 abstract of release 1.2 (``build/release_1.2/abstract/genipap_aqm.lef``),
 which the same abstract session of ``flow/views.tcl`` writes from release
 1.2's routed database, so that both carry the same cover and a metal-only
-change leaves them equal. The macro's class and size, every pin with its
+change leaves them equal. The session leaves out the obstructions of the
+implant layers, which follow the cells, so a new placement inside the same
+boundary leaves them equal too. The macro's class and size, every pin with its
 direction, use, layers and shapes, and the obstruction rectangles of every
 layer must be equal. Lines starting with ``#`` (the writer's stamp) are
 left out. The check fails when either file cannot be read or has no size,
