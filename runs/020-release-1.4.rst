@@ -135,11 +135,36 @@ stand in ``runs/signoff.csv``.
    SIGNOFF PASS genipap_aqm: 29 passed; not applicable: lock, antenna, levels, faults, record
    checks: 9 passed, 0 failed
 
-The following table compares release 1.4 (runs 020 and 021) with release
+Run 022 is the release run: a clean clone of commit 6026a06, which adds
+only a sentence of the checks document to run 021's tree, built from an
+empty build folder on a newly installed machine with
+``make signoff SIGNOFF_FLAGS="--release -j 10"`` and an empty ``HOME``. It
+passed at the release bars (``SIGNOFF PASS``, 30 checks, with ``lock``,
+``antenna``, ``levels`` and ``faults`` not applicable). ``record`` compared
+the 21 figures of ``runs/signoff.csv`` and passed 21 of 21, every figure
+of the sign-off report equals run 021's, the records were rebuilt equal,
+and the own checks passed 9 of 9. ``make equiv-final`` proved the final
+netlist equal to the RTL (625 of 625 and 30,444 of 30,444 compare points,
+18 register copies). In the same build folder the views were read back
+(``views-check``, 0 of 4 readings failed), matched the database at both
+corners (``views-arcs``, 0 of 2 corners failed) and reached one pin on
+each edge from a parent (``views-access``), and ``make views-lef`` found
+the abstract equal to release 1.2's cover abstract (316 pins, 73
+obstructions on 9 layers).
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 280 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS genipap_aqm: 30 passed; not applicable: lock, antenna, levels, faults
+   checks: 9 passed, 0 failed
+
+The following table compares release 1.4 (runs 020 to 022) with release
 1.3 (run 019) and release 1.2 (run 016).
 
 ==========================  ===========  ===========  ===========
-Figure                      Run 016      Run 019      Run 021
+Figure                      Run 016      Run 019      Run 022
 ==========================  ===========  ===========  ===========
 Setup slack at SS (ps)      +23.6        -1,168.9     +22.7
 Hold slack, worst (ps)      +12.2        +12.1        +9.5
@@ -177,8 +202,12 @@ flow, and its routed netlist is proved as release 1.2's was.
   from routed wires.
 * The mutant of ``u_edge_motion.p06_last`` still survives in the
   sign-off, and ``make edge-reset`` catches it on the RTL.
-* The sign-off's ``rtl`` check leaves 323 compare points of u_intra to
-  random cycles, and ``equiv`` compares with ``scan_en`` low only.
+* The sign-off's ``rtl`` check proves 6,648 of 7,354 registers' next
+  states and leaves 706 to random cycles (64 runs of 20,000 cycles, no
+  difference; run 022): adder and multiplier registers of u_intra,
+  u_normalize, u_block and u_edge_motion. Release 1.2's synthesis left 323
+  points of u_intra so. ``make equiv-final`` proves the final netlist equal
+  to the RTL in full, but, like ``equiv``, with ``scan_en`` low only.
 * SRAM timing, power and IR figures are estimates from typical-only views.
   The DRC deck covers 69 of 345 windows. No chip-level flat timing was run.
 * The locked limits state cells = 100000, a ceiling twice the planned

@@ -35,6 +35,7 @@ Run  Record                  Stage reached    WNS (ps)   TNS (ps)  Hold (ps)  Ov
 019  017-functional-eco      release OPEN     -1,168.9   -202,700  +12.1      0         0          6,683.2
 020  020-release-1.4         sign-off FAIL    +22.7      0         +9.5       0         0          6,671.9
 021  020-release-1.4         sign-off PASS    +22.7      0         +9.5       0         0          6,671.9
+022  020-release-1.4         release PASS     +22.7      0         +9.5       0         0          6,671.9
 ===  ======================  ===============  =========  ========  =========  ========  =========  ==========
 
 From run 003 on, WNS and hold are the sign-off figures after extraction
@@ -59,7 +60,8 @@ commit df9c078, a whole sign-off without the release bars, which ends
 layers, after the patch trial, and failed only ``rtl`` and ``mutants``,
 whose RTL file list lacked the new clip unit; both passed once it was
 listed. Run 021 is the whole sign-off with ``--record`` of a clean clone of
-commit 6a77d7e, which passed. The standard-cell power of every whole run from 009 on is
+commit 6a77d7e, which passed. Run 022 is release 1.4 from a clean clone of
+commit 6026a06, the whole sign-off at the release bars, which passed. The standard-cell power of every whole run from 009 on is
 tabled by class and unit in ``power/``, where it could be rebuilt.
 The main figures of the last sign-off run stand in ``signoff.csv``, written
 by the sign-off command with ``--record``.

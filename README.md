@@ -12,7 +12,7 @@ the notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 <img src="doc/images/genipap_aqm_routed.png" alt="Routed layout" width="240">
 
-Release 1.4 is the commit tagged v1.4. It has the function of release 1.3, a
+Release 1.4 is commit 6026a06, tagged v1.4. It has the function of release 1.3, a
 programmable clip of the QP offsets (STRENGTH.CLIP, bits 11:8, reset 12)
 and the ID revision 0x02, built in all layers by release 1.2's flow with
 its spare field and the pins, pin order and outline of release 1.0. Its
@@ -21,11 +21,12 @@ RTL selects after release 1.2's offsets, which stay nets of their own, and
 product and CLIP. A patch of that form on release 1.2's spares was tried
 in three forms and missed setup by 1.61 ns or more at SS before routing
 (`make patch-estimate`, specification section 8.5), so no patch was
-routed. A clean clone of commit 6a77d7e passed the
-whole sign-off (`SIGNOFF PASS`, 29 checks, run 021), with the release 1.2
-goals, the frozen boundary check against release 1.0 and the hand-off
-records rebuilt equal to the committed ones, and the project's own checks
-passed 9 of 9. Its record is [runs/020-release-1.4.rst](runs/020-release-1.4.rst).
+routed. A clean clone of commit 6026a06 passed the
+whole sign-off at the release bars (`SIGNOFF PASS`, 30 checks, run 022),
+with the release 1.2 goals, the frozen boundary check against release 1.0,
+the hand-off records rebuilt equal to the committed ones and 21 recorded
+figures equal to those of run 021, and the project's own checks passed 9
+of 9. Its record is [runs/020-release-1.4.rst](runs/020-release-1.4.rst).
 
 Release 1.3 is commit df9c078. It made the CLIP change in the metal layers
 alone on the spare cells of release 1.2, and stands open: its patch misses
@@ -67,8 +68,8 @@ frozen check. Its record is [runs/009-release-1.0.rst](runs/009-release-1.0.rst)
 ## Targets
 
 The targets of the specification and of releases 1.1, 1.2 and 1.4 are
-given below with the figures of release 1.4's run 021 (equal to run 020)
-and the check that
+given below with the figures of release 1.4's run 022 (equal to runs 020
+and 021) and the check that
 gave each. Runs are recorded in [runs/](runs/README.rst). Figures through
 the SRAMs rest on their typical-only views and are estimates.
 
@@ -98,7 +99,7 @@ the SRAMs rest on their typical-only views and are estimates.
 | DRC and LVS | none beyond a stock block's | 0 and 0 | sign-off `drc`, `lvs` |
 | Equivalence | final netlist equal to the RTL | proved, copies included | `make equiv-final`, sign-off `equiv` |
 | Offset rule | equal to release 1.3's for every product and CLIP | proved, 74 of 74 points, 907 registers paired | `make offset-rule` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 021 |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks | run 022 |
 | Boundary from 1.1 on | ports, pins, pin order and outline of release 1.0 | kept, 4 of 4 items | sign-off `frozen` |
 | Abstract | M1 to M7 covered, equal to release 1.2's written the same way | equal | `make views-lef` |
 | Spare cells, release 1.2 on | about 1.5% of placed cells, clusters within about 20 um of every unit | 660 (1.6%) in 25 clusters, each unit with clusters within 20 um, none used | spare cell record |
