@@ -5,6 +5,7 @@
 module aqm_block (
   input  logic        clk,
   input  logic        core_reset,
+  input  logic        port_reset,
 
   input  logic        p01_valid,
   input  logic [7:0]  p01_beat,
@@ -240,7 +241,7 @@ module aqm_block (
   end
 
   assign m_axis_tdata  = p17_record;
-  assign m_axis_tvalid = p17_record_valid & ~core_reset;
+  assign m_axis_tvalid = p17_record_valid & ~port_reset;
   assign m_axis_tlast  = p17_record[31];
 
   // --------------------------------------------------------------------------

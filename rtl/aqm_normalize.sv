@@ -5,6 +5,7 @@
 module aqm_normalize (
   input  logic        clk,
   input  logic        core_reset,
+  input  logic        port_reset,
   input  logic        scan_en,
 
   input  logic        p01_valid,
@@ -392,7 +393,7 @@ module aqm_normalize (
   // The stream valid drops in the first cycle of a core reset
   assign beat_sent     = head_valid & ~core_reset & m_axis_tready;
   assign last_sent     = beat_sent & head_entry[32];
-  assign m_axis_tvalid = head_valid & ~core_reset;
+  assign m_axis_tvalid = head_valid & ~port_reset;
   assign m_axis_tdata  = head_entry[31:0];
   assign m_axis_tlast  = head_entry[32];
 
