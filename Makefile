@@ -503,8 +503,11 @@ model-test:
 	python3 model/test_model.py
 	python3 model/aqm_model.py check tests/cases/*
 
+# The bench runs at the clock period of design.json
+BENCH_PERIOD_NS := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+
 bench:
-	tb/run_bench.sh
+	PERIOD_NS=$(BENCH_PERIOD_NS) tb/run_bench.sh
 
 # Every level rebuilt to GDS with its views and records, the whole
 # sign-off and the own checks. SIGNOFF_FLAGS takes --record or --release.

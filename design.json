@@ -28,8 +28,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.833,
+      "target_ns": 0.833
     }
   ],
   "reset": {
@@ -61,18 +61,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=backpressure +seed=3",
-      "+test=core_reset +seed=5",
-      "+test=axil_reset +seed=7",
-      "+test=both_resets +seed=11",
-      "+test=errors",
-      "+test=narrow",
-      "+test=settings +seed=13",
-      "+test=large",
-      "+test=corner",
-      "+test=extremes",
-      "+test=registers"
+      "+test=workload +period_ns=0.833",
+      "+test=backpressure +seed=3 +period_ns=0.833",
+      "+test=core_reset +seed=5 +period_ns=0.833",
+      "+test=axil_reset +seed=7 +period_ns=0.833",
+      "+test=both_resets +seed=11 +period_ns=0.833",
+      "+test=errors +period_ns=0.833",
+      "+test=narrow +period_ns=0.833",
+      "+test=settings +seed=13 +period_ns=0.833",
+      "+test=large +period_ns=0.833",
+      "+test=corner +period_ns=0.833",
+      "+test=extremes +period_ns=0.833",
+      "+test=registers +period_ns=0.833"
     ]
   },
   "spec": "doc/specification.rst",

@@ -26,15 +26,20 @@ source /opt/signoff/sdc.tcl
 
 set gate_output u_clock_divider/u_gate/u_cell/GCLK
 
+# 833 ps is the 1.2 GHz grade, shift runs at 100 MHz
+set clock_period       833
+set shift_clock_period 10000
+
 if {$sdc_mode eq "shift"} {
-  create_clock -name clk -period 10000 [get_ports clk]
+  create_clock -name clk -period $shift_clock_period [get_ports clk]
 } else {
-  create_clock -name clk -period 1000 [get_ports clk]
+  create_clock -name clk -period $clock_period [get_ports clk]
 }
 
 # clk_axil is clk passed by the divider's gate on every second cycle, one
-# 500 ps pulse every 2 ns. The register master clocks its side of the
-# AXI4-Lite port from the forwarded copy at the s_axil_aclk pin.
+# pulse of half a clk period every two clk periods. The register master
+# clocks its side of the AXI4-Lite port from the forwarded copy at the
+# s_axil_aclk pin.
 if {$sdc_mode ne "shift"} {
   create_generated_clock -name clk_axil -source [get_ports clk] \
     -edges {1 2 5} [get_pins $gate_output]
@@ -155,7 +160,7 @@ if {$sdc_mode ne "shift"} {
 # within one clk period, and drop the hold check, which has no clock edge
 # to refer to.
 if {$sdc_mode ne "shift"} {
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n axil_rst_n}]
+  set_max_delay $clock_period -ignore_clock_latency -from [get_ports {rst_n axil_rst_n}]
   set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
 }
 

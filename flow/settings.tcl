@@ -182,9 +182,10 @@ set m8_m9_cut_pitch      0.114
 set scan_enable_port     scan_en
 set scan_chain_count     8
 
-# The reset synchronizers stay plain flip-flops and off the chains
+# The reset synchronizers, with the core reset's two copies of its last
+# stage for the stream ports, stay plain flip-flops and off the chains
 set unchained_pattern    u_reset_sync_*/*
-set unchained_count      4
+set unchained_count      6
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -260,7 +261,7 @@ set spare_search         8.0
 # tenth of the period, are tried with copies, each of which drives a share
 # of the loads. A split is kept only where it gains slack before repair.
 set clone_min_fanout     64
-set clone_slack_window   100
+set clone_slack_window   83
 set clone_loads_per_copy 160
 set clone_max_copies     24
 set clone_min_gain       0.0

@@ -92,23 +92,31 @@ reason = "no register has a writable bit in byte 3"
 [frozen]
 start  = "$reference/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.4 replaces earlier releases in the parent as it stands, so ports, pin shapes, pin order and outline stay those of commit 607694b, which releases 1.1 to 1.3 kept"
+reason = "release 2.0 takes the slot of releases 1.0 to 1.4 in the parent as it stands, so ports, pin shapes, pin order and outline stay those of commit 607694b"
 
 # ------------------------------------------------------------------------------
-# Release 1.2 goals, kept by release 1.4, besides those of the limits
+# Release 2.0 goals, the 1.2 GHz grade, besides those of the limits
 # ------------------------------------------------------------------------------
 
 [[goal]]
-figure = "power_mw"
-max    = 27.5
-
-[[goal]]
-figure = "cell_area_um2"
-max    = 6714.3
+figure = "period_ns"
+max    = 0.833
 
 [[goal]]
 figure = "setup_slack_ns"
 min    = 0.015
+
+[[goal]]
+figure = "bench_gpixels_per_s"
+min    = 4.78
+
+[[goal]]
+figure = "power_mw"
+max    = 33.0
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 7385.0
 
 # ------------------------------------------------------------------------------
 # Hand-off records, rebuilt from the routed database by make records
