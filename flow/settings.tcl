@@ -182,10 +182,9 @@ set m8_m9_cut_pitch      0.114
 set scan_enable_port     scan_en
 set scan_chain_count     8
 
-# The reset synchronizers, with the core reset's two copies of its last
-# stage for the stream ports, stay plain flip-flops and off the chains
+# The reset synchronizers stay plain flip-flops and off the chains
 set unchained_pattern    u_reset_sync_*/*
-set unchained_count      6
+set unchained_count      4
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -56,22 +56,14 @@ module genipap_aqm (
   logic divider_stopped;
   logic divider_phase;
   logic core_reset_n_sync;
-  logic core_reset_n_west;
-  logic core_reset_n_east;
   logic axil_reset_n_sync;
   logic core_reset;
-  logic west_port_reset;
-  logic east_port_reset;
   logic axil_reset;
 
-  // The core reset has a copy of its last stage for each edge with stream
-  // ports, which gates only that edge's handshake outputs
-  aqm_synchronizer #(
-    .COPIES (3)
-  ) u_reset_sync_core (
+  aqm_synchronizer u_reset_sync_core (
     .clk   (clk),
     .d     (rst_n),
-    .q     ({core_reset_n_east, core_reset_n_west, core_reset_n_sync})
+    .q     (core_reset_n_sync)
   );
 
   aqm_synchronizer u_reset_sync_axil (
@@ -80,10 +72,8 @@ module genipap_aqm (
     .q     (axil_reset_n_sync)
   );
 
-  assign core_reset      = ~core_reset_n_sync;
-  assign west_port_reset = ~core_reset_n_west;
-  assign east_port_reset = ~core_reset_n_east;
-  assign axil_reset      = ~axil_reset_n_sync;
+  assign core_reset = ~core_reset_n_sync;
+  assign axil_reset = ~axil_reset_n_sync;
 
   aqm_clock_divider u_clock_divider (
     .clk        (clk),
@@ -135,7 +125,7 @@ module genipap_aqm (
   aqm_pixel_input u_pixel_input (
     .clk               (clk),
     .core_reset        (core_reset),
-    .port_reset        (west_port_reset),
+    .port_reset        (core_reset),
     .s_axis_tdata      (s_axis_pix_tdata),
     .s_axis_tvalid     (s_axis_pix_tvalid),
     .s_axis_tready     (s_axis_pix_tready),
@@ -259,7 +249,7 @@ module genipap_aqm (
   aqm_block u_block (
     .clk              (clk),
     .core_reset       (core_reset),
-    .port_reset       (east_port_reset),
+    .port_reset       (core_reset),
     .p01_valid        (p01_valid),
     .p01_beat         (p01_beat),
     .p01_block_x      (p01_block_x),
@@ -320,7 +310,7 @@ module genipap_aqm (
   aqm_normalize u_normalize (
     .clk                (clk),
     .core_reset         (core_reset),
-    .port_reset         (east_port_reset),
+    .port_reset         (core_reset),
     .scan_en            (scan_en),
     .p01_valid          (p01_valid),
     .p01_frame_last     (p01_frame_last),
