@@ -38,9 +38,9 @@ module aqm_pixel_input (
   // Skid register
   // --------------------------------------------------------------------------
 
-  // One entry is enough because ready falls as soon as a beat waits here, and
-  // that beat drains in the next cycle. Later beats then pass straight into
-  // p01 again, so the last beat of a block never pays a cycle of latency.
+  // One entry is enough because ready falls as soon as a beat waits here.
+  // Beats pass straight into p01 while the skid register is empty, so the
+  // last beat of a block never pays a cycle of latency.
   logic        ready;
   logic        skid_valid;
   logic [79:0] skid_data;
@@ -65,46 +65,75 @@ module aqm_pixel_input (
   // Position of the head beat
   // --------------------------------------------------------------------------
 
+  // The counters run one beat ahead of the p01 position. Both step after
+  // each cycle in which p01 holds a beat, since that beat leaves p01 at the
+  // edge, so neither waits for the handshake. A beat taken now is placed at
+  // the counters when p01 is full and at the p01 position when it is empty.
   logic [7:0] beat;
   logic [6:0] block_x;
   logic [6:0] block_y;
+  logic [6:0] last_x;
+  logic [6:0] last_y;
+  logic       count_last_column;
+  logic       count_last_row;
+  logic       count_frame_end;
+
   logic       first_beat;
   logic       last_beat;
-  logic       last_column;
-  logic       last_row;
   logic       last_block;
   logic       frame_start;
-  logic       frame_end;
 
-  assign first_beat  = (beat == 8'd0);
-  assign last_beat   = (beat == 8'd255);
-  assign last_column = (block_x == frame_width - 7'd1);
-  assign last_row    = (block_y == frame_height - 7'd1);
-  assign last_block  = last_column & last_row;
-  assign frame_start = first_beat & (block_x == 7'd0) & (block_y == 7'd0);
-  assign frame_end   = last_beat & last_block;
+  assign last_x = frame_width - 7'd1;
+  assign last_y = frame_height - 7'd1;
+
+  assign count_last_column = (block_x == last_x);
+  assign count_last_row    = (block_y == last_y);
+  assign count_frame_end   = (beat == 8'd255) & count_last_column & count_last_row;
+
+  assign first_beat  = p01_valid ? (beat == 8'd0)   : (p01_beat == 8'd0);
+  assign last_beat   = p01_valid ? (beat == 8'd255) : (p01_beat == 8'd255);
+  assign last_block  = p01_valid ? count_last_column & count_last_row
+                                 : (p01_block_x == last_x) & (p01_block_y == last_y);
+  assign frame_start = first_beat & (p01_valid ? (block_x == 7'd0) & (block_y == 7'd0)
+                                               : (p01_block_x == 7'd0) & (p01_block_y == 7'd0));
 
   // --------------------------------------------------------------------------
   // Shadow copy and admission
   // --------------------------------------------------------------------------
 
-  // A frame's first beat reaches the head in its handshake cycle, because
-  // beats are taken only into an empty skid register. With a commit pending
-  // it is parked for one cycle, so its admission sees the new frame size.
+  // A frame's first beat with a commit pending is parked in the skid
+  // register. The copy is taken while it waits there, and the beat is
+  // admitted from the next cycle with the new frame size. copy_taken keeps a
+  // commit written during the wait for the next frame.
   logic slots_free;
   logic admit;
+  logic copy_taken;
+  logic copy_needed;
+  logic head_ready;
   logic load;
-  logic skid_push;
+  logic skid_capture;
   logic skid_valid_next;
 
-  assign shadow_load = input_fire & frame_start & commit_pending;
+  assign slots_free  = record_slot_free & map_slot_free & (normalize_idle | ~last_block);
+  assign admit       = ~first_beat | slots_free;
+  assign copy_needed = frame_start & commit_pending & ~copy_taken;
+  assign head_ready  = admit & ~copy_needed;
 
-  assign slots_free = record_slot_free & map_slot_free & (normalize_idle | ~last_block);
-  assign admit      = ~first_beat | slots_free;
-  assign load       = head_valid & admit & ~shadow_load;
+  assign shadow_load = skid_valid & copy_needed;
 
-  assign skid_push       = input_fire & ~load;
-  assign skid_valid_next = skid_push | (skid_valid & ~load);
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      copy_taken <= 1'b0;
+    end else begin
+      copy_taken <= shadow_load | (copy_taken & skid_valid);
+    end
+  end
+
+  // Keep tvalid off every enable. It arrives late from the west pins, so
+  // only the valid, ready and error flags see it.
+  assign load            = head_valid & head_ready;
+  assign skid_valid_next = head_valid & ~head_ready;
+  assign skid_capture    = ~skid_valid & ~head_ready;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -117,7 +146,7 @@ module aqm_pixel_input (
   end
 
   always_ff @(posedge clk) begin
-    if (skid_push) begin
+    if (skid_capture) begin
       skid_data <= s_axis_tdata;
       skid_last <= s_axis_tlast;
       skid_user <= s_axis_tuser;
@@ -130,15 +159,23 @@ module aqm_pixel_input (
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      beat    <= 8'd0;
-      block_x <= 7'd0;
-      block_y <= 7'd0;
-    end else if (load) begin
-      beat <= beat + 8'd1;
-      if (last_beat) begin
-        if (last_column) begin
+      beat           <= 8'd1;
+      block_x        <= 7'd0;
+      block_y        <= 7'd0;
+      p01_beat       <= 8'd0;
+      p01_block_x    <= 7'd0;
+      p01_block_y    <= 7'd0;
+      p01_frame_last <= 1'b0;
+    end else if (p01_valid) begin
+      p01_beat       <= beat;
+      p01_block_x    <= block_x;
+      p01_block_y    <= block_y;
+      p01_frame_last <= count_frame_end;
+      beat           <= beat + 8'd1;
+      if (beat == 8'd255) begin
+        if (count_last_column) begin
           block_x <= 7'd0;
-          block_y <= last_row ? 7'd0 : block_y + 7'd1;
+          block_y <= count_last_row ? 7'd0 : block_y + 7'd1;
         end else begin
           block_x <= block_x + 7'd1;
         end
@@ -150,6 +187,8 @@ module aqm_pixel_input (
   // Input register p01
   // --------------------------------------------------------------------------
 
+  // The pixels load in every cycle, beat or not, and only p01_valid marks a
+  // beat. Every reader of p01 qualifies it with p01_valid.
   logic p01_tlast_error;
   logic p01_tuser_error;
 
@@ -166,14 +205,8 @@ module aqm_pixel_input (
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      p01_source      <= head_data[39:0];
-      p01_previous    <= head_data[79:40];
-      p01_beat        <= beat;
-      p01_block_x     <= block_x;
-      p01_block_y     <= block_y;
-      p01_frame_last  <= frame_end;
-    end
+    p01_source   <= head_data[39:0];
+    p01_previous <= head_data[79:40];
   end
 
   assign block_admit = p01_valid & (p01_beat == 8'd0);
@@ -185,9 +218,17 @@ module aqm_pixel_input (
   // --------------------------------------------------------------------------
 
   always @(posedge clk) begin
-    if (!core_reset && skid_valid) begin
-      assert (!input_fire)
-        else $error("aqm_pixel_input: beat accepted while the skid register is full");
+    if (!core_reset) begin
+      assert (beat == p01_beat + 8'd1)
+        else $error("aqm_pixel_input: counters not one beat ahead of p01");
+      assert (!(shadow_load && load))
+        else $error("aqm_pixel_input: beat loaded in the cycle of a shadow copy");
+      if (skid_valid) begin
+        assert (!input_fire)
+          else $error("aqm_pixel_input: beat accepted while the skid register is full");
+        assert (!p01_valid)
+          else $error("aqm_pixel_input: skid register full while p01 holds a beat");
+      end
     end
   end
 
