@@ -152,35 +152,26 @@ module aqm_block (
   end
 
   // --------------------------------------------------------------------------
-  // Record p17, frame number and frame sum
+  // Record p17, frame number and log
   // --------------------------------------------------------------------------
 
   logic [63:0] record;
   logic [8:0]  frame_number;
-  logic        frame_start;
   logic        p17_log_valid;
   logic [15:0] p17_log;
   logic        p17_frame_last;
-  logic        p17_frame_sum_valid;
-  logic [28:0] p17_frame_sum;
 
   assign record = {frame_number, p16_cost, p02_frame_last, p16_temporal,
                    p02_block_y, p02_block_x, p16_log};
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      p17_log_valid       <= 1'b0;
-      p17_frame_sum_valid <= 1'b0;
-      frame_number        <= 9'd0;
-      frame_start         <= 1'b1;
+      p17_log_valid <= 1'b0;
+      frame_number  <= 9'd0;
     end else begin
-      p17_log_valid       <= p16_valid;
-      p17_frame_sum_valid <= p16_valid & p02_frame_last;
-      if (p16_valid) begin
-        frame_start <= p02_frame_last;
-        if (p02_frame_last) begin
-          frame_number <= frame_number + 9'd1;
-        end
+      p17_log_valid <= p16_valid;
+      if (p16_valid && p02_frame_last) begin
+        frame_number <= frame_number + 9'd1;
       end
     end
   end
@@ -189,75 +180,127 @@ module aqm_block (
     if (p16_valid) begin
       p17_log        <= p16_log;
       p17_frame_last <= p02_frame_last;
-      p17_frame_sum  <= (frame_start ? 29'd0 : p17_frame_sum) + 29'(p16_log);
     end
   end
 
-  assign log_valid       = p17_log_valid;
-  assign log_value       = p17_log;
-  assign log_frame_last  = p17_frame_last;
-  assign frame_sum_valid = p17_frame_sum_valid;
-  assign frame_sum       = p17_frame_sum;
+  assign log_valid      = p17_log_valid;
+  assign log_value      = p17_log;
+  assign log_frame_last = p17_frame_last;
 
   // --------------------------------------------------------------------------
-  // Record FIFO
+  // Frame sum p18
   // --------------------------------------------------------------------------
 
-  // The head entry is the output register. It is loaded straight at p17
-  // when it is free, so an empty FIFO adds no cycle to the record latency.
-  logic [63:0] p17_record;
-  logic        p17_record_valid;
-  logic [63:0] waiting_record;
-  logic        waiting_valid;
-  logic        pop;
-  logic        head_from_record;
-  logic        head_from_waiting;
-  logic        waiting_from_record;
-
-  assign pop                 = p17_record_valid & m_axis_tready;
-  assign head_from_record    = p16_valid & (~p17_record_valid | (pop & ~waiting_valid));
-  assign head_from_waiting   = pop & waiting_valid;
-  assign waiting_from_record = p16_valid & p17_record_valid & ~(pop & ~waiting_valid);
+  // Accumulated one cycle after p17 from the held log, so that the 29-bit
+  // addition starts at a register. p17_log holds until the next block's log,
+  // at least 256 cycles later. The frame's complete sum comes with
+  // frame_sum_valid one cycle after its last log_valid.
+  logic        frame_start;
+  logic        p18_frame_sum_valid;
+  logic [28:0] p18_frame_sum;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      p17_record_valid <= 1'b0;
-      waiting_valid    <= 1'b0;
+      p18_frame_sum_valid <= 1'b0;
+      frame_start         <= 1'b1;
     end else begin
-      p17_record_valid <= head_from_record | head_from_waiting | (p17_record_valid & ~pop);
-      waiting_valid    <= waiting_from_record | (waiting_valid & ~pop);
+      p18_frame_sum_valid <= p17_log_valid & p17_frame_last;
+      if (p17_log_valid) begin
+        frame_start <= p17_frame_last;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_from_waiting) begin
-      p17_record <= waiting_record;
-    end else if (head_from_record) begin
-      p17_record <= record;
-    end
-    if (waiting_from_record) begin
-      waiting_record <= record;
+    if (p17_log_valid) begin
+      p18_frame_sum <= (frame_start ? 29'd0 : p18_frame_sum) + 29'(p17_log);
     end
   end
 
-  assign m_axis_tdata  = p17_record;
-  assign m_axis_tvalid = p17_record_valid & ~port_reset;
-  assign m_axis_tlast  = p17_record[31];
+  assign frame_sum_valid = p18_frame_sum_valid;
+  assign frame_sum       = p18_frame_sum;
+
+  // --------------------------------------------------------------------------
+  // Record entries and port
+  // --------------------------------------------------------------------------
+
+  // Two entries in a ring. A record is written at p17 into the entry that
+  // write_select names, with an enable from p16_valid alone: the block holds
+  // a reservation, so at most one other record is held and the entry at
+  // write_select is free (checked below). The port takes the entry that
+  // read_select names through one 2:1 select, and m_axis_tvalid comes from
+  // output_valid, a copy of the valid bit of that entry. m_axis_tready reaches
+  // only read_select, entry_valid and output_valid. Each entry keeps a copy
+  // of the record's last-block bit for m_axis_tlast, so that tlast has a
+  // select of its own instead of a load on the tdata pin.
+  logic [63:0] entry [2];
+  logic [1:0]  entry_last;
+  logic [1:0]  entry_valid;
+  logic        write_select;
+  logic        read_select;
+  logic        read_select_last;
+  logic        output_valid;
+  logic        write;
+  logic        pop;
+  logic        popped;
+
+  assign write  = p16_valid;
+  assign pop    = output_valid & ~port_reset & m_axis_tready;
+  // A pop, seen one cycle later: the read select moved
+  assign popped = read_select ^ read_select_last;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      entry_valid      <= 2'b00;
+      write_select     <= 1'b0;
+      read_select      <= 1'b0;
+      read_select_last <= 1'b0;
+      output_valid     <= 1'b0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        entry_valid[i] <= (write & (write_select == 1'(i))) |
+                          (entry_valid[i] & ~(pop & (read_select == 1'(i))));
+      end
+      write_select     <= write_select ^ write;
+      read_select      <= read_select ^ pop;
+      read_select_last <= read_select;
+      // The entry at the read select after this edge is valid when a record
+      // is written (into it, or behind a head that stays), when both entries
+      // are full, or when the head stays unsent
+      output_valid     <= write | (&entry_valid) | (output_valid & ~pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (write && write_select == 1'(i)) begin
+        entry[i]      <= record;
+        entry_last[i] <= p02_frame_last;
+      end
+    end
+  end
+
+  assign m_axis_tdata  = read_select ? entry[1] : entry[0];
+  assign m_axis_tvalid = output_valid & ~port_reset;
+  assign m_axis_tlast  = read_select ? entry_last[1] : entry_last[0];
 
   // --------------------------------------------------------------------------
   // Reservations
   // --------------------------------------------------------------------------
 
   // Entries in use or reserved by admitted blocks. A record moves from
-  // reserved to used when it enters the FIFO, which leaves the count alone.
+  // reserved to used when it is written, which leaves the count alone. A
+  // pop frees its entry one cycle late, from the moved read select, so
+  // m_axis_tready does not reach this count. Blocks are admitted only below
+  // 2, so the count stays within 0 to 2.
   logic [1:0] claimed;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       claimed <= 2'd0;
-    end else if (block_admit && !pop) begin
+    end else if (block_admit && !popped) begin
       claimed <= claimed + 2'd1;
-    end else if (pop && !block_admit) begin
+    end else if (popped && !block_admit) begin
       claimed <= claimed - 2'd1;
     end
   end
@@ -270,10 +313,16 @@ module aqm_block (
 
   always @(posedge clk) begin
     if (!core_reset) begin
-      assert (!(p16_valid && waiting_valid && !pop))
-        else $error("aqm_block: record FIFO overflow");
+      assert (!(write && entry_valid[write_select]))
+        else $error("aqm_block: record written into a full entry");
+      assert (!(pop && !entry_valid[read_select]))
+        else $error("aqm_block: record popped from an empty entry");
+      assert (output_valid == entry_valid[read_select])
+        else $error("aqm_block: record output valid differs from its entry");
       assert (!(block_admit && claimed == 2'd2))
         else $error("aqm_block: block admitted without a free record entry");
+      assert (claimed >= 2'(entry_valid[0]) + 2'(entry_valid[1]))
+        else $error("aqm_block: record entries held without a reservation");
     end
   end
 
