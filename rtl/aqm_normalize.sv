@@ -37,10 +37,18 @@ module aqm_normalize (
   output logic        m_axis_tlast
 );
 
-  // Entries of the offset FIFO and its head register. Every accepted read
-  // owns one of them until its beat is sent, which covers the six cycles from
-  // read to head at full rate.
-  localparam int DEPTH = 8;
+  // Credits for map reads. Every accepted read owns one until the cycle
+  // after its beat is sent, seven cycles from the read at full rate (five to
+  // the product, one in an output entry, one to see the send registered), so
+  // eight keep one read in every cycle and the ninth is the margin that lets
+  // the stream restart at full rate after backpressure. Its beat waits in the
+  // FIFO or in an output entry. The FIFO grows only while both output entries
+  // are full, so it has two entries fewer than the credits.
+  localparam int DEPTH = 9;
+  localparam int STORE = DEPTH - 2;
+  localparam int CREDIT_BITS = $clog2(DEPTH + 1);
+  localparam int COUNT_BITS  = $clog2(STORE + 1);
+  localparam int INDEX_BITS  = $clog2(STORE);
 
   localparam int MEAN_STEPS = 29;
 
@@ -65,9 +73,10 @@ module aqm_normalize (
   // Frame control
   // --------------------------------------------------------------------------
 
-  logic [3:0]  occupancy;
+  logic [CREDIT_BITS-1:0] occupancy;
   logic        beat_sent;
-  logic        last_sent;
+  logic        beat_sent_last;
+  logic        last_sent_last;
 
   assign frame_start = p01_valid & p01_frame_last & (state == STATE_IDLE);
   assign mean_start  = (state == STATE_WAIT) & sum_ready & map_write_idle;
@@ -83,7 +92,7 @@ module aqm_normalize (
         STATE_COUNT:   state <= STATE_WAIT;
         STATE_WAIT:    if (mean_start) state <= STATE_MEAN;
         STATE_MEAN:    if (mean_end) state <= STATE_READ;
-        STATE_READ:    if (last_sent) state <= STATE_IDLE;
+        STATE_READ:    if (last_sent_last) state <= STATE_IDLE;
         default:       state <= STATE_IDLE;
       endcase
     end
@@ -109,7 +118,7 @@ module aqm_normalize (
     if (core_reset) begin
       frame_done <= 1'b0;
     end else begin
-      frame_done <= last_sent;
+      frame_done <= last_sent_last;
     end
   end
 
@@ -198,7 +207,7 @@ module aqm_normalize (
   logic [10:0] issue_address;
 
   assign read_request = (state == STATE_READ) & (issue_address != address_count) &
-                        (occupancy < 4'(DEPTH));
+                        (occupancy < CREDIT_BITS'(DEPTH));
   assign read_address = issue_address;
 
   always_ff @(posedge clk) begin
@@ -221,9 +230,9 @@ module aqm_normalize (
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      occupancy <= 4'd0;
+      occupancy <= '0;
     end else begin
-      occupancy <= occupancy + {3'd0, read_accept} - {3'd0, beat_sent};
+      occupancy <= occupancy + CREDIT_BITS'(read_accept) - CREDIT_BITS'(beat_sent_last);
     end
   end
 
@@ -339,62 +348,119 @@ module aqm_normalize (
   end
 
   // --------------------------------------------------------------------------
-  // Offset FIFO
+  // Offset FIFO and output entries
   // --------------------------------------------------------------------------
 
-  // The head of the stream is a register of its own, so the port is driven
-  // straight from flip-flops. A beat goes past the storage when the storage
-  // is empty and the head is free.
-  logic [32:0] fifo_entry [DEPTH];
-  logic [2:0]  fifo_write;
-  logic [2:0]  fifo_read;
-  logic [3:0]  fifo_count;
-  logic        head_valid;
-  logic [32:0] head_entry;
-  logic        head_load;
+  // Two output entries in a ring at the port. An entry is loaded only while
+  // its valid bit, a flip-flop, shows it free: from the FIFO when the FIFO
+  // holds beats, else straight from the product. The port takes the entry
+  // that read_select names through one 2:1 select, and m_axis_tvalid comes
+  // from output_valid, a copy of the valid bit of that entry. m_axis_tready
+  // reaches only read_select, entry_valid and output_valid. The rest of the
+  // unit sees a sent beat one cycle later, from the moved read select.
+  logic [32:0] fifo_entry [STORE];
+  logic [INDEX_BITS-1:0] fifo_write;
+  logic [INDEX_BITS-1:0] fifo_read;
+  logic [COUNT_BITS-1:0] fifo_count;
+  logic [32:0] entry [2];
+  logic [1:0]  entry_valid;
+  logic        write_select;
+  logic        read_select;
+  logic        read_select_last;
+  logic        output_valid;
+  logic        entry_load;
   logic        fifo_push;
   logic        fifo_pop;
+  logic [32:0] fifo_head;
 
-  assign head_load = ~head_valid | beat_sent;
-  assign fifo_pop  = head_load & (fifo_count != 4'd0);
-  assign fifo_push = product_valid & ~(head_load & (fifo_count == 4'd0));
+  // The FIFO's oldest beat, selected over its entries only
+  always_comb begin
+    fifo_head = fifo_entry[0];
+    for (int k = 1; k < STORE; k++) begin
+      if (fifo_read == INDEX_BITS'(k)) begin
+        fifo_head = fifo_entry[k];
+      end
+    end
+  end
+
+  assign entry_load = ~entry_valid[write_select] & (product_valid | (fifo_count != '0));
+  assign fifo_pop   = entry_load & (fifo_count != '0);
+  assign fifo_push  = product_valid & ~(entry_load & (fifo_count == '0));
 
   always_ff @(posedge data_clk) begin
     if (fifo_push) begin
       fifo_entry[fifo_write] <= {product_last, offsets};
     end
-    if (fifo_pop) begin
-      head_entry <= fifo_entry[fifo_read];
-    end else if (head_load && product_valid) begin
-      head_entry <= {product_last, offsets};
+    for (int i = 0; i < 2; i++) begin
+      if (entry_load && write_select == 1'(i)) begin
+        entry[i] <= fifo_pop ? fifo_head : {product_last, offsets};
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      fifo_write <= 3'd0;
-      fifo_read  <= 3'd0;
-      fifo_count <= 4'd0;
-      head_valid <= 1'b0;
+      fifo_write       <= '0;
+      fifo_read        <= '0;
+      fifo_count       <= '0;
+      entry_valid      <= 2'b00;
+      write_select     <= 1'b0;
+      read_select      <= 1'b0;
+      read_select_last <= 1'b0;
+      output_valid     <= 1'b0;
     end else begin
       if (fifo_push) begin
-        fifo_write <= fifo_write + 3'd1;
+        fifo_write <= (fifo_write == INDEX_BITS'(STORE - 1)) ? '0 : fifo_write + 1'b1;
       end
       if (fifo_pop) begin
-        fifo_read <= fifo_read + 3'd1;
+        fifo_read <= (fifo_read == INDEX_BITS'(STORE - 1)) ? '0 : fifo_read + 1'b1;
       end
-      fifo_count <= fifo_count + {3'd0, fifo_push} - {3'd0, fifo_pop};
-      if (head_load) begin
-        head_valid <= fifo_pop | product_valid;
+      fifo_count <= fifo_count + COUNT_BITS'(fifo_push) - COUNT_BITS'(fifo_pop);
+      for (int i = 0; i < 2; i++) begin
+        entry_valid[i] <= (entry_load & (write_select == 1'(i))) |
+                          (entry_valid[i] & ~(beat_sent & (read_select == 1'(i))));
       end
+      write_select     <= write_select ^ entry_load;
+      read_select      <= read_select ^ beat_sent;
+      read_select_last <= read_select;
+      // The entry at the read select after this edge is valid when one is
+      // loaded (into it, or behind a head that stays), when both entries are
+      // full, or when the head stays unsent
+      output_valid     <= entry_load | (&entry_valid) | (output_valid & ~beat_sent);
     end
   end
 
-  // The stream valid drops in the first cycle of a core reset
-  assign beat_sent     = head_valid & ~core_reset & m_axis_tready;
-  assign last_sent     = beat_sent & head_entry[32];
-  assign m_axis_tvalid = head_valid & ~port_reset;
-  assign m_axis_tdata  = head_entry[31:0];
-  assign m_axis_tlast  = head_entry[32];
+  // The stream valid drops in the first cycle of a core reset, through the
+  // east copy of the reset, and no beat is sent then
+  assign beat_sent     = output_valid & ~port_reset & m_axis_tready;
+  assign m_axis_tvalid = output_valid & ~port_reset;
+  assign m_axis_tdata  = read_select ? entry[1][31:0] : entry[0][31:0];
+  assign m_axis_tlast  = read_select ? entry[1][32] : entry[0][32];
+
+  // A sent beat seen one cycle later, from the moved read select. An entry is
+  // loaded only in a cycle that starts with its valid bit low, so the entry
+  // sent at the last edge still holds that beat and its last flag.
+  assign beat_sent_last = read_select ^ read_select_last;
+  assign last_sent_last = beat_sent_last &
+                          (read_select_last ? entry[1][32] : entry[0][32]);
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (!core_reset) begin
+      assert (!(entry_load && entry_valid[write_select]))
+        else $error("aqm_normalize: offset beat loaded into a full entry");
+      assert (!(beat_sent && !entry_valid[read_select]))
+        else $error("aqm_normalize: offset beat sent from an empty entry");
+      assert (output_valid == entry_valid[read_select])
+        else $error("aqm_normalize: offset output valid differs from its entry");
+      assert (!(fifo_push && !fifo_pop && fifo_count == COUNT_BITS'(STORE)))
+        else $error("aqm_normalize: offset FIFO overflow");
+      assert (occupancy <= CREDIT_BITS'(DEPTH))
+        else $error("aqm_normalize: more map reads in flight than credits");
+    end
+  end
 
 endmodule
