@@ -5,7 +5,6 @@
 module aqm_block (
   input  logic        clk,
   input  logic        core_reset,
-  input  logic        port_reset,
 
   input  logic        p01_valid,
   input  logic [7:0]  p01_beat,
@@ -245,7 +244,7 @@ module aqm_block (
   logic        popped;
 
   assign write  = p16_valid;
-  assign pop    = output_valid & ~port_reset & m_axis_tready;
+  assign pop    = output_valid & ~core_reset & m_axis_tready;
   // A pop, seen one cycle later: the read select moved
   assign popped = read_select ^ read_select_last;
 
@@ -281,7 +280,7 @@ module aqm_block (
   end
 
   assign m_axis_tdata  = read_select ? entry[1] : entry[0];
-  assign m_axis_tvalid = output_valid & ~port_reset;
+  assign m_axis_tvalid = output_valid & ~core_reset;
   assign m_axis_tlast  = read_select ? entry_last[1] : entry_last[0];
 
   // --------------------------------------------------------------------------

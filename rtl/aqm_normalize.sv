@@ -5,7 +5,6 @@
 module aqm_normalize (
   input  logic        clk,
   input  logic        core_reset,
-  input  logic        port_reset,
   input  logic        scan_en,
 
   input  logic        p01_valid,
@@ -430,10 +429,10 @@ module aqm_normalize (
     end
   end
 
-  // The stream valid drops in the first cycle of a core reset, through the
-  // east copy of the reset, and no beat is sent then
-  assign beat_sent     = output_valid & ~port_reset & m_axis_tready;
-  assign m_axis_tvalid = output_valid & ~port_reset;
+  // The stream valid drops in the first cycle of a core reset, and no beat
+  // is sent then
+  assign beat_sent     = output_valid & ~core_reset & m_axis_tready;
+  assign m_axis_tvalid = output_valid & ~core_reset;
   assign m_axis_tdata  = read_select ? entry[1][31:0] : entry[0][31:0];
   assign m_axis_tlast  = read_select ? entry[1][32] : entry[0][32];
 

@@ -5,7 +5,6 @@
 module aqm_pixel_input (
   input  logic        clk,
   input  logic        core_reset,
-  input  logic        port_reset,
 
   input  logic [79:0] s_axis_tdata,
   input  logic        s_axis_tvalid,
@@ -53,7 +52,7 @@ module aqm_pixel_input (
   logic        head_user;
   logic        head_valid;
 
-  assign s_axis_tready = ready & ~port_reset;
+  assign s_axis_tready = ready & ~core_reset;
   assign input_fire    = s_axis_tvalid & s_axis_tready;
 
   assign head_valid = skid_valid | input_fire;

@@ -125,7 +125,6 @@ module genipap_aqm (
   aqm_pixel_input u_pixel_input (
     .clk               (clk),
     .core_reset        (core_reset),
-    .port_reset        (core_reset),
     .s_axis_tdata      (s_axis_pix_tdata),
     .s_axis_tvalid     (s_axis_pix_tvalid),
     .s_axis_tready     (s_axis_pix_tready),
@@ -249,7 +248,6 @@ module genipap_aqm (
   aqm_block u_block (
     .clk              (clk),
     .core_reset       (core_reset),
-    .port_reset       (core_reset),
     .p01_valid        (p01_valid),
     .p01_beat         (p01_beat),
     .p01_block_x      (p01_block_x),
@@ -310,7 +308,6 @@ module genipap_aqm (
   aqm_normalize u_normalize (
     .clk                (clk),
     .core_reset         (core_reset),
-    .port_reset         (core_reset),
     .scan_en            (scan_en),
     .p01_valid          (p01_valid),
     .p01_frame_last     (p01_frame_last),
