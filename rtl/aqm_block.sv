@@ -190,10 +190,9 @@ module aqm_block (
   // Frame sum p18
   // --------------------------------------------------------------------------
 
-  // Accumulated one cycle after p17 from the held log, so that the 29-bit
-  // addition starts at a register. p17_log holds until the next block's log,
-  // at least 256 cycles later. The frame's complete sum comes with
-  // frame_sum_valid one cycle after its last log_valid.
+  // The sum is taken from the p17 log, one cycle late, to start the 29-bit
+  // addition at a register. frame_sum_valid follows the frame's last
+  // log_valid by one cycle.
   logic        frame_start;
   logic        p18_frame_sum_valid;
   logic [28:0] p18_frame_sum;
@@ -223,15 +222,10 @@ module aqm_block (
   // Record entries and port
   // --------------------------------------------------------------------------
 
-  // Two entries in a ring. A record is written at p17 into the entry that
-  // write_select names, with an enable from p16_valid alone: the block holds
-  // a reservation, so at most one other record is held and the entry at
-  // write_select is free (checked below). The port takes the entry that
-  // read_select names through one 2:1 select, and m_axis_tvalid comes from
-  // output_valid, a copy of the valid bit of that entry. m_axis_tready reaches
-  // only read_select, entry_valid and output_valid. Each entry keeps a copy
-  // of the record's last-block bit for m_axis_tlast, so that tlast has a
-  // select of its own instead of a load on the tdata pin.
+  // Only read_select, entry_valid and output_valid see m_axis_tready, to
+  // keep the port's input path short. A record is written with p16_valid
+  // alone as the enable, because the block's reservation guarantees a free
+  // entry at write_select.
   logic [63:0] entry [2];
   logic [1:0]  entry_last;
   logic [1:0]  entry_valid;
@@ -245,7 +239,7 @@ module aqm_block (
 
   assign write  = p16_valid;
   assign pop    = output_valid & ~core_reset & m_axis_tready;
-  // A pop, seen one cycle later: the read select moved
+  // Pop seen one cycle late
   assign popped = read_select ^ read_select_last;
 
   always_ff @(posedge clk) begin
@@ -263,9 +257,8 @@ module aqm_block (
       write_select     <= write_select ^ write;
       read_select      <= read_select ^ pop;
       read_select_last <= read_select;
-      // The entry at the read select after this edge is valid when a record
-      // is written (into it, or behind a head that stays), when both entries
-      // are full, or when the head stays unsent
+      // The next head is valid with a new record, a second held record or
+      // an unsent head.
       output_valid     <= write | (&entry_valid) | (output_valid & ~pop);
     end
   end
@@ -279,6 +272,8 @@ module aqm_block (
     end
   end
 
+  // m_axis_tlast takes its own copy of record bit 31 to keep the load off
+  // the tdata output.
   assign m_axis_tdata  = read_select ? entry[1] : entry[0];
   assign m_axis_tvalid = output_valid & ~core_reset;
   assign m_axis_tlast  = read_select ? entry_last[1] : entry_last[0];
@@ -289,9 +284,7 @@ module aqm_block (
 
   // Entries in use or reserved by admitted blocks. A record moves from
   // reserved to used when it is written, which leaves the count alone. A
-  // pop frees its entry one cycle late, from the moved read select, so
-  // m_axis_tready does not reach this count. Blocks are admitted only below
-  // 2, so the count stays within 0 to 2.
+  // pop is counted one cycle late to keep m_axis_tready off this count.
   logic [1:0] claimed;
 
   always_ff @(posedge clk) begin

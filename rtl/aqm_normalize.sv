@@ -36,15 +36,12 @@ module aqm_normalize (
   output logic        m_axis_tlast
 );
 
-  // Credits for map reads. Every accepted read owns one until the cycle
-  // after its beat is sent, seven cycles from the read at full rate (five to
-  // the product, one in an output entry, one to see the send registered), so
-  // eight keep one read in every cycle and the ninth is the margin that lets
-  // the stream restart at full rate after backpressure. Its beat waits in the
-  // FIFO or in an output entry. The FIFO grows only while both output entries
-  // are full, so it has two entries fewer than the credits.
-  localparam int DEPTH = 9;
-  localparam int STORE = DEPTH - 2;
+  // Map read credits. A read holds its credit for seven cycles at full rate,
+  // and the ninth credit lets the stream resume at full rate after
+  // backpressure. The FIFO has two entries fewer than the credits because
+  // both output entries are full whenever it grows.
+  localparam int DEPTH       = 9;
+  localparam int STORE       = DEPTH - 2;
   localparam int CREDIT_BITS = $clog2(DEPTH + 1);
   localparam int COUNT_BITS  = $clog2(STORE + 1);
   localparam int INDEX_BITS  = $clog2(STORE);
@@ -73,9 +70,9 @@ module aqm_normalize (
   // --------------------------------------------------------------------------
 
   logic [CREDIT_BITS-1:0] occupancy;
-  logic        beat_sent;
-  logic        beat_sent_last;
-  logic        last_sent_last;
+  logic                   beat_sent;
+  logic                   beat_sent_last;
+  logic                   last_sent_last;
 
   assign frame_start = p01_valid & p01_frame_last & (state == STATE_IDLE);
   assign mean_start  = (state == STATE_WAIT) & sum_ready & map_write_idle;
@@ -350,29 +347,25 @@ module aqm_normalize (
   // Offset FIFO and output entries
   // --------------------------------------------------------------------------
 
-  // Two output entries in a ring at the port. An entry is loaded only while
-  // its valid bit, a flip-flop, shows it free: from the FIFO when the FIFO
-  // holds beats, else straight from the product. The port takes the entry
-  // that read_select names through one 2:1 select, and m_axis_tvalid comes
-  // from output_valid, a copy of the valid bit of that entry. m_axis_tready
-  // reaches only read_select, entry_valid and output_valid. The rest of the
-  // unit sees a sent beat one cycle later, from the moved read select.
-  logic [32:0] fifo_entry [STORE];
+  // Only read_select, entry_valid and output_valid see m_axis_tready, to
+  // keep the port's input path short. The rest of the unit takes a sent beat
+  // one cycle late from the moved read select.
+  logic [32:0]           fifo_entry [STORE];
   logic [INDEX_BITS-1:0] fifo_write;
   logic [INDEX_BITS-1:0] fifo_read;
   logic [COUNT_BITS-1:0] fifo_count;
-  logic [32:0] entry [2];
-  logic [1:0]  entry_valid;
-  logic        write_select;
-  logic        read_select;
-  logic        read_select_last;
-  logic        output_valid;
-  logic        entry_load;
-  logic        fifo_push;
-  logic        fifo_pop;
-  logic [32:0] fifo_head;
+  logic [32:0]           entry [2];
+  logic [1:0]            entry_valid;
+  logic                  write_select;
+  logic                  read_select;
+  logic                  read_select_last;
+  logic                  output_valid;
+  logic                  entry_load;
+  logic                  fifo_push;
+  logic                  fifo_pop;
+  logic [32:0]           fifo_head;
 
-  // The FIFO's oldest beat, selected over its entries only
+  // Oldest FIFO beat
   always_comb begin
     fifo_head = fifo_entry[0];
     for (int k = 1; k < STORE; k++) begin
@@ -422,23 +415,22 @@ module aqm_normalize (
       write_select     <= write_select ^ entry_load;
       read_select      <= read_select ^ beat_sent;
       read_select_last <= read_select;
-      // The entry at the read select after this edge is valid when one is
-      // loaded (into it, or behind a head that stays), when both entries are
-      // full, or when the head stays unsent
+      // The next head is valid with a newly loaded beat, a second held beat
+      // or an unsent head.
       output_valid     <= entry_load | (&entry_valid) | (output_valid & ~beat_sent);
     end
   end
 
-  // The stream valid drops in the first cycle of a core reset, and no beat
-  // is sent then
+  // The stream valid drops and no beat is sent in the first cycle of a
+  // core reset
   assign beat_sent     = output_valid & ~core_reset & m_axis_tready;
   assign m_axis_tvalid = output_valid & ~core_reset;
   assign m_axis_tdata  = read_select ? entry[1][31:0] : entry[0][31:0];
   assign m_axis_tlast  = read_select ? entry[1][32] : entry[0][32];
 
-  // A sent beat seen one cycle later, from the moved read select. An entry is
-  // loaded only in a cycle that starts with its valid bit low, so the entry
-  // sent at the last edge still holds that beat and its last flag.
+  // Sent beat seen one cycle late. The sent entry still holds its last flag
+  // here, because an entry is reloaded no earlier than the edge after its
+  // valid bit clears.
   assign beat_sent_last = read_select ^ read_select_last;
   assign last_sent_last = beat_sent_last &
                           (read_select_last ? entry[1][32] : entry[0][32]);
