@@ -45,8 +45,9 @@ EQUIV_FINAL   = bash tools/equiv.sh --single $(3) $(1) $(2) $(4) $(5) $(6)
 # had no clock gate: $(call EQUIV_RELEASE,commit,top,work folder)
 EQUIV_RELEASE = bash tools/equiv_release.sh $(1) $(2) $(3)
 
-# The offset unit aqm_normalize of the RTL against that of a release, with
-# registers paired by name, or with a wrong clip limit for BAD=--bad:
+# The offset word of aqm_normalize, cut where it enters the offset FIFO, of
+# the RTL against that of a release, with registers paired by name, or with
+# a wrong clip limit for BAD=--bad:
 # $(call OFFSET_RULE_CHECK,commit,work folder,BAD)
 OFFSET_RULE_CHECK = bash tools/offset_rule.sh $(3) $(1) $(2)
 
