@@ -895,6 +895,8 @@ edge-reset:
 # Offset rule of the RTL against release 1.3, for every product and CLIP
 # ----------------------------------------------------------------------------
 
+# Both units are cut where the word {product_last, offsets} enters the
+# offset FIFO. The FIFO and the port side are left to the testbench.
 # OFFSET_RULE_BAD=1 proves a copy of the clip unit with a base limit of 13,
 # which must fail
 OFFSET_RULE_COMMIT := df9c078

@@ -52,8 +52,9 @@ Patch proof    next state of every register of the         all proved equal     
 Abstract       size, pins and obstructions of the LEF      equal                  ``views-lef``
                against release 1.2's, both written by
                the current script
-Offset rule    next state of every register and every      all proved equal       ``offset-rule``
-               output of ``aqm_normalize``, RTL against
+Offset rule    the word ``{product_last, offsets}`` into   all proved equal       ``offset-rule``
+               the offset FIFO and the next state of
+               every register behind it, RTL against
                release 1.3
 =============  ==========================================  =====================  ===============
 
@@ -289,18 +290,51 @@ check must fail on that copy.
 Release 1.3 (commit ``df9c078``) clipped the QP offset at ``CLIP`` inside
 ``offset_of``. The RTL keeps release 1.2's function, clipped at 12, and
 selects after it in ``aqm_offset_clip``, one instance per lane. The unit
-``aqm_normalize`` of release 1.3 is read from git at run time, and the unit
-of the RTL with ``aqm_offset_clip`` is synthesized with every register kept
-under its own name. Registers are paired by name, and the next state of
-every register and every output must be proved equal for any value of the
-registers and inputs, which covers every product and every ``CLIP``. The
-check fails on a difference, on a point left undecided within 600 s, and
-when the commit is missing, as in a shallow clone.
+``aqm_normalize`` of release 1.3 is read from git at run time.
+
+The two units are compared up to the word ``{product_last, offsets}`` that
+enters the offset FIFO, because the FIFO and the port side of the RTL were
+rebuilt for a clock of 833 ps. The check writes a copy of each unit's
+``aqm_normalize.sv`` in its work folder in which the port side, from the
+title of the offset FIFO to the end of the module, is replaced by an
+output of that word. The ports of the cut unit that differ from those of
+``aqm_normalize`` are given in the following table.
+
+=====================  =========  ==============================================
+Port                   Direction  In the cut unit
+=====================  =========  ==============================================
+``offset_word[32:0]``  output     ``{product_last, offsets}``
+``beat_seen``          input      a sent beat as the frame control sees it,
+                                  ``beat_sent`` in release 1.3 and
+                                  ``beat_sent_last`` in the RTL
+``last_seen``          input      a sent last beat, ``last_sent`` and
+                                  ``last_sent_last``
+``m_axis_*``           both       removed with the port side
+other outputs          output     internal nets, left unread
+=====================  =========  ==============================================
+
+The cut of the RTL is synthesized with ``aqm_offset_clip`` and every
+register kept under its own name. Registers are paired by name, and the
+word and the next state of every register behind it must be proved equal
+for any value of the registers and inputs, which covers every product and
+every ``CLIP``. Registers that no longer reach the word, such as the read
+credits, are removed from both sides. The sent beats are free inputs, so
+the proof holds for any order of sends at the port.
+
+The port list and the port side that the cut replaces must each equal one
+of the forms that the cut was written for, compared by their SHA-256
+checksums. These are the port list of releases 1.3 and 1.4 and of the RTL,
+and the port side with a head register (releases 1.3 and 1.4) or with two
+output entries (the RTL). Any other text fails the check, so that a
+changed port side is read before the cut accepts it. The check also fails
+on a difference, on a point left undecided within 600 s or skipped, when
+the compared outputs are not the word's 33 bits, and when the commit is
+missing, as in a shallow clone.
 
 ``OFFSET_RULE_BAD=1`` proves a copy of ``aqm_offset_clip.sv`` in the build
 folder whose base limit is 13 in place of 12, and the check must fail. It
-fails at 108 points, because a magnitude of 13 with ``CLIP`` of 13 or more
-is then given as 12.
+fails at 12 points, bits 0 to 2 of each lane's offset, because a magnitude
+of 13 with ``CLIP`` of 13 or more is then given as 12.
 
 5. Limits of the checks
 =======================
@@ -330,8 +364,11 @@ Patch proof    the registers outside the changed units whose cones hold no
                equality with the RTL
 Abstract       the timing views and the netlist, which are rebuilt, and
                the wires under the cover
-Offset rule    the other units, and the netlist of the flow, which the
-               equivalence target proves against the RTL
+Offset rule    the offset FIFO, the output entries, the port, the read
+               credits and requests, ``frame_done`` and the valid pipeline,
+               which the testbench covers, the other units, and the netlist
+               of the flow, which the equivalence target proves against the
+               RTL
 =============  ==============================================================
 
 6. Running
