@@ -238,7 +238,9 @@ module aqm_block (
   logic        popped;
 
   assign write  = p16_valid;
-  assign pop    = output_valid & ~core_reset & m_axis_tready;
+  // pop leaves the reset out, since every register that it reaches is
+  // reset then, and m_axis_tready stays one gate from their inputs
+  assign pop    = output_valid & m_axis_tready;
   // Pop seen one cycle late
   assign popped = read_select ^ read_select_last;
 

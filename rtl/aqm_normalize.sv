@@ -421,9 +421,10 @@ module aqm_normalize (
     end
   end
 
-  // The stream valid drops and no beat is sent in the first cycle of a
-  // core reset
-  assign beat_sent     = output_valid & ~core_reset & m_axis_tready;
+  // The stream valid drops in the first cycle of a core reset. beat_sent
+  // leaves the reset out, since every register that it reaches is reset
+  // then, and m_axis_tready stays one gate from their inputs.
+  assign beat_sent     = output_valid & m_axis_tready;
   assign m_axis_tvalid = output_valid & ~core_reset;
   assign m_axis_tdata  = read_select ? entry[1][31:0] : entry[0][31:0];
   assign m_axis_tlast  = read_select ? entry[1][32] : entry[0][32];
