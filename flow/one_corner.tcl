@@ -128,7 +128,7 @@ proc write_guarded_nets {stage} {
 # Hold is repaired with buffers: the kit's delay cells (HB1xp67 to HB4xp67)
 # are barred by the platform's DONT_USE pattern *xp*_ASAP7*, which
 # dont_use_cells repeats. Ends that miss with the guarded nets closed are
-# repaired again with them open.
+# repaired again with them open, to the smaller guarded margin.
 proc repair_hold_guarded {stage margin} {
   set channel [open [guarded_nets_file $stage]]
   set names [split [string trim [read $channel]] \n]
@@ -141,8 +141,10 @@ proc repair_hold_guarded {stage margin} {
   if {[llength $nets]} {
     unset_dont_touch $nets
   }
-  if {[hold_slack] < $margin} {
-    puts [format "%s: hold WNS %.1f ps at FF with the guarded nets closed, repairing again" $stage [hold_slack]]
-    repair_timing -hold -hold_margin $margin {*}[tool_options repair_timing_hold]
+  set guarded_margin [expr {min($margin, $::guarded_hold_margin)}]
+  if {[hold_slack] < $guarded_margin} {
+    puts [format "%s: hold WNS %.1f ps at FF with the guarded nets closed, repairing again to %.0f ps" \
+            $stage [hold_slack] $guarded_margin]
+    repair_timing -hold -hold_margin $guarded_margin {*}[tool_options repair_timing_hold]
   }
 }

@@ -298,6 +298,13 @@ set small_clock_buffer   BUFx4f_ASAP7_75t_L
 # Hold is met with this much in hand at SS and FF, for the routing and the
 # extraction still to come
 set hold_margin          15
+
+# Ends whose only repair lies on a path within the setup guard of a miss at
+# SS get this margin alone. At 833 ps the stream ready inputs reach their
+# port flip-flops 20 ps after the mean clock at FF and 38 ps before it at
+# SS, and the full margin put two buffers, 60 to 73 ps at SS, on each ready
+# net (the trial layout of commit 1b23048).
+set guarded_hold_margin  5
 set tree_setup_margin    10
 
 # ----------------------------------------------------------------------------

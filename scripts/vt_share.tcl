@@ -19,6 +19,7 @@ set excluded_types    {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}
 set excluded_patterns {FILLER* TAPCELL* DECAP*}
 
 set counts    [dict create L 0 R 0 SL 0]
+set by_unit   [dict create]
 set left_out  [dict create fill 0 tap 0 decap 0 other 0]
 set unknown   {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -44,6 +45,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavor]} {
     dict incr counts $flavor
+    # Repair, tree, port and spare cells carry no unit in their names
+    set unit other
+    regexp {^(u_[a-z_]+)\\?/} [$inst getName] -> unit
+    dict update by_unit $unit unit_counts {
+      dict incr unit_counts $flavor
+    }
   } else {
     lappend unknown $name
   }
@@ -68,6 +75,16 @@ if {[llength $unknown]} {
 if {$total == 0} {
   puts "vt share: FAIL, no standard cells in $stage"
   exit 1
+}
+
+# Share by unit
+foreach unit [lsort [dict keys $by_unit]] {
+  set unit_counts [dict merge {L 0 R 0 SL 0} [dict get $by_unit $unit]]
+  set unit_total  [expr {[dict get $unit_counts L] + [dict get $unit_counts R] + [dict get $unit_counts SL]}]
+  puts [format "vt share: %-16s %6d cells, SLVT %5.1f%%, LVT %5.1f%%, RVT %5.1f%%" $unit $unit_total \
+          [expr {100.0 * [dict get $unit_counts SL] / $unit_total}] \
+          [expr {100.0 * [dict get $unit_counts L] / $unit_total}] \
+          [expr {100.0 * [dict get $unit_counts R] / $unit_total}]]
 }
 
 set slvt [expr {100.0 * [dict get $counts SL] / $total}]
