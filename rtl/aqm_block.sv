@@ -238,31 +238,48 @@ module aqm_block (
   logic        popped;
 
   assign write  = p16_valid;
-  // pop leaves the reset out, since every register that it reaches is
-  // reset then, and m_axis_tready stays one gate from their inputs
   assign pop    = output_valid & m_axis_tready;
   // Pop seen one cycle late
   assign popped = read_select ^ read_select_last;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      entry_valid      <= 2'b00;
       write_select     <= 1'b0;
-      read_select      <= 1'b0;
       read_select_last <= 1'b0;
-      output_valid     <= 1'b0;
     end else begin
-      for (int i = 0; i < 2; i++) begin
-        entry_valid[i] <= (write & (write_select == 1'(i))) |
-                          (entry_valid[i] & ~(pop & (read_select == 1'(i))));
-      end
       write_select     <= write_select ^ write;
-      read_select      <= read_select ^ pop;
       read_select_last <= read_select;
-      // The next head is valid with a new record, a second held record or
-      // an unsent head.
-      output_valid     <= write | (&entry_valid) | (output_valid & ~pop);
     end
+  end
+
+  // Port state, popped or held
+  logic [1:0] entry_valid_held;
+  logic [1:0] entry_valid_popped;
+  logic       read_select_held;
+  logic       read_select_popped;
+  logic       output_valid_held;
+  logic       output_valid_popped;
+
+  // m_axis_tready arrives late from the east pins, so it only selects
+  // between two next states formed from registers, with the reset folded
+  // into both. The head is valid after the edge with a new record, a second
+  // held record or an unpopped head.
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      entry_valid_held[i]   = ~core_reset & ((write & (write_select == 1'(i))) | entry_valid[i]);
+      entry_valid_popped[i] = ~core_reset & ((write & (write_select == 1'(i))) |
+                                             (entry_valid[i] & ~(output_valid & (read_select == 1'(i)))));
+    end
+    read_select_held    = ~core_reset & read_select;
+    read_select_popped  = ~core_reset & (read_select ^ output_valid);
+    output_valid_held   = ~core_reset & (write | (&entry_valid) | output_valid);
+    output_valid_popped = ~core_reset & (write | (&entry_valid));
+  end
+
+  always_ff @(posedge clk) begin
+    entry_valid  <= m_axis_tready ? entry_valid_popped  : entry_valid_held;
+    read_select  <= m_axis_tready ? read_select_popped  : read_select_held;
+    output_valid <= m_axis_tready ? output_valid_popped : output_valid_held;
   end
 
   always_ff @(posedge clk) begin

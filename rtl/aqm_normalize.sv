@@ -395,11 +395,8 @@ module aqm_normalize (
       fifo_write       <= '0;
       fifo_read        <= '0;
       fifo_count       <= '0;
-      entry_valid      <= 2'b00;
       write_select     <= 1'b0;
-      read_select      <= 1'b0;
       read_select_last <= 1'b0;
-      output_valid     <= 1'b0;
     end else begin
       if (fifo_push) begin
         fifo_write <= (fifo_write == INDEX_BITS'(STORE - 1)) ? '0 : fifo_write + 1'b1;
@@ -408,22 +405,42 @@ module aqm_normalize (
         fifo_read <= (fifo_read == INDEX_BITS'(STORE - 1)) ? '0 : fifo_read + 1'b1;
       end
       fifo_count <= fifo_count + COUNT_BITS'(fifo_push) - COUNT_BITS'(fifo_pop);
-      for (int i = 0; i < 2; i++) begin
-        entry_valid[i] <= (entry_load & (write_select == 1'(i))) |
-                          (entry_valid[i] & ~(beat_sent & (read_select == 1'(i))));
-      end
       write_select     <= write_select ^ entry_load;
-      read_select      <= read_select ^ beat_sent;
       read_select_last <= read_select;
-      // The next head is valid with a newly loaded beat, a second held beat
-      // or an unsent head.
-      output_valid     <= entry_load | (&entry_valid) | (output_valid & ~beat_sent);
     end
   end
 
-  // The stream valid drops in the first cycle of a core reset. beat_sent
-  // leaves the reset out, since every register that it reaches is reset
-  // then, and m_axis_tready stays one gate from their inputs.
+  // Port state, sent or held
+  logic [1:0] entry_valid_held;
+  logic [1:0] entry_valid_sent;
+  logic       read_select_held;
+  logic       read_select_sent;
+  logic       output_valid_held;
+  logic       output_valid_sent;
+
+  // m_axis_tready arrives late from the east pins, so it only selects
+  // between two next states formed from registers, with the reset folded
+  // into both. The head is valid after the edge with a newly loaded beat,
+  // a second held beat or an unsent head.
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      entry_valid_held[i] = ~core_reset & ((entry_load & (write_select == 1'(i))) | entry_valid[i]);
+      entry_valid_sent[i] = ~core_reset & ((entry_load & (write_select == 1'(i))) |
+                                           (entry_valid[i] & ~(output_valid & (read_select == 1'(i)))));
+    end
+    read_select_held  = ~core_reset & read_select;
+    read_select_sent  = ~core_reset & (read_select ^ output_valid);
+    output_valid_held = ~core_reset & (entry_load | (&entry_valid) | output_valid);
+    output_valid_sent = ~core_reset & (entry_load | (&entry_valid));
+  end
+
+  always_ff @(posedge clk) begin
+    entry_valid  <= m_axis_tready ? entry_valid_sent  : entry_valid_held;
+    read_select  <= m_axis_tready ? read_select_sent  : read_select_held;
+    output_valid <= m_axis_tready ? output_valid_sent : output_valid_held;
+  end
+
+  // The stream valid drops in the first cycle of a core reset
   assign beat_sent     = output_valid & m_axis_tready;
   assign m_axis_tvalid = output_valid & ~core_reset;
   assign m_axis_tdata  = read_select ? entry[1][31:0] : entry[0][31:0];
