@@ -55,7 +55,7 @@ PORT_LIST = "775f598f7c5f904dcccf78c0a33a5a824d7fc23744b73d15c12e75cedca570cc"
 PORT_SIDES = {
     "fcaf69073c22ace4773bd3798eec07d2638b1ae630c6c6b52119b5d5e85445a0":
         ("head register", "beat_sent", "last_sent"),
-    "8ab88c89645e680204b100ddf27b991524d8205ac295ac6ff33f6e48fad8ae17":
+    "44ae5f27e12873fc89d8f44a54af39dd3c2f495aa1d77bd82d810c3352d7ce3c":
         ("output entries", "beat_sent_last", "last_sent_last"),
 }
 
