@@ -935,7 +935,7 @@ checks:
 # record, generated from the routed database. The committed copies in
 # doc/records come from the run named by RECORD_RUN, and the whole sign-off
 # compares them with the ones rebuilt here.
-RECORD_RUN       := 020
+RECORD_RUN       := 028
 RECORD_BUILD_DIR := $(BUILD)/records
 RECORD_DIR       := doc/records
 RECORDS          := $(RECORD_BUILD_DIR)/stage_slack.rst $(RECORD_BUILD_DIR)/clone_registers.rst \
