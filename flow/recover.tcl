@@ -152,13 +152,25 @@ puts [format "Recover: start, setup WNS %.1f ps, hold WNS %.1f ps at SS, cell le
 puts "Recover: report_power at SS before the swaps"
 report_power -digits 5
 
-if {$start_setup < $recover_setup_floor || $start_hold < $eco_hold_floor} {
-  puts "Recover: the start is below a floor, no cell is swapped"
+# A start under the setup floor keeps its own figure as the floor, so that
+# the swaps off the critical cones still go ahead and never lower the worst
+# slack. Hold under its floor stops recovery.
+set setup_floor [expr {min($recover_setup_floor, $start_setup)}]
+if {$setup_floor < $recover_setup_floor} {
+  puts [format "Recover: the start is below the setup floor, which is taken as %.1f ps" $setup_floor]
+}
+if {$start_hold < $eco_hold_floor} {
+  puts "Recover: the start is below the hold floor, no cell is swapped"
 }
 
 # ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
+
+proc refresh_port_reference {} {
+  read_constraints
+  read_spef $::build_dir/pnr/recover.spef
+}
 
 # Worst slack over the pins of a cell, unconstrained pins aside
 proc cell_slack {inst} {
@@ -224,7 +236,7 @@ proc cells_with_violations {swapped} {
 }
 
 proc round_fails {} {
-  expr {[setup_wns] < $::recover_setup_floor || [hold_wns] < $::eco_hold_floor ||
+  expr {[setup_wns] < $::setup_floor || [hold_wns] < $::eco_hold_floor ||
         [electrical_violations] > $::start_faults}
 }
 
@@ -235,8 +247,8 @@ proc round_fails {} {
 # behind it.
 set swaps {}
 set round 0
-set cell_floor [expr {$recover_setup_floor + $recover_setup_guard}]
-if {$start_setup >= $recover_setup_floor && $start_hold >= $eco_hold_floor} {
+set cell_floor [expr {$setup_floor + $recover_setup_guard}]
+if {$start_hold >= $eco_hold_floor} {
   foreach from [lrange $vt_steps 0 end-1] {
     incr round
     set leakage_before [cell_leakage_mw]
@@ -278,12 +290,18 @@ if {$start_setup >= $recover_setup_floor && $start_hold >= $eco_hold_floor} {
       dict set swapped $inst $master
     }
 
+    # The port budgets count from a register picked at the mean clock
+    # arrival when the constraints are read, and the swapped flip-flops'
+    # clock pins move that mean by up to 20 ps, so the constraints and
+    # wires are read again before the round is judged
+    refresh_port_reference
+
     # Swaps on the paths that still fall under a floor go back. If none of
     # them lies on such a path, the whole round goes back.
     set reverted 0
     for {set pass 0} {[round_fails] && $pass < $recover_passes} {incr pass} {
       set back [lsort -unique [concat \
-        [cells_on_failing_paths max $recover_setup_floor $swapped] \
+        [cells_on_failing_paths max $setup_floor $swapped] \
         [cells_on_failing_paths min $eco_hold_floor $swapped] \
         [cells_with_violations $swapped]]]
       if {![llength $back]} {
@@ -294,6 +312,7 @@ if {$start_setup >= $recover_setup_floor && $start_hold >= $eco_hold_floor} {
         dict unset swapped $inst
         incr reverted
       }
+      refresh_port_reference
     }
     if {[round_fails]} {
       dict for {inst master} $swapped {
@@ -301,6 +320,7 @@ if {$start_setup >= $recover_setup_floor && $start_hold >= $eco_hold_floor} {
       }
       incr reverted [dict size $swapped]
       set swapped [dict create]
+      refresh_port_reference
     }
 
     dict for {inst master} $swapped {
@@ -353,7 +373,7 @@ foreach flavor $recover_vt_order suffix $vt_steps {
 }
 check_vt_share recover
 
-if {[llength $swaps] && ($end_setup < $recover_setup_floor || $end_hold < $eco_hold_floor ||
+if {[llength $swaps] && ($end_setup < $setup_floor || $end_hold < $eco_hold_floor ||
                           [electrical_violations] > $start_faults)} {
   error "Recover: the result is below a floor"
 }

@@ -222,12 +222,13 @@ module aqm_block (
   // Record entries and port
   // --------------------------------------------------------------------------
 
-  // Only read_select, entry_valid and output_valid see m_axis_tready, to
-  // keep the port's input path short. A record is written with p16_valid
-  // alone as the enable, because the block's reservation guarantees a free
-  // entry at write_select.
-  logic [63:0] entry [2];
-  logic [1:0]  entry_last;
+  // The two entries of p17_record are the record register p17. Only
+  // read_select, entry_valid and output_valid see m_axis_tready, to keep the
+  // port's input path short. A record is written with p16_valid alone as the
+  // enable, because the block's reservation guarantees a free entry at
+  // write_select.
+  logic [63:0] p17_record [2];
+  logic [1:0]  p17_record_last;
   logic [1:0]  entry_valid;
   logic        write_select;
   logic        read_select;
@@ -285,17 +286,17 @@ module aqm_block (
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
       if (write && write_select == 1'(i)) begin
-        entry[i]      <= record;
-        entry_last[i] <= p02_frame_last;
+        p17_record[i]      <= record;
+        p17_record_last[i] <= p02_frame_last;
       end
     end
   end
 
   // m_axis_tlast takes its own copy of record bit 31 to keep the load off
   // the tdata output.
-  assign m_axis_tdata  = read_select ? entry[1] : entry[0];
+  assign m_axis_tdata  = read_select ? p17_record[1] : p17_record[0];
   assign m_axis_tvalid = output_valid & ~core_reset;
-  assign m_axis_tlast  = read_select ? entry_last[1] : entry_last[0];
+  assign m_axis_tlast  = read_select ? p17_record_last[1] : p17_record_last[0];
 
   // --------------------------------------------------------------------------
   // Reservations
