@@ -988,7 +988,7 @@ CLOCK_GATING_DIR      := $(CHECK_DIR)/clock_gating
 CLOCK_GATING_CHANGES  := $(CLOCK_GATING_DIR)/changes.txt
 
 # The sign-off's power comes from the bench's workload run, with no window
-CLOCK_GATING_WORKLOAD ?= +test=workload +period_ns=1.0
+CLOCK_GATING_WORKLOAD ?= +test=workload +period_ns=$(BENCH_PERIOD_NS)
 
 # CLOCK_GATING_LEAVE_OUT names a free-running group that the monitor does
 # not count, which must fail the table

@@ -430,9 +430,9 @@ Target             Reads and compares                                          F
                                                                                obstruction, a
                                                                                signal pin inside
                                                                                the outline
-``views-access``   the first signal pin on each edge of the abstract, routed  a pin not
-                   from a parent port by OpenROAD's router around the macro    reached, a
-                                                                               router violation
+``views-access``   the first signal pin on each edge of the abstract,          a pin not
+                   routed from a parent port by OpenROAD's router around the   reached, a
+                   macro                                                       router violation
 ``views-arcs``     each model's setup, hold and clock-to-output arcs against   a difference over
                    the database's port paths at the same corner, with the      5 ps that is not
                    corner's SPEF                                               shown

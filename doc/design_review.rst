@@ -375,3 +375,53 @@ following table, with what was done and the run or check that covers each.
      - ``requirements.txt`` pins every package that the flow's Python
        imports, ``make python-packages`` installs them, and CI runs it.
      - CI on a clean clone, ``make python-packages``.
+
+6. Release 2.0 changes
+======================
+
+Release 2.0 is the 1.2 GHz grade of the block, with release 1.4's function
+and release 1.0's boundary. Its plan (specification, section 11) was
+reviewed in the same way. The following table gives the findings, what was
+done and the run or check that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - An output flip-flop loaded from the synchronized reset would clear
+       one edge late, so a stream handshake would complete in the first
+       cycle of a core reset.
+     - Major
+     - Each handshake output is one flip-flop followed only by the AND
+       with ``~core_reset``, the synchronized reset itself. Copies of the
+       synchronizer's last stage for each edge were tried and failed the
+       sign-off's crossing check (run 024), so they were removed.
+     - Bench ``+test=core_reset`` and ``+test=both_resets`` on the RTL,
+       and sign-off ``bench`` and ``gatesim`` on both netlists (run 028).
+   * - G2
+     - A registered ready with the data taken straight from one flip-flop
+       either repeats a beat or halves the offset rate, so a 120 x 68
+       frame's 2,040 offset beats would take 4,080 cycles.
+     - Major
+     - The record and offset ports have two output entries and a read
+       select, and the ready selects between two next states of the
+       select and valid flip-flops. The offset read credits grow from 8 to
+       9 to keep the full rate with the sent beat seen one cycle later.
+     - Bench ``+test=workload`` and ``+test=backpressure``, and the
+       sign-off goal of at least 4.78 Gpixel/s (run 028).
+   * - G3
+     - Stage moves alone would leave about 285 ps negative, since p15 and
+       p16 hold 458 ps at 833 ps while the other stages need about 740 ps
+       more.
+     - Major
+     - Synthesis and repair at 833 ps close every stage without a
+       multicycle path. Only the frame sum moves, to p18. The stage budget
+       is tabled in specification section 11.3.
+     - ``make stage-slack`` and the stage slack record of run 028, sign-off
+       ``slack`` at SS.

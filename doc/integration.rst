@@ -19,7 +19,8 @@ above. Chip routing must keep M1 to M7 off the whole macro outline, and it
 may cross the macro on M8 and M9 only where it leaves the macro's own
 straps and their spacing free. The figures below are those of release 1.1
 and come from the whole sign-off of run 012 unless another run is named.
-Section 10 gives what changed from release 1.0.
+Sections 10 to 14 give what changed in each later release, and section 14
+the figures of release 2.0, the 1.2 GHz grade.
 
 2. Pins
 =======
@@ -56,8 +57,9 @@ that edge as a bus rather than through one point.
 3. Clocks
 =========
 
-The macro takes one clock, ``clk`` at 1.0 GHz, and makes the 500 MHz
-register clock ``clk_axil`` inside. The chip's register master must clock
+The macro takes one clock, ``clk`` at 1.2 GHz in release 2.0 (1.0 GHz in
+release 1.4), and makes the register clock ``clk_axil`` at half that rate
+inside. The chip's register master must clock
 its side of the AXI4-Lite port with the forwarded ``s_axil_aclk`` output,
 never with a divided clock of its own, because the phase of the macro's
 divider is not known outside it.
@@ -128,8 +130,9 @@ each passes a two-flop synchronizer on ``clk`` inside, so they may be
 asserted and released at any time. Their effect at the ports is given in
 the interface description. At power-on both must be asserted together for at
 least 8 ``clk`` cycles with ``clk`` running. While both are held,
-``s_axil_aclk`` stops low, and it restarts at 500 MHz after the release.
-The reset inputs are bounded at 1 ns from the pin to the synchronizer.
+``s_axil_aclk`` stops low, and it restarts at half the ``clk`` rate after
+the release. The reset inputs are bounded at one ``clk`` period from the
+pin to the synchronizer.
 
 6. Test
 =======
@@ -408,3 +411,59 @@ routed over the macro on M3 to M7 through the gaps of an earlier abstract
 must move those wires to M8 or M9. The scan chains keep the ports and
 their count, and the test program must take their new order from the
 netlist.
+
+14. Changes from release 1.4
+============================
+
+Release 2.0 is the 1.2 GHz grade of the macro. It has release 1.4's
+function, register map and ID, and the ports, pin shapes, pin order and
+outline of release 1.0 (sign-off ``frozen``), so it takes release 1.4's
+slot in the parent as it stands. Release 1.4 stays the 1.0 GHz grade. The
+following table gives what changed for the integrator, with release 2.0's
+figures from sign-off run 028 and ``make clock-tree``.
+
+=========================  ==========================  ==========================
+Item                       Release 1.4                 Release 2.0
+=========================  ==========================  ==========================
+``clk``                    1,000 ps                    833 ps
+``clk_axil``, and          2,000 ps                    1,666 ps
+``s_axil_aclk``
+Shift clock                10 ns                       10 ns
+``clk`` insertion, skew    181.3 ps, 41.6 ps           183.1 ps, 38.5 ps
+``clk_axil`` insertion     165.0 ps                    151.5 ps
+Mean ``clk`` latency, SS   229.3 ps                    216.4 ps
+Setup slack at SS          +22.7 ps                    +20.3 ps
+Hold slack at FF           +9.5 ps                     +7.0 ps
+Workload power             27.31 mW at 4.0 Gpixel/s    31.27 mW at 4.8 Gpixel/s
+Static IR drop             0.36%                       0.51%
+Scan chains                8                           8, stitched anew
+=========================  ==========================  ==========================
+
+The port budgets outside the macro are unchanged in picoseconds: 400 ps
+each way on the west edge, 550 ps on the east edge and 1,000 ps on the
+register port, counted from the mean clock arrival at the macro's
+registers (section 4). The logic outside therefore keeps the times it had
+with release 1.4, while the macro's own share of the period falls to 403
+ps on the west edge, 253 ps on the east edge and 636 ps on the register
+port. The reset inputs are bounded at 833 ps from the pin. The chip must
+generate ``s_axil_aclk`` from ``clk`` with edges 1, 2 and 5, as before, at
+the new period.
+
+Three behaviours at the ports change by one cycle, and none changes a
+record or an offset. A frame whose first beat finds a commit pending waits
+two cycles for its shadow copy instead of one. ``frame_done``,
+STATUS.FRAME_DONE and FRAME_COUNT follow a frame's last offset beat one
+cycle later. A block admission after the record stream was held can come
+one cycle later, because the record count takes a sent record one cycle
+late. The stream handshakes are described in the specification, section
+11.2.
+
+The power is taken at SS on the testbench's workload at 1.2 GHz, with the
+SRAMs at the specification's fixed estimate, so it is an estimate. The
+standard cells draw 16.28 mW, of which 2.54 mW is the clock tree and 0.44
+mW leakage at SS. The hand-off views are written at the new period: the SS
+and FF Liberty models, the constraints of both modes, the netlist and the
+SPEF. The abstract is unchanged in form, with M1 to M7 covered over the
+outline. The parent must take release 2.0's abstract, timing models and
+netlist together, and the test program must take the new chain order from
+the netlist.

@@ -214,8 +214,9 @@ running.
 When both domains have been in reset for three ``clk`` cycles,
 ``clk_axil`` and ``s_axil_aclk`` stop low. By then the register domain has
 seen at least one ``clk_axil`` edge in reset, so its readies and valids are
-low. The clocks restart at 500 MHz when either domain leaves reset, so the
-register master never sees a clock faster than 500 MHz. The register
+low. The clocks restart at half the ``clk`` rate when either domain leaves
+reset (600 MHz in the 1.2 GHz grade), so the register master never sees a
+clock faster than that. The register
 domain is held in reset for 8 ``clk`` cycles after its reset ends, so it
 receives at least three ``clk_axil`` edges in reset before its first
 access.

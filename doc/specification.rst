@@ -12,9 +12,10 @@ Genipap-AQM complexity and AQ map engine
 Genipap-AQM scores the spatial and temporal complexity of every 32x32 block
 of a video frame and turns the scores into a map of quantization parameter
 (QP) offsets for the rate control of an encoder core. It is one hard macro
-in ASAP7, named ``genipap_aqm``, closed at 1.0 GHz at the SS corner (0.63 V,
-100 C, 5% OCV) with hold met at SS and FF. The transcoding chip holds four
-copies, one per encoder core.
+in ASAP7, named ``genipap_aqm``, closed at the SS corner (0.63 V, 100 C,
+5% OCV) with hold met at SS and FF in two speed grades: 1.0 GHz (release
+1.4) and 1.2 GHz (release 2.0, section 11). The transcoding chip holds
+four copies, one per encoder core.
 
 Pixels enter on the west edge as an 80-bit AXI4-Stream. For each 8x8
 sub-block the intra unit predicts the source in four modes from source
@@ -39,8 +40,9 @@ The pixel lane count ``LANES`` is 4. The datapath accepts one input beat of
 four pixels in every cycle, so one 8x8 sub-block completes every 16 cycles
 and one 32x32 block every 256 cycles. At 1.0 GHz this is 4 Gpixel/s. A
 3840x2160 frame at 60 frames per second is 0.50 Gpixel/s, so the engine
-serves six such channels with 33% margin (3.0 Gpixel/s). A value of 2 for
-``LANES`` would halve the rate and is not built.
+serves six such channels with 33% margin (3.0 Gpixel/s). At 1.2 GHz it
+takes 4.8 Gpixel/s, eight such channels with 20% margin (4.78 Gpixel/s).
+A value of 2 for ``LANES`` would halve the rate and is not built.
 
 The block was planned at about 50,000 placed cells. ``LANES = 4`` is the
 largest value offered, no logic is added to reach a size, and the block
@@ -58,7 +60,8 @@ Frame width in blocks       1 to 120
 Frame height in blocks      1 to 68
 Blocks per frame            at most 8,160
 Beats per block             256
-Sustained input rate        1 beat per cycle, 4.0 Gpixel/s at 1.0 GHz
+Sustained input rate        1 beat per cycle, 4.0 Gpixel/s at 1.0 GHz,
+                            4.8 Gpixel/s at 1.2 GHz
 Record latency              at most 17 cycles (section 6.3)
 Line buffer                 4 x 256 words of 64 bits, 960 words used
 Map                         2 x 2,048 words of 39 bits, 4,080 words used
@@ -180,7 +183,8 @@ p12        addition to the block's intra sum
 p13        minimum with the temporal SAD, weighted edge energy formed
 p14        addition of the weighted edge energy
 p15, p16   leading-one detection and mantissa of the log2
-p17        record register, map write data and frame sum
+p17        record register and map write data
+p18        frame sum, from the log held at ``p17``, after the record
 =========  ==========================================================
 
 The record of a block is valid at the output in the cycle after its last
@@ -373,7 +377,7 @@ and the read is repeated in the next cycle.
 With ``m_axis_rec_tready`` high and no record waiting, the record of a
 block is valid 17 cycles after the handshake of its last beat. With both
 output streams ready the engine accepts one beat in every cycle, except
-one cycle at the start of a frame that takes the shadow copy
+two cycles at the start of a frame that takes the shadow copy
 (section 6.5).
 
 6.4 Settings in force
@@ -393,12 +397,13 @@ one cycle at the start of a frame that takes the shadow copy
 
 Register writes reach the engine only through a shadow copy of FRAME_SIZE,
 EDGE_WEIGHT, RECIPROCAL and STRENGTH, both fields of STRENGTH included.
-The copy is taken in the cycle that the first beat of a frame reaches the
-head of the skid buffer, when a commit is pending, and the beat then
-enters ``p01`` one cycle later. A commit is pending after software writes
-1 to CONTROL.COMMIT and after a core reset. It is cleared when the copy
-is taken. A commit written in the same cycle as a copy stays pending for
-the next frame.
+When a commit is pending, the first beat of a frame is held in the skid
+buffer, the copy is taken in the cycle that it waits there, and the beat
+enters ``p01`` in the next cycle with the new frame size. A commit is
+pending after software writes 1 to CONTROL.COMMIT and after a core reset.
+It is cleared when the copy is taken. A commit written in the same cycle
+as a copy, or while the beat still waits, stays pending for the next
+frame.
 
 6.6 Protocol errors
 -------------------
@@ -426,10 +431,13 @@ All clocks come from the port ``clk``, as listed in the following table.
 ===============  ==================================  ==========  ========  ==========
 Clock            Source                              Period      Shift     Insertion
 ===============  ==================================  ==========  ========  ==========
-``clk``          port ``clk``                        1.000 ns    10 ns     350 ps
-``clk_axil``     clock gate in ``u_clock_divider``   2.000 ns    as clk    420 ps
-``s_axil_aclk``  ``clk_axil`` at its output port     2.000 ns    as clk
+``clk``          port ``clk``                        0.833 ns    10 ns     350 ps
+``clk_axil``     clock gate in ``u_clock_divider``   1.666 ns    as clk    420 ps
+``s_axil_aclk``  ``clk_axil`` at its output port     1.666 ns    as clk
 ===============  ==================================  ==========  ========  ==========
+
+The periods are those of the 1.2 GHz grade. The 1.0 GHz grade has 1.000
+ns and 2.000 ns (section 11.1).
 
 ``clk_axil`` is ``clk`` gated on every second cycle, so its rising edges
 lie on rising edges of ``clk`` and both share one tree. Skew is at most
@@ -489,7 +497,7 @@ each reset is given in the interface description.
 =========  ==========================================================
 Mode       Conditions
 =========  ==========================================================
-func       ``scan_en`` = 0, ``clk`` at 1.0 GHz
+func       ``scan_en`` = 0, ``clk`` at 1.2 GHz (1.0 GHz in release 1.4)
 shift      ``scan_en`` = 1, ``clk`` at 100 MHz, both resets inactive
 =========  ==========================================================
 
@@ -520,7 +528,7 @@ Flip-flops                                     Count  Reason
                                                       reset is set from ``rst_n`` in test
 ``u_reset_sync_axil/stage_1`` and ``stage_2``  2      as above, from ``axil_rst_n``
 Copies of ``u_normalize/strength_latched[0]``  2      register copies made by the layout flow,
-and ``strength_latched[4]``                           one of each (section 8.3)
+and ``u_map/block_index[0]``                          one of each (section 8.3)
 =============================================  =====  ===============================================
 
 A register copy is a scan flip-flop whose inputs, ``SI`` and ``SE``
@@ -595,7 +603,7 @@ that hold buffers can still be placed there.
 8.3 Placement and register copies
 ---------------------------------
 
-The placement of run 012 is shown in the following figure, with each
+The placement of run 028 is shown in the following figure, with each
 cell coloured by its unit (``make unit-picture``). The pixel input sits
 at the west pins, the neighbour store and line buffer control under the
 line buffer banks in the north-west, and the intra unit fills the middle
@@ -608,12 +616,13 @@ offset pins, and the register file at the south edge beside its pins.
 .. figure:: images/genipap_aqm_units.png
    :width: 60%
 
-   Standard cells of run 012 by unit, SRAM macros outlined
+   Standard cells of run 028 by unit, SRAM macros outlined
 
 The routed block is shown in ``images/genipap_aqm_routed.png``.
 
 After detailed placement the layout flow tries copies of late registers
-with 64 loads or more. A register with worst slack under 100 ps is split
+with 64 loads or more. A register with worst slack under 83 ps, a tenth
+of the period, is split
 into one copy for each 160 loads, at least two, each copy placed at the
 centre of its load group. Every split is judged on one timing state, with
 the new nets buffered for slew and load but before timing repair, and a
@@ -811,7 +820,8 @@ core reset, and every unit's control registers reset on it synchronously.
 ``u_pixel_input`` drives the ``p01_`` signals, the input register. In a
 cycle with ``p01_valid`` high they hold one beat with its position:
 ``p01_beat`` (0 to 255 in the block), ``p01_block_x``, ``p01_block_y``
-and ``p01_frame_last`` (beat 255 of the last block). ``block_admit`` is high in the cycle that beat 0 of a
+and ``p01_frame_last`` (beat 255 of the last block). With ``p01_valid``
+low they hold no beat, and the pixels may change in any cycle. ``block_admit`` is high in the cycle that beat 0 of a
 block is in ``p01``. ``shadow_load`` is a one-cycle pulse in the cycle that
 the shadow copy is taken (specification section 6.5), and the frame's
 first beat enters ``p01`` no earlier than the next cycle.
@@ -844,8 +854,9 @@ beat reaches ``p08``.
 ``u_block`` latches the edge weight in the cycle that a block's last beat
 is in ``p01``. It raises ``log_valid`` for one cycle in the cycle after
 the record register ``p17`` is loaded, with ``log_value`` and
-``log_frame_last``, and with the last block of a frame also
-``frame_sum_valid`` and the complete ``frame_sum``. ``u_map`` counts the
+``log_frame_last``. ``frame_sum_valid`` is high for one cycle with the
+complete ``frame_sum`` in the cycle after the last block's
+``log_valid``. ``u_map`` counts the
 logs of a frame to find each block's index, pairs them into words, and
 holds each word in the write queue until the interlock of section 6.2 lets
 it through. ``map_write_idle`` is high while the queue and the pairing
@@ -863,5 +874,188 @@ is high. A read request names a bank address ``i``, the words ``2i`` (bank
 ``read_data`` (block ``4i + j`` in bits ``16j + 15 : 16j``) is valid with
 ``read_data_valid`` in the next cycle. While ``busy``, addresses below
 ``next_address`` have been read and the frame uses ``address_count``
-addresses. ``frame_done`` is a one-cycle pulse when the last offset beat
-is sent.
+addresses. ``frame_done`` is a one-cycle pulse two cycles after the edge
+at which the last offset beat is sent.
+
+11. Speed grades
+================
+
+The block is built in two speed grades with the same ports, pin shapes,
+pin order, outline and function. Release 1.4 is the 1.0 GHz grade and
+release 2.0 the 1.2 GHz grade, with ``clk`` at 833 ps. At 1.2 GHz the
+engine takes 4.8 Gpixel/s, eight 3840x2160 channels at 60 frames per
+second with 20% margin. This section gives what the faster grade changes:
+the clocks, the stream port registers, the frame sum stage, and the
+thresholds and sizes that synthesis and the layout flow choose.
+
+11.1 Clocks and port budgets
+----------------------------
+
+The clock periods of the two grades are given in the following table.
+
+===============  ===========  ===========
+Clock            1.0 GHz      1.2 GHz
+===============  ===========  ===========
+``clk``          1,000 ps     833 ps
+``clk_axil``     2,000 ps     1,666 ps
+``s_axil_aclk``  2,000 ps     1,666 ps
+shift            10 ns        10 ns
+===============  ===========  ===========
+
+The port budgets outside the block stay in picoseconds, because the fetch
+unit's logic and the route across the core to rate control do not get
+faster with the block. The time left inside the block therefore shrinks by
+the whole 167 ps on ``clk`` and by 334 ps on the register port, as the
+following table gives. It is the period less the outside budget and the
+30 ps of setup uncertainty, from the mean clock arrival at the registers
+(for the register port, from ``s_axil_aclk`` at its pin).
+
+==========  ========  ==================  ==================
+Edge        Outside   Inside at 1.0 GHz   Inside at 1.2 GHz
+==========  ========  ==================  ==================
+West        400 ps    570 ps              403 ps
+East        550 ps    420 ps              253 ps
+South       1,000 ps  970 ps              636 ps
+==========  ========  ==================  ==================
+
+The reset inputs are bounded at one ``clk`` period, 833 ps, from the pin
+to the first synchronizer stage.
+
+11.2 Stream handshakes
+----------------------
+
+The late inputs of the three streams reach only a few single flip-flops in
+the cycle that they arrive, and every handshake output is one flip-flop
+followed only by the AND with ``~core_reset``, so that the output is low
+from the first edge of a core reset.
+
+``s_axis_pix_tvalid`` reaches five flip-flops: ``p01_valid``,
+``skid_valid``, ``ready`` and the two error flags. The pixels of ``p01``
+load in every cycle from the head of the skid register, and only
+``p01_valid`` marks a beat. The position counters run one beat ahead of
+the ``p01`` position fields and both step with ``p01_valid``, so neither
+waits for the handshake. The skid register loads when it is empty and the
+head cannot enter ``p01``, which is known from registers. A beat passes
+straight from the port into ``p01`` while the skid register is empty, so
+the last beat of a block still reaches ``p01`` at its handshake edge.
+``s_axis_pix_tready`` is the ``ready`` flip-flop.
+
+The record register ``p17`` holds two entries in a ring, with a write
+select and a read select. A record is written into the entry at the write
+select with ``p16_valid`` alone as the enable, because the block's
+reservation (section 6.2) leaves that entry free. ``m_axis_rec_tdata`` and
+``m_axis_rec_tlast`` pass one 2:1 select from the entry at the read select,
+and ``m_axis_rec_tvalid`` is the flip-flop ``output_valid``.
+``m_axis_rec_tready`` selects between two next states of the read select,
+the two entry valid bits and ``output_valid``, each formed from registers
+with the reset folded in. The reservation count takes a sent record one
+cycle later, from the moved read select, so a block admission after
+backpressure can come one cycle later. The port is otherwise identical to
+release 1.4's cycle for cycle, and the record latency stays 17 cycles.
+
+The offset port has the same form. Its two entries load from the offset
+FIFO, or from the product when the FIFO is empty, while their own valid
+bit shows them free, so ``m_axis_qp_tready`` reaches no FIFO pointer. The
+read credits, the end of the read state and ``frame_done`` see a sent beat
+one cycle later, from the moved read select. A map read therefore holds its
+credit for 7 cycles instead of 6, and the credits grow from 8 to 9 to keep
+one credit of margin at full rate. The FIFO shrinks from 8 to 7 entries,
+so 9 beats are stored as before. With ``m_axis_qp_tready`` high the port
+sends one beat in every cycle, 2,040 beats in 2,040 cycles for a 120 x 68
+frame. ``frame_done``, STATUS.FRAME_DONE and FRAME_COUNT follow the last
+beat one cycle later than in release 1.4.
+
+The three gates take the synchronized core reset itself. A copy of the
+synchronizer's last stage beside each edge was tried (run 024) and failed
+the sign-off's crossing check, which requires the first stage to feed one
+flip-flop. Separate synchronizers for the ports were not used, since they
+could release one cycle apart from the core. The layout buffers the reset
+net, and the paths from the synchronizer to the gates meet 833 ps with the
+rest (section 11.5).
+
+11.3 Stage budget
+-----------------
+
+The following table gives each stage's worst setup slack at SS on the
+routed database at both grades, and its need, the period less the slack,
+which is the stage's worst path with its setup time, uncertainty and
+skew. The 1.0 GHz figures are release 1.4's (run 022), the 1.2 GHz
+figures those of release 2.0 (run 028, ``doc/records``). At 1.0 GHz the
+``p17`` row is the frame sum, which release 2.0 moves to ``p18``.
+
+=======  ==================  ===============  ==================  ===============
+Stage    Slack at 1.0 GHz    Need at 1.0 GHz  Slack at 1.2 GHz    Need at 1.2 GHz
+=======  ==================  ===============  ==================  ===============
+``p01``  240.4 ps            759.6 ps         171.1 ps            661.9 ps
+``p02``  80.8 ps             919.2 ps         53.2 ps             779.8 ps
+``p03``  50.4 ps             949.6 ps         39.9 ps             793.1 ps
+``p04``  51.7 ps             948.3 ps         40.9 ps             792.1 ps
+``p05``  96.2 ps             903.8 ps         63.6 ps             769.4 ps
+``p06``  76.4 ps             923.6 ps         35.1 ps             797.9 ps
+``p07``  110.8 ps            889.2 ps         77.9 ps             755.1 ps
+``p08``  83.4 ps             916.6 ps         49.9 ps             783.1 ps
+``p09``  62.3 ps             937.7 ps         49.2 ps             783.8 ps
+``p10``  53.0 ps             947.0 ps         55.3 ps             777.7 ps
+``p11``  127.4 ps            872.6 ps         72.2 ps             760.8 ps
+``p12``  56.9 ps             943.1 ps         67.6 ps             765.4 ps
+``p13``  144.9 ps            855.1 ps         82.5 ps             750.5 ps
+``p14``  58.1 ps             941.9 ps         69.1 ps             763.9 ps
+``p15``  485.9 ps            514.1 ps         341.4 ps            491.6 ps
+``p16``  306.3 ps            693.7 ps         125.1 ps            707.9 ps
+``p17``  90.9 ps             909.1 ps         542.4 ps            290.6 ps
+``p18``  -                   -                68.8 ps             764.2 ps
+=======  ==================  ===============  ==================  ===============
+
+Synthesis at 833 ps maps the arithmetic for delay, and placement and
+repair take faster thresholds and sizes where the paths need them, so
+every stage meets 833 ps in its place. p15 and p16 keep most of their
+slack, and no logic was moved between the straight stages. One move was
+made: the frame sum is accumulated at ``p18`` from the held ``p17`` log
+(section 4.3), which takes the 29-bit addition off the path into the
+record register.
+
+11.4 Multicycle paths
+---------------------
+
+The grade adds no multicycle path. Three paths hold their operands for
+more than one cycle and could take one: the column accumulator loop at
+``p08``, loaded every second cycle, the block-cost self path at ``p12``,
+loaded once for each sub-block, and the edge product at ``p09`` and
+``p10``, whose operands are held for the block. Each meets 833 ps as a
+single-cycle path (the ``p08``, ``p09``, ``p10`` and ``p12`` rows above),
+so every path of ``clk`` is timed in one cycle and no exception needs a
+proof.
+
+11.5 Thresholds and hold
+------------------------
+
+Synthesis and repair mix the three thresholds, and SLVT is capped at 35%
+of the cells. After routing, the recovery stage steps each cell to the
+next slower threshold of the same size where the setup slack stays at or
+above 20 ps, so the SLVT share is set by the critical cones alone. The
+shares of the final database by unit are given in the following table
+(``make vt-share``, run 028).
+
+=====================  ======  =====  =====  =====
+Unit                   Cells   SLVT   LVT    RVT
+=====================  ======  =====  =====  =====
+``u_intra``            27,268  12.7%  27.7%  59.6%
+``u_normalize``        4,144   6.6%   12.4%  81.0%
+``u_edge_motion``      2,632   1.0%   18.2%  80.8%
+``u_neighbors``        1,825   0.4%   0.5%   99.1%
+``u_block``            1,440   6.0%   8.2%   85.8%
+``u_registers``        590     0.2%   0.5%   99.3%
+``u_pixel_input``      564     0.4%   3.7%   95.9%
+``u_map``              529     0.4%   7.9%   91.7%
+other units            183     0.5%   59.6%  39.9%
+repair, tree and port  7,134   6.2%   30.0%  63.9%
+Block                  46,309  9.3%   23.7%  67.0%
+=====================  ======  =====  =====  =====
+
+Hold is repaired at FF with a margin of 15 ps, and at 5 ps where the only
+place for a buffer lies on a path within 100 ps of a setup miss at SS.
+The stream ready inputs reach their port flip-flops about 20 ps after the
+mean clock arrival at FF and about 35 ps before it at SS, so the ready
+nets need hold buffers at FF, and each buffer there costs about 30 ps of
+setup at SS against the east edge's 253 ps. The final database holds
+1,141 hold buffers.

@@ -36,6 +36,12 @@ Run  Record                  Stage reached    WNS (ps)   TNS (ps)  Hold (ps)  Ov
 020  020-release-1.4         sign-off FAIL    +22.7      0         +9.5       0         0          6,671.9
 021  020-release-1.4         sign-off PASS    +22.7      0         +9.5       0         0          6,671.9
 022  020-release-1.4         release PASS     +22.7      0         +9.5       0         0          6,671.9
+023  023-speed-grade         final            -5.3       -5.9      +11.8      0         0          7,270.1
+024  023-speed-grade         final, partial   -5.9       -52.2     +10.4      0         0          7,225.2
+025  023-speed-grade         final            -1.8       -6.0      +9.2       0         0          7,225.4
+026  023-speed-grade         final            +8.4       0         +11.4      0         0          7,171.7
+027  023-speed-grade         final            +20.1      0         +6.5       0         0          7,141.0
+028  023-speed-grade         sign-off PASS    +20.3      0         +7.0       0         0          7,142.3
 ===  ======================  ===============  =========  ========  =========  ========  =========  ==========
 
 From run 003 on, WNS and hold are the sign-off figures after extraction
@@ -61,7 +67,13 @@ layers, after the patch trial, and failed only ``rtl`` and ``mutants``,
 whose RTL file list lacked the new clip unit; both passed once it was
 listed. Run 021 is the whole sign-off with ``--record`` of a clean clone of
 commit 6a77d7e, which passed. Run 022 is release 1.4 from a clean clone of
-commit 6026a06, the whole sign-off at the release bars, which passed. The standard-cell power of every whole run from 009 on is
+commit 6026a06, the whole sign-off at the release bars, which passed.
+Runs 023 to 029 are release 2.0, the 1.2 GHz grade. Runs 023 and 025 to
+027 went through the flow only, and their figures are the flow's final
+report, with router markers as the DRC count and hold at FF in mode
+``func``. Run 024 also ran the sign-off's ``crossings``, ``power``,
+``clocks`` and ``electrical`` checks, and failed ``crossings``. Run 028 is
+the whole sign-off with ``--record``, which passed. The standard-cell power of every whole run from 009 on is
 tabled by class and unit in ``power/``, where it could be rebuilt.
 The main figures of the last sign-off run stand in ``signoff.csv``, written
 by the sign-off command with ``--record``.

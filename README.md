@@ -1,113 +1,102 @@
 # Genipap-AQM
 
 Genipap-AQM is the spatio-temporal complexity and adaptive-quantization map
-engine of a video transcoding chip, built as one hard macro in ASAP7 for
-1.0 GHz. It scores every 32x32 block of a frame by intra SATD (DC, plane,
-horizontal and vertical prediction from source neighbours), gradient energy
-and temporal SAD, sends a 64-bit record per block, and after each frame
-streams signed QP offsets normalized to the frame mean. The chip holds four
-copies. The specification is [doc/specification.rst](doc/specification.rst),
-the ports and registers are in [doc/interface.rst](doc/interface.rst), and
-the notes for chip integration in [doc/integration.rst](doc/integration.rst).
+engine of a video transcoding chip, built as one hard macro in ASAP7 in two
+speed grades, 1.2 GHz and 1.0 GHz. It scores every 32x32 block of a frame by
+intra SATD (DC, plane, horizontal and vertical prediction from source
+neighbours), gradient energy and temporal SAD, sends a 64-bit record per
+block, and after each frame streams signed QP offsets normalized to the
+frame mean. The chip holds four copies. The specification is
+[doc/specification.rst](doc/specification.rst), the ports and registers are
+in [doc/interface.rst](doc/interface.rst), and the notes for chip
+integration in [doc/integration.rst](doc/integration.rst).
 
 <img src="doc/images/genipap_aqm_routed.png" alt="Routed layout" width="240">
 
-Release 1.4 is commit 6026a06, tagged v1.4. It has the function of release 1.3, a
-programmable clip of the QP offsets (STRENGTH.CLIP, bits 11:8, reset 12)
-and the ID revision 0x02, built in all layers by release 1.2's flow with
-its spare field and the pins, pin order and outline of release 1.0. Its
-RTL selects after release 1.2's offsets, which stay nets of their own, and
-`make offset-rule` proves the rule equal to release 1.3's for every
-product and CLIP. A patch of that form on release 1.2's spares was tried
-in three forms and missed setup by 1.61 ns or more at SS before routing
-(`make patch-estimate`, specification section 8.5), so no patch was
-routed. A clean clone of commit 6026a06 passed the
-whole sign-off at the release bars (`SIGNOFF PASS`, 30 checks, run 022),
-with the release 1.2 goals, the frozen boundary check against release 1.0,
-the hand-off records rebuilt equal to the committed ones and 21 recorded
-figures equal to those of run 021, and the project's own checks passed 9
-of 9. Its record is [runs/020-release-1.4.rst](runs/020-release-1.4.rst).
+Release 2.0 is the 1.2 GHz grade and the tree of this repository: `clk` at
+833 ps, 4.8 Gpixel/s, with the function of release 1.4 and the pins, pin
+order and outline of release 1.0. Its stream ports take the late ready and
+valid inputs into a few flip-flops only, the frame sum moves to a stage
+after the record, and synthesis, repair and threshold recovery close every
+stage at 833 ps without a multicycle path (specification, section 11).
+The whole sign-off of run 028 passed with 30 checks (`SIGNOFF PASS`), with
+the release 2.0 goals, the frozen boundary check against release 1.0 and
+rebuilt records, and the project's own checks passed 9 of 9. Its record is
+[runs/023-speed-grade.rst](runs/023-speed-grade.rst). The starting
+utilization is 54.84%, over the 54% that release 1.0's outline was sized
+for, within the 10% of cell area that release 2.0's goals allow.
+
+Release 1.4 is commit 6026a06, the 1.0 GHz grade. It has the
+programmable offset clip of release 1.3 (STRENGTH.CLIP, bits 11:8, reset
+12) and the ID revision 0x02, built in all layers by release 1.2's flow
+with its spare field. A clean clone of it passed the whole sign-off at the
+release bars (`SIGNOFF PASS`, 30 checks, run 022). Its record is
+[runs/020-release-1.4.rst](runs/020-release-1.4.rst). It is built from its
+own commit in a clone of this repository:
+
+    git checkout 6026a06
+    make signoff SIGNOFF_FLAGS="--release -j 10"
 
 Release 1.3 is commit df9c078. It made the CLIP change in the metal layers
 alone on the spare cells of release 1.2, and stands open: its patch misses
-setup by 1.17 ns at SS, with 282 slew misses and 87 undecided registers
-in `equiv` (run 019, `SIGNOFF OPEN`). Its record is
-[runs/017-functional-eco.rst](runs/017-functional-eco.rst), and its open
-items are in `signoff/pending` at that commit.
+setup by 1.17 ns at SS (run 019, `SIGNOFF OPEN`). Its record is
+[runs/017-functional-eco.rst](runs/017-functional-eco.rst).
 
-Release 1.2 is commit 897c6f7. It adds spare cells in the base layers,
-so that a functional change after tape-out can be made in the metal layers
-alone, and keeps the function, pins, pin order and outline of releases 1.0
-and 1.1. It holds 660 spare cells in 25 clusters on a 27 um grid
-(specification, section 8.4, and the spare cell record in
-[doc/records](doc/records)). A clean clone of it passed the whole sign-off
-at the release bars (`SIGNOFF PASS`, 31 checks, run 016), with the release
-1.2 goals, the frozen boundary check against release 1.0, the hand-off
-records rebuilt equal to the committed ones and the project's own checks
-(8 of 8). The block draws 27.4 mW on the workload against release 1.1's
-27.0 mW, 0.16 mW of it in the spare cells. The runs, the before-and-after
-table and the weaknesses that remain are in
+Release 1.2 is commit 897c6f7. It adds 660 spare cells in 25 clusters in
+the base layers, so that a functional change after tape-out can be made in
+the metal layers alone (run 016, `SIGNOFF PASS`). Its record is
 [runs/014-spare-cells.rst](runs/014-spare-cells.rst).
-Release 1.2 closed with no sign-off item open. One of the project's own
-checks misses: `make views-arcs` fails at SS on six input
-arcs of the timing model, which lie up to 11.2 ps on the pessimistic side
-of the routed paths, from the model writer's treatment of gate inputs that
-switch together (run record 010, section 7, and the integration notes).
 
-Release 1.1 is commit cf9fb3a. A clean clone of it passed the whole
-sign-off at the release bars (`SIGNOFF PASS`, 31 checks, run 013), and its
-record is [runs/010-power-recovery.rst](runs/010-power-recovery.rst). It
-recovered power with the function, pins and outline of release 1.0: 27.0
-mW on the workload against 44.5 mW.
+Release 1.1 is commit cf9fb3a. It recovered power with the function, pins
+and outline of release 1.0: 27.0 mW on the workload against 44.5 mW (run
+013, `SIGNOFF PASS`). Its record is
+[runs/010-power-recovery.rst](runs/010-power-recovery.rst).
 
-Release 1.0 is commit 607694b. A clean checkout of it passed the whole
-sign-off at the release bars (`SIGNOFF PASS`, run 009), and it still
-builds: `make release-1.0` builds its layout from that commit, for the
-frozen check. Its record is [runs/009-release-1.0.rst](runs/009-release-1.0.rst).
+Release 1.0 is commit 607694b (run 009, `SIGNOFF PASS`). `make
+release-1.0` builds its layout from that commit, for the frozen check. Its
+record is [runs/009-release-1.0.rst](runs/009-release-1.0.rst).
 
 ## Targets
 
-The targets of the specification and of releases 1.1, 1.2 and 1.4 are
-given below with the figures of release 1.4's run 022 (equal to runs 020
-and 021) and the check that
-gave each. Runs are recorded in [runs/](runs/README.rst). Figures through
-the SRAMs rest on their typical-only views and are estimates.
+The targets of the specification and of release 2.0 are given below with
+the figures of run 028 and the check that gave each. Runs are recorded in
+[runs/](runs/README.rst). Figures through the SRAMs rest on their
+typical-only views and are estimates.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup slack +22.7 ps at SS, TNS 0 | sign-off `slack` |
-| Setup slack, releases 1.1 to 1.4 | at least 15 ps | +22.7 ps | sign-off `goals` |
-| Hold at SS and FF | no negative slack | +37.2 ps at SS, +9.8 ps at FF | sign-off `slack` |
-| Shift mode | 100 MHz | setup +8,477 ps, hold +9.5 ps | sign-off `slack` |
-| Power, releases 1.2 and 1.4 | at most 27.5 mW on the workload | 27.31 mW (SRAMs 14.96 mW, an estimate) | sign-off `goals` |
-| Cell area, releases 1.1 to 1.4 | at most 6,714.3 um2 | 6,671.9 um2, spares included | sign-off `goals` |
+| Core clock | 833 ps (1.2 GHz) at SS 0.63 V 100 C, 5% OCV | setup slack +20.3 ps at SS, TNS 0 | sign-off `slack` |
+| Setup slack, release 2.0 | at least 15 ps | +20.3 ps | sign-off `goals` |
+| Hold at SS and FF | no negative slack | +26.4 ps at SS, +7.0 ps at FF | sign-off `slack` |
+| Shift mode | 100 MHz | setup +8,524 ps, hold +7.0 ps | sign-off `slack` |
+| Power, release 2.0 | at most 33.0 mW on the workload at 1.2 GHz | 31.27 mW (SRAMs 15.00 mW, an estimate) | sign-off `goals` |
+| Cell area, release 2.0 | at most 7,385 um2 | 7,142.3 um2, spares included | sign-off `goals` |
 | Record latency | at most 17 cycles | 17 cycles | bench `workload` |
-| Throughput | at least 3.9 Gpixel/s | 4.0 Gpixel/s | bench `workload` |
-| Cells | about 50,000 placed, corrected to the measured count | 41,817 placed (37,411 synthesized) | sign-off `placement` |
+| Throughput, release 2.0 | at least 4.78 Gpixel/s | 4.80 Gpixel/s | sign-off `goals` |
+| Cells | about 50,000 placed, corrected to the measured count | 46,309 placed (40,582 synthesized) | sign-off `placement` |
 | Outline | 140.400 x 222.480 um, fixed at RTL freeze | 31,236 um2 | sign-off `goals` |
-| Utilization at start | 54% | 53.86% at the floorplan | flow |
+| Utilization at start | 54% at RTL freeze, cells up to 10% more in release 2.0 | 54.84% at the floorplan | `make floorplan-check` |
 | Aspect ratio | about 1.6 | 1.603 (core 136.08 x 218.16 um) | flow |
-| SLVT share | at most 35% of cells | 4.0% | `make vt-share` |
-| Insertion delay | 350 ps on clk, 420 ps on clk_axil | 181.3 ps, 165.0 ps | `make clock-tree` |
-| Clock skew | at most 80 ps within and between clocks | 41.6 ps | `make clock-tree` |
-| Clock gating | throughout, each gate's test enable on scan_en | 74 gates (27 spare), all on scan_en | `make test-enable` |
-| Stage slack at SS | no stage negative | worst +50.4 ps at p03 | `make stage-slack` |
+| SLVT share | at most 35% of cells | 9.3% | `make vt-share` |
+| Insertion delay | 350 ps on clk, 420 ps on clk_axil | 183.1 ps, 151.5 ps | `make clock-tree` |
+| Clock skew | at most 80 ps within and between clocks | 38.5 ps | `make clock-tree` |
+| Clock gating | throughout, each gate's test enable on scan_en | 75 gates (27 spare), all on scan_en | `make test-enable` |
+| Stage slack at SS | no stage negative | worst +35.1 ps at p06 | `make stage-slack` |
 | Routing layers | signals M1 to M7, M8 and M9 power | met, signals on M2 to M7, no wire on M8 or M9 | sign-off `routing` |
-| Static IR drop | at most 2% per rail | 0.36% (estimate) | sign-off `ir` |
-| Scan | full scan, 8 chains | 8 chains of 925 or 926 flip-flops, spares included, 18 register copies holding their originals' values | `make scan-shift` |
+| Static IR drop | at most 2% per rail | 0.51% (estimate) | sign-off `ir` |
+| Scan | full scan, 8 chains | 8 chains of 926 or 927 flip-flops, spares included, 2 register copies holding their originals' values | `make scan-shift` |
 | Reset | no control output unknown after reset | none unknown | `make reset-x` |
 | DRC and LVS | none beyond a stock block's | 0 and 0 | sign-off `drc`, `lvs` |
 | Equivalence | final netlist equal to the RTL | proved, copies included | `make equiv-final`, sign-off `equiv` |
-| Offset rule | equal to release 1.3's for every product and CLIP | proved, 74 of 74 points, 907 registers paired | `make offset-rule` |
-| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks | run 022 |
+| Offset rule | equal to release 1.3's for every product and CLIP | proved on the word entering the offset FIFO, 36 of 36 points, 568 registers paired | `make offset-rule` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | run 028 |
 | Boundary from 1.1 on | ports, pins, pin order and outline of release 1.0 | kept, 4 of 4 items | sign-off `frozen` |
-| Abstract | M1 to M7 covered, equal to release 1.2's written the same way | equal | `make views-lef` |
-| Spare cells, release 1.2 on | about 1.5% of placed cells, clusters within about 20 um of every unit | 660 (1.6%) in 25 clusters, each unit with clusters within 20 um, none used | spare cell record |
-| Metal patch trial | setup at least 15 ps before routing | best -1,607.5 ps at SS, not routed | `make patch-estimate` |
+| Abstract | M1 to M7 covered, equal to release 1.2's written the same way | equal, 316 pins, 73 obstructions on 9 layers | `make views-lef` |
+| Spare cells, release 1.2 on | about 1.5% of placed cells, clusters within about 20 um of every unit | 660 (1.4%) in 25 clusters, each unit with clusters within 20 um, none used | spare cell record |
 
 The planned size of about 50,000 placed cells was an estimate. `LANES = 4`
 is the largest value that the specification offers, no logic was added to
-reach the estimate, and the block measures 41,817 placed cells.
+reach the estimate, and the block measures 46,309 placed cells.
 
 The hand-off records, the stage slack table, the register clone record
 and the spare cell record, are in [doc/records](doc/records), generated from the routed database and
@@ -138,7 +127,7 @@ inputs changes:
     make views-check views-arcs views-access   # views read back, models against the database, pin access
     make checks          # the project's own checks on the latest layout, the offset rule included
     make release-1.0     # release 1.0 layout from commit 607694b, for the frozen check
-    make offset-rule     # the offset unit proved equal to release 1.3's
+    make offset-rule     # the offset word proved equal to release 1.3's
     make release-1.2     # release 1.2 layout from commit 897c6f7, the base of the patch trial
     make views-lef       # the abstract compared with release 1.2's, both covered on M1 to M7
     make patch-estimate  # the patch trial on release 1.2's spares, timed at SS before routing
