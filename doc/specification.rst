@@ -1056,6 +1056,7 @@ Hold is repaired at FF with a margin of 15 ps, and at 5 ps where the only
 place for a buffer lies on a path within 100 ps of a setup miss at SS.
 The stream ready inputs reach their port flip-flops about 20 ps after the
 mean clock arrival at FF and about 35 ps before it at SS, so the ready
-nets need hold buffers at FF, and each buffer there costs about 30 ps of
-setup at SS against the east edge's 253 ps. The final database holds
-1,141 hold buffers.
+nets need hold buffers at FF, and each buffer there costs 25 to 43 ps of
+setup at SS against the east edge's 253 ps. In run 028 the two ready nets
+carry six hold buffers, one or two on each branch to a port flip-flop,
+and the final database holds 1,141 in all.

@@ -100,7 +100,10 @@ were rebuilt from this layout, and ``make equiv-final`` proved the routed
 netlist equal to the RTL with 625 of 625 and 30,419 of 30,419 compare
 points and 2 register copies. The worst paths of each mode and corner are
 in ``028-worst-paths.txt``, and the power by class and unit in
-``power/028.rst``.
+``power/028.rst``. The clock gating table that the specification includes
+(``doc/clock_gating.rst``) was rebuilt from run 028's netlist and activity,
+after its groups file took the registers of release 2.0 (and of release
+1.3's CLIP, which it had lacked since run 015).
 
 .. code-block:: text
 
@@ -188,10 +191,6 @@ The starting utilization of release 2.0 is therefore 54.84%, over the
 * A frame start with a commit pending costs one more cycle, and
   ``frame_done``, STATUS.FRAME_DONE and FRAME_COUNT follow the last offset
   one cycle later than in release 1.4. The bench passes unchanged.
-* The clock gating table that the specification includes
-  (``doc/clock_gating.rst``) is still that of run 015, release 1.2. Its
-  groups file names registers that release 2.0 removed or renamed (25
-  mismatches with run 028's netlist), so it was not rebuilt.
 * Not checked, as in release 1.4: SRAM figures, which are estimates from
   typical-only views; DRC outside the deck's 69 of 345 windows; chip-level
   flat timing. The rtl check leaves registers to random cycles, which

@@ -503,7 +503,7 @@ def write_table(path, rows, gate_rows, args, missing, sram_rows, changes):
         f"{total['inferred']:,} behind gates that synthesis inferred, "
         f"{total['axil']:,} on ``clk_axil`` behind the divider's gate, and "
         f"{total['free']:,} run free on ``clk``, {total['free_mux']:,} of them with an enable "
-        f"as a multiplexer feedback. Shares are of the cycles of ``clk`` at 1 GHz in the "
+        f"as a multiplexer feedback. Shares are of the cycles of ``clk`` in the "
         f"workload of {args.run_name}, as the duty of the gate's enable pin. "
         f"The value changes of the free-running groups were counted on the RTL in the simulator, "
         f"in the testbench's run ``+{changes.run}``, which is the workload that gives the sign-off's "
