@@ -177,10 +177,10 @@ The starting utilization of release 2.0 is therefore 54.84%, over the
 
 * The starting utilization is 54.84% against the 54% that the outline was
   sized for (section 7).
-* Synthesis estimates that the record data outputs miss 833 ps by 102 ps
-  (FLOW-040), because its estimate counts a tree, port buffers and the
-  read select's 66 loads that the layout places at the east pins. The
-  routed path has +21.5 ps.
+* Synthesis estimates that the record data outputs miss 833 ps by 102 ps,
+  because its estimate counts a tree, port buffers and the read select's
+  66 loads that the layout places at the east pins. The routed path has
+  +21.5 ps.
 * The setup margin over the goal is 5.3 ps, against 7.7 ps in release 1.4.
 * The port flip-flops' clock arrives before the mean at SS and after it
   at FF, so the ready nets keep hold buffers (``m_axis_qp_tready``, +9.5 ps
