@@ -124,7 +124,26 @@ flow's report, +20.3 ps in the sign-off), and the stream ports follow at
 +21.5 and +21.8 ps. The reset path from the synchronizer to
 ``s_axis_pix_tready`` has +35.5 ps. Hold is +7.0 ps at FF in both modes.
 
-6. Both grades
+6. Release run (run 029)
+========================
+
+Run 029 is the release run: a clean clone of commit 89a3f98, which adds
+only documents to run 028's tree, built from an empty build folder with an
+empty home folder by ``make signoff SIGNOFF_FLAGS="--release -j 10"`` in
+31 minutes. The flow gave the same final report as run 028 (+17.6 ps,
+46,309 cells, 1,141 hold buffers), and the sign-off passed at the release
+bars with 30 checks, the records rebuilt equal to the committed ones and 21
+recorded figures equal to run 028's. The project's own checks passed 9 of
+9. CI passed on a clean clone of commit 31f0348 in 600 s.
+
+.. code-block:: text
+
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS genipap_aqm: 30 passed; not applicable: lock, antenna, levels, faults
+   checks: 9 passed, 0 failed
+
+7. Both grades
 ==============
 
 The following table gives every target with release 1.4's figures (run
@@ -159,7 +178,7 @@ The standard cells draw 16.28 mW, 1.31 times release 1.4's 12.35 mW, of
 which 1.2 is the clock and the rest the larger netlist. Leakage at SS is
 0.44 mW against 0.23 mW.
 
-7. Floorplan check
+8. Floorplan check
 ==================
 
 CI's floorplan check held the cells' share of release 1.0's outline to the
@@ -172,11 +191,11 @@ against 6,714.3 um2), so the check now lets the cells' share grow by that
 The starting utilization of release 2.0 is therefore 54.84%, over the
 54% of the outline's sizing.
 
-8. Misses and weaknesses
+9. Misses and weaknesses
 ========================
 
 * The starting utilization is 54.84% against the 54% that the outline was
-  sized for (section 7).
+  sized for (section 8).
 * Synthesis estimates that the record data outputs miss 833 ps by 102 ps,
   because its estimate counts a tree, port buffers and the read select's
   66 loads that the layout places at the east pins. The routed path has

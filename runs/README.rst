@@ -42,6 +42,7 @@ Run  Record                  Stage reached    WNS (ps)   TNS (ps)  Hold (ps)  Ov
 026  023-speed-grade         final            +8.4       0         +11.4      0         0          7,171.7
 027  023-speed-grade         final            +20.1      0         +6.5       0         0          7,141.0
 028  023-speed-grade         sign-off PASS    +20.3      0         +7.0       0         0          7,142.3
+029  023-speed-grade         release PASS     +20.3      0         +7.0       0         0          7,142.3
 ===  ======================  ===============  =========  ========  =========  ========  =========  ==========
 
 From run 003 on, WNS and hold are the sign-off figures after extraction
@@ -73,7 +74,9 @@ Runs 023 to 029 are release 2.0, the 1.2 GHz grade. Runs 023 and 025 to
 report, with router markers as the DRC count and hold at FF in mode
 ``func``. Run 024 also ran the sign-off's ``crossings``, ``power``,
 ``clocks`` and ``electrical`` checks, and failed ``crossings``. Run 028 is
-the whole sign-off with ``--record``, which passed. The standard-cell power of every whole run from 009 on is
+the whole sign-off with ``--record``, which passed, and run 029 is
+release 2.0 from a clean clone of commit 89a3f98, the whole sign-off at
+the release bars, which passed. The standard-cell power of every whole run from 009 on is
 tabled by class and unit in ``power/``, where it could be rebuilt.
 The main figures of the last sign-off run stand in ``signoff.csv``, written
 by the sign-off command with ``--record``.

@@ -13,15 +13,18 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 <img src="doc/images/genipap_aqm_routed.png" alt="Routed layout" width="240">
 
-Release 2.0 is the 1.2 GHz grade and the tree of this repository: `clk` at
-833 ps, 4.8 Gpixel/s, with the function of release 1.4 and the pins, pin
-order and outline of release 1.0. Its stream ports take the late ready and
+Release 2.0 is commit 89a3f98, the 1.2 GHz grade: `clk` at 833 ps, 4.8
+Gpixel/s, with the function of release 1.4 and the pins, pin order and
+outline of release 1.0. The later commits change only documents and the
+clock gating table's generator. Its stream ports take the late ready and
 valid inputs into a few flip-flops only, the frame sum moves to a stage
 after the record, and synthesis, repair and threshold recovery close every
 stage at 833 ps without a multicycle path (specification, section 11).
-The whole sign-off of run 028 passed with 30 checks (`SIGNOFF PASS`), with
-the release 2.0 goals, the frozen boundary check against release 1.0 and
-rebuilt records, and the project's own checks passed 9 of 9. Its record is
+A clean clone of commit 89a3f98 passed the whole sign-off at the release
+bars (`SIGNOFF PASS`, 30 checks, run 029), with the release 2.0 goals, the
+frozen boundary check against release 1.0, the hand-off records rebuilt
+equal to the committed ones and 21 recorded figures equal to those of run
+028, and the project's own checks passed 9 of 9. Its record is
 [runs/023-speed-grade.rst](runs/023-speed-grade.rst). The starting
 utilization is 54.84%, over the 54% that release 1.0's outline was sized
 for, within the 10% of cell area that release 2.0's goals allow.
@@ -59,7 +62,7 @@ record is [runs/009-release-1.0.rst](runs/009-release-1.0.rst).
 ## Targets
 
 The targets of the specification and of release 2.0 are given below with
-the figures of run 028 and the check that gave each. Runs are recorded in
+the figures of run 029 (equal to run 028) and the check that gave each. Runs are recorded in
 [runs/](runs/README.rst). Figures through the SRAMs rest on their
 typical-only views and are estimates.
 
@@ -89,7 +92,7 @@ typical-only views and are estimates.
 | DRC and LVS | none beyond a stock block's | 0 and 0 | sign-off `drc`, `lvs` |
 | Equivalence | final netlist equal to the RTL | proved, copies included | `make equiv-final`, sign-off `equiv` |
 | Offset rule | equal to release 1.3's for every product and CLIP | proved on the word entering the offset FIFO, 36 of 36 points, 568 registers paired | `make offset-rule` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | run 028 |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks | run 029 |
 | Boundary from 1.1 on | ports, pins, pin order and outline of release 1.0 | kept, 4 of 4 items | sign-off `frozen` |
 | Abstract | M1 to M7 covered, equal to release 1.2's written the same way | equal, 316 pins, 73 obstructions on 9 layers | `make views-lef` |
 | Spare cells, release 1.2 on | about 1.5% of placed cells, clusters within about 20 um of every unit | 660 (1.4%) in 25 clusters, each unit with clusters within 20 um, none used | spare cell record |
