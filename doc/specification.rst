@@ -950,8 +950,9 @@ and ``m_axis_rec_tvalid`` is the flip-flop ``output_valid``.
 the two entry valid bits and ``output_valid``, each formed from registers
 with the reset folded in. The reservation count takes a sent record one
 cycle later, from the moved read select, so a block admission after
-backpressure can come one cycle later. The port is otherwise identical to
-release 1.4's cycle for cycle, and the record latency stays 17 cycles.
+backpressure can come one cycle later. A record is valid at the port in
+the cycle after it is written, as in release 1.4, so the record latency
+stays 17 cycles (bench run ``workload``).
 
 The offset port has the same form. Its two entries load from the offset
 FIFO, or from the product when the FIFO is empty, while their own valid
@@ -970,8 +971,8 @@ synchronizer's last stage beside each edge was tried (run 024) and failed
 the sign-off's crossing check, which requires the first stage to feed one
 flip-flop. Separate synchronizers for the ports were not used, since they
 could release one cycle apart from the core. The layout buffers the reset
-net, and the paths from the synchronizer to the gates meet 833 ps with the
-rest (section 11.5).
+net, and the path from the synchronizer to ``s_axis_pix_tready`` has
++35.5 ps at SS in run 028 (``runs/028-worst-paths.txt``).
 
 11.3 Stage budget
 -----------------
@@ -1032,7 +1033,9 @@ proof.
 Synthesis and repair mix the three thresholds, and SLVT is capped at 35%
 of the cells. After routing, the recovery stage steps each cell to the
 next slower threshold of the same size where the setup slack stays at or
-above 20 ps, so the SLVT share is set by the critical cones alone. The
+above 20 ps, or at the routed design's own worst slack where that starts
+lower (19.4 ps in run 028), so the SLVT share is set by the critical cones
+alone. The
 shares of the final database by unit are given in the following table
 (``make vt-share``, run 028).
 
