@@ -8,8 +8,10 @@ SHELL         := bash
 .SHELLFLAGS   := -eo pipefail -c
 .DEFAULT_GOAL := gds
 
-DESIGN        := genipap_aqm
-BUILD         := build
+# LEVEL=genipap_aqm_sq builds the square derivative in a folder of its own
+LEVEL         ?= genipap_aqm
+DESIGN        := $(LEVEL)
+BUILD         := $(if $(filter genipap_aqm,$(LEVEL)),build,build/$(LEVEL))
 SYNTH_DIR     := $(BUILD)/synth
 PNR_DIR       := $(BUILD)/pnr
 LOG_DIR       := $(PNR_DIR)/logs
@@ -29,8 +31,8 @@ ROUTED_IMAGE  := doc/images/$(DESIGN)_routed.png
 UNIT_IMAGE    := doc/images/$(DESIGN)_units.png
 
 RTL           := $(sort $(wildcard rtl/*.sv))
-SDC           := constraints/$(DESIGN).sdc
-SETTINGS      := flow/settings.tcl
+SDC           := constraints/genipap_aqm.sdc
+SETTINGS      := flow/settings.tcl $(wildcard flow/$(LEVEL).tcl)
 FLOW_COMMON   := $(SETTINGS) flow/common.tcl $(SDC) tools/tools.mk tools/pnr_hooks.tcl
 
 LAYOUT_VIEWER := openroad
@@ -41,6 +43,7 @@ export QT_QPA_PLATFORM := offscreen
 
 # The flow scripts write under the same build folder as make
 export BUILD_DIR := $(BUILD)
+export LEVEL
 
 # ----------------------------------------------------------------------------
 # Content stamps

@@ -6,7 +6,9 @@
 # Design and kit
 # ----------------------------------------------------------------------------
 
-set design        genipap_aqm
+# The level is genipap_aqm unless LEVEL names the square derivative, whose
+# own file at the end replaces what differs
+set design        [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "genipap_aqm"}]
 set platform_dir  $::env(FLOW_HOME)/platforms/asap7
 set lib_dir       $platform_dir/lib/NLDM
 set lef_dir       $platform_dir/lef
@@ -426,3 +428,11 @@ set abstract_cover_layers {M1 M2 M3 M4 M5 M6 M7}
 # ----------------------------------------------------------------------------
 
 set picture_width        600
+
+# ----------------------------------------------------------------------------
+# Level
+# ----------------------------------------------------------------------------
+
+if {$design ne "genipap_aqm"} {
+  source flow/$design.tcl
+}
