@@ -1063,3 +1063,97 @@ nets need hold buffers at FF, and each buffer there costs 25 to 43 ps of
 setup at SS against the east edge's 253 ps. In run 028 the two ready nets
 carry six hold buffers, one or two on each branch to a port flip-flop,
 and the final database holds 1,141 in all.
+
+12. Square derivative
+=====================
+
+The derivative level ``genipap_aqm_sq`` (top module ``genipap_aqm_sq``)
+is built from the same units for a chip whose encoder cores leave a square
+slot for each engine and whose memories are at most 256 words deep. It has
+release 2.0's function bit-exact, its ports, clocks, modes, port budgets
+and targets (section 11). Only the map memories, the map unit and the
+outline differ. ``genipap_aqm`` is built unchanged from the same commit.
+
+12.1 Map organization
+---------------------
+
+The map is held in two ``fakeram7_256x256`` macros behind the wrapper
+``aqm_sram_256x256``, in the unit ``aqm_map_wide``, which keeps the
+instance name ``u_map`` and the ports of ``aqm_map`` but for
+``block_admit``. The two organizations are compared in the following
+table.
+
+=========================  ======================  ======================
+Item                       ``genipap_aqm``         ``genipap_aqm_sq``
+=========================  ======================  ======================
+Macro                      ``fakeram7_2048x39``    ``fakeram7_256x256``
+Banks, size (um)           2, 20.33 x 166.6        2, 33.25 x 84.0
+Logs per word              2 (bits 31:0)           16 (bits 255:0)
+Block ``n``                word ``n/2``            word ``n/16``, slot ``n%16``
+Word ``w``                 bank ``w%2``            bank ``w%2``
+Bank address of word w     ``w/2``                 ``w/2``
+Words of a 120 x 68 frame  4,080                   510 of 512
+Write path                 two-entry queue         gather register
+Macro area                 9,582.9 um2 (all six)   8,395.3 um2 (all six)
+=========================  ======================  ======================
+
+The macros have no write mask, so whole words are written. Slot ``k`` of
+the word holds its log in bits ``16k + 15 : 16k``.
+
+12.2 Gather register and word interlock
+---------------------------------------
+
+``u_map`` counts the logs of a frame as in section 10.3. Each log is
+written into its slot of a 256-bit gather register. The log in slot 15,
+or the last log of a frame, finishes the word, and a frame's last word is
+written with only its first slots new. Slots beyond a frame's last block
+keep earlier values and are never sent, because lanes beyond the last
+block are 0 (section 6.1).
+
+A finished word waits until the interlock lets it through. The interlock
+of section 6.2 is kept per word: word ``w`` of frame N+1 is written once
+the normalization of frame N has captured the data of all four of the
+word's read requests (``next_address`` at least ``4w + 4``) or of all the
+frame's requests (``next_address`` equal to ``address_count``), at once
+when ``4w`` lies at or beyond frame N's ``address_count``, and at once
+when no normalization is busy. The second case frees frame N's last word
+when it is partial. The write is decided one cycle ahead from
+registers, and the bank is written in the next cycle. When a write and a
+normalization read meet in one cycle, the write is performed and the read
+waits (``read_accept`` low).
+
+12.3 Reads
+----------
+
+A read request of ``u_normalize`` names request ``i``, the blocks ``4i``
+to ``4i + 3``, which are quarter ``i%4`` of word ``i/4``. Every request
+reads its word from the macro again, and the quarter is selected from the
+macro output only in the next cycle, with ``read_data_valid``. The
+normalization unit's request of four logs a cycle, its nine read credits
+and its seven-entry offset FIFO are those of ``genipap_aqm``.
+
+A macro's output changes on every access to its bank, writes included, so
+a word held at a macro output over several requests could be changed by a
+write of the next frame between them. With a read for every request no
+word is served from a macro output across a write (design review D1).
+
+12.4 Admission
+--------------
+
+A block is admitted (section 6.2) only while ``map_slot_free`` is high,
+in addition to the record FIFO and the rule for a frame's last block.
+``map_slot_free`` is a register, loaded in every cycle with this
+condition: no finished word waits on the interlock, and the word that
+takes the next log is not one that the normalization of the previous
+frame has still to read. Because at most two blocks are between
+admission and their log, a word's first block is therefore admitted only
+when the previous word's write is already allowed, and a finished word
+never waits in the gather register when the next log arrives (design
+review D2).
+
+With the offset stream ready the normalization of a frame reads each word
+long before the next frame's logs reach it, so the rule costs no
+throughput. While ``m_axis_qp_tready`` is held low, the input stops once
+the next frame's logs reach the first word that is still unread, which is
+earlier than on ``genipap_aqm``, whose write queue holds two more words.
+The records and offsets are the same at both levels.
