@@ -114,7 +114,7 @@ $(SYNTH_DIR)/$(DESIGN).v: $(STAMP_DIR)/synth.md5
 STAGES := floorplan pdn scan_swap global_place spares scan_stitch detail_place \
           clone_trial clone cts tree_repair global_route detail_route eco recover final
 
-floorplan_input    := $(SYNTH_DIR)/$(DESIGN).v flow/release_pins.tcl
+floorplan_input    := $(SYNTH_DIR)/$(DESIGN).v flow/release_pins.tcl flow/edge_pins.tcl
 pdn_input          := $(PNR_DIR)/floorplan.odb
 scan_swap_input    := $(PNR_DIR)/pdn.odb
 global_place_input := $(PNR_DIR)/scan_swap.odb
@@ -500,17 +500,22 @@ clean-pnr:
 
 .PHONY: test model-test bench signoff-ci signoff
 
-test: model-test bench
+# The bench runs on both levels
+test: model-test
+	$(MAKE) --no-print-directory bench LEVEL=genipap_aqm
+	$(MAKE) --no-print-directory bench LEVEL=genipap_aqm_sq
 
 model-test:
 	python3 model/test_model.py
 	python3 model/aqm_model.py check tests/cases/*
 
-# The bench runs at the clock period of design.json
-BENCH_PERIOD_NS := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+# The bench runs at the clock period of the level's design file, on the
+# level's top
+DESIGN_FILE     := $(if $(filter genipap_aqm,$(LEVEL)),design.json,designs/$(LEVEL).json)
+BENCH_PERIOD_NS := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_FILE)'))['clocks'][0]['period_ns'])")
 
 bench:
-	PERIOD_NS=$(BENCH_PERIOD_NS) tb/run_bench.sh
+	PERIOD_NS=$(BENCH_PERIOD_NS) BENCH_DUT=$(DESIGN) BENCH_BUILD=$(abspath $(BUILD))/bench tb/run_bench.sh
 
 # Every level rebuilt to GDS with its views and records, the whole
 # sign-off and the own checks. SIGNOFF_FLAGS takes --record or --release.

@@ -147,12 +147,12 @@ tapcell -distance $tap_distance \
 # Pins
 # ----------------------------------------------------------------------------
 
-# Every pin keeps its release 1.0 shape and place, which the parent is built
-# around. The table was written from that layout, whose pins were placed by
-# edge: pixels on the west edge below the line buffer, records and offsets
-# on the east edge below the map banks, and registers, interrupt, resets and
-# scan on the south edge with the clock at its middle.
-source flow/release_pins.tcl
+# Release 1.0 placed the pins by edge: pixels on the west edge below the
+# line buffer, records and offsets on the east edge below the map banks,
+# and registers, interrupt, resets and scan on the south edge with the clock
+# at its middle. genipap_aqm keeps every pin's shape and place, which the
+# parent is built around, and a derivative keeps their edges and order.
+source $pin_script
 
 # ----------------------------------------------------------------------------
 # Result

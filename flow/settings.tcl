@@ -110,6 +110,11 @@ set aspect_ratio         1.6
 set core_site_count      2520
 set core_row_count       808
 
+# The 1.2 GHz grade may take 10% more cell area than release 1.4's goal
+# (7,385 against 6,714.3 um2) in the same outline, so the cells' share of
+# the core at the floorplan may grow by the same 10%
+set cell_area_growth     0.10
+
 # Share of the core taken by taps and end caps at a tap distance of 25 um,
 # counted into the utilization before the taps exist
 set tap_share            0.005
@@ -132,6 +137,15 @@ set macro_halo           1.0
 
 # Strip along a macro pin edge kept for hold buffers, about five a pin
 set pin_edge_depth       6.0
+
+# The pins of release 1.0, shape and place, and the script that places a
+# level's pins
+set release_pin_table    flow/release_pins.tcl
+set pin_script           $release_pin_table
+
+# Windows along an edge that take the span of that edge's release pins, in
+# um from the die's lower left; other edges are scaled to their length
+set pin_windows          {}
 
 set horizontal_pin_layer M4
 set vertical_pin_layer   M5

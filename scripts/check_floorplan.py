@@ -19,11 +19,6 @@ from collections import defaultdict
 UTILIZATION_TOLERANCE = 0.005
 ASPECT_TOLERANCE = 0.02
 
-# The 1.2 GHz grade may take 10% more cell area than release 1.4's goal
-# (7,385 against 6,714.3 um2) in release 1.0's outline, so the cells' share
-# of the core at the floorplan may grow by the same 10%
-CELL_AREA_GROWTH = 0.10
-
 # The site and row of the ASAP7 rows
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
@@ -68,13 +63,26 @@ def plain(name):
 # Readers
 # ----------------------------------------------------------------------------
 
-def read_settings(path):
+def read_settings(paths):
+    """Plain settings of the files in order, a later file replacing a value."""
     settings = {}
-    for line in open(path):
-        match = re.match(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip("{}")
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"^set\s+(\w+)\s+(\{(?:[^{}]|\{[^{}]*\})*\}|\S+)", line)
+            if match:
+                settings[match.group(1)] = match.group(2)[1:-1] if match.group(2).startswith("{") \
+                    else match.group(2)
     return settings
+
+
+def read_release_pins(path):
+    """Pin name and place of each line of the release pin table."""
+    pins = {}
+    for line in open(path):
+        match = re.search(r"-pin_name \{(\S+)\}.*-location \{([\d.]+) ([\d.]+)\}", line)
+        if match:
+            pins[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+    return pins
 
 
 def read_lef_sizes(paths):
@@ -224,26 +232,26 @@ def check_utilization(report, layout, sizes, netlist_cells, settings):
     core = core_box(layout)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = (cell_area + macro_area + tap_area) / core_area
-    # The outline is release 1.0's, which was sized for the target. A later
-    # netlist of the 1.0 GHz grade may only lie under it, and one of the
-    # 1.2 GHz grade under it with the cells grown by their allowance.
+    # An outline is sized for the target at its RTL freeze. A later netlist
+    # may only lie under it, with the cells grown by the level's allowance.
     target = float(settings["utilization"])
+    growth = float(settings["cell_area_growth"])
     base_cells = (target + UTILIZATION_TOLERANCE) * core_area - macro_area - tap_area
-    limit = (base_cells * (1 + CELL_AREA_GROWTH) + macro_area + tap_area) / core_area
+    limit = (base_cells * (1 + growth) + macro_area + tap_area) / core_area
     report.item(utilization <= limit,
                 "utilization at the floorplan",
                 f"{100 * utilization:.2f}% of {core_area:.0f} um2 (cells {cell_area:.0f} with scan flops, "
                 f"macros {macro_area:.0f}, taps {tap_area:.0f}); at most {100 * limit:.2f}, the cells "
                 f"of {100 * target:.0f} + {100 * UTILIZATION_TOLERANCE:.1f} grown by "
-                f"{100 * CELL_AREA_GROWTH:.0f}%")
+                f"{100 * growth:.0f}%")
     over = "over" if utilization > target + UTILIZATION_TOLERANCE else "within"
-    print(f"INFO  utilization at the floorplan {over} release 1.0's {100 * target:.0f} "
+    print(f"INFO  utilization at the floorplan {over} the outline's {100 * target:.0f} "
           f"+ {100 * UTILIZATION_TOLERANCE:.1f}")
 
     sites = (core[2] - core[0]) / SITE_WIDTH
     rows = (core[3] - core[1]) / ROW_HEIGHT
     wanted_sites, wanted_rows = int(settings["core_site_count"]), int(settings["core_row_count"])
-    report.item(abs(sites - wanted_sites) < 0.01 and abs(rows - wanted_rows) < 0.01, "core of release 1.0",
+    report.item(abs(sites - wanted_sites) < 0.01 and abs(rows - wanted_rows) < 0.01, "core of the settings",
                 f"{sites:.2f} sites by {rows:.2f} rows; wanted {wanted_sites} by {wanted_rows}")
 
     placed = 0.0
@@ -362,6 +370,19 @@ def check_pins(report, layout, sizes, settings):
     centre = (die[0] + die[2]) / 2
     report.item(clock.get("x") is not None and abs(clock["x"] - centre) <= CLOCK_CENTRE_TOLERANCE,
                 "clock pin at the middle of the south edge", f"x = {clock.get('x')}, middle {centre:.2f}")
+
+    # Along each edge the pins keep release 1.0's order
+    release = read_release_pins(settings["release_pin_table"])
+    for side in ("west", "east", "south"):
+        along = 1 if side != "south" else 0
+        placed = [(pin["y"] if along else pin["x"], name) for name, shapes in layout["pins"].items()
+                  for pin in shapes if pin["use"] not in ("POWER", "GROUND") and pin["x"] is not None
+                  and edge(pin) == side]
+        order = [name for _, name in sorted(placed)]
+        wanted = sorted((name for name in order if name in release), key=lambda name: release[name][along])
+        report.item(order == wanted, f"pins of the {side} edge in release 1.0's order",
+                    f"{len(order)} pins" + ("" if order == wanted else
+                                            f", first out of order {next(a for a, b in zip(order, wanted) if a != b)}"))
 
     supply = {pin["layer"] for name, shapes in layout["pins"].items() for pin in shapes
               if pin["use"] in ("POWER", "GROUND")}
@@ -497,7 +518,7 @@ def main():
     parser = argparse.ArgumentParser(description="Holds a placed layout to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+")
     parser.add_argument("--chains")
     arguments = parser.parse_args()
 
