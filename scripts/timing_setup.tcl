@@ -58,7 +58,14 @@ if {$spef ne ""} {
   read_spef $spef
   set parasitics_note "parasitics from [file tail $spef]"
 } elseif {$routed} {
+  # The timer sees extracted wires only once they are read back as SPEF.
+  # Without this the clock tree and the stages were timed on pin loads
+  # alone, 65 to 85 ps early at the clock pins of run 028.
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set extracted $build_dir/checks/${stage}_ss.spef
+  file mkdir [file dirname $extracted]
+  write_spef $extracted
+  read_spef $extracted
   set parasitics_note "parasitics extracted from the routed wires"
 } else {
   set_routing_layers -signal $signal_layers -clock $clock_layers
