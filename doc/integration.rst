@@ -11,24 +11,44 @@ Genipap-AQM integration notes
 
 Genipap-AQM is delivered as one hard macro, ``genipap_aqm``, of
 140.400 x 222.480 um, to be placed four times, once beside each encoder
-core. The copies share nothing. The macro routes its signals and clock on
-M2 to M7, with M1 used only inside the cells and for the rails, and its
-supply straps on M8 and M9. Its supply pins VDD and VSS
-are M9 straps (12 and 13 shapes), and the chip grid connects to them from
-above. Chip routing must keep M1 to M7 off the whole macro outline, and it
-may cross the macro on M8 and M9 only where it leaves the macro's own
-straps and their spacing free. The figures below are those of release 1.1
-and come from the whole sign-off of run 012 unless another run is named.
-Sections 10 to 14 give what changed in each later release, and section 14
-the figures of release 2.0, the 1.2 GHz grade.
+core. The copies share nothing. These notes describe release 2.0, the
+1.2 GHz grade, built from commit 89a3f98. Its figures come from the
+release sign-off, run 029, which equals run 028 in every recorded figure,
+and a figure from another run or check names its source. Release 1.4
+stays the 1.0 GHz grade, and section 10 gives where it differs.
+
+Release 2.0 has the function, register map and ID of release 1.4, with
+the offset clip in STRENGTH.CLIP and the ID 0x4151_4D02. Its ports, pin
+shapes, pin order and outline are those of release 1.0, which the
+sign-off's ``frozen`` check confirms (4 of 4 items), so the macro takes
+the place of any earlier release in the parent as it stands. The main
+figures of the release are given in the following table.
+
+====================  ==========================================
+Figure                Run 029
+====================  ==========================================
+Throughput            4.80 Gpixel/s
+Record latency        17 cycles
+Placed cells          46,309, with 660 spare cells, none used
+Standard-cell area    7,142.3 um2
+SLVT share            9.3% of the cells
+Hold buffers          1,141
+====================  ==========================================
+
+The macro routes its signals and clock on M2 to M7, with M1 used only
+inside the cells and for the rails, and its supply straps on M8 and M9.
+Its supply pins VDD and VSS are M9 straps (12 and 13 shapes), and the chip
+grid connects to them from above. Chip routing must keep M1 to M7 off the
+whole macro outline, and it may cross the macro on M8 and M9 only where it
+leaves the macro's own straps and their spacing free.
 
 2. Pins
 =======
 
 Every signal pin is on the die edge, on M4 for the east and west edges and
-on M5 for the south edge. No pin is on the north edge. The following table
-gives the pin centres by interface, in um from the lower left corner of
-the die.
+on M5 for the south edge. No pin is on the north edge. The pins have not
+moved since release 1.0. The following table gives the pin centres by
+interface, in um from the lower left corner of the die.
 
 ==============================================  =====  =====  ======================
 Pins                                            Edge   Layer  Position
@@ -57,68 +77,143 @@ that edge as a bus rather than through one point.
 3. Clocks
 =========
 
-The macro takes one clock, ``clk`` at 1.2 GHz in release 2.0 (1.0 GHz in
-release 1.4), and makes the register clock ``clk_axil`` at half that rate
-inside. The chip's register master must clock
-its side of the AXI4-Lite port with the forwarded ``s_axil_aclk`` output,
-never with a divided clock of its own, because the phase of the macro's
-divider is not known outside it.
+The macro takes one clock, ``clk``, and makes the register clock
+``clk_axil`` inside by passing every second ``clk`` cycle through a clock
+gate. ``clk_axil`` leaves the macro as ``s_axil_aclk``. The periods are
+given in the following table.
 
-The insertion delay from the ``clk`` pin is given in the following table,
-as measured by ``make clock-tree`` at SS with extracted wires. It counts
-from the pin, so the chip's driver is not in it.
+===============  ==========  ==================
+Clock            Period      Period in shift
+===============  ==========  ==================
+``clk``          833 ps      10 ns (100 MHz)
+``clk_axil``     1,666 ps    as ``clk``
+``s_axil_aclk``  1,666 ps    as ``clk``
+===============  ==========  ==================
 
-================  =====  =========  ==========
-Clock             Sinks  Insertion  Skew
-================  =====  =========  ==========
-``clk``           7,295  177.7 ps   38.6 ps
-``clk_axil``      102    166.8 ps   2.2 ps
-================  =====  =========  ==========
+The chip's register master must clock its side of the AXI4-Lite port with
+the forwarded ``s_axil_aclk``, never with a divided clock of its own,
+because the phase of the macro's divider is not known outside it.
 
-The sign-off's mean clock latency of ``clk`` at SS is 208.7 ps
-and is larger, because it is counted from an ideal edge through the
-modelled driver of the ``clk`` port. The port budgets below count from
-that mean arrival. The chip must balance the macro's clock pin against the
-encoder core and DMA that share the streams, taking the insertion above as
-the macro's part.
+The insertion delay at SS is given in the following table. It was measured
+on run 028's routed database from an ideal edge at the ``clk`` pin to the
+latest register clock pin of each clock, with the extracted wires, the 5%
+late derate of the block's constraints and the modelled driver on the
+``clk`` port (``BUFx2_ASAP7_75t_R``). The figures are those of ``make
+clock-tree`` with the extracted SPEF of that database given as
+``CHECK_SPEF``.
 
-4. Port budgets and timing views
-================================
+============  =====  =========  ========
+Clock         Sinks  Insertion  Skew
+============  =====  =========  ========
+``clk``       7,315  248.4 ps   27.6 ps
+``clk_axil``  106    227.3 ps   1.9 ps
+============  =====  =========  ========
 
-The outside delay each port may use on each side is given in the
-following table. Budgets count from the mean clock arrival at the macro's
-registers. The register port counts from ``s_axil_aclk`` at its pin.
+Run without a SPEF, as the flow runs it on the final database, the check
+extracts the wires but does not read them back into the timer, so it times
+the tree on pin loads alone. It then reports 183.1 ps on ``clk``, 151.5 ps
+on ``clk_axil`` and 38.5 ps of skew, the figures recorded for the release.
+These are not the macro's insertion and must not be used to balance the
+chip tree.
 
-=====================  ===============  ==========================
-Interface              Clock            Budget each way
-=====================  ===============  ==========================
-Pixel input            ``clk``          400 ps
-Records and offsets    ``clk``          550 ps
-Register port, irq     ``s_axil_aclk``  1,000 ps
-Scan                   ``clk``          1,000 ps, shift mode only
-=====================  ===============  ==========================
+The worst setup paths of run 028 launch 230.0 to 243.0 ps after the
+``clk`` edge (section 4). That launch arrival includes the port's modelled
+driver and the late derate on the tree, as the insertion above does, and
+so does the check's 183.1 ps. On the worst path the driver accounts for
+16.2 ps (9.2 ps in the buffer itself and 7.0 ps in the slower edge at the
+root buffer) and the derate for 11.0 ps. The gap of 46.9 ps to 183.1 ps
+is the wires. They make that path's launch pin 68.5 ps later, and without
+them the pin lies 21.6 ps below the check's latest sink. With the wires
+the launch pins are not the latest sinks either, which lie at 248.4 ps.
+Each part was measured by timing the same database again without the
+driver on ``clk``, without the derate and without the wires.
+
+The sign-off's mean clock latency of ``clk`` at SS, midway between the
+early and late arrival and with the modelled driver, is 216.4 ps (run
+028). The port budgets count from the register nearest that mean
+(section 4). The timing models are written without a driver on ``clk``
+and carry the tree as clock tree path arcs. In the SS model of run 028,
+without derates and for an ideal input edge, these give 181.5 ps to the
+earliest sink and 221.2 ps to the latest. The chip's own driver and edge
+take the place of the modelled driver, and the chip must balance the
+macro's clock pin against the encoder core and DMA that share the
+streams, with these arcs as the macro's part.
+
+4. Timing and port budgets
+==========================
+
+The slack of release 2.0 in the sign-off of run 029 is given in the
+following table. The release goal for setup is at least +15 ps at SS.
+
+==========  ============  ======  ===========
+Check       Mode          Corner  Slack
+==========  ============  ======  ===========
+Setup       ``func``      SS      +20.3 ps
+Setup       ``shift``     SS      +8,524 ps
+Hold        both modes    SS      +26.4 ps
+Hold        both modes    FF      +7.0 ps
+==========  ============  ======  ===========
+
+The worst path of each port group is given in the following table, from
+the worst-path check on run 028's routed database, setup at SS and hold at
+FF. That check extracts the wires itself and gives +17.6 ps on the worst
+setup path, inside the normalization unit, where the sign-off gives
++20.3 ps.
+
+=========================================  ============  ==========
+Port group                                 Setup         Hold
+=========================================  ============  ==========
+Pixel inputs                               +39.1 ps      +13.5 ps
+``s_axis_pix_tready``                      +35.5 ps      +49.3 ps
+Stream readies                             +21.8 ps      +9.5 ps
+Record and offset outputs                  +21.5 ps      +26.0 ps
+Register port inputs                       +185.3 ps     +26.2 ps
+Register port outputs and ``irq``          +320.3 ps     +34.7 ps
+Scan inputs, ``shift``                     +8,763.2 ps   +15.5 ps
+Scan outputs, ``shift``                    +8,617.0 ps   +80.6 ps
+Resets, to the first synchronizer stage    +781.3 ps     not timed
+=========================================  ============  ==========
+
+Every one of the five worst setup paths of run 028 launches later than it
+captures. The worst-path check gives the capture clock 32.7 to 39.5 ps
+ahead of the launch clock, late launch against early capture, and 8.6 to
+23.6 ps of that remain after the timer's clock reconvergence credit of
+11.8 to 24.4 ps. The tree's spread therefore falls on the critical
+cones, which is a point for the next closure.
+
+The outside delay that each port may use on each side is given in the
+following table. It is the same in picoseconds at both grades, so the
+macro's share is the period less the outside budget and 30 ps of setup
+uncertainty. Budgets on ``clk`` count from the mean clock arrival at the
+macro's registers (section 3), and those of the register port from
+``s_axil_aclk`` at its pin.
+
+=============================  ===============  ==================  ========
+Interface                      Clock            Outside, each way   Inside
+=============================  ===============  ==================  ========
+Pixel input, west edge         ``clk``          400 ps              403 ps
+Records and offsets, east      ``clk``          550 ps              253 ps
+Register port and ``irq``      ``s_axil_aclk``  1,000 ps            636 ps
+Scan, ``shift`` only           ``clk``          1,000 ps            8,970 ps
+=============================  ===============  ==================  ========
 
 The SS and FF Liberty models carry the macro's port arcs without the
 sign-off derates (0.95 early, 1.05 late), so the chip must apply the same
-derates to the macro. Their arcs equal the routed database's port timing
-within 5 ps (``make views-arcs``), with one exception. The register-port
+derates to the macro. Timed without the derates, the arcs of run 028's
+views equal the routed database's port timing within 5 ps at both corners
+(``make views-arcs``). The reset inputs are timed against ``clk`` in the
+model, so their arcs count the synchronizer's clock latency, and one more
+difference remains that the chip must allow for. The register-port
 outputs ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
 ``s_axil_bvalid``, ``s_axil_rvalid`` and ``irq`` are launched both from
 ``clk`` registers and from ``clk_axil`` registers, and the model holds
-only the ``clk`` launch. Its late clock-to-output is up to 9.1 ps short at
-SS (``s_axil_arready``), and its early clock-to-output up to 18.2 ps long
-at FF (``s_axil_rvalid``). Chip timing must add these as margins on those
-outputs. In release 1.1 six input check arcs of the SS model lie further
-from the database than the 5 ps of the comparison, all of them on the
-safe side: the setup arcs of ``s_axil_awaddr[9:6]`` (fall) and
-``s_axil_wstrb[0]`` (rise) ask 11.2 ps more than the routed paths need,
-and the hold arc of ``m_axis_qp_tready`` (rise) 5.7 ps more. The model
-writer counts more delay than the routed database's delay calculation for
-two inputs of one gate that carry one signal and switch together, here on
-the write-enable multiplexer of a register-file register (section 9).
-Every register-port arc is relative to ``clk``, so the chip must also
-model ``s_axil_aclk`` as a clock generated from ``clk`` (edges 1, 2 and 5)
-with a two-cycle path, as the block's constraints do.
+only the ``clk`` launch. Against the ``clk_axil`` launch
+its late clock-to-output is up to 34.4 ps short at SS and its early
+clock-to-output up to 48.4 ps long at FF, both on ``s_axil_arready``.
+Chip timing must add these as margins on those outputs. Every
+register-port arc is relative to ``clk``, so the chip must also model
+``s_axil_aclk`` as a clock generated from ``clk`` (edges 1, 2 and 5) with
+a two-cycle path, as the block's constraints do.
 
 5. Resets and power-on
 ======================
@@ -128,68 +223,70 @@ streams) and ``axil_rst_n`` the register domain (the register file and
 the AXI4-Lite port). Both are active low and asynchronous at the pin, and
 each passes a two-flop synchronizer on ``clk`` inside, so they may be
 asserted and released at any time. Their effect at the ports is given in
-the interface description. At power-on both must be asserted together for at
-least 8 ``clk`` cycles with ``clk`` running. While both are held,
-``s_axil_aclk`` stops low, and it restarts at half the ``clk`` rate after
-the release. The reset inputs are bounded at one ``clk`` period from the
-pin to the synchronizer.
+the interface description (Genipap-AQM interface, section 6). At power-on
+both must be asserted together for at least 8 ``clk`` cycles with ``clk``
+running. While both are held, ``s_axil_aclk`` stops low, and it restarts
+at half the ``clk`` rate after the release. The reset inputs are bounded
+at one ``clk`` period, 833 ps, from the pin to the synchronizer.
 
 6. Test
 =======
 
 The macro has full scan with 8 chains between ``scan_in[i]`` and
-``scan_out[i]``, of 923 or 924 flip-flops each, shifted on ``clk`` at up to
-100 MHz with ``scan_en`` high and both resets inactive. ``scan_en`` also
-opens every clock gate. Chains 3 and 7 do not invert and the others do, as
-the chain file of the build gives (``build/pnr/scan_chains.txt``). The 108
-spare flip-flops are on the chains, each group of four behind its spare
-gate.
+``scan_out[i]``, of 926 or 927 flip-flops each, shifted on ``clk`` at up
+to 100 MHz with ``scan_en`` high and both resets inactive. ``scan_en``
+also opens every clock gate. The 108 spare flip-flops are on the chains,
+each group of four behind its spare gate. The order of the flip-flops and
+the inversion of each chain are given by the chain file of the release
+build (``build/pnr/scan_chains.txt``). The chains of release 2.0 are
+stitched anew, so test patterns must be generated again from that file.
 
-Five flip-flops are on no chain: the four reset synchronizer flip-flops,
-which are set from ``rst_n`` and ``axil_rst_n`` in test, and one register
-copy of ``u_normalize/strength_latched`` made by the layout flow. A copy shares every input
-of its original, ``SI`` and ``SE`` included, so it holds its original's
-value after every shift and capture, and its faults are observed through
-the registers it drives. The scan shift simulation checks this in every
-shift cycle. The order of the flip-flops within each chain changed in
-releases 1.1 and 1.2, so test patterns must be generated again from the
-chain file of the release build.
+Six flip-flops are on no chain. Four are the reset synchronizer
+flip-flops, which are set from ``rst_n`` and ``axil_rst_n`` in test. Two
+are register copies made by the layout flow, of
+``u_normalize/strength_latched[0]`` and ``u_map/block_index[0]``. A copy
+shares every input of its original, ``SI`` and ``SE`` included, so it
+holds its original's value after every shift and capture, and its faults
+are observed through the registers it drives. The scan shift simulation
+checks this in every shift cycle.
 
 7. Power and IR drop
 ====================
 
 The supply is one VDD and VSS. The specification allows 2% of static IR
 drop on each rail inside the macro, measured from its M9 supply pins with
-2 mW for each line buffer SRAM and 3 mW for each map SRAM. The chip grid's
-own drop comes on top of that figure and must be budgeted at the chip.
+2 mW for each line buffer SRAM and 3 mW for each map SRAM. The chip
+grid's own drop comes on top of that figure and must be budgeted at the
+chip.
 
-The power figures are given in the following table. They are taken at SS
-on the testbench's sustained workload at 4 Gpixel/s, and they rest on the
-SRAMs' typical-only views and the specification's macro power, so they
-are estimates.
+The power figures of run 029 are given in the following table. They are
+taken at SS on the testbench's sustained workload at 1.2 GHz
+(4.80 Gpixel/s), with the SRAMs at the specification's fixed power and
+their typical-only views, so they are estimates.
 
-=======================  ==============
-Figure                   Value
-=======================  ==============
-Total power              27.4 mW
-SRAM macros              15.0 mW
-Standard cells           12.4 mW
-Clock tree               2.1 mW
-Leakage                  1.0 mW
-Static IR drop, worst    0.41% (2.6 mV)
-=======================  ==============
+========================  ===============
+Figure                    Value
+========================  ===============
+Total power               31.27 mW
+SRAM macros               15.00 mW
+Standard cells            16.28 mW
+Clock tree and gates      2.54 mW
+Standard-cell leakage     0.44 mW
+Static IR drop, worst     0.51% (3.2 mV)
+========================  ===============
 
-Four copies draw about 110 mW at full rate. The drop was computed with the
-supply fed over the macro's M9 pins, so the chip must hold its own drop to
-those pins within the rest of its budget.
+The clock tree and the leakage are part of the standard cells' figure.
+Four copies draw about 125 mW at full rate. The drop was computed with
+the supply fed over the macro's M9 pins, so the chip must hold its own
+drop to those pins within the rest of its budget.
 
 8. Views
 ========
 
 Nothing built is kept in the repository. ``make gds views`` builds every
-view from a checkout into ``build/`` (about 6 minutes on 4 threads), and
-``make views-check views-arcs`` reads them back and compares the models
-with the routed database. The views are listed in the following table.
+view from a checkout into ``build/``, and ``make views-check views-arcs
+views-access views-lef`` reads them back and compares the models with the
+routed database. The views are listed in the following table.
 
 ==============  ========================================  ==================================
 View            File                                      Read back with
@@ -207,12 +304,24 @@ Constraints     ``build/views/genipap_aqm_func.sdc`` and  OpenSTA, on the gate n
                 ``genipap_aqm_shift.sdc``
 ==============  ========================================  ==================================
 
+The results for the views of run 028 are given in the following table.
+
+=================  ==========================================================
+Check              Result
+=================  ==========================================================
+``views-check``    0 of 4 readings failed
+``views-arcs``     passed at SS and FF (section 4)
+``views-access``   one pin on each edge reached from a parent, 0 router
+                   violations
+``views-lef``      equal to release 1.2's cover abstract, 316 pins and 73
+                   obstructions on 9 layers
+=================  ==========================================================
+
 The constraint files are written by the timer from the routed database,
 stand alone, and name no file outside the repository. Each timing model is
 written in a session with only its own corner loaded, from constraints
 without a driving cell on the clock port, so that the fast model carries
-the fast clock-to-output delays. The stage slack table and the register
-clone record are in ``doc/records``.
+the fast clock-to-output delays.
 
 The abstract blocks M1 to M7 over the whole macro. Each of these layers
 holds one obstruction of exactly the outline, which keeps chip routing off
@@ -232,238 +341,113 @@ M8          41 supply straps                  none
 M9          25 supply straps                  ``VDD`` 12, ``VSS`` 13
 ==========  ================================  =================================
 
-The threshold implant layers, whose shapes follow the cells of a
-placement and mean nothing to the chip's router, are left out. Every signal pin
+The threshold implant layers, whose shapes follow the cells of a placement
+and mean nothing to the chip's router, are left out. Every signal pin
 shape is 0.084 um deep and touches the outline, so the chip router reaches
 it from outside the macro on the pin's own layer although the cover
 overlaps it. ``make views-check`` fails on a cover layer without its
 obstruction and on a signal pin shape inside the outline, and ``make
-views-access`` routes one pin on each edge from a small parent. A metal-only
-change moves only wires under the cover, and so does a new placement
-inside the same boundary, so either leaves the abstract as it is. ``make
-views-lef`` compares it with the abstract written the same way from
-release 1.2's database, and release 1.4's equals it.
+views-access`` routes one pin on each edge from a small parent. A
+metal-only change moves only wires under the cover, and so does a new
+placement inside the same boundary, so either leaves the abstract as it
+is. Releases 1.4 and 2.0 have the same abstract.
 
 9. Not checked
 ==============
 
-The following was not checked for the macro.
+The following was not checked for the macro, or was checked with a
+limit.
 
 * Timing, power and IR drop through the SRAMs rest on their typical-only
   views, so they are estimates.
-* The sign-off's DRC deck ran on 69 of the die's 345 windows. The router's
-  own check covered the whole die.
+* The sign-off's DRC deck ran on 69 of the die's 345 windows in run 029.
+  The router's own check covered the whole die.
 * The chip's flat timing across the four instances was not run. Hold
-  keeps at least 8.1 ps at FF in ``func`` and 6.0 ps in ``shift`` (from
-  ``scan_in[1]``), over the 4 to 6 ps that flat timing can lose against a
-  block's own, but with less room than release 1.0's 14.4 ps.
-* Six input check arcs of the SS model differ from the routed paths by
-  5.7 to 11.2 ps (section 4). The model is the more pessimistic in each,
-  from its treatment of gate inputs that switch together. ``make
-  views-arcs`` has no explanation for this and fails at SS in release
-  1.1; it passes at FF.
+  keeps +7.0 ps at FF in both modes, over the 4 to 6 ps that flat timing
+  can lose against a block's own, but with less room than release 1.4's
+  +9.5 ps.
+* The clock-tree check, as the flow runs it, times the tree without the
+  wires' parasitics (section 3). The insertion and skew of section 3 were
+  measured with the SPEF given.
+* The final netlist is proved equal to the RTL with ``scan_en`` low only.
+  Shift rests on the scan shift simulation.
 * The power netlist was not read back, and the falling edge of
   ``s_axil_aclk`` was not compared with the models.
 
-10. Changes from release 1.0
-============================
+10. Changes by release
+======================
 
-Release 1.1 replaces release 1.0 in the chip as it stands. The following
-table gives what changed for the integrator, release 1.0 from run 009 and
-release 1.1 from run 012.
+Every release from 1.1 on keeps release 1.0's ports, pin shapes, pin order
+and outline. The following table gives, for each release, the changes
+that an integrator must act on when taking it in place of the one before.
 
-===========================  =====================  =====================
-Item                         Release 1.0            Release 1.1
-===========================  =====================  =====================
-Outline, pins, pin order     as built               unchanged (sign-off
-                                                    ``frozen`` check)
-Function at the ports        as specified           unchanged (proved
-                                                    equal, ``scan_en``
-                                                    low)
-Power on the workload        44.5 mW                27.0 mW
-Standard-cell power          13.6 mW                12.0 mW
-``clk`` insertion, skew      167.3 ps, 46.6 ps      177.1 ps, 39.4 ps
-``clk_axil`` insertion       144.2 ps               158.6 ps
-Mean latency of ``clk``      199.3 ps               217.6 ps
-Setup slack at SS            +35.1 ps               +22.9 ps
-Hold slack at FF             +14.4 ps               +8.1 ps ``func``,
-                                                    +6.0 ps ``shift``
-Chains, flip-flops off them  8, 5                   8, 6 (flip-flop order
-                                                    changed)
-Static IR drop               0.63%                  0.40%
-===========================  =====================  =====================
+=========  ==================================  ==================================
+Release    Change                              Action at the chip
+=========  ==================================  ==================================
+1.1        Layout rebuilt for power, mean      Take the timing views, abstract
+           ``clk`` latency 18.3 ps later at    and chain file of the release
+           SS                                  build, and balance the clock
+                                               tree again
+1.1        Flip-flop order on the chains       Generate test patterns again
+           changed
+1.2        660 spare cells added in 25         Take the views and chain file of
+           clusters, mean ``clk`` latency      the release build, and balance
+           8.9 ps earlier at SS                the clock tree again
+1.2        Flip-flop order on the chains       Generate test patterns again
+           changed
+1.3        ID 0x4151_4D02, STRENGTH.CLIP in    Update the register software.
+           bits 11:8 (reset 12), offsets       With CLIP at reset, records and
+           clipped to plus and minus CLIP      offsets equal release 1.2's
+1.3        Obstructions on M3 to M7 follow     Route over the macro on those
+           the patch's wires                   layers only with the release 1.3
+                                               abstract
+1.3        Setup missed by about 1.2 ns at     Do not take its timing models as
+           SS, not signed off                  closed, nor tape it out
+1.4        Built in all layers anew, release   Take the abstract, timing models
+           1.2's spare field unused            and netlist together
+1.4        M1 to M7 covered over the whole     Move chip wires that crossed the
+           outline                             macro on M3 to M7 to M8 or M9
+1.4        Chains stitched anew                Take the chain order from the
+                                               netlist and generate patterns
+                                               again
+2.0        ``clk`` at 833 ps, ``clk_axil``     Clock the macro and define
+           and ``s_axil_aclk`` at 1,666 ps,    ``s_axil_aclk`` at the new
+           resets bounded at 833 ps            periods
+2.0        Register-port output margins of     Apply the new margins in chip
+           the models changed (section 4)      timing
+2.0        A frame start with a commit         Allow for the extra cycle in
+           pending waits two cycles, and       chip models and software. No
+           ``frame_done``, STATUS.FRAME_DONE   record or offset changes
+           and FRAME_COUNT follow the last
+           offset one cycle later. A block
+           admission after a held record
+           stream can come one cycle later
+2.0        Higher power at full rate           Budget the chip's power and grid
+           (section 7)                         for four copies
+2.0        Layout rebuilt, chains stitched     Take the abstract, timing models
+           anew                                and netlist together, and
+                                               generate patterns again
+=========  ==================================  ==================================
 
-The port budgets are unchanged and still count from the mean clock arrival
-at the macro's registers, which now lies 18.3 ps later at SS, so the
-chip's tree must balance the macro's clock pin for the new insertion. The
-SRAMs are clocked through a clock gate each, opened by the SRAM's own chip
-enable, which changes nothing at the macro's pins. The timing views, the
-abstract and the chain file must be taken again from the release 1.1
-build.
+Release 1.4 (commit 6026a06) stays the 1.0 GHz grade and is built from its
+own commit. It has the ports, abstract, resets, test structure and
+function of these notes without release 2.0's three changes by one cycle,
+and differs in the figures of the following table, from its release run
+022.
 
-11. Changes from release 1.1
-============================
-
-Release 1.2 replaces release 1.1 in the chip as it stands. It keeps the
-function, ports, pin shapes, pin order and outline, and adds 660 spare
-cells in 25 clusters, so that a later change can be made in the metal
-layers alone (specification, section 8.4). The following table gives what
-changed for the integrator, release 1.1 from run 013 and release 1.2 from
-run 015.
-
-===========================  =====================  =====================
-Item                         Release 1.1            Release 1.2
-===========================  =====================  =====================
-Outline, pins, pin order     release 1.0's          unchanged (sign-off
-                                                    ``frozen`` check)
-Function at the ports        as specified           unchanged
-Power on the workload        27.0 mW                27.4 mW, 0.16 mW of
-                                                    it in the spares
-Standard-cell area           6,535.8 um2            6,683.2 um2
-``clk`` insertion, skew      177.1 ps, 39.4 ps      177.7 ps, 38.6 ps
-Mean latency of ``clk``      217.6 ps               208.7 ps
-Setup slack at SS            +22.9 ps               +23.6 ps
-Hold slack at FF             +6.0 ps                +12.2 ps
-Chains, flip-flops on them   8, 7,278               8, 7,386 with 108
-                                                    spares
-Static IR drop               0.40%                  0.41%
-===========================  =====================  =====================
-
-The port budgets are unchanged and count from the mean clock arrival at
-the macro's registers, which now lies 8.9 ps earlier at SS. The timing
-views, the abstract and the chain file must be taken again from the
-release 1.2 build.
-
-12. Changes from release 1.2
-============================
-
-Release 1.3 is release 1.2's layout with a functional change made in the
-metal layers alone, on the spare cells of release 1.2. The register port
-gains the field CLIP in STRENGTH bits 11:8 (reset 12, taken at the shadow
-copy with the strength), the QP offsets are clipped to plus and minus CLIP
-instead of a fixed 12, and the ID register reads 0x4151_4D02. With CLIP at
-its reset value every record and offset is that of release 1.2. The
-register map and the offset rule are given in the interface
-specification, section 3, and the patch in its record
-(``doc/records/eco_patch.rst``).
-
-Every cell of release 1.2 stays in its place, fill included, and so do the
-ports, pin shapes, pin order and outline. The patch rewires 290 spare
-cells and routes 463 nets on M1 to M7, and leaves M8, M9 and their vias as
-they were. The following table gives what changed for the integrator.
-
-=========================  =====================  ==========================
-Item                       Release 1.2            Release 1.3
-=========================  =====================  ==========================
-ID register                0x4151_4D01            0x4151_4D02
-STRENGTH bits 11:8         read 0                 CLIP, reset 12
-Offset clip                plus and minus 12      plus and minus CLIP
-Base layers                as built               unchanged
-Abstract (LEF)             as built               pins and size unchanged,
-                                                  obstructions on M3 to M7
-                                                  changed
-Setup slack at SS          +23.6 ps               missed, see below
-=========================  =====================  ==========================
-
-The patch does not meet the clock. Its longest path, from the product
-registers of the normalization unit through the patch to the offset FIFO,
-misses setup by about 1.2 ns at SS, so release 1.3 is not signed off at
-1.0 GHz and stands open (``signoff/pending``). The timing models of the
-release carry that path, and a parent must not take them as closed. The
-abstract's obstructions on M3 to M7 follow the patch's wires, so a parent
-that routes over the macro on those layers must use the release 1.3
-abstract. The scan chains and their order are those of release 1.2. The
-twelve spare flip-flops that hold the new registers shift in their places
-on the chains.
-
-13. Changes from release 1.3
-============================
-
-Release 1.4 has the function of release 1.3, with CLIP in STRENGTH bits
-11:8, offsets clipped to plus and minus CLIP and the ID 0x4151_4D02, and
-meets the clock. Release 1.3's patch on the spare cells missed setup, and
-no patch of the change on release 1.2's spares met it either (specification,
-section 8.5), so release 1.4 is built in all layers by release 1.2's flow.
-Its cells are placed and routed anew, with release 1.2's spare field of 660
-cells, none of them used. Ports, pin shapes, pin order and outline stay
-those of release 1.0 (sign-off ``frozen``). The following table gives
-what changed for the integrator, with release 1.4's figures from run 021.
-
-=========================  ==========================  ==========================
-Item                       Release 1.3                 Release 1.4
-=========================  ==========================  ==========================
-Function                   CLIP, ID 0x4151_4D02        unchanged
-Base layers                release 1.2's               placed and routed anew
-Spare cells                290 carry the patch         660, none used
-Abstract (LEF)             obstructions follow the     M1 to M7 covered over the
-                           macro's wires               outline (section 8)
-Setup slack at SS          missed by 1,169 ps          +22.7 ps
-Hold slack at FF           +12.1 ps                    +9.5 ps
-Workload power             27.38 mW                    27.31 mW
-Scan chains                release 1.2's order         stitched anew, 8 chains
-=========================  ==========================  ==========================
-
-A parent must take release 1.4's abstract, timing models and netlist
-together, since the layout under the cover is new. The abstract equals the
-one written the same way from release 1.2's database, so a parent that
-already took the cover needs no change in its routing. A parent that
-routed over the macro on M3 to M7 through the gaps of an earlier abstract
-must move those wires to M8 or M9. The scan chains keep the ports and
-their count, and the test program must take their new order from the
-netlist.
-
-14. Changes from release 1.4
-============================
-
-Release 2.0 is the 1.2 GHz grade of the macro. It has release 1.4's
-function, register map and ID, and the ports, pin shapes, pin order and
-outline of release 1.0 (sign-off ``frozen``), so it takes release 1.4's
-slot in the parent as it stands. Release 1.4 stays the 1.0 GHz grade. The
-following table gives what changed for the integrator, with release 2.0's
-figures from sign-off run 028 and ``make clock-tree``.
-
-=========================  ==========================  ==========================
-Item                       Release 1.4                 Release 2.0
-=========================  ==========================  ==========================
-``clk``                    1,000 ps                    833 ps
-``clk_axil``, and          2,000 ps                    1,666 ps
-``s_axil_aclk``
-Shift clock                10 ns                       10 ns
-``clk`` insertion, skew    181.3 ps, 41.6 ps           183.1 ps, 38.5 ps
-``clk_axil`` insertion     165.0 ps                    151.5 ps
-Mean ``clk`` latency, SS   229.3 ps                    216.4 ps
-Setup slack at SS          +22.7 ps                    +20.3 ps
-Hold slack at FF           +9.5 ps                     +7.0 ps
-Workload power             27.31 mW at 4.0 Gpixel/s    31.27 mW at 4.8 Gpixel/s
-Static IR drop             0.36%                       0.51%
-Scan chains                8                           8, stitched anew
-=========================  ==========================  ==========================
-
-The port budgets outside the macro are unchanged in picoseconds: 400 ps
-each way on the west edge, 550 ps on the east edge and 1,000 ps on the
-register port, counted from the mean clock arrival at the macro's
-registers (section 4). The logic outside therefore keeps the times it had
-with release 1.4, while the macro's own share of the period falls to 403
-ps on the west edge, 253 ps on the east edge and 636 ps on the register
-port. The reset inputs are bounded at 833 ps from the pin. The chip must
-generate ``s_axil_aclk`` from ``clk`` with edges 1, 2 and 5, as before, at
-the new period.
-
-Three behaviours at the ports change by one cycle, and none changes a
-record or an offset. A frame whose first beat finds a commit pending waits
-two cycles for its shadow copy instead of one. ``frame_done``,
-STATUS.FRAME_DONE and FRAME_COUNT follow a frame's last offset beat one
-cycle later. A block admission after the record stream was held can come
-one cycle later, because the record count takes a sent record one cycle
-late. The stream handshakes are described in the specification, section
-11.2.
-
-The power is taken at SS on the testbench's workload at 1.2 GHz, with the
-SRAMs at the specification's fixed estimate, so it is an estimate. The
-standard cells draw 16.28 mW, of which 2.54 mW is the clock tree and 0.44
-mW leakage at SS. The hand-off views are written at the new period: the SS
-and FF Liberty models, the constraints of both modes, the netlist and the
-SPEF. The abstract is unchanged in form, with M1 to M7 covered over the
-outline. The parent must take release 2.0's abstract, timing models and
-netlist together, and the test program must take the new chain order from
-the netlist.
+===============================  ==========================
+Figure                           Release 1.4
+===============================  ==========================
+``clk``                          1,000 ps
+``clk_axil``, ``s_axil_aclk``    2,000 ps
+Reset inputs                     bounded at 1,000 ps
+Inside budgets                   570, 420 and 970 ps (west,
+                                 east, register port)
+Setup slack at SS                +22.7 ps
+Hold slack at FF                 +9.5 ps
+Power on the workload            27.31 mW at 4.00 Gpixel/s
+Static IR drop                   0.36%
+Mean ``clk`` latency at SS       229.3 ps
+Insertion with wires             not measured
+Register-port output margins     not recorded
+===============================  ==========================

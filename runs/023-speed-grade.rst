@@ -204,6 +204,24 @@ The starting utilization of release 2.0 is therefore 54.84%, over the
 * The port flip-flops' clock arrives before the mean at SS and after it
   at FF, so the ready nets keep hold buffers (``m_axis_qp_tready``, +9.5 ps
   of hold at FF).
+* Every one of the five worst setup paths of run 028 launches later than
+  it captures. ``028-worst-paths.txt`` gives skews of -32.7 to -39.5 ps,
+  late launch against early capture, and 8.6 to 23.6 ps of that remain
+  after the clock reconvergence credit of 11.8 to 24.4 ps, so the tree's
+  spread falls on the critical cones. This is a point for the next
+  closure.
+* ``make clock-tree`` gives 183.1 ps of ``clk`` insertion (section 7),
+  while the worst setup paths launch at 230.0 to 243.0 ps. Both figures
+  include the modelled driver of the ``clk`` port (``BUFx2_ASAP7_75t_R``)
+  and the 5% late derate, 16.2 ps and 11.0 ps at the worst path's launch.
+  The difference is the wires. Without a SPEF the check extracts them but
+  does not read them back into the timer, so it times the tree on pin
+  loads alone. Timed again on run 028's database with the extracted SPEF
+  given as ``CHECK_SPEF``, the check gives 248.4 ps on ``clk``, 227.3 ps on
+  ``clk_axil`` and 27.6 ps of skew, and the worst path's launch pin lies
+  68.5 ps later than without the wires. The stage slack table and the
+  clone record read the database the same way, and with the SPEF the
+  worst stage has +19.5 ps at ``p03`` instead of +35.1 ps at ``p06``.
 * ``make offset-rule`` now proves only the offset word entering the FIFO
   (36 of 36 points, 568 registers). The FIFO and the port entries rest on
   the bench and on a checksum of their text.
