@@ -1157,3 +1157,69 @@ throughput. While ``m_axis_qp_tready`` is held low, the input stops once
 the next frame's logs reach the first word that is still unread, which is
 earlier than on ``genipap_aqm``, whose write queue holds two more words.
 The records and offsets are the same at both levels.
+
+12.5 Outline, floorplan and pins
+--------------------------------
+
+The outline is square and sized as in section 8.1, every flip-flop
+counted at the scan flip-flop's area, for 54% utilization with no
+allowance for growth. The first synthesis of the derivative (run 030)
+gives the sizes in the following table. The outline is fixed at the
+derivative's RTL freeze, and until then its locked limits hold the die to
+at most 30,500 um2.
+
+==============================================  ====================
+Item                                            Value
+==============================================  ====================
+Standard cells, flip-flops at scan area         6,700.1 um2
+Macros (4 x 16.72 x 42.0, 2 x 33.25 x 84.0)     8,395.0 um2
+Taps                                            105.2 um2
+Core (3096 sites by 624 rows)                   167.184 x 168.480 um
+Utilization at the floorplan                    53.96%
+Core to die margin                              2.16 um
+Die (width x height)                            171.504 x 172.800 um
+Die area                                        29,635.9 um2
+==============================================  ====================
+
+The core width is a multiple of 0.432 um, which both the 0.054 um site
+and the 0.048 um pin tracks divide, and the height a whole number of
+eight-row groups. The height is 0.8% more than the width.
+
+The macros are placed as for ``genipap_aqm`` (section 8.2), with the
+sizes of the new map macros, as given in the following table. Every pin
+of a ``fakeram7_256x256`` lies on its west edge in R0 (read data in the
+lower 37 um, write data in the next 37 um, then address and controls), so
+each map bank has a pin edge of 520 signal pins, and no two pin edges face
+one channel.
+
+=====================  =========  ===============  =========================================
+Macro                  Instances  Size (um)        Place and orientation
+=====================  =========  ===============  =========================================
+``fakeram7_256x256``   2          33.25 x 84.0     against the north core edge, bank 1 at
+                                                   the east core edge facing a 20 um channel
+                                                   of its own, bank 0 west of that channel
+                                                   facing the logic, both R0
+``fakeram_256x64``     4          16.72 x 42.0     as in section 8.2
+=====================  =========  ===============  =========================================
+
+The channel between the map banks and a 6 um strip along bank 0's pin
+edge are closed to global placement and open to the legalizer, as in
+``genipap_aqm``. The pins keep their edges and, along each edge, release
+1.0's order (``flow/edge_pins.tcl``). The south pins are placed at
+release 1.0's places scaled to the wider edge, which keeps the clock at
+its middle, the east pins at theirs scaled to the lower edge, below the
+map banks, and the pixel pins are spread over y = 28.5 to 79.5 um, below
+the line buffer.
+
+12.6 Constraints and flow
+-------------------------
+
+Both levels read ``constraints/genipap_aqm.sdc``, whose clocks, port
+budgets and derates name only ports, clock gate pins and library cells
+common to both. The flow's stages and scripts are shared. A level is
+chosen with ``LEVEL`` (``make LEVEL=genipap_aqm_sq``), which builds in
+``build/genipap_aqm_sq`` and reads ``flow/genipap_aqm_sq.tcl`` after
+``flow/settings.tcl``. That file changes only the map macros, the core
+size, the map channel and the pin placement. The derivative's sign-off
+configuration is ``signoff/genipap_aqm_sq.toml`` with its design file
+``designs/genipap_aqm_sq.json``.
