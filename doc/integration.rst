@@ -98,9 +98,8 @@ The insertion delay at SS is given in the following table. It was measured
 on run 028's routed database from an ideal edge at the ``clk`` pin to the
 latest register clock pin of each clock, with the extracted wires, the 5%
 late derate of the block's constraints and the modelled driver on the
-``clk`` port (``BUFx2_ASAP7_75t_R``). The figures are those of ``make
-clock-tree`` with the extracted SPEF of that database given as
-``CHECK_SPEF``.
+``clk`` port (``BUFx2_ASAP7_75t_R``), by ``make clock-tree`` (run 032, on
+the same layout).
 
 ============  =====  =========  ========
 Clock         Sinks  Insertion  Skew
@@ -109,24 +108,21 @@ Clock         Sinks  Insertion  Skew
 ``clk_axil``  106    227.3 ps   1.9 ps
 ============  =====  =========  ========
 
-Run without a SPEF, as the flow runs it on the final database, the check
-extracts the wires but does not read them back into the timer, so it times
-the tree on pin loads alone. It then reports 183.1 ps on ``clk``, 151.5 ps
-on ``clk_axil`` and 38.5 ps of skew, the figures recorded for the release.
-These are not the macro's insertion and must not be used to balance the
-chip tree.
+Up to run 029 the check extracted the wires but did not read them back
+into the timer, so it timed the tree on pin loads alone and reported
+183.1 ps on ``clk``, 151.5 ps on ``clk_axil`` and 38.5 ps of skew, the
+figures recorded for the release until then. Those are not the macro's
+insertion and must not be used to balance the chip tree.
 
 The worst setup paths of run 028 launch 230.0 to 243.0 ps after the
 ``clk`` edge (section 4). That launch arrival includes the port's modelled
-driver and the late derate on the tree, as the insertion above does, and
-so does the check's 183.1 ps. On the worst path the driver accounts for
-16.2 ps (9.2 ps in the buffer itself and 7.0 ps in the slower edge at the
-root buffer) and the derate for 11.0 ps. The gap of 46.9 ps to 183.1 ps
-is the wires. They make that path's launch pin 68.5 ps later, and without
-them the pin lies 21.6 ps below the check's latest sink. With the wires
-the launch pins are not the latest sinks either, which lie at 248.4 ps.
-Each part was measured by timing the same database again without the
-driver on ``clk``, without the derate and without the wires.
+driver and the late derate on the tree, as the insertion above does. On
+the worst path the driver accounts for 16.2 ps (9.2 ps in the buffer
+itself and 7.0 ps in the slower edge at the root buffer), the derate for
+11.0 ps and the wires for 68.5 ps. The launch pins are not the latest
+sinks, which lie at 248.4 ps. Each part was measured by timing the same
+database again without the driver on ``clk``, without the derate and
+without the wires.
 
 The sign-off's mean clock latency of ``clk`` at SS, midway between the
 early and late arrival and with the modelled driver, is 216.4 ps (run

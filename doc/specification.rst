@@ -981,30 +981,37 @@ The following table gives each stage's worst setup slack at SS on the
 routed database at both grades, and its need, the period less the slack,
 which is the stage's worst path with its setup time, uncertainty and
 skew. The 1.0 GHz figures are release 1.4's (run 022), the 1.2 GHz
-figures those of release 2.0 (run 028, ``doc/records``). At 1.0 GHz the
-``p17`` row is the frame sum, which release 2.0 moves to ``p18``.
+figures those of release 2.0's database (run 028, ``doc/records``), read
+with its routed wires. Up to run 029 the stage slack check timed the
+routed database without its wires, and the 1.0 GHz column was read that
+way, so it is optimistic by amounts that were not measured again (at
+1.2 GHz the check then gave +35.1 ps at ``p06`` as the worst stage,
+against +19.5 ps at ``p03`` with the wires, and +171.1 ps at ``p01``
+against +20.9 ps). Threshold recovery brings every straight stage to
+about 20 ps, its floor. At 1.0 GHz the ``p17`` row is
+the frame sum, which release 2.0 moves to ``p18``.
 
 =======  ==================  ===============  ==================  ===============
 Stage    Slack at 1.0 GHz    Need at 1.0 GHz  Slack at 1.2 GHz    Need at 1.2 GHz
 =======  ==================  ===============  ==================  ===============
-``p01``  240.4 ps            759.6 ps         171.1 ps            661.9 ps
-``p02``  80.8 ps             919.2 ps         53.2 ps             779.8 ps
-``p03``  50.4 ps             949.6 ps         39.9 ps             793.1 ps
-``p04``  51.7 ps             948.3 ps         40.9 ps             792.1 ps
-``p05``  96.2 ps             903.8 ps         63.6 ps             769.4 ps
-``p06``  76.4 ps             923.6 ps         35.1 ps             797.9 ps
-``p07``  110.8 ps            889.2 ps         77.9 ps             755.1 ps
-``p08``  83.4 ps             916.6 ps         49.9 ps             783.1 ps
-``p09``  62.3 ps             937.7 ps         49.2 ps             783.8 ps
-``p10``  53.0 ps             947.0 ps         55.3 ps             777.7 ps
-``p11``  127.4 ps            872.6 ps         72.2 ps             760.8 ps
-``p12``  56.9 ps             943.1 ps         67.6 ps             765.4 ps
-``p13``  144.9 ps            855.1 ps         82.5 ps             750.5 ps
-``p14``  58.1 ps             941.9 ps         69.1 ps             763.9 ps
-``p15``  485.9 ps            514.1 ps         341.4 ps            491.6 ps
-``p16``  306.3 ps            693.7 ps         125.1 ps            707.9 ps
-``p17``  90.9 ps             909.1 ps         542.4 ps            290.6 ps
-``p18``  -                   -                68.8 ps             764.2 ps
+``p01``  240.4 ps            759.6 ps         20.9 ps             812.1 ps
+``p02``  80.8 ps             919.2 ps         21.3 ps             811.7 ps
+``p03``  50.4 ps             949.6 ps         19.5 ps             813.5 ps
+``p04``  51.7 ps             948.3 ps         20.9 ps             812.1 ps
+``p05``  96.2 ps             903.8 ps         21.8 ps             811.2 ps
+``p06``  76.4 ps             923.6 ps         21.9 ps             811.1 ps
+``p07``  110.8 ps            889.2 ps         21.6 ps             811.4 ps
+``p08``  83.4 ps             916.6 ps         19.8 ps             813.2 ps
+``p09``  62.3 ps             937.7 ps         20.7 ps             812.3 ps
+``p10``  53.0 ps             947.0 ps         20.9 ps             812.1 ps
+``p11``  127.4 ps            872.6 ps         21.7 ps             811.3 ps
+``p12``  56.9 ps             943.1 ps         22.4 ps             810.6 ps
+``p13``  144.9 ps            855.1 ps         21.4 ps             811.6 ps
+``p14``  58.1 ps             941.9 ps         22.0 ps             811.0 ps
+``p15``  485.9 ps            514.1 ps         259.8 ps            573.2 ps
+``p16``  306.3 ps            693.7 ps         67.1 ps             765.9 ps
+``p17``  90.9 ps             909.1 ps         397.1 ps            435.9 ps
+``p18``  -                   -                21.3 ps             811.7 ps
 =======  ==================  ===============  ==================  ===============
 
 Synthesis at 833 ps maps the arithmetic for delay, and placement and

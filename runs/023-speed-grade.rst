@@ -222,6 +222,8 @@ The starting utilization of release 2.0 is therefore 54.84%, over the
   68.5 ps later than without the wires. The stage slack table and the
   clone record read the database the same way, and with the SPEF the
   worst stage has +19.5 ps at ``p03`` instead of +35.1 ps at ``p06``.
+  The checks now read the extracted wires back (run record 030), and the
+  records and the README give the figures with the wires.
 * ``make offset-rule`` now proves only the offset word entering the FIFO
   (36 of 36 points, 568 registers). The FIFO and the port entries rest on
   the bench and on a checksum of their text.

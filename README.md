@@ -81,10 +81,10 @@ typical-only views and are estimates.
 | Utilization at start | 54% at RTL freeze, cells up to 10% more in release 2.0 | 54.84% at the floorplan | `make floorplan-check` |
 | Aspect ratio | about 1.6 | 1.603 (core 136.08 x 218.16 um) | flow |
 | SLVT share | at most 35% of cells | 9.3% | `make vt-share` |
-| Insertion delay | 350 ps on clk, 420 ps on clk_axil | 183.1 ps, 151.5 ps | `make clock-tree` |
-| Clock skew | at most 80 ps within and between clocks | 38.5 ps | `make clock-tree` |
+| Insertion delay | 350 ps on clk, 420 ps on clk_axil | 248.4 ps, 227.3 ps | `make clock-tree` |
+| Clock skew | at most 80 ps within and between clocks | 27.6 ps | `make clock-tree` |
 | Clock gating | throughout, each gate's test enable on scan_en | 75 gates (27 spare), all on scan_en | `make test-enable` |
-| Stage slack at SS | no stage negative | worst +35.1 ps at p06 | `make stage-slack` |
+| Stage slack at SS | no stage negative | worst +19.5 ps at p03 | `make stage-slack` |
 | Routing layers | signals M1 to M7, M8 and M9 power | met, signals on M2 to M7, no wire on M8 or M9 | sign-off `routing` |
 | Static IR drop | at most 2% per rail | 0.51% (estimate) | sign-off `ir` |
 | Scan | full scan, 8 chains | 8 chains of 926 or 927 flip-flops, spares included, 2 register copies holding their originals' values | `make scan-shift` |
