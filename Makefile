@@ -29,6 +29,7 @@ BASE_DEF      := $(BASE_DIR)/pnr/final.def
 PICTURE       := doc/images/$(DESIGN)_placed.png
 ROUTED_IMAGE  := doc/images/$(DESIGN)_routed.png
 UNIT_IMAGE    := doc/images/$(DESIGN)_units.png
+PLACED_UNITS  := doc/images/$(DESIGN)_placed_units.png
 
 RTL           := $(sort $(wildcard rtl/*.sv))
 SDC           := constraints/genipap_aqm.sdc
@@ -368,10 +369,11 @@ views-arcs: $(if $(filter $(VIEW_DIR),$(VIEW_CHECK_DIR)),$(VIEWS))
 # Picture and checks
 # ----------------------------------------------------------------------------
 
-.PHONY: picture routed-picture unit-picture early floorplan-check timing
+.PHONY: picture routed-picture unit-picture placed-unit-picture early floorplan-check timing
 picture: $(PICTURE)
 routed-picture: $(ROUTED_IMAGE)
 unit-picture: $(UNIT_IMAGE)
+placed-unit-picture: $(PLACED_UNITS)
 
 timing: $(PNR_DIR)/detail_place.odb
 	@for mode in func shift; do \
@@ -395,6 +397,12 @@ $(UNIT_IMAGE): $(PNR_DIR)/final.def flow/picture_units.py $(SETTINGS)
 	timeout 600 $(PYTHON_EXE) flow/picture_units.py $< $@ > $(LOG_DIR)/unit_picture.log 2>&1 \
 	  || { tail -5 $(LOG_DIR)/unit_picture.log; exit 1; }
 	@cat $(LOG_DIR)/unit_picture.log
+
+$(PLACED_UNITS): $(PNR_DIR)/detail_place.def flow/picture_units.py $(SETTINGS)
+	@mkdir -p $(dir $@) $(LOG_DIR)
+	timeout 600 $(PYTHON_EXE) flow/picture_units.py $< $@ > $(LOG_DIR)/placed_unit_picture.log 2>&1 \
+	  || { tail -5 $(LOG_DIR)/placed_unit_picture.log; exit 1; }
+	@cat $(LOG_DIR)/placed_unit_picture.log
 
 early: $(PNR_DIR)/detail_place.def
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $<
@@ -500,14 +508,17 @@ clean-pnr:
 
 .PHONY: test model-test bench signoff-ci signoff
 
-# The bench runs on both levels
-test: model-test
-	$(MAKE) --no-print-directory bench LEVEL=genipap_aqm
-	$(MAKE) --no-print-directory bench LEVEL=genipap_aqm_sq
+# The bench runs on both levels, side by side with make -j
+.PHONY: bench-genipap_aqm bench-genipap_aqm_sq
+test: model-test bench-genipap_aqm bench-genipap_aqm_sq
+
+bench-genipap_aqm bench-genipap_aqm_sq:
+	$(MAKE) --no-print-directory bench LEVEL=$(@:bench-%=%)
 
 model-test:
 	python3 model/test_model.py
-	python3 model/aqm_model.py check tests/cases/*
+	python3 model/aqm_model.py check $(patsubst %/beats.hex,%,$(wildcard tests/cases/*/beats.hex))
+	python3 model/make_map_cases.py --check
 
 # The bench runs at the clock period of the level's design file, on the
 # level's top
@@ -713,9 +724,13 @@ patch-estimate: $(ECO_DIR)/operations.tcl $(ECO_DIR)/used.txt $(BASE_DB) flow/ec
 	  > /dev/null || { tail -20 $(LOG_DIR)/patch_estimate.log; exit 1; }
 	@grep -h "^Function" $(LOG_DIR)/patch_estimate.log
 
-# The sign-off checks that need only the sources
+# The sign-off checks that need only the sources. The derivative's
+# coverage and mutants run in its own sign-off runs, to keep CI short.
+comma             := ,
+SIGNOFF_CI_CHECKS := $(if $(filter genipap_aqm,$(LEVEL)),lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,lock$(comma)design$(comma)bench)
+
 signoff-ci:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci
 
 # ============================================================================
 # Own checks
@@ -807,6 +822,28 @@ POWER_RUN_DIR ?= $(BUILD)/signoff/$(DESIGN)
 POWER_RUN     ?=
 POWER_DIR     := $(CHECK_DIR)/power
 POWER_LIMITS  := signoff/$(DESIGN).limits.toml
+
+# Global route usage around the map banks, from the router's guides of the
+# global route database as it stands
+GUIDE_DIR := $(CHECK_DIR)/guides
+
+.PHONY: port-paths
+port-paths:
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_DB=$(CHECK_DB) $(call PNR_RUN,scripts/port_paths.tcl,$(CHECK_DIR)/port_paths.log) > /dev/null \
+	  || { tail -5 $(CHECK_DIR)/port_paths.log; exit 1; }
+	@grep -h "^port paths:" $(CHECK_DIR)/port_paths.log
+
+.PHONY: guide-usage
+guide-usage:
+	@test -f $(PNR_DIR)/global_route.odb || { echo "guide usage: FAIL, no $(PNR_DIR)/global_route.odb"; exit 1; }
+	@mkdir -p $(GUIDE_DIR)
+	@CHECK_DB=$(PNR_DIR)/global_route.odb GUIDE_DEF=$(GUIDE_DIR)/global_route.def \
+	  GUIDE_FILE=$(GUIDE_DIR)/global_route.guide \
+	  $(call PNR_RUN,scripts/write_guides.tcl,$(GUIDE_DIR)/write_guides.log) > /dev/null \
+	  || { tail -5 $(GUIDE_DIR)/write_guides.log; exit 1; }
+	python3 scripts/guide_usage.py --guides $(GUIDE_DIR)/global_route.guide --def $(GUIDE_DIR)/global_route.def \
+	  --adjustments "$$(echo 'source flow/settings.tcl; puts $$layer_adjustments' | tclsh)"
 
 .PHONY: power-breakdown
 power-breakdown:

@@ -58,7 +58,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 130,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +period_ns=0.833",

@@ -6,6 +6,11 @@
 // test tasks, so that the synchronizers and the bench model see the same edge.
 // verilator lint_off INITIALDLY
 
+// Level under test: genipap_aqm or genipap_aqm_sq, which share their ports
+`ifndef AQM_DUT
+`define AQM_DUT genipap_aqm
+`endif
+
 module genipap_aqm_tb;
 
   timeunit 1ns;
@@ -16,13 +21,18 @@ module genipap_aqm_tb;
   // ==========================================================================
 
   localparam int MaxBeats        = 131072;
-  localparam int MaxRecords      = 4096;
+  localparam int MaxRecords      = 16384;
   localparam int MaxFrames       = 64;
   localparam int MaxErrors       = 256;
-  localparam int MaxSegmentBeats = 131072;
+  localparam int MaxPatternBeats = 16384;
+  localparam int MaxSegmentBeats = 2228224;
   localparam int History         = 4096;
   localparam int MaxLatency      = 17;
   localparam real MinGpixels     = 3.9;
+
+  localparam int WordBeats       = 16 * 256;
+  localparam int ThrottlePeriod  = 7;
+  localparam int StallMinCycles  = 12000;
 
   localparam logic [11:0] AddrId         = 12'h000;
   localparam logic [11:0] AddrControl    = 12'h004;
@@ -115,7 +125,7 @@ module genipap_aqm_tb;
   logic        irq;
   logic [7:0]  scan_out;
 
-  genipap_aqm dut (
+  `AQM_DUT dut (
     .clk               (clk),
     .rst_n             (rst_n),
     .axil_rst_n        (axil_rst_n),
@@ -363,6 +373,9 @@ module genipap_aqm_tb;
   logic [32:0] case_offsets     [0:MaxRecords-1];
   logic [31:0] case_frame_beats [0:MaxFrames-1];
   logic [31:0] case_errors      [0:MaxErrors-1];
+  logic [83:0] case_patterns    [0:MaxPatternBeats-1];
+  logic [31:0] case_rules       [0:MaxFrames-1];
+  bit          case_generated;
 
   string case_root = "tests/cases";
   int    case_frames;
@@ -608,7 +621,7 @@ module genipap_aqm_tb;
             expected_offsets.push_back(case_offsets[frame_first_offset[seg_frame_case[p]] + o]);
           frames_pushed++;
         end
-        beat = case_beats[seg_beat[drive_position]];
+        beat = case_beat(seg_beat[drive_position]);
         s_axis_pix_tvalid <= 1'b1;
         s_axis_pix_tdata  <= beat[79:0];
         if (drive_position >= clean_from) begin
@@ -679,7 +692,7 @@ module genipap_aqm_tb;
 
   task automatic load_case(input string name);
     string dir;
-    int    beat, record, offset;
+    int    beat, record, offset, file;
     dir = {case_root, "/", name, "/"};
     $readmemh({dir, "header.hex"}, case_header);
     case_frames       = int'(case_header[0]);
@@ -687,11 +700,25 @@ module genipap_aqm_tb;
     case_record_total = int'(case_header[2]);
     case_offset_total = int'(case_header[3]);
     case_error_total  = int'(case_header[4]);
-    if (case_frames < 1 || case_frames > MaxFrames || case_beat_total > MaxBeats ||
+
+    // A case with a rule file keeps block patterns instead of its beats
+    file = $fopen({dir, "rule.hex"}, "r");
+    case_generated = file != 0;
+    if (case_generated) $fclose(file);
+
+    if (case_frames < 1 || case_frames > MaxFrames || (!case_generated && case_beat_total > MaxBeats) ||
         case_record_total > MaxRecords || case_offset_total > MaxRecords || case_error_total > MaxErrors)
       fail($sformatf("case %0s: header out of the bench's range", name));
     $readmemh({dir, "settings.hex"}, case_settings);
-    $readmemh({dir, "beats.hex"}, case_beats);
+    if (case_generated) begin
+      $readmemh({dir, "rule.hex"}, case_rules);
+      $readmemh({dir, "patterns.hex"}, case_patterns);
+      for (int f = 0; f < case_frames; f++)
+        if (case_rules[f][23:16] == 0 || int'(case_rules[f][23:16]) * 256 > MaxPatternBeats)
+          fail($sformatf("case %0s: frame %0d has %0d patterns", name, f, case_rules[f][23:16]));
+    end else begin
+      $readmemh({dir, "beats.hex"}, case_beats);
+    end
     $readmemh({dir, "records.hex"}, case_records);
     $readmemh({dir, "offsets.hex"}, case_offsets);
     $readmemh({dir, "frame_beats.hex"}, case_frame_beats);
@@ -720,6 +747,20 @@ module genipap_aqm_tb;
     $display("case %0s: %0d frames, %0d beats, %0d records, %0d offset beats, %0d errors", name,
              case_frames, case_beat_total, case_record_total, case_offset_total, case_error_total);
   endtask
+
+  // Beat of the loaded case, for a pattern case the beat of the pattern that
+  // the frame's rule picks for the block: (step x block + start) mod count
+  function automatic logic [83:0] case_beat(int index);
+    int          f, position, pattern;
+    logic [31:0] rule;
+    if (!case_generated) return case_beats[index];
+    f = 0;
+    while (f + 1 < case_frames && index >= frame_first_beat[f + 1]) f++;
+    position = index - frame_first_beat[f];
+    rule     = case_rules[f];
+    pattern  = (int'(rule[15:8]) * (position / 256) + int'(rule[7:0])) % int'(rule[23:16]);
+    return {2'b00, position == 0, position % 256 == 255, case_patterns[pattern * 256 + position % 256][79:0]};
+  endfunction
 
   function automatic logic [31:0] size_word(int f);
     return {9'd0, case_settings[f][14:8], 9'd0, case_settings[f][6:0]};
@@ -1041,6 +1082,69 @@ module genipap_aqm_tb;
     join
     finish_run();
     report_latency();
+
+    run_throttled_full_frame();
+  endtask
+
+  // Offset ready high for one cycle in every period until a count of offset
+  // beats has been sent
+  task automatic throttle_offsets(input int period, input int beat_count);
+    while (offsets_received < beat_count) begin
+      offset_ready_mode = (cycle % period == 0) ? ReadyHigh : ReadyLow;
+      @(negedge clk);
+    end
+    offset_ready_mode = ReadyHigh;
+  endtask
+
+  // A 120 x 68 frame normalized at one offset beat in seven cycles while the
+  // next frame streams at full rate. At one beat in four the normalization
+  // would end about when the next frame's word 1 is complete, so the slower
+  // rate is used to keep the reads going while words 0 to 2 are written.
+  task automatic run_throttled_full_frame();
+    int next_start, first_offset, word_0, word_1, word_2, old_last;
+    drive_enable = 1'b0;
+    load_case("full_frame");
+    if (case_frames != 2 || frame_blocks[0] != 8160 || frame_blocks[1] <= 48)
+      fail("full_frame case needs a 120 x 68 frame and a next frame of more than three words");
+    schedule.delete();
+    schedule = '{0, 1};
+    start_segment_with_settings(1'b1);
+    fork settings_manager(); join_none
+
+    // The long segment gets the watchdog's allowance again on top of one
+    // cycle for each of its beats
+    watchdog_limit += cycle + seg_length;
+
+    gap_percent       = 0;
+    record_ready_mode = ReadyHigh;
+    offset_ready_mode = ReadyHigh;
+    drive_enable      = 1'b1;
+    first_offset = -1;
+    word_0       = -1;
+    word_1       = -1;
+    word_2       = -1;
+    old_last     = -1;
+    fork
+      wait_segment_done();
+      throttle_offsets(ThrottlePeriod, seg_offset_start[1]);
+      while (old_last < 0 || word_2 < 0) begin
+        @(negedge clk);
+        if (first_offset < 0 && offsets_received > 0) first_offset = cycle;
+        if (word_0 < 0 && records_received >= seg_record_start[1] + 16) word_0 = cycle;
+        if (word_1 < 0 && records_received >= seg_record_start[1] + 32) word_1 = cycle;
+        if (word_2 < 0 && records_received >= seg_record_start[1] + 48) word_2 = cycle;
+        if (old_last < 0 && offsets_received >= seg_offset_start[1]) old_last = cycle;
+      end
+    join
+    finish_run();
+
+    next_start = handshake_cycle[seg_frame_start[1]];
+    $display("throttled normalization: frame 1 starts at clk edge %0d; from there frame 0's first offset beat at %0d, frame 1's 16th record at %0d, 32nd at %0d and 48th at %0d, frame 0's last offset beat at %0d",
+             next_start, first_offset - next_start, word_0 - next_start, word_1 - next_start, word_2 - next_start,
+             old_last - next_start);
+    if (word_2 >= old_last)
+      fail($sformatf("frame 0's normalization ended at clk edge %0d, before frame 1's word 2 was complete at %0d",
+                     old_last, word_2));
   endtask
 
   // Records and offsets waiting, mid-block of frame 1, register read in flight
@@ -1448,6 +1552,66 @@ module genipap_aqm_tb;
     finish_run();
   endtask
 
+  task automatic run_narrow();
+    run_case("narrow", 20, ReadyHigh, ReadyRandom);
+    run_partial_words();
+  endtask
+
+  // Offsets of frame p held from before its normalization until frame p + 1
+  // waits at its last block. Frame p has at most nine offset beats, which
+  // the offset FIFO and output entries store, so every one of its map reads
+  // is done and only the rule for a frame's last block may stop the input.
+  // The skid register takes the last block's first beat, so the stop shows
+  // at the port from its second beat.
+  task automatic hold_over_next_frame(input int p);
+    int last_block;
+    if (frame_offset_beats[seg_frame_case[p]] > 9) fail($sformatf("segment frame %0d has more than nine offset beats", p));
+    while (offsets_received < seg_offset_start[p] || handshake_cycle[seg_frame_start[p]] < 0) @(negedge clk);
+    if (records_received >= seg_record_start[p + 1])
+      fail($sformatf("bench could not hold the offsets of segment frame %0d before its normalization", p));
+    offset_ready_mode = ReadyLow;
+    last_block = seg_frame_start[p + 2] - 256;
+    while (handshake_cycle[last_block - 1] < 0) begin
+      @(negedge clk);
+      if (cycle - last_handshake > 2000)
+        fail($sformatf("input stopped at beat %0d of %0d of segment frame %0d, while every map read of frame %0d was done",
+                       beats_accepted - seg_frame_start[p + 1], seg_frame_start[p + 2] - seg_frame_start[p + 1], p + 1, p));
+    end
+    wait_cycles(2000);
+    if (handshake_cycle[last_block + 1] >= 0)
+      fail($sformatf("second beat of the last block of segment frame %0d accepted before the last offset beat of frame %0d",
+                     p + 1, p));
+    if (!qp_valid) fail($sformatf("no offset of segment frame %0d waiting while m_axis_qp_tready was low", p));
+    $display("partial words: segment frame %0d streamed to its last block, beat %0d, with the offsets of frame %0d held",
+             p + 1, beats_accepted - seg_frame_start[p + 1], p);
+    offset_ready_mode = ReadyHigh;
+  endtask
+
+  // Frames of 1 to 50 blocks back to back, none a multiple of a map word.
+  // The offsets of the 3 x 2 and the 17 x 1 frame are held over the frame
+  // that follows each.
+  task automatic run_partial_words();
+    drive_enable = 1'b0;
+    load_case("partial");
+    if (case_frames != 6) fail("partial case needs six frames");
+    schedule.delete();
+    for (int f = 0; f < case_frames; f++) schedule.push_back(f);
+    start_segment_with_settings(1'b1);
+    fork settings_manager(); join_none
+    gap_percent       = 0;
+    record_ready_mode = ReadyHigh;
+    offset_ready_mode = ReadyHigh;
+    drive_enable      = 1'b1;
+    fork
+      wait_segment_done();
+      begin
+        hold_over_next_frame(1);
+        hold_over_next_frame(3);
+      end
+    join
+    finish_run();
+  endtask
+
   task automatic run_settings();
     load_case("settings");
     if (case_frames < 6) fail("settings case needs six frames");
@@ -1502,6 +1666,57 @@ module genipap_aqm_tb;
           fail($sformatf("the input did not stop on a map write waiting for the old frame's reads (%0d of %0d beats)",
                          beats_accepted, case_beat_total));
         $display("input stopped at beat %0d of %0d with the old frame's offsets held", beats_accepted, case_beat_total);
+        if (!qp_valid) fail("no offset of frame 0 waiting while m_axis_qp_tready was low");
+        offset_ready_mode = ReadyHigh;
+      end
+    join
+    finish_run();
+
+    run_word_stall();
+  endtask
+
+  // Both frames again, with the wide frame's offsets held once it has sent
+  // four beats. Its reads then reach past the next frame's word 2, so the
+  // next frame crosses at least two map word boundaries in the stall before
+  // a word that is still unread stops it.
+  task automatic run_word_stall();
+    int next_start, stall_start, stall_end, beats_start, beats_end, crossed, last_beats;
+    drive_enable = 1'b0;
+    schedule.delete();
+    schedule = '{0, 1};
+    start_segment_with_settings(1'b1);
+    fork settings_manager(); join_none
+    gap_percent       = 0;
+    offset_ready_mode = ReadyLow;
+    drive_enable      = 1'b1;
+    next_start = seg_frame_start[1];
+    fork
+      wait_segment_done();
+      begin
+        wait_handshake(next_start);
+        while (!qp_valid) @(negedge clk);
+        wait_cycles(100);
+        offset_ready_mode = ReadyHigh;
+        while (offsets_received < 4) @(negedge clk);
+        offset_ready_mode = ReadyLow;
+        wait_cycles(2);
+
+        stall_start = cycle;
+        beats_start = beats_accepted - next_start;
+        do begin
+          last_beats = beats_accepted;
+          wait_cycles(2000);
+        end while (beats_accepted != last_beats);
+        stall_end = cycle;
+        beats_end = beats_accepted - next_start;
+        crossed   = (beats_end - 1) / WordBeats - (beats_start - 1) / WordBeats;
+        $display("word stall: offsets held after %0d beats of frame 0 from clk edge %0d to %0d (%0d cycles); frame 1 beats accepted %0d at the start and %0d at the end, %0d word boundaries crossed",
+                 offsets_received, stall_start, stall_end, stall_end - stall_start, beats_start, beats_end, crossed);
+        if (stall_end - stall_start <= StallMinCycles)
+          fail($sformatf("offset stall of %0d cycles, not more than %0d", stall_end - stall_start, StallMinCycles));
+        if (crossed < 2) fail($sformatf("frame 1 crossed %0d word boundaries in the offset stall", crossed));
+        if (beats_end >= frame_beat_count[1] - 256)
+          fail("the input stopped at the last block of frame 1, not on a map word waiting for frame 0's reads");
         if (!qp_valid) fail("no offset of frame 0 waiting while m_axis_qp_tready was low");
         offset_ready_mode = ReadyHigh;
       end
@@ -1852,7 +2067,7 @@ module genipap_aqm_tb;
       "axil_reset":   run_axil_reset();
       "both_resets":  run_both_resets();
       "errors":       run_errors();
-      "narrow":       run_case("narrow", 20, ReadyHigh, ReadyRandom);
+      "narrow":       run_narrow();
       "settings":     run_settings();
       "large":        run_large();
       "corner":       run_case("corner", 0, ReadyRandom, ReadyHigh);

@@ -10,6 +10,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench}
 rtl=${BENCH_RTL:-rtl}
+dut=${BENCH_DUT:-genipap_aqm}
 period=${PERIOD_NS:-1.0}
 jobs=${JOBS:-2}
 
@@ -59,7 +60,7 @@ mkdir -p "$build/logs"
 cd "$root" || exit 2
 if [ "${BENCH_NO_BUILD:-0}" != 1 ]; then
   verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j "$jobs" \
-    --top-module genipap_aqm_tb -Mdir "$build/obj" -o genipap_aqm_tb \
+    --top-module genipap_aqm_tb -Mdir "$build/obj" -o genipap_aqm_tb "+define+AQM_DUT=$dut" \
     "$rtl"/*.sv tb/models/*.v tb/genipap_aqm_tb.sv tb/aqm_tb_*.sv \
     > "$build/logs/build.log" 2>&1
   status=$?
