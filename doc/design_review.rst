@@ -425,3 +425,73 @@ done and the run or check that covers each.
        is tabled in specification section 11.3.
      - ``make stage-slack`` and the stage slack record of run 028, sign-off
        ``slack`` at SS.
+
+7. Square derivative
+====================
+
+The derivative ``genipap_aqm_sq`` keeps release 2.0's function and
+boundary budgets with two 256x256 map macros and a square outline. Its
+plan (specification, section 12) was reviewed in the same way. The
+following table gives the findings, what was done and the run or check
+that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A 120 x 68 frame is normalized while rate control takes one offset
+       beat in four, so bank 0 is read once every 32 cycles. The next
+       frame's word 0 is written about 4,113 cycles into that frame, and a
+       word served from the macro output over its four requests takes the
+       new frame's data, so up to 12 offsets are wrong.
+     - Major
+     - Every request reads its word from the macro again, and the quarter
+       is selected only in the cycle after the read (specification,
+       section 12.3).
+     - Bench ``+test=backpressure``, whose last part takes a 120 x 68
+       frame's offsets one beat in seven cycles while the next frame's
+       words 0 to 2 are written, on the RTL and netlists of both levels.
+       Seen to fail with the fix taken out
+       (``tests/faults/map_output_reused.patch``, run record 030).
+   * - D2
+     - The offset stream stalls early in a 120 x 68 frame's
+       normalization. The next frame's word 2 completes and waits on the
+       interlock, and block 48, admitted while nothing waited, writes its
+       log into the gather register over word 2.
+     - Major
+     - A block is admitted only while no finished word waits on the
+       interlock and the word that takes the next log may be written
+       (specification, section 12.4).
+     - Bench ``+test=large``, whose last part holds the offsets for more
+       than 12,000 cycles while the next frame crosses three word
+       boundaries, on both levels. Seen to fail with the fix taken out
+       (``tests/faults/map_admission_unchecked.patch``, run record 030).
+   * - D3
+     - At 62% starting utilization the square would be about 161 um a
+       side, with about 12 of 17 points of area saved by utilization
+       alone, and eleven times the pin density at the map macros' edges.
+     - Major
+     - The square keeps 54% starting utilization: 171.504 x 172.800 um,
+       29,635.9 um2, 53.96% at the floorplan (run 030).
+     - ``make floorplan-check LEVEL=genipap_aqm_sq`` in CI, and the
+       locked die area limit of 30,500 um2.
+   * - D4
+     - Partial words: a frame's last word holds fewer than sixteen logs
+       (1 x 1, 3 x 2, 17 x 1 blocks), and the previous frame's partial last
+       word is never read four times, so a word interlock counting four
+       reads would never free it.
+     - Major
+     - A frame's last log writes the partial word, and a word counts as
+       read once all of the frame's requests are read (specification,
+       section 12.2). The existing ``core_reset`` run found the second
+       case on the first RTL, and the interlock was mended before it
+       landed.
+     - Bench ``+test=narrow``, whose last part streams 1 x 1, 3 x 2,
+       25 x 2, 17 x 1, 13 x 3 and 1 x 1 frames back to back with two
+       frames' offsets held, and ``+test=core_reset``.

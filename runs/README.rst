@@ -43,6 +43,9 @@ Run  Record                  Stage reached    WNS (ps)   TNS (ps)  Hold (ps)  Ov
 027  023-speed-grade         final            +20.1      0         +6.5       0         0          7,141.0
 028  023-speed-grade         sign-off PASS    +20.3      0         +7.0       0         0          7,142.3
 029  023-speed-grade         release PASS     +20.3      0         +7.0       0         0          7,142.3
+030  030-square-derivative   global_route     +19.9      0         +6.0       0         n/a        7,387.2
+031  030-square-derivative   partial PASS     n/a        n/a       n/a        n/a       n/a        n/a
+032  030-square-derivative   sign-off PASS    +20.3      0         +7.0       0         0          7,142.3
 ===  ======================  ===============  =========  ========  =========  ========  =========  ==========
 
 From run 003 on, WNS and hold are the sign-off figures after extraction
@@ -76,7 +79,13 @@ report, with router markers as the DRC count and hold at FF in mode
 ``clocks`` and ``electrical`` checks, and failed ``crossings``. Run 028 is
 the whole sign-off with ``--record``, which passed, and run 029 is
 release 2.0 from a clean clone of commit 89a3f98, the whole sign-off at
-the release bars, which passed. The standard-cell power of every whole run from 009 on is
+the release bars, which passed. Runs 030 to 032 are the first step of the
+square derivative ``genipap_aqm_sq``. Run 030 took the derivative to
+global route, its figures the flow's at that stage (hold at FF, area
+without its 8,395.0 um2 of macros). Run 031 is the derivative's sign-off
+``design``, ``bench``, ``coverage`` and ``mutants`` alone, and run 032 the
+whole sign-off of ``genipap_aqm`` from the level-aware flow, which rebuilt
+release 2.0's layout unchanged. The standard-cell power of every whole run from 009 on is
 tabled by class and unit in ``power/``, where it could be rebuilt.
 The main figures of the last sign-off run stand in ``signoff.csv``, written
 by the sign-off command with ``--record``.

@@ -15,8 +15,10 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 Release 2.0 is commit 89a3f98, the 1.2 GHz grade: `clk` at 833 ps, 4.8
 Gpixel/s, with the function of release 1.4 and the pins, pin order and
-outline of release 1.0. The later commits change only documents and the
-clock gating table's generator. Its stream ports take the late ready and
+outline of release 1.0. The later commits add the square derivative
+below, make the flow's scripts serve both levels and mend the timing
+checks, which now read the routed wires; they rebuild release 2.0's layout
+unchanged, and its whole sign-off passed again as run 032. Its stream ports take the late ready and
 valid inputs into a few flip-flops only, the frame sum moves to a stage
 after the record, and synthesis, repair and threshold recovery close every
 stage at 833 ps without a multicycle path (specification, section 11).
@@ -59,12 +61,32 @@ Release 1.0 is commit 607694b (run 009, `SIGNOFF PASS`). `make
 release-1.0` builds its layout from that commit, for the frozen check. Its
 record is [runs/009-release-1.0.rst](runs/009-release-1.0.rst).
 
+## Square derivative
+
+`genipap_aqm_sq` is a second level built from the same RTL units for a
+chip with a square slot for each engine and no memory deeper than 256
+words. It has release 2.0's function, ports, clocks, modes, port budgets
+and targets, with the map in two `fakeram7_256x256` macros of sixteen
+logs to a word, filled through a gather register, and a square outline
+of 171.504 x 172.800 um (specification, section 12). The following table
+gives what is closed and open at each level.
+
+| Level | Closed | Open | Figures from |
+|---|---|---|---|
+| `genipap_aqm` | Release 2.0, signed off: SIGNOFF PASS in run 032, record equal to run 029, frozen boundary 4 of 4, own checks 9 of 9 | nothing | commit 4093c83 (run 032), the layout of release 2.0 (89a3f98) |
+| `genipap_aqm_sq` | RTL; the bench's twelve runs on the RTL, with D1, D2 and partial-word stimulus; sign-off `design`, `bench`, `coverage` and `mutants` (run 031); placed and globally routed trial: +16.0 ps placed, +19.9 ps and 0 overflow at global route, 7,387.2 um2 (run 030) | routing and closure (1,656 hold buffers on the map inputs; a routed trial stopped on hold at FF), netlist simulation, timing, power and layout sign-off, records, views, release 3.0 | commit 6da8f89 (run 030), 4093c83 (run 031) |
+
+The derivative's record is
+[runs/030-square-derivative.rst](runs/030-square-derivative.rst).
+
 ## Targets
 
 The targets of the specification and of release 2.0 are given below with
-the figures of run 029 (equal to run 028) and the check that gave each. Runs are recorded in
-[runs/](runs/README.rst). Figures through the SRAMs rest on their
-typical-only views and are estimates.
+the figures of run 029 (equal to run 028 and run 032) and the check that
+gave each. The insertion, skew and stage slack figures are those of the
+mended checks, which read the routed wires, on the same layout in run
+032. Runs are recorded in [runs/](runs/README.rst). Figures through the
+SRAMs rest on their typical-only views and are estimates.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
@@ -92,7 +114,7 @@ typical-only views and are estimates.
 | DRC and LVS | none beyond a stock block's | 0 and 0 | sign-off `drc`, `lvs` |
 | Equivalence | final netlist equal to the RTL | proved, copies included | `make equiv-final`, sign-off `equiv` |
 | Offset rule | equal to release 1.3's for every product and CLIP | proved on the word entering the offset FIFO, 36 of 36 points, 568 registers paired | `make offset-rule` |
-| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks | run 029 |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks (run 029); again 31 checks without the release bars (run 032) | runs 029, 032 |
 | Boundary from 1.1 on | ports, pins, pin order and outline of release 1.0 | kept, 4 of 4 items | sign-off `frozen` |
 | Abstract | M1 to M7 covered, equal to release 1.2's written the same way | equal, 316 pins, 73 obstructions on 9 layers | `make views-lef` |
 | Spare cells, release 1.2 on | about 1.5% of placed cells, clusters within about 20 um of every unit | 660 (1.4%) in 25 clusters, each unit with clusters within 20 um, none used | spare cell record |
@@ -116,9 +138,17 @@ which is the project's sign-off. The Python packages are pinned in
 which the steps that import them run first and which calls pip again only
 after the file changes.
 
-The test command runs the model's self-test and all twelve testbench runs:
+The test command runs the model's self-test and all twelve testbench runs
+on both levels, `genipap_aqm` and the square derivative:
 
-    make test
+    make -j 3 test
+
+Every flow target below builds `genipap_aqm` in `build/`, or with
+`LEVEL=genipap_aqm_sq` the derivative in `build/genipap_aqm_sq/`, for
+example `make place LEVEL=genipap_aqm_sq`. For the derivative the
+placement reports `make port-paths`, `make guide-usage` and `make
+placed-unit-picture` give the worst port paths, the global route usage
+around the map banks and the picture by unit.
 
 The flow runs by stage, each stage rerun only when the content of its
 inputs changes:
