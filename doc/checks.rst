@@ -101,8 +101,9 @@ stages (``detail_route``, ``eco``, ``recover`` and ``final``).
 The layout checks read the latest database of the flow, or the one named
 by ``CHECK_DB``. Parasitics are read from the SPEF of the same name beside
 the database when it exists, or from ``CHECK_SPEF``. A routed database
-without a SPEF is extracted with the platform's rules, and any other is
-estimated from placement. The verdicts of the two timing checks name the
+without a SPEF is extracted with the platform's rules, and the extracted
+wires are written to a SPEF and read back, since the timer does not see
+them otherwise. Any other database is estimated from placement. The verdicts of the two timing checks name the
 database and the source of its parasitics.
 
 Timing is read in the ``func`` mode of ``constraints/genipap_aqm.sdc`` at
@@ -130,9 +131,11 @@ does not end in ``_L``, ``_R`` or ``_SL`` fails the check.
 The sinks of a clock are the register clock pins that it reaches, flip-flops
 and the ``clk`` pins of the six SRAM macros alike. Clock gates are part of
 the tree and are not sinks. The arrival at a sink is its rising arrival in
-the late analysis, less the arrival at the ``clk`` port, so the driver
-outside the block is not counted. Delay inside a macro behind its pin is
-not counted either. ``clk_axil`` rises with ``clk``, so its arrivals count
+the late analysis, less the arrival at the ``clk`` port. That arrival is
+the ideal edge, so the delay of the driving cell that the sign-off
+limits set on every port (``BUFx2_ASAP7_75t_R``, 16.2 ps on run 028's
+database) is counted in the insertion. Delay inside a macro behind its pin
+is not counted. ``clk_axil`` rises with ``clk``, so its arrivals count
 from the same port edge through the divider's gate.
 
 ==========  ===============================================================

@@ -507,7 +507,7 @@ shift      ``scan_en`` = 1, ``clk`` at 100 MHz, both resets inactive
 Every clock gate has its test enable on ``scan_en``, so every register
 shifts on ``clk`` in the ``shift`` mode. Eight scan chains are stitched
 after global placement, between ``scan_in[i]`` and ``scan_out[i]``, with
-925 or 926 flip-flops each, the spare flip-flops included. Each chain takes one vertical stripe of the
+926 or 927 flip-flops each in release 2.0, the spare flip-flops included. Each chain takes one vertical stripe of the
 core with an equal count of flip-flops. Within a stripe the flip-flops
 behind one clock gate, or on the free ``clk`` tree, are chained together,
 each group from bottom to top or back in turn, ordered by mean height. A

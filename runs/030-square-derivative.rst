@@ -156,6 +156,33 @@ The macros' 50 ps hold at every corner meets write data from flip-flops
 whose clock the SRAM's own gate does not delay. This is the largest cost
 of the wide words and the first item for the closure.
 
+The targets of step two with the figures of run 030 at global route are
+given in the following table. Figures that need the routed layout or the
+sign-off were not measured in this step.
+
+============================  =====================  ====================================
+Target                        Limit                  Run 030, global route
+============================  =====================  ====================================
+Setup at SS                   at least +15 ps        +19.9 ps (flow estimate)
+Hold at SS and FF             at least 0             +18.2 ps at SS, +6.0 ps at FF
+Stage slack                   none negative          not measured before routing
+Record latency, throughput    17 cycles, 4.78 Gp/s   17 cycles, 4.80 Gpixel/s (RTL bench)
+``clk`` insertion             at most 350 ps         198.6 to 265.4 ps (flow estimate)
+``clk_axil`` insertion        at most 420 ps         209.6 to 254.4 ps
+Skew                          at most 80 ps          66.8 ps, latest less earliest sink
+SLVT                          at most 35%            30.4% before threshold recovery
+Power                         at most 33.0 mW        not measured before routing
+IR drop                       at most 2% per rail    not measured before routing
+Signal layers                 M1 to M7               M2 to M7 set for signals and clocks
+Spares                        about 1.5%, 20 um      644, 1.43%, every unit within 20 um
+Cell area                     at most 7,600 um2      7,387.2 um2
+Die area                      at most 30,500 um2     29,635.9 um2
+============================  =====================  ====================================
+
+The flow's clock spread of 66.8 ps is ``genipap_aqm``'s at the same
+stage (67.7 ps), for which the clock tree check gives 27.6 ps of skew on
+the routed layout.
+
 6. Bench
 ========
 
@@ -203,7 +230,16 @@ as before. The bench now takes about 120 s on RTL, 110 s of it in
 
 Each map fix was taken out of a copy of the derivative's RTL by the patches
 in ``tests/faults``, which the derivative's sign-off configuration lists
-as faults that the bench must catch.
+as faults that the bench must catch. The bench was first run on patched
+copies by hand, with the results in the following table. The sign-off's
+own ``faults`` check then planted both in copies of the project (``signoff
+run signoff/genipap_aqm_sq.toml --only faults`` on commit a17a8c0) and
+passed 2 of 2.
+
+.. code-block:: text
+
+   map_admission_unchecked pass caught by bench:run/test=large,period_ns=0.833: %Error: aqm_map_wide.sv:192: Assertion failed in genipap_aqm_tb.dut.u_map: aqm_map_wide: log arrived while a finished word waits in the gather register
+   map_output_reused pass caught by bench:run/test=backpressure,seed=3,period_ns=0.833: BENCH FAIL: offset beat 1174, segment frame 0 (case frame 0), beat 1174 of the frame: expected 0xf60700f9 tlast 0, got 0x0c04fdf6 tlast 0
 
 =============================  =================================================================
 Patch                          Result on the derivative's RTL
