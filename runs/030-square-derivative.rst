@@ -326,6 +326,12 @@ Its figures equal run 029's: setup +20.3 ps at SS, hold +7.0 ps at FF,
 31.27 mW, 7,142.3 um2 and 4.80 Gpixel/s. The 120 x 68 frame ran on both
 netlists from all four starts.
 
+CI (``.ci/run``) passed on a clean clone of commit a17a8c0 in 12.5
+minutes: the model, the bench of both levels (12 of 12 each), the entry
+checks of both levels, and the flow of each level through global
+placement with the CI checks, equivalence with the RTL, the early sign-off
+and the floorplan check.
+
 10. Misses and weaknesses
 =========================
 
