@@ -63,8 +63,9 @@ SLVT share           23.4%                    19.2%
 ===================  =======================  =========================
 
 ``u_map`` grows by the 256-bit gather register, the 8-to-1 select of the
-read quarter and the per-word compares. The other units differ by the
-synthesizer's choices at the new boundary, within 2.5% each.
+read quarter and the per-word compares. ``u_normalize``, which takes the
+read data behind that select, has 343 more cells (8%), and the other
+units differ by the synthesizer's choices, within 2.5% each.
 
 4. Floorplan
 ============
@@ -267,14 +268,14 @@ database on pin loads alone. ``scripts/timing_setup.tcl`` now writes and
 reads the extracted SPEF. On the same layout the figures move as in the
 following table, all still within their limits.
 
-========================  =================  =================
-Figure                    Read without wires With wires
-========================  =================  =================
-clk insertion             183.1 ps           248.4 ps
-clk_axil insertion        151.5 ps           227.3 ps
-Skew, both clocks         38.5 ps            27.6 ps
-Worst stage               +35.1 ps, p06      +19.5 ps, p03
-========================  =================  =================
+==================  ===================  ==============
+Figure              Read without wires   With wires
+==================  ===================  ==============
+clk insertion       183.1 ps             248.4 ps
+clk_axil insertion  151.5 ps             227.3 ps
+Skew, both clocks   38.5 ps              27.6 ps
+Worst stage         +35.1 ps, p06        +19.5 ps, p03
+==================  ===================  ==============
 
 The worst setup paths of run 028 launch at 230.0 to 243.0 ps. Of the
 worst path's launch, the port's modelled driver gives 16.2 ps, the late
