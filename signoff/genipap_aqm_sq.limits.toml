@@ -105,10 +105,11 @@ figure = "bench_max_record_latency_cycles"
 max    = 17
 
 # ------------------------------------------------------------------------------
-# Square outline at 54% starting utilization, held to this ceiling until its
-# RTL freeze fixes it
+# Square outline of 171.504 x 172.800 um at 54% starting utilization, fixed
+# at RTL freeze
 # ------------------------------------------------------------------------------
 
 [[goal]]
 figure = "die_area_um2"
-max    = 30500
+min    = 29630
+max    = 29640
