@@ -88,12 +88,16 @@ set clock_root [[[$block findBTerm clk] getNet] getName]
 set clock_master [$db findMaster [lindex $clock_buffers 0]]
 
 # Mean of early and late arrival of the rising clock edge at a pin
-proc pin_latency {pin_name} {
-  with_output_to_variable text { report_arrival [get_pins $pin_name] }
+proc arrival_latency {pin} {
+  with_output_to_variable text { report_arrival $pin }
   if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-    error "no clock arrival at $pin_name"
+    error "no clock arrival at [get_full_name $pin]"
   }
   expr {($early + $late) / 2}
+}
+
+proc pin_latency {pin_name} {
+  arrival_latency [get_pins $pin_name]
 }
 
 # The SRAM branches are judged on global routes, since estimates on the
@@ -158,8 +162,132 @@ proc unhang_sram {iterm cells} {
   odb::dbNet_destroy $leg
 }
 
+# ----------------------------------------------------------------------------
+# SRAMs balanced against their launching registers
+# ----------------------------------------------------------------------------
+
+# A macro named in sram_launch_balanced is hung from a tree net near its
+# clock pin, directly or through one buffer, whichever brings it closest to
+# the mean latency of the registers that launch its inputs. Its branch then
+# carries about as much wire as theirs, so the balance found at SS holds at
+# FF, where the macro's 50 ps hold is checked.
+proc launch_registers {inst} {
+  global block
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![is_clock_pin $iterm]} {
+      lappend pins [get_pins "[plain_name $inst]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set clock_pins {}
+  foreach start [get_fanin -to $pins -startpoints_only -flat] {
+    if {![get_property $start is_port]} {
+      lappend clock_pins $start
+    }
+  }
+  return $clock_pins
+}
+
+proc hang_sram_direct {iterm net tag buffered} {
+  global block clock_master
+  if {!$buffered} {
+    $iterm connect $net
+    return [list]
+  }
+  lassign [[[net_driver $net] getInst] getLocation] x y
+  set near [odb::dbInst_create $block $clock_master "sram_clock_${tag}_tree"]
+  set leg  [odb::dbNet_create $block "sram_clock_${tag}_leg"]
+  [$near findITerm A] connect $net
+  [$near findITerm Y] connect $leg
+  $iterm connect $leg
+  $near setLocation $x $y
+  $near setPlacementStatus PLACED
+  list $near $leg
+}
+
+proc unhang_sram_direct {iterm cells} {
+  $iterm disconnect
+  if {[llength $cells]} {
+    lassign $cells near leg
+    odb::dbInst_destroy $near
+    odb::dbNet_destroy $leg
+  }
+}
+
+proc is_launch_balanced {inst} {
+  foreach pattern $::sram_launch_balanced {
+    if {[string match $pattern [plain_name $inst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set tree_nets {}
+foreach net [clock_network_nets $clock_root 0] {
+  set driver [net_driver $net]
+  if {$driver ne "" && [is_repeater [$driver getInst]]} {
+    lappend tree_nets $net
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+
 foreach entry $sram_clocks {
   lassign $entry inst iterm root_net
+  if {![is_launch_balanced $inst]} {
+    continue
+  }
+  set tag [string map {/ _} [plain_name $inst]]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+
+  set clock_pins [launch_registers $inst]
+  set latencies [lmap pin $clock_pins { arrival_latency $pin }]
+  set launch_target [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+
+  set chosen ""
+  set error_best 1e30
+  foreach net $tree_nets {
+    lassign [[[net_driver $net] getInst] getLocation] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {$distance > $sram_hang_reach} {
+      continue
+    }
+    foreach buffered {0 1} {
+      global_route -start_incremental
+      set cells [hang_sram_direct $iterm $net $tag $buffered]
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+      set latency [pin_latency "[plain_name $inst]/clk"]
+      global_route -start_incremental
+      unhang_sram_direct $iterm $cells
+      global_route -end_incremental
+      if {abs($latency - $launch_target) < $error_best} {
+        set error_best [expr {abs($latency - $launch_target)}]
+        set chosen [list $net $buffered $distance $latency]
+      }
+    }
+  }
+  if {$chosen eq ""} {
+    error "CTS: no tree net within $sram_hang_reach um of [plain_name $inst]"
+  }
+  lassign $chosen net buffered distance latency
+  global_route -start_incremental
+  hang_sram_direct $iterm $net $tag $buffered
+  global_route -end_incremental
+  puts [format "CTS: %s fed from %s %s, %.1f um from its clock pin, at %.1f ps against %.1f ps over %d launching registers" \
+          [plain_name $inst] [plain_name $net] [expr {$buffered ? "through one buffer" : "directly"}] \
+          $distance $latency $launch_target [llength $clock_pins]]
+}
+
+# ----------------------------------------------------------------------------
+# Other SRAMs balanced against the register mean
+# ----------------------------------------------------------------------------
+
+foreach entry $sram_clocks {
+  lassign $entry inst iterm root_net
+  if {[is_launch_balanced $inst]} {
+    continue
+  }
   set tag [string map {/ _} [plain_name $inst]]
   lassign [$iterm getAvgXY] found pin_x pin_y
 

@@ -26,7 +26,7 @@ set changes 0
 if {$hold_before < $eco_hold_floor} {
   set before [cell_states]
   global_route -start_incremental
-  repair_hold_guarded eco $eco_hold_margin
+  repair_hold_guarded eco $eco_hold_margin $eco_guarded_hold_margin
   set changes [route_changes eco_hold $before]
   read_routed_parasitics eco_hold
 } else {

@@ -36,3 +36,15 @@ set pin_script           flow/edge_pins.tcl
 set release_die          {140.400 222.480}
 set pin_windows          {west {28.5 79.5}}
 set pixel_pin_window     {28 80}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The map banks' 532 inputs all come from registers on a few leaves beside
+# bank 0. Balanced against the register mean from a net high in the tree,
+# their clock crossed the die on one long wire, which the placement
+# estimate of the hold repair put 24 and 73 ps after those registers at FF,
+# and the repair added 1,656 hold buffers to their inputs.
+set sram_launch_balanced {u_map/*}
+

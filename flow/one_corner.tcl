@@ -129,7 +129,7 @@ proc write_guarded_nets {stage} {
 # are barred by the platform's DONT_USE pattern *xp*_ASAP7*, which
 # dont_use_cells repeats. Ends that miss with the guarded nets closed are
 # repaired again with them open, to the smaller guarded margin.
-proc repair_hold_guarded {stage margin} {
+proc repair_hold_guarded {stage margin {guarded_margin ""}} {
   set channel [open [guarded_nets_file $stage]]
   set names [split [string trim [read $channel]] \n]
   close $channel
@@ -141,7 +141,9 @@ proc repair_hold_guarded {stage margin} {
   if {[llength $nets]} {
     unset_dont_touch $nets
   }
-  set guarded_margin [expr {min($margin, $::guarded_hold_margin)}]
+  if {$guarded_margin eq ""} {
+    set guarded_margin [expr {min($margin, $::guarded_hold_margin)}]
+  }
   if {[hold_slack] < $guarded_margin} {
     puts [format "%s: hold WNS %.1f ps at FF with the guarded nets closed, repairing again to %.0f ps" \
             $stage [hold_slack] $guarded_margin]

@@ -303,6 +303,12 @@ set clock_skew_limit     80
 # The clock gate in front of each SRAM
 set sram_clock_gate      ICGx4_ASAP7_75t_L
 
+# SRAMs whose clock is balanced against the registers that launch their
+# inputs rather than against the mean of all registers, and how far from
+# the clock pin a tree net may be taken for them, in um
+set sram_launch_balanced {}
+set sram_hang_reach      80.0
+
 # A clock that the builder leaves without a tree gets this buffer at its
 # source
 set small_clock_buffer   BUFx4f_ASAP7_75t_L
@@ -350,6 +356,11 @@ set route_start_wns      -20
 set eco_setup_margin     2
 set eco_hold_floor       6
 set eco_hold_margin      10
+
+# Ends whose repair lies on a guarded net are taken to this margin in the
+# ECO, not to guarded_hold_margin, which sits under the floor: at 5 ps the
+# derivative's trial left scan paths at 5.7 ps, and recovery then stopped
+set eco_guarded_hold_margin 8
 
 # Reach around the changed cells, in um, of a second routing pass
 set eco_neighbourhood    5
