@@ -33,7 +33,7 @@ puts [format "ECO: at SS before, setup WNS %.1f ps, hold WNS %.1f ps, %d slew an
 # ----------------------------------------------------------------------------
 
 set changes [read_metric_or eco hold_changes 0]
-if {$setup_slack < 0 || $hold_slack < $eco_hold_floor || $slews > 0 || $loads > 0} {
+if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_floor || $slews > 0 || $loads > 0} {
   set before [cell_states]
   global_route -start_incremental
   repair_design

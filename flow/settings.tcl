@@ -362,6 +362,14 @@ set eco_hold_margin      10
 # derivative's trial left scan paths at 5.7 ps, and recovery then stopped
 set eco_guarded_hold_margin 8
 
+# Registers under the skew goal at SS, in ps, may take a clock buffer of
+# their own, where their own paths have the room at SS and their hold at FF
+# has room for the buffer and the margin. An empty goal turns it off.
+set useful_skew_goal       {}
+set useful_skew_room       60
+set useful_skew_hold_room  25
+set useful_skew_buffer     BUFx2_ASAP7_75t_L
+
 # Reach around the changed cells, in um, of a second routing pass
 set eco_neighbourhood    5
 
