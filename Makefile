@@ -433,13 +433,19 @@ ci-flow: $(PNR_DIR)/scan_stitch.odb
 # Equivalence of the routed netlist with the RTL, through the same netlist
 # with its register copies folded back. The summary is kept for the records
 # and is written only on a proof. FINAL_NETLIST may name another netlist of
-# the routed layout, to be checked against the same single one.
-FINAL_NETLIST       ?= $(PNR_DIR)/final_functional.v
+# the routed layout, to be checked against the same single one. FINAL_DB
+# names another routed database, such as that of a trial that stopped
+# before its final stage, and the records read it too. Its netlists are
+# written beside it under its own stage name.
+FINAL_DB            ?= $(PNR_DIR)/final.odb
+FINAL_FUNCTIONAL    := $(FINAL_DB:.odb=_functional.v)
+FINAL_SINGLE        := $(FINAL_DB:.odb=_single.v)
+FINAL_NETLIST       ?= $(FINAL_FUNCTIONAL)
 EQUIV_FINAL_SUMMARY := $(BUILD)/equiv_final.txt
 
-$(PNR_DIR)/final_functional.v $(PNR_DIR)/final_single.v &: $(PNR_DIR)/final.odb flow/netlist.tcl
+$(FINAL_FUNCTIONAL) $(FINAL_SINGLE) &: $(FINAL_DB) flow/netlist.tcl
 	@mkdir -p $(LOG_DIR)
-	@NETLIST_DB=$< NETLIST_FILE=$(PNR_DIR)/final_functional.v NETLIST_SINGLE=$(PNR_DIR)/final_single.v \
+	@NETLIST_DB=$< NETLIST_FILE=$(FINAL_FUNCTIONAL) NETLIST_SINGLE=$(FINAL_SINGLE) \
 	  $(call PNR_RUN,flow/netlist.tcl,$(LOG_DIR)/netlist.log) > /dev/null \
 	  || { tail -20 $(LOG_DIR)/netlist.log; exit 1; }
 	@grep -h "^Netlist:" $(LOG_DIR)/netlist.log
@@ -447,7 +453,7 @@ $(PNR_DIR)/final_functional.v $(PNR_DIR)/final_single.v &: $(PNR_DIR)/final.odb 
 define prove_final
 	@rm -f $(EQUIV_FINAL_SUMMARY)
 	@status=0; \
-	$(call EQUIV_FINAL,$(DESIGN),$(FINAL_NETLIST),$(PNR_DIR)/final_single.v,$(SYNTH_DIR)/stages,$(BUILD)/equiv_final,$(RTL)) \
+	$(call EQUIV_FINAL,$(DESIGN),$(FINAL_NETLIST),$(FINAL_SINGLE),$(SYNTH_DIR)/stages,$(BUILD)/equiv_final,$(RTL)) \
 	  | tee $(EQUIV_FINAL_SUMMARY).new || status=$$?; \
 	if [ $$status -eq 0 ]; then mv $(EQUIV_FINAL_SUMMARY).new $(EQUIV_FINAL_SUMMARY); \
 	else rm -f $(EQUIV_FINAL_SUMMARY).new; fi; \
@@ -455,10 +461,10 @@ define prove_final
 endef
 
 .PHONY: equiv-final
-equiv-final: $(FINAL_NETLIST) $(PNR_DIR)/final_single.v
+equiv-final: $(FINAL_NETLIST) $(FINAL_SINGLE)
 	$(prove_final)
 
-$(EQUIV_FINAL_SUMMARY): $(FINAL_NETLIST) $(PNR_DIR)/final_single.v tools/equiv.sh tools/equiv.yaml \
+$(EQUIV_FINAL_SUMMARY): $(FINAL_NETLIST) $(FINAL_SINGLE) tools/equiv.sh tools/equiv.yaml \
                         tools/equiv_copies.yaml $(RTL)
 	$(prove_final)
 
@@ -528,13 +534,13 @@ BENCH_PERIOD_NS := $(shell python3 -c "import json; print(json.load(open('$(DESI
 bench:
 	PERIOD_NS=$(BENCH_PERIOD_NS) BENCH_DUT=$(DESIGN) BENCH_BUILD=$(abspath $(BUILD))/bench tb/run_bench.sh
 
-# Every level rebuilt to GDS with its views and records, the whole
-# sign-off and the own checks. SIGNOFF_FLAGS takes --record or --release.
-# The release 1.0 layout comes first, since the frozen check compares with
-# it.
+# A level rebuilt to GDS with its views and records, the whole sign-off
+# and the own checks. SIGNOFF_FLAGS takes --record or --release. For
+# genipap_aqm the release 1.0 layout comes first, since the frozen check
+# compares with it.
 SIGNOFF_FLAGS ?=
 
-signoff: release-1.0 gds views records
+signoff: $(if $(filter genipap_aqm,$(LEVEL)),release-1.0) gds views records
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 	$(MAKE) checks CHECK_DB=$(PNR_DIR)/final.odb
 
@@ -724,13 +730,20 @@ patch-estimate: $(ECO_DIR)/operations.tcl $(ECO_DIR)/used.txt $(BASE_DB) flow/ec
 	  > /dev/null || { tail -20 $(LOG_DIR)/patch_estimate.log; exit 1; }
 	@grep -h "^Function" $(LOG_DIR)/patch_estimate.log
 
-# The sign-off checks that need only the sources. The derivative's
-# coverage and mutants run in its own sign-off runs, to keep CI short.
-comma             := ,
-SIGNOFF_CI_CHECKS := $(if $(filter genipap_aqm,$(LEVEL)),lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,lock$(comma)design$(comma)bench)
+# The sign-off checks that need only the sources, the same at both levels
+SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 
 signoff-ci:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci
+
+# The derivative's top against genipap_aqm's. TOPS_CHECK_BAD=1 checks a
+# copy of it with one port narrowed, which must fail.
+TOPS_CHECK_BAD ?=
+
+.PHONY: tops-check
+tops-check:
+	@mkdir -p $(BUILD)/checks
+	python3 scripts/check_tops.py $(if $(TOPS_CHECK_BAD),--bad $(BUILD)/checks/genipap_aqm_sq_bad.sv)
 
 # ============================================================================
 # Own checks
@@ -756,6 +769,10 @@ SCAN_CHAINS    ?= $(PNR_DIR)/scan_chains.txt
 RESET_X_DIR    := $(CHECK_DIR)/reset_x
 RESET_X_ARGS   ?=
 YOSYS          := yosys
+
+# The testbenches are shared by both levels and instantiate the level's top
+# through AQM_DUT, as the main testbench does
+CHECK_DUT      := +define+AQM_DUT=$(DESIGN)
 
 # $(call run_check,script,log name,verdict prefix)
 define run_check
@@ -882,11 +899,11 @@ scan-shift: $(SCAN_DIR)/cells.v $(SCAN_DIR)/clock_gates.v
 	  SCAN_NETLIST=$(SCAN_DIR)/$(DESIGN).v SCAN_BAD_COPY=$(SCAN_BAD_COPY) \
 	  $(call PNR_RUN,tests/scan/write_netlist.tcl,$(SCAN_DIR)/write_netlist.log) > /dev/null \
 	  || { tail -20 $(SCAN_DIR)/write_netlist.log; echo "SCAN-SHIFT FAIL: netlist or copy list not written"; exit 1; }
-	@printf '%s\n' +incdir+$(SCAN_DIR) $(SCAN_DIR)/cells.v $(SCAN_DIR)/clock_gates.v \
-	  $(wildcard tb/models/fakeram*.v) $(SCAN_DIR)/$(DESIGN).v tests/scan/$(DESIGN)_scan_tb.sv \
+	@printf '%s\n' $(CHECK_DUT) +incdir+$(SCAN_DIR) $(SCAN_DIR)/cells.v $(SCAN_DIR)/clock_gates.v \
+	  $(wildcard tb/models/fakeram*.v) $(SCAN_DIR)/$(DESIGN).v tests/scan/genipap_aqm_scan_tb.sv \
 	  > $(SCAN_DIR)/files.f
 	@status=0; \
-	timeout $(CHECK_TIMEOUT) $(call SIM_RUN,$(SCAN_DIR)/files.f,$(DESIGN)_scan_tb,$(CHECK_SEED)) \
+	timeout $(CHECK_TIMEOUT) $(call SIM_RUN,$(SCAN_DIR)/files.f,genipap_aqm_scan_tb,$(CHECK_SEED)) \
 	  +chains=$(SCAN_CHAINS) +copies=$(SCAN_DIR)/register_copies.txt > $(SCAN_DIR)/sim.log 2>&1 \
 	  || status=$$?; \
 	echo "scan shift: netlist of $(CHECK_STAGE), chains of $(SCAN_CHAINS)"; \
@@ -905,9 +922,10 @@ scan-shift: $(SCAN_DIR)/cells.v $(SCAN_DIR)/clock_gates.v
 # RESET_X_ARGS=+skip_reset runs the bad case, which must fail
 reset-x:
 	@mkdir -p $(RESET_X_DIR)
-	@printf '%s\n' $(RTL) tb/models/*.v tests/reset_x/$(DESIGN)_reset_x_tb.sv > $(RESET_X_DIR)/files.f
+	@printf '%s\n' $(CHECK_DUT) $(RTL) tb/models/*.v tests/reset_x/genipap_aqm_reset_x_tb.sv \
+	  > $(RESET_X_DIR)/files.f
 	@status=0; \
-	timeout $(CHECK_TIMEOUT) $(call SIM_RUN,$(RESET_X_DIR)/files.f,$(DESIGN)_reset_x_tb,$(CHECK_SEED)) \
+	timeout $(CHECK_TIMEOUT) $(call SIM_RUN,$(RESET_X_DIR)/files.f,genipap_aqm_reset_x_tb,$(CHECK_SEED)) \
 	  $(RESET_X_ARGS) > $(RESET_X_DIR)/sim.log 2>&1 || status=$$?; \
 	grep -h "^unknown control\|^RESET-X" $(RESET_X_DIR)/sim.log || true; \
 	if grep -q "^RESET-X PASS" $(RESET_X_DIR)/sim.log && test $$status -eq 0; then exit 0; fi; \
@@ -925,10 +943,10 @@ EDGE_RESET_RTL ?= $(RTL)
 
 edge-reset:
 	@mkdir -p $(EDGE_RESET_DIR)
-	@printf '%s\n' $(EDGE_RESET_RTL) tb/models/*.v tests/edge_motion/$(DESIGN)_edge_reset_tb.sv \
+	@printf '%s\n' $(CHECK_DUT) $(EDGE_RESET_RTL) tb/models/*.v tests/edge_motion/genipap_aqm_edge_reset_tb.sv \
 	  > $(EDGE_RESET_DIR)/files.f
 	@status=0; \
-	timeout $(CHECK_TIMEOUT) $(call SIM_RUN,$(EDGE_RESET_DIR)/files.f,$(DESIGN)_edge_reset_tb,$(CHECK_SEED)) \
+	timeout $(CHECK_TIMEOUT) $(call SIM_RUN,$(EDGE_RESET_DIR)/files.f,genipap_aqm_edge_reset_tb,$(CHECK_SEED)) \
 	  +seed=$(CHECK_SEED) +period_ns=1.0 > $(EDGE_RESET_DIR)/sim.log 2>&1 || status=$$?; \
 	grep -h "^BENCH" $(EDGE_RESET_DIR)/sim.log | sed 's/^/edge reset: /' || true; \
 	if grep -q "^BENCH PASS" $(EDGE_RESET_DIR)/sim.log && ! grep -q "^BENCH FAIL" $(EDGE_RESET_DIR)/sim.log \
@@ -979,10 +997,12 @@ checks:
 # The stage slack table, the register clone record and the spare cell
 # record, generated from the routed database. The committed copies in
 # doc/records come from the run named by RECORD_RUN, and the whole sign-off
-# compares them with the ones rebuilt here.
-RECORD_RUN       := 028
+# compares them with the ones rebuilt here. The derivative keeps its own in
+# doc/records/genipap_aqm_sq. With RECORD_RUN empty a record names the
+# database that it was built from.
+RECORD_RUN       := $(if $(filter genipap_aqm,$(LEVEL)),028,034)
 RECORD_BUILD_DIR := $(BUILD)/records
-RECORD_DIR       := doc/records
+RECORD_DIR       := $(if $(filter genipap_aqm,$(LEVEL)),doc/records,doc/records/$(LEVEL))
 RECORDS          := $(RECORD_BUILD_DIR)/stage_slack.rst $(RECORD_BUILD_DIR)/clone_registers.rst \
                     $(RECORD_BUILD_DIR)/spare_cells.rst
 
@@ -995,18 +1015,18 @@ SPARE_RECORD_BAD ?=
 
 records: $(RECORDS)
 
-$(RECORDS) &: $(PNR_DIR)/final.odb $(EQUIV_FINAL_SUMMARY) scripts/stage_slack.tcl scripts/clone_record.tcl \
+$(RECORDS) &: $(FINAL_DB) $(EQUIV_FINAL_SUMMARY) scripts/stage_slack.tcl scripts/clone_record.tcl \
               flow/clone_split.tcl scripts/spare_record.tcl flow/picture_units.py $(SETTINGS)
 	@mkdir -p $(RECORD_BUILD_DIR) $(CHECK_DIR)
 	@rm -f $(RECORDS)
-	@$(MAKE) --no-print-directory stage-slack CHECK_DB=$(PNR_DIR)/final.odb CHECK_SPEF= \
+	@$(MAKE) --no-print-directory stage-slack CHECK_DB=$(FINAL_DB) CHECK_SPEF= \
 	  CHECK_RST=$(RECORD_BUILD_DIR)/stage_slack.rst RECORD_RUN=$(RECORD_RUN)
 	@status=0; \
-	CHECK_DB=$(PNR_DIR)/final.odb RECORD_FILE=$(RECORD_BUILD_DIR)/clone_registers.rst RECORD_RUN=$(RECORD_RUN) \
+	CHECK_DB=$(FINAL_DB) RECORD_FILE=$(RECORD_BUILD_DIR)/clone_registers.rst RECORD_RUN=$(RECORD_RUN) \
 	  EQUIV_SUMMARY=$(EQUIV_FINAL_SUMMARY) timeout $(CHECK_TIMEOUT) \
 	  $(call PNR_RUN,scripts/clone_record.tcl,$(CHECK_DIR)/clone_record.log) > /dev/null || status=$$?; \
 	grep -h "^clone record:" $(CHECK_DIR)/clone_record.log || { echo "clone record: FAIL, no verdict"; status=1; }; \
-	CHECK_DB=$(PNR_DIR)/final.odb RECORD_FILE=$(RECORD_BUILD_DIR)/spare_cells.rst RECORD_RUN=$(RECORD_RUN) \
+	CHECK_DB=$(FINAL_DB) RECORD_FILE=$(RECORD_BUILD_DIR)/spare_cells.rst RECORD_RUN=$(RECORD_RUN) \
 	  SPARE_RECORD_BAD=$(SPARE_RECORD_BAD) timeout $(CHECK_TIMEOUT) \
 	  $(call PNR_RUN,scripts/spare_record.tcl,$(CHECK_DIR)/spare_record.log) > /dev/null || status=$$?; \
 	grep -h "^spare record:" $(CHECK_DIR)/spare_record.log || { echo "spare record: FAIL, no verdict"; status=1; }; \

@@ -95,6 +95,13 @@ database and ends with a line ``checks: N passed, N failed``. The clock
 tree is measured from the ``cts`` stage on, and stage slack on the routed
 stages (``detail_route``, ``eco``, ``recover`` and ``final``).
 
+``make tops-check`` requires ``rtl/genipap_aqm_sq.sv`` to equal
+``rtl/genipap_aqm.sv`` line by line once the banner, the module name, the
+map instance's module and the comment above it are set aside and the map
+connections that ``aqm_map_wide`` lacks (``block_admit``) are dropped, and
+CI runs it first. With ``TOPS_CHECK_BAD=1`` it checks a copy with
+``s_axis_pix_tdata`` narrowed to 79 bits and fails on that line.
+
 3. Inputs
 =========
 
@@ -540,3 +547,67 @@ With the register file's reset shift register filling with ones instead
 of zeros, the top job found ``s_axil_awready`` different (exit 1). With
 the 256x64 wrapper's gate opened by the write enable instead of the chip
 enable, the wrapper job found the read data different (exit 1).
+
+10. Square derivative
+=====================
+
+The square derivative ``genipap_aqm_sq`` is checked by the same targets
+with ``LEVEL=genipap_aqm_sq`` and against the same limits, since it keeps
+release 2.0's targets. Its inputs and results lie under
+``build/genipap_aqm_sq``. It also holds six SRAM macros, four
+``fakeram_256x64`` and two ``fakeram7_256x256``, and the map banks keep
+the instance names ``u_map/u_bank_0/u_macro`` and ``u_bank_1/u_macro``,
+so the checks that count or name the macros take no setting of the level.
+
+The scan shift, reset X and edge reset testbenches serve both levels. Each
+instantiates the level's top through the define ``AQM_DUT``, as the main
+testbench does, and the targets pass ``+define+AQM_DUT=`` with the level's
+design name. Without the define a testbench takes ``genipap_aqm``.
+
+The derivative's records are built in ``build/genipap_aqm_sq/records``,
+and their committed copies belong in ``doc/records/genipap_aqm_sq``,
+which ``make update-records LEVEL=genipap_aqm_sq`` fills. ``RECORD_RUN``
+is 028 for ``genipap_aqm`` and 034 for the derivative. With it empty, a
+record names the database that it was built from in place of the run.
+
+``FINAL_DB`` names the routed database that ``equiv-final`` and
+``records`` read, by default the level's ``final.odb``. A trial that
+stopped before its last stage is checked through its ``eco.odb`` in this
+way, and its functional netlists are then written beside that database as
+``eco_functional.v`` and ``eco_single.v``.
+
+.. code-block:: sh
+
+   make checks LEVEL=genipap_aqm_sq
+   make records LEVEL=genipap_aqm_sq
+   make equiv-final LEVEL=genipap_aqm_sq FINAL_DB=build/genipap_aqm_sq/pnr/eco.odb
+
+Every check gave a verdict on the routed trial of the derivative
+(``eco.odb``, whose threshold recovery stopped short of a final
+database), and each was seen to fail on the bad input given in the
+following table.
+
+============  ============================================  ==============================================
+Check         Bad input                                     Result
+============  ============================================  ==============================================
+Vt share      every RVT cell swapped to SLVT                FAIL, SLVT 82.2% of 48,690 cells
+Test enable   ``TEST_ENABLE_BAD=1``                         FAIL, 91 of 92 gates reach ``scan_en``
+Clock tree    every buffer of the ``clk`` tree swapped      FAIL, ``clk`` 696.2 ps, skew 190.4 ps
+              to ``BUFx2_ASAP7_75t_R``
+Stage slack   every LVT and SLVT cell swapped to RVT        FAIL, negative in 15 stages, worst -453.9 ps
+Worst paths   ``CHECK_SPEF`` of ``genipap_aqm``             FAIL, 53,606 loaded nets lack parasitics
+Scan shift    chain 3 listed one flop short                 FAIL, 1 of 8 chains differs from the list
+Reset X       ``RESET_X_ARGS=+skip_reset``                  FAIL, 64 cycles with an unknown output
+Edge reset    ``p06_last`` reset to 1 (``EDGE_RESET_RTL``)  FAIL, block end during core reset 1
+Offset rule   ``OFFSET_RULE_BAD=1``                         FAIL, 12 points differ
+Floorplan     ``flow/settings.tcl`` without the             FAIL, 4 items (core, aspect ratio, map
+              derivative's own settings                     gap, pixel pins)
+Equivalence   one ``AND2`` of ``u_map`` changed to          FAIL, exit 2 on the copy job, the
+              ``OR2`` in ``FINAL_NETLIST``                  changed cell named as the suspect
+Spare record  ``SPARE_RECORD_BAD=name`` and ``tie``         FAIL, name not parsed, cluster without tie-low
+============  ============================================  ==============================================
+
+The trial's clone stage kept no register copy, so ``SCAN_BAD_COPY=1``
+fails there before the simulation, with no copy to reconnect, and the
+copy comparison of the scan shift testbench is left to a layout that
+keeps copies.

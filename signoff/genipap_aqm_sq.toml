@@ -114,3 +114,11 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/map_admission_unchecked.patch"
 fails = "bench"
+
+# ------------------------------------------------------------------------------
+# Hand-off records, rebuilt from the routed database by make records
+# ------------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "doc/records/genipap_aqm_sq/*.rst"
+built     = "build/genipap_aqm_sq/records/*.rst"

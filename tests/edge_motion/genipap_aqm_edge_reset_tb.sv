@@ -2,6 +2,11 @@
 // genipap_aqm_edge_reset_tb.sv        Block ends of u_edge_motion after resets
 // ============================================================================
 
+// Level under test: genipap_aqm or genipap_aqm_sq, which share their ports
+`ifndef AQM_DUT
+`define AQM_DUT genipap_aqm
+`endif
+
 module genipap_aqm_edge_reset_tb;
 
   timeunit 1ns;
@@ -65,7 +70,7 @@ module genipap_aqm_edge_reset_tb;
   logic        irq;
   logic [7:0]  scan_out;
 
-  genipap_aqm dut (
+  `AQM_DUT dut (
     .clk               (clk),
     .rst_n             (rst_n),
     .axil_rst_n        (axil_rst_n),

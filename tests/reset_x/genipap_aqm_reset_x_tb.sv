@@ -2,6 +2,11 @@
 // genipap_aqm_reset_x_tb.sv           Four-state check of control outputs
 // ============================================================================
 
+// Level under test: genipap_aqm or genipap_aqm_sq, which share their ports
+`ifndef AQM_DUT
+`define AQM_DUT genipap_aqm
+`endif
+
 `timescale 1ns/1ps
 
 module genipap_aqm_reset_x_tb;
@@ -32,7 +37,7 @@ module genipap_aqm_reset_x_tb;
 
   always #0.5 clk = ~clk;
 
-  genipap_aqm dut (
+  `AQM_DUT dut (
     .clk               (clk),
     .rst_n             (rst_n),
     .axil_rst_n        (axil_rst_n),

@@ -2,6 +2,11 @@
 // genipap_aqm_scan_tb.sv              Shift test of every scan chain
 // ============================================================================
 
+// Level under test: genipap_aqm or genipap_aqm_sq, which share their ports
+`ifndef AQM_DUT
+`define AQM_DUT genipap_aqm
+`endif
+
 `timescale 1ns/1ps
 
 module genipap_aqm_scan_tb;
@@ -15,7 +20,7 @@ module genipap_aqm_scan_tb;
   // Shift mode: 100 MHz, scan_en high, both resets inactive
   always #5 clk = ~clk;
 
-  genipap_aqm dut (
+  `AQM_DUT dut (
     .clk               (clk),
     .rst_n             (1'b1),
     .axil_rst_n        (1'b1),
