@@ -230,3 +230,74 @@ unknown. From the cycle after ``clk_axil`` stops, the AXI4-Lite readies,
 valids and ``irq`` are held low until the register domain has seen its first
 ``clk_axil`` edge in reset, because that domain may not have been clocked
 before the stop.
+
+7. Square derivative
+====================
+
+The square derivative ``genipap_aqm_sq`` has the ports, streams,
+registers and resets of sections 1 to 6. For the same input and settings
+it sends the same records and offsets. Its map holds sixteen logs to a
+word (specification, section 12), which changes the point where the input
+stops while the offset stream is held and the cycles of some offset beats.
+The items at the ports are compared in the following table.
+
+==================================  ==========================================
+Item                                ``genipap_aqm_sq`` against ``genipap_aqm``
+==================================  ==========================================
+Ports, widths and budgets           equal
+Register map, reset values and ID   equal, ID reads 0x4151_4D02 at both levels
+Resets and power-on                 equal
+Record latency and throughput       equal, at most 17 cycles and one beat a
+                                    cycle with both output streams ready
+Records and offsets                 equal
+Cycles of offset beats              may differ, see section 7.2
+Input while offsets are held        stops earlier, see section 7.1
+Scan chains                         lengths set by the derivative's own layout
+==================================  ==========================================
+
+7.1 Pixel input while offsets are held
+--------------------------------------
+
+Frame N is normalized while frame N+1 streams in. Each of the ``A =
+ceil(width x height / 4)`` offset beats of frame N comes from one map read
+request, and the normalization reads at most nine requests ahead of the
+beats sent. Word ``W`` of the map holds blocks ``16W`` to ``16W + 15`` of
+frame N+1, and a block is admitted only while the word of the next log may
+be written, which needs frame N's requests ``4W`` to ``4W + 3`` read, or all
+of its requests.
+
+When ``m_axis_qp_tready`` is held low after ``R`` offset beats of frame N
+and ``R + 9`` is less than ``A``, the input stops at word ``W = floor((R +
+9) / 4)``, which is at least 2. Otherwise the map does not stop the input.
+With ``m_axis_rec_tready`` high the rule is as follows:
+
+* ``s_axis_pix_tready`` is low from the cycle after the handshake of the
+  first beat of block ``16W + 1`` of frame N+1. That beat waits in the skid
+  register.
+* When the source leaves 18 or more cycles without a beat before block
+  ``16W``, the input stops at the first beat of block ``16W`` instead.
+* Word ``W`` is freed by offset beat ``4W - 6`` of frame N, counted from 0.
+  ``s_axis_pix_tready`` rises at the fifth rising edge after the edge at
+  which that beat is sent, so the next pixel beat can complete at the
+  sixth.
+
+The last block of frame N+1 still waits for frame N's last offset beat,
+as on ``genipap_aqm``. The stops measured by the testbench (run ``large``,
+frame N of 120 x 2 blocks) are given in the following table.
+
+=====  =====  ============================  ============================
+``R``  ``W``  ``genipap_aqm`` stops at      ``genipap_aqm_sq`` stops at
+=====  =====  ============================  ============================
+0      2      first beat of block 40        first beat of block 33
+5      3      first beat of block 60        first beat of block 49
+=====  =====  ============================  ============================
+
+7.2 Offset beats
+----------------
+
+A map write delays a normalization read at both levels. The derivative
+writes a word every sixteen blocks instead of every two, so the offsets of
+a frame normalized while the next frame streams in can leave a few cycles
+earlier. In a simulation of a 120 x 68 frame outside the testbench, with
+both output streams ready, beats left up to 4 cycles earlier than on
+``genipap_aqm``. Offsets must therefore be compared by beat, not by cycle.
