@@ -52,6 +52,9 @@ set sram_launch_balanced {u_map/*}
 # ECO on the routed design
 # ----------------------------------------------------------------------------
 
+# Hold on guarded nets is repaired above the 6 ps floor of recovery
+set eco_guarded_hold_margin 8
+
 # The stream ready inputs count from the mean clock arrival, 41 ps after the
 # early leaf of their capture registers at SS, and reached two of them
 # through two hold buffers at 10.1 ps. Registers under the goal take a

@@ -358,9 +358,10 @@ set eco_hold_floor       6
 set eco_hold_margin      10
 
 # Ends whose repair lies on a guarded net are taken to this margin in the
-# ECO, not to guarded_hold_margin, which sits under the floor: at 5 ps the
-# derivative's trial left scan paths at 5.7 ps, and recovery then stopped
-set eco_guarded_hold_margin 8
+# ECO where a level sets it, and to guarded_hold_margin otherwise. At 5 ps,
+# under the floor, the derivative's trial left scan paths at 5.7 ps and
+# recovery stopped. Release 2.0 of genipap_aqm was built without it.
+set eco_guarded_hold_margin {}
 
 # Registers under the skew goal at SS, in ps, may take a clock buffer of
 # their own, where their own paths have the room at SS and their hold at FF
