@@ -431,9 +431,9 @@ done and the run or check that covers each.
 
 The derivative ``genipap_aqm_sq`` keeps release 2.0's function and
 boundary budgets with two 256x256 map macros and a square outline. Its
-plan (specification, section 12) was reviewed in the same way. The
-following table gives the findings, what was done and the run or check
-that covers each.
+plan (specification, section 12) was reviewed in the same way, and its
+first step once more (D5 to D7). The following table gives the findings,
+what was done and the run or check that covers each.
 
 .. list-table::
    :header-rows: 1
@@ -480,7 +480,8 @@ that covers each.
      - The square keeps 54% starting utilization: 171.504 x 172.800 um,
        29,635.9 um2, 53.96% at the floorplan (run 030).
      - ``make floorplan-check LEVEL=genipap_aqm_sq`` in CI, and the
-       locked die area limit of 30,500 um2.
+       locked die area goal of 29,630 to 29,640 um2, fixed at the
+       derivative's RTL freeze.
    * - D4
      - Partial words: a frame's last word holds fewer than sixteen logs
        (1 x 1, 3 x 2, 17 x 1 blocks), and the previous frame's partial last
@@ -495,3 +496,27 @@ that covers each.
      - Bench ``+test=narrow``, whose last part streams 1 x 1, 3 x 2,
        25 x 2, 17 x 1, 13 x 3 and 1 x 1 frames back to back with two
        frames' offsets held, and ``+test=core_reset``.
+   * - D5
+     - The interface document gave nothing of the derivative, whose pixel
+       input stops earlier than ``genipap_aqm``'s while the offset stream
+       is held.
+     - Minor
+     - Interface section 7 gives the derivative's rule for
+       ``s_axis_pix_tready`` and every other difference at its ports.
+     - Bench ``+test=large``, which stops at blocks 33 and 49 on the
+       derivative and 40 and 60 on ``genipap_aqm``.
+   * - D6
+     - ``rtl/genipap_aqm_sq.sv`` is a copy of ``rtl/genipap_aqm.sv`` with
+       the map instance changed, so a later change to one top could miss
+       the other.
+     - Minor
+     - ``scripts/check_tops.py`` requires the two tops equal but for the
+       banner, the module name and the map instance.
+     - ``make tops-check`` in CI, seen to fail with ``TOPS_CHECK_BAD=1``
+       (doc/checks.rst, section 2).
+   * - D7
+     - CI ran only ``lock``, ``design`` and ``bench`` on the derivative.
+     - Minor
+     - CI runs ``coverage`` and ``mutants`` on both levels, the four jobs
+       side by side.
+     - ``.ci/run``, 14 min 54 s on a clean clone.

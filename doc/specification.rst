@@ -1171,9 +1171,11 @@ The records and offsets are the same at both levels.
 The outline is square and sized as in section 8.1, every flip-flop
 counted at the scan flip-flop's area, for 54% utilization with no
 allowance for growth. The first synthesis of the derivative (run 030)
-gives the sizes in the following table. The outline is fixed at the
-derivative's RTL freeze, and until then its locked limits hold the die to
-at most 30,500 um2.
+gives the sizes in the following table. The outline was fixed at the
+derivative's RTL freeze, whose RTL is that of commit b958faf, and its
+locked limits hold the die area to 29,630 to 29,640 um2. A later change of
+the derivative's RTL needs a reason from a report, a review or a failing
+test.
 
 ==============================================  ====================
 Item                                            Value
@@ -1226,7 +1228,12 @@ budgets and derates name only ports, clock gate pins and library cells
 common to both. The flow's stages and scripts are shared. A level is
 chosen with ``LEVEL`` (``make LEVEL=genipap_aqm_sq``), which builds in
 ``build/genipap_aqm_sq`` and reads ``flow/genipap_aqm_sq.tcl`` after
-``flow/settings.tcl``. That file changes only the map macros, the core
-size, the map channel and the pin placement. The derivative's sign-off
-configuration is ``signoff/genipap_aqm_sq.toml`` with its design file
-``designs/genipap_aqm_sq.json``.
+``flow/settings.tcl``. That file changes the map macros, the core size,
+the map channel and the pin placement, and sets two steps that only the
+derivative takes. The map banks' clock pins are hung from a tree net near
+them and balanced against the registers that launch their inputs, not
+against the mean of all registers (run 033). Registers under 22 ps of
+setup slack at SS in the routed ECO take a clock buffer of their own where
+their own paths and their hold at FF leave room (run 034). The
+derivative's sign-off configuration is ``signoff/genipap_aqm_sq.toml``
+with its design file ``designs/genipap_aqm_sq.json``.

@@ -18,3 +18,22 @@ genipap_aqm,setup_slack_ns,0.020324
 genipap_aqm,synth_cells,40582
 genipap_aqm,timed_endpoints,30376
 genipap_aqm,wire_length_um,261285
+genipap_aqm_sq,bench_cycles,25011
+genipap_aqm_sq,bench_gpixels_per_s,4.8017
+genipap_aqm_sq,bench_record_latency_cycles,17
+genipap_aqm_sq,bench_traffic_end_ns,20526.8
+genipap_aqm_sq,bench_traffic_start_ns,54.145
+genipap_aqm_sq,cell_area_um2,7285.71
+genipap_aqm_sq,core_area_um2,28167.2
+genipap_aqm_sq,die_area_um2,29635.9
+genipap_aqm_sq,excepted_endpoints,32
+genipap_aqm_sq,exceptions,9
+genipap_aqm_sq,hold_slack_ns,0.006669
+genipap_aqm_sq,max_delays_ns,0.833
+genipap_aqm_sq,multicycles,3
+genipap_aqm_sq,period_ns,0.833
+genipap_aqm_sq,power_mw,31.4192
+genipap_aqm_sq,setup_slack_ns,0.024641
+genipap_aqm_sq,synth_cells,41742
+genipap_aqm_sq,timed_endpoints,31936
+genipap_aqm_sq,wire_length_um,303202

@@ -1,0 +1,100 @@
+.. ============================================================================
+.. 034-derivative-targets.rst          Derivative's full pass and targets
+.. ============================================================================
+
+==================================================================
+Runs 033 and 034: the derivative laid out in full and signed off
+==================================================================
+
+1. First full pass (run 033)
+============================
+
+The derivative was laid out in full for the first time at commit 622de06
+by the shared flow: scan swap and eight chains stitched by place, spare
+clusters, the clock trees of ``clk`` and ``clk_axil``, repair, global and
+detailed routing, the routed ECO, threshold recovery, fill and the GDS.
+The flow took 7 to 8 minutes on four threads, eight for detailed routing. Its
+whole sign-off, in modes ``func`` and ``shift``, gave ``SIGNOFF FAIL`` with
+28 checks passed and three failed:
+
+- ``goals``: setup +12.5 ps at SS, under the 15 ps goal (run 034's
+  record on setup);
+- ``rebuilt``: no committed records of the derivative yet;
+- ``record``: no recorded figures of the derivative yet.
+
+Every other check passed, among them ``gatesim`` (24 of 24, on the
+synthesized and the final netlist), ``slack``, ``drc``, ``lvs``, ``ir``,
+``power`` and ``mutants``. The map inputs' hold buffers and the ECO's hold
+are in runs 033's records on map macro hold and on the ECO's hold floor.
+
+2. Closure (run 034)
+====================
+
+Run 034 is the layout of commit 1b31900, with the ECO's useful skew, and
+its whole sign-off with ``--record``, which wrote the derivative's 19
+figures into ``runs/signoff.csv``. It passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS genipap_aqm_sq: 30 passed; not applicable: frozen, antenna, levels, record
+
+``antenna`` has nothing to judge, since the kit has no antenna rules, and
+``levels`` none, since no macro is a hardened block. ``record`` only wrote
+its figures in this run. The own checks passed 9 of 9 on its final
+database, with the floorplan check and the final equivalence.
+
+3. Targets
+==========
+
+The following table gives release 2.0's targets with the derivative's
+figures from run 034, and the check that gave each.
+
+===============================  ======================  ==============================  ========================
+Target                           Limit                   Run 034                         Check
+===============================  ======================  ==============================  ========================
+Setup at SS, 833 ps              at least +15 ps         +24.6 ps, TNS 0                 sign-off ``slack``,
+                                                                                         ``goals``
+Hold at SS and FF                no negative slack       +25.7 ps at SS, +6.7 ps at FF   sign-off ``slack``
+Shift mode, 100 MHz              no negative slack       setup +8,455 ps, hold +6.7 ps   sign-off ``slack``
+Stage slack at SS                no stage negative       worst +20.0 ps at p08           ``make stage-slack``
+Insertion delay                  350 ps ``clk``,         276.8 ps, 241.5 ps              ``make clock-tree``
+                                 420 ps ``clk_axil``
+Clock skew                       at most 80 ps           54.9 ps (``clk`` and both)      ``make clock-tree``
+SLVT share                       at most 35% of cells    9.0%                            ``make vt-share``
+Power on the workload            at most 33.0 mW         31.42 mW (SRAMs 14.99 mW,       sign-off ``goals``
+                                                         an estimate)
+Static IR drop                   at most 2% per rail     0.44% (estimate)                sign-off ``ir``
+Routing layers                   signals M1 to M7        M2 to M7, no wire on M1, M8     sign-off ``routing``
+                                                         or M9
+DRC, LVS, antennas               as a stock block        0 markers, LVS clean, no        sign-off ``drc``,
+                                                         antenna rules in the kit        ``lvs``, ``antenna``
+Spare cells                      about 1.5%, within      644 (1.4%) in 24 clusters,      spare cell record
+                                 20 um of every unit     every unit within 20 um
+Cell area                        at most 7,600 um2       7,285.7 um2                     sign-off ``goals``
+Die area                         29,630 to 29,640 um2    29,635.9 um2                    sign-off ``goals``
+Record latency                   at most 17 cycles       17 cycles                       sign-off ``goals``
+Throughput                       at least 4.78           4.80 Gpixel/s                   sign-off ``goals``
+                                 Gpixel/s
+Test enables                     every gate on           92 of 92 gates, 28 of them      ``make test-enable``
+                                 ``scan_en``             spare
+Scan                             8 chains                946 or 947 flops a chain,       ``make scan-shift``
+                                                         7,574 in all, no copies
+Reset                            no control output       none unknown                    ``make reset-x``
+                                 unknown after reset
+Equivalence                      final netlist equal     proved, 1,050 points            ``make equiv-final``,
+                                 to the RTL                                              sign-off ``equiv``
+===============================  ======================  ==============================  ========================
+
+The function checks on the derivative's RTL gave lines 99.9% and branches
+99.5% of coverage, and the bench caught 30 of 30 mutants and 19 of 20 in
+control logic. The survivor is ``u_edge_motion.p06_last`` stuck at 1 in
+core reset, as at ``genipap_aqm``, which the own edge reset check covers
+(``doc/checks.rst``, section 4.6).
+
+4. What was not run
+===================
+
+The views of the derivative were written by ``make views`` for its own
+sign-off, but were not read back by ``make views-check`` and are not
+committed. The clock gating table and the integration notes have no
+section for the derivative yet.
