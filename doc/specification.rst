@@ -980,37 +980,39 @@ net, and the path from the synchronizer to ``s_axis_pix_tready`` has
 The following table gives each stage's worst setup slack at SS on the
 routed database at both grades, and its need, the period less the slack,
 which is the stage's worst path with its setup time, uncertainty and
-skew. The 1.0 GHz figures are release 1.4's (run 022), the 1.2 GHz
-figures those of release 2.0's database (run 028, ``doc/records``), read
-with its routed wires. Up to run 029 the stage slack check timed the
-routed database without its wires, and the 1.0 GHz column was read that
-way, so it is optimistic by amounts that were not measured again (at
-1.2 GHz the check then gave +35.1 ps at ``p06`` as the worst stage,
-against +19.5 ps at ``p03`` with the wires, and +171.1 ps at ``p01``
-against +20.9 ps). Threshold recovery brings every straight stage to
-about 20 ps, its floor. At 1.0 GHz the ``p17`` row is
-the frame sum, which release 2.0 moves to ``p18``.
+skew. The 1.0 GHz figures are those of release 1.4's layout, rebuilt
+from commit 6026a06 in a folder of its own with the same cell area
+(6,671.9 um2) as run 022, and the 1.2 GHz figures those of release 2.0's
+database (run 028, ``doc/records``). Both were read by the stage slack
+check with the routed wires, release 1.4's by ``make stage-slack`` in a
+checkout of 6026a06 with the mended ``scripts/timing_setup.tcl`` of this
+release put in. Up to run 029 that check timed a routed
+database without its wires, and release 1.4's column read then, which
+stood here before, was far too high (+240.4 ps at ``p01`` against +31.1
+ps, and +50.4 ps at ``p03`` against +20.7 ps). Threshold recovery brings
+every straight stage to about 20 ps, its floor. At 1.0 GHz the ``p17``
+row is the frame sum, which release 2.0 moves to ``p18``.
 
 =======  ==================  ===============  ==================  ===============
 Stage    Slack at 1.0 GHz    Need at 1.0 GHz  Slack at 1.2 GHz    Need at 1.2 GHz
 =======  ==================  ===============  ==================  ===============
-``p01``  240.4 ps            759.6 ps         20.9 ps             812.1 ps
-``p02``  80.8 ps             919.2 ps         21.3 ps             811.7 ps
-``p03``  50.4 ps             949.6 ps         19.5 ps             813.5 ps
-``p04``  51.7 ps             948.3 ps         20.9 ps             812.1 ps
-``p05``  96.2 ps             903.8 ps         21.8 ps             811.2 ps
-``p06``  76.4 ps             923.6 ps         21.9 ps             811.1 ps
-``p07``  110.8 ps            889.2 ps         21.6 ps             811.4 ps
-``p08``  83.4 ps             916.6 ps         19.8 ps             813.2 ps
-``p09``  62.3 ps             937.7 ps         20.7 ps             812.3 ps
-``p10``  53.0 ps             947.0 ps         20.9 ps             812.1 ps
-``p11``  127.4 ps            872.6 ps         21.7 ps             811.3 ps
-``p12``  56.9 ps             943.1 ps         22.4 ps             810.6 ps
-``p13``  144.9 ps            855.1 ps         21.4 ps             811.6 ps
-``p14``  58.1 ps             941.9 ps         22.0 ps             811.0 ps
-``p15``  485.9 ps            514.1 ps         259.8 ps            573.2 ps
-``p16``  306.3 ps            693.7 ps         67.1 ps             765.9 ps
-``p17``  90.9 ps             909.1 ps         397.1 ps            435.9 ps
+``p01``  31.1 ps             968.9 ps         20.9 ps             812.1 ps
+``p02``  22.1 ps             977.9 ps         21.3 ps             811.7 ps
+``p03``  20.7 ps             979.3 ps         19.5 ps             813.5 ps
+``p04``  22.0 ps             978.0 ps         20.9 ps             812.1 ps
+``p05``  22.1 ps             977.9 ps         21.8 ps             811.2 ps
+``p06``  22.8 ps             977.2 ps         21.9 ps             811.1 ps
+``p07``  22.5 ps             977.5 ps         21.6 ps             811.4 ps
+``p08``  20.1 ps             979.9 ps         19.8 ps             813.2 ps
+``p09``  20.7 ps             979.3 ps         20.7 ps             812.3 ps
+``p10``  21.8 ps             978.2 ps         20.9 ps             812.1 ps
+``p11``  22.9 ps             977.1 ps         21.7 ps             811.3 ps
+``p12``  23.8 ps             976.2 ps         22.4 ps             810.6 ps
+``p13``  92.0 ps             908.0 ps         21.4 ps             811.6 ps
+``p14``  23.2 ps             976.8 ps         22.0 ps             811.0 ps
+``p15``  396.2 ps            603.8 ps         259.8 ps            573.2 ps
+``p16``  241.4 ps            758.6 ps         67.1 ps             765.9 ps
+``p17``  22.9 ps             977.1 ps         397.1 ps            435.9 ps
 ``p18``  -                   -                21.3 ps             811.7 ps
 =======  ==================  ===============  ==================  ===============
 
