@@ -534,13 +534,25 @@ BENCH_PERIOD_NS := $(shell python3 -c "import json; print(json.load(open('$(DESI
 bench:
 	PERIOD_NS=$(BENCH_PERIOD_NS) BENCH_DUT=$(DESIGN) BENCH_BUILD=$(abspath $(BUILD))/bench tb/run_bench.sh
 
-# A level rebuilt to GDS with its views and records, the whole sign-off
-# and the own checks. SIGNOFF_FLAGS takes --record or --release. For
-# genipap_aqm the release 1.0 layout comes first, since the frozen check
-# compares with it.
-SIGNOFF_FLAGS ?=
+# Each level rebuilt to GDS with its views and records, its whole sign-off
+# and its own checks, one level after the other, or only the level that
+# LEVEL names on the command line. SIGNOFF_FLAGS takes --record or
+# --release. For genipap_aqm the release 1.0 layout comes first, since the
+# frozen check compares with it. A level that fails does not stop the
+# next one, and the target fails at the end.
+SIGNOFF_FLAGS  ?=
+SIGNOFF_LEVELS := $(if $(filter command line,$(origin LEVEL)),$(LEVEL),genipap_aqm genipap_aqm_sq)
 
-signoff: $(if $(filter genipap_aqm,$(LEVEL)),release-1.0) gds views records
+.PHONY: signoff-level
+signoff:
+	@failed=; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
+	    || failed="$$failed $$level"; \
+	done; \
+	test -z "$$failed" || { echo "signoff: failed at$$failed"; exit 1; }
+
+signoff-level: $(if $(filter genipap_aqm,$(LEVEL)),release-1.0) gds views records
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 	$(MAKE) checks CHECK_DB=$(PNR_DIR)/final.odb
 
