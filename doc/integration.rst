@@ -15,7 +15,9 @@ core. The copies share nothing. These notes describe release 2.0, the
 1.2 GHz grade, built from commit 89a3f98. Its figures come from the
 release sign-off, run 029, which equals run 028 in every recorded figure,
 and a figure from another run or check names its source. Release 1.4
-stays the 1.0 GHz grade, and section 10 gives where it differs.
+stays the 1.0 GHz grade, and section 10 gives where it differs. Section
+11 gives the square derivative ``genipap_aqm_sq``, which is not yet a
+release.
 
 Release 2.0 has the function, register map and ID of release 1.4, with
 the offset clip in STRENGTH.CLIP and the ID 0x4151_4D02. Its ports, pin
@@ -362,9 +364,9 @@ limit.
   keeps +7.0 ps at FF in both modes, over the 4 to 6 ps that flat timing
   can lose against a block's own, but with less room than release 1.4's
   +9.5 ps.
-* The clock-tree check, as the flow runs it, times the tree without the
-  wires' parasitics (section 3). The insertion and skew of section 3 were
-  measured with the SPEF given.
+* The insertion and skew of section 3 were measured with the routed
+  wires' parasitics. The clock-tree check timed the tree without them
+  before the check was mended, and reads them back since.
 * The final netlist is proved equal to the RTL with ``scan_en`` low only.
   Shift rests on the scan shift simulation.
 * The power netlist was not read back, and the falling edge of
@@ -447,3 +449,198 @@ Mean ``clk`` latency at SS       229.3 ps
 Insertion with wires             not measured
 Register-port output margins     not recorded
 ===============================  ==========================
+
+The square derivative of section 11 is not a release and has no row
+here. Its outline and pin positions differ from every release's, and
+release 3.0 will hold it beside ``genipap_aqm``.
+
+11. Square derivative
+=====================
+
+``genipap_aqm_sq`` is a second hard macro built from the same RTL units for
+a chip with a square slot for each engine and no memory deeper than 256
+words, with the map in two ``fakeram7_256x256`` macros in place of the two
+``fakeram7_2048x39`` (specification, section 12). It has release 2.0's
+function, ports, registers, clocks, resets and port budgets, so sections 3
+to 6 apply to it but for the figures given here. It is not released. Its
+layout is that of commit 1b31900, signed off in run 034 (``SIGNOFF PASS``,
+30 checks), and a figure from a check on that layout names the check. The
+main figures are given in the following table.
+
+======================  =========================================================
+Figure                  Run 034
+======================  =========================================================
+Outline                 171.504 x 172.800 um, 29,635.9 um2
+Placed cells            47,457, with 644 spare cells in 24 clusters, none used
+                        (spare cell record)
+Standard-cell area      7,285.7 um2
+Setup slack at SS       +24.6 ps in ``func`` (goal +15 ps), +8,455 ps in ``shift``
+Hold slack              +25.7 ps at SS, +6.7 ps at FF, both modes
+Scan chains             8 of 946 or 947 flip-flops, 112 spare flip-flops included,
+                        no register copies (``make scan-shift``), stitched anew,
+                        order in ``build/genipap_aqm_sq/pnr/scan_chains.txt``
+======================  =========================================================
+
+11.1 Outline, pins and abstract
+-------------------------------
+
+The 314 signal pins keep release 1.0's edges, layers and order along each
+edge, placed by ``flow/edge_pins.tcl``. The south and east pins stand at
+release 1.0's places scaled to the new edges, the east ones below the map
+macros, and the pixel pins are spread below the line buffer. The positions
+therefore differ from ``genipap_aqm``'s, and chip routes to the derivative
+must be planned on its own abstract. The pin centres of run 034's abstract
+are given in the following table, in um from the lower left corner of the
+die.
+
+==============================================  =====  =====  ======================
+Pins                                            Edge   Layer  Position
+==============================================  =====  =====  ======================
+``s_axis_pix_tdata[79:0]``                      west   M4     y = 64.572 to 79.692
+``s_axis_pix_tuser``, ``s_axis_pix_tlast``      west   M4     y = 62.700 and 62.796
+``s_axis_pix_tvalid``, ``s_axis_pix_tready``    west   M4     y = 28.812 and 28.524
+``m_axis_qp_tdata[31:0]``                       east   M4     y = 22.140 to 31.644
+``m_axis_qp_tlast``, ``tready``, ``tvalid``     east   M4     y = 32.604 to 33.180
+``m_axis_rec_tdata[63:0]``                      east   M4     y = 33.420 to 39.756
+``m_axis_rec_tlast``, ``tready``, ``tvalid``    east   M4     y = 37.548 to 39.084
+``clk``                                         south  M5     x = 85.740
+``rst_n``, ``axil_rst_n``                       south  M5     x = 141.900 and 95.484
+``s_axil_*`` and ``irq``                        south  M5     x = 5.292 to 164.412
+``s_axil_aclk``                                 south  M5     x = 107.292
+``scan_en``                                     south  M5     x = 25.836
+``scan_in[7:0]``                                south  M5     x = 165.372 to 166.188
+``scan_out[7:0]``                               south  M5     x = 67.692 to 111.084
+==============================================  =====  =====  ======================
+
+Signals and clock are routed on M2 to M7 (sign-off ``routing``), and the
+rules of section 1 for chip routing apply over the derivative's outline and
+straps. The abstract ``genipap_aqm_sq.lef`` is written as in section 8,
+with 316 pins and 69 obstructions on 9 layers, and every signal pin shape
+is 0.084 um deep and touches the outline. Its layers are given in the
+following table.
+
+==================  ================================  =================================
+Layer               Obstructions                      Pin shapes
+==================  ================================  =================================
+M1 to M3, M6, M7    one, the whole outline            none
+M4                  one, the whole outline            186 signal, west and east edges
+M5                  one, the whole outline            128 signal, south edge
+M8                  31 supply straps                  none
+M9                  31 supply straps                  ``VDD`` 15, ``VSS`` 16
+==================  ================================  =================================
+
+11.2 Clock insertion and skew
+-----------------------------
+
+The insertion delay at SS, measured as in section 3 on run 034's routed
+database by ``make clock-tree``, is given in the following table. The
+limits are 350 ps on ``clk``, 420 ps on ``clk_axil`` and 80 ps of skew.
+
+=================  =====  =========  ========
+Clock              Sinks  Insertion  Skew
+=================  =====  =========  ========
+``clk``            7,470  276.8 ps   54.9 ps
+``clk_axil``       114    241.5 ps   7.5 ps
+Both clocks        7,584  276.8 ps   54.9 ps
+=================  =====  =========  ========
+
+The latest ``clk`` sink is the clock pin of map bank 1, which is balanced
+against the registers that launch its inputs (specification, section
+12.6), and the earliest a spare flip-flop at 221.9 ps. The sign-off's mean
+``clk`` latency at SS is 216.6 ps (run 034). The clock tree path arcs of
+run 034's SS model, for an ideal input edge, give 177.8 ps to the earliest
+sink and 241.7 ps to the latest. The split of the launch arrival into
+driver, derate and wires (section 3) was not measured for the derivative.
+
+11.3 Port timing
+----------------
+
+The worst path of each port group is given in the following table, setup
+at SS and hold at FF with the derates, from the port arcs report of ``make
+views-arcs`` on run 034's database and views. That report drops the
+two-cycle path of the register-port outputs and times scan in ``func``
+only, so their setup and the scan rows come from ``make worst-paths`` on
+the same layout, in their own modes.
+
+=========================================  ============  ==========
+Port group                                 Setup         Hold
+=========================================  ============  ==========
+Pixel inputs                               +54.3 ps      +17.6 ps
+``s_axis_pix_tready``                      +35.8 ps      +117.9 ps
+Stream readies                             +27.2 ps      +18.3 ps
+Record and offset outputs                  +21.7 ps      +35.4 ps
+Register port inputs                       +109.5 ps     +26.7 ps
+Register port outputs and ``irq``          +379.4 ps     +34.2 ps
+Scan inputs, ``shift``                     +8,725.3 ps   +11.3 ps
+Scan outputs, ``shift``                    +8,541.4 ps   +74.2 ps
+Resets, to the first synchronizer stage    +789.5 ps     not timed
+=========================================  ============  ==========
+
+With the modelled driver on ``clk``, as in the sign-off, the worst-path
+check gives the ``clk`` inputs 4.6 ps less setup and 1.7 ps less hold. The
+sign-off's worst setup path starts at ``m_axis_rec_tready``. Its worst hold
+path at FF ends at a map macro input, through the typical-only SRAM views,
+with less room than ``genipap_aqm``'s +7.0 ps over the 4 to 6 ps that flat
+timing can lose. Flat timing was not run, and the clock reconvergence
+credit of section 4 was not measured for the derivative.
+
+Timed without the derates, the arcs of run 034's views equal the database's
+port timing within 5 ps at SS and FF, or differ for a reason the check
+names (``make views-arcs``, 0 of 2 corners failed). The register-port
+outputs that section 4 names are also launched from ``clk_axil``, which the
+models leave out. Against that launch the late clock-to-output is up to
+32.3 ps short at SS and the early clock-to-output up to 17.9 ps long at FF,
+both on ``s_axil_bvalid``. Chip timing must add these margins for the
+derivative in place of those of section 4.
+
+11.4 Power and IR drop
+----------------------
+
+The power figures of run 034 are given in the following table, taken as in
+section 7 and estimates for the same reason. The leakage is that of the
+run's power breakdown (``runs/power/034.rst``).
+
+========================  ====================================
+Figure                    Value
+========================  ====================================
+Total power               31.42 mW
+SRAM macros               14.99 mW
+Standard cells            16.43 mW
+Clock tree and gates      2.51 mW
+Standard-cell leakage     0.455 mW
+Static IR drop, worst     0.44% (2.77 mV) on VSS, 0.42% on VDD
+========================  ====================================
+
+11.5 Pixel input while offsets are held
+---------------------------------------
+
+For the same input and settings the derivative sends the same records and
+offsets as ``genipap_aqm``. Its map holds sixteen logs to a word, so while
+``m_axis_qp_tready`` is held low the pixel input stops earlier (in the
+testbench at block 33 instead of 40, and at block 49 instead of 60), and
+offset beats can leave a few cycles earlier. The rule is given in the
+Genipap-AQM interface, section 7. Chip models must compare offsets by beat
+and must not take ``genipap_aqm``'s stop points for the derivative's.
+
+11.6 Building and views
+-----------------------
+
+``genipap_aqm`` is built as in section 8. The derivative is built by the
+same targets with its level named, into ``build/genipap_aqm_sq/`` with
+views named ``genipap_aqm_sq``:
+
+    make gds views LEVEL=genipap_aqm_sq
+    make views-check views-arcs views-access LEVEL=genipap_aqm_sq
+    make signoff LEVEL=genipap_aqm_sq SIGNOFF_FLAGS="-j 10"
+
+The whole sign-off reads ``signoff/genipap_aqm_sq.toml`` and, unlike that
+of ``genipap_aqm``, builds no release 1.0 layout, since the derivative has
+no frozen boundary. Its DRC deck ran on 65 of the die's 324 windows in run
+034, and the router's own check covered the whole die. Section 9's limits
+on the SRAM views, the equivalence and the power netlist hold here too.
+
+Run 034's views were read back without a failure by ``make views-check``
+(4 readings), ``make views-arcs`` (SS and FF, section 11.3) and ``make
+views-access`` (one pin on each edge reached from a parent, 0 router
+violations). ``make views-lef`` compares the abstract with release 1.2's
+and was not run for the derivative.
