@@ -91,10 +91,31 @@ control logic. The survivor is ``u_edge_motion.p06_last`` stuck at 1 in
 core reset, as at ``genipap_aqm``, which the own edge reset check covers
 (``doc/checks.rst``, section 4.6).
 
-4. What was not run
+4. ``genipap_aqm`` again (run 035)
+==================================
+
+The flow's clock tree and ECO scripts and the settings changed for the
+derivative, each new step off unless a level turns it on. ``genipap_aqm``
+was rebuilt from an unchanged synthesis through the whole flow on them,
+and its final DEF equalled release 2.0's (run 029's build) byte for byte.
+Its whole sign-off, with its own checks, was run again on commit 7942343's
+sources:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS genipap_aqm: 31 passed; not applicable: antenna, levels, faults
+   checks: 9 passed, 0 failed
+
+Its figures equal run 029's: setup +20.3 ps at SS, hold +7.0 ps at FF,
+31.27 mW, 7,142.3 um2, with the frozen boundary of release 1.0 kept (4 of 4
+items) and the records rebuilt equal to the committed ones.
+
+5. What was not run
 ===================
 
-The views of the derivative were written by ``make views`` for its own
-sign-off, but were not read back by ``make views-check`` and are not
-committed. The clock gating table and the integration notes have no
-section for the derivative yet.
+The views of the derivative were written by ``make views`` and read back
+after run 034 (``make views-check``, ``views-arcs`` and ``views-access``
+passed), and are not committed, as ``genipap_aqm``'s are not, since they
+hold netlists and parasitics. The clock gating table has no section for
+the derivative.

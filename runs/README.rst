@@ -46,6 +46,9 @@ Run  Record                  Stage reached    WNS (ps)   TNS (ps)  Hold (ps)  Ov
 030  030-square-derivative   global_route     +19.9      0         +6.0       0         n/a        7,387.2
 031  030-square-derivative   partial PASS     n/a        n/a       n/a        n/a       n/a        n/a
 032  030-square-derivative   sign-off PASS    +20.3      0         +7.0       0         0          7,142.3
+033  033-map-macro-hold      sign-off FAIL    +12.5      0         +6.7       0         0          7,285.6
+034  034-derivative-targets  sign-off PASS    +24.6      0         +6.7       0         0          7,285.7
+035  034-derivative-targets  sign-off PASS    +20.3      0         +7.0       0         0          7,142.3
 ===  ======================  ===============  =========  ========  =========  ========  =========  ==========
 
 From run 003 on, WNS and hold are the sign-off figures after extraction
@@ -85,7 +88,16 @@ global route, its figures the flow's at that stage (hold at FF, area
 without its 8,395.0 um2 of macros). Run 031 is the derivative's sign-off
 ``design``, ``bench``, ``coverage`` and ``mutants`` alone, and run 032 the
 whole sign-off of ``genipap_aqm`` from the level-aware flow, which rebuilt
-release 2.0's layout unchanged. The standard-cell power of every whole run from 009 on is
-tabled by class and unit in ``power/``, where it could be rebuilt.
-The main figures of the last sign-off run stand in ``signoff.csv``, written
-by the sign-off command with ``--record``.
+release 2.0's layout unchanged. Runs 033 to 035 are the derivative's
+second step. Run 033 is its first full pass, the whole sign-off of commit
+622de06, which failed ``goals`` (setup), ``rebuilt`` and ``record``, and
+whose map hold and ECO hold have records of their own
+(``033-map-macro-hold`` and ``033-eco-hold-floor``). Run 034 is the whole
+sign-off with ``--record`` of commit 1b31900, which passed, with the
+setup fix in ``034-setup-skew`` and the power in ``034-power``. Run 035
+is the whole sign-off of ``genipap_aqm`` again after the shared flow
+changed, which rebuilt release 2.0's layout unchanged. The standard-cell
+power of every whole run from 009 on is tabled by class and unit in
+``power/``, where it could be rebuilt. The main figures of the last
+sign-off run of each level stand in ``signoff.csv``, written by the
+sign-off command with ``--record``.

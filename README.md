@@ -11,14 +11,18 @@ frame mean. The chip holds four copies. The specification is
 in [doc/interface.rst](doc/interface.rst), and the notes for chip
 integration in [doc/integration.rst](doc/integration.rst).
 
-<img src="doc/images/genipap_aqm_routed.png" alt="Routed layout" width="240">
+<img src="doc/images/genipap_aqm_routed.png" alt="Routed layout of genipap_aqm" width="196"> <img src="doc/images/genipap_aqm_sq_routed.png" alt="Routed layout of the square derivative genipap_aqm_sq" width="240">
+
+The pictures show the routed layouts of `genipap_aqm` (release 2.0) and
+of the square derivative `genipap_aqm_sq` (run 034), at the same scale.
 
 Release 2.0 is commit 89a3f98, the 1.2 GHz grade: `clk` at 833 ps, 4.8
 Gpixel/s, with the function of release 1.4 and the pins, pin order and
 outline of release 1.0. The later commits add the square derivative
-below, make the flow's scripts serve both levels and mend the timing
-checks, which now read the routed wires; they rebuild release 2.0's layout
-unchanged, and its whole sign-off passed again as run 032. Its stream ports take the late ready and
+below, make the flow's scripts and own checks serve both levels and mend
+the timing checks, which now read the routed wires. They rebuild release
+2.0's layout unchanged, and its whole sign-off passed again as runs 032
+and 035. Its stream ports take the late ready and
 valid inputs into a few flip-flops only, the frame sum moves to a stage
 after the record, and synthesis, repair and threshold recovery close every
 stage at 833 ps without a multicycle path (specification, section 11).
@@ -68,64 +72,85 @@ chip with a square slot for each engine and no memory deeper than 256
 words. It has release 2.0's function, ports, clocks, modes, port budgets
 and targets, with the map in two `fakeram7_256x256` macros of sixteen
 logs to a word, filled through a gather register, and a square outline
-of 171.504 x 172.800 um (specification, section 12). The following table
-gives what is closed and open at each level.
+of 171.504 x 172.800 um (specification, section 12). Its pixel input
+stops earlier while the offset stream is held (interface, section 7).
+
+The derivative's RTL is frozen at the RTL of commit b958faf, and its
+outline with it. A later change of its RTL needs a reason from a report,
+a review or a failing test. Its layout differs from `genipap_aqm`'s flow
+in two steps only: the map banks' clock is balanced against the
+registers that launch their inputs (run 033), and the routed ECO gives
+registers under 22 ps of setup a clock buffer of their own where their
+paths and hold allow (run 034). The following table gives what is
+closed and open at each level.
 
 | Level | Closed | Open | Figures from |
 |---|---|---|---|
-| `genipap_aqm` | Release 2.0, signed off: SIGNOFF PASS in run 032, record equal to run 029, frozen boundary 4 of 4, own checks 9 of 9 | nothing | commit 4093c83 (run 032), the layout of release 2.0 (89a3f98) |
-| `genipap_aqm_sq` | RTL; the bench's twelve runs on the RTL, with D1, D2 and partial-word stimulus; sign-off `design`, `bench`, `coverage` and `mutants` (run 031); placed and globally routed trial: +16.0 ps placed, +19.9 ps and 0 overflow at global route, 7,387.2 um2 (run 030) | routing and closure (1,656 hold buffers on the map inputs; a routed trial stopped on hold at FF), netlist simulation, timing, power and layout sign-off, records, views, release 3.0 | commit 6da8f89 (run 030), 4093c83 (run 031) |
+| `genipap_aqm` | Release 2.0, signed off: SIGNOFF PASS in run 035, layout equal to release 2.0's, record equal to run 029, frozen boundary 4 of 4, own checks 9 of 9 | nothing | commit 7942343 (run 035), the layout of release 2.0 (89a3f98) |
+| `genipap_aqm_sq` | Signed off: SIGNOFF PASS, 30 checks, with `--record` (run 034): setup +24.6 ps at SS, hold +6.7 ps at FF, 31.42 mW (SRAMs an estimate), 7,285.7 um2, 29,635.9 um2 die; own checks 9 of 9, floorplan check and final equivalence; hand-off records in [doc/records/genipap_aqm_sq](doc/records/genipap_aqm_sq) | views read back and committed, integration notes, release 3.0 | commit 1b31900 (run 034) |
 
-The derivative's record is
-[runs/030-square-derivative.rst](runs/030-square-derivative.rst).
+The derivative's records are
+[runs/030-square-derivative.rst](runs/030-square-derivative.rst) for its
+first step, and for its layout and closure
+[runs/034-derivative-targets.rst](runs/034-derivative-targets.rst),
+with the map input hold, the ECO's hold floor, setup and power in
+records of their own (runs/README.rst). Its layout is built and signed
+off with the level's name:
+
+    make signoff LEVEL=genipap_aqm_sq SIGNOFF_FLAGS="-j 10"
 
 ## Targets
 
-The targets of the specification and of release 2.0 are given below with
-the figures of run 029 (equal to run 028 and run 032) and the check that
-gave each. The insertion, skew and stage slack figures are those of the
-mended checks, which read the routed wires, on the same layout in run
-032. Runs are recorded in [runs/](runs/README.rst). Figures through the
-SRAMs rest on their typical-only views and are estimates.
+The targets of the specification and of release 2.0 are given below for
+each level, with the check that gave each figure. The figures of
+`genipap_aqm` are those of run 029 (equal in runs 028, 032 and 035), and
+its insertion, skew and stage slack those of the mended checks, which
+read the routed wires, on the same layout in run 032. The derivative's
+figures are those of run 034 and of the own checks on its layout. Runs
+are recorded in [runs/](runs/README.rst). Figures through the SRAMs rest
+on their typical-only views and are estimates.
 
-| Target | Limit | Measured | Check |
-|---|---|---|---|
-| Core clock | 833 ps (1.2 GHz) at SS 0.63 V 100 C, 5% OCV | setup slack +20.3 ps at SS, TNS 0 | sign-off `slack` |
-| Setup slack, release 2.0 | at least 15 ps | +20.3 ps | sign-off `goals` |
-| Hold at SS and FF | no negative slack | +26.4 ps at SS, +7.0 ps at FF | sign-off `slack` |
-| Shift mode | 100 MHz | setup +8,524 ps, hold +7.0 ps | sign-off `slack` |
-| Power, release 2.0 | at most 33.0 mW on the workload at 1.2 GHz | 31.27 mW (SRAMs 15.00 mW, an estimate) | sign-off `goals` |
-| Cell area, release 2.0 | at most 7,385 um2 | 7,142.3 um2, spares included | sign-off `goals` |
-| Record latency | at most 17 cycles | 17 cycles | bench `workload` |
-| Throughput, release 2.0 | at least 4.78 Gpixel/s | 4.80 Gpixel/s | sign-off `goals` |
-| Cells | about 50,000 placed, corrected to the measured count | 46,309 placed (40,582 synthesized) | sign-off `placement` |
-| Outline | 140.400 x 222.480 um, fixed at RTL freeze | 31,236 um2 | sign-off `goals` |
-| Utilization at start | 54% at RTL freeze, cells up to 10% more in release 2.0 | 54.84% at the floorplan | `make floorplan-check` |
-| Aspect ratio | about 1.6 | 1.603 (core 136.08 x 218.16 um) | flow |
-| SLVT share | at most 35% of cells | 9.3% | `make vt-share` |
-| Insertion delay | 350 ps on clk, 420 ps on clk_axil | 248.4 ps, 227.3 ps | `make clock-tree` |
-| Clock skew | at most 80 ps within and between clocks | 27.6 ps | `make clock-tree` |
-| Clock gating | throughout, each gate's test enable on scan_en | 75 gates (27 spare), all on scan_en | `make test-enable` |
-| Stage slack at SS | no stage negative | worst +19.5 ps at p03 | `make stage-slack` |
-| Routing layers | signals M1 to M7, M8 and M9 power | met, signals on M2 to M7, no wire on M8 or M9 | sign-off `routing` |
-| Static IR drop | at most 2% per rail | 0.51% (estimate) | sign-off `ir` |
-| Scan | full scan, 8 chains | 8 chains of 926 or 927 flip-flops, spares included, 2 register copies holding their originals' values | `make scan-shift` |
-| Reset | no control output unknown after reset | none unknown | `make reset-x` |
-| DRC and LVS | none beyond a stock block's | 0 and 0 | sign-off `drc`, `lvs` |
-| Equivalence | final netlist equal to the RTL | proved, copies included | `make equiv-final`, sign-off `equiv` |
-| Offset rule | equal to release 1.3's for every product and CLIP | proved on the word entering the offset FIFO, 36 of 36 points, 568 registers paired | `make offset-rule` |
-| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks (run 029); again 31 checks without the release bars (run 032) | runs 029, 032 |
-| Boundary from 1.1 on | ports, pins, pin order and outline of release 1.0 | kept, 4 of 4 items | sign-off `frozen` |
-| Abstract | M1 to M7 covered, equal to release 1.2's written the same way | equal, 316 pins, 73 obstructions on 9 layers | `make views-lef` |
-| Spare cells, release 1.2 on | about 1.5% of placed cells, clusters within about 20 um of every unit | 660 (1.4%) in 25 clusters, each unit with clusters within 20 um, none used | spare cell record |
+| Target | Limit | `genipap_aqm` | `genipap_aqm_sq` | Check |
+|---|---|---|---|---|
+| Core clock | 833 ps (1.2 GHz) at SS 0.63 V 100 C, 5% OCV | setup slack +20.3 ps at SS, TNS 0 | setup slack +24.6 ps at SS, TNS 0 | sign-off `slack` |
+| Setup slack, release 2.0 | at least 15 ps | +20.3 ps | +24.6 ps | sign-off `goals` |
+| Hold at SS and FF | no negative slack | +26.4 ps at SS, +7.0 ps at FF | +25.7 ps at SS, +6.7 ps at FF | sign-off `slack` |
+| Shift mode | 100 MHz | setup +8,524 ps, hold +7.0 ps | setup +8,455 ps, hold +6.7 ps | sign-off `slack` |
+| Power, release 2.0 | at most 33.0 mW on the workload at 1.2 GHz | 31.27 mW (SRAMs 15.00 mW, an estimate) | 31.42 mW (SRAMs 14.99 mW, an estimate) | sign-off `goals` |
+| Cell area | at most 7,385 um2 (`genipap_aqm`), 7,600 um2 (derivative) | 7,142.3 um2, spares included | 7,285.7 um2, spares included | sign-off `goals` |
+| Record latency | at most 17 cycles | 17 cycles | 17 cycles | bench `workload` |
+| Throughput, release 2.0 | at least 4.78 Gpixel/s | 4.80 Gpixel/s | 4.80 Gpixel/s | sign-off `goals` |
+| Cells | about 50,000 placed, corrected to the measured count | 46,309 placed (40,582 synthesized) | 47,457 placed (41,742 synthesized) | sign-off `placement` |
+| Outline | 140.400 x 222.480 um (`genipap_aqm`), square (derivative), fixed at RTL freeze | 31,236 um2 | 171.504 x 172.800 um, 29,635.9 um2 | sign-off `goals` |
+| Utilization at start | 54% at RTL freeze, cells up to 10% more in release 2.0 | 54.84% at the floorplan | 53.96% at the floorplan | `make floorplan-check` |
+| Aspect ratio | about 1.6 (`genipap_aqm`), 1.0 (derivative) | 1.603 (core 136.08 x 218.16 um) | 1.008 (core 167.184 x 168.480 um) | flow |
+| SLVT share | at most 35% of cells | 9.3% | 9.0% | `make vt-share` |
+| Insertion delay | 350 ps on clk, 420 ps on clk_axil | 248.4 ps, 227.3 ps | 276.8 ps, 241.5 ps | `make clock-tree` |
+| Clock skew | at most 80 ps within and between clocks | 27.6 ps | 54.9 ps | `make clock-tree` |
+| Clock gating | throughout, each gate's test enable on scan_en | 75 gates (27 spare), all on scan_en | 92 gates (28 spare), all on scan_en | `make test-enable` |
+| Stage slack at SS | no stage negative | worst +19.5 ps at p03 | worst +20.0 ps at p08 | `make stage-slack` |
+| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, no wire on M8 or M9 | signals on M2 to M7, no wire on M8 or M9 | sign-off `routing` |
+| Static IR drop | at most 2% per rail | 0.51% (estimate) | 0.44% (estimate) | sign-off `ir` |
+| Scan | full scan, 8 chains | 8 chains of 926 or 927 flip-flops, spares included, 2 register copies holding their originals' values | 8 chains of 946 or 947 flip-flops, spares included, no register copy | `make scan-shift` |
+| Reset | no control output unknown after reset | none unknown | none unknown | `make reset-x` |
+| DRC and LVS | none beyond a stock block's | 0 and 0 | 0 and 0 | sign-off `drc`, `lvs` |
+| Equivalence | final netlist equal to the RTL | proved, copies included | proved, 1,050 points | `make equiv-final`, sign-off `equiv` |
+| Offset rule | equal to release 1.3's for every product and CLIP | proved on the word entering the offset FIFO, 36 of 36 points, 568 registers paired | the same, 36 of 36 points | `make offset-rule` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks (run 029); again 31 checks without them (runs 032 and 035) | SIGNOFF PASS, 30 checks, with `--record` (run 034) | runs 029, 032, 034, 035 |
+| Boundary from 1.1 on | ports, pins, pin order and outline of release 1.0 | kept, 4 of 4 items | not applicable, a new outline with release 1.0's pin order on each edge | sign-off `frozen`, `make floorplan-check` |
+| Abstract | M1 to M7 covered, equal to release 1.2's written the same way | equal, 316 pins, 73 obstructions on 9 layers | read back by `make views-check`, pin access from the parent passed | `make views-lef`, `make views-access` |
+| Spare cells, release 1.2 on | about 1.5% of placed cells, clusters within about 20 um of every unit | 660 (1.4%) in 25 clusters, each unit with clusters within 20 um, none used | 644 (1.4%) in 24 clusters, each unit with clusters within 20 um, none used | spare cell record |
 
 The planned size of about 50,000 placed cells was an estimate. `LANES = 4`
 is the largest value that the specification offers, no logic was added to
-reach the estimate, and the block measures 46,309 placed cells.
+reach the estimate, and the block measures 46,309 placed cells, the
+derivative 47,457.
 
 The hand-off records, the stage slack table, the register clone record
-and the spare cell record, are in [doc/records](doc/records), generated from the routed database and
-compared with a rebuilt copy at every whole sign-off.
+and the spare cell record, are in [doc/records](doc/records) and, for the
+derivative, [doc/records/genipap_aqm_sq](doc/records/genipap_aqm_sq),
+generated from the routed database and compared with a rebuilt copy at
+every whole sign-off.
 
 ## Use
 
@@ -165,10 +190,11 @@ inputs changes:
     make views-lef       # the abstract compared with release 1.2's, both covered on M1 to M7
     make patch-estimate  # the patch trial on release 1.2's spares, timed at SS before routing
     make eco-check       # the trial's patched netlist proved against the trial's netlist of the new RTL
-    make signoff         # release 1.0, layout, views, records, the whole sign-off and the checks
+    make signoff         # release 1.0 (genipap_aqm only), layout, views, records, the whole sign-off and the checks
     make power-breakdown POWER_RUN=NNN       # standard-cell power of a whole sign-off run by class and unit
     make clock-gating-table CLOCK_GATING_RUN=NNN   # register groups, gates and enables with their load shares
     make equiv-release   # the RTL proved equal to release 1.0's, SRAM wrappers one by one
+    make tops-check      # the derivative's top equal to genipap_aqm's but for its map instance
 
 `build/` is expected to be a link to a folder with room for the databases
 (about 3 GB). From an empty build folder, the layout takes about
