@@ -87,7 +87,7 @@ closed and open at each level.
 | Level | Closed | Open | Figures from |
 |---|---|---|---|
 | `genipap_aqm` | Release 2.0, signed off: SIGNOFF PASS in run 035, layout equal to release 2.0's, record equal to run 029, frozen boundary 4 of 4, own checks 9 of 9 | nothing | commit 7942343 (run 035), the layout of release 2.0 (89a3f98) |
-| `genipap_aqm_sq` | Signed off: SIGNOFF PASS, 30 checks, with `--record` (run 034): setup +24.6 ps at SS, hold +6.7 ps at FF, 31.42 mW (SRAMs an estimate), 7,285.7 um2, 29,635.9 um2 die; own checks 9 of 9, floorplan check and final equivalence; hand-off records in [doc/records/genipap_aqm_sq](doc/records/genipap_aqm_sq) | views read back and committed, integration notes, release 3.0 | commit 1b31900 (run 034) |
+| `genipap_aqm_sq` | Signed off: SIGNOFF PASS, 30 checks, with `--record` (run 034): setup +24.6 ps at SS, hold +6.7 ps at FF, 31.42 mW (SRAMs an estimate), 7,285.7 um2, 29,635.9 um2 die; own checks 9 of 9, floorplan check and final equivalence; hand-off records in [doc/records/genipap_aqm_sq](doc/records/genipap_aqm_sq) | release 3.0 (views read back after run 034 and not committed, as for `genipap_aqm`) | commit 1b31900 (run 034) |
 
 The derivative's records are
 [runs/030-square-derivative.rst](runs/030-square-derivative.rst) for its
