@@ -15,9 +15,9 @@ core. The copies share nothing. These notes describe release 2.0, the
 1.2 GHz grade, built from commit 89a3f98. Its figures come from the
 release sign-off, run 029, which equals run 028 in every recorded figure,
 and a figure from another run or check names its source. Release 1.4
-stays the 1.0 GHz grade, and section 10 gives where it differs. Section
-11 gives the square derivative ``genipap_aqm_sq``, which is not yet a
-release.
+stays the 1.0 GHz grade, and section 10 gives where it differs. Release
+3.0 (commit cfe0b84, run 036) holds ``genipap_aqm`` as release 2.0 and the
+square derivative ``genipap_aqm_sq`` of section 11.
 
 Release 2.0 has the function, register map and ID of release 1.4, with
 the offset clip in STRENGTH.CLIP and the ID 0x4151_4D02. Its ports, pin
@@ -450,9 +450,10 @@ Insertion with wires             not measured
 Register-port output margins     not recorded
 ===============================  ==========================
 
-The square derivative of section 11 is not a release and has no row
-here. Its outline and pin positions differ from every release's, and
-release 3.0 will hold it beside ``genipap_aqm``.
+Release 3.0 (commit cfe0b84) rebuilds release 2.0's ``genipap_aqm``
+unchanged and adds the square derivative of section 11 as a second
+macro. The derivative's outline and pin positions differ from every
+earlier release's, so it takes a slot of its own in the chip.
 
 11. Square derivative
 =====================
@@ -462,7 +463,8 @@ a chip with a square slot for each engine and no memory deeper than 256
 words, with the map in two ``fakeram7_256x256`` macros in place of the two
 ``fakeram7_2048x39`` (specification, section 12). It has release 2.0's
 function, ports, registers, clocks, resets and port budgets, so sections 3
-to 6 apply to it but for the figures given here. It is not released. Its
+to 6 apply to it but for the figures given here. It is part of release
+3.0 (commit cfe0b84), whose release run 036 passed at both levels. Its
 layout is that of commit 1b31900, signed off in run 034 (``SIGNOFF PASS``,
 30 checks), and a figure from a check on that layout names the check. The
 main figures are given in the following table.

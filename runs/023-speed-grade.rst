@@ -178,6 +178,13 @@ The standard cells draw 16.28 mW, 1.31 times release 1.4's 12.35 mW, of
 which 1.2 is the clock and the rest the larger netlist. Leakage at SS is
 0.44 mW against 0.23 mW.
 
+The stage slack, insertion and skew rows were read by the checks as they
+stood then, without the routed wires. Read with them, release 2.0 has
+its worst stage at +19.5 ps (p03), 248.4 ps and 227.3 ps of insertion and
+27.6 ps of skew (run 032), and release 1.4's layout, rebuilt from its
+commit, has its worst stage at +20.1 ps (p08, specification section
+11.3).
+
 8. Floorplan check
 ==================
 

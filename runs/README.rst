@@ -49,6 +49,7 @@ Run  Record                  Stage reached    WNS (ps)   TNS (ps)  Hold (ps)  Ov
 033  033-map-macro-hold      sign-off FAIL    +12.5      0         +6.7       0         0          7,285.6
 034  034-derivative-targets  sign-off PASS    +24.6      0         +6.7       0         0          7,285.7
 035  034-derivative-targets  sign-off PASS    +20.3      0         +7.0       0         0          7,142.3
+036  036-release-3.0         release PASS     +24.6      0         +6.7       0         0          7,285.7
 ===  ======================  ===============  =========  ========  =========  ========  =========  ==========
 
 From run 003 on, WNS and hold are the sign-off figures after extraction
@@ -96,7 +97,10 @@ whose map hold and ECO hold have records of their own
 sign-off with ``--record`` of commit 1b31900, which passed, with the
 setup fix in ``034-setup-skew`` and the power in ``034-power``. Run 035
 is the whole sign-off of ``genipap_aqm`` again after the shared flow
-changed, which rebuilt release 2.0's layout unchanged. The standard-cell
+changed, which rebuilt release 2.0's layout unchanged. Run 036 is release
+3.0 from a clean clone of commit cfe0b84, both levels at the release bars,
+which passed, and its row gives the derivative's figures (``genipap_aqm``'s
+equal run 035's). The standard-cell
 power of every whole run from 009 on is tabled by class and unit in
 ``power/``, where it could be rebuilt. The main figures of the last
 sign-off run of each level stand in ``signoff.csv``, written by the

@@ -16,6 +16,15 @@ integration in [doc/integration.rst](doc/integration.rst).
 The pictures show the routed layouts of `genipap_aqm` (release 2.0) and
 of the square derivative `genipap_aqm_sq` (run 034), at the same scale.
 
+Release 3.0 is commit cfe0b84 and holds two levels: `genipap_aqm`,
+whose layout is release 2.0's unchanged, and the square derivative
+`genipap_aqm_sq` below. A clean clone of it passed `make signoff
+SIGNOFF_FLAGS="--release -j 10"`, which rebuilds and signs off both
+levels (run 036, 86 minutes): `SIGNOFF PASS` at the release bars with 31
+checks at each level, every recorded figure within the record, and the
+own checks 9 of 9 at each. Its record is
+[runs/036-release-3.0.rst](runs/036-release-3.0.rst).
+
 Release 2.0 is commit 89a3f98, the 1.2 GHz grade: `clk` at 833 ps, 4.8
 Gpixel/s, with the function of release 1.4 and the pins, pin order and
 outline of release 1.0. The later commits add the square derivative
@@ -86,8 +95,8 @@ closed and open at each level.
 
 | Level | Closed | Open | Figures from |
 |---|---|---|---|
-| `genipap_aqm` | Release 2.0, signed off: SIGNOFF PASS in run 035, layout equal to release 2.0's, record equal to run 029, frozen boundary 4 of 4, own checks 9 of 9 | nothing | commit 7942343 (run 035), the layout of release 2.0 (89a3f98) |
-| `genipap_aqm_sq` | Signed off: SIGNOFF PASS, 30 checks, with `--record` (run 034): setup +24.6 ps at SS, hold +6.7 ps at FF, 31.42 mW (SRAMs an estimate), 7,285.7 um2, 29,635.9 um2 die; own checks 9 of 9, floorplan check and final equivalence; hand-off records in [doc/records/genipap_aqm_sq](doc/records/genipap_aqm_sq) | release 3.0 (views read back after run 034 and not committed, as for `genipap_aqm`) | commit 1b31900 (run 034) |
+| `genipap_aqm` | Release 2.0 and 3.0, signed off: SIGNOFF PASS at the release bars in run 036 and in run 035, layout equal to release 2.0's, record equal to run 029, frozen boundary 4 of 4, own checks 9 of 9 | nothing | commit 7942343 (run 035), the layout of release 2.0 (89a3f98) |
+| `genipap_aqm_sq` | Release 3.0, signed off: SIGNOFF PASS at the release bars, 31 checks (run 036); with `--record`, 30 checks (run 034): setup +24.6 ps at SS, hold +6.7 ps at FF, 31.42 mW (SRAMs an estimate), 7,285.7 um2, 29,635.9 um2 die; own checks 9 of 9, floorplan check and final equivalence; hand-off records in [doc/records/genipap_aqm_sq](doc/records/genipap_aqm_sq) | nothing (views read back after run 034 and not committed, as for `genipap_aqm`) | commit 1b31900 (run 034), cfe0b84 (run 036) |
 
 The derivative's records are
 [runs/030-square-derivative.rst](runs/030-square-derivative.rst) for its
@@ -136,7 +145,7 @@ on their typical-only views and are estimates.
 | DRC and LVS | none beyond a stock block's | 0 and 0 | 0 and 0 | sign-off `drc`, `lvs` |
 | Equivalence | final netlist equal to the RTL | proved, copies included | proved, 1,050 points | `make equiv-final`, sign-off `equiv` |
 | Offset rule | equal to release 1.3's for every product and CLIP | proved on the word entering the offset FIFO, 36 of 36 points, 568 registers paired | the same, 36 of 36 points | `make offset-rule` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks (run 029); again 31 checks without them (runs 032 and 035) | SIGNOFF PASS, 30 checks, with `--record` (run 034) | runs 029, 032, 034, 035 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks (run 029) and 31 checks (run 036); again 31 checks without them (runs 032 and 035) | SIGNOFF PASS at the release bars, 31 checks (run 036); 30 checks with `--record` (run 034) | runs 029, 032, 034, 035, 036 |
 | Boundary from 1.1 on | ports, pins, pin order and outline of release 1.0 | kept, 4 of 4 items | not applicable, a new outline with release 1.0's pin order on each edge | sign-off `frozen`, `make floorplan-check` |
 | Abstract | M1 to M7 covered, equal to release 1.2's written the same way | equal, 316 pins, 73 obstructions on 9 layers | read back by `make views-check`, pin access from the parent passed | `make views-lef`, `make views-access` |
 | Spare cells, release 1.2 on | about 1.5% of placed cells, clusters within about 20 um of every unit | 660 (1.4%) in 25 clusters, each unit with clusters within 20 um, none used | 644 (1.4%) in 24 clusters, each unit with clusters within 20 um, none used | spare cell record |
