@@ -18,13 +18,13 @@ database and the flow stopped.
 .. code-block:: text
 
    ECO: at FF before, hold WNS 5.7 ps
-   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
    ECO: at FF after, hold WNS 5.7 ps, 1 cells changed
    Recover: at FF, hold WNS 5.7 ps (floor 6.0 ps), setup WNS 122.1 ps
 
 2. Cause
 ========
 
+Hold repair reported eight ends that it could not bring to its margin.
 The worst ends were scan inputs, each fed straight from a register whose
 output also drives a functional path within 100 ps of a setup miss at SS:
 
