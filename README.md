@@ -199,14 +199,15 @@ inputs changes:
     make views-lef       # the abstract compared with release 1.2's, both covered on M1 to M7
     make patch-estimate  # the patch trial on release 1.2's spares, timed at SS before routing
     make eco-check       # the trial's patched netlist proved against the trial's netlist of the new RTL
-    make signoff         # release 1.0 (genipap_aqm only), layout, views, records, the whole sign-off and the checks
+    make signoff         # both levels in turn: layout, views, records, whole sign-off and checks (release 1.0 first)
     make power-breakdown POWER_RUN=NNN       # standard-cell power of a whole sign-off run by class and unit
     make clock-gating-table CLOCK_GATING_RUN=NNN   # register groups, gates and enables with their load shares
     make equiv-release   # the RTL proved equal to release 1.0's, SRAM wrappers one by one
     make tops-check      # the derivative's top equal to genipap_aqm's but for its map instance
 
 `build/` is expected to be a link to a folder with room for the databases
-(about 3 GB). From an empty build folder, the layout takes about
-10 minutes, release 1.0's as long again, and the whole sign-off about 30
-minutes on ten cores. The patch trial takes release 1.2's layout and
+(about 3 GB a level). From an empty build folder, a level's layout takes
+about 10 minutes, release 1.0's as long again, and a whole sign-off about
+30 minutes on ten cores. `make signoff` of both levels took 86 minutes
+(run 036). `make signoff LEVEL=genipap_aqm_sq` signs off one level. The patch trial takes release 1.2's layout and
 about 2 minutes more.
