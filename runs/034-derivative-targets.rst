@@ -111,7 +111,20 @@ Its figures equal run 029's: setup +20.3 ps at SS, hold +7.0 ps at FF,
 31.27 mW, 7,142.3 um2, with the frozen boundary of release 1.0 kept (4 of 4
 items) and the records rebuilt equal to the committed ones.
 
-5. What was not run
+5. CI
+=====
+
+CI now runs ``coverage`` and ``mutants`` on the derivative too. Each
+level's entry checks (``lock``, ``design``, ``bench``, ``coverage``,
+``mutants``) and each level's flow through scan stitching run as four jobs
+side by side after the model test, both levels' bench and the tops check.
+Alone at ``-j 4``, ``mutants`` took 718 s on the derivative and 681 s on
+``genipap_aqm``, and ``coverage`` 234 s and 184 s. In CI the two
+``mutants`` checks took 573 and 582 s side by side, and the entry checks
+outlast both flows. CI passed on a clean clone of commit cfe0b84 in
+14 min 4 s, so both levels' mutants fit and no check was moved out.
+
+6. What was not run
 ===================
 
 The views of the derivative were written by ``make views`` and read back
