@@ -3,15 +3,27 @@
 # ============================================================================
 
 include tools/tools.mk
+include tools/eco.mk
 
 SHELL         := bash
 .SHELLFLAGS   := -eo pipefail -c
 .DEFAULT_GOAL := gds
 
-# LEVEL=genipap_aqm_sq builds the square derivative in a folder of its own
+# LEVEL=genipap_aqm_sq builds the square derivative in a folder of its own.
+# LEVEL=genipap_aqm_eco and genipap_aqm_sq_eco are release 3.1, the metal
+# patch on each level's release 3.0 layout: CONFIG keeps the name of the
+# patched level and LEVEL becomes that of its base, whose top and flow
+# settings it shares.
 LEVEL         ?= genipap_aqm
+LEVEL_ORIGIN  := $(origin LEVEL)
+CONFIG        := $(LEVEL)
+ECO_LEVELS    := genipap_aqm_eco genipap_aqm_sq_eco
+PATCHED_LEVEL := $(filter $(CONFIG),$(ECO_LEVELS))
+ifneq ($(PATCHED_LEVEL),)
+override LEVEL := $(CONFIG:_eco=)
+endif
 DESIGN        := $(LEVEL)
-BUILD         := $(if $(filter genipap_aqm,$(LEVEL)),build,build/$(LEVEL))
+BUILD         := $(if $(PATCHED_LEVEL),build/$(CONFIG),$(if $(filter genipap_aqm,$(LEVEL)),build,build/$(LEVEL)))
 SYNTH_DIR     := $(BUILD)/synth
 PNR_DIR       := $(BUILD)/pnr
 LOG_DIR       := $(PNR_DIR)/logs
@@ -19,6 +31,11 @@ STAMP_DIR     := $(BUILD)/stamps
 VIEW_DIR      := $(BUILD)/views
 REPORT_DIR    := $(PNR_DIR)/reports
 ECO_DIR       := $(BUILD)/eco
+
+# Release 3.1's patched copy of the RTL and bench, shared by both patched
+# levels
+PATCHED_DIR   := build/patched
+PATCHED_STAMP := $(PATCHED_DIR)/applied
 
 # Release 1.2, the base of the metal patch trials
 BASE_COMMIT   := 897c6f7
@@ -528,11 +545,15 @@ model-test:
 
 # The bench runs at the clock period of the level's design file, on the
 # level's top
-DESIGN_FILE     := $(if $(filter genipap_aqm,$(LEVEL)),design.json,designs/$(LEVEL).json)
+DESIGN_FILE     := $(if $(filter genipap_aqm,$(CONFIG)),design.json,designs/$(CONFIG).json)
 BENCH_PERIOD_NS := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_FILE)'))['clocks'][0]['period_ns'])")
 
-bench:
-	PERIOD_NS=$(BENCH_PERIOD_NS) BENCH_DUT=$(DESIGN) BENCH_BUILD=$(abspath $(BUILD))/bench tb/run_bench.sh
+# A patched level runs the patched copy of the bench on the patched RTL
+BENCH_ROOT      := $(if $(PATCHED_LEVEL),$(PATCHED_DIR),.)
+
+bench: $(if $(PATCHED_LEVEL),$(PATCHED_STAMP))
+	PERIOD_NS=$(BENCH_PERIOD_NS) BENCH_DUT=$(DESIGN) BENCH_BUILD=$(abspath $(BUILD))/bench \
+	  $(BENCH_ROOT)/tb/run_bench.sh $(BENCH_RUNS)
 
 # Each level rebuilt to GDS with its views and records, its whole sign-off
 # and its own checks, one level after the other, or only the level that
@@ -541,7 +562,7 @@ bench:
 # frozen check compares with it. A level that fails does not stop the
 # next one, and the target fails at the end.
 SIGNOFF_FLAGS  ?=
-SIGNOFF_LEVELS := $(if $(filter command line,$(origin LEVEL)),$(LEVEL),genipap_aqm genipap_aqm_sq)
+SIGNOFF_LEVELS := $(if $(filter command line,$(LEVEL_ORIGIN)),$(CONFIG),genipap_aqm genipap_aqm_sq $(ECO_LEVELS))
 
 .PHONY: signoff-level
 signoff:
@@ -745,8 +766,8 @@ patch-estimate: $(ECO_DIR)/operations.tcl $(ECO_DIR)/used.txt $(BASE_DB) flow/ec
 # The sign-off checks that need only the sources, the same at both levels
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 
-signoff-ci:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci
+signoff-ci: $(if $(PATCHED_LEVEL),$(PATCHED_STAMP))
+	$(SIGNOFF) run signoff/$(CONFIG).toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci
 
 # The derivative's top against genipap_aqm's. TOPS_CHECK_BAD=1 checks a
 # copy of it with one port narrowed, which must fail.
@@ -756,6 +777,215 @@ TOPS_CHECK_BAD ?=
 tops-check:
 	@mkdir -p $(BUILD)/checks
 	python3 scripts/check_tops.py $(if $(TOPS_CHECK_BAD),--bad $(BUILD)/checks/genipap_aqm_sq_bad.sv)
+
+# ============================================================================
+# Release 3.1: the commit interrupt as a metal patch on release 3.0
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Patched RTL and bench
+# ----------------------------------------------------------------------------
+
+# Release 3.0's RTL and bench stay as they are. The patches in eco/ are
+# applied to a copy, which the patched levels simulate, synthesize and
+# sign off. The copy reads the test cases of the checkout.
+PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+
+$(PATCHED_DIR)/sources.md5: FORCE
+	$(call update_stamp,$(RTL) $(sort $(wildcard tb/*.sv tb/*.sh tb/models/*.v)) $(PATCHES))
+
+$(PATCHED_STAMP): $(PATCHED_DIR)/sources.md5
+	@rm -rf $(PATCHED_DIR)/rtl $(PATCHED_DIR)/tb $(PATCHED_DIR)/tests
+	@cp -r rtl tb $(PATCHED_DIR)/
+	@ln -s $(CURDIR)/tests $(PATCHED_DIR)/tests
+	@for patch in $(PATCHES); do \
+	  patch -p1 -s -d $(PATCHED_DIR) < $$patch || { echo "patched source: FAIL, $$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+	@echo "patched source: $(PATCHES) applied in $(PATCHED_DIR)"
+
+.PHONY: patched-source
+patched-source: $(PATCHED_STAMP)
+
+# ----------------------------------------------------------------------------
+# Release 3.0 base of a patched level
+# ----------------------------------------------------------------------------
+
+# The taped-out layout is built from its own commit into a folder of its
+# own, as release 1.0's is, and must equal release 3.0's final DEF by
+# checksum. It is the start of the patch and of the frozen check.
+ECO_SETTINGS   := eco/settings.tcl
+eco_setting     = $(shell echo 'source $(ECO_SETTINGS); $(1)' | tclsh)
+
+ifneq ($(PATCHED_LEVEL),)
+TAPEOUT_COMMIT := $(call eco_setting,puts $$base_commit)
+TAPEOUT_MD5    := $(call eco_setting,puts [dict get $$base_def_md5 $(DESIGN)])
+PATCH_UNIT     := $(call eco_setting,puts $$patch_unit)
+PATCH_MODULE   := $(call eco_setting,puts $$patch_module)
+PATCH_CLOCKS   := $(call eco_setting,puts $$patch_clocks)
+PATCH_RESETS   := $(call eco_setting,foreach {name value} $$patch_resets { puts -nonewline "--reset $$name=$$value " })
+PATCH_SUPPORT  := $(call eco_setting,puts $$patch_support)
+PATCH_GATE     := $(call eco_setting,puts "$$patch_setup_goal $$patch_trial_offset $$patch_hold_floor")
+PATCH_FLOOR    := $(call eco_setting,puts $$patch_slack_floor)
+endif
+TAPEOUT_DIR    := $(BUILD)/release_3.0
+TAPEOUT_SOURCE := $(TAPEOUT_DIR)/source
+TAPEOUT_DB     := $(TAPEOUT_DIR)/pnr/final.odb
+TAPEOUT_DEF    := $(TAPEOUT_DIR)/pnr/final.def
+TAPEOUT_SYNTH  := $(TAPEOUT_DIR)/synth/$(DESIGN).v
+TAPEOUT_CHECK  := $(TAPEOUT_DIR)/equal.txt
+
+.PHONY: release-3.0
+release-3.0: $(TAPEOUT_CHECK)
+
+$(TAPEOUT_DIR)/commit.txt: FORCE
+	@command -v git > /dev/null || { echo "release 3.0: FAIL, git is not installed"; exit 1; }
+	@git rev-parse --is-inside-work-tree > /dev/null 2>&1 \
+	  || { echo "release 3.0: FAIL, $(CURDIR) is not a git checkout"; exit 1; }
+	@mkdir -p $(dir $@)
+	@git rev-parse --verify --quiet '$(TAPEOUT_COMMIT)^{commit}' > $@.new \
+	  || { rm -f $@.new; echo "release 3.0: FAIL, commit $(TAPEOUT_COMMIT) is not in this repository"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TAPEOUT_DEF) $(TAPEOUT_DB) $(TAPEOUT_SYNTH) &: $(TAPEOUT_DIR)/commit.txt
+	@rm -rf $(TAPEOUT_SOURCE)
+	@mkdir -p $(TAPEOUT_SOURCE)
+	git archive --format=tar $$(cat $<) | tar -x -C $(TAPEOUT_SOURCE)
+	@start=$$(date +%s); \
+	MAKEFLAGS= $(MAKE) --no-print-directory -C $(TAPEOUT_SOURCE) LEVEL=$(DESIGN) \
+	  BUILD=$(abspath $(TAPEOUT_DIR)) $(abspath $(TAPEOUT_DEF)); \
+	echo "release 3.0 $$(( $$(date +%s) - start )) s" >> $(TAPEOUT_DIR)/run_times.txt
+	@test -s $(TAPEOUT_DEF) -a -s $(TAPEOUT_DB) -a -s $(TAPEOUT_SYNTH) \
+	  || { echo "release 3.0: FAIL, $(TAPEOUT_DEF) was not written"; exit 1; }
+	@touch $(TAPEOUT_DEF) $(TAPEOUT_DB) $(TAPEOUT_SYNTH)
+
+$(TAPEOUT_CHECK): $(TAPEOUT_DEF) $(ECO_SETTINGS)
+	@rm -f $@
+	@sum=$$(md5sum < $(TAPEOUT_DEF) | cut -d' ' -f1); \
+	if [ "$$sum" != "$(TAPEOUT_MD5)" ]; then \
+	  echo "release 3.0: FAIL, $(TAPEOUT_DEF) has md5 $$sum, release 3.0's final DEF has $(TAPEOUT_MD5)"; exit 1; fi; \
+	echo "release 3.0: $(TAPEOUT_DEF) from commit $$(cat $(TAPEOUT_DIR)/commit.txt) equals release 3.0's final DEF (md5 $$sum)" \
+	  | tee $@
+
+# ----------------------------------------------------------------------------
+# Reference netlist and patch
+# ----------------------------------------------------------------------------
+
+# The reference is the base's synthesized netlist with the register unit
+# taken from a synthesis of the patched RTL in which that unit is built
+# alone. The patch is the least logic over the base's nets that gives every
+# changed register its reference function, each output proved, mapped onto
+# the spare kinds and put on the free spares that need the least wire.
+PATCH_DIR      := $(BUILD)/patch
+PATCH_UNIT_DIR := $(PATCH_DIR)/unit
+
+$(PATCH_DIR)/unit.md5: $(PATCHED_STAMP) FORCE
+	$(call update_stamp,$(PATCHED_DIR)/rtl/*.sv tools/synth_unit.tcl $(SETTINGS) $(SDC) $(ECO_SETTINGS))
+
+$(PATCH_UNIT_DIR)/$(DESIGN).v: $(PATCH_DIR)/unit.md5
+	@mkdir -p $(PATCH_UNIT_DIR)
+	@$(call UNIT_SYNTH_RUN,$(PATCHED_DIR)/rtl,$(PATCH_MODULE),$(PATCH_UNIT_DIR)) > $(PATCH_DIR)/unit.log 2>&1 \
+	  || { tail -20 $(PATCH_DIR)/unit.log; exit 1; }
+	@echo "patch: $(PATCH_MODULE) built alone from $(PATCHED_DIR)/rtl"
+
+$(PATCH_DIR)/reference.v: $(PATCH_UNIT_DIR)/$(DESIGN).v $(TAPEOUT_SYNTH) flow/eco_reference.py flow/eco_patch.py
+	PYTHONHASHSEED=0 python3 flow/eco_reference.py --base $(TAPEOUT_SYNTH) \
+	  --unit-netlist $(PATCH_UNIT_DIR)/$(DESIGN).v --unit-flat $(PATCH_UNIT_DIR)/$(DESIGN)_flat.v \
+	  --top $(DESIGN) --unit $(PATCH_UNIT) --module $(PATCH_MODULE) $(addprefix --clock ,$(PATCH_CLOCKS)) \
+	  $(addprefix --liberty ,$(ECO_LIBERTY)) --output $@ | tee $(PATCH_DIR)/reference.log
+
+$(PATCH_DIR)/base.v: $(TAPEOUT_DB) flow/eco_function.tcl flow/eco_connect.tcl
+	@mkdir -p $(PATCH_DIR) $(LOG_DIR)
+	@: > $(PATCH_DIR)/no_operations.tcl
+	@ECO_BASE=$(TAPEOUT_DB) ECO_OPERATIONS=$(PATCH_DIR)/no_operations.tcl ECO_NETLIST=$@ \
+	  $(call PNR_RUN,flow/eco_function.tcl,$(LOG_DIR)/patch_base.log) > /dev/null \
+	  || { tail -20 $(LOG_DIR)/patch_base.log; exit 1; }
+
+$(PATCH_DIR)/patch.v $(PATCH_DIR)/plan.json &: $(PATCH_DIR)/base.v $(PATCH_DIR)/reference.v $(PATCH_DIR)/slack.txt \
+                                               flow/eco_rectify.py flow/eco_patch.py $(ECO_SETTINGS)
+	PYTHONHASHSEED=0 python3 flow/eco_rectify.py --old $(PATCH_DIR)/base.v --new $(PATCH_DIR)/reference.v \
+	  $(addprefix --liberty ,$(ECO_LIBERTY)) --unit $(PATCH_UNIT) $(PATCH_RESETS) --support $(PATCH_SUPPORT) \
+	  --slack $(PATCH_DIR)/slack.txt --slack-floor $(PATCH_FLOOR) \
+	  --patch $(PATCH_DIR)/patch.v --plan $(PATCH_DIR)/plan.json > $(PATCH_DIR)/rectify.log \
+	  || { tail -5 $(PATCH_DIR)/rectify.log; exit 1; }
+	@grep -v "counterexample\|are new:\|change their function:" $(PATCH_DIR)/rectify.log | tail -12
+	@echo "eco rectify: $$(grep -c counterexample $(PATCH_DIR)/rectify.log) counterexamples of the prover taken into the patterns"
+
+# Setup slack of the base's nets at SS. A net with less than the floor
+# feeds the patch through a spare buffer beside its driver.
+$(PATCH_DIR)/slack.txt: $(TAPEOUT_DB) flow/patch_slack.tcl $(ECO_SETTINGS)
+	@mkdir -p $(PATCH_DIR) $(LOG_DIR)
+	@PATCH_BASE=$(TAPEOUT_DB) PATCH_FLOOR=$(PATCH_FLOOR) PATCH_SLACK=$@ \
+	  $(call PNR_RUN,flow/patch_slack.tcl,$(LOG_DIR)/patch_slack.log) > /dev/null \
+	  || { tail -20 $(LOG_DIR)/patch_slack.log; exit 1; }
+	@grep -h "^Patch slack:" $(LOG_DIR)/patch_slack.log
+
+$(foreach goal,$(ECO_GOALS),$(PATCH_DIR)/mapped_$(goal).v): $(PATCH_DIR)/mapped_%.v: $(PATCH_DIR)/patch.v \
+                                                           tools/eco_map.tcl $(SETTINGS)
+	@$(call ECO_MAP_RUN,$<,$@,$*) > $(PATCH_DIR)/map_$*.log 2>&1 || { tail -20 $(PATCH_DIR)/map_$*.log; exit 1; }
+	@grep -A20 "^=== eco_patch" $(PATCH_DIR)/map_$*.log | grep "cells$$" | sed 's/^ */patch cells for $*: /'
+
+$(PATCH_DIR)/operations.tcl $(PATCH_DIR)/assignment.json $(PATCH_DIR)/names.txt $(PATCH_DIR)/used.txt &: \
+    $(foreach goal,$(ECO_GOALS),$(PATCH_DIR)/mapped_$(goal).v) $(PATCH_DIR)/plan.json $(PATCH_DIR)/base.v \
+    $(TAPEOUT_DEF) $(PATCH_DIR)/slack.txt flow/eco_assign.py
+	PYTHONHASHSEED=0 python3 flow/eco_assign.py --plan $(PATCH_DIR)/plan.json \
+	  $(foreach goal,$(ECO_GOALS),--mapped $(PATCH_DIR)/mapped_$(goal).v) \
+	  --old $(PATCH_DIR)/base.v --def $(TAPEOUT_DEF) --operations $(PATCH_DIR)/operations.tcl \
+	  --record $(PATCH_DIR)/assignment.json --names $(PATCH_DIR)/names.txt --used $(PATCH_DIR)/used.txt \
+	  --placement wire --substitute --buffer-reach 0 --slack $(PATCH_DIR)/slack.txt --slack-floor $(PATCH_FLOOR)
+
+.PHONY: patch patch-trial
+patch: $(PATCH_DIR)/operations.tcl
+
+# ----------------------------------------------------------------------------
+# Trial ahead of routing
+# ----------------------------------------------------------------------------
+
+# Setup at SS and hold at FF, each in a session of its own, with the base's
+# nets on their extracted wires and the patch's on placement estimates.
+# The patch is routed only where setup reaches the goal less the trial's
+# known offset to the sign-off and no hold is below the floor.
+$(PATCH_DIR)/trial.txt: $(PATCH_DIR)/operations.tcl $(PATCH_DIR)/used.txt $(TAPEOUT_DB) flow/eco_function.tcl \
+                        flow/eco_connect.tcl $(ECO_SETTINGS)
+	@rm -f $@ $@.new
+	@for corner in ss ff; do \
+	  ECO_BASE=$(TAPEOUT_DB) ECO_OPERATIONS=$(PATCH_DIR)/operations.tcl ECO_NAMES=$(PATCH_DIR)/used.txt \
+	    ECO_CORNER=$$corner ECO_ESTIMATE=$(PATCH_DIR)/trial_$$corner.rpt \
+	    $(call PNR_RUN,flow/eco_function.tcl,$(LOG_DIR)/patch_trial_$$corner.log) > /dev/null \
+	    || { tail -20 $(LOG_DIR)/patch_trial_$$corner.log; exit 1; }; \
+	  grep -h "^Function estimate:" $(LOG_DIR)/patch_trial_$$corner.log >> $@.new \
+	    || { echo "patch trial: FAIL, no estimate at $$corner"; exit 1; }; \
+	done
+	@cat $@.new
+	@read goal offset floor <<< "$(PATCH_GATE)"; \
+	setup=$$(sed -n 's/^Function estimate: setup \(-*[0-9.]*\) ps.*/\1/p' $@.new); \
+	hold=$$(sed -n 's/^Function estimate: hold \(-*[0-9.]*\) ps.*/\1/p' $@.new); \
+	test -n "$$setup" -a -n "$$hold" || { echo "patch trial: FAIL, estimate not read"; exit 1; }; \
+	if awk -v s=$$setup -v h=$$hold -v g=$$goal -v o=$$offset -v f=$$floor 'BEGIN { exit !(s >= g - o && h >= f) }'; then \
+	  echo "patch trial: pass, setup $$setup ps against $$goal less $$offset, hold $$hold ps against $$floor"; \
+	  mv $@.new $@; \
+	else \
+	  echo "patch trial: FAIL, setup $$setup ps against $$goal less $$offset, hold $$hold ps against $$floor"; exit 1; \
+	fi
+
+patch-trial: $(PATCH_DIR)/trial.txt
+
+# ----------------------------------------------------------------------------
+# Routed patch
+# ----------------------------------------------------------------------------
+
+# Only the touched nets are routed again, every other wire stays
+ifneq ($(PATCHED_LEVEL),)
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def &: $(PATCH_DIR)/trial.txt $(PATCH_DIR)/operations.tcl $(TAPEOUT_DB) \
+                                            flow/patch_route.tcl flow/eco_connect.tcl $(FLOW_COMMON)
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@start=$$(date +%s); \
+	PATCH_BASE=$(TAPEOUT_DB) PATCH_OPERATIONS=$(PATCH_DIR)/operations.tcl \
+	  $(call PNR_RUN,flow/patch_route.tcl,$(LOG_DIR)/patch_route.log) > /dev/null \
+	  || { tail -30 $(LOG_DIR)/patch_route.log; exit 1; }; \
+	echo "patch_route $$(( $$(date +%s) - start )) s" >> $(PNR_DIR)/run_times.txt
+	@grep -h "^Patch:\|^Function:" $(LOG_DIR)/patch_route.log
+endif
 
 # ============================================================================
 # Own checks

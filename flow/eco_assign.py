@@ -133,6 +133,10 @@ def main():
     parser.add_argument("--used", required=True, help="spare cells that carry the patch, written here")
     parser.add_argument("--buffer-reach", type=float, default=0.0,
                         help="patch loads further than this from their driver, in um, go behind a spare buffer")
+    parser.add_argument("--slack", help="setup slack of each base net in ps, one 'net slack' a line")
+    parser.add_argument("--slack-floor", type=float, default=0.0,
+                        help="a base net with less setup slack than this, in ps, feeds the patch through a "
+                             "spare buffer beside its driver")
     parser.add_argument("--substitute", action="store_true",
                         help="let a larger spare kind with an input tied stand in for a kind that runs short")
     parser.add_argument("--placement", choices=["nearest", "wire"], default="wire",
@@ -422,7 +426,16 @@ def main():
     # beside the driver, which drives the far loads, so that no x1 cell
     # drives a long wire and no tapped net of the base takes its load
     buffers = 0
-    if arguments.buffer_reach > 0:
+    critical = set()
+    if arguments.slack:
+        with open(arguments.slack) as stream:
+            for line in stream:
+                name, slack = line.split()
+                if float(slack) < arguments.slack_floor:
+                    critical.add(name)
+    critical_inputs = {port for port, source in plan["inputs"].items()
+                       if source["kind"] == "net" and source["net"] in critical}
+    if arguments.buffer_reach > 0 or critical_inputs:
         buffer_master = next((master for master in free if master.startswith("BUF")), None)
         drivers = {}
         for name, (cell, pins) in mapped.items():
@@ -437,10 +450,12 @@ def main():
                 source = anchors[net][0]
             else:
                 continue
+            reach = -1.0 if net in critical_inputs else arguments.buffer_reach
+            if reach == 0:
+                continue
             far = [(name, pin) for name, (cell, pins) in mapped.items() for pin, other in pins.items()
                    if other == net and pin not in OUTPUT_PINS
-                   and abs(assignment[name]["x"] - source[0]) + abs(assignment[name]["y"] - source[1])
-                   > arguments.buffer_reach]
+                   and abs(assignment[name]["x"] - source[0]) + abs(assignment[name]["y"] - source[1]) > reach]
             pool = free.get(buffer_master, [])
             if not far or not pool:
                 continue
@@ -455,8 +470,8 @@ def main():
             for load, pin in far:
                 mapped[load][1][pin] = buffered
             buffers += 1
-        print(f"eco assign: {buffers} nets with loads over {arguments.buffer_reach:g} um from their driver "
-              "buffered by spare buffers")
+        print(f"eco assign: {buffers} nets buffered by spare buffers beside their drivers, "
+              f"{len(critical_inputs)} of the base's for their setup slack")
 
     # Connections
     # A constant comes from the tie net of the cluster of its tie cell

@@ -9,7 +9,15 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-read_libraries
+# ECO_CORNER=ff times hold at FF in a session of its own
+set eco_corner [expr {[info exists ::env(ECO_CORNER)] ? $::env(ECO_CORNER) : "ss"}]
+if {$eco_corner eq "ff"} {
+  foreach lib $fast_lib_files {
+    read_liberty $lib
+  }
+} else {
+  read_libraries
+}
 read_db $::env(ECO_BASE)
 set ::clock_tree_built 1
 
@@ -34,87 +42,8 @@ set block [ord::get_db_block]
 # Connections
 # ----------------------------------------------------------------------------
 
-# Each line is {connect INSTANCE PIN NET} or {disconnect INSTANCE PIN}. A
-# pin is taken off its old net first, and both nets are routed again.
-# Names in the database keep the netlist's escaped dividers
-proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [[ord::get_db_block] findInst [string map {/ \\/} $name]]
-  }
-  if {$inst eq "NULL"} {
-    error "no instance $name"
-  }
-  return $inst
-}
-
-proc find_net {name} {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net eq "NULL"} {
-    set net [[ord::get_db_block] findNet [string map {/ \\/} $name]]
-  }
-  return $net
-}
-
-proc find_iterm {inst_name pin} {
-  set iterm [[find_inst $inst_name] findITerm $pin]
-  if {$iterm eq "NULL"} {
-    error "no pin $pin on $inst_name"
-  }
-  return $iterm
-}
-
-set touched [dict create]
-set kept    [dict create]
-set created 0
-set channel [open $::env(ECO_OPERATIONS)]
-set operations 0
-while {[gets $channel line] >= 0} {
-  if {[string trim $line] eq ""} {
-    continue
-  }
-  set words [lassign $line action inst_name pin]
-  set iterm [find_iterm $inst_name $pin]
-  set inst  [$iterm getInst]
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-  }
-  set old [$iterm getNet]
-  if {$old ne "NULL"} {
-    dict set touched [$old getName] 1
-    if {[$old isDoNotTouch]} {
-      $old setDoNotTouch 0
-      dict set kept [$old getName] 1
-    }
-    $iterm disconnect
-  }
-  if {$action eq "connect"} {
-    set net [find_net [lindex $words 0]]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block [lindex $words 0]]
-      incr created
-    }
-    if {[$net isDoNotTouch]} {
-      $net setDoNotTouch 0
-      dict set kept [$net getName] 1
-    }
-    $iterm connect $net
-    dict set touched [$net getName] 1
-  } elseif {$action ne "disconnect"} {
-    error "unknown action $action"
-  }
-  incr operations
-}
-close $channel
-
-# The tie nets of the spares left keep their protection
-foreach net_name [dict keys $kept] {
-  set net [$block findNet $net_name]
-  if {$net ne "NULL"} {
-    $net setDoNotTouch 1
-  }
-}
-puts "Function: $operations connection changes, $created new nets, [dict size $touched] nets touched"
+source flow/eco_connect.tcl
+set touched [apply_operations $::env(ECO_OPERATIONS)]
 
 # ----------------------------------------------------------------------------
 # Timing ahead of routing
@@ -154,9 +83,10 @@ if {[info exists ::env(ECO_ESTIMATE)]} {
   read_spef $kept_spef
   file delete $base_spef $kept_spef
   set report $::env(ECO_ESTIMATE)
-  report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew} \
+  set check [expr {$eco_corner eq "ff" ? "min" : "max"}]
+  report_checks -path_delay $check -format full_clock_expanded -fields {fanout capacitance slew} \
     -digits 1 > $report
-  set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $check]]
 
   set patch_pins {}
   if {[info exists ::env(ECO_NAMES)] && [file size $::env(ECO_NAMES)] > 0} {
@@ -170,12 +100,12 @@ if {[info exists ::env(ECO_ESTIMATE)]} {
   }
   set through "none"
   if {[llength $patch_pins] > 0} {
-    set paths [find_timing_paths -through $patch_pins -path_delay max -group_path_count 1]
+    set paths [find_timing_paths -through $patch_pins -path_delay $check -group_path_count 1]
     if {[llength $paths] > 0} {
       set path [lindex $paths 0]
       set through [format "%.1f ps from %s to %s" [get_property $path slack] \
                      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-      report_checks -through $patch_pins -path_delay max -format full_clock_expanded \
+      report_checks -through $patch_pins -path_delay $check -group_path_count 5 -format full_clock_expanded \
         -fields {fanout capacitance slew} -digits 1 >> $report
     }
   }
@@ -184,8 +114,8 @@ if {[info exists ::env(ECO_ESTIMATE)]} {
   set channel [open $report.electrical]
   set misses [regexp -all -line {VIOLATED} [read $channel]]
   close $channel
-  puts [format "Function estimate: setup %.1f ps at SS on placement wires, through the patch %s, %d slew or capacitance misses" \
-          $worst $through $misses]
+  puts [format "Function estimate: %s %.1f ps at %s on placement wires, through the patch %s, %d slew or capacitance misses" \
+          [expr {$check eq "max" ? "setup" : "hold"}] $worst [string toupper $eco_corner] $through $misses]
   exit
 }
 

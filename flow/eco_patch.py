@@ -176,7 +176,9 @@ def kind_of(cell):
 
 
 def register_key(name):
-    return COPY_SUFFIX.sub("", name)
+    """A register by its RTL name, without the copy number or the kind of
+    register that synthesis appends after a dollar sign."""
+    return re.sub(r"\$.*$", "", COPY_SUFFIX.sub("", name))
 
 
 # ----------------------------------------------------------------------------
@@ -588,7 +590,7 @@ def main():
         raise PatchError(f"registers of the layout that the new netlist lacks: {', '.join(removed[:10])}")
     resets = {}
     for key in added:
-        match = re.match(r"^(.*?)(?:\[(\d+)\])?\$", key)
+        match = re.match(r"^(.*?)(?:\[(\d+)\])?$", key)
         if match and match.group(1) in reset_values:
             bit = int(match.group(2) or 0)
             resets[key] = ~zeros if (reset_values[match.group(1)] >> bit) & 1 else zeros
