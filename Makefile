@@ -49,6 +49,12 @@ UNIT_IMAGE    := doc/images/$(DESIGN)_units.png
 PLACED_UNITS  := doc/images/$(DESIGN)_placed_units.png
 
 RTL           := $(sort $(wildcard rtl/*.sv))
+
+# The RTL that a level's proofs and own checks read: the patched copy for
+# the patched levels, as a pattern that the shell expands, since the copy
+# is made by make
+LEVEL_RTL      = $(if $(PATCHED_LEVEL),$(PATCHED_DIR)/rtl/*.sv,$(RTL))
+LEVEL_RTL_DEPS = $(if $(PATCHED_LEVEL),$(PATCHED_STAMP),$(RTL))
 SDC           := constraints/genipap_aqm.sdc
 SETTINGS      := flow/settings.tcl $(wildcard flow/$(LEVEL).tcl)
 FLOW_COMMON   := $(SETTINGS) flow/common.tcl $(SDC) tools/tools.mk tools/pnr_hooks.tcl
@@ -460,6 +466,10 @@ FINAL_SINGLE        := $(FINAL_DB:.odb=_single.v)
 FINAL_NETLIST       ?= $(FINAL_FUNCTIONAL)
 EQUIV_FINAL_SUMMARY := $(BUILD)/equiv_final.txt
 
+# A patched level is proved with the hints of release 3.0's synthesis,
+# which holds every unit but the patched one as it is
+EQUIV_STAGES         = $(if $(PATCHED_LEVEL),$(TAPEOUT_DIR)/synth/stages,$(SYNTH_DIR)/stages)
+
 $(FINAL_FUNCTIONAL) $(FINAL_SINGLE) &: $(FINAL_DB) flow/netlist.tcl
 	@mkdir -p $(LOG_DIR)
 	@NETLIST_DB=$< NETLIST_FILE=$(FINAL_FUNCTIONAL) NETLIST_SINGLE=$(FINAL_SINGLE) \
@@ -470,7 +480,7 @@ $(FINAL_FUNCTIONAL) $(FINAL_SINGLE) &: $(FINAL_DB) flow/netlist.tcl
 define prove_final
 	@rm -f $(EQUIV_FINAL_SUMMARY)
 	@status=0; \
-	$(call EQUIV_FINAL,$(DESIGN),$(FINAL_NETLIST),$(FINAL_SINGLE),$(SYNTH_DIR)/stages,$(BUILD)/equiv_final,$(RTL)) \
+	$(call EQUIV_FINAL,$(DESIGN),$(FINAL_NETLIST),$(FINAL_SINGLE),$(EQUIV_STAGES),$(BUILD)/equiv_final,$(LEVEL_RTL)) \
 	  | tee $(EQUIV_FINAL_SUMMARY).new || status=$$?; \
 	if [ $$status -eq 0 ]; then mv $(EQUIV_FINAL_SUMMARY).new $(EQUIV_FINAL_SUMMARY); \
 	else rm -f $(EQUIV_FINAL_SUMMARY).new; fi; \
@@ -482,7 +492,7 @@ equiv-final: $(FINAL_NETLIST) $(FINAL_SINGLE)
 	$(prove_final)
 
 $(EQUIV_FINAL_SUMMARY): $(FINAL_NETLIST) $(FINAL_SINGLE) tools/equiv.sh tools/equiv.yaml \
-                        tools/equiv_copies.yaml $(RTL)
+                        tools/equiv_copies.yaml $(LEVEL_RTL_DEPS)
 	$(prove_final)
 
 # The RTL against release 1.0's, whose SRAMs had no clock gate. With
@@ -573,8 +583,9 @@ signoff:
 	done; \
 	test -z "$$failed" || { echo "signoff: failed at$$failed"; exit 1; }
 
-signoff-level: $(if $(filter genipap_aqm,$(LEVEL)),release-1.0) gds views records
-	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
+signoff-level: $(if $(filter genipap_aqm,$(CONFIG)),release-1.0) $(if $(PATCHED_LEVEL),release-3.0 patch-wires) \
+               gds views records
+	$(SIGNOFF) run signoff/$(CONFIG).toml $(SIGNOFF_FLAGS)
 	$(MAKE) checks CHECK_DB=$(PNR_DIR)/final.odb
 
 # ----------------------------------------------------------------------------
@@ -763,8 +774,12 @@ patch-estimate: $(ECO_DIR)/operations.tcl $(ECO_DIR)/used.txt $(BASE_DB) flow/ec
 	  > /dev/null || { tail -20 $(LOG_DIR)/patch_estimate.log; exit 1; }
 	@grep -h "^Function" $(LOG_DIR)/patch_estimate.log
 
-# The sign-off checks that need only the sources, the same at both levels
-SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
+# The sign-off checks that need only the sources, the same at both levels.
+# The patched levels of release 3.1 leave out coverage, which their bench
+# on release 3.0's RTL already measures at each level.
+LEVEL_CI_CHECKS   := lock,design,bench,coverage,mutants
+PATCHED_CI_CHECKS := lock,design,bench,mutants
+SIGNOFF_CI_CHECKS := $(if $(PATCHED_LEVEL),$(PATCHED_CI_CHECKS),$(LEVEL_CI_CHECKS))
 
 signoff-ci: $(if $(PATCHED_LEVEL),$(PATCHED_STAMP))
 	$(SIGNOFF) run signoff/$(CONFIG).toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci
@@ -984,8 +999,19 @@ $(PNR_DIR)/final.odb $(PNR_DIR)/final.def &: $(PATCH_DIR)/trial.txt $(PATCH_DIR)
 	  $(call PNR_RUN,flow/patch_route.tcl,$(LOG_DIR)/patch_route.log) > /dev/null \
 	  || { tail -30 $(LOG_DIR)/patch_route.log; exit 1; }; \
 	echo "patch_route $$(( $$(date +%s) - start )) s" >> $(PNR_DIR)/run_times.txt
+	@cp $(TAPEOUT_DIR)/pnr/scan_chains.txt $(PNR_DIR)/scan_chains.txt
 	@grep -h "^Patch:\|^Function:" $(LOG_DIR)/patch_route.log
 endif
+
+# Every wire, supply net and component of the base stays as it was but the
+# nets that the patch routed again. PATCH_WIRES_BAD=1 takes that list as
+# empty, which must fail.
+PATCH_WIRES_BAD ?=
+
+.PHONY: patch-wires
+patch-wires: $(PNR_DIR)/final.def $(TAPEOUT_DEF) scripts/check_patch_wires.py
+	python3 scripts/check_patch_wires.py --base $(TAPEOUT_DEF) --patched $(PNR_DIR)/final.def \
+	  --rerouted $(PNR_DIR)/patch_nets.txt $(if $(PATCH_WIRES_BAD),--bad)
 
 # ============================================================================
 # Own checks
@@ -1164,7 +1190,7 @@ scan-shift: $(SCAN_DIR)/cells.v $(SCAN_DIR)/clock_gates.v
 # RESET_X_ARGS=+skip_reset runs the bad case, which must fail
 reset-x:
 	@mkdir -p $(RESET_X_DIR)
-	@printf '%s\n' $(CHECK_DUT) $(RTL) tb/models/*.v tests/reset_x/genipap_aqm_reset_x_tb.sv \
+	@printf '%s\n' $(CHECK_DUT) $(LEVEL_RTL) tb/models/*.v tests/reset_x/genipap_aqm_reset_x_tb.sv \
 	  > $(RESET_X_DIR)/files.f
 	@status=0; \
 	timeout $(CHECK_TIMEOUT) $(call SIM_RUN,$(RESET_X_DIR)/files.f,genipap_aqm_reset_x_tb,$(CHECK_SEED)) \
@@ -1181,7 +1207,7 @@ reset-x:
 # EDGE_RESET_RTL names another copy of the RTL, such as one with a wrong
 # reset value, which must fail
 EDGE_RESET_DIR := $(CHECK_DIR)/edge_reset
-EDGE_RESET_RTL ?= $(RTL)
+EDGE_RESET_RTL ?= $(LEVEL_RTL)
 
 edge-reset:
 	@mkdir -p $(EDGE_RESET_DIR)
@@ -1242,9 +1268,10 @@ checks:
 # compares them with the ones rebuilt here. The derivative keeps its own in
 # doc/records/genipap_aqm_sq. With RECORD_RUN empty a record names the
 # database that it was built from.
-RECORD_RUN       := $(if $(filter genipap_aqm,$(LEVEL)),028,034)
+RECORD_RUN       := $(or $(if $(filter genipap_aqm,$(CONFIG)),028),$(if $(filter genipap_aqm_sq,$(CONFIG)),034),\
+                        $(if $(filter genipap_aqm_eco,$(CONFIG)),037),$(if $(filter genipap_aqm_sq_eco,$(CONFIG)),038))
 RECORD_BUILD_DIR := $(BUILD)/records
-RECORD_DIR       := $(if $(filter genipap_aqm,$(LEVEL)),doc/records,doc/records/$(LEVEL))
+RECORD_DIR       := $(if $(filter genipap_aqm,$(CONFIG)),doc/records,doc/records/$(CONFIG))
 RECORDS          := $(RECORD_BUILD_DIR)/stage_slack.rst $(RECORD_BUILD_DIR)/clone_registers.rst \
                     $(RECORD_BUILD_DIR)/spare_cells.rst
 

@@ -20,6 +20,9 @@ from eco_patch import (DIVIDER_GATE, Model, Netlist, PatchError, Prover, kind_of
 SPARE_PREFIX = "spare_"
 EXAMPLE_WEIGHT = 1000.0
 
+# Supports already proved, kept over the rounds of counterexamples
+SOLVED = {}
+
 
 # ----------------------------------------------------------------------------
 # Cones
@@ -388,7 +391,11 @@ def rectify(arguments, old, new, old_model, new_model, examples):
         # are many; then the greedy search over every candidate, counted
         # plainly and then with the counterexamples weighted.
         options = []
-        cut = structural_cut(new, new_model, roots, old_index, new_registers, 4 * arguments.support)
+        known = SOLVED.get(target["name"])
+        if known and all(name in candidates for name in known) \
+                and not misses([candidates[name][care] for name in known], wanted[care]):
+            options.append((known, 0))
+        cut = None if options else structural_cut(new, new_model, roots, old_index, new_registers, 4 * arguments.support)
         if cut is not None:
             for name, source in cut.items():
                 sources.setdefault(name, source)
@@ -399,7 +406,7 @@ def rectify(arguments, old, new, old_model, new_model, examples):
             pool = {name: candidates[name] for name in set(cut) | set(first) if name in candidates}
             options.append(choose_support(pool, wanted, care, weights, arguments.support, first))
         calm = {name: value for name, value in candidates.items() if sources[name].get("net") not in critical}
-        for pool in (calm, candidates):
+        for pool in ((calm, candidates) if not known or not options else ()):
             options.append(choose_support(pool, wanted, care, np.ones_like(weights), arguments.support, first))
             options.append(choose_support(pool, wanted, care, weights, arguments.support, first))
 
@@ -494,6 +501,8 @@ def rectify(arguments, old, new, old_model, new_model, examples):
             raise Counterexample(f"{target['name']} over {', '.join(support)}",
                                      {key: variable in model for key, variable in prover.shared.items()})
         prover.solver.add_clause([-selector])
+
+        SOLVED[target["name"]] = support
 
         # Patch text: a sum of the table's rows
         ports = []
