@@ -14,7 +14,8 @@ requirements and the plan, and a second set of cases was worked through the
 plan later. Each finding below was shown with a failing case. The
 following table gives the case, its severity, the fix taken into the
 specification and the testbench run or flow run that covers it. Runs are
-named by their plusargs (``+test=NAME``).
+named by their plusargs (``+test=NAME``). The findings on later releases
+are given in sections 2 to 8.
 
 .. list-table::
    :header-rows: 1
@@ -520,3 +521,92 @@ what was done and the run or check that covers each.
      - CI runs ``coverage`` and ``mutants`` on both levels, the four jobs
        side by side.
      - ``.ci/run``, 14 min 54 s on a clean clone.
+
+8. Release 3.1 changes
+======================
+
+Release 3.1 adds STATUS.COMMIT_DONE at both levels as a metal patch on
+release 3.0's layout (specification, section 13). Its plan was reviewed in
+the same way, which gave E1 to E5, and E6 was found while the RTL was
+written. The following table gives the findings, what was done and the
+run or check that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A bit that sets on every copy reports a commit that is still
+       pending. The driver writes COMMIT in the cycle before the frame's
+       first beat waits in the skid register, so ``shadow_load`` and
+       ``commit_strobe`` are high together. The copy is taken and the bit
+       sets, but CONTROL bit 0 stays 1. The driver then writes the next
+       frame's first settings, and the next frame start copies them half
+       written.
+     - Serious
+     - The bit sets when CONTROL bit 0 falls
+       (``shadow_load & ~commit_strobe``) and is named COMMIT_DONE
+       (specification, section 13.1).
+     - Bench ``+test=registers``, whose COMMIT_DONE part sweeps a commit
+       across the copy, and the row on it in the interface's table of
+       requests that meet (section 4).
+   * - E2
+     - The existing bench cannot stay unchanged. Every run takes a copy
+       after its core reset, so the whole-word compares of STATUS (0x4
+       and 0x7) and IRQ_ENABLE (0x7) and the clear of 0x7 read bit 3 set
+       and fail.
+     - Serious
+     - The bench patch changes each such expected value to the new one,
+       and the release's run record lists every changed line with its old
+       and new value. The interrupt loop covers bit 3. No test is dropped
+       or loosened.
+     - The bench on the patched RTL and on both patched netlists.
+   * - E3
+     - Equivalence against a flat synthesis of the patched RTL is likely
+       to stay undecided. In release 1.3 the flat synthesis rebuilt the
+       intra unit's adders differently from the base, and the proof was
+       left undecided.
+     - Serious
+     - The reference netlist takes every unchanged unit from release
+       3.0's netlist and synthesizes the register unit alone, and the
+       rectification uses the same netlist. The ``rtl`` check compares
+       the patched layout with the patched RTL.
+     - Sign-off ``equiv`` and ``rtl`` of both patched configurations.
+   * - E4
+     - A base rebuilt from the current tree cannot show that it is the
+       taped-out layout. The patch settings in the flow's shared settings
+       file change for release 3.1, so the rebuilt base differs from
+       release 3.0's, and the frozen check compares the patch with that
+       same rebuild and passes.
+     - Serious
+     - The base is built from commit cfe0b84 into a folder of its own and
+       checked against release 3.0's final DEF by checksum. It is both the
+       start of the patch and the start of the frozen check, and release
+       3.1's patch settings are kept in ``eco/settings.tcl``.
+     - Sign-off ``frozen``, and ``make release-3.0``, which fails unless
+       the rebuilt base equals release 3.0's final DEF.
+   * - E5
+     - A fallback in all layers would change the base masks after
+       tape-out. A level misses setup after three attempts, and a build in
+       all layers takes new base masks and fails its own base-layer check.
+     - Serious
+     - A missed target stays in the pending list with its best figure and
+       cause, and release 3.1 is then the best patched database
+       (specification, section 13.7).
+     - The release's pending list (``signoff/pending``) and the README.
+   * - E6
+     - The set term ``shadow_load & ~commit_strobe``, taken literally,
+       sets COMMIT_DONE in a core reset cycle in which ``shadow_load`` is
+       high, although the core reset wins over the copy and CONTROL stays
+       1.
+     - Minor
+     - The bit sets on the fall of CONTROL bit 0 itself
+       (``commit_pending & ~commit_pending_next``), which leaves out the
+       core reset.
+     - Sign-off ``rtl`` and ``equiv`` of both patched configurations
+       against the patched RTL, and the core reset checks of the bench.

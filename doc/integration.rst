@@ -17,7 +17,9 @@ release sign-off, run 029, which equals run 028 in every recorded figure,
 and a figure from another run or check names its source. Release 1.4
 stays the 1.0 GHz grade, and section 10 gives where it differs. Release
 3.0 (commit cfe0b84, run 036) holds ``genipap_aqm`` as release 2.0 and the
-square derivative ``genipap_aqm_sq`` of section 11.
+square derivative ``genipap_aqm_sq`` of section 11. Release 3.1 changes
+both macros of release 3.0 in their metal layers to add a commit
+interrupt (section 12).
 
 Release 2.0 has the function, register map and ID of release 1.4, with
 the offset clip in STRENGTH.CLIP and the ID 0x4151_4D02. Its ports, pin
@@ -425,6 +427,11 @@ Release    Change                              Action at the chip
 2.0        Layout rebuilt, chains stitched     Take the abstract, timing models
            anew                                and netlist together, and
                                                generate patterns again
+3.1        Metal patch on release 3.0 at       Update the register software for
+           both levels. ID 0x4151_4D03,        bit 3 (section 12.1). Take the
+           STATUS bit 3 COMMIT_DONE and        timing models, netlist and chain
+           IRQ_ENABLE bit 3                    file of the patched build, and
+                                               generate patterns again
 =========  ==================================  ==================================
 
 Release 1.4 (commit 6026a06) stays the 1.0 GHz grade and is built from its
@@ -646,3 +653,60 @@ Run 034's views were read back without a failure by ``make views-check``
 views-access`` (one pin on each edge reached from a parent, 0 router
 violations). ``make views-lef`` compares the abstract with release 1.2's
 and was not run for the derivative.
+
+12. Release 3.1
+===============
+
+Release 3.1 is the layout of release 3.0 at both levels with a change in
+the metal layers alone, which adds an interrupt for a taken commit
+(specification, section 13). Every cell stays in place. The macros keep
+their names, ports, pin shapes, pin order, outline, supply straps, clocks,
+modes, port budgets and targets, so a parent built around release 3.0
+takes release 3.1 in its place. Release 3.0 (commit cfe0b84) stays
+available and is still built. The measured figures of release 3.1 are
+given in its run records.
+
+12.1 Registers and software
+---------------------------
+
+The ID reads 0x4151_4D03. STATUS bit 3, COMMIT_DONE, sets when a commit
+is taken into the shadow copy, and IRQ_ENABLE bit 3 (reset 0) puts it on
+``irq``. The rule and the driver's sequence are given in the Genipap-AQM
+interface, section 3.1. Software written for release 3.0 must allow for
+the following:
+
+* STATUS bit 3 reads 1 once a frame start has taken a commit, and the
+  first frame after a core reset takes one without a commit from the
+  driver. Software that compares whole STATUS words must allow for it.
+* With IRQ_ENABLE bit 3 at its reset value, ``irq`` behaves as in
+  release 3.0.
+* Polling CONTROL bit 0 still works, so a driver that waits on it runs
+  as before once its ID check and STATUS compares allow for release 3.1.
+
+12.2 Layout and views
+---------------------
+
+Only the nets that the patch touches are routed again, on the signal
+layers. The supply straps on M8 and M9 and their vias are untouched, and
+the abstract covers M1 to M7 over the whole outline, so the metal change
+leaves the abstract as it is (section 8). The timing models, gate
+netlist, power netlist and parasitics follow the spare cells that the
+patch uses and its wires, and must be taken together from the patched
+build. The patch registers
+are spare flip-flops that are already on the scan chains. The logic that
+the chains capture has changed, so test patterns must be generated again
+from the patched build's chain file.
+
+Each patched level is built and signed off with its own ``LEVEL``, into
+``build/genipap_aqm_eco/`` and ``build/genipap_aqm_sq_eco/``, with views
+named as those of its base (``genipap_aqm`` and ``genipap_aqm_sq``):
+
+    make gds views LEVEL=genipap_aqm_eco
+    make signoff LEVEL=genipap_aqm_eco SIGNOFF_FLAGS="-j 10"
+
+The derivative is built in the same way with ``LEVEL=genipap_aqm_sq_eco``.
+The patch starts from release 3.0's layout built from commit cfe0b84,
+which ``make release-3.0`` checks against release 3.0's final DEF. A
+level whose patch misses a target stays open in ``signoff/pending`` with
+its best figure and cause, and its release 3.1 is then the best patched
+routed database.

@@ -102,10 +102,15 @@ at word addresses, and address bits 1:0 are ignored. Bits not listed read as 0 a
 access gets the response OKAY. A read of an address not listed returns 0,
 and a write to it has no effect. Byte strobes select the bytes written.
 
+The registers of release 3.1 are given in the following table. Release 3.0
+differs only in the ID, STATUS bit 3 and IRQ_ENABLE bit 3, as the table
+notes.
+
 ================  ========  ======  ===============================================
 Register          Address   Access  Content
 ================  ========  ======  ===============================================
-ID                0x000     RO      0x4151_4D02. Bits 7:0 are the revision.
+ID                0x000     RO      0x4151_4D03 (0x4151_4D02 in release 3.0).
+                                    Bits 7:0 are the revision.
 CONTROL           0x004     RW      bit 0 COMMIT: write 1 to request a shadow copy
                                     at the next frame start. Reads 1 while a commit
                                     is pending. Writing 0 has no effect.
@@ -118,8 +123,12 @@ STRENGTH          0x014     RW      bits 7:0 strength, Q2.6. Reset 0x40 (1.0).
                                     Reset 12.
 STATUS            0x018     RW1C    bit 0 TLAST_ERROR, bit 1 TUSER_ERROR, bit 2
                                     FRAME_DONE (a frame's last offset beat was
-                                    sent). Sticky. Writing 1 clears a bit.
-IRQ_ENABLE        0x01C     RW      bits 2:0, one for each STATUS bit. Reset 0.
+                                    sent), bit 3 COMMIT_DONE (a commit was taken
+                                    into the shadow copy, section 3.1). Sticky.
+                                    Writing 1 clears a bit. Reset 0. Bit 3 reads
+                                    0 in release 3.0.
+IRQ_ENABLE        0x01C     RW      bits 3:0, one for each STATUS bit. Reset 0.
+                                    Bits 2:0 only in release 3.0.
 FRAME_COUNT       0x020     RO      frames whose offsets were all sent since the
                                     last core or register reset, modulo 2^16
 ================  ========  ======  ===============================================
@@ -132,6 +141,42 @@ bit is set together with its IRQ_ENABLE bit. It comes from a register on
 STATUS and FRAME_COUNT are kept on ``clk`` and read as levels, so an event
 of one ``clk`` cycle is never lost. A write reaches ``clk`` logic as a
 strobe of exactly one ``clk`` cycle.
+
+3.1 Commit and COMMIT_DONE
+--------------------------
+
+FRAME_SIZE, EDGE_WEIGHT, RECIPROCAL and STRENGTH reach the engine only
+through the shadow copy, which is taken at the first frame start after a
+commit (specification, section 6.5). A driver programs each frame as
+follows:
+
+1. Write the frame's settings.
+2. Write 1 to CONTROL.COMMIT.
+3. Wait for STATUS.COMMIT_DONE, either by ``irq`` with IRQ_ENABLE bit 3
+   set or by polling STATUS.
+4. Clear COMMIT_DONE by writing 1 to STATUS bit 3.
+5. Program the next frame.
+
+Polling CONTROL bit 0 until it reads 0 still works, and it is the only
+way on release 3.0.
+
+COMMIT_DONE sets in the ``clk`` cycle in which CONTROL bit 0 falls. That
+is a cycle in which the shadow copy is taken (``shadow_load``), no new
+commit arrives (``commit_strobe``) and the core domain is not in reset.
+The RTL forms it from ``commit_pending``, which is CONTROL bit 0, and
+``commit_pending_next``, its value after the edge::
+
+    commit_pending_next = core_reset | commit_strobe | (commit_pending & ~shadow_load)
+    commit_done         = commit_pending & ~commit_pending_next
+
+Outside a core reset this equals ``shadow_load & ~commit_strobe``. A core
+reset holds CONTROL at 1 and takes no copy (the copy registers take their
+reset values), so the bit does not set in a core reset cycle even when
+``shadow_load`` is high in it. The bit reads 1 from the ``clk`` edge at
+which CONTROL bit 0 becomes 0, and with IRQ_ENABLE bit 3 set ``irq``
+rises at the first ``clk_axil`` edge after it. It is sticky and cleared
+by writing 1, as bits 0 to 2 are, and a set in the cycle of its clear
+wins (section 4).
 
 4. Requests that meet
 =====================
@@ -148,6 +193,9 @@ Write of STATUS clearing a bit that sets again     The bit stays set.
 in the same ``clk`` cycle
 Write of CONTROL.COMMIT in the cycle that a        The copy is taken, and the commit stays
 shadow copy is taken                               pending for the next frame.
+COMMIT_DONE with a write of CONTROL.COMMIT in      COMMIT_DONE does not set, because CONTROL
+the cycle that a shadow copy is taken              bit 0 stays 1. The next frame's copy sets
+                                                   it.
 Register write in the cycle that a shadow copy     The copy holds the value before the write.
 is taken
 Map write and normalization read on one bank       The write is performed, and the read is
@@ -194,8 +242,10 @@ low from the first ``clk`` edge at which the core domain is in reset, so
 no stream transfer completes at or after that edge until the reset ends.
 Beats, records and offsets in flight are dropped, and the map contents are
 lost. After the reset the engine expects the first beat of a frame, the
-frame number restarts at 0 and a commit is pending. Registers, STATUS and
-the AXI4-Lite port keep working, and ``clk_axil`` keeps running.
+frame number restarts at 0 and a commit is pending (CONTROL reads 1).
+Registers, STATUS and the AXI4-Lite port keep working, and ``clk_axil``
+keeps running. In release 3.1 the first frame's copy therefore sets
+COMMIT_DONE without a commit from the driver.
 
 6.2 Register reset alone
 ------------------------
@@ -207,6 +257,12 @@ edge at which the register domain is in reset, and change only on
 return to their reset values, STATUS is cleared and ``irq`` falls. The
 engine keeps processing with its shadow copy, and ``clk_axil`` keeps
 running.
+
+A pending commit belongs to the core domain and stays pending through a
+register reset alone. In release 3.1 its copy sets COMMIT_DONE when it is
+taken after the register reset has ended. A copy taken during the
+register reset takes the reset values, and the bit does not set, because
+STATUS is held clear while the register domain is in reset.
 
 6.3 Both resets
 ---------------
@@ -246,6 +302,8 @@ Item                                ``genipap_aqm_sq`` against ``genipap_aqm``
 ==================================  ==========================================
 Ports, widths and budgets           equal
 Register map, reset values and ID   equal, ID reads 0x4151_4D02 at both levels
+                                    in release 3.0 and 0x4151_4D03 in release
+                                    3.1
 Resets and power-on                 equal
 Record latency and throughput       equal, at most 17 cycles and one beat a
                                     cycle with both output streams ready

@@ -403,7 +403,8 @@ enters ``p01`` in the next cycle with the new frame size. A commit is
 pending after software writes 1 to CONTROL.COMMIT and after a core reset.
 It is cleared when the copy is taken. A commit written in the same cycle
 as a copy, or while the beat still waits, stays pending for the next
-frame.
+frame. From release 3.1 the fall of the pending commit sets
+STATUS.COMMIT_DONE (section 13.1).
 
 6.6 Protocol errors
 -------------------
@@ -1239,3 +1240,177 @@ setup slack at SS in the routed ECO take a clock buffer of their own where
 their own paths and their hold at FF leave room (run 034). The
 derivative's sign-off configuration is ``signoff/genipap_aqm_sq.toml``
 with its design file ``designs/genipap_aqm_sq.json``.
+
+13. Release 3.1
+===============
+
+Release 3.1 adds the status bit COMMIT_DONE and its interrupt enable at
+both levels, made in the metal layers of release 3.0's layout after
+tape-out. Ports, pins, pin order, outline, clocks, modes, port budgets,
+targets and every other register are those of release 3.0, and so are the
+records and offsets. Release 3.0 (commit cfe0b84) stays as it is and is
+still built. Release 3.1 at each level is the patched layout of that
+level's release 3.0, signed off by the configurations ``genipap_aqm_eco``
+and ``genipap_aqm_sq_eco``.
+
+13.1 Function
+-------------
+
+Up to release 3.0 a driver learns that its commit was taken (section 6.5)
+only by polling CONTROL bit 0. In release 3.1 STATUS bit 3, COMMIT_DONE,
+sets in the ``clk`` cycle in which CONTROL bit 0 falls, and IRQ_ENABLE bit
+3 puts it on ``irq``. The bit follows the fall of the pending commit, not
+the copy itself. A commit written in the cycle of a copy stays pending,
+and a bit set by that copy would let the driver start on the next frame's
+settings while the commit still waits, so that the next frame start could
+copy them half written (design review E1). A core reset
+holds the commit pending and takes no copy, so the bit does not set in a
+core reset cycle (design review E6). The exact rule, the requests that
+meet it and the bit in each reset are given in the interface description
+(Genipap-AQM interface, sections 3.1, 4 and 6).
+
+The registers that change are given in the following table.
+
+==============  =======  ===========================  ================================
+Register        Address  Release 3.0                  Release 3.1
+==============  =======  ===========================  ================================
+ID              0x000    0x4151_4D02                  0x4151_4D03
+STATUS          0x018    bits 2:0, bit 3 reads 0      bit 3 COMMIT_DONE, sticky, RW1C,
+                                                      cleared by the register reset
+IRQ_ENABLE      0x01C    bits 2:0                     bits 3:0, reset 0
+==============  =======  ===========================  ================================
+
+13.2 Base and sources
+---------------------
+
+Release 3.0 is taken as taped out at both levels. Every cell stays in
+place, and the change is made in the metal layers alone on release 3.0's
+own spare cells (section 8.4). Each cluster holds the logic kinds INV,
+BUF, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, AO22, XOR2 and XNOR2, tie
+cells and four spare flip-flops behind a spare clock gate on ``clk``. The
+clusters beside the ``clk_axil`` registers hold a second gate with
+flip-flops on ``clk_axil``.
+
+The RTL and testbench changes are kept as patches (``eco/rtl.patch`` and
+``eco/tb.patch``), which make applies to a copy in ``build/patched``. The
+patch's own settings are in ``eco/settings.tcl``. No file that release
+3.0's stages read is edited, so ``make signoff LEVEL=genipap_aqm`` and
+``LEVEL=genipap_aqm_sq`` still rebuild release 3.0. The testbench patch
+adds the COMMIT_DONE checks to the ``registers`` run and changes each
+expected STATUS and IRQ_ENABLE value that now reads bit 3 set. No test is
+dropped or loosened (design review E2).
+
+The base of each patched level is release 3.0's layout, built from commit
+cfe0b84 into a folder of its own by ``make release-3.0`` (for example
+``make release-3.0 LEVEL=genipap_aqm_eco``). The target fails unless the
+rebuilt final DEF equals release 3.0's by checksum. This layout is both
+the start of the patch and the start of the sign-off's frozen check
+(design review E4). A patched level is named with ``LEVEL`` and builds
+in ``build/<level>``. The patched levels are given in the following
+table.
+
+======================  ==================  ===================================
+Patched level           Base                Sign-off configuration
+======================  ==================  ===================================
+``genipap_aqm_eco``     ``genipap_aqm``     ``signoff/genipap_aqm_eco.toml``
+``genipap_aqm_sq_eco``  ``genipap_aqm_sq``  ``signoff/genipap_aqm_sq_eco.toml``
+======================  ==================  ===================================
+
+13.3 Reference netlist
+----------------------
+
+The patch is rectified against a reference netlist, which is release
+3.0's synthesized netlist of the level with the register unit
+``u_registers`` replaced. The replacement comes from a synthesis of the
+patched RTL in which that unit alone is built, behind the ports of its
+text. Every other unit is release 3.0's netlist, so no unchanged unit is
+rebuilt differently, as the intra unit's adders were in release 1.3
+(design review E3). The base nets that fed the old unit are matched to the
+new unit's ports by function, and a script checks by simulation that
+every register, macro input and output of the result equals the patched
+synthesis.
+
+13.4 Patch
+----------
+
+The registers whose next state changes, and the new ones, are given in
+the following table. All of them lie in ``u_registers``.
+
+===============================  ============  ====================================
+Register                         Clock         Change
+===============================  ============  ====================================
+``irq_register``                 ``clk_axil``  next state also set by STATUS bit 3
+                                               with IRQ_ENABLE bit 3
+``u_slave/rdata``, bits 0 and 3  ``clk_axil``  bit 0 of the new ID, bit 3 of STATUS
+                                               and IRQ_ENABLE
+``status[3]``                    ``clk``       new, COMMIT_DONE
+``irq_enable_register[3]``       ``clk_axil``  new, IRQ_ENABLE bit 3
+``clear_request[3]``             ``clk_axil``  new, clear request of STATUS bit 3
+===============================  ============  ====================================
+
+Each of them takes a patch output that is a table over the fewest layout
+nets that determine it, at most 10. The nets are found by simulation, and
+every table is proved equal to the reference by SAT. The prover's
+counterexamples are added to the simulation patterns until the proof
+holds.
+
+The patch is mapped by synthesis onto the spare kinds, and each cell is
+put on the free spare of its kind that needs the least wire. The new
+register on ``clk`` takes a spare flip-flop behind a ``clk`` gate, and
+those on ``clk_axil`` take spare flip-flops behind a ``clk_axil`` gate. A
+base net with less than 40 ps of setup slack at SS feeds the patch through
+a spare buffer beside its driver, so that the patch's wire does not load
+it. Release 3.0's ``shadow_load`` net, for example, reaches the shadow
+registers' clock gate with about 22 ps.
+
+13.5 Trial and routing
+----------------------
+
+Before routing, setup is timed at SS and hold at FF, each in a session of
+its own, with the base's nets on their extracted wires and the patch's
+nets on placement estimates (``make patch-trial``). Measured on release
+1.2, the trial reads 3.8 ps below the sign-off. The patch is therefore
+routed only where the trial shows the 15 ps setup goal less that offset,
+11.2 ps, and no hold slack below 0.
+
+Every net that the patch does not touch is held under ``dont_touch``,
+which the router neither reroutes nor moves. The touched nets are routed
+again. They are the patch's own nets, the base nets that it reads or takes
+pins from, and the tie nets of the spares it uses. A script then compares
+the patched DEF with the base's and fails if any other net, supply net or
+component differs.
+
+13.6 Sign-off
+-------------
+
+Each patched level has its own sign-off configuration, which includes the
+level's locked limits and release 3.0's goals. Its frozen table keeps the
+base layers, ports, pins, pin order and outline of the taped-out base,
+and leaves the supply layers M8 and M9 and the vias V7 and V8 untouched.
+Equivalence is proved against the reference netlist of section 13.3, and
+the rtl check compares the patched layout with the patched RTL. The goals
+are given in the following table.
+
+===========================  ======================  ======================
+Goal                         ``genipap_aqm_eco``     ``genipap_aqm_sq_eco``
+===========================  ======================  ======================
+Setup slack at SS, ``func``  at least +15 ps         at least +15 ps
+Power on the workload        at most 33.0 mW         at most 33.0 mW
+Standard-cell area           at most 7,385 um2       at most 7,600 um2
+Throughput                   at least 4.78 Gpixel/s  at least 4.78 Gpixel/s
+Record latency               at most 17 cycles       at most 17 cycles
+Die area                     31,230 to 31,240 um2    29,630 to 29,640 um2
+===========================  ======================  ======================
+
+The measured figures of each level are given in the run records of
+release 3.1.
+
+13.7 Missed targets
+-------------------
+
+A level whose patch misses a target after three attempts, each different
+and each with a stated reason, stays open in the sign-off's pending list
+(``signoff/pending``) with its best figure and the cause. Its release
+3.1 is then the best patched routed database. A build in all layers is
+not part of release 3.1, because it would change the base masks (design
+review E5).
