@@ -473,6 +473,7 @@ EQUIV_STAGES         = $(if $(PATCHED_LEVEL),$(TAPEOUT_DIR)/synth/stages,$(SYNTH
 $(FINAL_FUNCTIONAL) $(FINAL_SINGLE) &: $(FINAL_DB) flow/netlist.tcl
 	@mkdir -p $(LOG_DIR)
 	@NETLIST_DB=$< NETLIST_FILE=$(FINAL_FUNCTIONAL) NETLIST_SINGLE=$(FINAL_SINGLE) \
+	  NETLIST_NAMES=$(if $(PATCHED_LEVEL),$(PATCH_DIR)/names.txt) \
 	  $(call PNR_RUN,flow/netlist.tcl,$(LOG_DIR)/netlist.log) > /dev/null \
 	  || { tail -20 $(LOG_DIR)/netlist.log; exit 1; }
 	@grep -h "^Netlist:" $(LOG_DIR)/netlist.log
@@ -916,12 +917,12 @@ $(PATCH_DIR)/base.v: $(TAPEOUT_DB) flow/eco_function.tcl flow/eco_connect.tcl
 	  $(call PNR_RUN,flow/eco_function.tcl,$(LOG_DIR)/patch_base.log) > /dev/null \
 	  || { tail -20 $(LOG_DIR)/patch_base.log; exit 1; }
 
-$(PATCH_DIR)/patch.v $(PATCH_DIR)/plan.json &: $(PATCH_DIR)/base.v $(PATCH_DIR)/reference.v $(PATCH_DIR)/slack.txt \
+$(PATCH_DIR)/patch.v $(PATCH_DIR)/plan.json $(PATCH_DIR)/patch.sdc &: $(PATCH_DIR)/base.v $(PATCH_DIR)/reference.v $(PATCH_DIR)/slack.txt \
                                                flow/eco_rectify.py flow/eco_patch.py $(ECO_SETTINGS)
 	PYTHONHASHSEED=0 python3 flow/eco_rectify.py --old $(PATCH_DIR)/base.v --new $(PATCH_DIR)/reference.v \
 	  $(addprefix --liberty ,$(ECO_LIBERTY)) --unit $(PATCH_UNIT) $(PATCH_RESETS) --support $(PATCH_SUPPORT) \
 	  --slack $(PATCH_DIR)/slack.txt --slack-floor $(PATCH_FLOOR) \
-	  --patch $(PATCH_DIR)/patch.v --plan $(PATCH_DIR)/plan.json > $(PATCH_DIR)/rectify.log \
+	  --patch $(PATCH_DIR)/patch.v --plan $(PATCH_DIR)/plan.json --sdc $(PATCH_DIR)/patch.sdc > $(PATCH_DIR)/rectify.log \
 	  || { tail -5 $(PATCH_DIR)/rectify.log; exit 1; }
 	@grep -v "counterexample\|are new:\|change their function:" $(PATCH_DIR)/rectify.log | tail -12
 	@echo "eco rectify: $$(grep -c counterexample $(PATCH_DIR)/rectify.log) counterexamples of the prover taken into the patterns"
@@ -937,7 +938,8 @@ $(PATCH_DIR)/slack.txt: $(TAPEOUT_DB) flow/patch_slack.tcl $(ECO_SETTINGS)
 
 $(foreach goal,$(ECO_GOALS),$(PATCH_DIR)/mapped_$(goal).v): $(PATCH_DIR)/mapped_%.v: $(PATCH_DIR)/patch.v \
                                                            tools/eco_map.tcl $(SETTINGS)
-	@$(call ECO_MAP_RUN,$<,$@,$*) > $(PATCH_DIR)/map_$*.log 2>&1 || { tail -20 $(PATCH_DIR)/map_$*.log; exit 1; }
+	@$(call PATCH_MAP_RUN,$<,$@,$*,$(PATCH_DIR)/patch.sdc) > $(PATCH_DIR)/map_$*.log 2>&1 \
+	  || { tail -20 $(PATCH_DIR)/map_$*.log; exit 1; }
 	@grep -A20 "^=== eco_patch" $(PATCH_DIR)/map_$*.log | grep "cells$$" | sed 's/^ */patch cells for $*: /'
 
 $(PATCH_DIR)/operations.tcl $(PATCH_DIR)/assignment.json $(PATCH_DIR)/names.txt $(PATCH_DIR)/used.txt &: \

@@ -16,6 +16,9 @@ PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 OUTPUT_PINS = {"Y", "H", "L", "QN", "Q", "GCLK"}
 
 
+CRITICAL_WEIGHT = 16.0
+
+
 class AssignError(Exception):
     pass
 
@@ -137,6 +140,9 @@ def main():
     parser.add_argument("--slack-floor", type=float, default=0.0,
                         help="a base net with less setup slack than this, in ps, feeds the patch through a "
                              "spare buffer beside its driver")
+    parser.add_argument("--critical-slack", type=float, default=300.0,
+                        help="patch outputs whose inputs have less setup slack than this in the base, in ps, "
+                             "get the shortest wires")
     parser.add_argument("--substitute", action="store_true",
                         help="let a larger spare kind with an input tied stand in for a kind that runs short")
     parser.add_argument("--placement", choices=["nearest", "wire"], default="wire",
@@ -375,18 +381,44 @@ def main():
             spare = assignment.get(name)
             return (spare["x"], spare["y"]) if spare else positions[name]
 
+        # Cells that feed an output with little setup slack in the base
+        # weigh more, and take their spares first, so that their nets are
+        # the short ones
+        # The weight of a cell grows as the least setup slack among the
+        # inputs of the outputs it feeds falls under the critical slack
+        cell_slack = {}
+        for port, output in plan["outputs"].items():
+            slack = output.get("slack", float("inf"))
+            pending = [port]
+            seen = set()
+            while pending:
+                net = pending.pop()
+                driver = drivers.get(net)
+                if driver is None or driver in seen:
+                    continue
+                seen.add(driver)
+                cell_slack[driver] = min(cell_slack.get(driver, float("inf")), slack)
+                pending.extend(other for pin, other in mapped[driver][1].items() if pin not in OUTPUT_PINS)
+
+        def cell_weight(name):
+            slack = cell_slack.get(name, float("inf"))
+            share = max(0.0, arguments.critical_slack - slack) / arguments.critical_slack
+            return 1.0 + CRITICAL_WEIGHT * share * share
+
+        weight = {net: max(cell_weight(cell) for cell in net_cells[net]) for net in net_cells}
+
         def cost(name, x, y):
             total = 0.0
             for net in cell_nets[name]:
                 for point in anchors.get(net, []):
-                    total += abs(point[0] - x) + abs(point[1] - y)
+                    total += weight.get(net, 1.0) * (abs(point[0] - x) + abs(point[1] - y))
                 for other in net_cells[net]:
                     if other != name:
                         ox, oy = place_of_cell(other)
-                        total += abs(ox - x) + abs(oy - y)
+                        total += weight.get(net, 1.0) * (abs(ox - x) + abs(oy - y))
             return total
 
-        for name in sorted(mapped, key=lambda name: (depth[name], name)):
+        for name in sorted(mapped, key=lambda name: (-cell_weight(name), depth[name], name)):
             cell, pins = mapped[name]
             pool = free.get(cell, [])
             if not pool:
@@ -430,7 +462,7 @@ def main():
     if arguments.slack:
         with open(arguments.slack) as stream:
             for line in stream:
-                name, slack = line.split()
+                name, slack = line.split()[:2]
                 if float(slack) < arguments.slack_floor:
                     critical.add(name)
     critical_inputs = {port for port, source in plan["inputs"].items()

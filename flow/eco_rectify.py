@@ -20,6 +20,11 @@ from eco_patch import (DIVIDER_GATE, Model, Netlist, PatchError, Prover, kind_of
 SPARE_PREFIX = "spare_"
 EXAMPLE_WEIGHT = 1000.0
 
+# The patch is mapped for a period in ps shorter than any of its paths, so
+# that every output is mapped for speed from its inputs' arrivals
+MAPPING_PERIOD = 100.0
+MAPPING_LATEST = 1000.0
+
 # Supports already proved, kept over the rounds of counterexamples
 SOLVED = {}
 
@@ -164,6 +169,8 @@ def main():
                              "other nets will serve")
     parser.add_argument("--patch", required=True, help="patch module written here")
     parser.add_argument("--plan", required=True, help="patch ports and actions written here")
+    parser.add_argument("--sdc", help="constraints of the patch's mapping written here: each input arrives "
+                                      "as late as its setup slack in the base leaves little room")
     arguments = parser.parse_args()
 
     eco_patch.LIBERTY = read_liberty(arguments.liberty)
@@ -272,10 +279,14 @@ def rectify(arguments, old, new, old_model, new_model, examples):
     # load and wire would cost them more than they have.
     avoided = set(old.inputs)
     critical = set()
+    slack_of = {}
+    arrival_of = {}
     if arguments.slack:
         with open(arguments.slack) as stream:
             for line in stream:
-                name, slack = line.split()
+                name, slack, arrival = line.split()
+                slack_of[name] = float(slack)
+                arrival_of[name] = float(arrival)
                 if float(slack) < arguments.slack_floor:
                     critical.add(name)
     old_index = {}
@@ -330,6 +341,7 @@ def rectify(arguments, old, new, old_model, new_model, examples):
         cell, pins = new.instances[new_points[key]["instance"]]
         new_flop_outputs[key] = ~draw("reg:" + key)
     used_inputs = {}
+    output_supports = []
     outputs = {}
     body = []
     for target in targets:
@@ -410,9 +422,40 @@ def rectify(arguments, old, new, old_model, new_model, examples):
             options.append(choose_support(pool, wanted, care, np.ones_like(weights), arguments.support, first))
             options.append(choose_support(pool, wanted, care, weights, arguments.support, first))
 
-        # The fewest nets of little setup slack first, then the fewest nets
+        # Each settled support is pruned and its late nets swapped for
+        # earlier ones where the patterns still settle the target, the
+        # latest first, so that the patch reads its inputs as early as the
+        # base gives them
+        def arrival(name):
+            return arrival_of.get(sources[name].get("net"), 0.0)
+
+        def settles(names):
+            return not misses([candidates[name][care] for name in names], wanted[care])
+
+        earliest_first = sorted(candidates, key=lambda name: (arrival(name), name))
+        for index, (chosen, left) in enumerate(options):
+            if left:
+                continue
+            chosen = list(chosen)
+            for name in sorted(chosen, key=arrival, reverse=True):
+                rest = [other for other in chosen if other != name]
+                if settles(rest):
+                    chosen = rest
+            for name in sorted(chosen, key=arrival, reverse=True):
+                rest = [other for other in chosen if other != name]
+                for other in earliest_first:
+                    if arrival(other) >= arrival(name):
+                        break
+                    if other not in rest and sources[other].get("net") not in critical and settles(rest + [other]):
+                        chosen = rest + [other]
+                        break
+            options[index] = (chosen, 0)
+
+        # The fewest nets of little setup slack first, then the fewest nets,
+        # then the earliest
         def rank(option):
-            return (sum(sources[name].get("net") in critical for name in option[0]), len(option[0]))
+            return (sum(sources[name].get("net") in critical for name in option[0]), len(option[0]),
+                    max([arrival(name) for name in option[0]] or [0.0]))
 
         settled = [option for option in options if not option[1]]
         support, left = min(settled, key=rank) if settled else options[-1]
@@ -503,6 +546,7 @@ def rectify(arguments, old, new, old_model, new_model, examples):
         prover.solver.add_clause([-selector])
 
         SOLVED[target["name"]] = support
+        output_supports.append(list(support))
 
         # Patch text: a sum of the table's rows
         ports = []
@@ -510,22 +554,59 @@ def rectify(arguments, old, new, old_model, new_model, examples):
             if name not in used_inputs:
                 used_inputs[name] = f"i{len(used_inputs)}"
             ports.append(used_inputs[name])
-        terms = []
-        for row, value in sorted(table.items()):
-            if not value:
-                continue
-            factors = []
-            for position, port in enumerate(ports):
-                bit = (row >> (len(ports) - 1 - position)) & 1
-                factors.append(port if bit else f"~{port}")
-            terms.append("(" + " & ".join(factors) + ")" if factors else "1'b1")
-        expression = " | ".join(terms) if terms else "1'b0"
         port = target.get("port") or f"o{len(outputs)}"
-        body.append(f"  assign {port} = {expression};")
+
+        def sum_of_rows(rows, names):
+            terms = []
+            for row in sorted(rows):
+                factors = []
+                for position, name in enumerate(names):
+                    bit = (row >> (len(names) - 1 - position)) & 1
+                    factors.append(name if bit else f"~{name}")
+                terms.append("(" + " & ".join(factors) + ")" if factors else "1'b1")
+            return " | ".join(terms) if terms else "1'b0"
+
+        # The latest input, by its arrival in the base, passes one gate: the
+        # table is split on it and each half is kept as a net of its own
+        arrivals = [arrival_of.get(sources[name].get("net"), 0.0) for name in support]
+        late = max(range(len(support)), key=lambda position: arrivals[position]) if support else None
+        if late is None or len(support) < 2 or arrivals[late] == 0.0:
+            body.append(f"  assign {port} = {sum_of_rows([row for row, value in table.items() if value], ports)};")
+        else:
+            others = ports[:late] + ports[late + 1:]
+            shift = len(support) - 1 - late
+            halves = {0: {}, 1: {}}
+            for row, value in table.items():
+                bit = (row >> shift) & 1
+                rest = ((row >> (shift + 1)) << shift) | (row & ((1 << shift) - 1))
+                halves[bit][rest] = value
+            one = [rest for rest, value in halves[1].items() if value]
+            zero = [rest for rest, value in halves[0].items() if value]
+            signal = ports[late]
+            body.append(f"  (* keep *) wire {port}_one;")
+            body.append(f"  (* keep *) wire {port}_zero;")
+            body.append(f"  assign {port}_one = {sum_of_rows(one, others)};")
+            body.append(f"  assign {port}_zero = {sum_of_rows(zero, others)};")
+            if all(halves[1].values()):
+                body.append(f"  assign {port} = {signal} | {port}_zero;")
+            elif not any(halves[0].values()):
+                body.append(f"  assign {port} = {signal} & {port}_one;")
+            elif not any(halves[1].values()):
+                body.append(f"  assign {port} = ~{signal} & {port}_zero;")
+            elif all(halves[0].values()):
+                body.append(f"  assign {port} = ~{signal} | {port}_one;")
+            elif all(halves[0].get(rest, True) for rest, value in halves[1].items() if value):
+                body.append(f"  assign {port} = {port}_one | (~{signal} & {port}_zero);")
+            elif all(halves[1].get(rest, True) for rest, value in halves[0].items() if value):
+                body.append(f"  assign {port} = {port}_zero | ({signal} & {port}_one);")
+            else:
+                body.append(f"  assign {port} = {signal} ? {port}_one : {port}_zero;")
+        least = min([slack_of.get(sources[name].get("net"), float("inf")) for name in support] or [float("inf")])
         if target["action"] == "pins":
-            outputs[port] = {"new": target["new"], "action": "pins", "pins": target["pins"]}
+            outputs[port] = {"new": target["new"], "action": "pins", "pins": target["pins"], "slack": least}
         elif target["action"] == "flop_data":
-            outputs[port] = {"new": target["new"], "action": "flop_data", "register": target["register"]}
+            outputs[port] = {"new": target["new"], "action": "flop_data", "register": target["register"],
+                             "slack": least}
         print(f"eco rectify: {target['name']} from {len(support)} nets: "
               + ", ".join(sources[name].get("net", name) for name in support))
 
@@ -535,6 +616,22 @@ def rectify(arguments, old, new, old_model, new_model, examples):
             body.append(f"  assign {port} = 1'b1;")
     declarations = [f"  input  {port}" for port in used_inputs.values()]
     declarations += [f"  output {port}" for port in list(outputs) + list(enables)]
+    if arguments.sdc:
+        # Each output's latest input arrives at the same time, and every
+        # other input as much earlier as it does in the base, so that the
+        # mapping puts the late inputs near the outputs of every output
+        # alike. A new register counts as early.
+        delays = {}
+        for inputs_of_output in output_supports:
+            arrivals = {name: arrival_of.get(sources_of(name, added).get("net"), 0.0) for name in inputs_of_output}
+            latest = max(arrivals.values())
+            for name, arrival in arrivals.items():
+                delays[name] = max(delays.get(name, 0.0), MAPPING_LATEST + arrival - latest)
+        with open(arguments.sdc, "w") as stream:
+            stream.write(f"create_clock -name patch -period {MAPPING_PERIOD:.0f}\n")
+            for name, port in sorted(used_inputs.items(), key=lambda item: int(item[1][1:])):
+                stream.write(f"set_input_delay -clock patch {delays.get(name, 0.0):.0f} [get_ports {port}]\n")
+            stream.write("set_output_delay -clock patch 0 [all_outputs]\n")
     with open(arguments.patch, "w") as stream:
         stream.write("module eco_patch (\n" + ",\n".join(declarations) + "\n);\n" + "\n".join(body) + "\nendmodule\n")
     plan = {"inputs": {port: sources_of(name, added) for name, port in used_inputs.items()},

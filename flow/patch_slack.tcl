@@ -4,8 +4,8 @@
 
 # Run with PATCH_BASE (routed database of the base release), PATCH_FLOOR
 # (slack in ps) and PATCH_SLACK (file written). Lists every timed net of
-# the base with its setup slack at SS, so that the patch reads the nets
-# that can take its load.
+# the base with its setup slack and latest arrival at SS, so that the patch
+# reads the nets that can take its load and is mapped for their arrivals.
 
 source flow/settings.tcl
 source flow/common.tcl
@@ -37,7 +37,8 @@ foreach net [$block getNets] {
   if {$slack eq "INF"} {
     continue
   }
-  puts $channel [format "%s %.1f" [string map {\\ ""} $name] $slack]
+  set arrival [get_property [lindex $pins 0] arrival_max]
+  puts $channel [format "%s %.1f %.1f" [string map {\\ ""} $name] $slack $arrival]
   if {$slack < $floor} {
     incr listed
   }

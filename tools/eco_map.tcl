@@ -2,11 +2,12 @@
 # eco_map.tcl                         Patch logic on the spare cell kinds
 # ============================================================================
 
-# Run as: gatesyn tools/eco_map.tcl PATCH.v MAPPED.v GOAL, GOAL speed,
-# balanced or area
+# Run as: gatesyn tools/eco_map.tcl PATCH.v MAPPED.v GOAL [SDC], GOAL
+# speed, balanced or area. SDC gives the inputs' arrival times, so that
+# late inputs come through few cells.
 
 source flow/settings.tcl
-lassign $argv patch_file mapped_file goal
+lassign $argv patch_file mapped_file goal sdc_file
 
 set_thread_count 1
 read_liberty {*}[lsearch -all -inline $lib_files *_LVT_*]
@@ -22,10 +23,15 @@ set_tie_cells -per_port -low [list $spare_tie_low L] -high [list $spare_tie_high
 
 read_rtl -top eco_patch $patch_file
 link_design
+if {$sdc_file ne ""} {
+  read_sdc $sdc_file
+}
 # A period well under the clock's, so that speed and balanced builds
 # shorten the patch's paths, which sit on paths of the base
 if {$goal eq "area"} {
   synthesize -goal area
+} elseif {$sdc_file ne ""} {
+  synthesize -goal $goal
 } else {
   synthesize -goal $goal -period 500
 }
