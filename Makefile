@@ -991,15 +991,25 @@ patch-trial: $(PATCH_DIR)/trial.txt
 # Routed patch
 # ----------------------------------------------------------------------------
 
-# Only the touched nets are routed again, every other wire stays
+# Only the touched nets are routed again, every other wire stays. A route
+# that moved a held wire is done again with the next seed.
+PATCH_SEEDS := 0 1 2 3 4 5
+
 ifneq ($(PATCHED_LEVEL),)
 $(PNR_DIR)/final.odb $(PNR_DIR)/final.def &: $(PATCH_DIR)/trial.txt $(PATCH_DIR)/operations.tcl $(TAPEOUT_DB) \
                                             flow/patch_route.tcl flow/eco_connect.tcl $(FLOW_COMMON)
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	@start=$$(date +%s); \
-	PATCH_BASE=$(TAPEOUT_DB) PATCH_OPERATIONS=$(PATCH_DIR)/operations.tcl \
-	  $(call PNR_RUN,flow/patch_route.tcl,$(LOG_DIR)/patch_route.log) > /dev/null \
-	  || { tail -30 $(LOG_DIR)/patch_route.log; exit 1; }; \
+	for seed in $(PATCH_SEEDS); do \
+	  PATCH_BASE=$(TAPEOUT_DB) PATCH_OPERATIONS=$(PATCH_DIR)/operations.tcl PATCH_SEED=$$seed \
+	    $(call PNR_RUN,flow/patch_route.tcl,$(LOG_DIR)/patch_route.log) > /dev/null \
+	    || { tail -30 $(LOG_DIR)/patch_route.log; exit 1; }; \
+	  grep -h "^Patch:" $(LOG_DIR)/patch_route.log; \
+	  if python3 scripts/check_patch_wires.py --base $(TAPEOUT_DEF) --patched $(PNR_DIR)/final.def \
+	       --rerouted $(PNR_DIR)/patch_nets.txt > $(LOG_DIR)/patch_wires.log; then break; fi; \
+	  tail -3 $(LOG_DIR)/patch_wires.log; \
+	  test $$seed != $(lastword $(PATCH_SEEDS)) || { rm -f $@; exit 1; }; \
+	done; \
 	echo "patch_route $$(( $$(date +%s) - start )) s" >> $(PNR_DIR)/run_times.txt
 	@cp $(TAPEOUT_DIR)/pnr/scan_chains.txt $(PNR_DIR)/scan_chains.txt
 	@grep -h "^Patch:\|^Function:" $(LOG_DIR)/patch_route.log

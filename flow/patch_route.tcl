@@ -26,9 +26,10 @@ set touched [apply_operations $::env(PATCH_OPERATIONS)]
 # Routing of the touched nets alone
 # ----------------------------------------------------------------------------
 
-# Every other net is held under dont_touch, which the router neither
-# reroutes nor moves to make way, so that the base's wires stay as they
-# were. The touched nets lose their wires and are routed again: the
+# Every other net is held under dont_touch, which the router does not
+# route again, so that the base's wires stay as they were. It may still
+# move a held wire to make way, which the wire check after this stage
+# finds, and the stage is then run with another seed. The touched nets lose their wires and are routed again: the
 # patch's own nets, the base nets that it reads or takes pins from, and
 # the tie nets of the spares that it uses.
 set held {}
@@ -61,7 +62,8 @@ global_route -end_incremental
 
 set_thread_count $route_thread_count
 set drc_file $build_dir/pnr/reports/patch_drc.rpt
-detailed_route -output_drc $drc_file \
+set seed [expr {[info exists ::env(PATCH_SEED)] ? $::env(PATCH_SEED) : 0}]
+detailed_route -output_drc $drc_file -or_seed $seed \
   -bottom_routing_layer $route_min_layer -top_routing_layer $route_max_layer \
   -verbose 1
 drt::check_drc -output_file $build_dir/pnr/reports/final_drc.rpt
@@ -78,7 +80,7 @@ foreach net $held {
 
 write_metric final drc $markers
 write_metric final nets_rerouted [llength $rerouted]
-puts "Patch: [llength $rerouted] nets routed again, [llength $held] held, $markers router violations, $faults wiring faults"
+puts "Patch: [llength $rerouted] nets routed again with seed $seed, [llength $held] held, $markers router violations, $faults wiring faults"
 
 set channel [open $build_dir/pnr/patch_nets.txt w]
 puts $channel [join $rerouted \n]
