@@ -93,22 +93,46 @@ gatesyn ref --top "$top" $(printf -- '--lib %s ' $libraries) --remove-port scan_
   --findings "$rtl_job/findings.txt" -o "$rtl_job/in/ref.v" "$@" > "$rtl_job/ref.log" 2>&1 \
   || { tail -20 "$rtl_job/ref.log"; exit 2; }
 
+# EQUIV_GOLDEN names a netlist that stands for the RTL as the golden, with
+# the reference's macro boxes and no synthesis hints: a patched layout
+# against the reference netlist of its patch
+golden_name=RTL
+if [ -n "${EQUIV_GOLDEN:-}" ]; then
+  python3 - "$EQUIV_GOLDEN" "$rtl_job/in/ref.v" <<'EOF'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+text = re.sub(r",\s*scan_out\s*\)", ")", text, count=1)
+text = re.sub(r"^\s*output\s*(\[\d+:\d+\]\s*)?scan_out\s*;\n", "", text, flags=re.M)
+text = re.sub(r"\bscan_out\[(\d+)\]", r"scan_out_unused_\1", text)
+declared = sorted(set(re.findall(r"scan_out_unused_\d+", text)))
+text = text.replace(";\n", ";\n" + "".join(f"  wire {name};\n" for name in declared), 1) if declared else text
+open(sys.argv[2], "w").write(text)
+EOF
+  golden_name=$(basename "$EQUIV_GOLDEN")
+fi
+
 # ----------------------------------------------------------------------------
 # Netlist without register copies against the RTL
 # ----------------------------------------------------------------------------
 
-cp -r "$stages" "$rtl_job/in/stages"
+if [ -n "${EQUIV_GOLDEN:-}" ]; then
+  mkdir -p "$rtl_job/in/stages"
+else
+  cp -r "$stages" "$rtl_job/in/stages"
+fi
 if [ -z "$single" ]; then
   cp "$netlist" "$rtl_job/in/net.v"
   status=0
-  run_job "$rtl_job" tools/equiv.yaml 1800 RTL "$(basename "$netlist")" || status=$?
-  [ "$status" -eq 0 ] && echo "equivalence: pass, $netlist equals the RTL"
+  run_job "$rtl_job" tools/equiv.yaml 1800 "$golden_name" "$(basename "$netlist")" || status=$?
+  [ "$status" -eq 0 ] && echo "equivalence: pass, $netlist equals the $golden_name"
   exit "$status"
 fi
 
 cp "$single" "$rtl_job/in/net.v"
 status=0
-run_job "$rtl_job" tools/equiv.yaml 1200 RTL "$(basename "$single")" || status=$?
+run_job "$rtl_job" tools/equiv.yaml 1200 "$golden_name" "$(basename "$single")" || status=$?
 [ "$status" -eq 0 ] || exit "$status"
 
 # ----------------------------------------------------------------------------
