@@ -78,8 +78,7 @@ export LEVEL
 # when they differ, so an unchanged stamp keeps its date.
 define update_stamp
 	@mkdir -p $(dir $@)
-	@md5sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@md5sum $(1) > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 # Sessions of a stage, each a script of its own that reads the database of
@@ -196,7 +195,9 @@ $(PNR_DIR)/recover.odb: $(STAMP_DIR)/recover.md5
 
 $(PNR_DIR)/detail_place.def: $(PNR_DIR)/detail_place.odb
 $(REPORT_DIR)/clone_trial.csv: $(PNR_DIR)/clone_trial.odb
+ifeq ($(PATCHED_LEVEL),)
 $(PNR_DIR)/final.def: $(PNR_DIR)/final.odb
+endif
 
 summary:
 	@cat $(REPORT_DIR)/summary.txt
@@ -466,9 +467,12 @@ FINAL_SINGLE        := $(FINAL_DB:.odb=_single.v)
 FINAL_NETLIST       ?= $(FINAL_FUNCTIONAL)
 EQUIV_FINAL_SUMMARY := $(BUILD)/equiv_final.txt
 
-# A patched level is proved with the hints of release 3.0's synthesis,
-# which holds every unit but the patched one as it is
-EQUIV_STAGES         = $(if $(PATCHED_LEVEL),$(TAPEOUT_DIR)/synth/stages,$(SYNTH_DIR)/stages)
+# A patched layout is proved against the reference netlist of its patch,
+# whose register unit alone differs from release 3.0's netlist. Against
+# the patched RTL with the hints of release 3.0's synthesis, or of a
+# synthesis of the patched RTL, the proof paired no registers.
+EQUIV_STAGES         = $(SYNTH_DIR)/stages
+EQUIV_GOLDEN         = $(if $(PATCHED_LEVEL),$(PATCH_DIR)/reference.v)
 
 $(FINAL_FUNCTIONAL) $(FINAL_SINGLE) &: $(FINAL_DB) flow/netlist.tcl
 	@mkdir -p $(LOG_DIR)
@@ -481,7 +485,8 @@ $(FINAL_FUNCTIONAL) $(FINAL_SINGLE) &: $(FINAL_DB) flow/netlist.tcl
 define prove_final
 	@rm -f $(EQUIV_FINAL_SUMMARY)
 	@status=0; \
-	$(call EQUIV_FINAL,$(DESIGN),$(FINAL_NETLIST),$(FINAL_SINGLE),$(EQUIV_STAGES),$(BUILD)/equiv_final,$(LEVEL_RTL)) \
+	EQUIV_GOLDEN=$(EQUIV_GOLDEN) \
+	  $(call EQUIV_FINAL,$(DESIGN),$(FINAL_NETLIST),$(FINAL_SINGLE),$(EQUIV_STAGES),$(BUILD)/equiv_final,$(LEVEL_RTL)) \
 	  | tee $(EQUIV_FINAL_SUMMARY).new || status=$$?; \
 	if [ $$status -eq 0 ]; then mv $(EQUIV_FINAL_SUMMARY).new $(EQUIV_FINAL_SUMMARY); \
 	else rm -f $(EQUIV_FINAL_SUMMARY).new; fi; \
@@ -489,10 +494,11 @@ define prove_final
 endef
 
 .PHONY: equiv-final
-equiv-final: $(FINAL_NETLIST) $(FINAL_SINGLE)
+equiv-final: $(FINAL_NETLIST) $(FINAL_SINGLE) $(EQUIV_GOLDEN)
 	$(prove_final)
 
-$(EQUIV_FINAL_SUMMARY): $(FINAL_NETLIST) $(FINAL_SINGLE) tools/equiv.sh tools/equiv.yaml \
+$(EQUIV_FINAL_SUMMARY): $(FINAL_NETLIST) $(FINAL_SINGLE) $(EQUIV_GOLDEN) \
+                        tools/equiv.sh tools/equiv.yaml \
                         tools/equiv_copies.yaml $(LEVEL_RTL_DEPS)
 	$(prove_final)
 
@@ -843,6 +849,7 @@ PATCH_RESETS   := $(call eco_setting,foreach {name value} $$patch_resets { puts 
 PATCH_SUPPORT  := $(call eco_setting,puts $$patch_support)
 PATCH_GATE     := $(call eco_setting,puts "$$patch_setup_goal $$patch_trial_offset $$patch_hold_floor")
 PATCH_FLOOR    := $(call eco_setting,puts $$patch_slack_floor)
+PATCH_BUFFER   := $(call eco_setting,puts $$patch_buffer_floor)
 endif
 TAPEOUT_DIR    := $(BUILD)/release_3.0
 TAPEOUT_SOURCE := $(TAPEOUT_DIR)/source
@@ -949,7 +956,7 @@ $(PATCH_DIR)/operations.tcl $(PATCH_DIR)/assignment.json $(PATCH_DIR)/names.txt 
 	  $(foreach goal,$(ECO_GOALS),--mapped $(PATCH_DIR)/mapped_$(goal).v) \
 	  --old $(PATCH_DIR)/base.v --def $(TAPEOUT_DEF) --operations $(PATCH_DIR)/operations.tcl \
 	  --record $(PATCH_DIR)/assignment.json --names $(PATCH_DIR)/names.txt --used $(PATCH_DIR)/used.txt \
-	  --placement wire --substitute --buffer-reach 0 --slack $(PATCH_DIR)/slack.txt --slack-floor $(PATCH_FLOOR)
+	  --placement wire --substitute --buffer-reach 0 --slack $(PATCH_DIR)/slack.txt --slack-floor $(PATCH_BUFFER)
 
 .PHONY: patch patch-trial
 patch: $(PATCH_DIR)/operations.tcl

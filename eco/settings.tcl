@@ -41,6 +41,12 @@ set patch_resets {
 # with about 22 ps, and a direct load cost it 69 ps in the trial.
 set patch_slack_floor    40.0
 
+# A base net with less setup slack than this, in ps, is read through a
+# spare buffer beside its driver. Release 3.0's read address decode has
+# about 200 ps into the read data register, and loading its x1 gates with
+# the wire to the patch's spares cost that path 130 ps once routed.
+set patch_buffer_floor   250.0
+
 # Most layout nets that one patch output reads, which keeps each output a
 # table the mapping can still minimize
 set patch_support        10

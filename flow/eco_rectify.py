@@ -601,7 +601,11 @@ def rectify(arguments, old, new, old_model, new_model, examples):
                 body.append(f"  assign {port} = {port}_zero | ({signal} & {port}_one);")
             else:
                 body.append(f"  assign {port} = {signal} ? {port}_one : {port}_zero;")
+        # The room of an output: the setup slack of the register data net
+        # that it replaces, or for a new register that of its latest input
         least = min([slack_of.get(sources[name].get("net"), float("inf")) for name in support] or [float("inf")])
+        if target["old"]:
+            least = min(least, slack_of.get(target["old"], float("inf")))
         if target["action"] == "pins":
             outputs[port] = {"new": target["new"], "action": "pins", "pins": target["pins"], "slack": least}
         elif target["action"] == "flop_data":
