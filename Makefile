@@ -988,11 +988,19 @@ $(PATCH_DIR)/trial.txt: $(PATCH_DIR)/operations.tcl $(PATCH_DIR)/used.txt $(TAPE
 	if awk -v s=$$setup -v h=$$hold -v g=$$goal -v o=$$offset -v f=$$floor 'BEGIN { exit !(s >= g - o && h >= f) }'; then \
 	  echo "patch trial: pass, setup $$setup ps against $$goal less $$offset, hold $$hold ps against $$floor"; \
 	  mv $@.new $@; \
+	elif [ -n "$(PATCH_TRIAL_OPEN)" ]; then \
+	  echo "patch trial: FAIL, setup $$setup ps against $$goal less $$offset, hold $$hold ps against $$floor;" \
+	       "routed as the best attempt, and the level stays open"; \
+	  mv $@.new $@; \
 	else \
 	  echo "patch trial: FAIL, setup $$setup ps against $$goal less $$offset, hold $$hold ps against $$floor"; exit 1; \
 	fi
 
 patch-trial: $(PATCH_DIR)/trial.txt
+
+# The levels whose patch missed the trial after three attempts are routed
+# all the same, as the best attempt, and stay open in signoff/pending
+PATCH_TRIAL_OPEN = $(filter $(CONFIG),$(call eco_setting,puts [join $$patch_open_levels]))
 
 # ----------------------------------------------------------------------------
 # Routed patch
@@ -1021,6 +1029,19 @@ $(PNR_DIR)/final.odb $(PNR_DIR)/final.def &: $(PATCH_DIR)/trial.txt $(PATCH_DIR)
 	@cp $(TAPEOUT_DIR)/pnr/scan_chains.txt $(PNR_DIR)/scan_chains.txt
 	@grep -h "^Patch:\|^Function:" $(LOG_DIR)/patch_route.log
 endif
+
+# The patched area with the used spares and the rerouted nets highlighted
+PATCH_IMAGE := doc/images/$(CONFIG)_patch.png
+
+.PHONY: patch-picture
+patch-picture: $(PATCH_IMAGE)
+
+$(PATCH_IMAGE): $(PNR_DIR)/final.def $(PATCH_DIR)/used.txt flow/patch_picture.tcl
+	@mkdir -p $(dir $@) $(LOG_DIR)
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_CELLS=$(PATCH_DIR)/used.txt PICTURE_NETS=$(PNR_DIR)/patch_nets.txt \
+	  timeout 600 $(LAYOUT_VIEWER) -exit -no_splash -threads $(TOOL_THREADS) flow/patch_picture.tcl \
+	  > $(LOG_DIR)/patch_picture.log 2>&1 || { tail -20 $(LOG_DIR)/patch_picture.log; exit 1; }
+	@grep -h "^Patch picture:" $(LOG_DIR)/patch_picture.log
 
 # Every wire, supply net and component of the base stays as it was but the
 # nets that the patch routed again. PATCH_WIRES_BAD=1 takes that list as

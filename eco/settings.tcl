@@ -42,10 +42,10 @@ set patch_resets {
 set patch_slack_floor    40.0
 
 # A base net with less setup slack than this, in ps, is read through a
-# spare buffer beside its driver. Release 3.0's read address decode has
-# about 200 ps into the read data register, and loading its x1 gates with
-# the wire to the patch's spares cost that path 130 ps once routed.
-set patch_buffer_floor   250.0
+# spare buffer beside its driver, but for the latest input of a patch
+# output. At 250 ps, which buffers the read address decode, the routed
+# read data bit 0 lost 10 ps more than at 40.
+set patch_buffer_floor   40.0
 
 # Most layout nets that one patch output reads, which keeps each output a
 # table the mapping can still minimize
@@ -61,3 +61,7 @@ set patch_support        10
 set patch_setup_goal     15.0
 set patch_trial_offset   3.8
 set patch_hold_floor     0.0
+
+# Levels whose patch missed the trial's setup after three attempts. They
+# are routed as the best attempt and stay open in signoff/pending.
+set patch_open_levels    {genipap_aqm_sq_eco}

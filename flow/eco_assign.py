@@ -459,14 +459,41 @@ def main():
     # drives a long wire and no tapped net of the base takes its load
     buffers = 0
     critical = set()
+    arrival_of = {}
     if arguments.slack:
         with open(arguments.slack) as stream:
             for line in stream:
-                name, slack = line.split()[:2]
+                name, slack, arrival = line.split()[:3]
+                arrival_of[name] = float(arrival)
                 if float(slack) < arguments.slack_floor:
                     critical.add(name)
+
+    # The latest input of each patch output is left unbuffered, since it
+    # lies on the patch's own critical path; the others arrive earlier and
+    # can take a buffer's delay
+    mapped_drivers = {net: name for name, (cell, pins) in mapped.items()
+                      for pin, net in pins.items() if pin in OUTPUT_PINS}
+    latest_inputs = set()
+    for port in plan["outputs"]:
+        pending = [port]
+        seen = set()
+        reached = set()
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in plan["inputs"]:
+                reached.add(net)
+                continue
+            driver = mapped_drivers.get(net)
+            if driver:
+                pending.extend(other for pin, other in mapped[driver][1].items() if pin not in OUTPUT_PINS)
+        timed = [net for net in reached if plan["inputs"][net]["kind"] == "net"]
+        if timed:
+            latest_inputs.add(max(timed, key=lambda net: arrival_of.get(plan["inputs"][net]["net"], 0.0)))
     critical_inputs = {port for port, source in plan["inputs"].items()
-                       if source["kind"] == "net" and source["net"] in critical}
+                       if source["kind"] == "net" and source["net"] in critical and port not in latest_inputs}
     if arguments.buffer_reach > 0 or critical_inputs:
         buffer_master = next((master for master in free if master.startswith("BUF")), None)
         drivers = {}

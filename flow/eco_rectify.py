@@ -54,6 +54,54 @@ def cone(netlist, root, depth):
     return seen
 
 
+def least_sum(rows, names):
+    """A least sum of products of a table over the names, by prime
+    implicants, where rows not in the table may take either value."""
+    width = len(names)
+    ones = {row for row, value in rows.items() if value}
+    zeros = {row for row, value in rows.items() if not value}
+    if not ones:
+        return "1'b0"
+    if not zeros:
+        return "1'b1"
+    free = [row for row in range(1 << width) if row not in zeros]
+    # Implicants as (value, mask of the bits that are left out)
+    level = {(row, 0) for row in free}
+    primes = set()
+    while level:
+        merged = set()
+        following = set()
+        for value, mask in level:
+            for bit in range(width):
+                flag = 1 << bit
+                if mask & flag:
+                    continue
+                partner = (value ^ flag, mask)
+                if partner in level:
+                    following.add((value & ~flag, mask | flag))
+                    merged.add((value, mask))
+                    merged.add(partner)
+        primes |= level - merged
+        level = following
+    covers = {prime: {row for row in ones if row & ~prime[1] == prime[0]} for prime in primes}
+    chosen = []
+    left = set(ones)
+    while left:
+        prime = max(covers, key=lambda prime: (len(covers[prime] & left), bin(prime[1]).count("1"), -prime[0]))
+        chosen.append(prime)
+        left -= covers[prime]
+    terms = []
+    for value, mask in sorted(chosen):
+        factors = []
+        for position, name in enumerate(names):
+            flag = 1 << (width - 1 - position)
+            if mask & flag:
+                continue
+            factors.append(name if value & flag else f"~{name}")
+        terms.append("(" + " & ".join(factors) + ")" if factors else "1'b1")
+    return " | ".join(terms)
+
+
 def structural_cut(netlist, model, roots, old_index, new_registers, limit):
     """Nets of the reference's cone, from its roots towards its inputs,
     that the layout or a new register already carries. None where more
@@ -556,22 +604,22 @@ def rectify(arguments, old, new, old_model, new_model, examples):
             ports.append(used_inputs[name])
         port = target.get("port") or f"o{len(outputs)}"
 
-        def sum_of_rows(rows, names):
-            terms = []
-            for row in sorted(rows):
-                factors = []
-                for position, name in enumerate(names):
-                    bit = (row >> (len(names) - 1 - position)) & 1
-                    factors.append(name if bit else f"~{name}")
-                terms.append("(" + " & ".join(factors) + ")" if factors else "1'b1")
-            return " | ".join(terms) if terms else "1'b0"
+        # Each table is written as its least sum of products, the rows that
+        # never occur taken as either value
+        def case_table(name, rows, names):
+            body.append(f"  wire {name};")
+            body.append(f"  assign {name} = {least_sum(rows, names)};")
 
         # The latest input, by its arrival in the base, passes one gate: the
         # table is split on it and each half is kept as a net of its own
         arrivals = [arrival_of.get(sources[name].get("net"), 0.0) for name in support]
         late = max(range(len(support)), key=lambda position: arrivals[position]) if support else None
         if late is None or len(support) < 2 or arrivals[late] == 0.0:
-            body.append(f"  assign {port} = {sum_of_rows([row for row, value in table.items() if value], ports)};")
+            if support:
+                case_table(f"{port}_table", table, ports)
+                body.append(f"  assign {port} = {port}_table;")
+            else:
+                body.append(f"  assign {port} = 1'b{int(table.get(0, False))};")
         else:
             others = ports[:late] + ports[late + 1:]
             shift = len(support) - 1 - late
@@ -580,13 +628,13 @@ def rectify(arguments, old, new, old_model, new_model, examples):
                 bit = (row >> shift) & 1
                 rest = ((row >> (shift + 1)) << shift) | (row & ((1 << shift) - 1))
                 halves[bit][rest] = value
-            one = [rest for rest, value in halves[1].items() if value]
-            zero = [rest for rest, value in halves[0].items() if value]
             signal = ports[late]
             body.append(f"  (* keep *) wire {port}_one;")
             body.append(f"  (* keep *) wire {port}_zero;")
-            body.append(f"  assign {port}_one = {sum_of_rows(one, others)};")
-            body.append(f"  assign {port}_zero = {sum_of_rows(zero, others)};")
+            case_table(f"{port}_one_table", halves[1], others)
+            case_table(f"{port}_zero_table", halves[0], others)
+            body.append(f"  assign {port}_one = {port}_one_table;")
+            body.append(f"  assign {port}_zero = {port}_zero_table;")
             if all(halves[1].values()):
                 body.append(f"  assign {port} = {signal} | {port}_zero;")
             elif not any(halves[0].values()):
@@ -601,8 +649,6 @@ def rectify(arguments, old, new, old_model, new_model, examples):
                 body.append(f"  assign {port} = {port}_zero | ({signal} & {port}_one);")
             else:
                 body.append(f"  assign {port} = {signal} ? {port}_one : {port}_zero;")
-        # The room of an output: the setup slack of the register data net
-        # that it replaces, or for a new register that of its latest input
         least = min([slack_of.get(sources[name].get("net"), float("inf")) for name in support] or [float("inf")])
         if target["old"]:
             least = min(least, slack_of.get(target["old"], float("inf")))
