@@ -36,6 +36,7 @@ ECO_DIR       := $(BUILD)/eco
 # levels
 PATCHED_DIR   := build/patched
 PATCHED_STAMP := $(PATCHED_DIR)/applied
+PATCH_DIR     := $(BUILD)/patch
 
 # Release 1.2, the base of the metal patch trials
 BASE_COMMIT   := 897c6f7
@@ -899,7 +900,6 @@ $(TAPEOUT_CHECK): $(TAPEOUT_DEF) $(ECO_SETTINGS)
 # alone. The patch is the least logic over the base's nets that gives every
 # changed register its reference function, each output proved, mapped onto
 # the spare kinds and put on the free spares that need the least wire.
-PATCH_DIR      := $(BUILD)/patch
 PATCH_UNIT_DIR := $(PATCH_DIR)/unit
 
 $(PATCH_DIR)/unit.md5: $(PATCHED_STAMP) FORCE
@@ -1026,7 +1026,9 @@ $(PNR_DIR)/final.odb $(PNR_DIR)/final.def &: $(PATCH_DIR)/trial.txt $(PATCH_DIR)
 	  test $$seed != $(lastword $(PATCH_SEEDS)) || { rm -f $@; exit 1; }; \
 	done; \
 	echo "patch_route $$(( $$(date +%s) - start )) s" >> $(PNR_DIR)/run_times.txt
+	@mkdir -p $(REPORT_DIR)
 	@cp $(TAPEOUT_DIR)/pnr/scan_chains.txt $(PNR_DIR)/scan_chains.txt
+	@cp $(TAPEOUT_DIR)/pnr/reports/clone_registers.csv $(TAPEOUT_DIR)/pnr/reports/clone_trial.csv $(REPORT_DIR)/
 	@grep -h "^Patch:\|^Function:" $(LOG_DIR)/patch_route.log
 endif
 
