@@ -172,4 +172,4 @@ run_job "$copy_job" tools/equiv_copies.yaml 600 "$(basename "$netlist")" "$(base
 [ "$status" -eq 0 ] || exit "$status"
 
 echo "equivalence: $copies register copies proved equal to their sources"
-echo "equivalence: pass, $netlist equals the RTL, $(( $(date +%s) - start )) s"
+echo "equivalence: pass, $netlist equals the $golden_name, $(( $(date +%s) - start )) s"
