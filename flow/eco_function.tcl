@@ -54,6 +54,16 @@ set touched [apply_operations $::env(ECO_OPERATIONS)]
 # The patch cells are listed in ECO_NAMES, one a line.
 if {[info exists ::env(ECO_ESTIMATE)]} {
   set_propagated_clock [all_clocks]
+
+  # A touched net of the base keeps its old wire in the database, which
+  # the placement estimate passes over, so that the net would be timed on
+  # its pin loads alone. Its wire goes, as the router takes it anyway.
+  foreach net_name [dict keys $touched] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   estimate_parasitics -placement
 
   # The base's extracted nets, less those that the patch touches

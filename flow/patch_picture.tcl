@@ -22,7 +22,7 @@ foreach net [$block getNets] {
   }
 }
 
-# The spares that carry the patch and the nets that it routed
+# The spares that carry the patch, highlighted, and the nets that it routed
 set channel [open $::env(PICTURE_CELLS)]
 set cells [split [string trim [read $channel]] \n]
 close $channel
@@ -39,15 +39,23 @@ foreach name $cells {
   if {$inst eq "NULL"} {
     error "no spare $name"
   }
-  lassign [[$inst getBBox] getBox] x0 y0 x1 y1
+  set box [$inst getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
   set left  [expr {min($left, $x0)}]
   set low   [expr {min($low, $y0)}]
   set right [expr {max($right, $x1)}]
   set high  [expr {max($high, $y1)}]
   select -type Inst -name $name -highlight 0
 }
+# Only the patch's own wires are drawn, in the colors of their layers
+set patch_nets [dict create]
 foreach name $nets {
-  select -type Net -name $name -highlight 1
+  dict set patch_nets $name 1
+}
+foreach net [$block getNets] {
+  if {![dict exists $patch_nets [string map {\\ ""} [$net getName]]] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 
 # The patch's cells with a margin around them
