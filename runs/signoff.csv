@@ -18,6 +18,25 @@ genipap_aqm,setup_slack_ns,0.020324
 genipap_aqm,synth_cells,40582
 genipap_aqm,timed_endpoints,30376
 genipap_aqm,wire_length_um,261285
+genipap_aqm_eco,bench_cycles,25011
+genipap_aqm_eco,bench_gpixels_per_s,4.8017
+genipap_aqm_eco,bench_record_latency_cycles,17
+genipap_aqm_eco,bench_traffic_end_ns,20526.8
+genipap_aqm_eco,bench_traffic_start_ns,54.145
+genipap_aqm_eco,cell_area_um2,7142.29
+genipap_aqm_eco,core_area_um2,29687.2
+genipap_aqm_eco,die_area_um2,31236.2
+genipap_aqm_eco,excepted_endpoints,32
+genipap_aqm_eco,exceptions,9
+genipap_aqm_eco,hold_slack_ns,0.006991
+genipap_aqm_eco,max_delays_ns,0.833
+genipap_aqm_eco,multicycles,3
+genipap_aqm_eco,period_ns,0.833
+genipap_aqm_eco,power_mw,31.2741
+genipap_aqm_eco,setup_slack_ns,-0.011687
+genipap_aqm_eco,synth_cells,40730
+genipap_aqm_eco,timed_endpoints,30382
+genipap_aqm_eco,wire_length_um,262518
 genipap_aqm_sq,bench_cycles,25011
 genipap_aqm_sq,bench_gpixels_per_s,4.8017
 genipap_aqm_sq,bench_record_latency_cycles,17

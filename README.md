@@ -16,6 +16,22 @@ integration in [doc/integration.rst](doc/integration.rst).
 The pictures show the routed layouts of `genipap_aqm` (release 2.0) and
 of the square derivative `genipap_aqm_sq` (run 034), at the same scale.
 
+Release 3.1 adds the commit interrupt, STATUS bit 3 COMMIT_DONE with
+IRQ_ENABLE bit 3 and the ID 0x4151_4D03, to release 3.0 after its
+tape-out, as a patch in the metal layers on release 3.0's own spare cells
+at both levels (`genipap_aqm_eco` and `genipap_aqm_sq_eco`, specification
+section 13). It is **not signed off**. At both levels the routed patch
+misses setup on the read data register, which no spare cluster reaches
+within 25 um, and on the derivative also on COMMIT_DONE itself: both
+levels stay open in [signoff/pending](signoff/pending) with their best
+figures, and release 3.1 is the best patched routed database of each,
+built by `make signoff LEVEL=genipap_aqm_eco` and `LEVEL=genipap_aqm_sq_eco`.
+Every other check of `genipap_aqm_eco` passed in run 037, the frozen
+base layers, ports, pins, pin order, outline and supply straps of the
+taped-out release 3.0 among them. The records are
+[runs/037-commit-done-patch.rst](runs/037-commit-done-patch.rst) and
+[runs/038-commit-done-derivative.rst](runs/038-commit-done-derivative.rst).
+
 Release 3.0 is commit cfe0b84 and holds two levels: `genipap_aqm`,
 whose layout is release 2.0's unchanged, and the square derivative
 `genipap_aqm_sq` below. A clean clone of it passed `make signoff
