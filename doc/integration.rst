@@ -666,6 +666,13 @@ takes release 3.1 in its place. Release 3.0 (commit cfe0b84) stays
 available and is still built. The measured figures of release 3.1 are
 given in its run records.
 
+Release 3.1 is not signed off. At ``genipap_aqm`` every sign-off check
+passed but setup, which the read data register misses by 11.7 ps at SS
+(run 037). At the derivative setup misses on the read data register and
+on COMMIT_DONE (run 038). A parent that takes release 3.1 must take
+these paths as open: the read address reaches the read data register
+later than the 1,000 ps port budget allows at SS.
+
 12.1 Registers and software
 ---------------------------
 

@@ -1414,3 +1414,9 @@ and each with a stated reason, stays open in the sign-off's pending list
 3.1 is then the best patched routed database. A build in all layers is
 not part of release 3.1, because it would change the base masks (design
 review E5).
+
+Both levels are open on setup. The patch of read data bit 0 (the ID's
+bit) and, on the derivative, of COMMIT_DONE stand on spares 25 to 50 um
+from the register unit, the nearest clusters, and their wires out and
+back cost more slack than those paths have. The figures and the attempts
+are given in the run records of release 3.1.

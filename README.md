@@ -112,6 +112,8 @@ closed and open at each level.
 | Level | Closed | Open | Figures from |
 |---|---|---|---|
 | `genipap_aqm` | Release 2.0 and 3.0, signed off: SIGNOFF PASS at the release bars in run 036 and in run 035, layout equal to release 2.0's, record equal to run 029, frozen boundary 4 of 4, own checks 9 of 9 | nothing | commit 7942343 (run 035), the layout of release 2.0 (89a3f98) |
+| `genipap_aqm_eco` | Release 3.1 on `genipap_aqm`: every check of run 037 passed but `slack` and `goals` (setup -11.7 ps at SS on the read data register bit 0); frozen base layers, pins, pin order, outline and M8, M9, V7, V8 with 0 changes; 43 spares used, 65 nets routed again; equivalence against the reference netlist and the patched RTL; own checks 9 of 9 | setup, in [signoff/pending](signoff/pending) | run 037 |
+| `genipap_aqm_sq_eco` | Release 3.1 on the derivative: see run 038 | setup, in [signoff/pending](signoff/pending) | run 038 |
 | `genipap_aqm_sq` | Release 3.0, signed off: SIGNOFF PASS at the release bars, 31 checks (run 036); with `--record`, 30 checks (run 034): setup +24.6 ps at SS, hold +6.7 ps at FF, 31.42 mW (SRAMs an estimate), 7,285.7 um2, 29,635.9 um2 die; own checks 9 of 9, floorplan check and final equivalence; hand-off records in [doc/records/genipap_aqm_sq](doc/records/genipap_aqm_sq) | nothing (views read back after run 034 and not committed, as for `genipap_aqm`) | commit 1b31900 (run 034), cfe0b84 (run 036) |
 
 The derivative's records are
@@ -215,7 +217,13 @@ inputs changes:
     make views-lef       # the abstract compared with release 1.2's, both covered on M1 to M7
     make patch-estimate  # the patch trial on release 1.2's spares, timed at SS before routing
     make eco-check       # the trial's patched netlist proved against the trial's netlist of the new RTL
-    make signoff         # both levels in turn: layout, views, records, whole sign-off and checks (release 1.0 first)
+    make signoff         # all four levels in turn: layout, views, records, whole sign-off and checks (release 1.0 first)
+    make patched-source  # release 3.1's RTL and testbench, eco/*.patch applied to a copy in build/patched
+    make release-3.0 LEVEL=genipap_aqm_eco   # release 3.0 from commit cfe0b84, checked against its final DEF
+    make patch-trial LEVEL=genipap_aqm_eco   # reference netlist, rectified patch on the spares, trial at SS and FF
+    make gds LEVEL=genipap_aqm_eco           # the patch routed on the base, touched nets alone
+    make patch-wires LEVEL=genipap_aqm_eco   # every other wire, supply net and cell as in the base
+    make patch-picture LEVEL=genipap_aqm_eco # picture of the patched area
     make power-breakdown POWER_RUN=NNN       # standard-cell power of a whole sign-off run by class and unit
     make clock-gating-table CLOCK_GATING_RUN=NNN   # register groups, gates and enables with their load shares
     make equiv-release   # the RTL proved equal to release 1.0's, SRAM wrappers one by one
@@ -225,5 +233,8 @@ inputs changes:
 (about 3 GB a level). From an empty build folder, a level's layout takes
 about 10 minutes, release 1.0's as long again, and a whole sign-off about
 30 minutes on ten cores. `make signoff` of both levels took 86 minutes
-(run 036). `make signoff LEVEL=genipap_aqm_sq` signs off one level. The patch trial takes release 1.2's layout and
+(run 036). `make signoff LEVEL=genipap_aqm_sq` signs off one level. A patched level
+of release 3.1 rebuilds its base from commit cfe0b84 (about 7 minutes),
+rectifies and routes its patch (about 10 minutes) and signs off in about
+30 minutes (run 037). The clean clone run of all four levels was not made. The patch trial takes release 1.2's layout and
 about 2 minutes more.
