@@ -386,9 +386,12 @@ def main():
         # the short ones
         # The weight of a cell grows as the least setup slack among the
         # inputs of the outputs it feeds falls under the critical slack
+        # An output that takes over the data pin of a register of the base
+        # sits in a path that the base closed, which now carries the whole
+        # of the patch's wires out to the spares and back: it comes first
         cell_slack = {}
         for port, output in plan["outputs"].items():
-            slack = output.get("slack", float("inf"))
+            slack = 0.0 if output["action"] == "pins" else output.get("slack", float("inf"))
             pending = [port]
             seen = set()
             while pending:
