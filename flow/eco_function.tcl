@@ -64,9 +64,27 @@ if {[info exists ::env(ECO_ESTIMATE)]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  # Where the layout tool can, the estimate takes the extraction rules'
+  # layer RC in place of the platform's single wire RC, which put 30% more
+  # capacitance than extraction on release 3.1's patch nets at genipap_aqm
+  # and 3% more at the derivative
+  if {[info procs tool_estimate_rules] ne ""} {
+    tool_estimate_rules $rcx_rules
+    puts "Function: placement estimate from the extraction rules"
+  } else {
+    puts "Function: placement estimate from the platform's wire RC"
+  }
   estimate_parasitics -placement
 
-  # The base's extracted nets, less those that the patch touches
+  # The base's extracted nets, less those that the patch touches. The
+  # database names a net of a unit with an escaped divider, which the SPEF
+  # names map takes out, so both are compared without escapes: a touched
+  # net of a unit would otherwise keep the base's wire, without the patch's
+  # branch (read data bit 0 of genipap_aqm read 38 ps better than routed)
+  set touched_plain [dict create]
+  foreach net_name [dict keys $touched] {
+    dict set touched_plain [string map {\\ ""} $net_name] 1
+  }
   set channel [open $base_spef]
   set text [read $channel]
   close $channel
@@ -80,7 +98,7 @@ if {[info exists ::env(ECO_ESTIMATE)]} {
   foreach line [split $text "\n"] {
     if {[regexp {^\*D_NET (\S+)} $line -> key]} {
       set name [expr {[dict exists $names $key] ? [dict get $names $key] : [string map {\\ ""} $key]}]
-      set skipping [dict exists $touched $name]
+      set skipping [dict exists $touched_plain $name]
     }
     if {!$skipping} {
       puts $output $line
@@ -90,6 +108,7 @@ if {[info exists ::env(ECO_ESTIMATE)]} {
     }
   }
   close $output
+  puts "Function: [dict size $touched_plain] touched nets timed on placement wires, the base's wires on the rest"
   read_spef $kept_spef
   file delete $base_spef $kept_spef
   set report $::env(ECO_ESTIMATE)
