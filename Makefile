@@ -851,6 +851,8 @@ PATCH_SUPPORT  := $(call eco_setting,puts $$patch_support)
 PATCH_GATE     := $(call eco_setting,puts "$$patch_setup_goal $$patch_trial_offset $$patch_hold_floor")
 PATCH_FLOOR    := $(call eco_setting,puts $$patch_slack_floor)
 PATCH_BUFFER   := $(call eco_setting,puts $$patch_buffer_floor)
+PATCH_REACH    := $(call eco_setting,puts $$patch_input_reach)
+PATCH_PLACE    := $(call eco_setting,puts "--register-place [dict get $$patch_register_place $(DESIGN)] --chain-weight [dict get $$patch_chain_weight $(DESIGN)]")
 endif
 TAPEOUT_DIR    := $(BUILD)/release_3.0
 TAPEOUT_SOURCE := $(TAPEOUT_DIR)/source
@@ -956,7 +958,8 @@ $(PATCH_DIR)/operations.tcl $(PATCH_DIR)/assignment.json $(PATCH_DIR)/names.txt 
 	  $(foreach goal,$(ECO_GOALS),--mapped $(PATCH_DIR)/mapped_$(goal).v) \
 	  --old $(PATCH_DIR)/base.v --def $(TAPEOUT_DEF) --operations $(PATCH_DIR)/operations.tcl \
 	  --record $(PATCH_DIR)/assignment.json --names $(PATCH_DIR)/names.txt --used $(PATCH_DIR)/used.txt \
-	  --placement wire --substitute --buffer-reach 0 --slack $(PATCH_DIR)/slack.txt --slack-floor $(PATCH_BUFFER)
+	  --placement wire --substitute --buffer-reach 0 --slack $(PATCH_DIR)/slack.txt --slack-floor $(PATCH_BUFFER) \
+	  --input-reach $(PATCH_REACH) $(PATCH_PLACE)
 
 .PHONY: patch patch-trial
 patch: $(PATCH_DIR)/operations.tcl
@@ -1311,7 +1314,7 @@ checks:
 # doc/records/genipap_aqm_sq. With RECORD_RUN empty a record names the
 # database that it was built from.
 RECORD_RUN       := $(or $(if $(filter genipap_aqm,$(CONFIG)),028),$(if $(filter genipap_aqm_sq,$(CONFIG)),034),\
-                        $(if $(filter genipap_aqm_eco,$(CONFIG)),037),$(if $(filter genipap_aqm_sq_eco,$(CONFIG)),038))
+                        $(if $(filter genipap_aqm_eco,$(CONFIG)),039),$(if $(filter genipap_aqm_sq_eco,$(CONFIG)),038))
 RECORD_BUILD_DIR := $(BUILD)/records
 RECORD_DIR       := $(if $(filter genipap_aqm,$(CONFIG)),doc/records,doc/records/$(CONFIG))
 RECORDS          := $(RECORD_BUILD_DIR)/stage_slack.rst $(RECORD_BUILD_DIR)/clone_registers.rst \

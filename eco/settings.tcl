@@ -47,6 +47,35 @@ set patch_slack_floor    40.0
 # read data bit 0 lost 10 ps more than at 40.
 set patch_buffer_floor   40.0
 
+# A base net that the patch reads with a load farther than this from its
+# driver, in um, is read through a spare buffer beside the driver, unless
+# it is the latest input of a patch output (0: none). Tried at 30 um on the
+# derivative, whose register reset term is read 55 um from its driver: the
+# nearest spare buffer stood 20 um away, and the trial gained 1.7 ps, so it
+# is off.
+set patch_input_reach    0.0
+
+# Where the spare flops of a new register stand, by level: beside the
+# driver of the latest base net that its data reads (latest), or nearest
+# the unit's centre (unit). And the weight of the nets of each output's
+# latest chain in the choice of spares, against 1 for the other nets of
+# their cells (1: off), so that a late signal takes the short wires; at 8,
+# one chain net outweighs a cell's three or four other nets twice over.
+# On the derivative, in the trial, COMMIT_DONE moved from cluster r01c03 to
+# r02c03, beside the CONTROL bit 0 terms (-47.4 to +45.0 ps), and with the
+# chain weight read data bit 3 moved from -35.4 to +8.1 ps. genipap_aqm
+# keeps the placement of its signed-off patch (run 039): with both its
+# trial read +20.6 ps in place of +5.3 ps, but its route moved a held base
+# wire (net2420) at every one of the six seeds.
+set patch_register_place {
+  genipap_aqm    unit
+  genipap_aqm_sq latest
+}
+set patch_chain_weight {
+  genipap_aqm    1.0
+  genipap_aqm_sq 8.0
+}
+
 # Most layout nets that one patch output reads, which keeps each output a
 # table the mapping can still minimize
 set patch_support        10
@@ -55,11 +84,15 @@ set patch_support        10
 # Trial ahead of routing
 # ----------------------------------------------------------------------------
 
-# The trial times the patch's nets on placement estimates. On release 1.2
-# it read 3.8 ps below the sign-off, so a patch is routed where the trial
-# shows the setup goal less that offset, and no hold below 0.
+# The trial times the patch's nets on placement estimates from the
+# extraction rules, and the base's other nets on their extracted wires. On
+# genipap_aqm's signed-off patch (run 039) it read 5.3 ps at read data bit
+# 3, 15.1 ps below the sign-off's worst setup of +20.4 ps, so a patch is
+# routed where the trial shows the setup goal less that offset, and no hold
+# below 0. (Release 1.2's 3.8 ps was measured with a trial that kept the
+# base's wire on a touched net of a unit, without the patch's branch.)
 set patch_setup_goal     15.0
-set patch_trial_offset   3.8
+set patch_trial_offset   15.1
 set patch_hold_floor     0.0
 
 # Levels whose patch missed the trial's setup after three attempts. They

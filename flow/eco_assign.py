@@ -18,6 +18,10 @@ OUTPUT_PINS = {"Y", "H", "L", "QN", "Q", "GCLK"}
 
 CRITICAL_WEIGHT = 16.0
 
+# Delay of one patch level, in ps, for the arrivals along a patch output's
+# chain; only their order counts
+LEVEL_DELAY = 40.0
+
 
 class AssignError(Exception):
     pass
@@ -134,6 +138,16 @@ def main():
     parser.add_argument("--record", required=True, help="assignment written here as JSON")
     parser.add_argument("--names", required=True, help="spare flops with the register each holds, written here")
     parser.add_argument("--used", required=True, help="spare cells that carry the patch, written here")
+    parser.add_argument("--chain-weight", type=float, default=1.0,
+                        help="weight of the nets on each patch output's latest chain, against 1 for the "
+                             "other nets of its cells (1: off)")
+    parser.add_argument("--register-place", choices=("unit", "latest"), default="unit",
+                        help="new registers on the spare flops nearest the unit's centre, or nearest the "
+                             "driver of the latest base net that their data reads")
+    parser.add_argument("--input-reach", type=float, default=0.0,
+                        help="a base net that the patch reads, other than the latest input of an output, with "
+                             "patch loads farther than this from its driver, in um, is read through a spare "
+                             "buffer beside the driver (0: none)")
     parser.add_argument("--buffer-reach", type=float, default=0.0,
                         help="patch loads further than this from their driver, in um, go behind a spare buffer")
     parser.add_argument("--slack", help="setup slack of each base net in ps, one 'net slack' a line")
@@ -263,11 +277,47 @@ def main():
         for name, (master, x, y) in places.items():
             if name.startswith(unit):
                 register_places[unit].append((x, y))
+    # With --register-place latest, the spare flops of a new register stand
+    # beside the driver of the latest base net that its data reads, where
+    # the patch's critical path starts, in place of the unit's centre
+    register_arrival = {}
+    if arguments.slack:
+        with open(arguments.slack) as stream:
+            for line in stream:
+                name, slack, arrival = line.split()[:3]
+                register_arrival[name] = float(arrival)
+    cell_drivers = {net: name for name, (cell, pins) in mapped.items()
+                    for pin, net in pins.items() if pin in OUTPUT_PINS}
+
+    def latest_source(port):
+        pending, seen, found = [port], set(), []
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            source = plan["inputs"].get(net)
+            if source is not None:
+                if source["kind"] == "net" and source["net"] in register_arrival:
+                    found.append((register_arrival[source["net"]], source["net"]))
+                continue
+            driver = cell_drivers.get(net)
+            if driver:
+                pending.extend(other for pin, other in mapped[driver][1].items() if pin not in OUTPUT_PINS)
+        return max(found)[1] if found else None
+
     for port, enable in sorted(plan["enables"].items()):
         count = len(enable["registers"])
         suffix = "_axil" if enable["clock"] == "clk_axil" else ""
         unit = enable["registers"][0].split("/")[0] + "/"
         target = centroid(register_places[unit])
+        if arguments.register_place == "latest":
+            data_ports = [name for name, output in plan["outputs"].items()
+                          if output["action"] == "flop_data" and output["register"] in enable["registers"]]
+            latest = [latest_source(name) for name in data_ports]
+            latest = [(register_arrival[net], net) for net in latest if net]
+            if latest and net_place(max(latest)[1]):
+                target = net_place(max(latest)[1])
         best = None
         for cluster, members in clusters.items():
             gates = [gate for gate in members.get("icg" + suffix, []) if gate not in used]
@@ -410,6 +460,55 @@ def main():
 
         weight = {net: max(cell_weight(cell) for cell in net_cells[net]) for net in net_cells}
 
+        # With --chain-weight, the nets of each output's latest chain, from
+        # its latest base input through the cell inputs that arrive last to
+        # the output, weigh that many times more, so that the late signal
+        # takes the short wires and the earlier inputs the long ones. An
+        # arrival is the base's latest arrival of an input net, a new
+        # register's output counts as early, and each cell adds one level.
+        if arguments.chain_weight > 1.0:
+            arrival_in = {}
+            if arguments.slack:
+                with open(arguments.slack) as stream:
+                    for line in stream:
+                        name, slack, arrival = line.split()[:3]
+                        arrival_in[name] = float(arrival)
+            arrival_net = {}
+
+            def arrival(net, seen=()):
+                if net in arrival_net:
+                    return arrival_net[net]
+                source = plan["inputs"].get(net)
+                if source is not None:
+                    value = arrival_in.get(source.get("net"), 0.0) if source["kind"] == "net" else 0.0
+                elif net in drivers and drivers[net] not in seen:
+                    driver = drivers[net]
+                    value = LEVEL_DELAY + max((arrival(other, seen + (driver,))
+                                               for pin, other in mapped[driver][1].items()
+                                               if pin not in OUTPUT_PINS and other not in TIE_NETS.values()),
+                                              default=0.0)
+                else:
+                    value = 0.0
+                arrival_net[net] = value
+                return value
+
+            chain = set()
+            for port in plan["outputs"]:
+                net = port
+                while net not in chain:
+                    chain.add(net)
+                    driver = drivers.get(net)
+                    if driver is None:
+                        break
+                    inputs = [other for pin, other in mapped[driver][1].items()
+                              if pin not in OUTPUT_PINS and other not in TIE_NETS.values()]
+                    if not inputs:
+                        break
+                    net = max(inputs, key=lambda other: (arrival(other), other))
+            for net in chain:
+                if net in weight:
+                    weight[net] *= arguments.chain_weight
+
         def cost(name, x, y):
             total = 0.0
             for net in cell_nets[name]:
@@ -497,6 +596,23 @@ def main():
             latest_inputs.add(max(timed, key=lambda net: arrival_of.get(plan["inputs"][net]["net"], 0.0)))
     critical_inputs = {port for port, source in plan["inputs"].items()
                        if source["kind"] == "net" and source["net"] in critical and port not in latest_inputs}
+    # A base net read from afar takes the long wire onto its own driver and
+    # slows the base's paths through it, which may lead to another input of
+    # the patch (the derivative's register reset term, read 55 um from its
+    # driver, slowed the CONTROL bit 0 term that COMMIT_DONE reads). Unless
+    # it is an output's latest input, it is read through a buffer.
+    far_inputs = set()
+    if arguments.input_reach > 0:
+        for port, source in plan["inputs"].items():
+            if source["kind"] != "net" or port in latest_inputs or not anchors.get(port):
+                continue
+            origin = anchors[port][0]
+            loads = [assignment[name] for name, (cell, pins) in mapped.items()
+                     for pin, net in pins.items() if net == port and pin not in OUTPUT_PINS]
+            if any(abs(spare["x"] - origin[0]) + abs(spare["y"] - origin[1]) > arguments.input_reach
+                   for spare in loads):
+                far_inputs.add(port)
+    critical_inputs |= far_inputs
     if arguments.buffer_reach > 0 or critical_inputs:
         buffer_master = next((master for master in free if master.startswith("BUF")), None)
         drivers = {}
@@ -533,7 +649,8 @@ def main():
                 mapped[load][1][pin] = buffered
             buffers += 1
         print(f"eco assign: {buffers} nets buffered by spare buffers beside their drivers, "
-              f"{len(critical_inputs)} of the base's for their setup slack")
+              f"{len(critical_inputs - far_inputs)} of the base's for their setup slack, "
+              f"{len(far_inputs)} for their reach")
 
     # Connections
     # A constant comes from the tie net of the cluster of its tie cell
