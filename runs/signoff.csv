@@ -28,15 +28,15 @@ genipap_aqm_eco,core_area_um2,29687.2
 genipap_aqm_eco,die_area_um2,31236.2
 genipap_aqm_eco,excepted_endpoints,32
 genipap_aqm_eco,exceptions,9
-genipap_aqm_eco,hold_slack_ns,0.006991
+genipap_aqm_eco,hold_slack_ns,0.006988
 genipap_aqm_eco,max_delays_ns,0.833
 genipap_aqm_eco,multicycles,3
 genipap_aqm_eco,period_ns,0.833
-genipap_aqm_eco,power_mw,31.2741
-genipap_aqm_eco,setup_slack_ns,-0.011687
+genipap_aqm_eco,power_mw,31.2743
+genipap_aqm_eco,setup_slack_ns,0.020414
 genipap_aqm_eco,synth_cells,40730
 genipap_aqm_eco,timed_endpoints,30382
-genipap_aqm_eco,wire_length_um,262518
+genipap_aqm_eco,wire_length_um,262591
 genipap_aqm_sq,bench_cycles,25011
 genipap_aqm_sq,bench_gpixels_per_s,4.8017
 genipap_aqm_sq,bench_record_latency_cycles,17
