@@ -610,3 +610,18 @@ run or check that covers each.
        core reset.
      - Sign-off ``rtl`` and ``equiv`` of both patched configurations
        against the patched RTL, and the core reset checks of the bench.
+   * - E7
+     - The patch trial dropped the base's extracted wire of a touched net
+       only for top-level nets: it compared the database's names, which
+       escape a unit's divider, with the SPEF's, which do not. Every
+       touched net inside a unit was timed on the base's wire without the
+       patch's branch, so that the trial read ``genipap_aqm``'s read data
+       bit 3 at +63.3 ps and the derivative's COMMIT_DONE at +9.3 ps.
+     - Serious
+     - The names are compared without escapes, the trial prints how many
+       touched nets it times on placement estimates, and the estimate
+       takes the extraction rules' layer RC. The trial's offset was
+       measured again on ``genipap_aqm``'s signed-off patch.
+     - ``make patch-trial`` at both levels (+5.3 ps and -47.4 ps on the
+       same patches), against the router's timing and run 039's sign-off
+       (run records 037 and 038).

@@ -666,12 +666,16 @@ takes release 3.1 in its place. Release 3.0 (commit cfe0b84) stays
 available and is still built. The measured figures of release 3.1 are
 given in its run records.
 
-Release 3.1 is not signed off. At ``genipap_aqm`` every sign-off check
-passed but setup, which the read data register misses by 11.7 ps at SS
-(run 037). At the derivative setup misses on the read data register and
-on COMMIT_DONE (run 038). A parent that takes release 3.1 must take
-these paths as open: the read address reaches the read data register
-later than the 1,000 ps port budget allows at SS.
+At ``genipap_aqm`` release 3.1 is signed off: SIGNOFF PASS with
+``--record`` in run 039, setup +20.4 ps at SS, hold +7.0 ps at FF, with
+the frozen base layers, pins, pin order, outline and supply straps of the
+taped-out release 3.0 unchanged. At the derivative release 3.1 is not
+signed off: setup misses at COMMIT_DONE's own spare flip-flop, whose data
+reads the register reset term across the unit, and read data bit 0 keeps
+less than the 15 ps goal in the router's timing (run record 038; the whole sign-off of that layout was not run). A parent
+that takes the derivative's release 3.1 must take these paths as open.
+The clean clone release run of all four configurations was not run for
+release 3.1.
 
 12.1 Registers and software
 ---------------------------

@@ -1363,15 +1363,27 @@ a spare buffer beside its driver, so that the patch's wire does not load
 it. Release 3.0's ``shadow_load`` net, for example, reaches the shadow
 registers' clock gate with about 22 ps.
 
+Outputs that take over a base register's data pin take their spares
+first. The derivative also places by timing (``eco/settings.tcl``): its
+new registers take the spare flip-flops nearest the driver of the latest
+base net that their data reads, and the nets of each output's latest
+chain, from its latest input through the cell inputs that arrive last,
+weigh eight times more than the other nets in the choice of spares.
+``genipap_aqm`` keeps the placement of its signed-off patch.
+
 13.5 Trial and routing
 ----------------------
 
 Before routing, setup is timed at SS and hold at FF, each in a session of
-its own, with the base's nets on their extracted wires and the patch's
-nets on placement estimates (``make patch-trial``). Measured on release
-1.2, the trial reads 3.8 ps below the sign-off. The patch is therefore
-routed only where the trial shows the 15 ps setup goal less that offset,
-11.2 ps, and no hold slack below 0.
+its own, with the base's untouched nets on their extracted wires and the
+nets that the patch touches on placement estimates from the extraction
+rules (``make patch-trial``). On ``genipap_aqm``'s signed-off patch the
+trial reads 15.1 ps below the sign-off (+5.3 against +20.4 ps, run 039).
+The patch is therefore routed only where the trial shows the 15 ps setup
+goal less that offset, -0.1 ps, and no hold slack below 0. The offset is
+not a bound: on the derivative's patch the trial read COMMIT_DONE's path
+21.6 ps above the router's own timing, and read data bit 3 8.2 ps below
+it (run record 038).
 
 Every net that the patch does not touch is held under ``dont_touch``,
 which the router neither reroutes nor moves. The touched nets are routed
@@ -1415,8 +1427,9 @@ and each with a stated reason, stays open in the sign-off's pending list
 not part of release 3.1, because it would change the base masks (design
 review E5).
 
-Both levels are open on setup. The patch of read data bit 0 (the ID's
-bit) and, on the derivative, of COMMIT_DONE stand on spares 25 to 50 um
-from the register unit, the nearest clusters, and their wires out and
-back cost more slack than those paths have. The figures and the attempts
-are given in the run records of release 3.1.
+``genipap_aqm`` meets every target (run 039). The derivative is open on
+setup: COMMIT_DONE's data reads the register reset term, whose x1
+drivers in the base take the patch's branch 55 um across the unit, and
+the spare kinds give read data bit 0 a two-level OR on a base path with
+about 29 ps of setup slack. The figures and the attempts are given in the
+run records of release 3.1.

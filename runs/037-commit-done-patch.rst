@@ -13,8 +13,8 @@ Release 3.1 adds STATUS bit 3 COMMIT_DONE, IRQ_ENABLE bit 3 and the ID
 0x4151_4D03 (specification section 13) to release 3.0 after its tape-out,
 in the metal layers alone, on release 3.0's own spare cells. This record
 covers ``genipap_aqm`` (configuration ``genipap_aqm_eco``) and the patch
-method that both levels share. The derivative's results are in run
-record 038.
+method that both levels share, from run 037 (SIGNOFF FAIL on setup) to
+run 039 (SIGNOFF PASS). The derivative's results are in run record 038.
 
 The base is release 3.0's layout, built from commit cfe0b84 into
 ``build/genipap_aqm_eco/release_3.0`` by ``make release-3.0``. One rebuild
@@ -181,6 +181,12 @@ the attempts, each a change of method with its reason.
      - Read data bits 0 and 3 clocked through a spare buffer
      - Trial hold -19.5 ps at FF (``height_register[2]`` to read data bit
        0); dropped
+   * - 7
+     - Outputs that take over a register's data pin take their spares
+       first, the nearest clusters, since their path was closed in the base
+       and now carries the patch's wires out and back
+     - Read data bit 0 moves from cluster r01c02 (43 um north) to r00c02
+       and r00c03; routed, +17.3 ps in the router's timing (run 039)
 
 The trial was also mended: a base net that the patch loads kept its old
 wire in the trial's session, which the placement estimate passes over,
@@ -191,13 +197,68 @@ The trial's placement estimate does not foresee the detours of the
 patch's long nets, so that its offset is not a safe margin for a patch
 whose nets cross 25 um or more.
 
-The level therefore stays open on setup (E5), with its best figure in
-signoff/pending, and its release 3.1 is this patched routed database,
-not signed off. A base with a spare cluster beside the register unit, or
-a register unit placed beside a cluster, would take the patch within a
-few um.
+Attempt 7 closed the level: run 039 below.
 
-6. Testbench changes
+The trial's offset was later found to come from a fault of the trial,
+not from the router's detours. The trial takes the base's extracted
+wires for every net the patch leaves alone, and drops those of the nets
+it touches. It compared the database's names, which escape the divider
+of a unit's net (``u_registers\/u_slave\/_006_``), with the SPEF's,
+which do not, so that every touched net inside a unit kept the base's
+wire without the patch's branch. Mended, and with the placement estimate
+taken from the extraction rules' layer RC, which came within 4% of the
+extraction on release 3.0's routed nets of 20 to 60 um where the
+platform's single wire RC put 5 to 20% more, the trial reads attempt 7's
+patch at +5.3 ps (read data bit 3), 15.1 ps below run 039's sign-off.
+That is the offset that the trial now allows for (``eco/settings.tcl``).
+
+6. Sign-off (run 039)
+=====================
+
+Run 039 is the whole sign-off of ``genipap_aqm_eco`` with ``--record`` on
+attempt 7's layout (commit c5d82b8's flow), in 29 minutes:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  frozen       9 of 9 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  goals        9 of 9 items passed
+   SIGNOFF PASS genipap_aqm_eco: 30 passed
+
+The frozen check showed 0 changes to the base layers, ports, pins, pin
+order, outline and M8, M9, V7 and V8 of the base built from cfe0b84.
+Equivalence against the reference netlist, ``rtl`` against the patched
+RTL, the bench on both netlists and the mutants passed. The main figures
+are in ``runs/signoff.csv`` and the records in
+``doc/records/genipap_aqm_eco``. The router's own timing of the layout
+read read data bit 3 at +21.7 ps and bit 0 at +17.3 ps. The layout was
+built again from the committed flow on a new machine in this work, with
+the same router timing at both bits and the wire check passing (51,671
+nets as in the base, 65 routed by the patch).
+
+=============================  ===================  ===================
+Figure                         Release 3.0          Release 3.1 (run 039)
+=============================  ===================  ===================
+Cells added, moved, removed    n/a                  0, 0, 0 (0 resized)
+Spares used                    0 of 660             43 (36 logic, 2 tie
+                                                    cells, 3 flip-flops, 2
+                                                    clock gates); the spare
+                                                    record marks 41 used
+Nets routed again              n/a                  65 (29 of them the base's)
+Setup slack at SS              +20.3 ps             +20.4 ps
+Hold slack at FF               +7.0 ps              +7.0 ps
+Power on the workload          31.27 mW             31.27 mW
+Cell area                      7,142.3 um2          7,142.3 um2 (spares included)
+Die area                       31,236 um2           31,236 um2
+Throughput, record latency     4.80 Gpixel/s, 17    4.80 Gpixel/s, 17
+=============================  ===================  ===================
+
+The own checks (``make checks``) passed 9 of 9 on run 039's layout
+rebuilt from the committed flow: scan shift, reset X, edge reset, clock
+tree, stage slack, test enable, SLVT share and the offset rule.
+
+7. Testbench changes
 ====================
 
 The bench patch (``eco/tb.patch``) adds the COMMIT_DONE checks to the run
@@ -234,7 +295,7 @@ and on ten other broken copies, each at its own check. The sign-off's
 mutants caught 30 of 30 mutants on the data and 19 of 20 on control, the
 survivor ``p06_last`` of release 3.0 as before.
 
-7. Not checked
+8. Not checked
 ==============
 
 The views of the patched layout were written and not read back by

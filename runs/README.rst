@@ -50,6 +50,10 @@ Run  Record                  Stage reached    WNS (ps)   TNS (ps)  Hold (ps)  Ov
 034  034-derivative-targets  sign-off PASS    +24.6      0         +6.7       0         0          7,285.7
 035  034-derivative-targets  sign-off PASS    +20.3      0         +7.0       0         0          7,142.3
 036  036-release-3.0         release PASS     +24.6      0         +6.7       0         0          7,285.7
+037  037-commit-done-patch   sign-off FAIL    -11.7      -11.7     +7.0       0         0          7,142.3
+038  038-commit-done-deriv.  routed           -69.7      -100.8    n/a        0         0          7,285.7
+039  037-commit-done-patch   sign-off PASS    +20.4      0         +7.0       0         0          7,142.3
+040  038-commit-done-deriv.  sign-off FAIL    +4.1       0         n/a        0         n/a        n/a
 ===  ======================  ===============  =========  ========  =========  ========  =========  ==========
 
 From run 003 on, WNS and hold are the sign-off figures after extraction
@@ -100,7 +104,15 @@ is the whole sign-off of ``genipap_aqm`` again after the shared flow
 changed, which rebuilt release 2.0's layout unchanged. Run 036 is release
 3.0 from a clean clone of commit cfe0b84, both levels at the release bars,
 which passed, and its row gives the derivative's figures (``genipap_aqm``'s
-equal run 035's). The standard-cell
+equal run 035's). Runs 037 to 040 are release 3.1, the metal patch.
+Run 037 is the whole sign-off of ``genipap_aqm_eco`` with ``--record``,
+which failed on setup alone, and run 039 the same on the patch's seventh
+attempt, which passed (record ``037-commit-done-patch``). Run 038 is the
+derivative's first routed patch, whose figures are the router's own
+timing at SS (hold not read), and run 040 the whole sign-off of
+``genipap_aqm_sq_eco``, which ran on the fifth attempt's patch in place of
+the fourth by mistake and failed on equivalence (record
+``038-commit-done-derivative``, section 3). The standard-cell
 power of every whole run from 009 on is tabled by class and unit in
 ``power/``, where it could be rebuilt. The main figures of the last
 sign-off run of each level stand in ``signoff.csv``, written by the

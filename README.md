@@ -20,15 +20,16 @@ Release 3.1 adds the commit interrupt, STATUS bit 3 COMMIT_DONE with
 IRQ_ENABLE bit 3 and the ID 0x4151_4D03, to release 3.0 after its
 tape-out, as a patch in the metal layers on release 3.0's own spare cells
 at both levels (`genipap_aqm_eco` and `genipap_aqm_sq_eco`, specification
-section 13). It is **not signed off**. At both levels the routed patch
-misses setup on the read data register, which no spare cluster reaches
-within 25 um, and on the derivative also on COMMIT_DONE itself: both
-levels stay open in [signoff/pending](signoff/pending) with their best
-figures, and release 3.1 is the best patched routed database of each,
-built by `make signoff LEVEL=genipap_aqm_eco` and `LEVEL=genipap_aqm_sq_eco`.
-Every other check of `genipap_aqm_eco` passed in run 037, the frozen
-base layers, ports, pins, pin order, outline and supply straps of the
-taped-out release 3.0 among them. The records are
+section 13), built by `make signoff LEVEL=genipap_aqm_eco` and
+`LEVEL=genipap_aqm_sq_eco`. At `genipap_aqm` it is signed off: SIGNOFF
+PASS with `--record` in run 039, setup +20.4 ps at SS, hold +7.0 ps at
+FF, with the frozen base layers, pins, pin order, outline and supply
+straps of the taped-out release 3.0 unchanged. At the derivative it is
+**not signed off**: the routed patch misses setup at COMMIT_DONE's spare
+flip-flop and on read data bit 0, and the level stays open in
+[signoff/pending](signoff/pending) with its best figures; its release
+3.1 is the best patched routed database. The clean clone release run of
+all four configurations was not run for release 3.1. The records are
 [runs/037-commit-done-patch.rst](runs/037-commit-done-patch.rst) and
 [runs/038-commit-done-derivative.rst](runs/038-commit-done-derivative.rst).
 
@@ -112,8 +113,8 @@ closed and open at each level.
 | Level | Closed | Open | Figures from |
 |---|---|---|---|
 | `genipap_aqm` | Release 2.0 and 3.0, signed off: SIGNOFF PASS at the release bars in run 036 and in run 035, layout equal to release 2.0's, record equal to run 029, frozen boundary 4 of 4, own checks 9 of 9 | nothing | commit 7942343 (run 035), the layout of release 2.0 (89a3f98) |
-| `genipap_aqm_eco` | Release 3.1 on `genipap_aqm`: every check of run 037 passed but `slack` and `goals` (setup -11.7 ps at SS on the read data register bit 0); frozen base layers, pins, pin order, outline and M8, M9, V7, V8 with 0 changes; 43 spares used, 65 nets routed again; equivalence against the reference netlist and the patched RTL; own checks 9 of 9 | setup, in [signoff/pending](signoff/pending) | run 037 |
-| `genipap_aqm_sq_eco` | Release 3.1 on the derivative: see run 038 | setup, in [signoff/pending](signoff/pending) | run 038 |
+| `genipap_aqm_eco` | Release 3.1 on `genipap_aqm`, signed off: SIGNOFF PASS with `--record`, 30 checks (run 039): setup +20.4 ps at SS, hold +7.0 ps at FF, 31.27 mW, 7,142.3 um2; frozen base layers, pins, pin order, outline and M8, M9, V7, V8 with 0 changes; 0 cells added, moved or removed, 65 nets routed again; equivalence against the reference netlist and `rtl` against the patched RTL; records in [doc/records/genipap_aqm_eco](doc/records/genipap_aqm_eco) ; own checks 9 of 9 on this layout rebuilt from the committed flow | nothing | run 039 |
+| `genipap_aqm_sq_eco` | Release 3.1 on the derivative, not signed off: router's timing -17.2 ps at COMMIT_DONE, +2.8 ps at read data bit 0 (run record 038); its whole sign-off was not run, and run 040 signed off a wrong patch by mistake and failed | setup, in [signoff/pending](signoff/pending) | run record 038 |
 | `genipap_aqm_sq` | Release 3.0, signed off: SIGNOFF PASS at the release bars, 31 checks (run 036); with `--record`, 30 checks (run 034): setup +24.6 ps at SS, hold +6.7 ps at FF, 31.42 mW (SRAMs an estimate), 7,285.7 um2, 29,635.9 um2 die; own checks 9 of 9, floorplan check and final equivalence; hand-off records in [doc/records/genipap_aqm_sq](doc/records/genipap_aqm_sq) | nothing (views read back after run 034 and not committed, as for `genipap_aqm`) | commit 1b31900 (run 034), cfe0b84 (run 036) |
 
 The derivative's records are
