@@ -852,6 +852,7 @@ PATCH_GATE     := $(call eco_setting,puts "$$patch_setup_goal $$patch_trial_offs
 PATCH_FLOOR    := $(call eco_setting,puts $$patch_slack_floor)
 PATCH_BUFFER   := $(call eco_setting,puts $$patch_buffer_floor)
 PATCH_REACH    := $(call eco_setting,puts $$patch_input_reach)
+PATCH_LATE     := $(call eco_setting,puts "--late-window [dict get $$patch_late_window $(DESIGN)][expr {[dict get $$patch_absorb $(DESIGN)] ? { --absorb} : {}}]")
 PATCH_PLACE    := $(call eco_setting,puts "--register-place [dict get $$patch_register_place $(DESIGN)] --chain-weight [dict get $$patch_chain_weight $(DESIGN)]")
 endif
 TAPEOUT_DIR    := $(BUILD)/release_3.0
@@ -930,7 +931,7 @@ $(PATCH_DIR)/patch.v $(PATCH_DIR)/plan.json $(PATCH_DIR)/patch.sdc &: $(PATCH_DI
                                                flow/eco_rectify.py flow/eco_patch.py $(ECO_SETTINGS)
 	PYTHONHASHSEED=0 python3 flow/eco_rectify.py --old $(PATCH_DIR)/base.v --new $(PATCH_DIR)/reference.v \
 	  $(addprefix --liberty ,$(ECO_LIBERTY)) --unit $(PATCH_UNIT) $(PATCH_RESETS) --support $(PATCH_SUPPORT) \
-	  --slack $(PATCH_DIR)/slack.txt --slack-floor $(PATCH_FLOOR) \
+	  --slack $(PATCH_DIR)/slack.txt --slack-floor $(PATCH_FLOOR) $(PATCH_LATE) \
 	  --patch $(PATCH_DIR)/patch.v --plan $(PATCH_DIR)/plan.json --sdc $(PATCH_DIR)/patch.sdc > $(PATCH_DIR)/rectify.log \
 	  || { tail -5 $(PATCH_DIR)/rectify.log; exit 1; }
 	@grep -v "counterexample\|are new:\|change their function:" $(PATCH_DIR)/rectify.log | tail -12

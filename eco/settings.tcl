@@ -76,6 +76,28 @@ set patch_chain_weight {
   genipap_aqm_sq 8.0
 }
 
+# Late inputs and absorbed drivers, by level. The patch's table of each
+# output is split on its latest input by the base's arrival, and mapped
+# for speed from those arrivals. On the derivative (attempt 4) the
+# patch's 39 um branch on the register reset term, driven by an x1 NAND2,
+# made CONTROL bit 0's term 137 ps later than in the base, which the split
+# had taken as 130 ps earlier than the latest input, so that COMMIT_DONE
+# read it through five levels. With a window, inputs within it of the
+# latest all count as latest, and two or more of them leave the table
+# whole for the mapping. And an output's latest net whose only loads are
+# the register pins that the output takes over is read at its driver's
+# inputs, so that the driver's gate and the patch's OR of read data bit 0
+# become two levels in place of three. genipap_aqm keeps its signed-off
+# patch (both off).
+set patch_late_window {
+  genipap_aqm    0.0
+  genipap_aqm_sq 150.0
+}
+set patch_absorb {
+  genipap_aqm    0
+  genipap_aqm_sq 1
+}
+
 # Most layout nets that one patch output reads, which keeps each output a
 # table the mapping can still minimize
 set patch_support        10

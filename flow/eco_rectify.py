@@ -215,6 +215,13 @@ def main():
     parser.add_argument("--slack-floor", type=float, default=0.0,
                         help="base nets with less setup slack than this, in ps, are read only where no "
                              "other nets will serve")
+    parser.add_argument("--late-window", type=float, default=0.0,
+                        help="ps: the inputs of an output that arrive in the base within this time of its latest "
+                             "input all count as latest, since the patch's own loads can reorder them; with two "
+                             "or more such inputs the table is mapped whole, not split on one of them")
+    parser.add_argument("--absorb", action="store_true",
+                        help="an output's latest input net whose only loads are the pins that the output takes "
+                             "over is read at its driver's inputs, so that the patch takes the driver's logic in")
     parser.add_argument("--patch", required=True, help="patch module written here")
     parser.add_argument("--plan", required=True, help="patch ports and actions written here")
     parser.add_argument("--sdc", help="constraints of the patch's mapping written here: each input arrives "
@@ -511,6 +518,35 @@ def rectify(arguments, old, new, old_model, new_model, examples):
             raise PatchError(f"{target['name']}: no {arguments.support} layout nets determine it "
                              f"({left} patterns left)")
 
+        # The latest net of an output that takes over register pins, where
+        # those pins are all that it drives, is read at its driver's inputs
+        # instead: the driver is then left without loads, and the patch
+        # gives its logic and the new logic in fewer levels than the
+        # driver's gate followed by the patch's
+        if arguments.absorb and target["action"] == "pins" and support:
+            late_name = max(support, key=lambda name: (arrival(name), name))
+            late_net = sources[late_name].get("net")
+            driver = old.driver.get(late_net) if late_net else None
+            taken = {tuple(pin) for pin in target["pins"]}
+            if driver and kind_of(old.instances[driver[0]][0]) == "logic" and old.loads.get(late_net) \
+                    and {(name, pin) for name, pin, bit in old.loads[late_net]} <= taken:
+                cell, pins = old.instances[driver[0]]
+                fanin = [pins[pin][0] for pin in eco_patch.LIBERTY[cell]["inputs"] if pins.get(pin)]
+                usable = all(net in old_model.values and old_model.values[net].any()
+                             and (~old_model.values[net]).any() and net not in avoided
+                             and not (old.driver.get(net) and old.driver[net][0].startswith(SPARE_PREFIX))
+                             for net in fanin)
+                widened = [name for name in support if name != late_name] \
+                    + [net for net in fanin if net not in support]
+                if usable and fanin and len(widened) <= arguments.support:
+                    for net in fanin:
+                        sources.setdefault(net, {"kind": "net", "net": net, "inverted": False})
+                        candidates.setdefault(net, bits(old_model.values[net]))
+                    if settles(widened):
+                        print(f"eco rectify: {target['name']} reads {late_net} at the inputs of its driver "
+                              f"{driver[0]} ({cell}): {', '.join(fanin)}")
+                        support = widened
+
         # Table over the support, with classes the patterns never met
         # settled by the prover
         def literal(name):
@@ -614,7 +650,18 @@ def rectify(arguments, old, new, old_model, new_model, examples):
         # table is split on it and each half is kept as a net of its own
         arrivals = [arrival_of.get(sources[name].get("net"), 0.0) for name in support]
         late = max(range(len(support)), key=lambda position: arrivals[position]) if support else None
-        if late is None or len(support) < 2 or arrivals[late] == 0.0:
+        # With a window, inputs that arrive within it of the latest count as
+        # latest too; two or more of them leave the table whole, so that
+        # the mapping can bring each through few gates
+        near_latest = [position for position in range(len(support))
+                       if late is not None and arrivals[position] >= arrivals[late] - arguments.late_window]
+        if arguments.late_window > 0 and len(near_latest) >= 2:
+            print(f"eco rectify: {target['name']} is mapped whole, its inputs "
+                  + ", ".join(sources[support[position]].get("net", support[position]) for position in near_latest)
+                  + f" within {arguments.late_window:.0f} ps of the latest")
+            case_table(f"{port}_table", table, ports)
+            body.append(f"  assign {port} = {port}_table;")
+        elif late is None or len(support) < 2 or arrivals[late] == 0.0:
             if support:
                 case_table(f"{port}_table", table, ports)
                 body.append(f"  assign {port} = {port}_table;")
@@ -676,7 +723,11 @@ def rectify(arguments, old, new, old_model, new_model, examples):
             arrivals = {name: arrival_of.get(sources_of(name, added).get("net"), 0.0) for name in inputs_of_output}
             latest = max(arrivals.values())
             for name, arrival in arrivals.items():
-                delays[name] = max(delays.get(name, 0.0), MAPPING_LATEST + arrival - latest)
+                if arguments.late_window > 0:
+                    delay = MAPPING_LATEST - max(0.0, latest - arrival - arguments.late_window)
+                else:
+                    delay = MAPPING_LATEST + arrival - latest
+                delays[name] = max(delays.get(name, 0.0), delay)
         with open(arguments.sdc, "w") as stream:
             stream.write(f"create_clock -name patch -period {MAPPING_PERIOD:.0f}\n")
             for name, port in sorted(used_inputs.items(), key=lambda item: int(item[1][1:])):
