@@ -12,7 +12,8 @@ import numpy as np
 
 sys.path.insert(0, __import__("os").path.dirname(__file__))
 import eco_patch  # noqa: E402
-from eco_patch import Model, Netlist, PatchError, is_constant, kind_of, read_liberty, signature  # noqa: E402
+from eco_patch import (Model, Netlist, PatchError, Prover, is_constant, kind_of, read_liberty,  # noqa: E402
+                       register_key, signature)
 
 SIMPLE = re.compile(r"^[A-Za-z_][\w$]*$")
 BIT = re.compile(r"^([A-Za-z_][\w$]*)\[(\d+)\]$")
@@ -137,13 +138,27 @@ def main():
     base_values = Model(base).run(lambda key: draw("reg:" + key), inputs, lambda key: draw("macro:" + key))
     new_values = Model(new).run(lambda key: draw("reg:" + key), inputs, lambda key: draw("macro:" + key))
 
-    # Base nets outside the unit, by function
-    outside = {}
+    # Base nets outside the unit, by function. Nets that agree on every
+    # pattern can still differ where the patterns never reach, so a match
+    # is taken only where the prover shows the two nets equal, the first
+    # proved of the nets with the same patterns.
+    outside = defaultdict(list)
     for net, value in base_values.items():
         driver = base.driver.get(net)
         if (driver and inside(driver[0])) or is_constant(value):
             continue
-        outside.setdefault(signature(value), net)
+        outside[signature(value)].append(net)
+    prover = Prover("spare_")
+    refused = []
+
+    def proved(new_net, candidates, base_side, inverted=False):
+        for candidate in candidates:
+            new_literal = prover.literal(new, new_net)
+            base_literal = prover.literal(base, candidate)
+            if prover.equal(new_literal, -base_literal if inverted else base_literal):
+                return candidate
+            refused.append((new_net, candidate) if base_side else (candidate, new_net))
+        return None
 
     instances = {name: (cell, {pin: list(nets) for pin, nets in pins.items()})
                  for name, (cell, pins) in base.instances.items() if not inside(name)}
@@ -180,11 +195,11 @@ def main():
         value = new_values.get(net)
         if value is None:
             raise PatchError(f"net {net} of the new netlist has no value")
-        match = outside.get(signature(value))
+        match = proved(net, outside.get(signature(value), []), True)
         if match is not None:
             copied[net] = match
             return match
-        match = outside.get(signature(~value))
+        match = proved(net, outside.get(signature(~value), []), True, inverted=True)
         copied[net] = f"{prefix}reference_input_{len(copied)}"
         if match is not None:
             inverter(match, copied[net])
@@ -217,11 +232,25 @@ def main():
         else:
             renamed[net] = f"{prefix}port_{port}"
 
-    # The unit's cells, with their port nets renamed
+    # The unit's cells, with their port nets renamed. A register that the
+    # base has too takes the base's instance name, which the layout keeps,
+    # so that the sign-off's equivalence pairs it by name; synthesis of the
+    # unit alone appends other register kinds to the names
+    base_flops = defaultdict(list)
+    for name, (cell, pins) in base.instances.items():
+        if inside(name) and kind_of(cell) == "flop":
+            base_flops[register_key(name)].append(name)
+    new_flops = defaultdict(list)
+    for name, (cell, pins) in new.instances.items():
+        if inside(name) and kind_of(cell) == "flop":
+            new_flops[register_key(name)].append(name)
+    flop_names = {names[0]: base_flops[key][0] for key, names in new_flops.items()
+                  if len(names) == 1 and len(base_flops.get(key, [])) == 1}
     unit_cells = 0
     for name, (cell, pins) in new.instances.items():
         if not inside(name):
             continue
+        name = flop_names.get(name, name)
         instances[name] = (cell, {pin: [renamed.get(net, net) if not inside(net) or net in renamed else net
                                         for net in nets] for pin, nets in pins.items()})
         unit_cells += 1
@@ -234,11 +263,11 @@ def main():
 
     # Base loads of the old unit's nets move to the unit net of the same
     # function, or its complement behind an inverter
-    unit_nets = {}
+    unit_nets = defaultdict(list)
     for net, value in new_values.items():
         driver = new.driver.get(net)
         if driver and inside(driver[0]) and not is_constant(value):
-            unit_nets.setdefault(signature(value), renamed.get(net, net))
+            unit_nets[signature(value)].append(net)
     moved = 0
     complements = {}
     for net, (driver, pin, bit) in sorted(base.driver.items()):
@@ -249,9 +278,19 @@ def main():
         if not loads and net not in ports:
             continue
         value = base_values[net]
-        target = unit_nets.get(signature(value))
+        target = None
+        for candidate in unit_nets.get(signature(value), []):
+            if prover.equal(prover.literal(base, net), prover.literal(new, candidate)):
+                target = renamed.get(candidate, candidate)
+                break
+            refused.append((candidate, net))
         if target is None:
-            source = unit_nets.get(signature(~value))
+            source = None
+            for candidate in unit_nets.get(signature(~value), []):
+                if prover.equal(prover.literal(base, net), -prover.literal(new, candidate)):
+                    source = renamed.get(candidate, candidate)
+                    break
+                refused.append((candidate, net))
             if source is None:
                 raise PatchError(f"base net {net} of {driver} feeds the rest of the design with a function "
                                  f"that {arguments.unit} no longer has")
@@ -314,6 +353,11 @@ def main():
             differ.append(port)
     print(f"eco reference: {removed} cells of {arguments.unit} in the base replaced by {unit_cells} built alone, "
           f"{moved} base loads moved, {inverters} inverters, {swept} top-level cells swept")
+    print(f"eco reference: {len(flop_names)} registers of {arguments.unit} take the base's instance names, "
+          f"{sum(1 for old, new_name in flop_names.items() if old != new_name)} of them renamed")
+    print(f"eco reference: every net matched across the two netlists proved equal by SAT; "
+          f"{len(refused)} pairs that agreed on the patterns were not proved equal and were not taken"
+          + (": " + ", ".join(f"{first} and {second}" for first, second in refused[:6]) if refused else ""))
     if differ:
         raise PatchError(f"{len(differ)} register inputs or outputs differ from the new netlist: {differ[:8]}")
     print(f"eco reference: {len(result_points)} registers, {len(result_macros)} macro inputs and "
