@@ -1315,7 +1315,7 @@ checks:
 # doc/records/genipap_aqm_sq. With RECORD_RUN empty a record names the
 # database that it was built from.
 RECORD_RUN       := $(or $(if $(filter genipap_aqm,$(CONFIG)),028),$(if $(filter genipap_aqm_sq,$(CONFIG)),034),\
-                        $(if $(filter genipap_aqm_eco,$(CONFIG)),039),$(if $(filter genipap_aqm_sq_eco,$(CONFIG)),038))
+                        $(if $(filter genipap_aqm_eco,$(CONFIG)),039),$(if $(filter genipap_aqm_sq_eco,$(CONFIG)),042))
 RECORD_BUILD_DIR := $(BUILD)/records
 RECORD_DIR       := $(if $(filter genipap_aqm,$(CONFIG)),doc/records,doc/records/$(CONFIG))
 RECORDS          := $(RECORD_BUILD_DIR)/stage_slack.rst $(RECORD_BUILD_DIR)/clone_registers.rst \

@@ -56,3 +56,22 @@ genipap_aqm_sq,setup_slack_ns,0.024641
 genipap_aqm_sq,synth_cells,41742
 genipap_aqm_sq,timed_endpoints,31936
 genipap_aqm_sq,wire_length_um,303202
+genipap_aqm_sq_eco,bench_cycles,25011
+genipap_aqm_sq_eco,bench_gpixels_per_s,4.8017
+genipap_aqm_sq_eco,bench_record_latency_cycles,17
+genipap_aqm_sq_eco,bench_traffic_end_ns,20526.8
+genipap_aqm_sq_eco,bench_traffic_start_ns,54.145
+genipap_aqm_sq_eco,cell_area_um2,7285.71
+genipap_aqm_sq_eco,core_area_um2,28167.2
+genipap_aqm_sq_eco,die_area_um2,29635.9
+genipap_aqm_sq_eco,excepted_endpoints,32
+genipap_aqm_sq_eco,exceptions,9
+genipap_aqm_sq_eco,hold_slack_ns,0.006669
+genipap_aqm_sq_eco,max_delays_ns,0.833
+genipap_aqm_sq_eco,multicycles,3
+genipap_aqm_sq_eco,period_ns,0.833
+genipap_aqm_sq_eco,power_mw,31.4217
+genipap_aqm_sq_eco,setup_slack_ns,0.025016
+genipap_aqm_sq_eco,synth_cells,41898
+genipap_aqm_sq_eco,timed_endpoints,31942
+genipap_aqm_sq_eco,wire_length_um,304445
