@@ -625,3 +625,20 @@ run or check that covers each.
      - ``make patch-trial`` at both levels (+5.3 ps and -47.4 ps on the
        same patches), against the router's timing and run 039's sign-off
        (run records 037 and 038).
+   * - E8
+     - The reference netlist took the register unit's registers with the
+       names that a synthesis of the unit alone gives them, whose register
+       kinds differ from the base's (``$_SDFFE_PP1P_`` against
+       ``$_DFFE_PP_``). The sign-off's equivalence of the derivative's
+       patch then failed on 609 registers outside the unit, ``irq`` and
+       four macro inputs, while ``rtl`` passed, and run 040's failure was
+       taken for a fault of that run's patch. Base nets were also matched
+       to the unit's ports by simulation alone.
+     - Serious
+     - Each register of the unit that the base has keeps the base's
+       instance name, and every match across the two netlists is proved
+       by SAT. ``genipap_aqm``'s patch from the new reference equals run
+       039's byte for byte.
+     - Sign-off ``equiv`` of both patched configurations (runs 042 to
+       044, run record 038, section 4); one point of the derivative's
+       stays undecided and open in ``signoff/pending``.

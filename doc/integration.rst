@@ -669,13 +669,16 @@ given in its run records.
 At ``genipap_aqm`` release 3.1 is signed off: SIGNOFF PASS with
 ``--record`` in run 039, setup +20.4 ps at SS, hold +7.0 ps at FF, with
 the frozen base layers, pins, pin order, outline and supply straps of the
-taped-out release 3.0 unchanged. At the derivative release 3.1 is not
-signed off: setup misses at COMMIT_DONE's own spare flip-flop, whose data
-reads the register reset term across the unit, and read data bit 0 keeps
-less than the 15 ps goal in the router's timing (run record 038; the whole sign-off of that layout was not run). A parent
-that takes the derivative's release 3.1 must take these paths as open.
-The clean clone release run of all four configurations was not run for
-release 3.1.
+taped-out release 3.0 unchanged. At the derivative release 3.1 is the
+patch's sixth attempt, which meets every target in its whole sign-off
+(setup +25.0 ps at SS, hold +6.7 ps at FF, 31.42 mW, run 042), and is
+not signed off: the sign-off's equivalence leaves one register
+undecided, a spare flip-flop that the patch does not use (run record
+038, section 4, and ``signoff/pending``). A parent that takes the
+derivative's release 3.1 takes that point as open. The clean clone
+release run of all four configurations was not run on the final flow;
+run 041 signed off the other three from a clean clone of an earlier
+commit.
 
 12.1 Registers and software
 ---------------------------

@@ -1326,9 +1326,12 @@ patched RTL in which that unit alone is built, behind the ports of its
 text. Every other unit is release 3.0's netlist, so no unchanged unit is
 rebuilt differently, as the intra unit's adders were in release 1.3
 (design review E3). The base nets that fed the old unit are matched to the
-new unit's ports by function, and a script checks by simulation that
-every register, macro input and output of the result equals the patched
-synthesis.
+new unit's ports by function: a match found by simulation is taken only
+where SAT proves the two nets equal. Each register of the unit that the
+base has too keeps the base's instance name, which the layout keeps, so
+that the sign-off's equivalence pairs it by name (design review E8). A
+script checks by simulation that every register, macro input and output
+of the result equals the patched synthesis.
 
 13.4 Patch
 ----------
@@ -1371,6 +1374,19 @@ chain, from its latest input through the cell inputs that arrive last,
 weigh eight times more than the other nets in the choice of spares.
 ``genipap_aqm`` keeps the placement of its signed-off patch.
 
+Each output's table is split on its latest input by the base's arrival,
+which then passes one gate, and the patch is mapped for speed from those
+arrivals. The derivative's patch takes two more steps, since the patch's
+own loads can make a base net later than the base's arrivals say. Inputs
+that arrive within 150 ps of an output's latest input count as latest,
+and two or more of them leave the table whole for the mapping. An
+output's latest net whose only loads are the register pins that the
+output takes over is read at its driver's inputs, so that the patch
+takes that gate's logic in; the base gate is left in place without
+loads. Both steps are off at ``genipap_aqm``, whose patch, mapping
+constraints and plan were compared byte for byte with those made before
+the steps were written, and are equal.
+
 13.5 Trial and routing
 ----------------------
 
@@ -1381,9 +1397,9 @@ rules (``make patch-trial``). On ``genipap_aqm``'s signed-off patch the
 trial reads 15.1 ps below the sign-off (+5.3 against +20.4 ps, run 039).
 The patch is therefore routed only where the trial shows the 15 ps setup
 goal less that offset, -0.1 ps, and no hold slack below 0. The offset is
-not a bound: on the derivative's patch the trial read COMMIT_DONE's path
-21.6 ps above the router's own timing, and read data bit 3 8.2 ps below
-it (run record 038).
+not a bound: on the derivative's fourth patch the trial read COMMIT_DONE's
+path 21.6 ps above the router's own timing, and on its sixth, which is
+its release 3.1, 11.8 ps below it (run record 038).
 
 Every net that the patch does not touch is held under ``dont_touch``,
 which the router neither reroutes nor moves. The touched nets are routed
@@ -1427,9 +1443,12 @@ and each with a stated reason, stays open in the sign-off's pending list
 not part of release 3.1, because it would change the base masks (design
 review E5).
 
-``genipap_aqm`` meets every target (run 039). The derivative is open on
-setup: COMMIT_DONE's data reads the register reset term, whose x1
-drivers in the base take the patch's branch 55 um across the unit, and
-the spare kinds give read data bit 0 a two-level OR on a base path with
-about 29 ps of setup slack. The figures and the attempts are given in the
+``genipap_aqm`` meets every target (run 039). The derivative meets every
+target at its sixth attempt (run 042) and stays open on one undecided
+point of its equivalence (section 13.6 and ``signoff/pending``); its
+first five attempts missed setup,
+since COMMIT_DONE's data reads CONTROL bit 0's terms and the register
+reset term, which lie on one base chain that the patch's branches made
+later, and read data bit 0's base path kept about 29 ps for the patch's
+OR. The figures and the attempts are given in the
 run records of release 3.1.

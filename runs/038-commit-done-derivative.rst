@@ -25,12 +25,14 @@ of the patched unit built alone, with 104 base loads moved, and equals a
 synthesis of the patched RTL in all 7,469 registers, 828 macro inputs and
 152 outputs on 65,536 patterns. The rectification gave the same six
 outputs as at ``genipap_aqm``, from 4 to 8 layout nets each, proved with
-33 counterexamples. Mapped, the patch is 38 logic cells (16 INV, 7
-NAND2, 7 NOR2, 4 AOI21, 2 AO22, 1 OAI21, 1 OAI22) and 2 tie cells, with
-the new registers on spare flops behind a ``clk`` gate and a ``clk_axil``
-gate; 45 spares are used in all. In release 3.1 (attempt 4 below)
-COMMIT_DONE stands on ``spare_r02c03_dff0`` and the two ``clk_axil``
-registers on cluster r01c03.
+33 counterexamples (34 with attempt 6's rectification). Attempts 1 to 5 mapped it to 38 logic cells (16 INV,
+7 NAND2, 7 NOR2, 4 AOI21, 2 AO22, 1 OAI21, 1 OAI22) and 2 tie cells, 45
+spares in all. Release 3.1 (attempt 6 below) maps it to 34 logic cells
+(13 INV, 8 NAND2, 5 NOR2, 3 AO22, 3 AOI21, 1 OAI21, 1 OAI22) and 2 tie
+cells, with the new registers on spare flops behind a ``clk`` gate and a
+``clk_axil`` gate, 39 spares in all: COMMIT_DONE stands on
+``spare_r02c03_dff0`` and the two ``clk_axil`` registers on cluster
+r01c03.
 
 2. Attempts on setup
 ====================
@@ -89,24 +91,59 @@ routed layout at SS with extracted wires.
        seed's layout. Run 040 then found this patch not equivalent to
        the reference (section 3): the far-input buffering is faulty as
        written, and it is off (``patch_input_reach`` 0)
+   * - 6
+     - As 4, and two changes to the patch's logic (``patch_late_window``
+       150 ps, ``patch_absorb``). Inputs that arrive within 150 ps of an
+       output's latest input count as latest, and two or more of them
+       leave the output's table whole, not split on the latest alone.
+       An output's latest net whose only loads are the register pins
+       that the output takes over is read at its driver's inputs
+     - Trial +6.8 ps (COMMIT_DONE); routed with the second seed (the
+       first moved a held wire), router +18.6 ps at COMMIT_DONE, read
+       data bit 3 +26.2, bit 0 +34.4. Whole sign-off (runs 042 and 043,
+       section 4): setup +25.0 ps at SS on a base path, read data bit 3
+       +31.7, bit 0 +38.9; every check passes but one undecided point of
+       the equivalence. This is release 3.1 of the derivative
+   * - 6a
+     - As 6, and base inputs up to six cells before an output's latest
+       base input weigh the chain weight times those cells in the choice
+       of spares
+     - Trial +8.8 ps; router COMMIT_DONE +57.6, read data bit 3 +15.0,
+       bit 0 +25.0. Dropped: the address decode nets before read data's
+       latest inputs outweighed the read data chains
+   * - 6b
+     - As 6a, and a driver taken in with up to 14 nets (read data bit
+       3's AO32)
+     - Trial -7.5 ps; router read data bit 3 +63.4, COMMIT_DONE +70.4,
+       bit 0 -16.0, its AOI21 at r01c04, 25 um off, as r01c03's were
+       taken. Dropped
+   * - 6c
+     - As 6b without 6a's weights
+     - Routed at all six seeds, each moving a held base wire; the last
+       seed's layout read bit 0 -18.5 ps and COMMIT_DONE -48.5 ps.
+       Dropped
 
-What limits the level:
+What limited attempts 1 to 5, and what attempt 6 changed:
 
-* COMMIT_DONE's data reads the register reset term through base cells of
-  drive 1, which the patch loads from 40 to 55 um away. Attempt 2's
-  buffer could not stand closer than 20 um to the driver.
-* Read data bit 0's base path keeps about 29 ps of setup slack at SS, and
-  the spare kinds give the new OR two levels (NOR2 and inverter), which
-  cost 30 ps beside the register. No placement gives it 15 ps.
-* The trial read COMMIT_DONE's path 21.6 ps above the router and bit 3
-  8.2 ps below it, so that the trial alone cannot tell 15 ps here.
-
-A base with an OR-type spare kind (AO21 or OR2) in each cluster, and a
-cluster inside the register unit, would take this patch.
-
-The level is listed in ``patch_open_levels`` of ``eco/settings.tcl``, so
-that its best attempt is routed although the trial misses its gate, and
-it stays open in ``signoff/pending`` (E5).
+* COMMIT_DONE's data reads CONTROL bit 0's terms and the register reset
+  term, which lie on one base chain: the reset term (``_0414_``, an x1
+  NAND2) feeds two x1 inverters, an AOI21 and an OA21 before it becomes
+  CONTROL bit 0's term ``_0416_``, which feeds ``_0424_``. The patch's
+  39 um branch on the reset term made ``_0416_`` 137 ps later than in
+  the base in attempt 4's routed layout (686 to 823 ps). The table was
+  split on its latest input by the base's arrivals, ``_0424_``, and
+  ``_0416_``, 130 ps earlier in the base, passed five levels of the
+  patch (AOI21, NAND2, INV at r01c04, AOI21, INV). With the window both
+  count as latest and the table is mapped whole: COMMIT_DONE's patch is
+  two levels (NOR2 and AO22, or AOI21 and AO22), and the path read
+  -17.2 ps before and +18.6 ps after in the router's timing.
+* Read data bit 0's base path ended in an AO21 (``remap4161``) whose only
+  load was the register's data pin, followed by the patch's two-level
+  OR. Taken in, the AO21's inputs feed an AOI21 and an inverter of the
+  patch, one level fewer (router +2.8 to +34.4 ps).
+* The trial reads attempt 6's COMMIT_DONE path 11.8 ps below the router
+  (+6.8 against +18.6 ps) where it read attempt 4's 21.6 ps above it;
+  the offset of 15.1 ps is a measured figure of one patch, not a bound.
 
 3. Run 040
 =====================
@@ -132,20 +169,154 @@ wire check failed at seed 0 and passed at a later seed), and failed:
    SIGNOFF FAIL genipap_aqm_sq_eco (not signed off): 26 passed;
    failed: equiv, slack, rebuilt; open: goals
 
-Attempt 5's setup was +4.1 ps at SS, as the router read, but the patch
-is wrong: its buffering of far base inputs breaks the function, which
-the trial and the wire check do not see and the sign-off's equivalence
-does. The cause was not found in this work; the option stays off.
+Attempt 5's setup was +4.1 ps at SS, as the router read. Run 040's
+record first took its equivalence failure for a fault of attempt 5's
+buffering of far base inputs. Run 042 (section 4) failed in the same way,
+on the same 609 registers, ``irq`` and the four macro inputs, with
+attempt 6, which buffers no input, while ``rtl`` passed: the failure lay
+in the reference netlist, not in either patch. The buffering stays off
+for attempt 5's other fault, the held base wire that it moved at every
+seed.
 
-Release 3.1 of the derivative is attempt 4, whose whole sign-off was not
-run in this work. Its figures are the router's own timing (section 2),
-and ``signoff/pending`` holds its setup. Its records in
-``doc/records/genipap_aqm_sq_eco`` are still those of attempt 1's layout
-(run 038), and the picture of its patched area is attempt 1's.
+4. Runs 041 to 044
+==================
 
-4. Not checked
+Run 041 is a clean clone of commit e5f6ef2 (attempt 4 as the
+derivative's release 3.1), built from an empty build folder by ``make
+signoff SIGNOFF_FLAGS="--release -j 10"``. It signed off the first three
+configurations at the release bars, each with its own checks 9 of 9, and
+was stopped before the fourth, which attempt 6 had by then replaced:
+
+.. code-block:: text
+
+   SIGNOFF PASS genipap_aqm: 30 passed; not applicable: lock, antenna, levels, faults
+   SIGNOFF PASS genipap_aqm_sq: 30 passed; not applicable: lock, frozen, antenna, levels
+   SIGNOFF PASS genipap_aqm_eco: 31 passed; not applicable: antenna, levels, faults
+
+The clone stood without the locked limits beside it when the run began,
+so the first two levels ran without ``lock``; they were put beside it
+while the second level was built, and ``genipap_aqm_eco`` ran it. The
+three levels took 2 hours 14 minutes, while other runs shared the
+machine.
+
+Run 042 is the whole sign-off of attempt 6 with ``--record``. Every
+check but ``equiv`` passed: setup +25.0 ps at SS on a base path (read
+data bit 3 +31.7 ps, bit 0 +38.9 ps, COMMIT_DONE's flip-flop not among
+the worst 10), hold +6.7 ps at FF, 31.42 mW, 7,285.7 um2, goals 9 of 9,
+frozen 9 of 9, and ``rtl`` against the patched RTL.
+
+.. code-block:: text
+
+   FAIL  equiv        3 of 6 items passed
+         fail outputs: 1 of 144 outputs differ from the synthesised netlist: irq
+         fail registers: 609 of 7488 registers' next states differ
+         fail macros: 4 of 834 macro inputs differ
+   SIGNOFF FAIL genipap_aqm_sq_eco (not signed off): 29 passed; failed: equiv
+
+The check's list of points that were not proved named registers of
+``u_registers`` as found in one netlist only, although both hold them:
+the reference takes the register unit from a synthesis of that unit
+alone, whose register names carry other kinds (``frame_width[5]$_SDFFE_PP1P_``
+against the layout's ``frame_width[5]$_DFFE_PP_``). Given the base's
+names, the 609 registers, ``irq`` and the macro inputs are proved equal
+(below), so the failure came from pairing by name. ``genipap_aqm``'s reference has the same names and its check
+paired them all (runs 039 and 041). The reference now gives each register
+of the unit that the base has too the base's instance name (186 at each
+level, 158 renamed), and every net that it matches across the two
+netlists by patterns is proved equal by SAT before it is taken (none was
+refused at either level). ``genipap_aqm``'s patch, plan and mapping
+constraints made from the renamed reference equal those of run 039 byte
+for byte, and the derivative's layout is unchanged.
+
+With the renamed reference, the check passes 5 of its 6 items on
+attempt 6's layout and leaves one register undecided:
+
+.. code-block:: text
+
+   ERROR equiv        5 of 6 items passed
+         error registers: 1 of 7498 registers' next states are undecided: spare_r00c03_dff_axil0
+
+``spare_r00c03_dff_axil0`` is a spare flip-flop that the patch leaves
+unused: its data is the cluster's tie-low net, its clock comes through
+the cluster's spare ``clk_axil`` gate (enable tied high), and its output
+reaches only the scan input of read data bit 16. Naming the three new
+registers as the layout names them did not change the verdict, and
+release 3.0's layout against its own synthesized netlist passes the same
+check. The cause was not found in this work. The point stays open in
+``signoff/pending`` (``genipap_aqm_sq_eco:equiv:registers``).
+
+Run 043 is the whole sign-off of attempt 6 with ``--record`` on the
+renamed reference (commit ba7102a). It ends open on the one undecided
+point, which ``signoff/pending`` holds, with every other check passing and
+the same figures as run 042:
+
+.. code-block:: text
+
+   OPEN  equiv        5 of 6 items passed
+         error registers: 1 of 7498 registers' next states are undecided: spare_r00c03_dff_axil0
+   PASS  goals        9 of 9 items passed
+   SIGNOFF OPEN genipap_aqm_sq_eco (not signed off): 29 passed; open: equiv;
+   not applicable: antenna, levels, faults, record
+   figures: setup_slack_ns=0.025016 hold_slack_ns=0.006669 power_mw=31.422
+   cell_area_um2=7285.7 die_area_um2=29636 bench_gpixels_per_s=4.8017
+   bench_record_latency_cycles=17 synth_cells=41898
+   checks: 9 passed, 0 failed
+
+The layout's own equivalence, ``make equiv-final
+LEVEL=genipap_aqm_sq_eco``, which the flow runs on every routed layout,
+proves the routed netlist equal to the reference with the team's
+equivalence checker: 16,108 of 16,108 compare points, 7,533 registers in
+the reference and 7,670 in the layout, the unused spares included. It
+stands in for the undecided point, as the pending row says.
+
+The own checks passed 9 of 9: scan shift through 8 chains of 7,574
+flip-flops with the used spares, reset X, edge reset, clock tree (clk
+276.9 ps, skew 54.9 ps), stage slack (worst +17.9 ps at p09), test enable
+(92 of 92 clock gates), SLVT share and the offset rule. The views of the
+patched layout were read back: ``make views-check`` 0 of 4 readings
+failed, ``make views-arcs`` 0 of 2 corners failed, ``make views-access``
+passed with 0 router violations; the same three passed on
+``genipap_aqm_eco``'s patched layout.
+
+The following table gives the derivative's figures before and after the
+patch.
+
+=============================  =====================  =====================
+Figure                         Release 3.0 (run 036)  Release 3.1 (run 043)
+=============================  =====================  =====================
+Cells added, moved, removed    n/a                    0, 0, 0
+Spares used                    0                      39: 34 logic cells,
+                                                      3 flip-flops, 2 gates
+Nets routed again              n/a                    66
+Setup slack at SS              +24.6 ps               +25.0 ps
+Hold slack at FF               +6.7 ps                +6.7 ps
+Power on the workload          31.42 mW               31.42 mW
+Cell area                      7,285.7 um2            7,285.7 um2
+=============================  =====================  =====================
+
+The picture of the patched area, ``doc/images/genipap_aqm_sq_eco_patch.png``,
+is attempt 6's.
+
+Run 044 is the whole sign-off of ``genipap_aqm_eco`` with ``--record`` on
+its renamed reference. It passed, with every figure equal to run 039's,
+and its own checks passed 9 of 9:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   SIGNOFF PASS genipap_aqm_eco: 30 passed; not applicable: antenna, levels, faults, record
+   figures: setup_slack_ns=0.020414 hold_slack_ns=0.006988 power_mw=31.274
+   cell_area_um2=7142.3 synth_cells=40730
+   checks: 9 passed, 0 failed
+
+Its layout, built on this machine from the committed flow, equals the one
+that run 041 built from a clean clone (final DEF, connection list and
+spares used compared byte for byte), and its records equal the committed
+ones.
+
+5. Not checked
 ==============
 
-The whole sign-off, the own checks and the records of attempt 4 were not
-run. The views of the patched layout were written and not read back. The
-clean clone release run of all four configurations was not run.
+The clean clone release run of all four configurations with attempt 6
+and the renamed reference was not run: run 041 covers the first three at
+commit e5f6ef2, before the reference changed.

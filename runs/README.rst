@@ -54,6 +54,10 @@ Run  Record                  Stage reached    WNS (ps)   TNS (ps)  Hold (ps)  Ov
 038  038-commit-done-deriv.  routed           -69.7      -100.8    n/a        0         0          7,285.7
 039  037-commit-done-patch   sign-off PASS    +20.4      0         +7.0       0         0          7,142.3
 040  038-commit-done-deriv.  sign-off FAIL    +4.1       0         n/a        0         n/a        n/a
+041  038-commit-done-deriv.  release, 3 of 4  +20.4      0         +7.0       0         0          7,142.3
+042  038-commit-done-deriv.  sign-off FAIL    +25.0      0         +6.7       0         0          7,285.7
+043  038-commit-done-deriv.  sign-off OPEN    +25.0      0         +6.7       0         0          7,285.7
+044  038-commit-done-deriv.  sign-off PASS    +20.4      0         +7.0       0         0          7,142.3
 ===  ======================  ===============  =========  ========  =========  ========  =========  ==========
 
 From run 003 on, WNS and hold are the sign-off figures after extraction
@@ -112,7 +116,13 @@ derivative's first routed patch, whose figures are the router's own
 timing at SS (hold not read), and run 040 the whole sign-off of
 ``genipap_aqm_sq_eco``, which ran on the fifth attempt's patch in place of
 the fourth by mistake and failed on equivalence (record
-``038-commit-done-derivative``, section 3). The standard-cell
+``038-commit-done-derivative``, section 3). Run 041 is a clean clone of
+commit e5f6ef2 at the release bars, stopped after its first three levels,
+all of which passed; its row gives ``genipap_aqm_eco``'s figures. Runs 042
+and 043 are the derivative's whole sign-off with ``--record`` on the
+patch's sixth attempt, before and after the reference netlist kept the
+base's register names, and run 044 is that of ``genipap_aqm_eco`` on the
+renamed reference (record ``038-commit-done-derivative``, section 4). The standard-cell
 power of every whole run from 009 on is tabled by class and unit in
 ``power/``, where it could be rebuilt. The main figures of the last
 sign-off run of each level stand in ``signoff.csv``, written by the

@@ -22,15 +22,21 @@ tape-out, as a patch in the metal layers on release 3.0's own spare cells
 at both levels (`genipap_aqm_eco` and `genipap_aqm_sq_eco`, specification
 section 13), built by `make signoff LEVEL=genipap_aqm_eco` and
 `LEVEL=genipap_aqm_sq_eco`. At `genipap_aqm` it is signed off: SIGNOFF
-PASS with `--record` in run 039, setup +20.4 ps at SS, hold +7.0 ps at
-FF, with the frozen base layers, pins, pin order, outline and supply
+PASS with `--record` in run 039 and again in run 044 on the final
+reference netlist, setup +20.4 ps at SS, hold +7.0 ps at FF, with the frozen base layers, pins, pin order, outline and supply
 straps of the taped-out release 3.0 unchanged. At the derivative it is
-**not signed off**: the routed patch misses setup at COMMIT_DONE's spare
-flip-flop and on read data bit 0, and the level stays open in
-[signoff/pending](signoff/pending) with its best figures; its release
-3.1 is the best patched routed database. The clean clone release run of
-all four configurations was not run for release 3.1. The records are
-[runs/037-commit-done-patch.rst](runs/037-commit-done-patch.rst) and
+**not signed off**: its sixth attempt meets every target (setup +25.0 ps
+at SS, hold +6.7 ps at FF, 31.42 mW, run 042), but the sign-off's
+equivalence leaves one register undecided, an unused spare flip-flop,
+and the level stays open in [signoff/pending](signoff/pending) on that
+point (SIGNOFF OPEN, run 043). The sign-off cannot decide it; the row is
+a `tool:` row, and the layout's own equivalence (`make equiv-final
+LEVEL=genipap_aqm_sq_eco`) stands in for it, which proves the routed
+netlist equal to the reference in all 16,108 compare points. The clean clone release run of all four configurations was not
+run on the final flow: run 041, a clean clone of an earlier commit,
+signed off `genipap_aqm`, `genipap_aqm_sq` and `genipap_aqm_eco` at the
+release bars and was stopped before the derivative's patch. The records
+are [runs/037-commit-done-patch.rst](runs/037-commit-done-patch.rst) and
 [runs/038-commit-done-derivative.rst](runs/038-commit-done-derivative.rst).
 
 Release 3.0 is commit cfe0b84 and holds two levels: `genipap_aqm`,
@@ -113,8 +119,8 @@ closed and open at each level.
 | Level | Closed | Open | Figures from |
 |---|---|---|---|
 | `genipap_aqm` | Release 2.0 and 3.0, signed off: SIGNOFF PASS at the release bars in run 036 and in run 035, layout equal to release 2.0's, record equal to run 029, frozen boundary 4 of 4, own checks 9 of 9 | nothing | commit 7942343 (run 035), the layout of release 2.0 (89a3f98) |
-| `genipap_aqm_eco` | Release 3.1 on `genipap_aqm`, signed off: SIGNOFF PASS with `--record`, 30 checks (run 039): setup +20.4 ps at SS, hold +7.0 ps at FF, 31.27 mW, 7,142.3 um2; frozen base layers, pins, pin order, outline and M8, M9, V7, V8 with 0 changes; 0 cells added, moved or removed, 65 nets routed again; equivalence against the reference netlist and `rtl` against the patched RTL; records in [doc/records/genipap_aqm_eco](doc/records/genipap_aqm_eco) ; own checks 9 of 9 on this layout rebuilt from the committed flow | nothing | run 039 |
-| `genipap_aqm_sq_eco` | Release 3.1 on the derivative, not signed off: router's timing -17.2 ps at COMMIT_DONE, +2.8 ps at read data bit 0 (run record 038); its whole sign-off was not run, and run 040 signed off a wrong patch by mistake and failed | setup, in [signoff/pending](signoff/pending) | run record 038 |
+| `genipap_aqm_eco` | Release 3.1 on `genipap_aqm`, signed off: SIGNOFF PASS with `--record`, 30 checks (run 039, and run 044 on the final reference netlist), and at the release bars from a clean clone of an earlier commit (run 041): setup +20.4 ps at SS, hold +7.0 ps at FF, 31.27 mW, 7,142.3 um2; frozen base layers, pins, pin order, outline and M8, M9, V7, V8 with 0 changes; 0 cells added, moved or removed, 65 nets routed again; equivalence against the reference netlist and `rtl` against the patched RTL; records in [doc/records/genipap_aqm_eco](doc/records/genipap_aqm_eco) ; own checks 9 of 9 on this layout rebuilt from the committed flow; views read back | nothing | runs 039 and 044 |
+| `genipap_aqm_sq_eco` | Release 3.1 on the derivative, sixth attempt, not signed off: SIGNOFF OPEN with `--record`, 29 checks passed (run 043): setup +25.0 ps at SS, hold +6.7 ps at FF, 31.42 mW, 7,285.7 um2, goals 9 of 9; frozen base layers, pins, pin order, outline and M8, M9, V7, V8 with 0 changes; 0 cells added, moved or removed, 39 spares used, 66 nets routed again; `rtl` against the patched RTL; `make equiv-final` proves the routed netlist equal to the reference (16,108 of 16,108 points); records in [doc/records/genipap_aqm_sq_eco](doc/records/genipap_aqm_sq_eco); own checks 9 of 9; views read back | one register of the sign-off's equivalence undecided (an unused spare flip-flop), a `tool:` row in [signoff/pending](signoff/pending) | run 043 |
 | `genipap_aqm_sq` | Release 3.0, signed off: SIGNOFF PASS at the release bars, 31 checks (run 036); with `--record`, 30 checks (run 034): setup +24.6 ps at SS, hold +6.7 ps at FF, 31.42 mW (SRAMs an estimate), 7,285.7 um2, 29,635.9 um2 die; own checks 9 of 9, floorplan check and final equivalence; hand-off records in [doc/records/genipap_aqm_sq](doc/records/genipap_aqm_sq) | nothing (views read back after run 034 and not committed, as for `genipap_aqm`) | commit 1b31900 (run 034), cfe0b84 (run 036) |
 
 The derivative's records are
