@@ -88,9 +88,10 @@ routed layout at SS with extracted wires.
        ``u_registers/u_slave/_018_`` by 36 nm), which the wire check
        fails, so it is no metal-only patch of release 3.0. The router
        read +4.1 ps at bit 0 and +12.4 ps at COMMIT_DONE on the last
-       seed's layout. Run 040 then found this patch not equivalent to
-       the reference (section 3): the far-input buffering is faulty as
-       written, and it is off (``patch_input_reach`` 0)
+       seed's layout. Run 040's equivalence failure on this patch was
+       first taken for a fault of the buffering, and came from the
+       reference netlist's register names (section 3). The buffering is
+       off (``patch_input_reach`` 0) for the moved wire
    * - 6
      - As 4, and two changes to the patch's logic (``patch_late_window``
        150 ps, ``patch_absorb``). Inputs that arrive within 150 ps of an
