@@ -321,3 +321,8 @@ ones.
 The clean clone release run of all four configurations with attempt 6
 and the renamed reference was not run: run 041 covers the first three at
 commit e5f6ef2, before the reference changed.
+
+CI (``.ci/run``, with the entry checks of both patched configurations on
+the patched RTL and their mutants) passed on a clean clone of commit
+24bef20 in 18 minutes 22 seconds; the later commits change only run
+records.
