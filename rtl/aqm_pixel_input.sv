@@ -100,13 +100,13 @@ module aqm_pixel_input (
   // Shadow copy and admission
   // --------------------------------------------------------------------------
 
-  // A frame's first beat with a commit pending is parked in the skid
-  // register. The copy is taken while it waits there, and the beat is
-  // admitted from the next cycle with the new frame size. copy_taken keeps a
-  // commit written during the wait for the next frame.
+  // A frame's first beat with a commit pending at its handshake is parked in
+  // the skid register, and the copy is taken in the next cycle. The choice
+  // is kept with the beat, so a commit written while it waits for admission
+  // stays pending for the next frame.
   logic slots_free;
   logic admit;
-  logic copy_taken;
+  logic copy_wanted;
   logic copy_needed;
   logic head_ready;
   logic load;
@@ -115,16 +115,16 @@ module aqm_pixel_input (
 
   assign slots_free  = record_slot_free & map_slot_free & (normalize_idle | ~last_block);
   assign admit       = ~first_beat | slots_free;
-  assign copy_needed = frame_start & commit_pending & ~copy_taken;
+  assign copy_needed = skid_valid ? copy_wanted : frame_start & commit_pending;
   assign head_ready  = admit & ~copy_needed;
 
-  assign shadow_load = skid_valid & copy_needed;
+  assign shadow_load = skid_valid & copy_wanted;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      copy_taken <= 1'b0;
+      copy_wanted <= 1'b0;
     end else begin
-      copy_taken <= shadow_load | (copy_taken & skid_valid);
+      copy_wanted <= ~skid_valid & frame_start & commit_pending;
     end
   end
 

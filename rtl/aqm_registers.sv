@@ -258,9 +258,20 @@ module aqm_registers (
     write_toggle_seen <= write_toggle;
   end
 
-  // Masked while the register domain is in reset, when the clk_axil flags
-  // may still be unknown after power-on
-  assign write_seen    = (write_toggle ^ write_toggle_seen) & ~register_reset;
+  // A write that the port took before the domain entered reset must still
+  // reach clk, and the domain's first edge in reset comes three or four clk
+  // edges after the register reset asserts. The strobe is therefore masked
+  // from the third edge of the reset to its end, which covers the toggle's
+  // return to 0 in reset and the unknown flags after power-on.
+  logic [2:0] reset_age;
+  logic       write_mask;
+
+  always_ff @(posedge clk) begin
+    reset_age <= {reset_age[1:0], register_reset};
+  end
+
+  assign write_mask    = register_reset & reset_age[2];
+  assign write_seen    = (write_toggle ^ write_toggle_seen) & ~write_mask;
   assign commit_strobe = write_seen & commit_request;
   assign status_clear  = write_seen ? clear_request : 4'b0000;
 
