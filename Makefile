@@ -3,27 +3,16 @@
 # ============================================================================
 
 include tools/tools.mk
-include tools/eco.mk
 
 SHELL         := bash
 .SHELLFLAGS   := -eo pipefail -c
 .DEFAULT_GOAL := gds
 
-# LEVEL=genipap_aqm_sq builds the square derivative in a folder of its own.
-# LEVEL=genipap_aqm_eco and genipap_aqm_sq_eco are release 3.1, the metal
-# patch on each level's release 3.0 layout: CONFIG keeps the name of the
-# patched level and LEVEL becomes that of its base, whose top and flow
-# settings it shares.
+# LEVEL=genipap_aqm_sq builds the square derivative in a folder of its own
 LEVEL         ?= genipap_aqm
 LEVEL_ORIGIN  := $(origin LEVEL)
-CONFIG        := $(LEVEL)
-ECO_LEVELS    := genipap_aqm_eco genipap_aqm_sq_eco
-PATCHED_LEVEL := $(filter $(CONFIG),$(ECO_LEVELS))
-ifneq ($(PATCHED_LEVEL),)
-override LEVEL := $(CONFIG:_eco=)
-endif
 DESIGN        := $(LEVEL)
-BUILD         := $(if $(PATCHED_LEVEL),build/$(CONFIG),$(if $(filter genipap_aqm,$(LEVEL)),build,build/$(LEVEL)))
+BUILD         := $(if $(filter genipap_aqm,$(LEVEL)),build,build/$(LEVEL))
 SYNTH_DIR     := $(BUILD)/synth
 PNR_DIR       := $(BUILD)/pnr
 LOG_DIR       := $(PNR_DIR)/logs
@@ -31,12 +20,6 @@ STAMP_DIR     := $(BUILD)/stamps
 VIEW_DIR      := $(BUILD)/views
 REPORT_DIR    := $(PNR_DIR)/reports
 ECO_DIR       := $(BUILD)/eco
-
-# Release 3.1's patched copy of the RTL and bench, shared by both patched
-# levels
-PATCHED_DIR   := build/patched
-PATCHED_STAMP := $(PATCHED_DIR)/applied
-PATCH_DIR     := $(BUILD)/patch
 
 # Release 1.2, the base of the metal patch trials
 BASE_COMMIT   := 897c6f7
@@ -50,12 +33,6 @@ UNIT_IMAGE    := doc/images/$(DESIGN)_units.png
 PLACED_UNITS  := doc/images/$(DESIGN)_placed_units.png
 
 RTL           := $(sort $(wildcard rtl/*.sv))
-
-# The RTL that a level's proofs and own checks read: the patched copy for
-# the patched levels, as a pattern that the shell expands, since the copy
-# is made by make
-LEVEL_RTL      = $(if $(PATCHED_LEVEL),$(PATCHED_DIR)/rtl/*.sv,$(RTL))
-LEVEL_RTL_DEPS = $(if $(PATCHED_LEVEL),$(PATCHED_STAMP),$(RTL))
 SDC           := constraints/genipap_aqm.sdc
 SETTINGS      := flow/settings.tcl $(wildcard flow/$(LEVEL).tcl)
 FLOW_COMMON   := $(SETTINGS) flow/common.tcl $(SDC) tools/tools.mk tools/pnr_hooks.tcl
@@ -196,9 +173,7 @@ $(PNR_DIR)/recover.odb: $(STAMP_DIR)/recover.md5
 
 $(PNR_DIR)/detail_place.def: $(PNR_DIR)/detail_place.odb
 $(REPORT_DIR)/clone_trial.csv: $(PNR_DIR)/clone_trial.odb
-ifeq ($(PATCHED_LEVEL),)
 $(PNR_DIR)/final.def: $(PNR_DIR)/final.odb
-endif
 
 summary:
 	@cat $(REPORT_DIR)/summary.txt
@@ -467,18 +442,11 @@ FINAL_FUNCTIONAL    := $(FINAL_DB:.odb=_functional.v)
 FINAL_SINGLE        := $(FINAL_DB:.odb=_single.v)
 FINAL_NETLIST       ?= $(FINAL_FUNCTIONAL)
 EQUIV_FINAL_SUMMARY := $(BUILD)/equiv_final.txt
-
-# A patched layout is proved against the reference netlist of its patch,
-# whose register unit alone differs from release 3.0's netlist. Against
-# the patched RTL with the hints of release 3.0's synthesis, or of a
-# synthesis of the patched RTL, the proof paired no registers.
-EQUIV_STAGES         = $(SYNTH_DIR)/stages
-EQUIV_GOLDEN         = $(if $(PATCHED_LEVEL),$(PATCH_DIR)/reference.v)
+EQUIV_STAGES         := $(SYNTH_DIR)/stages
 
 $(FINAL_FUNCTIONAL) $(FINAL_SINGLE) &: $(FINAL_DB) flow/netlist.tcl
 	@mkdir -p $(LOG_DIR)
 	@NETLIST_DB=$< NETLIST_FILE=$(FINAL_FUNCTIONAL) NETLIST_SINGLE=$(FINAL_SINGLE) \
-	  NETLIST_NAMES=$(if $(PATCHED_LEVEL),$(PATCH_DIR)/names.txt) \
 	  $(call PNR_RUN,flow/netlist.tcl,$(LOG_DIR)/netlist.log) > /dev/null \
 	  || { tail -20 $(LOG_DIR)/netlist.log; exit 1; }
 	@grep -h "^Netlist:" $(LOG_DIR)/netlist.log
@@ -486,8 +454,7 @@ $(FINAL_FUNCTIONAL) $(FINAL_SINGLE) &: $(FINAL_DB) flow/netlist.tcl
 define prove_final
 	@rm -f $(EQUIV_FINAL_SUMMARY)
 	@status=0; \
-	EQUIV_GOLDEN=$(EQUIV_GOLDEN) \
-	  $(call EQUIV_FINAL,$(DESIGN),$(FINAL_NETLIST),$(FINAL_SINGLE),$(EQUIV_STAGES),$(BUILD)/equiv_final,$(LEVEL_RTL)) \
+	$(call EQUIV_FINAL,$(DESIGN),$(FINAL_NETLIST),$(FINAL_SINGLE),$(EQUIV_STAGES),$(BUILD)/equiv_final,$(RTL)) \
 	  | tee $(EQUIV_FINAL_SUMMARY).new || status=$$?; \
 	if [ $$status -eq 0 ]; then mv $(EQUIV_FINAL_SUMMARY).new $(EQUIV_FINAL_SUMMARY); \
 	else rm -f $(EQUIV_FINAL_SUMMARY).new; fi; \
@@ -495,12 +462,11 @@ define prove_final
 endef
 
 .PHONY: equiv-final
-equiv-final: $(FINAL_NETLIST) $(FINAL_SINGLE) $(EQUIV_GOLDEN)
+equiv-final: $(FINAL_NETLIST) $(FINAL_SINGLE)
 	$(prove_final)
 
-$(EQUIV_FINAL_SUMMARY): $(FINAL_NETLIST) $(FINAL_SINGLE) $(EQUIV_GOLDEN) \
-                        tools/equiv.sh tools/equiv.yaml \
-                        tools/equiv_copies.yaml $(LEVEL_RTL_DEPS)
+$(EQUIV_FINAL_SUMMARY): $(FINAL_NETLIST) $(FINAL_SINGLE) tools/equiv.sh tools/equiv.yaml \
+                        tools/equiv_copies.yaml $(RTL)
 	$(prove_final)
 
 # The RTL against release 1.0's, whose SRAMs had no clock gate. With
@@ -563,15 +529,12 @@ model-test:
 
 # The bench runs at the clock period of the level's design file, on the
 # level's top
-DESIGN_FILE     := $(if $(filter genipap_aqm,$(CONFIG)),design.json,designs/$(CONFIG).json)
+DESIGN_FILE     := $(if $(filter genipap_aqm,$(LEVEL)),design.json,designs/$(LEVEL).json)
 BENCH_PERIOD_NS := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_FILE)'))['clocks'][0]['period_ns'])")
 
-# A patched level runs the patched copy of the bench on the patched RTL
-BENCH_ROOT      := $(if $(PATCHED_LEVEL),$(PATCHED_DIR),.)
-
-bench: $(if $(PATCHED_LEVEL),$(PATCHED_STAMP))
+bench:
 	PERIOD_NS=$(BENCH_PERIOD_NS) BENCH_DUT=$(DESIGN) BENCH_BUILD=$(abspath $(BUILD))/bench \
-	  $(BENCH_ROOT)/tb/run_bench.sh $(BENCH_RUNS)
+	  tb/run_bench.sh $(BENCH_RUNS)
 
 # Each level rebuilt to GDS with its views and records, its whole sign-off
 # and its own checks, one level after the other, or only the level that
@@ -580,7 +543,7 @@ bench: $(if $(PATCHED_LEVEL),$(PATCHED_STAMP))
 # frozen check compares with it. A level that fails does not stop the
 # next one, and the target fails at the end.
 SIGNOFF_FLAGS  ?=
-SIGNOFF_LEVELS := $(if $(filter command line,$(LEVEL_ORIGIN)),$(CONFIG),genipap_aqm genipap_aqm_sq $(ECO_LEVELS))
+SIGNOFF_LEVELS := $(if $(filter command line,$(LEVEL_ORIGIN)),$(LEVEL),genipap_aqm genipap_aqm_sq)
 
 .PHONY: signoff-level
 signoff:
@@ -591,9 +554,8 @@ signoff:
 	done; \
 	test -z "$$failed" || { echo "signoff: failed at$$failed"; exit 1; }
 
-signoff-level: $(if $(filter genipap_aqm,$(CONFIG)),release-1.0) $(if $(PATCHED_LEVEL),release-3.0 patch-wires) \
-               gds views records
-	$(SIGNOFF) run signoff/$(CONFIG).toml $(SIGNOFF_FLAGS)
+signoff-level: $(if $(filter genipap_aqm,$(LEVEL)),release-1.0) gds views records
+	$(SIGNOFF) run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS)
 	$(MAKE) checks CHECK_DB=$(PNR_DIR)/final.odb
 
 # ----------------------------------------------------------------------------
@@ -782,15 +744,11 @@ patch-estimate: $(ECO_DIR)/operations.tcl $(ECO_DIR)/used.txt $(BASE_DB) flow/ec
 	  > /dev/null || { tail -20 $(LOG_DIR)/patch_estimate.log; exit 1; }
 	@grep -h "^Function" $(LOG_DIR)/patch_estimate.log
 
-# The sign-off checks that need only the sources, the same at both levels.
-# The patched levels of release 3.1 leave out coverage, which their bench
-# on release 3.0's RTL already measures at each level.
-LEVEL_CI_CHECKS   := lock,design,bench,coverage,mutants
-PATCHED_CI_CHECKS := lock,design,bench,mutants
-SIGNOFF_CI_CHECKS := $(if $(PATCHED_LEVEL),$(PATCHED_CI_CHECKS),$(LEVEL_CI_CHECKS))
+# The sign-off checks that need only the sources, the same at both levels
+SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 
-signoff-ci: $(if $(PATCHED_LEVEL),$(PATCHED_STAMP))
-	$(SIGNOFF) run signoff/$(CONFIG).toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci
+signoff-ci:
+	$(SIGNOFF) run signoff/$(LEVEL).toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci
 
 # The derivative's top against genipap_aqm's. TOPS_CHECK_BAD=1 checks a
 # copy of it with one port narrowed, which must fail.
@@ -800,264 +758,6 @@ TOPS_CHECK_BAD ?=
 tops-check:
 	@mkdir -p $(BUILD)/checks
 	python3 scripts/check_tops.py $(if $(TOPS_CHECK_BAD),--bad $(BUILD)/checks/genipap_aqm_sq_bad.sv)
-
-# ============================================================================
-# Release 3.1: the commit interrupt as a metal patch on release 3.0
-# ============================================================================
-
-# ----------------------------------------------------------------------------
-# Patched RTL and bench
-# ----------------------------------------------------------------------------
-
-# Release 3.0's RTL and bench stay as they are. The patches in eco/ are
-# applied to a copy, which the patched levels simulate, synthesize and
-# sign off. The copy reads the test cases of the checkout.
-PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
-
-$(PATCHED_DIR)/sources.md5: FORCE
-	$(call update_stamp,$(RTL) $(sort $(wildcard tb/*.sv tb/*.sh tb/models/*.v)) $(PATCHES))
-
-$(PATCHED_STAMP): $(PATCHED_DIR)/sources.md5
-	@rm -rf $(PATCHED_DIR)/rtl $(PATCHED_DIR)/tb $(PATCHED_DIR)/tests
-	@cp -r rtl tb $(PATCHED_DIR)/
-	@ln -s $(CURDIR)/tests $(PATCHED_DIR)/tests
-	@for patch in $(PATCHES); do \
-	  patch -p1 -s -d $(PATCHED_DIR) < $$patch || { echo "patched source: FAIL, $$patch does not apply"; exit 1; }; \
-	done
-	@touch $@
-	@echo "patched source: $(PATCHES) applied in $(PATCHED_DIR)"
-
-.PHONY: patched-source
-patched-source: $(PATCHED_STAMP)
-
-# ----------------------------------------------------------------------------
-# Release 3.0 base of a patched level
-# ----------------------------------------------------------------------------
-
-# The taped-out layout is built from its own commit into a folder of its
-# own, as release 1.0's is, and must equal release 3.0's final DEF by
-# checksum. It is the start of the patch and of the frozen check.
-ECO_SETTINGS   := eco/settings.tcl
-eco_setting     = $(shell echo 'source $(ECO_SETTINGS); $(1)' | tclsh)
-
-ifneq ($(PATCHED_LEVEL),)
-TAPEOUT_COMMIT := $(call eco_setting,puts $$base_commit)
-TAPEOUT_MD5    := $(call eco_setting,puts [dict get $$base_def_md5 $(DESIGN)])
-PATCH_UNIT     := $(call eco_setting,puts $$patch_unit)
-PATCH_MODULE   := $(call eco_setting,puts $$patch_module)
-PATCH_CLOCKS   := $(call eco_setting,puts $$patch_clocks)
-PATCH_RESETS   := $(call eco_setting,foreach {name value} $$patch_resets { puts -nonewline "--reset $$name=$$value " })
-PATCH_SUPPORT  := $(call eco_setting,puts $$patch_support)
-PATCH_GATE     := $(call eco_setting,puts "$$patch_setup_goal $$patch_trial_offset $$patch_hold_floor")
-PATCH_FLOOR    := $(call eco_setting,puts $$patch_slack_floor)
-PATCH_BUFFER   := $(call eco_setting,puts $$patch_buffer_floor)
-PATCH_REACH    := $(call eco_setting,puts $$patch_input_reach)
-PATCH_LATE     := $(call eco_setting,puts "--late-window [dict get $$patch_late_window $(DESIGN)][expr {[dict get $$patch_absorb $(DESIGN)] ? { --absorb} : {}}]")
-PATCH_PLACE    := $(call eco_setting,puts "--register-place [dict get $$patch_register_place $(DESIGN)] --chain-weight [dict get $$patch_chain_weight $(DESIGN)]")
-endif
-TAPEOUT_DIR    := $(BUILD)/release_3.0
-TAPEOUT_SOURCE := $(TAPEOUT_DIR)/source
-TAPEOUT_DB     := $(TAPEOUT_DIR)/pnr/final.odb
-TAPEOUT_DEF    := $(TAPEOUT_DIR)/pnr/final.def
-TAPEOUT_SYNTH  := $(TAPEOUT_DIR)/synth/$(DESIGN).v
-TAPEOUT_CHECK  := $(TAPEOUT_DIR)/equal.txt
-
-.PHONY: release-3.0
-release-3.0: $(TAPEOUT_CHECK)
-
-$(TAPEOUT_DIR)/commit.txt: FORCE
-	@command -v git > /dev/null || { echo "release 3.0: FAIL, git is not installed"; exit 1; }
-	@git rev-parse --is-inside-work-tree > /dev/null 2>&1 \
-	  || { echo "release 3.0: FAIL, $(CURDIR) is not a git checkout"; exit 1; }
-	@mkdir -p $(dir $@)
-	@git rev-parse --verify --quiet '$(TAPEOUT_COMMIT)^{commit}' > $@.new \
-	  || { rm -f $@.new; echo "release 3.0: FAIL, commit $(TAPEOUT_COMMIT) is not in this repository"; exit 1; }
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(TAPEOUT_DEF) $(TAPEOUT_DB) $(TAPEOUT_SYNTH) &: $(TAPEOUT_DIR)/commit.txt
-	@rm -rf $(TAPEOUT_SOURCE)
-	@mkdir -p $(TAPEOUT_SOURCE)
-	git archive --format=tar $$(cat $<) | tar -x -C $(TAPEOUT_SOURCE)
-	@start=$$(date +%s); \
-	MAKEFLAGS= $(MAKE) --no-print-directory -C $(TAPEOUT_SOURCE) LEVEL=$(DESIGN) \
-	  BUILD=$(abspath $(TAPEOUT_DIR)) $(abspath $(TAPEOUT_DEF)); \
-	echo "release 3.0 $$(( $$(date +%s) - start )) s" >> $(TAPEOUT_DIR)/run_times.txt
-	@test -s $(TAPEOUT_DEF) -a -s $(TAPEOUT_DB) -a -s $(TAPEOUT_SYNTH) \
-	  || { echo "release 3.0: FAIL, $(TAPEOUT_DEF) was not written"; exit 1; }
-	@touch $(TAPEOUT_DEF) $(TAPEOUT_DB) $(TAPEOUT_SYNTH)
-
-$(TAPEOUT_CHECK): $(TAPEOUT_DEF) $(ECO_SETTINGS)
-	@rm -f $@
-	@sum=$$(md5sum < $(TAPEOUT_DEF) | cut -d' ' -f1); \
-	if [ "$$sum" != "$(TAPEOUT_MD5)" ]; then \
-	  echo "release 3.0: FAIL, $(TAPEOUT_DEF) has md5 $$sum, release 3.0's final DEF has $(TAPEOUT_MD5)"; exit 1; fi; \
-	echo "release 3.0: $(TAPEOUT_DEF) from commit $$(cat $(TAPEOUT_DIR)/commit.txt) equals release 3.0's final DEF (md5 $$sum)" \
-	  | tee $@
-
-# ----------------------------------------------------------------------------
-# Reference netlist and patch
-# ----------------------------------------------------------------------------
-
-# The reference is the base's synthesized netlist with the register unit
-# taken from a synthesis of the patched RTL in which that unit is built
-# alone. The patch is the least logic over the base's nets that gives every
-# changed register its reference function, each output proved, mapped onto
-# the spare kinds and put on the free spares that need the least wire.
-PATCH_UNIT_DIR := $(PATCH_DIR)/unit
-
-$(PATCH_DIR)/unit.md5: $(PATCHED_STAMP) FORCE
-	$(call update_stamp,$(PATCHED_DIR)/rtl/*.sv tools/synth_unit.tcl $(SETTINGS) $(SDC) $(ECO_SETTINGS))
-
-$(PATCH_UNIT_DIR)/$(DESIGN).v: $(PATCH_DIR)/unit.md5
-	@mkdir -p $(PATCH_UNIT_DIR)
-	@$(call UNIT_SYNTH_RUN,$(PATCHED_DIR)/rtl,$(PATCH_MODULE),$(PATCH_UNIT_DIR)) > $(PATCH_DIR)/unit.log 2>&1 \
-	  || { tail -20 $(PATCH_DIR)/unit.log; exit 1; }
-	@echo "patch: $(PATCH_MODULE) built alone from $(PATCHED_DIR)/rtl"
-
-$(PATCH_DIR)/reference.v: $(PATCH_UNIT_DIR)/$(DESIGN).v $(TAPEOUT_SYNTH) flow/eco_reference.py flow/eco_patch.py
-	PYTHONHASHSEED=0 python3 flow/eco_reference.py --base $(TAPEOUT_SYNTH) \
-	  --unit-netlist $(PATCH_UNIT_DIR)/$(DESIGN).v --unit-flat $(PATCH_UNIT_DIR)/$(DESIGN)_flat.v \
-	  --top $(DESIGN) --unit $(PATCH_UNIT) --module $(PATCH_MODULE) $(addprefix --clock ,$(PATCH_CLOCKS)) \
-	  $(addprefix --liberty ,$(ECO_LIBERTY)) --output $@ | tee $(PATCH_DIR)/reference.log
-
-$(PATCH_DIR)/base.v: $(TAPEOUT_DB) flow/eco_function.tcl flow/eco_connect.tcl
-	@mkdir -p $(PATCH_DIR) $(LOG_DIR)
-	@: > $(PATCH_DIR)/no_operations.tcl
-	@ECO_BASE=$(TAPEOUT_DB) ECO_OPERATIONS=$(PATCH_DIR)/no_operations.tcl ECO_NETLIST=$@ \
-	  $(call PNR_RUN,flow/eco_function.tcl,$(LOG_DIR)/patch_base.log) > /dev/null \
-	  || { tail -20 $(LOG_DIR)/patch_base.log; exit 1; }
-
-$(PATCH_DIR)/patch.v $(PATCH_DIR)/plan.json $(PATCH_DIR)/patch.sdc &: $(PATCH_DIR)/base.v $(PATCH_DIR)/reference.v $(PATCH_DIR)/slack.txt \
-                                               flow/eco_rectify.py flow/eco_patch.py $(ECO_SETTINGS)
-	PYTHONHASHSEED=0 python3 flow/eco_rectify.py --old $(PATCH_DIR)/base.v --new $(PATCH_DIR)/reference.v \
-	  $(addprefix --liberty ,$(ECO_LIBERTY)) --unit $(PATCH_UNIT) $(PATCH_RESETS) --support $(PATCH_SUPPORT) \
-	  --slack $(PATCH_DIR)/slack.txt --slack-floor $(PATCH_FLOOR) $(PATCH_LATE) \
-	  --patch $(PATCH_DIR)/patch.v --plan $(PATCH_DIR)/plan.json --sdc $(PATCH_DIR)/patch.sdc > $(PATCH_DIR)/rectify.log \
-	  || { tail -5 $(PATCH_DIR)/rectify.log; exit 1; }
-	@grep -v "counterexample\|are new:\|change their function:" $(PATCH_DIR)/rectify.log | tail -12
-	@echo "eco rectify: $$(grep -c counterexample $(PATCH_DIR)/rectify.log) counterexamples of the prover taken into the patterns"
-
-# Setup slack of the base's nets at SS. A net with less than the floor
-# feeds the patch through a spare buffer beside its driver.
-$(PATCH_DIR)/slack.txt: $(TAPEOUT_DB) flow/patch_slack.tcl $(ECO_SETTINGS)
-	@mkdir -p $(PATCH_DIR) $(LOG_DIR)
-	@PATCH_BASE=$(TAPEOUT_DB) PATCH_FLOOR=$(PATCH_FLOOR) PATCH_SLACK=$@ \
-	  $(call PNR_RUN,flow/patch_slack.tcl,$(LOG_DIR)/patch_slack.log) > /dev/null \
-	  || { tail -20 $(LOG_DIR)/patch_slack.log; exit 1; }
-	@grep -h "^Patch slack:" $(LOG_DIR)/patch_slack.log
-
-$(foreach goal,$(ECO_GOALS),$(PATCH_DIR)/mapped_$(goal).v): $(PATCH_DIR)/mapped_%.v: $(PATCH_DIR)/patch.v \
-                                                           tools/eco_map.tcl $(SETTINGS)
-	@$(call PATCH_MAP_RUN,$<,$@,$*,$(PATCH_DIR)/patch.sdc) > $(PATCH_DIR)/map_$*.log 2>&1 \
-	  || { tail -20 $(PATCH_DIR)/map_$*.log; exit 1; }
-	@grep -A20 "^=== eco_patch" $(PATCH_DIR)/map_$*.log | grep "cells$$" | sed 's/^ */patch cells for $*: /'
-
-$(PATCH_DIR)/operations.tcl $(PATCH_DIR)/assignment.json $(PATCH_DIR)/names.txt $(PATCH_DIR)/used.txt &: \
-    $(foreach goal,$(ECO_GOALS),$(PATCH_DIR)/mapped_$(goal).v) $(PATCH_DIR)/plan.json $(PATCH_DIR)/base.v \
-    $(TAPEOUT_DEF) $(PATCH_DIR)/slack.txt flow/eco_assign.py
-	PYTHONHASHSEED=0 python3 flow/eco_assign.py --plan $(PATCH_DIR)/plan.json \
-	  $(foreach goal,$(ECO_GOALS),--mapped $(PATCH_DIR)/mapped_$(goal).v) \
-	  --old $(PATCH_DIR)/base.v --def $(TAPEOUT_DEF) --operations $(PATCH_DIR)/operations.tcl \
-	  --record $(PATCH_DIR)/assignment.json --names $(PATCH_DIR)/names.txt --used $(PATCH_DIR)/used.txt \
-	  --placement wire --substitute --buffer-reach 0 --slack $(PATCH_DIR)/slack.txt --slack-floor $(PATCH_BUFFER) \
-	  --input-reach $(PATCH_REACH) $(PATCH_PLACE)
-
-.PHONY: patch patch-trial
-patch: $(PATCH_DIR)/operations.tcl
-
-# ----------------------------------------------------------------------------
-# Trial ahead of routing
-# ----------------------------------------------------------------------------
-
-# Setup at SS and hold at FF, each in a session of its own, with the base's
-# nets on their extracted wires and the patch's on placement estimates.
-# The patch is routed only where setup reaches the goal less the trial's
-# known offset to the sign-off and no hold is below the floor.
-$(PATCH_DIR)/trial.txt: $(PATCH_DIR)/operations.tcl $(PATCH_DIR)/used.txt $(TAPEOUT_DB) flow/eco_function.tcl \
-                        flow/eco_connect.tcl $(ECO_SETTINGS)
-	@rm -f $@ $@.new
-	@for corner in ss ff; do \
-	  ECO_BASE=$(TAPEOUT_DB) ECO_OPERATIONS=$(PATCH_DIR)/operations.tcl ECO_NAMES=$(PATCH_DIR)/used.txt \
-	    ECO_CORNER=$$corner ECO_ESTIMATE=$(PATCH_DIR)/trial_$$corner.rpt \
-	    $(call PNR_RUN,flow/eco_function.tcl,$(LOG_DIR)/patch_trial_$$corner.log) > /dev/null \
-	    || { tail -20 $(LOG_DIR)/patch_trial_$$corner.log; exit 1; }; \
-	  grep -h "^Function estimate:" $(LOG_DIR)/patch_trial_$$corner.log >> $@.new \
-	    || { echo "patch trial: FAIL, no estimate at $$corner"; exit 1; }; \
-	done
-	@cat $@.new
-	@read goal offset floor <<< "$(PATCH_GATE)"; \
-	setup=$$(sed -n 's/^Function estimate: setup \(-*[0-9.]*\) ps.*/\1/p' $@.new); \
-	hold=$$(sed -n 's/^Function estimate: hold \(-*[0-9.]*\) ps.*/\1/p' $@.new); \
-	test -n "$$setup" -a -n "$$hold" || { echo "patch trial: FAIL, estimate not read"; exit 1; }; \
-	if awk -v s=$$setup -v h=$$hold -v g=$$goal -v o=$$offset -v f=$$floor 'BEGIN { exit !(s >= g - o && h >= f) }'; then \
-	  echo "patch trial: pass, setup $$setup ps against $$goal less $$offset, hold $$hold ps against $$floor"; \
-	  mv $@.new $@; \
-	elif [ -n "$(PATCH_TRIAL_OPEN)" ]; then \
-	  echo "patch trial: FAIL, setup $$setup ps against $$goal less $$offset, hold $$hold ps against $$floor;" \
-	       "routed as the best attempt, and the level stays open"; \
-	  mv $@.new $@; \
-	else \
-	  echo "patch trial: FAIL, setup $$setup ps against $$goal less $$offset, hold $$hold ps against $$floor"; exit 1; \
-	fi
-
-patch-trial: $(PATCH_DIR)/trial.txt
-
-# The levels whose patch missed the trial after three attempts are routed
-# all the same, as the best attempt, and stay open in signoff/pending
-PATCH_TRIAL_OPEN = $(filter $(CONFIG),$(call eco_setting,puts [join $$patch_open_levels]))
-
-# ----------------------------------------------------------------------------
-# Routed patch
-# ----------------------------------------------------------------------------
-
-# Only the touched nets are routed again, every other wire stays. A route
-# that moved a held wire is done again with the next seed.
-PATCH_SEEDS := 0 1 2 3 4 5
-
-ifneq ($(PATCHED_LEVEL),)
-$(PNR_DIR)/final.odb $(PNR_DIR)/final.def &: $(PATCH_DIR)/trial.txt $(PATCH_DIR)/operations.tcl $(TAPEOUT_DB) \
-                                            flow/patch_route.tcl flow/eco_connect.tcl $(FLOW_COMMON)
-	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	@start=$$(date +%s); \
-	for seed in $(PATCH_SEEDS); do \
-	  PATCH_BASE=$(TAPEOUT_DB) PATCH_OPERATIONS=$(PATCH_DIR)/operations.tcl PATCH_SEED=$$seed \
-	    $(call PNR_RUN,flow/patch_route.tcl,$(LOG_DIR)/patch_route.log) > /dev/null \
-	    || { tail -30 $(LOG_DIR)/patch_route.log; exit 1; }; \
-	  grep -h "^Patch:" $(LOG_DIR)/patch_route.log; \
-	  if python3 scripts/check_patch_wires.py --base $(TAPEOUT_DEF) --patched $(PNR_DIR)/final.def \
-	       --rerouted $(PNR_DIR)/patch_nets.txt > $(LOG_DIR)/patch_wires.log; then break; fi; \
-	  tail -3 $(LOG_DIR)/patch_wires.log; \
-	  test $$seed != $(lastword $(PATCH_SEEDS)) || { rm -f $@; exit 1; }; \
-	done; \
-	echo "patch_route $$(( $$(date +%s) - start )) s" >> $(PNR_DIR)/run_times.txt
-	@mkdir -p $(REPORT_DIR)
-	@cp $(TAPEOUT_DIR)/pnr/scan_chains.txt $(PNR_DIR)/scan_chains.txt
-	@cp $(TAPEOUT_DIR)/pnr/reports/clone_registers.csv $(TAPEOUT_DIR)/pnr/reports/clone_trial.csv $(REPORT_DIR)/
-	@grep -h "^Patch:\|^Function:" $(LOG_DIR)/patch_route.log
-endif
-
-# The patched area with the used spares and the rerouted nets highlighted
-PATCH_IMAGE := doc/images/$(CONFIG)_patch.png
-
-.PHONY: patch-picture
-patch-picture: $(PATCH_IMAGE)
-
-$(PATCH_IMAGE): $(PNR_DIR)/final.def $(PATCH_DIR)/used.txt flow/patch_picture.tcl
-	@mkdir -p $(dir $@) $(LOG_DIR)
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_CELLS=$(PATCH_DIR)/used.txt PICTURE_NETS=$(PNR_DIR)/patch_nets.txt \
-	  timeout 600 $(LAYOUT_VIEWER) -exit -no_splash -threads $(TOOL_THREADS) flow/patch_picture.tcl \
-	  > $(LOG_DIR)/patch_picture.log 2>&1 || { tail -20 $(LOG_DIR)/patch_picture.log; exit 1; }
-	@grep -h "^Patch picture:" $(LOG_DIR)/patch_picture.log
-
-# Every wire, supply net and component of the base stays as it was but the
-# nets that the patch routed again. PATCH_WIRES_BAD=1 takes that list as
-# empty, which must fail.
-PATCH_WIRES_BAD ?=
-
-.PHONY: patch-wires
-patch-wires: $(PNR_DIR)/final.def $(TAPEOUT_DEF) scripts/check_patch_wires.py
-	python3 scripts/check_patch_wires.py --base $(TAPEOUT_DEF) --patched $(PNR_DIR)/final.def \
-	  --rerouted $(PNR_DIR)/patch_nets.txt $(if $(PATCH_WIRES_BAD),--bad)
 
 # ============================================================================
 # Own checks
@@ -1236,7 +936,7 @@ scan-shift: $(SCAN_DIR)/cells.v $(SCAN_DIR)/clock_gates.v
 # RESET_X_ARGS=+skip_reset runs the bad case, which must fail
 reset-x:
 	@mkdir -p $(RESET_X_DIR)
-	@printf '%s\n' $(CHECK_DUT) $(LEVEL_RTL) tb/models/*.v tests/reset_x/genipap_aqm_reset_x_tb.sv \
+	@printf '%s\n' $(CHECK_DUT) $(RTL) tb/models/*.v tests/reset_x/genipap_aqm_reset_x_tb.sv \
 	  > $(RESET_X_DIR)/files.f
 	@status=0; \
 	timeout $(CHECK_TIMEOUT) $(call SIM_RUN,$(RESET_X_DIR)/files.f,genipap_aqm_reset_x_tb,$(CHECK_SEED)) \
@@ -1253,7 +953,7 @@ reset-x:
 # EDGE_RESET_RTL names another copy of the RTL, such as one with a wrong
 # reset value, which must fail
 EDGE_RESET_DIR := $(CHECK_DIR)/edge_reset
-EDGE_RESET_RTL ?= $(LEVEL_RTL)
+EDGE_RESET_RTL ?= $(RTL)
 
 edge-reset:
 	@mkdir -p $(EDGE_RESET_DIR)
@@ -1314,10 +1014,9 @@ checks:
 # compares them with the ones rebuilt here. The derivative keeps its own in
 # doc/records/genipap_aqm_sq. With RECORD_RUN empty a record names the
 # database that it was built from.
-RECORD_RUN       := $(or $(if $(filter genipap_aqm,$(CONFIG)),028),$(if $(filter genipap_aqm_sq,$(CONFIG)),034),\
-                        $(if $(filter genipap_aqm_eco,$(CONFIG)),039),$(if $(filter genipap_aqm_sq_eco,$(CONFIG)),042))
+RECORD_RUN       := $(or $(if $(filter genipap_aqm,$(LEVEL)),028),$(if $(filter genipap_aqm_sq,$(LEVEL)),034))
 RECORD_BUILD_DIR := $(BUILD)/records
-RECORD_DIR       := $(if $(filter genipap_aqm,$(CONFIG)),doc/records,doc/records/$(CONFIG))
+RECORD_DIR       := $(if $(filter genipap_aqm,$(LEVEL)),doc/records,doc/records/$(LEVEL))
 RECORDS          := $(RECORD_BUILD_DIR)/stage_slack.rst $(RECORD_BUILD_DIR)/clone_registers.rst \
                     $(RECORD_BUILD_DIR)/spare_cells.rst
 
