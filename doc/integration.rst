@@ -686,8 +686,11 @@ commit.
 The ID reads 0x4151_4D03. STATUS bit 3, COMMIT_DONE, sets when a commit
 is taken into the shadow copy, and IRQ_ENABLE bit 3 (reset 0) puts it on
 ``irq``. The rule and the driver's sequence are given in the Genipap-AQM
-interface, section 3.1. Software written for release 3.0 must allow for
-the following:
+interface, section 3.1. After a core reset, and after a register reset
+that a pending commit outlives, a commit is pending that the driver did
+not write. The driver writes no setting until CONTROL bit 0 reads 0, and
+clears COMMIT_DONE before step 1 of that sequence. Software written for
+release 3.0 must allow for the following:
 
 * STATUS bit 3 reads 1 once a frame start has taken a commit, and the
   first frame after a core reset takes one without a commit from the

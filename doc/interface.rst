@@ -147,8 +147,11 @@ strobe of exactly one ``clk`` cycle.
 
 FRAME_SIZE, EDGE_WEIGHT, RECIPROCAL and STRENGTH reach the engine only
 through the shadow copy, which is taken at the first frame start after a
-commit (specification, section 6.5). A driver programs each frame as
-follows:
+commit (specification, section 6.5). After a core reset, and after a
+register reset that a pending commit outlives, a commit is pending that the
+driver did not write. The driver writes no setting until CONTROL bit 0
+reads 0, and clears COMMIT_DONE before step 1. A driver programs each frame
+as follows:
 
 1. Write the frame's settings.
 2. Write 1 to CONTROL.COMMIT.
@@ -187,8 +190,14 @@ in the following table.
 =================================================  ==========================================
 Case                                               Outcome
 =================================================  ==========================================
-Read and write pending in the same cycle           The write is performed first. The read
-                                                   returns the written value.
+Read and write pending in the same cycle           A write with AWVALID or WVALID high and
+                                                   its response free (BVALID low or BREADY
+                                                   high) is performed before a read that has
+                                                   not yet had ARREADY high, and the read
+                                                   returns the written value. A read that
+                                                   already has ARREADY high, or one offered
+                                                   while a write response is held, is
+                                                   performed first.
 Write of STATUS clearing a bit that sets again     The bit stays set.
 in the same ``clk`` cycle
 Write of CONTROL.COMMIT in the cycle that a        The copy is taken, and the commit stays
@@ -259,18 +268,19 @@ engine keeps processing with its shadow copy, and ``clk_axil`` keeps
 running.
 
 A pending commit belongs to the core domain and stays pending through a
-register reset alone. In release 3.1 its copy sets COMMIT_DONE when it is
-taken after the register reset has ended. A copy taken during the
-register reset takes the reset values, and the bit does not set, because
-STATUS is held clear while the register domain is in reset.
+register reset alone. Its copy sets COMMIT_DONE when it is taken after the
+register reset has ended. On ``clk`` the register reset acts from the edge
+at which its synchronized reset asserts until its 8-cycle extension ends.
+A copy taken then takes the reset values and does not set COMMIT_DONE,
+and STATUS and FRAME_COUNT are held at 0.
 
 6.3 Both resets
 ---------------
 
-When both domains have been in reset for three ``clk`` cycles,
-``clk_axil`` and ``s_axil_aclk`` stop low. By then the register domain has
-seen at least one ``clk_axil`` edge in reset, so its readies and valids are
-low. The clocks restart at half the ``clk`` rate when either domain leaves
+When both synchronized resets have been asserted for three ``clk``
+cycles, ``clk_axil`` and ``s_axil_aclk`` stop low. The register domain has
+then sampled its reset at a ``clk_axil`` edge, and its readies, valids and
+``irq`` stay low while the clocks are stopped (section 6.4). The clocks restart at half the ``clk`` rate when either domain leaves
 reset (600 MHz in the 1.2 GHz grade), so the register master never sees a
 clock faster than that. The register
 domain is held in reset for 8 ``clk`` cycles after its reset ends, so it

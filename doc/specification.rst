@@ -321,7 +321,8 @@ STRENGTH.CLIP, bits 11:8) in force for the frame:
   complement value
 
 The reciprocal is software's, normally ``round(2^24 / (width x height))``.
-The engine uses it as programmed.
+The engine uses it as programmed. For one block, where this gives 2^24,
+software writes 0xFFFFFF, which gives the mean F exactly.
 
 6. Operation
 ============
@@ -376,9 +377,10 @@ and the read is repeated in the next cycle.
 
 With ``m_axis_rec_tready`` high and no record waiting, the record of a
 block is valid 17 cycles after the handshake of its last beat. With both
-output streams ready the engine accepts one beat in every cycle, except
-two cycles at the start of a frame that takes the shadow copy
-(section 6.5).
+output streams ready the engine accepts one beat in every cycle, with two
+exceptions. A frame that takes the shadow copy loses two cycles at its
+start (section 6.5), and the last block of a frame waits for the previous
+frame's last offset beat (section 6.2).
 
 6.4 Settings in force
 ---------------------
@@ -397,9 +399,9 @@ two cycles at the start of a frame that takes the shadow copy
 
 Register writes reach the engine only through a shadow copy of FRAME_SIZE,
 EDGE_WEIGHT, RECIPROCAL and STRENGTH, both fields of STRENGTH included.
-When a commit is pending, the first beat of a frame is held in the skid
-buffer, the copy is taken in the cycle that it waits there, and the beat
-enters ``p01`` in the next cycle with the new frame size. A commit is
+A frame takes the copy when a commit is pending at the handshake of its
+first beat, at edge e. The copy and CONTROL bit 0 change at edge e + 1,
+and the beat enters ``p01`` at edge e + 2 at the earliest. A commit is
 pending after software writes 1 to CONTROL.COMMIT and after a core reset.
 It is cleared when the copy is taken. A commit written in the same cycle
 as a copy, or while the beat still waits, stays pending for the next
@@ -963,8 +965,9 @@ one cycle later, from the moved read select. A map read therefore holds its
 credit for 7 cycles instead of 6, and the credits grow from 8 to 9 to keep
 one credit of margin at full rate. The FIFO shrinks from 8 to 7 entries,
 so 9 beats are stored as before. With ``m_axis_qp_tready`` high the port
-sends one beat in every cycle, 2,040 beats in 2,040 cycles for a 120 x 68
-frame. ``frame_done``, STATUS.FRAME_DONE and FRAME_COUNT follow the last
+sends one beat in every cycle except one cycle for each map write that
+meets a normalization read, and 2,040 beats in 2,040 cycles for a 120 x 68
+frame when no frame streams in behind it. ``frame_done``, STATUS.FRAME_DONE and FRAME_COUNT follow the last
 beat one cycle later than in release 1.4.
 
 The three gates take the synchronized core reset itself. A copy of the
