@@ -47,16 +47,3 @@ set pixel_pin_window     {28 80}
 # estimate of the hold repair put 24 and 73 ps after those registers at FF,
 # and the repair added 1,656 hold buffers to their inputs.
 set sram_launch_balanced {u_map/*}
-
-# ----------------------------------------------------------------------------
-# ECO on the routed design
-# ----------------------------------------------------------------------------
-
-# Hold on guarded nets is repaired above the 6 ps floor of recovery
-set eco_guarded_hold_margin 8
-
-# The stream ready inputs count from the mean clock arrival, 41 ps after the
-# early leaf of their capture registers at SS, and reached two of them
-# through two hold buffers at 10.1 ps. Registers under the goal take a
-# clock buffer where their own paths and hold allow it.
-set useful_skew_goal     22

@@ -152,9 +152,12 @@ puts [format "Recover: start, setup WNS %.1f ps, hold WNS %.1f ps at SS, cell le
 puts "Recover: report_power at SS before the swaps"
 report_power -digits 5
 
-# A start under the setup floor keeps its own figure as the floor, so that
-# the swaps off the critical cones still go ahead and never lower the worst
-# slack. Hold under its floor stops recovery.
+# A start under the setup floor keeps its own figure as the floor of the
+# worst slack, so that the swaps off the critical cones still go ahead.
+# Each swap still keeps the full floor through its cell (cell_floor below),
+# because the flow reads the port budgets up to 26 ps worse than sign-off,
+# and a floor lowered to a port path's figure let every register path fall
+# to it. Hold under its floor stops recovery.
 set setup_floor [expr {min($recover_setup_floor, $start_setup)}]
 if {$setup_floor < $recover_setup_floor} {
   puts [format "Recover: the start is below the setup floor, which is taken as %.1f ps" $setup_floor]
@@ -247,7 +250,7 @@ proc round_fails {} {
 # behind it.
 set swaps {}
 set round 0
-set cell_floor [expr {$setup_floor + $recover_setup_guard}]
+set cell_floor [expr {$recover_setup_floor + $recover_setup_guard}]
 if {$start_hold >= $eco_hold_floor} {
   foreach from [lrange $vt_steps 0 end-1] {
     incr round

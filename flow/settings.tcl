@@ -358,15 +358,17 @@ set eco_hold_floor       6
 set eco_hold_margin      10
 
 # Ends whose repair lies on a guarded net are taken to this margin in the
-# ECO where a level sets it, and to guarded_hold_margin otherwise. At 5 ps,
-# under the floor, the derivative's trial left scan paths at 5.7 ps and
-# recovery stopped. Release 2.0 of genipap_aqm was built without it.
-set eco_guarded_hold_margin {}
+# ECO, above the 6 ps floor of recovery. At guarded_hold_margin (5 ps) the
+# derivative's trial left scan paths at 5.7 ps and recovery stopped.
+set eco_guarded_hold_margin 8
 
 # Registers under the skew goal at SS, in ps, may take a clock buffer of
 # their own, where their own paths have the room at SS and their hold at FF
-# has room for the buffer and the margin. An empty goal turns it off.
-set useful_skew_goal       {}
+# has room for the buffer and the margin. The stream ready inputs count
+# from the mean clock arrival, about 40 ps after the early leaf of their
+# capture registers at SS, and reach them through two hold buffers. An
+# empty goal turns it off.
+set useful_skew_goal       22
 set useful_skew_room       60
 set useful_skew_hold_room  25
 set useful_skew_buffer     BUFx2_ASAP7_75t_L

@@ -119,6 +119,18 @@ figure = "cell_area_um2"
 max    = 7385.0
 
 # ------------------------------------------------------------------------------
+# Shadow copy and commit fixes taken out, each of which a bench run must catch
+# ------------------------------------------------------------------------------
+
+[[fault]]
+patch = "tests/faults/copy_decided_while_waiting.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/commit_masked_before_reset.patch"
+fails = "bench"
+
+# ------------------------------------------------------------------------------
 # Hand-off records, rebuilt from the routed database by make records
 # ------------------------------------------------------------------------------
 

@@ -104,7 +104,8 @@ figure = "cell_area_um2"
 max    = 7600.0
 
 # ------------------------------------------------------------------------------
-# Map fixes taken out, each of which a bench run must catch
+# Map, shadow copy and commit fixes taken out, each of which a bench run
+# must catch
 # ------------------------------------------------------------------------------
 
 [[fault]]
@@ -113,6 +114,14 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/map_admission_unchecked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/copy_decided_while_waiting.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/commit_masked_before_reset.patch"
 fails = "bench"
 
 # ------------------------------------------------------------------------------
