@@ -2382,6 +2382,420 @@ module genipap_aqm_tb;
     check_commit_resets();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Commit while a first beat waits
+  // --------------------------------------------------------------------------
+
+  // Frame 1 of the settings case has one block and frame 4 has three, at
+  // edge weights 0xFF and 0xC0. Both have enough edge energy that the other
+  // frame's weight changes every cost.
+  localparam int SingleFrame = 1;
+  localparam int ColumnFrame = 4;
+
+  // Cycles that a first beat is held before the commit and after it
+  localparam int WaitCycles = 60;
+
+  string commit_part = "";
+  int    parts_run   = 0;
+
+  task automatic load_commit_case();
+    load_case("settings");
+    if (frame_blocks[SingleFrame] != 1 || frame_blocks[ColumnFrame] != 3 ||
+        case_settings[SingleFrame][23:16] == case_settings[ColumnFrame][23:16])
+      fail("settings case needs a frame 1 of one block and a frame 4 of three blocks at another edge weight");
+  endtask
+
+  // Copies of one case frame, released one at a time
+  task automatic build_frames_segment(input int f, input int count, input bit follow);
+    drive_enable = 1'b0;
+    schedule.delete();
+    for (int p = 0; p < count; p++) schedule.push_back(f);
+    build_segment(follow);
+    drive_pause  = 0;
+    drive_enable = 1'b1;
+  endtask
+
+  task automatic wait_handshake_within(input int position, input int limit, input string what);
+    int start;
+    start = cycle;
+    while (handshake_cycle[position] < 0) begin
+      if (cycle - start > limit) fail($sformatf("%0s: segment beat %0d not accepted within %0d cycles", what, position, limit));
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic check_commit_kept(input string what, input int accepted, input int commit_edge, input string when);
+    logic pending, done;
+    read_commit(pending, done);
+    $display("commit wait, %0s: first beat of segment frame 1 accepted at clk edge %0d, commit written at %0d, CONTROL.COMMIT %0d and COMMIT_DONE %0d %0s",
+             what, accepted, commit_edge, pending, done, when);
+    if (pending !== 1'b1 || done !== 1'b0)
+      fail($sformatf("%0s: commit written at clk edge %0d, while the first beat of segment frame 1 accepted at %0d with no commit pending waited, was taken by that frame (CONTROL.COMMIT %0d and COMMIT_DONE %0d %0s)",
+                     what, commit_edge, accepted, pending, done, when));
+  endtask
+
+  // Three frames: the first takes a copy, the second follows without a
+  // commit, and its first beat is accepted but held in the skid register.
+  // The third frame's settings and a commit are written while it waits, so
+  // the second frame must keep the first frame's copy and the commit must
+  // stay pending for the third. The beat waits behind the first frame's
+  // held offset beat, because a one-block frame starts on its last block,
+  // or for the record FIFO, which the first frame's last two records fill
+  // while m_axis_rec_tready is low. The second frame of the FIFO part has
+  // three blocks, so the rule for a last block does not hold its first beat.
+  // FRAME_SIZE is written in the wait or only after the beat has gone on.
+  task automatic commit_wait_part(input bit fifo, input bit size);
+    int    held, next, first, accepted, commit_edge;
+    string what;
+
+    held = fifo ? ColumnFrame : SingleFrame;
+    next = fifo ? SingleFrame : ColumnFrame;
+    what = $sformatf("%0s part, FRAME_SIZE written %0s", fifo ? "record FIFO" : "last block",
+                     size ? "in the wait" : "after it");
+
+    drive_enable = 1'b0;
+    schedule = '{held, held, next};
+    build_segment(parts_run > 0);
+    parts_run++;
+    drive_pause  = 0;
+    drive_enable = 1'b1;
+    first = seg_frame_start[1];
+    record_ready_mode = ReadyHigh;
+    offset_ready_mode = fifo ? ReadyHigh : ReadyLow;
+
+    // Copy of the first frame
+    reg_write(AddrStatus, StatusCommitDone);
+    program_settings(held);
+    reg_write(AddrControl, 32'd1);
+    release_frame(0, 0);
+    wait_handshake_within(seg_frame_start[0], 100, what);
+    wait_cycles(4);
+    expect_commit(1'b0, 1'b1, {what, ": copy of the first frame"});
+    reg_write(AddrStatus, StatusCommitDone);
+    expect_commit(1'b0, 1'b0, {what, ": before the second frame"});
+
+    if (fifo) begin
+      while (records_received < frame_blocks[held] - 2) @(negedge clk);
+      record_ready_mode = ReadyLow;
+    end
+
+    // Second frame's first beat accepted and held
+    release_frame(1, 0);
+    wait_handshake_within(first, 2000, what);
+    accepted = handshake_cycle[first];
+    wait_cycles(WaitCycles);
+    if (handshake_cycle[first + 1] >= 0)
+      fail($sformatf("%0s: first beat of segment frame 1 did not wait, its second beat was accepted at clk edge %0d",
+                     what, handshake_cycle[first + 1]));
+    if (fifo ? (records_received != frame_blocks[held] - 2 || !rec_valid) : (offsets_received != 0 || !qp_valid))
+      fail($sformatf("%0s: %0s of segment frame 0 not waiting while the first beat of frame 1 was held", what,
+                     fifo ? "last two records" : "offset beat"));
+
+    // Next frame's settings and the commit while it waits
+    if (size) program_settings(next);
+    else reg_write(AddrEdgeWeight, {24'd0, case_settings[next][23:16]});
+    reg_write(AddrControl, 32'd1);
+    commit_edge = axil_write_cycle;
+    wait_cycles(WaitCycles);
+    check_commit_kept(what, accepted, commit_edge, "in the wait");
+    if (handshake_cycle[first + 1] >= 0)
+      fail($sformatf("%0s: first beat of segment frame 1 went on at clk edge %0d, before the commit had waited %0d cycles",
+                     what, handshake_cycle[first + 1], WaitCycles));
+
+    // The beat goes on without a copy
+    record_ready_mode = ReadyHigh;
+    offset_ready_mode = ReadyHigh;
+    wait_handshake_within(first + 1, 2000, what);
+    wait_cycles(4);
+    check_commit_kept(what, accepted, commit_edge, $sformatf("after the second beat at %0d", handshake_cycle[first + 1]));
+
+    // Third frame takes the copy
+    if (!size) begin
+      reg_write(AddrFrameSize,  size_word(next));
+      reg_write(AddrReciprocal, {8'd0, case_settings[next][47:24]});
+      reg_write(AddrStrength,   {20'd0, case_settings[next][59:48]});
+    end
+    wait_outputs_before(2);
+    expect_commit(1'b1, 1'b0, {what, ": commit pending after the outputs of segment frame 1"});
+    release_frame(2, 0);
+    wait_handshake_within(seg_frame_start[2], 100, what);
+    wait_cycles(4);
+    expect_commit(1'b0, 1'b1, {what, ": copy of segment frame 2"});
+    wait_segment_done();
+  endtask
+
+  task automatic pass_offsets(input int count);
+    offset_ready_mode = ReadyHigh;
+    while (offsets_received < count) @(negedge clk);
+    offset_ready_mode = ReadyLow;
+  endtask
+
+  // Commit written in single clk steps across the first beat of a one-block
+  // frame, with no commit pending before. Written early enough to be pending
+  // at the beat's handshake it is taken by the frame and CONTROL.COMMIT
+  // falls. Written later it stays pending, and the frame after the step
+  // takes it. The beat starts on an idle engine, or it is held behind the
+  // offset beat of the frame before, which a one-block frame must wait for.
+  // A held beat must change over at the same write as an idle one.
+  task automatic first_beat_sweep(input bit held, input int idle_last, output int last_taken);
+    int    deltas [$];
+    bit    taken [$];
+    int    p, position, start;
+    logic  pending, done;
+    string what;
+
+    what = held ? "held first beat" : "idle first beat";
+    build_frames_segment(SingleFrame, 2 * SweepSteps + 1, parts_run > 0);
+    parts_run++;
+    record_ready_mode = ReadyHigh;
+    offset_ready_mode = held ? ReadyLow : ReadyHigh;
+    reg_write(AddrStatus, StatusCommitDone);
+    program_settings(SingleFrame);
+    reg_write(AddrControl, 32'd1);
+    stream_frame(0);
+
+    for (int k = SweepFirst; k <= SweepLast; k++) begin
+      p = 2 * (k - SweepFirst) + 1;
+      position = seg_frame_start[p];
+      while (records_received < seg_record_start[p]) @(negedge clk);
+      if (held) begin
+        wait_cycles(100);
+        if (offsets_received != seg_offset_start[p - 1] || !qp_valid)
+          fail($sformatf("%0s: offset beat of segment frame %0d not waiting before the step", what, p - 1));
+      end else begin
+        wait_outputs_before(p);
+      end
+      reg_write(AddrStatus, StatusCommitDone);
+      expect_commit(1'b0, 1'b0, {what, ": before a step"});
+
+      align_to_axil_edge();
+      start = cycle + 16;
+      release_frame(p, start + k);
+      wait_until_cycle(start);
+      reg_write(AddrControl, 32'd1);
+      wait_handshake(position);
+      wait_until_cycle((handshake_cycle[position] > axil_write_cycle ? handshake_cycle[position] : axil_write_cycle) + 20);
+      read_commit(pending, done);
+      if (held && handshake_cycle[position + 1] >= 0)
+        fail($sformatf("%0s: segment frame %0d went on before CONTROL.COMMIT was read", what, p));
+      if (pending === done)
+        fail($sformatf("%0s: CONTROL.COMMIT %0d with COMMIT_DONE %0d after a step", what, pending, done));
+      deltas.push_back(axil_write_cycle - handshake_cycle[position]);
+      taken.push_back(!pending);
+
+      // The next frame takes a commit left pending
+      if (held) pass_offsets(seg_offset_start[p]);
+      release_frame(p + 1, 0);
+      if (held) pass_offsets(seg_offset_start[p + 1]);
+      wait_handshake(seg_frame_start[p + 1]);
+      wait_cycles(20);
+      expect_commit(1'b0, 1'b1, {what, ": frame after a step"});
+    end
+    offset_ready_mode = ReadyHigh;
+    wait_segment_done();
+
+    last_taken = -1000;
+    foreach (deltas[i]) begin
+      $display("first beat sweep, %0s: commit written %0d clk edges after the first beat, %0s", what, deltas[i],
+               taken[i] ? "taken by its frame" : "left pending");
+      if (taken[i] && deltas[i] > last_taken) last_taken = deltas[i];
+    end
+    if (last_taken == -1000) fail($sformatf("%0s: no commit in the sweep was taken by its frame", what));
+    $display("first beat sweep, %0s: the latest commit taken by its frame was written %0d clk edges after the first beat",
+             what, last_taken);
+    if (held && last_taken != idle_last)
+      fail($sformatf("a frame whose first beat waited took a commit written up to %0d clk edges after that beat was accepted, a frame on an idle engine only up to %0d",
+                     last_taken, idle_last));
+    foreach (deltas[i])
+      if (taken[i] != (deltas[i] <= last_taken))
+        fail($sformatf("%0s: commit written %0d clk edges after the first beat %0s, the latest taken at %0d", what,
+                       deltas[i], taken[i] ? "taken" : "left pending", last_taken));
+    check_sweep_steps(deltas, last_taken, {"first beat sweep, ", what});
+  endtask
+
+  task automatic run_commit_wait();
+    string parts [5] = '{"last_weight", "last_size", "fifo_weight", "fifo_size", "sweep"};
+    int    idle_last, held_last;
+    void'($value$plusargs("part=%s", commit_part));
+    load_commit_case();
+    foreach (parts[i]) begin
+      if (commit_part != "" && commit_part != parts[i]) continue;
+      if (i < 4) begin
+        commit_wait_part(i >= 2, i % 2 == 1);
+      end else begin
+        first_beat_sweep(1'b0, 0, idle_last);
+        first_beat_sweep(1'b1, idle_last, held_last);
+      end
+    end
+    if (parts_run == 0) fail($sformatf("unknown part %0s", commit_part));
+    finish_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Commit across a register reset
+  // --------------------------------------------------------------------------
+
+  // Write channels of the register port at each s_axil_aclk edge, with the
+  // register domain's own sample of its synchronized reset from the edge
+  // before
+  logic aw_valid    = 1'b0;
+  logic w_valid     = 1'b0;
+  logic axil_sample = 1'b1;
+  bit   write_watch = 1'b0;
+  int   write_offer_edge;
+  int   write_reset_offer;
+  int   write_aw_edge;
+  int   write_w_edge;
+  int   domain_reset_edge;
+
+  always @(negedge clk) begin
+    aw_valid = s_axil_awvalid;
+    w_valid  = s_axil_wvalid;
+  end
+
+  always @(posedge s_axil_aclk) begin
+    if (write_watch) begin
+      if (axil_sample && domain_reset_edge < 0) domain_reset_edge = cycle;
+      if ((aw_valid || w_valid) && write_offer_edge < 0) write_offer_edge = cycle;
+      if ((aw_valid || w_valid) && axil_sample && write_reset_offer < 0) write_reset_offer = cycle;
+      if (aw_valid && aw_ready && write_aw_edge < 0) write_aw_edge = cycle;
+      if (w_valid && w_ready && write_w_edge < 0) write_w_edge = cycle;
+    end
+    axil_sample = axil_left > 0;
+  end
+
+  // Request of the swept write in clk edges after a reference s_axil_aclk
+  // edge, in steps of one s_axil_aclk cycle, and the edge before the one at
+  // which axil_rst_n falls. The write is offered four edges after its
+  // request, so the offers run from about 11 edges before the synchronized
+  // reset asserts to past the first edge at which the domain is in reset.
+  localparam int ResetStepFirst = 4;
+  localparam int ResetStepLast  = 13;
+  localparam int ResetFallEdge  = 21;
+
+  // A CONTROL.COMMIT write swept across the fall of axil_rst_n, once with the
+  // synchronized reset asserting on an s_axil_aclk edge and once between
+  // edges. The register master drops the write once the reset is seen, but
+  // it may already have completed at the port. A write accepted at the port
+  // must leave the commit pending through the reset, and the next frame must
+  // take the copy and set COMMIT_DONE. A write not accepted must leave
+  // CONTROL at 0. Each next frame is the settings frame that the design's
+  // copy decision selects, so its records show which copy it ran on.
+  task automatic commit_reset_sweep();
+    int    shadow, other, next, base, assert_edge, accepted_edge, misses;
+    int    offers [$];
+    bit    phase_on_edge [2];
+    bit    late_seen, early_seen, lost_seen;
+    logic  accepted, pending, done, aborted, first_edge;
+    logic [31:0] unused;
+    string outcome;
+
+    // Shadow of the one-block frame to start from
+    build_frames_segment(SingleFrame, 1, 1'b0);
+    program_settings(SingleFrame);
+    reg_write(AddrControl, 32'd1);
+    stream_frame(0);
+    wait_segment_done();
+    shadow = SingleFrame;
+
+    misses = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      offers.delete();
+      late_seen  = 1'b0;
+      early_seen = 1'b0;
+      lost_seen  = 1'b0;
+      for (int k = ResetStepFirst; k <= ResetStepLast; k++) begin
+        expect_register(AddrControl, 32'd0, "before a reset step");
+        align_to_axil_edge();
+        base = cycle;
+        write_offer_edge  = -1;
+        write_reset_offer = -1;
+        write_aw_edge     = -1;
+        write_w_edge      = -1;
+        domain_reset_edge = -1;
+        write_watch       = 1'b1;
+        fork
+          begin
+            wait_until_cycle(base + ResetFallEdge + phase);
+            @(posedge clk);
+            axil_rst_n <= 1'b0;
+            do @(posedge clk); while (axil_left == 0);
+            assert_edge = cycle - 1;
+            wait_cycles(6);
+            @(posedge clk);
+            axil_rst_n <= 1'b1;
+          end
+          begin
+            // Started even when the reset is already seen, then dropped by
+            // the master at its next edge unless it completes there
+            wait_until_cycle(base + 2 * k);
+            axil_eager = 1'b1;
+            fork
+              axil_access(KindWrite, AddrControl, 32'd1, 4'hF, unused, aborted, first_edge);
+            join_none
+            while (!s_axil_awvalid) @(negedge clk);
+            axil_eager = 1'b0;
+            wait (!axil_lock);
+          end
+        join
+        while (axil_left > 0) @(negedge clk);
+        wait_cycles(8);
+        write_watch = 1'b0;
+
+        accepted      = write_aw_edge >= 0 && write_w_edge >= 0;
+        accepted_edge = write_aw_edge > write_w_edge ? write_aw_edge : write_w_edge;
+        phase_on_edge[phase] = axil_edge_history[assert_edge % History];
+        offers.push_back(write_offer_edge - assert_edge);
+        if (accepted && accepted_edge >= assert_edge) late_seen = 1'b1;
+        if (accepted && accepted_edge <= assert_edge - 4) early_seen = 1'b1;
+        if (!accepted && write_reset_offer >= 0) lost_seen = 1'b1;
+
+        // Commit after the reset, then the frame that the copy decision selects
+        read_commit(pending, done);
+        if (done !== 1'b0) fail("COMMIT_DONE set after a register reset before any copy");
+        other = shadow == SingleFrame ? ColumnFrame : SingleFrame;
+        program_settings(other);
+        next = pending ? other : shadow;
+        build_frames_segment(next, 1, 1'b1);
+        stream_frame(0);
+        wait_segment_done();
+        expect_commit(1'b0, pending, "frame after a reset step");
+        shadow = next;
+
+        if (!accepted) outcome = "not accepted";
+        else outcome = $sformatf("accepted at %0d (%0d)", accepted_edge, accepted_edge - assert_edge);
+        $display("commit reset sweep: synchronized reset asserted at clk edge %0d, %0s an s_axil_aclk edge, domain in reset from %0d, write offered at %0d (%0d), %0s, CONTROL.COMMIT %0d after the reset",
+                 assert_edge, phase_on_edge[phase] ? "on" : "between", domain_reset_edge, write_offer_edge,
+                 write_offer_edge - assert_edge, outcome, pending);
+        if (pending !== accepted) begin
+          misses++;
+          $display("commit reset sweep: MISS, write %0s but CONTROL.COMMIT reads %0d after the reset", outcome, pending);
+        end
+      end
+
+      for (int i = 1; i < offers.size(); i++)
+        if (offers[i] != offers[i - 1] + 2)
+          fail($sformatf("commit reset sweep: offers of steps %0d and %0d are not one s_axil_aclk cycle apart", i - 1, i));
+      if (!late_seen)
+        fail($sformatf("commit reset sweep, phase %0d: no write was accepted at or after the edge at which the synchronized reset asserted", phase));
+      if (!early_seen)
+        fail($sformatf("commit reset sweep, phase %0d: no write was accepted 4 or more edges before the synchronized reset asserted", phase));
+      if (!lost_seen)
+        fail($sformatf("commit reset sweep, phase %0d: no write was offered while the register domain was in reset", phase));
+    end
+    if (phase_on_edge[0] == phase_on_edge[1])
+      fail("commit reset sweep: the synchronized reset asserted at the same phase of s_axil_aclk in both phases of the sweep");
+    if (misses > 0)
+      fail($sformatf("commit reset sweep: %0d of %0d steps left CONTROL.COMMIT against the write's handshake", misses,
+                     2 * (ResetStepLast - ResetStepFirst + 1)));
+  endtask
+
+  task automatic run_commit_reset();
+    load_commit_case();
+    commit_reset_sweep();
+    finish_run();
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -2420,6 +2834,8 @@ module genipap_aqm_tb;
       "corner":       run_case("corner", 0, ReadyRandom, ReadyHigh);
       "extremes":     run_case("extremes", 0, ReadyHigh, ReadyHigh);
       "registers":    run_registers();
+      "commit_wait":  run_commit_wait();
+      "commit_reset": run_commit_reset();
       default:        fail($sformatf("unknown test %0s", test_name));
     endcase
 

@@ -27,6 +27,8 @@ runs=(
   "+test=corner"
   "+test=extremes"
   "+test=registers"
+  "+test=commit_wait"
+  "+test=commit_reset"
 )
 
 # ----------------------------------------------------------------------------
