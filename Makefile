@@ -1014,7 +1014,7 @@ checks:
 # compares them with the ones rebuilt here. The derivative keeps its own in
 # doc/records/genipap_aqm_sq. With RECORD_RUN empty a record names the
 # database that it was built from.
-RECORD_RUN       := $(or $(if $(filter genipap_aqm,$(LEVEL)),028),$(if $(filter genipap_aqm_sq,$(LEVEL)),034))
+RECORD_RUN       := 046
 RECORD_BUILD_DIR := $(BUILD)/records
 RECORD_DIR       := $(if $(filter genipap_aqm,$(LEVEL)),doc/records,doc/records/$(LEVEL))
 RECORDS          := $(RECORD_BUILD_DIR)/stage_slack.rst $(RECORD_BUILD_DIR)/clone_registers.rst \
