@@ -19,7 +19,9 @@ stays the 1.0 GHz grade, and section 10 gives where it differs. Release
 3.0 (commit cfe0b84, run 036) holds ``genipap_aqm`` as release 2.0 and the
 square derivative ``genipap_aqm_sq`` of section 11. Release 3.1 changes
 both macros of release 3.0 in their metal layers to add a commit
-interrupt (section 12).
+interrupt (section 12). Release 3.2 rebuilds both macros in all layers
+with that interrupt and two mends of the shadow copy and commit logic
+(section 13).
 
 Release 2.0 has the function, register map and ID of release 1.4, with
 the offset clip in STRENGTH.CLIP and the ID 0x4151_4D02. Its ports, pin
@@ -432,6 +434,14 @@ Release    Change                              Action at the chip
            STATUS bit 3 COMMIT_DONE and        timing models, netlist and chain
            IRQ_ENABLE bit 3                    file of the patched build, and
                                                generate patterns again
+3.2        Both levels built in all layers     Take the abstract, timing models,
+           with COMMIT_DONE, chains stitched   netlist and chain file together,
+           anew                                and generate patterns again
+3.2        A commit written while a frame's    Drivers that follow interface
+           first beat waits, and a commit      section 3.1 need no change
+           accepted just before a register
+           reset, now behave as the
+           interface states (section 13)
 =========  ==================================  ==================================
 
 Release 1.4 (commit 6026a06) stays the 1.0 GHz grade and is built from its
@@ -714,9 +724,10 @@ are spare flip-flops that are already on the scan chains. The logic that
 the chains capture has changed, so test patterns must be generated again
 from the patched build's chain file.
 
-Each patched level is built and signed off with its own ``LEVEL``, into
-``build/genipap_aqm_eco/`` and ``build/genipap_aqm_sq_eco/``, with views
-named as those of its base (``genipap_aqm`` and ``genipap_aqm_sq``):
+At commit b075d05, each patched level is built and signed off with its
+own ``LEVEL``, into ``build/genipap_aqm_eco/`` and
+``build/genipap_aqm_sq_eco/``, with views named as those of its base
+(``genipap_aqm`` and ``genipap_aqm_sq``):
 
     make gds views LEVEL=genipap_aqm_eco
     make signoff LEVEL=genipap_aqm_eco SIGNOFF_FLAGS="-j 10"

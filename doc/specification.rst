@@ -1046,9 +1046,10 @@ proof.
 Synthesis and repair mix the three thresholds, and SLVT is capped at 35%
 of the cells. After routing, the recovery stage steps each cell to the
 next slower threshold of the same size where the setup slack stays at or
-above 20 ps, or at the routed design's own worst slack where that starts
-lower (19.4 ps in run 028), so the SLVT share is set by the critical cones
-alone. The
+above 20 ps through the swapped cell. Where the routed design starts
+lower, its own worst slack bounds the worst slack of every round, and each
+swap still keeps 20 ps through its cell, so the SLVT share is set by the
+critical cones alone. The
 shares of the final database by unit are given in the following table
 (``make vt-share``, run 028).
 
@@ -1235,12 +1236,13 @@ common to both. The flow's stages and scripts are shared. A level is
 chosen with ``LEVEL`` (``make LEVEL=genipap_aqm_sq``), which builds in
 ``build/genipap_aqm_sq`` and reads ``flow/genipap_aqm_sq.tcl`` after
 ``flow/settings.tcl``. That file changes the map macros, the core size,
-the map channel and the pin placement, and sets two steps that only the
+the map channel and the pin placement, and sets one step that only the
 derivative takes. The map banks' clock pins are hung from a tree net near
 them and balanced against the registers that launch their inputs, not
-against the mean of all registers (run 033). Registers under 22 ps of
-setup slack at SS in the routed ECO take a clock buffer of their own where
-their own paths and their hold at FF leave room (run 034). The
+against the mean of all registers (run 033). At both levels registers
+under 22 ps of setup slack at SS in the routed ECO take a clock buffer of
+their own where their own paths and their hold at FF leave room (run 034),
+and hold on guarded nets is repaired to 8 ps. The
 derivative's sign-off configuration is ``signoff/genipap_aqm_sq.toml``
 with its design file ``designs/genipap_aqm_sq.json``.
 
@@ -1254,7 +1256,11 @@ targets and every other register are those of release 3.0, and so are the
 records and offsets. Release 3.0 (commit cfe0b84) stays as it is and is
 still built. Release 3.1 at each level is the patched layout of that
 level's release 3.0, signed off by the configurations ``genipap_aqm_eco``
-and ``genipap_aqm_sq_eco``.
+and ``genipap_aqm_sq_eco``. Release 3.2 (section 14) carries the function
+in all layers, so no layout built from later commits takes the patch. The
+patch's scripts, settings, patches and sign-off configurations stay in the
+tree, and the build targets that this section names run at commit
+b075d05.
 
 13.1 Function
 -------------
@@ -1455,3 +1461,56 @@ reset term, which lie on one base chain that the patch's branches made
 later, and read data bit 0's base path kept about 29 ps for the patch's
 OR. The figures and the attempts are given in the
 run records of release 3.1.
+
+14. Release 3.2
+===============
+
+Release 3.2 builds both levels in all layers from RTL that carries the
+commit interrupt of release 3.1 (section 13.1) and two mends of the
+shadow copy and commit logic of releases 3.0 and 3.1. Ports, pins, pin
+order, outline, clocks, modes, port budgets, targets, the register map
+and the ID (0x4151_4D03) are those of release 3.1.
+
+14.1 Mends
+----------
+
+The two mends are given in the following table. Each is checked by a
+testbench run that fails without it, and each mend taken out is a patch in
+``tests/faults`` that the sign-off's ``faults`` check requires the
+testbench to catch.
+
+==================  ==================================  ==================================  ================
+Unit                Releases 3.0 and 3.1                Release 3.2                         Testbench run
+==================  ==================================  ==================================  ================
+``u_pixel_input``   The copy was decided in every       The copy is decided at the          ``commit_wait``
+                    cycle in which a frame's first      handshake of the first beat and
+                    beat waited in the skid register,   kept with it (``copy_wanted``). A
+                    so a commit written while the beat  commit written later stays pending
+                    waited for a record entry, a map    for the next frame (section 6.5).
+                    entry or the last-block rule was
+                    taken by that frame.
+``u_registers``     The write strobe towards ``clk``    The strobe is masked from the       ``commit_reset``
+                    was masked from the edge at which   third ``clk`` edge of the register
+                    the register reset asserts, so a    reset to its end (``reset_age``).
+                    CONTROL or STATUS write that the    The register domain's first edge
+                    port accepted at that edge or at    in reset comes three or four
+                    one of the next two ``clk`` edges   ``clk`` edges after the reset
+                    was lost.                           asserts, and the mask still covers
+                                                        it and the unknown flags after
+                                                        power-on.
+==================  ==================================  ==================================  ================
+
+14.2 Layout
+-----------
+
+Each level is built by the flow of sections 11 and 12 on its own
+floorplan, outline, macro places, pins and pin order, and ``genipap_aqm``
+is still checked against release 1.0's boundary by the sign-off's
+``frozen`` check. The flow differs from release 3.0's in two points.
+Recovery keeps 20 ps through every swapped cell where the design starts
+below that floor (section 11.5), because the flow reads the stream port
+budgets up to 26 ps worse than the sign-off, and a floor lowered to a
+port path's figure let every register path fall to it. Useful skew and
+the 8 ps hold margin on guarded nets apply at both levels (section 12.6).
+The measured figures are given in the run record of release 3.2.
+

@@ -315,7 +315,27 @@ that run 041 built from a clean clone (final DEF, connection list and
 spares used compared byte for byte), and its records equal the committed
 ones.
 
-5. Not checked
+5. Run 045
+==========
+
+Run 045 is the sign-off's equivalence alone (``--only equiv``, sign-off
+1.6d) on ``genipap_aqm_sq_eco`` rebuilt from a clean clone of commit
+b075d05 beside the locked limits (``make release-3.0 patch-wires gds
+LEVEL=genipap_aqm_sq_eco``). The patch and its trial came out as in run
+043 (36 patch cells, trial setup +6.8 ps at SS and hold +8.3 ps at FF),
+and the check again left the same register undecided, so the ``tool:``
+row in ``signoff/pending`` stands:
+
+.. code-block:: text
+
+   error registers: 1 of 7498 registers' next states are undecided: spare_r00c03_dff_axil0
+   SIGNOFF PARTIAL genipap_aqm_sq_eco (not signed off): 0 passed; open: equiv
+
+Release 3.2 builds both levels in all layers with the commit interrupt
+(run record 046), so the patched levels are no longer built from later
+commits.
+
+6. Not checked
 ==============
 
 The clean clone release run of all four configurations with attempt 6

@@ -197,8 +197,8 @@ which is the project's sign-off. The Python packages are pinned in
 which the steps that import them run first and which calls pip again only
 after the file changes.
 
-The test command runs the model's self-test and all twelve testbench runs
-on both levels, `genipap_aqm` and the square derivative:
+The test command runs the model's self-test and all fourteen testbench
+runs on both levels, `genipap_aqm` and the square derivative:
 
     make -j 3 test
 
@@ -224,13 +224,7 @@ inputs changes:
     make views-lef       # the abstract compared with release 1.2's, both covered on M1 to M7
     make patch-estimate  # the patch trial on release 1.2's spares, timed at SS before routing
     make eco-check       # the trial's patched netlist proved against the trial's netlist of the new RTL
-    make signoff         # all four levels in turn: layout, views, records, whole sign-off and checks (release 1.0 first)
-    make patched-source  # release 3.1's RTL and testbench, eco/*.patch applied to a copy in build/patched
-    make release-3.0 LEVEL=genipap_aqm_eco   # release 3.0 from commit cfe0b84, checked against its final DEF
-    make patch-trial LEVEL=genipap_aqm_eco   # reference netlist, rectified patch on the spares, trial at SS and FF
-    make gds LEVEL=genipap_aqm_eco           # the patch routed on the base, touched nets alone
-    make patch-wires LEVEL=genipap_aqm_eco   # every other wire, supply net and cell as in the base
-    make patch-picture LEVEL=genipap_aqm_eco # picture of the patched area
+    make signoff         # both levels in turn: layout, views, records, whole sign-off and checks (release 1.0 first)
     make power-breakdown POWER_RUN=NNN       # standard-cell power of a whole sign-off run by class and unit
     make clock-gating-table CLOCK_GATING_RUN=NNN   # register groups, gates and enables with their load shares
     make equiv-release   # the RTL proved equal to release 1.0's, SRAM wrappers one by one
@@ -240,8 +234,12 @@ inputs changes:
 (about 3 GB a level). From an empty build folder, a level's layout takes
 about 10 minutes, release 1.0's as long again, and a whole sign-off about
 30 minutes on ten cores. `make signoff` of both levels took 86 minutes
-(run 036). `make signoff LEVEL=genipap_aqm_sq` signs off one level. A patched level
-of release 3.1 rebuilds its base from commit cfe0b84 (about 7 minutes),
-rectifies and routes its patch (about 10 minutes) and signs off in about
-30 minutes (run 037). The clean clone run of all four levels was not made. The patch trial takes release 1.2's layout and
-about 2 minutes more.
+(run 036). `make signoff LEVEL=genipap_aqm_sq` signs off one level. The
+patch trial takes release 1.2's layout and about 2 minutes more.
+
+Release 3.1's metal patch is built at commit b075d05, whose Makefile has
+the targets of the patched levels (`make signoff LEVEL=genipap_aqm_eco`
+and `LEVEL=genipap_aqm_sq_eco`). Its scripts, patches and settings stay
+in the tree (`eco/`, `flow/eco_*.py`, `flow/patch_*.tcl`,
+`scripts/check_patch_wires.py`, `signoff/*_eco.toml`), outside the build
+and CI, since release 3.2 carries the function in all layers.
