@@ -72,9 +72,7 @@
       "+test=large +period_ns=0.833",
       "+test=corner +period_ns=0.833",
       "+test=extremes +period_ns=0.833",
-      "+test=registers +period_ns=0.833",
-      "+test=commit_wait +period_ns=0.833",
-      "+test=commit_reset +period_ns=0.833"
+      "+test=registers +period_ns=0.833"
     ],
     "defines": {
       "AQM_DUT": "genipap_aqm_sq"

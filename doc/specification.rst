@@ -1474,22 +1474,22 @@ and the ID (0x4151_4D03) are those of release 3.1.
 14.1 Mends
 ----------
 
-The two mends are given in the following table. Each is checked by a
-testbench run that fails without it, and each mend taken out is a patch in
+The two mends are given in the following table. Each is checked by
+commit checks at the end of a testbench run, which fail without it, and each mend taken out is a patch in
 ``tests/faults`` that the sign-off's ``faults`` check requires the
 testbench to catch.
 
 ==================  ==================================  ==================================  ================
 Unit                Releases 3.0 and 3.1                Release 3.2                         Testbench run
 ==================  ==================================  ==================================  ================
-``u_pixel_input``   The copy was decided in every       The copy is decided at the          ``commit_wait``
+``u_pixel_input``   The copy was decided in every       The copy is decided at the          ``settings``
                     cycle in which a frame's first      handshake of the first beat and
                     beat waited in the skid register,   kept with it (``copy_wanted``). A
                     so a commit written while the beat  commit written later stays pending
                     waited for a record entry, a map    for the next frame (section 6.5).
                     entry or the last-block rule was
                     taken by that frame.
-``u_registers``     The write strobe towards ``clk``    The strobe is masked from the       ``commit_reset``
+``u_registers``     The write strobe towards ``clk``    The strobe is masked from the       ``axil_reset``
                     was masked from the edge at which   third ``clk`` edge of the register
                     the register reset asserts, so a    reset to its end (``reset_age``).
                     CONTROL or STATUS write that the    The register domain's first edge

@@ -2613,6 +2613,16 @@ module genipap_aqm_tb;
     check_sweep_steps(deltas, last_taken, {"first beat sweep, ", what});
   endtask
 
+  // The commit checks follow the settings and axil_reset runs, from a reset
+  // of both domains with the source stopped. The register master's random
+  // timing is off, because the sweeps need a fixed delay from request to
+  // write.
+  task automatic restart_for_commit_checks();
+    drive_enable = 1'b0;
+    axil_random  = 1'b0;
+    both_resets_pulse();
+  endtask
+
   task automatic run_commit_wait();
     string parts [5] = '{"last_weight", "last_size", "fifo_weight", "fifo_size", "sweep"};
     int    idle_last, held_last;
@@ -2825,17 +2835,15 @@ module genipap_aqm_tb;
       "workload":     run_workload();
       "backpressure": run_backpressure();
       "core_reset":   run_core_reset();
-      "axil_reset":   run_axil_reset();
+      "axil_reset":   begin run_axil_reset(); restart_for_commit_checks(); run_commit_reset(); end
       "both_resets":  run_both_resets();
       "errors":       run_errors();
       "narrow":       run_narrow();
-      "settings":     run_settings();
+      "settings":     begin run_settings(); restart_for_commit_checks(); run_commit_wait(); end
       "large":        run_large();
       "corner":       run_case("corner", 0, ReadyRandom, ReadyHigh);
       "extremes":     run_case("extremes", 0, ReadyHigh, ReadyHigh);
       "registers":    run_registers();
-      "commit_wait":  run_commit_wait();
-      "commit_reset": run_commit_reset();
       default:        fail($sformatf("unknown test %0s", test_name));
     endcase
 

@@ -27,8 +27,6 @@ runs=(
   "+test=corner"
   "+test=extremes"
   "+test=registers"
-  "+test=commit_wait"
-  "+test=commit_reset"
 )
 
 # ----------------------------------------------------------------------------

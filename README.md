@@ -197,8 +197,8 @@ which is the project's sign-off. The Python packages are pinned in
 which the steps that import them run first and which calls pip again only
 after the file changes.
 
-The test command runs the model's self-test and all fourteen testbench
-runs on both levels, `genipap_aqm` and the square derivative:
+The test command runs the model's self-test and all twelve testbench runs
+on both levels, `genipap_aqm` and the square derivative:
 
     make -j 3 test
 
