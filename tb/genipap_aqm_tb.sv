@@ -1733,6 +1733,7 @@ module genipap_aqm_tb;
     logic [31:0] read_back;
     logic        aborted, first_edge;
     logic [11:0] unknown [$];
+    logic [31:0] sweep_reciprocal [2] = '{32'hFFFF_FFFF, 32'h0000_0000};
     axil_random = 1'b1;
 
     // Reset values
@@ -1740,6 +1741,23 @@ module genipap_aqm_tb;
     expect_register(AddrControl,    32'd1, "commit pending after reset");
     expect_register(AddrFrameCount, 32'd0, "FRAME_COUNT after reset");
     if (irq !== 1'b0) fail("irq high after reset");
+
+    // Each read returns the register that it addressed. The master leaves
+    // RECIPROCAL's address on the bus between reads, so every other
+    // register is read once with RECIPROCAL all ones and once all zeros.
+    foreach (sweep_reciprocal[i]) begin
+      reg_write(AddrReciprocal, sweep_reciprocal[i]);
+      expect_register(AddrId,         IdValue,         "ID after a RECIPROCAL read");
+      expect_register(AddrControl,    32'd1,           "CONTROL after a RECIPROCAL read");
+      expect_register(AddrFrameSize,  ResetFrameSize,  "FRAME_SIZE after a RECIPROCAL read");
+      expect_register(AddrEdgeWeight, ResetEdgeWeight, "EDGE_WEIGHT after a RECIPROCAL read");
+      expect_register(AddrStrength,   ResetStrength,   "STRENGTH after a RECIPROCAL read");
+      expect_register(AddrStatus,     32'd0,           "STATUS after a RECIPROCAL read");
+      expect_register(AddrIrqEnable,  32'd0,           "IRQ_ENABLE after a RECIPROCAL read");
+      expect_register(AddrFrameCount, 32'd0,           "FRAME_COUNT after a RECIPROCAL read");
+      expect_register(AddrReciprocal, sweep_reciprocal[i] & 32'h00FF_FFFF, "RECIPROCAL read back");
+    end
+    reg_write(AddrReciprocal, ResetReciprocal);
 
     // Unknown addresses read 0 and ignore writes
     unknown = '{12'h024, 12'h028, 12'h03C, 12'h040, 12'h100, 12'h408, 12'h808, 12'hC0C, 12'hFFC};
