@@ -21,7 +21,8 @@ square derivative ``genipap_aqm_sq`` of section 11. Release 3.1 changes
 both macros of release 3.0 in their metal layers to add a commit
 interrupt (section 12). Release 3.2 rebuilds both macros in all layers
 with that interrupt and two mends of the shadow copy and commit logic
-(section 13).
+(section 13). Its figures, in section 13.2, replace the layout figures of
+the earlier sections for a parent that takes release 3.2.
 
 Release 2.0 has the function, register map and ID of release 1.4, with
 the offset clip in STRENGTH.CLIP and the ID 0x4151_4D02. Its ports, pin
@@ -738,3 +739,57 @@ which ``make release-3.0`` checks against release 3.0's final DEF. A
 level whose patch misses a target stays open in ``signoff/pending`` with
 its best figure and cause, and its release 3.1 is then the best patched
 routed database.
+
+13. Release 3.2
+===============
+
+Release 3.2 is both macros built again in all layers, from RTL that
+carries release 3.1's commit interrupt and two mends of the shadow copy
+and commit logic (specification, section 14). Ports, pin shapes, pin
+order, outline, clocks, modes, port budgets, register map and ID
+(0x4151_4D03) are those of release 3.1, and ``genipap_aqm`` keeps release
+1.0's boundary (``frozen``, 4 of 4 items). Every layer changes, so a
+parent takes the abstract, timing models, netlists, chain files and GDS of
+the release build together, generates test patterns again and balances
+its clock tree to the new latency.
+
+13.1 Registers and software
+---------------------------
+
+A commit written while a frame's first beat waits for admission now stays
+pending for the next frame, and a COMMIT or STATUS write that the register
+port accepted just before a register reset now takes effect. A driver
+that follows the interface description, section 3.1, needs no change. In
+releases 3.0 and 3.1 a commit written while the engine stalled at a frame
+start could be taken by that frame, and a commit written in the last
+cycles before a register reset could be lost.
+
+13.2 Figures
+------------
+
+The main figures of each macro are given in the following table, from
+the whole sign-off of each level (runs 048 and 049) and the project's own
+checks on the same layouts.
+
+=============================  =================  ==================
+Figure                         ``genipap_aqm``    ``genipap_aqm_sq``
+=============================  =================  ==================
+Setup slack at SS              +22.2 ps           +23.9 ps
+Hold slack at FF               +8.1 ps            +5.5 ps
+Power on the workload          31.34 mW           31.39 mW
+Standard-cell area             7,099.4 um2        7,310.5 um2
+Placed cells                   45,945             47,773
+Spare cells, none used         660                634
+SLVT share                     10.9%              8.3%
+``clk`` insertion at SS        247.9 ps           268.2 ps
+``clk_axil`` insertion at SS   226.6 ps           225.9 ps
+Clock skew                     34.0 ps            55.9 ps
+Throughput                     4.80 Gpixel/s      4.80 Gpixel/s
+Record latency                 17 cycles          17 cycles
+=============================  =================  ==================
+
+Release 3.0's ``clk`` insertion was 248.4 ps at ``genipap_aqm`` and
+276.8 ps at the derivative. The derivative's hold at FF reads 0.5 ps
+under the 6 ps that the flow keeps for a parent's flat timing, which read
+hold inside a block 4 to 6 ps worse than the block alone.
+

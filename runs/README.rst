@@ -58,6 +58,11 @@ Run  Record                  Stage reached    WNS (ps)   TNS (ps)  Hold (ps)  Ov
 042  038-commit-done-deriv.  sign-off FAIL    +25.0      0         +6.7       0         0          7,285.7
 043  038-commit-done-deriv.  sign-off OPEN    +25.0      0         +6.7       0         0          7,285.7
 044  038-commit-done-deriv.  sign-off PASS    +20.4      0         +7.0       0         0          7,142.3
+045  038-commit-done-deriv.  equiv OPEN       n/a        n/a       n/a        n/a       n/a        n/a
+046  046-release-3.2         sign-off FAIL    +22.2      0         +8.1       0         0          7,099.4
+047  046-release-3.2         sign-off FAIL    +22.2      0         +8.1       0         0          7,099.4
+048  046-release-3.2         sign-off PASS    +22.2      0         +8.1       0         0          7,099.4
+049  046-release-3.2         sign-off PASS    +23.9      0         +5.5       0         0          7,310.5
 ===  ======================  ===============  =========  ========  =========  ========  =========  ==========
 
 From run 003 on, WNS and hold are the sign-off figures after extraction
@@ -122,7 +127,18 @@ all of which passed; its row gives ``genipap_aqm_eco``'s figures. Runs 042
 and 043 are the derivative's whole sign-off with ``--record`` on the
 patch's sixth attempt, before and after the reference netlist kept the
 base's register names, and run 044 is that of ``genipap_aqm_eco`` on the
-renamed reference (record ``038-commit-done-derivative``, section 4). The standard-cell
+renamed reference (record ``038-commit-done-derivative``, section 4).
+Run 045 is the sign-off's equivalence alone on ``genipap_aqm_sq_eco``
+rebuilt from a clean clone of commit b075d05, which left the same point
+undecided (record ``038-commit-done-derivative``, section 5). Runs 046 to
+049 are release 3.2, both levels laid out anew from the mended RTL. Run
+046 is the whole sign-off of ``genipap_aqm`` with ``--record``, which
+failed ``faults`` because the design files did not list the new testbench
+checks, and run 047 the same with them as two more runs, stopped after
+``design`` failed on 14 runs against the sign-off's 12. Run 048 is the
+whole sign-off of ``genipap_aqm`` with ``--record`` on the same layout,
+which passed, and run 049 that of ``genipap_aqm_sq`` (record
+``046-release-3.2``). The standard-cell
 power of every whole run from 009 on is tabled by class and unit in
 ``power/``, where it could be rebuilt. The main figures of the last
 sign-off run of each level stand in ``signoff.csv``, written by the
