@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =========================================================
-Runs 046 to 048: release 3.2, shadow copy and commit mends
+Runs 046 to 050: release 3.2, shadow copy and commit mends
 =========================================================
 
 1. Mends
@@ -140,6 +140,24 @@ and at all zeros, and fails on that mutant, applied by hand to a copy of
 the RTL (commit ad0709b). The layouts' views were read back at both
 levels (``make views-check``, 0 of 4 readings failed, ``make views-arcs``,
 0 of 2 corners failed, ``make views-access`` passed).
+
+Run 050 is the release run: a clean clone of commit 21694e9 beside the
+locked limits, built from an empty build folder by ``make signoff
+SIGNOFF_FLAGS="--release -j 10"``, which rebuilt release 1.0's layout and
+each level's layout, views and records and ran each level's whole
+sign-off at the release bars and its own checks, in 3,150 s. Both final
+DEFs are byte for byte equal to those that runs 048 and 049 signed off.
+CI (``.ci/run``) passed on a clean clone of the same commit in 687 s,
+while run 050 shared the machine.
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS genipap_aqm: 32 passed; not applicable: antenna, levels
+   checks: 9 passed, 0 failed
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS genipap_aqm_sq: 31 passed; not applicable: frozen, antenna, levels
+   checks: 9 passed, 0 failed
 
 5. Figures
 ==========

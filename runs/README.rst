@@ -63,6 +63,7 @@ Run  Record                  Stage reached    WNS (ps)   TNS (ps)  Hold (ps)  Ov
 047  046-release-3.2         sign-off FAIL    +22.2      0         +8.1       0         0          7,099.4
 048  046-release-3.2         sign-off PASS    +22.2      0         +8.1       0         0          7,099.4
 049  046-release-3.2         sign-off PASS    +23.9      0         +5.5       0         0          7,310.5
+050  046-release-3.2         release PASS     +23.9      0         +5.5       0         0          7,310.5
 ===  ======================  ===============  =========  ========  =========  ========  =========  ==========
 
 From run 003 on, WNS and hold are the sign-off figures after extraction
@@ -137,8 +138,10 @@ failed ``faults`` because the design files did not list the new testbench
 checks, and run 047 the same with them as two more runs, stopped after
 ``design`` failed on 14 runs against the sign-off's 12. Run 048 is the
 whole sign-off of ``genipap_aqm`` with ``--record`` on the same layout,
-which passed, and run 049 that of ``genipap_aqm_sq`` (record
-``046-release-3.2``). The standard-cell
+which passed, and run 049 that of ``genipap_aqm_sq``. Run 050 is release
+3.2 from a clean clone of commit 21694e9, both levels at the release bars,
+which passed, and its row gives the derivative's figures
+(``genipap_aqm``'s equal run 048's; record ``046-release-3.2``). The standard-cell
 power of every whole run from 009 on is tabled by class and unit in
 ``power/``, where it could be rebuilt. The main figures of the last
 sign-off run of each level stand in ``signoff.csv``, written by the

@@ -13,30 +13,45 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 <img src="doc/images/genipap_aqm_routed.png" alt="Routed layout of genipap_aqm" width="196"> <img src="doc/images/genipap_aqm_sq_routed.png" alt="Routed layout of the square derivative genipap_aqm_sq" width="240">
 
-The pictures show the routed layouts of `genipap_aqm` (release 2.0) and
-of the square derivative `genipap_aqm_sq` (run 034), at the same scale.
+The pictures show the routed layouts of `genipap_aqm` and of the square
+derivative `genipap_aqm_sq` in release 3.2 (run 046), at the same scale.
 
-Release 3.1 adds the commit interrupt, STATUS bit 3 COMMIT_DONE with
-IRQ_ENABLE bit 3 and the ID 0x4151_4D03, to release 3.0 after its
-tape-out, as a patch in the metal layers on release 3.0's own spare cells
-at both levels (`genipap_aqm_eco` and `genipap_aqm_sq_eco`, specification
-section 13), built by `make signoff LEVEL=genipap_aqm_eco` and
-`LEVEL=genipap_aqm_sq_eco`. At `genipap_aqm` it is signed off: SIGNOFF
-PASS with `--record` in run 039 and again in run 044 on the final
-reference netlist, setup +20.4 ps at SS, hold +7.0 ps at FF, with the frozen base layers, pins, pin order, outline and supply
-straps of the taped-out release 3.0 unchanged. At the derivative it is
-**not signed off**: its sixth attempt meets every target (setup +25.0 ps
-at SS, hold +6.7 ps at FF, 31.42 mW, run 042), but the sign-off's
-equivalence leaves one register undecided, an unused spare flip-flop,
-and the level stays open in [signoff/pending](signoff/pending) on that
-point (SIGNOFF OPEN, run 043). The sign-off cannot decide it; the row is
-a `tool:` row, and the layout's own equivalence (`make equiv-final
-LEVEL=genipap_aqm_sq_eco`) stands in for it, which proves the routed
-netlist equal to the reference in all 16,108 compare points. The clean clone release run of all four configurations was not
-run on the final flow: run 041, a clean clone of an earlier commit,
-signed off `genipap_aqm`, `genipap_aqm_sq` and `genipap_aqm_eco` at the
-release bars and was stopped before the derivative's patch. The records
-are [runs/037-commit-done-patch.rst](runs/037-commit-done-patch.rst) and
+Release 3.2 builds both levels in all layers from RTL that carries
+release 3.1's commit interrupt (STATUS bit 3 COMMIT_DONE, IRQ_ENABLE bit
+3, ID 0x4151_4D03) and two mends of the shadow copy and commit logic
+(specification, section 14). A frame whose first beat arrived with no
+commit pending no longer takes a commit written while that beat waits,
+and a COMMIT or STATUS write that the register port accepted just before
+a register reset is no longer lost. Both faults are in releases 3.0 and
+3.1. `make signoff` rebuilds and signs off both levels. `genipap_aqm`
+passed its whole sign-off with `--record` in run 048 (SIGNOFF PASS, 31
+checks): setup +22.2 ps at SS, hold +8.1 ps at FF, 31.34 mW, 7,099.4 um2,
+with release 1.0's ports, pins, pin order and outline (`frozen`, 4 of 4)
+and its own checks 9 of 9. `genipap_aqm_sq` passed its whole sign-off
+with `--record` in run 049 (SIGNOFF PASS, 30 checks): setup +23.9 ps at
+SS, hold +5.5 ps at FF, 31.39 mW, 7,310.5 um2 and its own checks 9 of 9.
+Release 3.2 is commit 21694e9. A clean clone of it passed `make signoff
+SIGNOFF_FLAGS="--release -j 10"` (run 050, 53 minutes): `SIGNOFF PASS` at
+the release bars with 32 checks at `genipap_aqm` and 31 at the
+derivative, every recorded figure within the record (21 of 21), the own
+checks 9 of 9 at each level, and both final DEFs byte for byte equal to
+those of runs 048 and 049. The record is
+[runs/046-release-3.2.rst](runs/046-release-3.2.rst).
+
+Release 3.1 added the commit interrupt to release 3.0 after its tape-out,
+as a patch in the metal layers on release 3.0's own spare cells at both
+levels (`genipap_aqm_eco` and `genipap_aqm_sq_eco`, specification section
+13). At `genipap_aqm` it was signed off (SIGNOFF PASS with `--record` in
+runs 039 and 044: setup +20.4 ps at SS, hold +7.0 ps at FF). At the
+derivative it meets every target (setup +25.0 ps at SS, hold +6.7 ps at
+FF, 31.42 mW, run 042) and stays open on one point of the sign-off's
+equivalence, an unused spare flip-flop that the sign-off leaves
+undecided, again on sign-off 1.6d in run 045. That point is a `tool:` row
+in [signoff/pending](signoff/pending), and `make equiv-final
+LEVEL=genipap_aqm_sq_eco` at commit b075d05 proves the routed netlist
+equal to the reference in all 16,108 compare points in its place. The
+patch is built at commit b075d05, and its records are
+[runs/037-commit-done-patch.rst](runs/037-commit-done-patch.rst) and
 [runs/038-commit-done-derivative.rst](runs/038-commit-done-derivative.rst).
 
 Release 3.0 is commit cfe0b84 and holds two levels: `genipap_aqm`,
@@ -52,9 +67,9 @@ Release 2.0 is commit 89a3f98, the 1.2 GHz grade: `clk` at 833 ps, 4.8
 Gpixel/s, with the function of release 1.4 and the pins, pin order and
 outline of release 1.0. The later commits add the square derivative
 below, make the flow's scripts and own checks serve both levels and mend
-the timing checks, which now read the routed wires. They rebuild release
-2.0's layout unchanged, and its whole sign-off passed again as runs 032
-and 035. Its stream ports take the late ready and
+the timing checks, which now read the routed wires. Up to release 3.1
+they rebuilt release 2.0's layout unchanged, and its whole sign-off
+passed again as runs 032 and 035. Release 3.2 builds it anew. Its stream ports take the late ready and
 valid inputs into a few flip-flops only, the frame sum moves to a stage
 after the record, and synthesis, repair and threshold recovery close every
 stage at 833 ps without a multicycle path (specification, section 11).
@@ -109,19 +124,18 @@ stops earlier while the offset stream is held (interface, section 7).
 
 The derivative's RTL is frozen at the RTL of commit b958faf, and its
 outline with it. A later change of its RTL needs a reason from a report,
-a review or a failing test. Its layout differs from `genipap_aqm`'s flow
-in two steps only: the map banks' clock is balanced against the
-registers that launch their inputs (run 033), and the routed ECO gives
-registers under 22 ps of setup a clock buffer of their own where their
-paths and hold allow (run 034). The following table gives what is
-closed and open at each level.
+a review or a failing test, and release 3.2's two mends each have a
+failing test. Its layout differs from `genipap_aqm`'s flow in one step
+only: the map banks' clock is balanced against the registers that launch
+their inputs (run 033). At both levels the routed ECO gives registers
+under 22 ps of setup a clock buffer of their own where their paths and
+hold allow (run 034). The following table gives what is closed and open
+at each level.
 
 | Level | Closed | Open | Figures from |
 |---|---|---|---|
-| `genipap_aqm` | Release 2.0 and 3.0, signed off: SIGNOFF PASS at the release bars in run 036 and in run 035, layout equal to release 2.0's, record equal to run 029, frozen boundary 4 of 4, own checks 9 of 9 | nothing | commit 7942343 (run 035), the layout of release 2.0 (89a3f98) |
-| `genipap_aqm_eco` | Release 3.1 on `genipap_aqm`, signed off: SIGNOFF PASS with `--record`, 30 checks (run 039, and run 044 on the final reference netlist), and at the release bars from a clean clone of an earlier commit (run 041): setup +20.4 ps at SS, hold +7.0 ps at FF, 31.27 mW, 7,142.3 um2; frozen base layers, pins, pin order, outline and M8, M9, V7, V8 with 0 changes; 0 cells added, moved or removed, 65 nets routed again; equivalence against the reference netlist and `rtl` against the patched RTL; records in [doc/records/genipap_aqm_eco](doc/records/genipap_aqm_eco) ; own checks 9 of 9 on this layout rebuilt from the committed flow; views read back | nothing | runs 039 and 044 |
-| `genipap_aqm_sq_eco` | Release 3.1 on the derivative, sixth attempt, not signed off: SIGNOFF OPEN with `--record`, 29 checks passed (run 043): setup +25.0 ps at SS, hold +6.7 ps at FF, 31.42 mW, 7,285.7 um2, goals 9 of 9; frozen base layers, pins, pin order, outline and M8, M9, V7, V8 with 0 changes; 0 cells added, moved or removed, 39 spares used, 66 nets routed again; `rtl` against the patched RTL; `make equiv-final` proves the routed netlist equal to the reference (16,108 of 16,108 points); records in [doc/records/genipap_aqm_sq_eco](doc/records/genipap_aqm_sq_eco); own checks 9 of 9; views read back | one register of the sign-off's equivalence undecided (an unused spare flip-flop), a `tool:` row in [signoff/pending](signoff/pending) | run 043 |
-| `genipap_aqm_sq` | Release 3.0, signed off: SIGNOFF PASS at the release bars, 31 checks (run 036); with `--record`, 30 checks (run 034): setup +24.6 ps at SS, hold +6.7 ps at FF, 31.42 mW (SRAMs an estimate), 7,285.7 um2, 29,635.9 um2 die; own checks 9 of 9, floorplan check and final equivalence; hand-off records in [doc/records/genipap_aqm_sq](doc/records/genipap_aqm_sq) | nothing (views read back after run 034 and not committed, as for `genipap_aqm`) | commit 1b31900 (run 034), cfe0b84 (run 036) |
+| `genipap_aqm` | Release 3.2, signed off: SIGNOFF PASS with `--record`, 31 checks (run 048): setup +22.2 ps at SS, hold +8.1 ps at FF, 31.34 mW (SRAMs 15.00 mW, an estimate), 7,099.4 um2, 31,236 um2 die; frozen boundary 4 of 4 against release 1.0; own checks 9 of 9; hand-off records in [doc/records](doc/records); views read back | nothing | commit f038d85 (runs 046 and 048), release run 050 on 21694e9 |
+| `genipap_aqm_sq` | Release 3.2, signed off: SIGNOFF PASS with `--record`, 30 checks (run 049): setup +23.9 ps at SS, hold +5.5 ps at FF, 31.39 mW (SRAMs 14.99 mW, an estimate), 7,310.5 um2, 29,635.9 um2 die; own checks 9 of 9; hand-off records in [doc/records/genipap_aqm_sq](doc/records/genipap_aqm_sq); views read back | hold at FF 0.5 ps under the flow's own 6 ps floor in the sign-off's reading (+6.1 ps in the flow's) | commit f038d85 (runs 046 and 049), release run 050 on 21694e9 |
 
 The derivative's records are
 [runs/030-square-derivative.rst](runs/030-square-derivative.rst) for its
@@ -136,49 +150,47 @@ off with the level's name:
 ## Targets
 
 The targets of the specification and of release 2.0 are given below for
-each level, with the check that gave each figure. The figures of
-`genipap_aqm` are those of run 029 (equal in runs 028, 032 and 035), and
-its insertion, skew and stage slack those of the mended checks, which
-read the routed wires, on the same layout in run 032. The derivative's
-figures are those of run 034 and of the own checks on its layout. Runs
-are recorded in [runs/](runs/README.rst). Figures through the SRAMs rest
-on their typical-only views and are estimates.
+each level, with the check that gave each figure. The figures are those
+of release 3.2, from the whole sign-off of `genipap_aqm` in run 048 and
+of the derivative in run 049, and from the own checks on the same
+layouts. Runs are recorded in [runs/](runs/README.rst). Figures through
+the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Limit | `genipap_aqm` | `genipap_aqm_sq` | Check |
 |---|---|---|---|---|
-| Core clock | 833 ps (1.2 GHz) at SS 0.63 V 100 C, 5% OCV | setup slack +20.3 ps at SS, TNS 0 | setup slack +24.6 ps at SS, TNS 0 | sign-off `slack` |
-| Setup slack, release 2.0 | at least 15 ps | +20.3 ps | +24.6 ps | sign-off `goals` |
-| Hold at SS and FF | no negative slack | +26.4 ps at SS, +7.0 ps at FF | +25.7 ps at SS, +6.7 ps at FF | sign-off `slack` |
-| Shift mode | 100 MHz | setup +8,524 ps, hold +7.0 ps | setup +8,455 ps, hold +6.7 ps | sign-off `slack` |
-| Power, release 2.0 | at most 33.0 mW on the workload at 1.2 GHz | 31.27 mW (SRAMs 15.00 mW, an estimate) | 31.42 mW (SRAMs 14.99 mW, an estimate) | sign-off `goals` |
-| Cell area | at most 7,385 um2 (`genipap_aqm`), 7,600 um2 (derivative) | 7,142.3 um2, spares included | 7,285.7 um2, spares included | sign-off `goals` |
+| Core clock | 833 ps (1.2 GHz) at SS 0.63 V 100 C, 5% OCV | setup slack +22.2 ps at SS, TNS 0 | setup slack +23.9 ps at SS, TNS 0 | sign-off `slack` |
+| Setup slack, release 2.0 | at least 15 ps | +22.2 ps | +23.9 ps | sign-off `goals` |
+| Hold at SS and FF | no negative slack | +24.5 ps at SS, +8.1 ps at FF | +32.1 ps at SS, +5.5 ps at FF | sign-off `slack` |
+| Shift mode | 100 MHz | setup +8,463 ps, hold +8.1 ps | setup +8,516 ps, hold +5.5 ps | sign-off `slack` |
+| Power, release 2.0 | at most 33.0 mW on the workload at 1.2 GHz | 31.34 mW (SRAMs 15.00 mW, an estimate) | 31.39 mW (SRAMs 14.99 mW, an estimate) | sign-off `goals` |
+| Cell area | at most 7,385 um2 (`genipap_aqm`), 7,600 um2 (derivative) | 7,099.4 um2, spares included | 7,310.5 um2, spares included | sign-off `goals` |
 | Record latency | at most 17 cycles | 17 cycles | 17 cycles | bench `workload` |
 | Throughput, release 2.0 | at least 4.78 Gpixel/s | 4.80 Gpixel/s | 4.80 Gpixel/s | sign-off `goals` |
-| Cells | about 50,000 placed, corrected to the measured count | 46,309 placed (40,582 synthesized) | 47,457 placed (41,742 synthesized) | sign-off `placement` |
+| Cells | about 50,000 placed, corrected to the measured count | 45,945 placed (40,629 synthesized) | 47,773 placed (41,044 synthesized) | sign-off `placement` |
 | Outline | 140.400 x 222.480 um (`genipap_aqm`), square (derivative), fixed at RTL freeze | 31,236 um2 | 171.504 x 172.800 um, 29,635.9 um2 | sign-off `goals` |
-| Utilization at start | 54% at RTL freeze, cells up to 10% more in release 2.0 | 54.84% at the floorplan | 53.96% at the floorplan | `make floorplan-check` |
+| Utilization at start | 54% at RTL freeze, cells up to 10% more in release 2.0 | 54.87% at the floorplan | 53.81% at the floorplan | flow |
 | Aspect ratio | about 1.6 (`genipap_aqm`), 1.0 (derivative) | 1.603 (core 136.08 x 218.16 um) | 1.008 (core 167.184 x 168.480 um) | flow |
-| SLVT share | at most 35% of cells | 9.3% | 9.0% | `make vt-share` |
-| Insertion delay | 350 ps on clk, 420 ps on clk_axil | 248.4 ps, 227.3 ps | 276.8 ps, 241.5 ps | `make clock-tree` |
-| Clock skew | at most 80 ps within and between clocks | 27.6 ps | 54.9 ps | `make clock-tree` |
-| Clock gating | throughout, each gate's test enable on scan_en | 75 gates (27 spare), all on scan_en | 92 gates (28 spare), all on scan_en | `make test-enable` |
-| Stage slack at SS | no stage negative | worst +19.5 ps at p03 | worst +20.0 ps at p08 | `make stage-slack` |
+| SLVT share | at most 35% of cells | 10.9% | 8.3% | `make vt-share` |
+| Insertion delay | 350 ps on clk, 420 ps on clk_axil | 247.9 ps, 226.6 ps | 268.2 ps, 225.9 ps | `make clock-tree` |
+| Clock skew | at most 80 ps within and between clocks | 34.0 ps | 55.9 ps | `make clock-tree` |
+| Clock gating | throughout, each gate's test enable on scan_en | 75 gates (27 spare), all on scan_en | 90 gates (26 spare), all on scan_en | `make test-enable` |
+| Stage slack at SS | no stage negative | worst +20.3 ps at p10 | worst +20.0 ps at p04 | `make stage-slack` |
 | Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, no wire on M8 or M9 | signals on M2 to M7, no wire on M8 or M9 | sign-off `routing` |
-| Static IR drop | at most 2% per rail | 0.51% (estimate) | 0.44% (estimate) | sign-off `ir` |
-| Scan | full scan, 8 chains | 8 chains of 926 or 927 flip-flops, spares included, 2 register copies holding their originals' values | 8 chains of 946 or 947 flip-flops, spares included, no register copy | `make scan-shift` |
+| Static IR drop | at most 2% per rail | 0.49% (estimate) | 0.51% (estimate) | sign-off `ir` |
+| Scan | full scan, 8 chains | 8 chains of 926 or 927 flip-flops, spares included, no register copy | 8 chains of 946 or 947 flip-flops, spares included, 1 register copy | `make scan-shift` |
 | Reset | no control output unknown after reset | none unknown | none unknown | `make reset-x` |
 | DRC and LVS | none beyond a stock block's | 0 and 0 | 0 and 0 | sign-off `drc`, `lvs` |
-| Equivalence | final netlist equal to the RTL | proved, copies included | proved, 1,050 points | `make equiv-final`, sign-off `equiv` |
+| Equivalence | final netlist equal to the RTL | proved | proved | `make equiv-final`, sign-off `equiv` |
 | Offset rule | equal to release 1.3's for every product and CLIP | proved on the word entering the offset FIFO, 36 of 36 points, 568 registers paired | the same, 36 of 36 points | `make offset-rule` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks (run 029) and 31 checks (run 036); again 31 checks without them (runs 032 and 035) | SIGNOFF PASS at the release bars, 31 checks (run 036); 30 checks with `--record` (run 034) | runs 029, 032, 034, 035, 036 |
-| Boundary from 1.1 on | ports, pins, pin order and outline of release 1.0 | kept, 4 of 4 items | not applicable, a new outline with release 1.0's pin order on each edge | sign-off `frozen`, `make floorplan-check` |
-| Abstract | M1 to M7 covered, equal to release 1.2's written the same way | equal, 316 pins, 73 obstructions on 9 layers | read back by `make views-check`, pin access from the parent passed | `make views-lef`, `make views-access` |
-| Spare cells, release 1.2 on | about 1.5% of placed cells, clusters within about 20 um of every unit | 660 (1.4%) in 25 clusters, each unit with clusters within 20 um, none used | 644 (1.4%) in 24 clusters, each unit with clusters within 20 um, none used | spare cell record |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`, 31 checks (run 048) | SIGNOFF PASS with `--record`, 30 checks (run 049) | runs 048 and 049 |
+| Boundary from 1.1 on | ports, pins, pin order and outline of release 1.0 | kept, 4 of 4 items | not applicable, a new outline with release 1.0's pin order on each edge | sign-off `frozen` |
+| Abstract | M1 to M7 covered | read back by `make views-check`, pin access from the parent passed | read back by `make views-check`, pin access from the parent passed | `make views-check`, `make views-access` |
+| Spare cells, release 1.2 on | about 1.5% of placed cells, clusters within about 20 um of every unit | 660 (1.4%) in 25 clusters, none used | 634 (1.3%) in 24 clusters, none used | spare cell record |
 
 The planned size of about 50,000 placed cells was an estimate. `LANES = 4`
 is the largest value that the specification offers, no logic was added to
-reach the estimate, and the block measures 46,309 placed cells, the
-derivative 47,457.
+reach the estimate, and the block measures 45,945 placed cells, the
+derivative 47,773 (release 3.2).
 
 The hand-off records, the stage slack table, the register clone record
 and the spare cell record, are in [doc/records](doc/records) and, for the
@@ -233,8 +245,8 @@ inputs changes:
 `build/` is expected to be a link to a folder with room for the databases
 (about 3 GB a level). From an empty build folder, a level's layout takes
 about 10 minutes, release 1.0's as long again, and a whole sign-off about
-30 minutes on ten cores. `make signoff` of both levels took 86 minutes
-(run 036). `make signoff LEVEL=genipap_aqm_sq` signs off one level. The
+30 minutes on ten cores. `make signoff` of both levels took 53 minutes
+from a clean clone (run 050). `make signoff LEVEL=genipap_aqm_sq` signs off one level. The
 patch trial takes release 1.2's layout and about 2 minutes more.
 
 Release 3.1's metal patch is built at commit b075d05, whose Makefile has
